@@ -1,0 +1,144 @@
+// Sequencer that moves every core clock multiplexer to a new input together.
+module bsd_clock_ctrl (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic [1:0]  clk_sel_port,
+  input  logic        test_mode,
+  input  logic        passes_idle,
+  output logic        hold,
+  output logic [1:0]  mux_sel,
+  input  logic        rst_core_n,
+  input  logic [17:0] acks,
+  output logic        acks_agree
+);
+
+  localparam int MUX_COUNT = 9;
+  localparam logic [1:0] SELECT_A = 2'd0;
+  localparam logic [1:0] SELECT_SCAN = 2'd2;
+  localparam logic [1:0] SELECT_KEEP = 2'd3;
+
+  typedef enum logic [1:0] {
+    STEADY,
+    WAIT_IDLE,
+    CHECK_IDLE,
+    WAIT_ACKS
+  } state_t;
+
+  state_t state;
+  logic [1:0] select_synced;
+  logic [1:0] select_previous;
+  logic [1:0] select_requested;
+  logic switch_wanted;
+  logic [17:0] acks_synced;
+  logic acks_match;
+  logic acks_match_previous;
+  logic [1:0] mux_select;      // non-scan, reset asynchronously to clk_a
+
+  // SELECT PORT
+  bsd_sync_2ff #(
+    .WIDTH (2)
+  ) u_sync_select (
+    .clk (clk_core),
+    .d   (clk_sel_port),
+    .q   (select_synced)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      select_previous <= SELECT_A;
+    end else begin
+      select_previous <= select_synced;
+    end
+  end
+
+  // Both bits of the port may not be caught on the same edge, so a value
+  // counts only after two equal samples.
+  assign select_requested = (select_synced == SELECT_SCAN && !test_mode) ? SELECT_A : select_synced;
+  assign switch_wanted = (select_synced == select_previous) && (select_synced != SELECT_KEEP) && (select_requested != mux_select);
+
+  // ACKNOWLEDGES
+  bsd_sync_2ff #(
+    .WIDTH (2 * MUX_COUNT)
+  ) u_sync_acks (
+    .clk (clk_core),
+    .d   (acks),
+    .q   (acks_synced)
+  );
+
+  always_comb begin
+    acks_match = 1'b1;
+    for (int i = 0; i < MUX_COUNT; i++) begin
+      if (acks_synced[2*i +: 2] != mux_select) begin
+        acks_match = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      acks_match_previous <= 1'b0;
+    end else begin
+      acks_match_previous <= acks_match;
+    end
+  end
+
+  // An ack moving from clk_a to none passes through other codes, so
+  // agreement needs two matching samples in a row.
+  assign acks_agree = acks_match && acks_match_previous;
+
+  // SWITCH SEQUENCE
+  // hold is raised only once no pass runs. A pass that started in the same
+  // cycle shows up in CHECK_IDLE, where hold is dropped again so that the
+  // pass can finish.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      state <= STEADY;
+    end else begin
+      case (state)
+        STEADY: begin
+          if (switch_wanted) begin
+            state <= WAIT_IDLE;
+          end
+        end
+        WAIT_IDLE: begin
+          if (!switch_wanted) begin
+            state <= STEADY;
+          end else if (passes_idle) begin
+            state <= CHECK_IDLE;
+          end
+        end
+        CHECK_IDLE: begin
+          if (!switch_wanted) begin
+            state <= STEADY;
+          end else if (passes_idle) begin
+            state <= WAIT_ACKS;
+          end else begin
+            state <= WAIT_IDLE;
+          end
+        end
+        WAIT_ACKS: begin
+          if (acks_agree) begin
+            state <= STEADY;
+          end
+        end
+        default: begin
+          state <= STEADY;
+        end
+      endcase
+    end
+  end
+
+  assign hold = (state == CHECK_IDLE) || (state == WAIT_ACKS);
+
+  // SELECT REGISTER
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mux_select <= SELECT_A;
+    end else if (state == CHECK_IDLE && passes_idle && switch_wanted) begin
+      mux_select <= select_requested;
+    end
+  end
+
+  assign mux_sel = mux_select;
+
+endmodule
