@@ -1,0 +1,516 @@
+// IQ buffer controller of one subband: word assembly, port arbitration, passes and replay reads.
+module bsd_buffer_ctrl (
+  input  logic         clk,
+  input  logic         rst_n,                // core reset
+  input  logic         fe_rst_n,             // fe reset seen in the core domain
+  input  logic         hold,
+
+  input  logic         sample_valid,
+  input  logic [127:0] sample_data,
+  input  logic         sample_timing_valid,
+  input  logic         sample_block_start,
+  input  logic         sample_symbol_start,
+  input  logic         sample_allowed,
+  input  logic [3:0]   sample_symbol,
+  output logic         live_room,
+
+  output logic         symbol_valid,
+  output logic         symbol_allowed,
+  output logic [3:0]   symbol_index,
+
+  input  logic         schedule,
+  output logic [10:0]  hypothesis_start,     // sample address S
+  input  logic         rewind_load,
+  input  logic [10:0]  rewind_address,
+
+  input  logic         replica_busy,         // replica port is written in the next cycle
+  output logic         replica_read,
+  output logic [4:0]   replica_word,
+
+  output logic [2:0]   bank_enable,
+  output logic         bank_write,
+  output logic [7:0]   bank_row,
+  output logic [255:0] bank_wdata,
+  input  logic [255:0] bank_a_rdata,
+  input  logic [255:0] bank_b_rdata,
+  input  logic [255:0] bank_c_rdata,
+
+  output logic [255:0] rd_data,
+  output logic [1:0]   rd_kind,
+  output logic         rd_tag_valid,
+  output logic         rd_tag_blk,
+  output logic         rd_tag_pos,
+  output logic         rd_tag_sym,
+  output logic         rd_tag_allowed,
+  output logic         rd_pass_first,
+  output logic         rd_pass_last,
+  output logic         rd_pass_phase,
+  output logic [1:0]   rd_pass_index,
+  output logic         rep_valid,
+
+  input  logic         replay_start,
+  input  logic         replay_stop,
+  input  logic         replay_request,
+  output logic         replay_available,
+  output logic         replay_valid,
+  output logic         replay_skip,
+  output logic         replay_overrun,
+
+  output logic         quiet
+);
+
+  `include "bsd_params.svh"
+
+  localparam logic [1:0]  LAST_PASS = 2'(NUM_PASSES - 1);
+  localparam logic [9:0]  PASS_LAST_EVEN = 10'(LAST_WORD_EVEN);
+  localparam logic [9:0]  PASS_LAST_ODD = 10'(LAST_WORD_ODD);
+  localparam logic [10:0] PASS_STEP = 11'(NUM_OFFSETS);
+  localparam logic [10:0] HYPOTHESIS_WORDS = 11'd543;  // sample S + 1087 lies in word S/2 + 543 + S[0]
+  localparam logic [10:0] WORD_COUNT = 11'd768;
+  localparam logic [11:0] SAMPLE_COUNT = 12'd1536;
+  localparam logic [9:0]  LAST_BUFFER_WORD = 10'd767;
+  localparam logic [9:0]  REPLICA_WORDS_END = 10'd512;
+  localparam logic [5:0]  RESULT_CYCLES = 6'd63;       // last correlator word to the last result
+  localparam logic [5:0]  ARM_CYCLES = 6'd12;          // live word to the arm at the top's register
+
+  function automatic logic [9:0] next_word(input logic [9:0] word);
+    next_word = (word == LAST_BUFFER_WORD) ? 10'd0 : word + 10'd1;
+  endfunction
+
+  function automatic logic [10:0] next_pointer(input logic [10:0] pointer);
+    next_pointer = (pointer[9:0] == LAST_BUFFER_WORD) ? {~pointer[10], 10'd0} : pointer + 11'd1;
+  endfunction
+
+  function automatic logic [10:0] wrap_sample(input logic [11:0] sum);
+    wrap_sample = (sum >= SAMPLE_COUNT) ? 11'(sum - SAMPLE_COUNT) : sum[10:0];
+  endfunction
+
+  // WORD ASSEMBLY
+  logic         assembly_half;
+  logic [9:0]   assembly_word;
+  logic         first_block;
+  logic         first_symbol;
+  logic         first_allowed;
+  logic [255:0] write_word;
+  logic         write_request;
+  logic [4:0]   write_tags;                    // {valid, blk, pos, sym, allowed}
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fe_rst_n) begin
+      assembly_half <= 1'b0;
+    end else if (sample_valid) begin
+      assembly_half <= ~assembly_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assembly_word <= 10'd0;
+    end else if (sample_valid && assembly_half && fe_rst_n) begin
+      assembly_word <= next_word(assembly_word);
+    end
+  end
+
+  // The word is built in place. Samples of one subband never arrive in consecutive cycles,
+  // so the next word's first sample lands no earlier than the edge on which the bank takes
+  // this word.
+  always_ff @(posedge clk) begin
+    if (sample_valid && !assembly_half) begin
+      write_word[63:0] <= sample_data[63:0];
+      write_word[191:128] <= sample_data[127:64];
+      first_block <= sample_block_start;
+      first_symbol <= sample_symbol_start;
+      first_allowed <= sample_allowed;
+    end
+    if (sample_valid && assembly_half) begin
+      write_word[127:64] <= sample_data[63:0];
+      write_word[255:192] <= sample_data[127:64];
+      write_tags[4] <= sample_timing_valid;
+      write_tags[3] <= first_block | sample_block_start;
+      write_tags[2] <= sample_block_start;
+      write_tags[1] <= sample_block_start ? sample_symbol_start : first_symbol;
+      write_tags[0] <= sample_block_start ? sample_allowed : first_allowed;
+    end
+  end
+
+  // A completed word is always granted in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_request <= 1'b0;
+    end else begin
+      write_request <= sample_valid & assembly_half & fe_rst_n;
+    end
+  end
+
+  assign bank_wdata = write_word;
+
+  // SYMBOL START RECORD
+  logic [10:0] symbol_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fe_rst_n) begin
+      symbol_valid <= 1'b0;
+    end else if (sample_valid && sample_symbol_start) begin
+      symbol_valid <= sample_timing_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid && sample_symbol_start) begin
+      symbol_address <= {assembly_word, assembly_half};
+      symbol_index <= sample_symbol;
+      symbol_allowed <= sample_allowed;
+    end
+  end
+
+  // POINTERS
+  logic [10:0] write_pointer;                  // {lap, word} of the next word to write
+  logic [10:0] replay_pointer;                 // {lap, word} of the next word to replay
+  logic        replay_active;
+  logic        replay_pending;
+  logic        replay_first;
+  logic [9:0]  rewind_word;
+  logic        rewind_half;
+
+  // LIVE QUEUE
+  logic [9:0]  live_word [4];
+  logic [4:0]  live_tags [4];
+  logic [1:0]  live_head;
+  logic [1:0]  live_tail;
+  logic [2:0]  live_count;
+
+  // PASS ENGINE STATE
+  logic        hypothesis_wait;
+  logic [9:0]  end_word;
+  logic        pass_pending;
+  logic [10:0] next_origin;
+  logic [1:0]  next_index;
+  logic        pass_active;
+  logic [1:0]  pass_index;
+  logic        pass_phase;
+  logic [9:0]  pass_word;
+  logic [9:0]  pass_count;
+  logic [9:0]  pass_last;
+
+  // ARBITRATION
+  logic       grant_write;
+  logic       grant_replay;
+  logic       grant_live;
+  logic       grant_correlator;
+  logic       replay_wanted;
+  logic       live_wanted;
+  logic       correlator_wanted;
+  logic       needs_replica;
+  logic       at_last_word;
+  logic       setup_pass;
+  logic [9:0] access_word;
+
+  assign replay_wanted = replay_active & ~replay_overrun & (replay_request | replay_pending) & (replay_pointer != write_pointer);
+  assign live_wanted = (live_count != 3'd0) & ~hold;
+  assign needs_replica = (pass_count[3:0] == 4'd0) & (pass_count < REPLICA_WORDS_END);
+  assign correlator_wanted = pass_active & ~(needs_replica & replica_busy);
+  assign at_last_word = pass_count == pass_last;
+
+  assign grant_write = write_request;
+  assign grant_replay = ~grant_write & replay_wanted;
+  assign grant_live = ~grant_write & ~grant_replay & live_wanted;
+  assign grant_correlator = ~grant_write & ~grant_replay & ~grant_live & correlator_wanted;
+  assign setup_pass = pass_pending & ~hold & (~pass_active | (grant_correlator & at_last_word));
+
+  always_comb begin
+    if (grant_write) begin
+      access_word = write_pointer[9:0];
+    end else if (grant_replay) begin
+      access_word = replay_pointer[9:0];
+    end else if (grant_live) begin
+      access_word = live_word[live_head];
+    end else begin
+      access_word = pass_word;
+    end
+  end
+
+  // WRITE POINTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 11'd0;
+    end else if (grant_write) begin
+      write_pointer <= next_pointer(write_pointer);
+    end
+  end
+
+  // LIVE QUEUE UPDATE
+  logic live_push;
+
+  assign live_push = grant_write & fe_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (live_push) begin
+      live_word[live_tail] <= write_pointer[9:0];
+      live_tags[live_tail] <= write_tags;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fe_rst_n) begin
+      live_head <= 2'd0;
+      live_tail <= 2'd0;
+      live_count <= 3'd0;
+    end else begin
+      if (live_push) begin
+        live_tail <= live_tail + 2'd1;
+      end
+      if (grant_live) begin
+        live_head <= live_head + 2'd1;
+      end
+      live_count <= live_count + 3'(live_push) - 3'(grant_live);
+    end
+  end
+
+  // Ingress stops while two words wait here, which bounds the words still in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fe_rst_n) begin
+      live_room <= 1'b0;
+    end else begin
+      live_room <= (live_count + 3'(live_push) - 3'(grant_live)) < 3'd2;
+    end
+  end
+
+  // HYPOTHESIS START
+  logic [10:0] end_sum;
+
+  assign end_sum = {1'b0, symbol_address[10:1]} + HYPOTHESIS_WORDS + 11'(symbol_address[0]);
+
+  always_ff @(posedge clk) begin
+    if (schedule) begin
+      hypothesis_start <= symbol_address;
+      end_word <= (end_sum >= WORD_COUNT) ? 10'(end_sum - WORD_COUNT) : end_sum[9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fe_rst_n) begin
+      hypothesis_wait <= 1'b0;
+    end else if (schedule) begin
+      hypothesis_wait <= 1'b1;
+    end else if (grant_write && write_pointer[9:0] == end_word) begin
+      hypothesis_wait <= 1'b0;
+    end
+  end
+
+  // PASS SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fe_rst_n) begin
+      pass_pending <= 1'b0;
+      pass_active <= 1'b0;
+    end else begin
+      if (hypothesis_wait && grant_write && write_pointer[9:0] == end_word) begin
+        pass_pending <= 1'b1;
+      end else if (setup_pass) begin
+        pass_pending <= next_index != LAST_PASS;
+      end
+      if (setup_pass) begin
+        pass_active <= 1'b1;
+      end else if (grant_correlator && at_last_word) begin
+        pass_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hypothesis_wait && grant_write && write_pointer[9:0] == end_word) begin
+      next_origin <= hypothesis_start;
+      next_index <= 2'd0;
+    end else if (setup_pass) begin
+      next_origin <= wrap_sample({1'b0, next_origin} + {1'b0, PASS_STEP});
+      next_index <= next_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_pass) begin
+      pass_index <= next_index;
+      pass_phase <= next_origin[0];
+      pass_word <= next_origin[10:1];
+      pass_count <= 10'd0;
+      pass_last <= next_origin[0] ? PASS_LAST_ODD : PASS_LAST_EVEN;
+    end else if (grant_correlator) begin
+      pass_word <= next_word(pass_word);
+      pass_count <= pass_count + 10'd1;
+    end
+  end
+
+  // REWIND REGISTER
+  always_ff @(posedge clk) begin
+    if (rewind_load) begin
+      rewind_word <= rewind_address[10:1];
+      rewind_half <= rewind_address[0];
+    end
+  end
+
+  // REPLAY POINTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_active <= 1'b0;
+      replay_pending <= 1'b0;
+      replay_first <= 1'b0;
+      replay_overrun <= 1'b0;
+    end else if (replay_start) begin
+      replay_active <= 1'b1;
+      replay_pending <= 1'b0;
+      replay_first <= 1'b1;
+      replay_overrun <= 1'b0;
+    end else if (replay_stop) begin
+      replay_active <= 1'b0;
+      replay_pending <= 1'b0;
+    end else begin
+      replay_pending <= (replay_pending | replay_request) & ~grant_replay;
+      if (grant_replay) begin
+        replay_first <= 1'b0;
+      end
+      if (grant_write && replay_active && replay_pointer == {~write_pointer[10], write_pointer[9:0]}) begin
+        replay_overrun <= 1'b1;
+      end
+    end
+  end
+
+  // The lap bit puts the rewind word behind the write pointer by less than one lap.
+  always_ff @(posedge clk) begin
+    if (replay_start) begin
+      replay_pointer <= {(rewind_word < write_pointer[9:0]) ? write_pointer[10] : ~write_pointer[10], rewind_word};
+    end else if (grant_replay) begin
+      replay_pointer <= next_pointer(replay_pointer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_available <= 1'b0;
+    end else begin
+      replay_available <= replay_active & ~replay_stop & ~replay_overrun & (replay_pointer != write_pointer);
+    end
+  end
+
+  // COMMAND STAGE
+  logic [2:0] command_enable;
+  logic       command_write;
+  logic [7:0] command_row;
+  logic [1:0] command_kind;
+  logic [4:0] command_tags;
+  logic       command_first;
+  logic       command_last;
+  logic       command_phase;
+  logic [1:0] command_index;
+  logic       command_replay;
+  logic       command_skip;
+  logic       any_grant;
+
+  assign any_grant = grant_write | grant_replay | grant_live | grant_correlator;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_enable <= 3'd0;
+      command_write <= 1'b0;
+      command_kind <= KIND_NONE;
+      command_replay <= 1'b0;
+      replica_read <= 1'b0;
+    end else begin
+      command_enable <= {3{any_grant}} & (3'b001 << access_word[9:8]);
+      command_write <= grant_write;
+      command_replay <= grant_replay;
+      replica_read <= grant_correlator & needs_replica;
+      if (!fe_rst_n) begin
+        command_kind <= KIND_CANCEL;
+      end else if (grant_live) begin
+        command_kind <= KIND_LIVE;
+      end else if (grant_correlator) begin
+        command_kind <= KIND_CORRELATOR;
+      end else begin
+        command_kind <= KIND_NONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_row <= access_word[7:0];
+    command_tags <= grant_live ? live_tags[live_head] : 5'd0;
+    command_first <= grant_correlator & (pass_count == 10'd0);
+    command_last <= grant_correlator & at_last_word;
+    command_phase <= grant_correlator & pass_phase;
+    command_index <= grant_correlator ? pass_index : 2'd0;
+    command_skip <= grant_replay & replay_first & rewind_half;
+    replica_word <= pass_count[8:4];
+  end
+
+  assign bank_enable = command_enable;
+  assign bank_write = command_write;
+  assign bank_row = command_row;
+
+  // DATA STAGE
+  logic [2:0] data_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_bank <= 3'd0;
+      rd_kind <= KIND_NONE;
+      rep_valid <= 1'b0;
+      replay_valid <= 1'b0;
+    end else begin
+      data_bank <= command_enable & ~{3{command_write}};
+      rd_kind <= command_kind;
+      rep_valid <= replica_read;
+      replay_valid <= command_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {rd_tag_valid, rd_tag_blk, rd_tag_pos, rd_tag_sym, rd_tag_allowed} <= command_tags;
+    rd_pass_first <= command_first;
+    rd_pass_last <= command_last;
+    rd_pass_phase <= command_phase;
+    rd_pass_index <= command_index;
+    replay_skip <= command_skip;
+  end
+
+  // Read data goes from the bank to the lane input registers without a register here.
+  assign rd_data = ({256{data_bank[0]}} & bank_a_rdata) | ({256{data_bank[1]}} & bank_b_rdata) | ({256{data_bank[2]}} & bank_c_rdata);
+
+  // QUIET TRACKING
+  // Quiet means no lane can still answer a read: no pass is running, its results have
+  // left, and an arm from the last live word has reached the top. The clock controller
+  // samples it before it raises hold, so a live word only keeps the subband busy briefly.
+  logic [5:0] quiet_count;
+  logic [5:0] quiet_count_next;
+  logic       pass_active_next;
+
+  assign pass_active_next = setup_pass | (pass_active & ~(grant_correlator & at_last_word));
+
+  always_comb begin
+    if (grant_correlator || !fe_rst_n) begin
+      quiet_count_next = RESULT_CYCLES;
+    end else if (grant_live && quiet_count <= ARM_CYCLES) begin
+      quiet_count_next = ARM_CYCLES;
+    end else if (quiet_count != 6'd0) begin
+      quiet_count_next = quiet_count - 6'd1;
+    end else begin
+      quiet_count_next = 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= RESULT_CYCLES;
+      quiet <= 1'b0;
+    end else begin
+      quiet_count <= quiet_count_next;
+      quiet <= ~(pass_active_next & fe_rst_n) & (quiet_count_next == 6'd0);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  live_queue_bound : assert property (@(posedge clk) disable iff (!rst_n) live_push |-> (live_count < 3'd4) || grant_live);
+  samples_apart : assert property (@(posedge clk) disable iff (!rst_n) sample_valid |=> !sample_valid);
+  replica_port_free : assert property (@(posedge clk) disable iff (!rst_n) (grant_correlator && needs_replica) |-> !replica_busy);
+`endif
+
+endmodule
