@@ -1,0 +1,788 @@
+Hearthstone-BSD specification
+=============================
+
+Hearthstone-BSD finds the start of a gNB transmit burst while the demodulator of the NR-U handset
+modem sleeps. The carrier is 80 MHz wide at 30 kHz subcarrier spacing, split into four 20 MHz LBT
+subbands, and the handset has four receive antennas. A burst may start at any allowed start symbol
+of a slot. When the block sees one, it declares the start symbol and the subbands in use, and it
+replays the buffered samples of those subbands from that symbol to the demodulator.
+
+The design is built in ASAP7. It has eight identical lane partitions (module ``bsd_lane``, level
+``lane``, instances ``u_lane0`` to ``u_lane7``) around a top (module ``bsd_top``, level ``top``) that
+holds all 18 SRAM macros. The core runs on clk_a at 1,105.92 MHz or on clk_b at 983.04 MHz, chosen
+by the modem. Lane 2s serves subband s with antennas 0 and 1 and sits west of the SRAM spine. Lane
+2s+1 serves the same subband with antennas 2 and 3 and sits east of it.
+
+The ports, packet formats, register behaviour and the exact arithmetic are given in the interface
+specification. This document gives the structure, sizes, clocking, floorplan and budgets.
+
+Data flow
+---------
+
+The channelizer sends one sample-time of one subband per beat (four antennas, 16-bit I and Q, 128
+bits) on clk_fe. Each subband delivers 30.72 M sample-times/s, so the stream carries
+4 x 30.72 = 122.88 M beats/s, half of the 245.76 M cycles/s of clk_fe. Configuration beats use the
+same stream.
+
+- The ingress FIFO moves the beats into the core clock. A pipelined sample bus carries them north
+  along the spine to the four subband rows.
+- Each row pairs two sample-times into a 256-bit word and writes it into its IQ buffer. A subband
+  produces 15.36 M words/s, which is one write every 1,105.92 / 15.36 = 72 core cycles at clk_a and
+  983.04 / 15.36 = 64 at clk_b.
+- The buffer of a subband is three 256x256 banks, 768 words of two sample-times. It holds 1,536
+  sample-times, which is 50.0 us of the subband, or 1.40 symbols of 1,096 samples.
+- Every written word is read once more as a live word for the power-step detectors of the two lanes
+  of the subband. The top's slot timer tags each live word with the slot timing, because the
+  eighth-symbol blocks (139 samples in symbol 0, 137 in the others) do not fall on word edges.
+- A lane that sees an energy step at an allowed symbol boundary arms a hypothesis for that symbol.
+  Either lane's arm starts the hypothesis in both lanes of the subband.
+- Once the symbol's first 1,088 samples are in the buffer, the subband's pass engine streams the
+  window through both lanes. Each lane correlates its two antennas against the subband's replica
+  of that symbol at NUM_OFFSETS timing offsets per pass, and streams one margin per offset.
+- The top adds the margins of the two lanes offset by offset, finds the subband's peak, and loads the
+  rewind address (symbol start plus peak offset, as a word address and a half bit) within 8 core
+  cycles of the lanes' final sum.
+- When every subband of the round has finished, the subbands with a positive peak are declared in
+  use. The replay engine reads them from their rewind addresses into the replay FIFO, which crosses
+  to clk_dm and drives the AXI4-Stream port. Replay runs faster than the writer, so it catches up
+  and then follows live samples until a stop packet, an overrun or an abort ends it.
+
+Units and sizes
+---------------
+
+Cell counts are the planned figures. They are checked at the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 50 10
+
+   * - level
+     - unit (module)
+     - function
+     - cells
+   * - top
+     - ingress FIFO (``bsd_ingress_fifo``)
+     - 16 entries of 131 bits in flops, 5-bit Gray pointers, clk_fe to core
+     - 4,000
+   * - top
+     - configuration and slot timer (``bsd_config``)
+     - packet decoding, slot timing per subband, allowed symbols, thresholds, live-word tags, stop
+     - 1,400
+   * - top
+     - buffer controller, x4 (``bsd_buffer_ctrl``)
+     - word assembly, arbitration, bank select, 3:1 read mux, pointers with lap bit, live-read queue,
+       pass engine, rewind register
+     - 5,000
+   * - top
+     - replica controller, x4 (``bsd_replica_ctrl``)
+     - page writes with slot tags, page map, replica reads for the lanes
+     - 600
+   * - top
+     - decision unit (``bsd_decision``)
+     - lane-pair sums, subband peaks, rounds, declaration
+     - 1,300
+   * - top
+     - replay engine and FIFO (``bsd_replay_engine``, ``bsd_replay_fifo``)
+     - reads from the rewind addresses, beat tags, 7-bit Gray pointers, AXI4-Stream output register
+     - 1,600
+   * - top
+     - clock controller, muxes, reset synchronizers
+     - switch sequence, glitch-free mux, test muxes, resets
+     - 500
+   * - lane
+     - input registers (``bsd_lane_input``)
+     - buffer half-word, replica word, kinds and tags
+     - 400
+   * - lane
+     - power-step detector (``bsd_power_step``)
+     - block energies per antenna, step compare, noise level
+     - 2,500
+   * - lane
+     - correlator (``bsd_correlator``)
+     - NUM_OFFSETS offsets x 2 antennas, coherent sums over 64-sample segments, non-coherent sum
+     - 18,500
+   * - lane
+     - threshold and result port (``bsd_threshold``)
+     - margin per offset, result stream
+     - 2,000
+   * - lane
+     - clock mux (``bsd_clock_mux``)
+     - glitch-free three-input mux
+     - 100
+
+The lanes hold 8 x 24,000 cells and the top 14,000 of its own, about 206,000 placed cells.
+
+NUM_OFFSETS is the lane's sizing parameter, set at 16. After the first synthesis it may be moved
+within 16 to 24, towards 24,000 lane cells. A pass of N offsets reads 512 + N/2 words (N even), and
+64 offsets take ceil(64/N) passes. N from 16 to 21 needs four passes (2,080 to 2,092 read cycles),
+22 to 24 needs three (1,569 to 1,572). Fewer than 16 would break the 2,300-cycle target.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 22 12 46
+
+   * - use
+     - count
+     - macro
+     - size (um)
+     - organisation
+   * - IQ buffer
+     - 12
+     - fakeram7_256x256
+     - 33.25 x 84
+     - three banks (A, B, C) per subband, word w in bank w / 256 at row w mod 256
+   * - replica table
+     - 4
+     - fakeram_256x64
+     - 16.72 x 42
+     - one per subband, eight pages of 32 words, each page 1,024 two-bit samples
+   * - replay FIFO
+     - 2
+     - fakeregfile_64x64
+     - 8.36 x 28
+     - side by side as 64 entries of 128 bits, written on the core clock, read on clk_dm
+
+- Every macro sits behind a wrapper (``bsd_sram_256x256``, ``bsd_sram_256x64``,
+  ``bsd_regfile_64x64``) with our own behavioural model, because the kit's models OR the write data
+  or have the wrong ports. Read data is defined only in the cycle after a read.
+- The kit gives the macros a typical Liberty view only (218 ps clock to output). Sign-off derates
+  them by 10%, but we budget them at 1.4 times typical (305 ps), the kit's cell ratio from TT to SS.
+  Every SRAM timing figure in this document is an estimate.
+- Seven of the eight replica pages are mapped to the seven allowed start symbols of the coming
+  slot, and the eighth takes the next page write. This is the reason for "one page ahead".
+- The replay FIFO carries sample data only. A 64 x 15 flop array beside the regfiles, written and
+  read with the same pointers, carries every beat's tag (all of rp_tuser and rp_tlast).
+
+Hypothesis timing
+-----------------
+
+A hypothesis for a symbol starting at sample S needs samples S to S + 1,087 (offsets 0 to 63 on a
+1,024-sample replica, with the last word complete). Its passes run back to back. The table gives the
+worst case from the ingress handshake of sample S + 1,087 to the first beat on rp_tvalid, which is
+what the workload run reports as bench_hypothesis_cycles. The fixed latencies are allocations that
+the RTL must keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - item
+     - clk_a (cycles)
+     - clk_b (cycles)
+   * - wait for sample S + 1,088 when S is odd (four beats of the stream)
+     - 36
+     - 32
+   * - ingress crossing, sample bus, word assembly and write
+     - 12
+     - 11
+   * - correlator reads, 4 passes of 520 words
+     - 2,080
+     - 2,080
+   * - buffer writes of the subband during the hypothesis (one per 72 or 64 cycles)
+     - 32
+     - 36
+   * - live reads (one per written word)
+     - 32
+     - 36
+   * - pass start in the top, 4 cycles per pass
+     - 16
+     - 16
+   * - one replica page write during the hypothesis
+     - 32
+     - 32
+   * - lane pipeline after the last word and the last pass's margins
+     - 22
+     - 22
+   * - pair sum, peak and declaration
+     - 4
+     - 4
+   * - replay read and replay FIFO write
+     - 3
+     - 3
+   * - replay FIFO crossing and output register (5 clk_dm cycles)
+     - 8
+     - 7
+   * - total
+     - 2,277
+     - 2,279
+
+The target is 2,300 core cycles at either clock, so the margin is 21 to 23 cycles. No replay read
+competes, because a round opens only while no replay is open. A clock switch that falls inside a
+hypothesis delays it by the switch time and is not counted here.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 16 42
+
+   * - clock
+     - frequency
+     - period (SDC, ps)
+     - setup uncertainty (ps)
+     - use
+   * - clk_a
+     - 1,105.92 MHz
+     - 904.224
+     - 27.13
+     - core, modem PLL (36 x 30.72 MHz)
+   * - clk_b
+     - 983.04 MHz
+     - 1,017.252
+     - 30.52
+     - core, second PLL output, exclusive with clk_a
+   * - clk_fe
+     - 245.76 MHz
+     - 4,069.010
+     - 122.08
+     - ingress FIFO write side, asynchronous
+   * - clk_dm
+     - 737.28 MHz
+     - 1,356.336
+     - 40.70
+     - replay FIFO read side and port, asynchronous
+   * - clk_scan
+     - 100 MHz
+     - 10,000
+     - 300
+     - scan shift of every scan flop
+
+SDC periods are rounded down to 1 fs and the setup uncertainty (3% of the period) is rounded up to
+0.01 ps. Hold uncertainty is 8 ps for every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - mode
+     - case analysis
+     - timed clocks
+   * - func_a
+     - test_mode 0, scan_en 0, every core mux on clk_a
+     - clk_a, clk_b up to the mux flops, clk_fe, clk_dm
+   * - func_b
+     - test_mode 0, scan_en 0, every core mux on clk_b
+     - clk_b, clk_a up to the mux flops, clk_fe, clk_dm
+   * - scan_shift
+     - test_mode 1, every mux on clk_scan, scan_en timed
+     - clk_scan, clk_a and clk_b up to the mux flops
+
+All three modes are closed on one layout.
+
+Clock muxes
+~~~~~~~~~~~
+
+The top and every lane have their own glitch-free mux (``bsd_clock_mux``) of clk_a, clk_b and
+clk_scan, followed by one clock tree. For each input, the enable request is true when the effective
+select names that input and no other input is enabled. The request passes a two-flop synchronizer on
+that input's own clock and then opens an ICG on that input. An OR3 joins the three gated clocks.
+
+- An input is disabled after two of its own edges and enabled after two of the new input's edges
+  once the old one is seen disabled. The ICG closes and opens only while its clock is low, so every
+  output pulse is a whole high phase of one input (452 ps at clk_a, 509 ps at clk_b, 5 ns at
+  clk_scan) and no pulse is shorter than half the clk_a period.
+- The synchronizer and enable flops are non-scan and reset asynchronously by rst_core_n to "clk_a
+  enabled", so a mux never waits for a clock that is not running. clk_a must run while rst_core_n is
+  asserted. A core reset can cut a pulse short at the mux outputs, while everything on them is in
+  reset.
+- The select value 2 (clk_scan) is honoured only while test_mode is 1, otherwise it counts as clk_a.
+- clk_ack reports the enabled input, with the code 3 while no input is enabled. The mux cells are
+  SLVT.
+- The clk_fe and clk_dm domains have a test mux (``bsd_test_clock_mux``) that passes clk_scan while
+  test_mode is 1.
+
+Switch sequence
+~~~~~~~~~~~~~~~
+
+The clk_sel port is static between switches. The clock controller (``bsd_clock_ctrl``) runs on the
+top's mux output and drives one select to all nine muxes.
+
+#. clk_sel passes a two-flop synchronizer, and a value counts once two samples in a row agree,
+   because the two bits may be caught on different edges. A value (other than 3) that differs from
+   the current select starts a switch.
+#. The controller waits until every subband is quiet. A subband is quiet when no pass runs, the
+   last margin of its last pass has reached the top (63 cycles after its last correlator word), and
+   no live word has been read for 12 cycles, the time from a live read to an arm at the top's
+   register. Passes, writes, live reads and replay go on meanwhile, so nothing is held back.
+#. The controller asserts hold. Under hold no live read is issued and no pass starts. If a subband
+   was busy again in that cycle, hold is dropped and the controller waits as before.
+#. The controller drives the new select to all nine muxes at once.
+#. It waits until the nine clk_ack values, synchronized into the core clock, have equalled the new
+   select for two consecutive cycles. A change from 0 to 3 moves both ack bits and can be sampled
+   half-way, so one matching sample is not enough.
+#. Hold is released.
+
+Buffer writes, replay reads and both FIFOs run through the switch. The top's own logic only sees a
+few stretched cycles of its clock, and the FIFOs absorb the beats of that time. The ingress FIFO
+holds 16 beats, 130 ns of stream, against a core clock stop of about 10 ns. Hold lasts about 40
+core cycles between clk_a and clk_b, and about 100 ns into or out of clk_scan. Live words come about
+every 18 cycles on average, so quiet moments occur between them, and the wait for quiet is at most
+one hypothesis. A switch therefore ends within 3 us of a clk_sel change. A hypothesis whose start
+falls inside hold is delayed by the rest of it, far less than the 288 cycles to the next symbol
+start, so its threshold and noise pair are not overwritten.
+
+Entering and leaving scan_shift go through the same sequence. The lanes' rst_n is held asserted
+until all nine clk_ack values agree with the select, so a lane is never released on one clock while
+the top runs on another.
+
+Resets
+------
+
+rst_core_n, rst_fe_n and rst_dm_n are asynchronous and active low. Each domain has its own
+synchronizer (``bsd_reset_sync``, asynchronous assertion and synchronous release) for its own reset,
+and a foreign synchronizer (``bsd_reset_sync_foreign``, the same followed by two plain flops) for
+each other reset that affects it. Only the fully synchronous output of a foreign synchronizer drives
+running logic and port gates. The synchronizers are non-scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - domain
+     - own reset
+     - foreign resets
+   * - core
+     - rst_core_n
+     - rst_fe_n, rst_dm_n
+   * - fe
+     - rst_fe_n
+     - rst_core_n
+   * - dm
+     - rst_dm_n
+     - rst_core_n
+
+- The fe side of the ingress FIFO is reset by rst_fe_n or rst_core_n, and its core side by either
+  too, so a reset of either side flushes both. in_ready is gated by the fe side's reset.
+- The core side of the replay FIFO is reset by rst_core_n or rst_dm_n. Its dm side is cleared by
+  rst_dm_n, output register included. A core reset seen in the dm domain flushes the read side but
+  keeps a beat waiting in the output register, and closes an open packet with one abort end beat.
+- No ASAP7 scan flop has an asynchronous reset, so the logic behind the synchronizers is reset
+  synchronously.
+- Each lane gets rst_core_n unsynchronized for its mux flops only, and rst_n, a synchronous reset
+  registered on the core clock in the top, for everything else. rst_n is released when the core's
+  own reset has been released and all nine clk_ack values agree with the select.
+
+What each reset alone does at the ports is stated in the interface specification. In short, a core
+reset clears the configuration, a fe reset cancels detection and aborts a replay, and a dm reset ends
+a replay without an end beat.
+
+Crossings
+---------
+
+The two FIFOs follow the Gray-pointer practice of *Async FIFO Design with AI Assistance: An
+Engineering Practice Guide* (section 4, Gray-Code Pointers, and section 5, Empty/Full Detection).
+Pointers have one bit more than the address. Only registered Gray pointers cross, and the full and
+empty flags come from the next pointer values. Reset of one side is part of the FIFO protocol
+(section 6.2 of that guide), which is why each side is reset by both sides' resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 24 26
+
+   * - signal
+     - to
+     - scheme
+     - bound
+   * - ingress write pointer (Gray, 5 bits)
+     - core
+     - two-flop synchronizer
+     - 800 ps maximum delay, 120 ps bit-to-bit skew
+   * - ingress read pointer (Gray, 5 bits)
+     - clk_fe
+     - two-flop synchronizer
+     - as above
+   * - replay write and read pointers (Gray, 7 bits)
+     - clk_dm, core
+     - two-flop synchronizer
+     - as above
+   * - FIFO words and beat tags
+     - reading side
+     - qualified by the synchronized pointer
+     - 800 ps maximum delay
+   * - clk_sel, clk_ack, mux requests, resets
+     - their domains
+     - synchronizer
+     - 800 ps maximum delay
+
+Crossings are bounded with set_max_delay that ignores clock latency, and are not checked for hold.
+No clock groups are declared between the core clocks and clk_fe or clk_dm. clk_a and clk_b are
+exclusive behind the muxes, and each mode times only the selected one beyond the mux flops.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane outline is derived from its cell area. At an average of 0.155 um² per cell (about one
+SDFHx1 scan flop, 0.365 um², in seven cells, the rest averaging 0.12 um²) 24,000 cells take about
+3,720 um². At 62% utilization that is 6,000 um², and a 2.5:1 outline gives 49.0 x 122.5 um. Rows
+are 0.27 um and taken in pairs, so the first cut is 49 x 122.04 um (452 rows). The floorplan script
+sizes the outline from the synthesized area after the scan swap, so the final figure follows the
+netlist.
+
+- The lane routes on M1 to M5 only. Its supply pins are M5 straps (0.12 um wide at a 2.592 um pitch)
+  that the top joins from M6.
+- Every signal pin is on the east long edge on M4, which faces the spine. East lanes are placed
+  mirrored (MY), so their pin edge faces the spine too.
+- The lane has 285 signal pins (240 inputs, 45 outputs). At 0.288 um (six M4 tracks) they take
+  82 um, and with 1 um between the five groups 86 um of the 122 um edge. The buffer-read group
+  (rd_data, rd_kind, tags and pass markers, 140 pins, 40 um) is centred on the banks of its row, so
+  the read data crosses the 8 um channel straight.
+
+Top
+~~~
+
+The die first cut is 228 x 570 um. The spine runs north through the die centre, with four subband
+rows of 130 um above a south band.
+
+.. list-table:: Die width, west to east
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - um
+   * - edge margin
+     - 3.10
+   * - west lane
+     - 49.00
+   * - lane channel
+     - 8.00
+   * - bank A (MY, pins east)
+     - 33.25
+   * - mux channel
+     - 8.00
+   * - bank B (R0, pins west)
+     - 33.25
+   * - bank C (MY, pins east)
+     - 33.25
+   * - lane channel
+     - 8.00
+   * - east lane (MY)
+     - 49.00
+   * - edge margin
+     - 3.15
+   * - total
+     - 228.00
+
+.. list-table:: Die height, south to north
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - um
+   * - south band (5 um edge and 40 um of cells)
+     - 45
+   * - four subband rows, 0 to 3
+     - 4 x 130
+   * - north margin
+     - 5
+   * - total
+     - 570
+
+- A spine row stacks a 2 um halo, a bank (84 um), and the band for the replica SRAM (42 um) and the
+  buffer controller, with 2 um to spare, which is 130 um. The lane (122.04 um) is centred in the
+  row, so lanes of adjacent rows are 7.96 um apart.
+- The macros have their pins on one edge, on M4. Banks A and B face each other across the 8 um mux
+  channel, and bank C faces the east lane channel. B and C abut, since neither has pins on the shared
+  edge. The west half of the 3:1 read mux (bits 127:0) sits in the A-B channel and the east half
+  (bits 255:128) in the channel east of C. Each half takes the far bank's bits over the banks on M5
+  and M6, which the macros leave free.
+- Every channel, between lanes and between a lane and the spine, is 8 um or less.
+- The band above the banks has 107.75 x 42 um, of which the replica SRAM takes 16.72 x 42. Row 1's
+  band also holds the decision unit and the top's clock mux, at the spine centre, which is the die
+  centre (114, 285).
+- The south band holds the ingress FIFO and the configuration decoder at the west edge, the clock
+  ports and the clock controller at the centre, and the replay FIFO (two regfiles, 28 um high) and
+  port at the east edge.
+- Ingress pins (133 and clk_fe) are on the west edge of the south band at 0.288 um, 38.6 um of edge.
+  Replay pins (147 and clk_dm) are on its east edge at 0.24 um, 35.5 um. clk_a and clk_b enter at
+  the south centre, with the static, reset and scan pins beside them.
+- The top routes signals on M2 to M7, over the lanes on M6 and M7 only. M8 and M9 carry power from
+  bump feed points at about 50 um pitch, which sign-off takes as the power sources.
+
+Clock tree
+----------
+
+clk_a and clk_b run from the south-centre pins up the spine centre as matched trunks on M7, at double
+width and spacing, and branch along the rows to the lane muxes. The top's mux sits at the spine
+centre, so its tree spans about 285 um each way. Sink arrivals are balanced, not mux inputs, and one
+tree after each mux serves both functional modes.
+
+.. list-table:: Insertion delay at SS, port to flop, both functional modes
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - path
+     - trunk (ps)
+     - mux (ps)
+     - tree (ps)
+     - with 5% late derate (ps)
+   * - lane
+     - 280
+     - 35
+     - 200
+     - 541
+   * - top
+     - 170
+     - 35
+     - 300, padded at its input to the lane's 515
+     - 541
+
+The limit is 590 ps, so 49 ps remain. Skew is held to 80 ps within a lane and 100 ps on lane-to-top
+paths in both functional modes, with hold met at FF.
+
+Budgets
+-------
+
+Buffer read path
+~~~~~~~~~~~~~~~~
+
+Read data leaves the SRAM unregistered, passes the bank mux and the lane channel, and is captured by
+the lane input register in the cycle after the read. The clock paths to the SRAM and to the lane
+register share only the trunk. About 560 ps on each side is unshared and takes 5% each way, which is
+56 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - clk_a (ps)
+     - clk_b (ps)
+   * - SRAM clock to output (1.4 x 218 ps, estimate)
+     - 305
+     - 305
+   * - 3:1 bank mux
+     - 40
+     - 40
+   * - wire and buffers, 80 in the top and 40 in the lane
+     - 120
+     - 120
+   * - 5% late derate on the data path
+     - 23
+     - 23
+   * - unshared clock
+     - 56
+     - 56
+   * - lane input register setup
+     - 25
+     - 25
+   * - lane-to-top skew
+     - 100
+     - 100
+   * - setup uncertainty
+     - 27.13
+     - 30.52
+   * - total
+     - 696
+     - 700
+   * - period
+     - 904.224
+     - 1,017.252
+   * - left
+     - 208
+     - 318
+
+The kinds, tags, pass markers and the replica word are timed to arrive with the read data.
+
+Rewind loop
+~~~~~~~~~~~
+
+From a hypothesis's final sum to the rewind address at the buffer takes at most 8 core cycles, port
+registers included. The loop crosses the lane boundary and has exactly one register per stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - stage
+     - where
+     - register
+   * - 1
+     - lane
+     - final non-coherent sum
+   * - 2
+     - lane
+     - margin (sum minus threshold times noise)
+   * - 3
+     - lane
+     - output port register
+   * - 4
+     - top
+     - input register beside the spine
+   * - 5
+     - top
+     - lane-pair sum (33 bits)
+   * - 6
+     - top
+     - subband peak and its offset
+   * - 7
+     - top
+     - rewind sample address, symbol start plus peak offset
+   * - 8
+     - top
+     - buffer address register
+
+Every subband loads its own rewind address, and the declaration follows once all armed subbands have
+finished.
+
+Lane boundary
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - lane pins
+     - budget at the pin, from the mean clock arrival
+     - basis
+   * - rd_*, rep_*
+     - input delay 605 ps
+     - SRAM, bank mux and 80 ps of wire with derate, unshared clock and skew (602 ps)
+   * - cfg_*, rst_n
+     - input delay 350 ps
+     - top register, 120 ps of wire, clock and skew
+   * - hyp_*, pwr_arm
+     - output delay 310 ps
+     - top input register, 120 ps of wire, setup, clock and skew
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2.5% per rail, 15.75 mV at 0.63 V. The drops of the two levels add along the path from
+the bumps through M9 to M6 of the top into a lane's M5 straps and down to its M1 rails. The lane
+grid is short (49 um wide with straps every 2.592 um), while the top carries all macro current and
+passes the lanes' current, so we give the lane 0.7% (4.41 mV) and the top 1.8% (11.34 mV).
+
+.. list-table:: Macro power used for IR drop
+   :header-rows: 1
+   :widths: 34 12 18 18
+
+   * - macro
+     - count
+     - mW each
+     - mW
+   * - fakeram7_256x256
+     - 12
+     - 4.0
+     - 48.0
+   * - fakeram_256x64
+     - 4
+     - 1.2
+     - 4.8
+   * - fakeregfile_64x64
+     - 2
+     - 0.8
+     - 1.6
+   * - total
+     - 18
+     -
+     - 54.4
+
+The macros draw 86 mA at 0.63 V, and a spine row concentrates 13.2 mW in 108 x 126 um. Cell power
+comes from the workload's activity once the netlists exist.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells may be at most 32% of the cells of each lane and of the top. Synthesis and repair use RVT
+and LVT cells. SLVT is kept for the clock mux cells, which need it for their 35 ps.
+
+Test
+----
+
+Every flop except the synchronizers and the clock-mux flops is a scan flop (SDFHx1, whose QN output
+makes the chains invert). Clock gates are ICGx1 behind a wrapper, with their test enable on scan_en.
+
+- Each lane has two chains (scan_in[1:0], scan_out[1:0]).
+- The top has eight chains. Chain i runs through a share of the top's flops, lane i's chain 0, lane
+  i's chain 1, and the rest of its share.
+- A lockup latch (DLLx1, transparent while its clock is low, clocked by the launching side) sits where
+  a chain leaves the top's tree for a lane's and where it comes back, two per lane and 16 in all.
+  Lane chain 0 joins chain 1 through top wiring only, since both are on the lane's tree.
+- In scan_shift every core mux passes clk_scan and the clk_fe and clk_dm domains take it through
+  their test muxes. The scan ports have 4 ns of input and output delay.
+
+A lane holds about 3,400 flops (1,700 per chain) and the top about 4,500 (560 per share), so a chain
+is about 4,000 flops long, 40 us of shift at 100 MHz. These counts are estimates until scan
+insertion. The synchronizer and clock-mux flops are not covered by scan.
+
+Verification plan
+-----------------
+
+The specification and the bit-accurate reference model (model/) come before the RTL. The
+self-checking testbench is written from the specification by an engineer other than the RTL's
+author. All runs below are planned and none has been run yet.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models run by ``make model``:
+
+- the clock switch and reset messages of the controller and nine muxes, from power-up in reset with
+  any select and any clocks stopped, checking that no mux is left without a clock, that clk_ack
+  never names a third clock during a switch, and that rst_n is released on one clock for all lanes,
+- the buffer controller's pointer pipeline cycle by cycle, with write, live, correlator and replay
+  reads, the rewind, the lap bit and the replica page swap, checking order, overrun and deadlock.
+
+Their results, what their writer had to decide and what they leave out are added here when they
+have run.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - workload
+     - all four subbands with bursts over at least six slots in func_a, beats against the model,
+       the figure bench_hypothesis_cycles (at most 2,300), and the activity for power
+   * - func_b
+     - the workload on clk_b
+   * - reset_core, reset_fe, reset_dm
+     - each reset alone in mid-traffic, a 3 ns pulse of each, and a transfer in the first cycle after
+       each reset ends
+   * - replica_window
+     - page writes inside the window during bursts (no miss) and outside it (dropped, flag set)
+   * - overrun
+     - rp_tready held low 12 us from the first beat (no overrun) and 20 us (overrun end beat)
+   * - fe_reset_replay
+     - a fe reset during a replay (abort end beat), then a stop packet in the first cycle after it
+   * - two_subbands
+     - two subbands in use with buffer write stalls, odd and even peak offsets, every beat's subband
+       and order
+   * - threshold_change
+     - a threshold packet during a hypothesis, which applies from the next one
+   * - burst_during_replay
+     - a second burst during a replay, which is not armed, and arming after the end beat
+   * - one_lane_arm
+     - a step seen by one lane only, which starts the hypothesis in both
+   * - clock_switch
+     - a to b and b to a under sustained traffic, with no sample lost or duplicated
+
+An assertion in the RTL checks the rewind loop (final sum to buffer address register in at most 8
+cycles) on every hypothesis in both functional modes.
+
+Own scripts
+~~~~~~~~~~~
+
+Scripts under scripts/ cover what the sign-off command does not measure. They are planned.
+
+- clock-switch netlist simulation: every mux a to b, b to a, into and out of shift, under traffic, no
+  mux output pulse shorter than 452 ps, no sample lost or duplicated,
+- scan shift simulation through every chain,
+- four-state reset simulation in which no control output is unknown after reset, from X with
+  clk_scan stopped,
+- flat timing across the hierarchy,
+- insertion delay and skew after clock tree synthesis in func_a and func_b at SS and FF,
+- Gray-bus delay and bit-to-bit skew,
+- Vt mix per partition,
+- floorplan rules: utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
