@@ -59,7 +59,7 @@ Decisions
 
 The models fixed these rules:
 
-- ``clk_ack`` is one-hot on the mux's enable flops and reads all zero while no input is enabled. The controller takes a switch as complete when every synchronized ``clk_ack`` equals the one-hot select.
+- ``clk_ack`` tells apart "no input enabled" from every input. The model keeps it one-hot on the mux's enable flops, all zero while no input is enabled. The RTL encodes the same four states in two bits (0 clk_a, 1 clk_b, 2 clk_scan, 3 none), so "none" never reads as clk_a. The controller takes a switch as complete when every synchronized ``clk_ack`` equals the select.
 - The ``clk_ack`` synchronizers in the top are non-scan flops reset asynchronously to ``clk_a`` by ``rst_core_n``.
 - The controller latches the new select when it raises hold and changes the mux select only after every ``clk_ack`` agrees. A ``clk_sel`` change during a switch is taken after that switch ends.
 - ``rst_n`` is released once every ``clk_ack`` agrees after a core reset, and stays released through later switches. The release may fall on the cycle in which a switch begins, since the lanes still capture it on the launching clock.
