@@ -1,0 +1,7 @@
+# SCAN PORTS
+# The lane's chains join the top's chains through lockup latches, so they share its 4 ns budget.
+set scan [at_mean_arrival clk_scan]
+set_input_delay {*}$scan -max 4000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$scan -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$scan -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
