@@ -1,0 +1,65 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+LEVELS := lane top
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Each stage
+# depends on a stamp holding the hashes of its inputs, and the stamp is rewritten only
+# when they differ.
+stamp = @mkdir -p $(@D); sha256sum $(sort $(1)) > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include tools/flow.mk
+include mk/bench.mk
+include mk/model.mk
+
+# SIGN-OFF
+# Each partial run gets its own folder, since a run empties its folder first.
+SIGNOFF ?= signoff
+
+.PHONY: lock function-lane function-top early-lane early-top mutants-lane mutants-top signoff
+lock:
+	$(SIGNOFF) lock
+
+function-lane function-top: function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*_function
+
+mutants-lane mutants-top: mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants --out build/signoff/$*_mutants
+
+early-lane: build/lane/3_place.def
+	$(SIGNOFF) run signoff/lane.toml --early build/lane/3_place.def --out build/signoff/lane_early
+
+early-top: build/top/3_place.def
+	$(SIGNOFF) run signoff/top.toml --early build/top/3_place.def --out build/signoff/top_early
+
+signoff:
+	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane
+	$(SIGNOFF) run signoff/top.toml --out build/signoff/top
+
+# OWN CHECKS SEEN TO FAIL
+# Each own check is run once on a damaged input and must fail there.
+.PHONY: own-checks-fail
+own-checks-fail: build/lane/3_place.def
+	@mkdir -p build/own_checks
+	awk '/^ *- rd_data\[0\] \+ NET/ { moving = 1 } \
+		moving && /\+ (FIXED|PLACED) \(/ { sub(/\( [0-9]+ /, "( 0 "); moving = 0 } { print }' \
+		build/lane/3_place.def > build/own_checks/lane_pin_west.def
+	@if python3 scripts/check_floorplan.py lane --def build/own_checks/lane_pin_west.def; then \
+		echo "the floorplan check passed a lane pin on the west edge"; exit 1; \
+	else echo "the floorplan check failed a lane pin on the west edge, as it must"; fi
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := lock function-top function-lane synth-lane synth-top eqcheck-lane \
+	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
+	own-checks-fail
+
+.PHONY: ci
+ci:
+	@scripts/run_steps.sh $(CI_STEPS)
