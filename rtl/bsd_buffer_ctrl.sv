@@ -51,8 +51,9 @@ module bsd_buffer_ctrl (
   input  logic         replay_start,
   input  logic         replay_stop,
   input  logic         replay_request,
-  output logic         replay_available,
+  output logic [1:0]   replay_words,         // unrequested words ready, saturating at 2
   output logic         replay_valid,
+  output logic [255:0] replay_data,
   output logic         replay_skip,
   output logic         replay_overrun,
 
@@ -166,8 +167,9 @@ module bsd_buffer_ctrl (
   // POINTERS
   logic [10:0] write_pointer;                  // {lap, word} of the next word to write
   logic [10:0] replay_pointer;                 // {lap, word} of the next word to replay
+  logic [10:0] request_pointer;                // {lap, word} of the next word to request
   logic        replay_active;
-  logic        replay_pending;
+  logic [1:0]  replay_pending;                 // requests not yet granted
   logic        replay_first;
   logic [9:0]  rewind_word;
   logic        rewind_half;
@@ -205,7 +207,7 @@ module bsd_buffer_ctrl (
   logic       setup_pass;
   logic [9:0] access_word;
 
-  assign replay_wanted = replay_active & ~replay_overrun & (replay_request | replay_pending) & (replay_pointer != write_pointer);
+  assign replay_wanted = replay_active & ~replay_overrun & (replay_request | (replay_pending != 2'd0)) & (replay_pointer != write_pointer);
   assign live_wanted = (live_count != 3'd0) & ~hold;
   assign needs_replica = (pass_count[3:0] == 4'd0) & (pass_count < REPLICA_WORDS_END);
   assign correlator_wanted = pass_active & ~(needs_replica & replica_busy);
@@ -348,22 +350,25 @@ module bsd_buffer_ctrl (
   end
 
   // REPLAY POINTER
+  // The overrun flag belongs to the open replay. It is cleared when that replay
+  // stops, so the next replay does not see it in its first cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_active <= 1'b0;
-      replay_pending <= 1'b0;
+      replay_pending <= 2'd0;
       replay_first <= 1'b0;
       replay_overrun <= 1'b0;
     end else if (replay_start) begin
       replay_active <= 1'b1;
-      replay_pending <= 1'b0;
+      replay_pending <= 2'd0;
       replay_first <= 1'b1;
       replay_overrun <= 1'b0;
     end else if (replay_stop) begin
       replay_active <= 1'b0;
-      replay_pending <= 1'b0;
+      replay_pending <= 2'd0;
+      replay_overrun <= 1'b0;
     end else begin
-      replay_pending <= (replay_pending | replay_request) & ~grant_replay;
+      replay_pending <= replay_pending + 2'(replay_request) - 2'(grant_replay);
       if (grant_replay) begin
         replay_first <= 1'b0;
       end
@@ -374,19 +379,43 @@ module bsd_buffer_ctrl (
   end
 
   // The lap bit puts the rewind word behind the write pointer by less than one lap.
+  logic [10:0] rewind_pointer;
+
+  assign rewind_pointer = {(rewind_word < write_pointer[9:0]) ? write_pointer[10] : ~write_pointer[10], rewind_word};
+
   always_ff @(posedge clk) begin
     if (replay_start) begin
-      replay_pointer <= {(rewind_word < write_pointer[9:0]) ? write_pointer[10] : ~write_pointer[10], rewind_word};
+      replay_pointer <= rewind_pointer;
     end else if (grant_replay) begin
       replay_pointer <= next_pointer(replay_pointer);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replay_available <= 1'b0;
+    if (replay_start) begin
+      request_pointer <= rewind_pointer;
+    end else if (replay_request) begin
+      request_pointer <= next_pointer(request_pointer);
+    end
+  end
+
+  // Words written and not yet requested. The engine sees this count three cycles after
+  // its request, so it is reported up to two.
+  logic [10:0] request_pointer_next;
+  logic [10:0] write_pointer_next;
+  logic        first_ready;
+  logic        second_ready;
+
+  assign request_pointer_next = replay_request ? next_pointer(request_pointer) : request_pointer;
+  assign write_pointer_next = grant_write ? next_pointer(write_pointer) : write_pointer;
+  assign first_ready = request_pointer_next != write_pointer_next;
+  assign second_ready = first_ready & (next_pointer(request_pointer_next) != write_pointer_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !replay_active || replay_start || replay_stop || replay_overrun) begin
+      replay_words <= 2'd0;
     end else begin
-      replay_available <= replay_active & ~replay_stop & ~replay_overrun & (replay_pointer != write_pointer);
+      replay_words <= second_ready ? 2'd2 : 2'(first_ready);
     end
   end
 
@@ -447,18 +476,20 @@ module bsd_buffer_ctrl (
 
   // DATA STAGE
   logic [2:0] data_bank;
+  logic       replay_landing;
+  logic       landing_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_bank <= 3'd0;
       rd_kind <= KIND_NONE;
       rep_valid <= 1'b0;
-      replay_valid <= 1'b0;
+      replay_landing <= 1'b0;
     end else begin
       data_bank <= command_enable & ~{3{command_write}};
       rd_kind <= command_kind;
       rep_valid <= replica_read;
-      replay_valid <= command_replay;
+      replay_landing <= command_replay & ~replay_stop;
     end
   end
 
@@ -468,11 +499,29 @@ module bsd_buffer_ctrl (
     rd_pass_last <= command_last;
     rd_pass_phase <= command_phase;
     rd_pass_index <= command_index;
-    replay_skip <= command_skip;
+    landing_skip <= command_skip;
   end
 
   // Read data goes from the bank to the lane input registers without a register here.
   assign rd_data = ({256{data_bank[0]}} & bank_a_rdata) | ({256{data_bank[1]}} & bank_b_rdata) | ({256{data_bank[2]}} & bank_c_rdata);
+
+  // REPLAY WORD REGISTER
+  // Replay words are registered beside the banks before the long run to the replay engine.
+  // The word stays until the next replay word of this subband lands.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else begin
+      replay_valid <= replay_landing & replay_active & ~replay_stop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_landing) begin
+      replay_data <= rd_data;
+      replay_skip <= landing_skip;
+    end
+  end
 
   // QUIET TRACKING
   // Quiet means no lane can still answer a read: no pass is running, its results have
@@ -510,6 +559,7 @@ module bsd_buffer_ctrl (
   // CHECKS
   live_queue_bound : assert property (@(posedge clk) disable iff (!rst_n) live_push |-> (live_count < 3'd4) || grant_live);
   samples_apart : assert property (@(posedge clk) disable iff (!rst_n) sample_valid |=> !sample_valid);
+  replay_requests_bounded : assert property (@(posedge clk) disable iff (!rst_n) replay_request |-> (replay_pending != 2'd3) && replay_active);
   replica_port_free : assert property (@(posedge clk) disable iff (!rst_n) (grant_correlator && needs_replica) |-> !replica_busy);
 `endif
 

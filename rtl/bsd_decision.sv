@@ -63,25 +63,59 @@ module bsd_decision (
     end
   end
 
-  // PAIR SUMS
-  logic [3:0]         sum_valid;
-  logic [3:0]         sum_last;
-  logic [5:0]         sum_offset [4];
-  logic signed [32:0] sum_value [4];
+  // ADDER INPUT REGISTERS
+  // The input registers sit beside the lanes of their row and these beside the adders,
+  // because the rows are too far apart for one cycle with the adder. The stage is paid
+  // for by loading the rewind address together with the peak.
+  logic [3:0]  adder_valid;
+  logic [3:0]  adder_last;
+  logic [5:0]  adder_offset [4];
+  logic [31:0] adder_west [4];
+  logic [31:0] adder_east [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !fe_rst_n) begin
-      sum_valid <= 4'd0;
+      adder_valid <= 4'd0;
     end else begin
-      sum_valid <= result_valid;
+      adder_valid <= result_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      sum_last[s] <= result_last[s];
-      sum_offset[s] <= result_offset[s];
-      sum_value[s] <= 33'(signed'(result_west[s])) + 33'(signed'(result_east[s]));
+      adder_last[s] <= result_last[s];
+      adder_offset[s] <= result_offset[s];
+      adder_west[s] <= result_west[s];
+      adder_east[s] <= result_east[s];
+    end
+  end
+
+  // PAIR SUMS
+  logic [3:0]         sum_valid;
+  logic [3:0]         sum_last;
+  logic [10:0]        sum_address [4];     // rewind address of this offset
+  logic signed [32:0] sum_value [4];
+  logic [11:0]        address_sum [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      address_sum[s] = {1'b0, hypothesis_start[11*s +: 11]} + {6'd0, adder_offset[s]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fe_rst_n) begin
+      sum_valid <= 4'd0;
+    end else begin
+      sum_valid <= adder_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      sum_last[s] <= adder_last[s];
+      sum_address[s] <= (address_sum[s] >= SAMPLE_COUNT) ? 11'(address_sum[s] - SAMPLE_COUNT) : address_sum[s][10:0];
+      sum_value[s] <= 33'(signed'(adder_west[s])) + 33'(signed'(adder_east[s]));
     end
   end
 
@@ -90,7 +124,6 @@ module bsd_decision (
   logic [3:0]         have_peak;
   logic [3:0]         peak_final;
   logic signed [32:0] peak_value [4];
-  logic [5:0]         peak_offset [4];
   logic [3:0]         waiting;
 
   always_comb begin
@@ -120,33 +153,20 @@ module bsd_decision (
     for (int s = 0; s < 4; s++) begin
       if (sum_valid[s] && waiting[s] && (!have_peak[s] || sum_value[s] > peak_value[s])) begin
         peak_value[s] <= sum_value[s];
-        peak_offset[s] <= sum_offset[s];
+        rewind_address[11*s +: 11] <= sum_address[s];
       end
     end
   end
 
   // REWIND ADDRESSES
-  logic [3:0]  in_use;
-  logic [11:0] rewind_sum [4];
+  // The peak register holds the rewind address, so it is loaded with the final peak.
+  logic [3:0] in_use;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      rewind_sum[s] = {1'b0, hypothesis_start[11*s +: 11]} + {6'd0, peak_offset[s]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !fe_rst_n) begin
-      rewind_load <= 4'd0;
-    end else begin
-      rewind_load <= peak_final;
-    end
-  end
+  assign rewind_load = peak_final;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (peak_final[s]) begin
-        rewind_address[11*s +: 11] <= (rewind_sum[s] >= SAMPLE_COUNT) ? 11'(rewind_sum[s] - SAMPLE_COUNT) : rewind_sum[s][10:0];
         in_use[s] <= peak_value[s] > 33'sd0;
       end
     end

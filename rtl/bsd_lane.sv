@@ -6,8 +6,10 @@ module bsd_lane (
   input  logic [1:0]   clk_sel,
   output logic [1:0]   clk_ack,
   input  logic         test_mode,
-  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,             // used by scan insertion
   input  logic [1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]   scan_out,
   input  logic         rst_core_n,
   input  logic         rst_n,

@@ -14,7 +14,7 @@ module bsd_replay_engine (
   output logic [3:0]    replay_start,
   output logic [3:0]    replay_stop,
   output logic [3:0]    replay_request,
-  input  logic [3:0]    replay_available,
+  input  logic [7:0]    replay_words,        // per subband: unrequested words ready, up to 2
   input  logic [3:0]    replay_valid,
   input  logic [3:0]    replay_skip,
   input  logic [3:0]    replay_overrun,
@@ -22,6 +22,7 @@ module bsd_replay_engine (
 
   output logic          wr_valid,
   input  logic          wr_ready,
+  input  logic [6:0]    wr_free,
   output logic [127:0]  wr_data,
   output logic [14:0]   wr_tag,
 
@@ -31,81 +32,159 @@ module bsd_replay_engine (
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_RUN = 2'd1;
   localparam logic [1:0] STATE_END = 2'd2;
+  localparam logic [2:0] ORDER_DEPTH = 3'd4;
 
   logic [1:0] state;
   logic [3:0] in_use;
   logic [3:0] start_symbol;
   logic       first_pending;
+  logic       running;
+
+  assign running = state == STATE_RUN;
 
   // END EVENTS
   logic end_abort;
   logic end_overrun;
   logic end_now;
 
-  assign end_abort = (state == STATE_RUN) & ~fe_rst_n;
-  assign end_overrun = (state == STATE_RUN) & (|(replay_overrun & in_use));
-  assign end_now = end_abort | end_overrun | ((state == STATE_RUN) & stop);
+  assign end_abort = running & ~fe_rst_n;
+  assign end_overrun = running & (|(replay_overrun & in_use));
+  assign end_now = end_abort | end_overrun | (running & stop);
 
   // WORD REQUESTS
-  // One word is in flight at a time, and only while both beat registers are free.
-  logic       waiting;
-  logic [1:0] current;
+  // One word is requested every other cycle at most, which is one beat a cycle. The
+  // words of a subband land in its buffer controller's register and stay there only
+  // until its next word lands, so words are taken in request order and the request
+  // rate is what guarantees that each is taken in time. A request is made only when
+  // the replay FIFO has room for every beat already requested, so no beat ever waits
+  // for the FIFO.
+  logic [1:0] current;                       // subband of the last request
   logic [1:0] next_subband;
   logic       next_found;
-  logic       beats_free;
+  logic [3:0] ready;
   logic       issue;
-  logic       spare_valid;
-  logic       beat_taken;
+  logic       issued_last;
+  logic       issued_before_last;
+  logic [6:0] committed;                     // beats requested and not yet written
+  logic       room;
+  logic [2:0] order_count;
+  logic       beat_written;
+  logic       take;
+  logic       take_skip;
 
-  assign beat_taken = wr_valid & wr_ready;
-  assign beats_free = ~spare_valid & (~wr_valid | beat_taken);
+  // The buffer controller sees a request two cycles after it is made and reports it
+  // one cycle later, so the request made two cycles ago is not yet in its count.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      ready[s] = in_use[s] & ((replay_words[2*s +: 2] == 2'd2) | ((replay_words[2*s +: 2] == 2'd1) & ~(issued_before_last & (current == 2'(s)))));
+    end
+  end
 
   always_comb begin
     next_subband = current;
     next_found = 1'b0;
     for (int step = 4; step >= 1; step--) begin
-      if (in_use[2'(current + 2'(step))] && replay_available[2'(current + 2'(step))]) begin
+      if (ready[2'(current + 2'(step))]) begin
         next_subband = 2'(current + 2'(step));
         next_found = 1'b1;
       end
     end
   end
 
-  assign issue = (state == STATE_RUN) & ~end_now & ~waiting & beats_free & next_found;
+  assign room = {1'b0, wr_free} >= ({1'b0, committed} + 8'd2);
+  assign issue = running & ~end_now & ~issued_last & room & (order_count != ORDER_DEPTH) & next_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !dm_rst_n) begin
       replay_request <= 4'd0;
       current <= 2'd0;
+      issued_last <= 1'b0;
+      issued_before_last <= 1'b0;
     end else begin
       replay_request <= {4{issue}} & (4'b0001 << next_subband);
       if (issue) begin
         current <= next_subband;
       end
+      issued_last <= issue;
+      issued_before_last <= issued_last;
+    end
+  end
+
+  assign beat_written = wr_valid & wr_ready & ~wr_tag[14];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !dm_rst_n || !running || end_now) begin
+      committed <= 7'd0;
+    end else begin
+      committed <= committed + (issue ? 7'd2 : 7'd0) - 7'(take_skip) - 7'(beat_written);
+    end
+  end
+
+  // REQUEST ORDER
+  logic [1:0] order [4];
+  logic [1:0] order_head;
+  logic [1:0] order_tail;
+  logic [1:0] head_subband;
+
+  assign head_subband = order[order_head];
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      order[order_tail] <= next_subband;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !dm_rst_n) begin
-      waiting <= 1'b0;
-    end else if (issue) begin
-      waiting <= 1'b1;
-    end else if (state != STATE_RUN || end_now || replay_valid[current]) begin
-      waiting <= 1'b0;
+    if (!rst_n || !dm_rst_n || !running || end_now) begin
+      order_head <= 2'd0;
+      order_tail <= 2'd0;
+      order_count <= 3'd0;
+    end else begin
+      if (issue) begin
+        order_tail <= order_tail + 2'd1;
+      end
+      if (take) begin
+        order_head <= order_head + 2'd1;
+      end
+      order_count <= order_count + 3'(issue) - 3'(take);
+    end
+  end
+
+  // LANDED WORDS
+  logic [3:0] landed;
+  logic       head_landed;
+
+  assign head_landed = landed[head_subband] | replay_valid[head_subband];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n || !dm_rst_n || !running || end_now) begin
+        landed[s] <= 1'b0;
+      end else if (take && head_subband == 2'(s)) begin
+        landed[s] <= 1'b0;
+      end else if (replay_valid[s]) begin
+        landed[s] <= 1'b1;
+      end
     end
   end
 
   // BEAT REGISTERS
+  // wr_data holds the beat offered to the FIFO and spare the second beat of its word.
   logic [255:0] arrival;
-  logic         arrival_taken;
+  logic         arrival_skip;
   logic [1:0]   beat_subband;
   logic [127:0] spare_data;
+  logic         spare_valid;
   logic         beat_last;
   logic         beat_overrun;
   logic         beat_abort;
+  logic         beat_free;
 
-  assign arrival = replay_data[256*current +: 256];
-  assign arrival_taken = (state == STATE_RUN) & ~end_now & waiting & replay_valid[current];
+  assign arrival = replay_data[256*head_subband +: 256];
+  assign arrival_skip = replay_skip[head_subband];
+  assign beat_free = ~spare_valid & (~wr_valid | (wr_valid & wr_ready));
+  assign take = running & ~end_now & (order_count != 3'd0) & head_landed & beat_free;
+  assign take_skip = take & arrival_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !dm_rst_n) begin
@@ -114,10 +193,10 @@ module bsd_replay_engine (
     end else if (end_now) begin
       wr_valid <= 1'b1;
       spare_valid <= 1'b0;
-    end else if (arrival_taken) begin
+    end else if (take) begin
       wr_valid <= 1'b1;
-      spare_valid <= ~replay_skip[current];
-    end else if (beat_taken) begin
+      spare_valid <= ~arrival_skip;
+    end else if (wr_valid && wr_ready) begin
       wr_valid <= spare_valid;
       spare_valid <= 1'b0;
     end
@@ -131,14 +210,14 @@ module bsd_replay_engine (
       beat_last <= 1'b1;
       beat_overrun <= end_overrun & ~end_abort;
       beat_abort <= end_abort;
-    end else if (arrival_taken) begin
-      wr_data <= replay_skip[current] ? {arrival[255:192], arrival[127:64]} : {arrival[191:128], arrival[63:0]};
+    end else if (take) begin
+      wr_data <= arrival_skip ? {arrival[255:192], arrival[127:64]} : {arrival[191:128], arrival[63:0]};
       spare_data <= {arrival[255:192], arrival[127:64]};
-      beat_subband <= current;
+      beat_subband <= head_subband;
       beat_last <= 1'b0;
       beat_overrun <= 1'b0;
       beat_abort <= 1'b0;
-    end else if (beat_taken && spare_valid) begin
+    end else if (wr_valid && wr_ready && spare_valid) begin
       wr_data <= spare_data;
     end
   end
@@ -153,7 +232,7 @@ module bsd_replay_engine (
       state <= STATE_RUN;
     end else if (end_now) begin
       state <= STATE_END;
-    end else if (state == STATE_END && beat_taken) begin
+    end else if (state == STATE_END && wr_valid && wr_ready) begin
       state <= STATE_IDLE;
     end
   end
@@ -170,7 +249,7 @@ module bsd_replay_engine (
       first_pending <= 1'b0;
     end else if (state == STATE_IDLE && declare) begin
       first_pending <= 1'b1;
-    end else if (beat_taken) begin
+    end else if (wr_valid && wr_ready) begin
       first_pending <= 1'b0;
     end
   end
@@ -188,8 +267,16 @@ module bsd_replay_engine (
     end else begin
       replay_start <= {4{state == STATE_IDLE && declare && dm_rst_n}} & declare_in_use;
       replay_stop <= {4{end_now | closing_dm}} & in_use;
-      closed <= closing_dm | (declare & ~dm_rst_n) | (state == STATE_END && beat_taken && dm_rst_n);
+      closed <= closing_dm | (declare & ~dm_rst_n) | (state == STATE_END && wr_valid && wr_ready && dm_rst_n);
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  for (genvar s = 0; s < 4; s++) begin : gen_checks
+    word_taken_in_time : assert property (@(posedge clk) disable iff (!rst_n || !dm_rst_n || !running) replay_valid[s] |-> !landed[s] || (take && head_subband == 2'(s)));
+  end
+  beats_never_wait : assert property (@(posedge clk) disable iff (!rst_n || !dm_rst_n) (wr_valid && !wr_tag[14]) |-> wr_ready);
+`endif
 
 endmodule

@@ -4,6 +4,7 @@ module bsd_replay_fifo (
   input  logic         core_rst_n,
   input  logic         wr_valid,
   output logic         wr_ready,
+  output logic [6:0]   wr_free,
   input  logic [127:0] wr_data,
   input  logic [14:0]  wr_tag,
   input  logic         clk_dm,
@@ -36,6 +37,7 @@ module bsd_replay_fifo (
   logic [POINTER_WIDTH-1:0] read_gray_synced;
   logic full;
   logic write_accept;
+  logic [POINTER_WIDTH-1:0] read_binary_synced;
 
   logic read_reset;
   logic [POINTER_WIDTH-1:0] read_binary;
@@ -77,15 +79,24 @@ module bsd_replay_fifo (
   assign write_binary_next = write_binary + POINTER_WIDTH'(write_accept);
   assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
 
+  always_comb begin
+    for (int i = 0; i < POINTER_WIDTH; i++) begin
+      read_binary_synced[i] = ^(read_gray_synced >> i);
+    end
+  end
+
+  // Free entries as the writer sees them, for a writer that commits beats ahead
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
       full <= 1'b0;
+      wr_free <= 7'd0;
     end else begin
       write_binary <= write_binary_next;
       write_gray <= write_gray_next;
       full <= (write_gray_next == {~read_gray_synced[POINTER_WIDTH-1:POINTER_WIDTH-2], read_gray_synced[POINTER_WIDTH-3:0]});
+      wr_free <= 7'(DEPTH) - (write_binary_next - read_binary_synced);
     end
   end
 

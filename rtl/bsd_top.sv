@@ -76,6 +76,7 @@ module bsd_top (
   logic dm_reset_n;                             // dm domain, own
   logic core_reset_dm_n;                        // core reset seen in the dm domain
   logic lane_reset_n;
+  logic [3:0] row_lane_reset_n;                 // copies beside the lanes of each row
 
   bsd_reset_sync u_core_reset (
     .clk         (clk_core),
@@ -145,6 +146,16 @@ module bsd_top (
     end
   end
 
+  // A copy per row keeps the reset near its two lanes. It asserts with lane_reset_n and
+  // releases one cycle after it, the same cycle in every row.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      row_lane_reset_n <= 4'd0;
+    end else begin
+      row_lane_reset_n <= {4{lane_reset_n}};
+    end
+  end
+
   // INGRESS
   logic         ingress_valid;
   logic         ingress_ready;
@@ -171,6 +182,29 @@ module bsd_top (
 
   // CONFIGURATION AND SLOT TIMING
   logic [3:0]   live_room;
+  logic         stop;
+  logic [3:0]   replica_error;
+  logic         config_error;
+  logic [3:0]   config_sample_valid;
+  logic [127:0] config_sample_data;
+  logic         config_sample_timing_valid;
+  logic         config_sample_block_start;
+  logic         config_sample_symbol_start;
+  logic         config_sample_allowed;
+  logic [3:0]   config_sample_symbol;
+  logic [3:0]   config_replica_valid;
+  logic [63:0]  config_replica_data;
+  logic [4:0]   config_replica_word;
+  logic [3:0]   config_replica_symbol;
+  logic         config_replica_parity;
+  logic [3:0]   config_slot_valid;
+  logic [3:0]   config_slot_parity;
+  logic [15:0]  config_slot_symbol;
+  logic [11:0]  config_slot_block;
+  logic [15:0]  config_threshold;
+  logic [7:0]   config_step_ratio;
+
+  // Copies one register stage nearer the rows
   logic [3:0]   sample_valid;
   logic [127:0] sample_data;
   logic         sample_timing_valid;
@@ -187,11 +221,8 @@ module bsd_top (
   logic [3:0]   slot_parity;
   logic [15:0]  slot_symbol;
   logic [11:0]  slot_block;
-  logic [15:0]  threshold;
-  logic [7:0]   step_ratio;
-  logic         stop;
-  logic [3:0]   replica_error;
-  logic         config_error;
+  logic [15:0]  row_threshold [4];            // one copy per subband row
+  logic [7:0]   row_step_ratio [4];
 
   bsd_config u_config (
     .clk                 (clk_core),
@@ -204,28 +235,68 @@ module bsd_top (
     .fifo_data           (ingress_data),
     .fifo_subband        (ingress_subband),
     .fifo_config         (ingress_config),
-    .sample_valid        (sample_valid),
-    .sample_data         (sample_data),
-    .sample_timing_valid (sample_timing_valid),
-    .sample_block_start  (sample_block_start),
-    .sample_symbol_start (sample_symbol_start),
-    .sample_allowed      (sample_allowed),
-    .sample_symbol       (sample_symbol),
-    .replica_valid       (replica_valid),
-    .replica_data        (replica_data),
-    .replica_word        (replica_word),
-    .replica_symbol      (replica_symbol),
-    .replica_parity      (replica_parity),
-    .slot_valid          (slot_valid),
-    .slot_parity         (slot_parity),
-    .slot_symbol         (slot_symbol),
-    .slot_block          (slot_block),
-    .threshold           (threshold),
-    .step_ratio          (step_ratio),
+    .sample_valid        (config_sample_valid),
+    .sample_data         (config_sample_data),
+    .sample_timing_valid (config_sample_timing_valid),
+    .sample_block_start  (config_sample_block_start),
+    .sample_symbol_start (config_sample_symbol_start),
+    .sample_allowed      (config_sample_allowed),
+    .sample_symbol       (config_sample_symbol),
+    .replica_valid       (config_replica_valid),
+    .replica_data        (config_replica_data),
+    .replica_word        (config_replica_word),
+    .replica_symbol      (config_replica_symbol),
+    .replica_parity      (config_replica_parity),
+    .slot_valid          (config_slot_valid),
+    .slot_parity         (config_slot_parity),
+    .slot_symbol         (config_slot_symbol),
+    .slot_block          (config_slot_block),
+    .threshold           (config_threshold),
+    .step_ratio          (config_step_ratio),
     .stop                (stop),
     .replica_error       (replica_error),
     .config_error        (config_error)
   );
+
+  // SOUTH BAND TO SPINE ROWS
+  // The configuration root sits in the south band, so its buses to the four rows get
+  // one register stage on the way, and the lanes get a threshold copy in their row.
+  // Slot timing is delayed with the replica bus, so a page write is still checked
+  // against the timing of the sample beat before it.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || !fe_reset_core_n) begin
+      sample_valid <= 4'd0;
+      replica_valid <= 4'd0;
+      slot_valid <= 4'd0;
+    end else begin
+      sample_valid <= config_sample_valid;
+      replica_valid <= config_replica_valid;
+      slot_valid <= config_slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sample_data <= config_sample_data;
+    sample_timing_valid <= config_sample_timing_valid;
+    sample_block_start <= config_sample_block_start;
+    sample_symbol_start <= config_sample_symbol_start;
+    sample_allowed <= config_sample_allowed;
+    sample_symbol <= config_sample_symbol;
+    replica_data <= config_replica_data;
+    replica_word <= config_replica_word;
+    replica_symbol <= config_replica_symbol;
+    replica_parity <= config_replica_parity;
+    slot_parity <= config_slot_parity;
+    slot_symbol <= config_slot_symbol;
+    slot_block <= config_slot_block;
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < 4; s++) begin
+      row_threshold[s] <= config_threshold;
+      row_step_ratio[s] <= config_step_ratio;
+    end
+  end
 
   // SUBBAND SIGNALS
   logic [3:0]    symbol_valid;
@@ -263,7 +334,10 @@ module bsd_top (
   logic [3:0]    replay_start;
   logic [3:0]    replay_stop;
   logic [3:0]    replay_request;
-  logic [3:0]    replay_available;
+  logic [3:0]    engine_replay_start;
+  logic [3:0]    engine_replay_stop;
+  logic [3:0]    engine_replay_request;
+  logic [7:0]    replay_words;
   logic [3:0]    replay_valid;
   logic [3:0]    replay_skip;
   logic [3:0]    replay_overrun;
@@ -315,8 +389,9 @@ module bsd_top (
     .replay_start        (replay_start[0]),
     .replay_stop         (replay_stop[0]),
     .replay_request      (replay_request[0]),
-    .replay_available    (replay_available[0]),
+    .replay_words        (replay_words[1:0]),
     .replay_valid        (replay_valid[0]),
+    .replay_data         (replay_data[255:0]),
     .replay_skip         (replay_skip[0]),
     .replay_overrun      (replay_overrun[0]),
     .quiet               (quiet[0])
@@ -371,8 +446,6 @@ module bsd_top (
     .error          (replica_error[0])
   );
 
-  assign replay_data[255:0] = rd_data[0];
-
   // SUBBAND 1
   bsd_buffer_ctrl u_buf1 (
     .clk                 (clk_core),
@@ -419,8 +492,9 @@ module bsd_top (
     .replay_start        (replay_start[1]),
     .replay_stop         (replay_stop[1]),
     .replay_request      (replay_request[1]),
-    .replay_available    (replay_available[1]),
+    .replay_words        (replay_words[3:2]),
     .replay_valid        (replay_valid[1]),
+    .replay_data         (replay_data[511:256]),
     .replay_skip         (replay_skip[1]),
     .replay_overrun      (replay_overrun[1]),
     .quiet               (quiet[1])
@@ -475,8 +549,6 @@ module bsd_top (
     .error          (replica_error[1])
   );
 
-  assign replay_data[511:256] = rd_data[1];
-
   // SUBBAND 2
   bsd_buffer_ctrl u_buf2 (
     .clk                 (clk_core),
@@ -523,8 +595,9 @@ module bsd_top (
     .replay_start        (replay_start[2]),
     .replay_stop         (replay_stop[2]),
     .replay_request      (replay_request[2]),
-    .replay_available    (replay_available[2]),
+    .replay_words        (replay_words[5:4]),
     .replay_valid        (replay_valid[2]),
+    .replay_data         (replay_data[767:512]),
     .replay_skip         (replay_skip[2]),
     .replay_overrun      (replay_overrun[2]),
     .quiet               (quiet[2])
@@ -579,8 +652,6 @@ module bsd_top (
     .error          (replica_error[2])
   );
 
-  assign replay_data[767:512] = rd_data[2];
-
   // SUBBAND 3
   bsd_buffer_ctrl u_buf3 (
     .clk                 (clk_core),
@@ -627,8 +698,9 @@ module bsd_top (
     .replay_start        (replay_start[3]),
     .replay_stop         (replay_stop[3]),
     .replay_request      (replay_request[3]),
-    .replay_available    (replay_available[3]),
+    .replay_words        (replay_words[7:6]),
     .replay_valid        (replay_valid[3]),
+    .replay_data         (replay_data[1023:768]),
     .replay_skip         (replay_skip[3]),
     .replay_overrun      (replay_overrun[3]),
     .quiet               (quiet[3])
@@ -683,8 +755,6 @@ module bsd_top (
     .error          (replica_error[3])
   );
 
-  assign replay_data[1023:768] = rd_data[3];
-
   // LANES
   logic [7:0]   lane_arm;
   logic [31:0]  lane_hyp_margin [8];
@@ -709,7 +779,7 @@ module bsd_top (
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out[1:0]),
     .rst_core_n     (rst_core_n),
-    .rst_n          (lane_reset_n),
+    .rst_n          (row_lane_reset_n[0]),
     .rd_data        (rd_data[0][127:0]),
     .rd_kind        (rd_kind[0]),
     .rd_tag_valid   (rd_tag_valid[0]),
@@ -723,8 +793,8 @@ module bsd_top (
     .rd_pass_index  (rd_pass_index[0]),
     .rep_data       (rep_data[0]),
     .rep_valid      (rep_valid[0]),
-    .cfg_threshold  (threshold),
-    .cfg_step_ratio (step_ratio),
+    .cfg_threshold  (row_threshold[0]),
+    .cfg_step_ratio (row_step_ratio[0]),
     .pwr_arm        (lane_arm[0]),
     .hyp_valid      (lane_hyp_valid[0]),
     .hyp_margin     (lane_hyp_margin[0]),
@@ -743,7 +813,7 @@ module bsd_top (
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out[3:2]),
     .rst_core_n     (rst_core_n),
-    .rst_n          (lane_reset_n),
+    .rst_n          (row_lane_reset_n[0]),
     .rd_data        (rd_data[0][255:128]),
     .rd_kind        (rd_kind[0]),
     .rd_tag_valid   (rd_tag_valid[0]),
@@ -757,8 +827,8 @@ module bsd_top (
     .rd_pass_index  (rd_pass_index[0]),
     .rep_data       (rep_data[0]),
     .rep_valid      (rep_valid[0]),
-    .cfg_threshold  (threshold),
-    .cfg_step_ratio (step_ratio),
+    .cfg_threshold  (row_threshold[0]),
+    .cfg_step_ratio (row_step_ratio[0]),
     .pwr_arm        (lane_arm[1]),
     .hyp_valid      (lane_hyp_valid[1]),
     .hyp_margin     (lane_hyp_margin[1]),
@@ -777,7 +847,7 @@ module bsd_top (
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out[5:4]),
     .rst_core_n     (rst_core_n),
-    .rst_n          (lane_reset_n),
+    .rst_n          (row_lane_reset_n[1]),
     .rd_data        (rd_data[1][127:0]),
     .rd_kind        (rd_kind[1]),
     .rd_tag_valid   (rd_tag_valid[1]),
@@ -791,8 +861,8 @@ module bsd_top (
     .rd_pass_index  (rd_pass_index[1]),
     .rep_data       (rep_data[1]),
     .rep_valid      (rep_valid[1]),
-    .cfg_threshold  (threshold),
-    .cfg_step_ratio (step_ratio),
+    .cfg_threshold  (row_threshold[1]),
+    .cfg_step_ratio (row_step_ratio[1]),
     .pwr_arm        (lane_arm[2]),
     .hyp_valid      (lane_hyp_valid[2]),
     .hyp_margin     (lane_hyp_margin[2]),
@@ -811,7 +881,7 @@ module bsd_top (
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out[7:6]),
     .rst_core_n     (rst_core_n),
-    .rst_n          (lane_reset_n),
+    .rst_n          (row_lane_reset_n[1]),
     .rd_data        (rd_data[1][255:128]),
     .rd_kind        (rd_kind[1]),
     .rd_tag_valid   (rd_tag_valid[1]),
@@ -825,8 +895,8 @@ module bsd_top (
     .rd_pass_index  (rd_pass_index[1]),
     .rep_data       (rep_data[1]),
     .rep_valid      (rep_valid[1]),
-    .cfg_threshold  (threshold),
-    .cfg_step_ratio (step_ratio),
+    .cfg_threshold  (row_threshold[1]),
+    .cfg_step_ratio (row_step_ratio[1]),
     .pwr_arm        (lane_arm[3]),
     .hyp_valid      (lane_hyp_valid[3]),
     .hyp_margin     (lane_hyp_margin[3]),
@@ -845,7 +915,7 @@ module bsd_top (
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out[9:8]),
     .rst_core_n     (rst_core_n),
-    .rst_n          (lane_reset_n),
+    .rst_n          (row_lane_reset_n[2]),
     .rd_data        (rd_data[2][127:0]),
     .rd_kind        (rd_kind[2]),
     .rd_tag_valid   (rd_tag_valid[2]),
@@ -859,8 +929,8 @@ module bsd_top (
     .rd_pass_index  (rd_pass_index[2]),
     .rep_data       (rep_data[2]),
     .rep_valid      (rep_valid[2]),
-    .cfg_threshold  (threshold),
-    .cfg_step_ratio (step_ratio),
+    .cfg_threshold  (row_threshold[2]),
+    .cfg_step_ratio (row_step_ratio[2]),
     .pwr_arm        (lane_arm[4]),
     .hyp_valid      (lane_hyp_valid[4]),
     .hyp_margin     (lane_hyp_margin[4]),
@@ -879,7 +949,7 @@ module bsd_top (
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out[11:10]),
     .rst_core_n     (rst_core_n),
-    .rst_n          (lane_reset_n),
+    .rst_n          (row_lane_reset_n[2]),
     .rd_data        (rd_data[2][255:128]),
     .rd_kind        (rd_kind[2]),
     .rd_tag_valid   (rd_tag_valid[2]),
@@ -893,8 +963,8 @@ module bsd_top (
     .rd_pass_index  (rd_pass_index[2]),
     .rep_data       (rep_data[2]),
     .rep_valid      (rep_valid[2]),
-    .cfg_threshold  (threshold),
-    .cfg_step_ratio (step_ratio),
+    .cfg_threshold  (row_threshold[2]),
+    .cfg_step_ratio (row_step_ratio[2]),
     .pwr_arm        (lane_arm[5]),
     .hyp_valid      (lane_hyp_valid[5]),
     .hyp_margin     (lane_hyp_margin[5]),
@@ -913,7 +983,7 @@ module bsd_top (
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out[13:12]),
     .rst_core_n     (rst_core_n),
-    .rst_n          (lane_reset_n),
+    .rst_n          (row_lane_reset_n[3]),
     .rd_data        (rd_data[3][127:0]),
     .rd_kind        (rd_kind[3]),
     .rd_tag_valid   (rd_tag_valid[3]),
@@ -927,8 +997,8 @@ module bsd_top (
     .rd_pass_index  (rd_pass_index[3]),
     .rep_data       (rep_data[3]),
     .rep_valid      (rep_valid[3]),
-    .cfg_threshold  (threshold),
-    .cfg_step_ratio (step_ratio),
+    .cfg_threshold  (row_threshold[3]),
+    .cfg_step_ratio (row_step_ratio[3]),
     .pwr_arm        (lane_arm[6]),
     .hyp_valid      (lane_hyp_valid[6]),
     .hyp_margin     (lane_hyp_margin[6]),
@@ -947,7 +1017,7 @@ module bsd_top (
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out[15:14]),
     .rst_core_n     (rst_core_n),
-    .rst_n          (lane_reset_n),
+    .rst_n          (row_lane_reset_n[3]),
     .rd_data        (rd_data[3][255:128]),
     .rd_kind        (rd_kind[3]),
     .rd_tag_valid   (rd_tag_valid[3]),
@@ -961,8 +1031,8 @@ module bsd_top (
     .rd_pass_index  (rd_pass_index[3]),
     .rep_data       (rep_data[3]),
     .rep_valid      (rep_valid[3]),
-    .cfg_threshold  (threshold),
-    .cfg_step_ratio (step_ratio),
+    .cfg_threshold  (row_threshold[3]),
+    .cfg_step_ratio (row_step_ratio[3]),
     .pwr_arm        (lane_arm[7]),
     .hyp_valid      (lane_hyp_valid[7]),
     .hyp_margin     (lane_hyp_margin[7]),
@@ -1005,6 +1075,7 @@ module bsd_top (
   // REPLAY
   logic         replay_wr_valid;
   logic         replay_wr_ready;
+  logic [6:0]   replay_wr_free;
   logic [127:0] replay_wr_data;
   logic [14:0]  replay_wr_tag;
 
@@ -1018,26 +1089,41 @@ module bsd_top (
     .declare_in_use   (declare_in_use),
     .stop             (stop),
     .config_error     (config_error),
-    .replay_start     (replay_start),
-    .replay_stop      (replay_stop),
-    .replay_request   (replay_request),
-    .replay_available (replay_available),
+    .replay_start     (engine_replay_start),
+    .replay_stop      (engine_replay_stop),
+    .replay_request   (engine_replay_request),
+    .replay_words     (replay_words),
     .replay_valid     (replay_valid),
     .replay_skip      (replay_skip),
     .replay_overrun   (replay_overrun),
     .replay_data      (replay_data),
     .wr_valid         (replay_wr_valid),
     .wr_ready         (replay_wr_ready),
+    .wr_free          (replay_wr_free),
     .wr_data          (replay_wr_data),
     .wr_tag           (replay_wr_tag),
     .closed           (replay_closed)
   );
+
+  // Replay commands run from the south band to the rows through one register stage.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      replay_start <= 4'd0;
+      replay_stop <= 4'd0;
+      replay_request <= 4'd0;
+    end else begin
+      replay_start <= engine_replay_start;
+      replay_stop <= engine_replay_stop;
+      replay_request <= engine_replay_request;
+    end
+  end
 
   bsd_replay_fifo u_replay_fifo (
     .clk_core   (clk_core),
     .core_rst_n (core_reset_n & dm_reset_core_n),
     .wr_valid   (replay_wr_valid),
     .wr_ready   (replay_wr_ready),
+    .wr_free    (replay_wr_free),
     .wr_data    (replay_wr_data),
     .wr_tag     (replay_wr_tag),
     .clk_dm     (clk_dm_test),
@@ -1056,14 +1142,15 @@ module bsd_top (
 
 `ifndef SYNTHESIS
   // CHECKS
-  // The rewind loop has a fixed length: lane port register, top input register, pair sum,
-  // peak, rewind address, then the buffer controller's rewind register.
+  // The rewind loop has a fixed length: lane port register, top input register, adder
+  // input register, pair sum, peak with its rewind address, then the buffer controller's
+  // rewind register.
   localparam int REWIND_DELAY = 4;
 
   for (genvar s = 0; s < 4; s++) begin : gen_checks
     rewind_in_time : assert property (@(posedge clk_core) disable iff (!core_reset_n) ($past(lane_hyp_valid[2*s] && lane_hyp_last[2*s] && hypothesis_busy[s], REWIND_DELAY) && $stable(fe_reset_core_n) && $past($stable(fe_reset_core_n), 1) && $past($stable(fe_reset_core_n), 2) && $past(fe_reset_core_n, 3)) |-> rewind_load[s]);
     rewind_from_last : assert property (@(posedge clk_core) disable iff (!core_reset_n) rewind_load[s] |-> $past(lane_hyp_valid[2*s] && lane_hyp_last[2*s], REWIND_DELAY));
-    lanes_aligned : assert property (@(posedge clk_core) disable iff (!lane_reset_n) (lane_hyp_valid[2*s] == lane_hyp_valid[2*s+1]) && (!lane_hyp_valid[2*s] || (lane_hyp_last[2*s] == lane_hyp_last[2*s+1] && lane_hyp_offset[2*s] == lane_hyp_offset[2*s+1])));
+    lanes_aligned : assert property (@(posedge clk_core) disable iff (!row_lane_reset_n[s]) (lane_hyp_valid[2*s] == lane_hyp_valid[2*s+1]) && (!lane_hyp_valid[2*s] || (lane_hyp_last[2*s] == lane_hyp_last[2*s+1] && lane_hyp_offset[2*s] == lane_hyp_offset[2*s+1])));
   end
 `endif
 
