@@ -6,18 +6,22 @@ requirements and the plan. They worked concrete cases through it and reported th
 show. R1 to R15 are their findings. The fixed plan then went through the same kind of review, which
 found S1 to S6. Every fix below is in the specification and the interface specification.
 
-None of the covering runs has been run yet. Every entry in the last column is planned. Bench runs are
-named by their testbench run name, and physical checks by the project's own script.
+Bench runs are named by their testbench run name, and physical checks by the project's own script.
+The last column says whether the covering test exists and whether it has run, on the RTL of commit
+09611c5. The bench does not pass yet. Every one of its twelve runs exists and runs, and every one
+fails at present, which is put down to a race in the testbench's driving of the ingress port. So no
+bench entry below is shown to hold. Only the two protocol models have run to a pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 32 24
+   :widths: 5 26 7 27 17 18
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - R1
      - A replica page had no slot tag. The next slot's page for symbol 2, written after symbol 0 of
        the current slot, was mapped at once, so a burst at symbol 2 of the current slot was
@@ -28,7 +32,9 @@ named by their testbench run name, and physical checks by the project's own scri
        waits as PENDING until the current slot's hypothesis for its symbol has ended or can no longer
        start. One page ahead at most. A page with no free page or outside the window is dropped and
        sets a sticky error flag in rp_tuser.
-     - replica_window (planned), buffer pointer-pipeline model (planned)
+     - replica_window, buffer pointer-pipeline model
+     - replica_window exists, fails. Model passed. Its rule that an arm checks the page parity
+       is not built (see Open findings)
    * - R2
      - The power-step detector had no slot timing. Blocks of 137 or 139 samples start mid-word half
        the time, and a lane counting 1,096 samples a symbol drifted 16 samples a slot, 80 after five
@@ -36,7 +42,8 @@ named by their testbench run name, and physical checks by the project's own scri
      - serious
      - The top's slot timer tags every live word with block start and its position, symbol start and
        allowed start symbol, on lane pins of the buffer-read group.
-     - workload over six slots with symbol 0 bursts late in the run, against the model (planned)
+     - func_b, six slots with a symbol 0 burst late in the run, against the model
+     - func_b exists, fails
    * - R3
      - The rewind waited for every armed subband. Subband 3's beats come about 27 cycles after subband
        0's, so subband 0's rewind reached its buffer about 35 cycles after its own final sum, against
@@ -44,7 +51,8 @@ named by their testbench run name, and physical checks by the project's own scri
      - serious
      - Each subband loads its own rewind address within 8 cycles of its own final sum. The
        declaration follows when all have finished.
-     - RTL assertion on every hypothesis in workload and func_b (planned)
+     - RTL assertion on every hypothesis in workload and func_b
+     - assertion exists in bsd_top and runs in every bench run
    * - R4
      - Replay had no overrun rule. With rp_tready held low long after a declaration, the writer
        overwrote unread words and the 768-word pointers let the replay go on one lap (1,536 samples)
@@ -53,8 +61,10 @@ named by their testbench run name, and physical checks by the project's own scri
      - Lap bit on the write and replay pointers. The replay ends with an overrun end beat before the
        next unread word is overwritten. The demodulator's acceptance is stated in the interface
        specification (12 us without overrun from the first beat, overrun certain after 17 us).
-     - overrun with rp_tready low 12 us and 20 us from the first beat (planned), buffer
-       pointer-pipeline model (planned)
+     - overrun with rp_tready low 12 us and 20 us from the first beat, buffer
+       pointer-pipeline model
+     - overrun exists, fails (passed once earlier). Model passed. The rewind lap is not
+       tracked from the load (see Open findings)
    * - R5
      - Resets did not reach the far side of a FIFO at once. On rst_core_n, in_ready stayed high for 1
        to 3 clk_fe cycles and rp_tvalid for 1 to 3 clk_dm cycles while the core was in reset. A 3 ns
@@ -65,7 +75,8 @@ named by their testbench run name, and physical checks by the project's own scri
        each reset that affects it. Each FIFO side is reset by both sides' resets, and in_ready is
        gated by them.
      - reset_core, reset_fe, reset_dm, each in mid-traffic, with 3 ns pulses and a transfer in the
-       first cycle after (planned)
+       first cycle after
+     - all three exist, fail
    * - R6
      - The clock-select register was reset only by the clock it selected. Powered up naming clk_scan
        with clk_scan stopped, all nine muxes stayed dead. A lane's rst_n could also be released on
@@ -74,8 +85,9 @@ named by their testbench run name, and physical checks by the project's own scri
      - Select and mux enable flops are non-scan with an asynchronous reset to clk_a. clk_scan is
        selectable only with test_mode 1. Lanes get rst_core_n for their mux flops, and rst_n waits
        until all nine clk_ack values agree.
-     - four-state reset script from X with clk_scan stopped (planned), clock-switch netlist
-       simulation with a core reset during a switch (planned), clock-switch model (planned)
+     - four-state reset script from X with clk_scan stopped, clock-switch netlist
+       simulation with a core reset during a switch, clock-switch model
+     - model passed. Reset script and netlist simulation not written
    * - R7
      - A fe reset alone left armed hypotheses and a replay running across a gap of 5 to 8
        sample-times. The word assembly paired a sample from before the reset with one after it, the
@@ -83,7 +95,8 @@ named by their testbench run name, and physical checks by the project's own scri
      - serious
      - A fe reset cancels every hypothesis, clears the word assembly, makes slot timing invalid until
        the next TIMING beat and ends the replay with an abort end beat.
-     - fe_reset_replay, with a stop packet in the first cycle after the reset (planned)
+     - reset_fe, with a stop packet in the first cycles after the reset
+     - reset_fe exists (fe reset during a replay, STOP after it), fails
    * - R8
      - The top's tree could not meet 590 ps. With the top mux at the south centre balanced to the
        lane muxes, its tree had to cross about 500 um of spine, about 700 ps in all, and delaying the
@@ -91,51 +104,58 @@ named by their testbench run name, and physical checks by the project's own scri
      - serious
      - Sink arrivals are balanced, not mux inputs. The top mux sits at the spine centre and its tree
        spans about 285 um each way. Lane and top splits are budgeted after the 5% late derate.
-     - insertion_skew script after clock tree synthesis, func_a and func_b at SS and FF (planned)
+     - insertion_skew script after clock tree synthesis, func_a and func_b at SS and FF
+     - script not written
    * - R9
      - The replay FIFO had no room for beat tags. Two 64x64 regfiles give 128 bits an entry, all taken
        by the sample-time, so the dm side could not tell a beat's subband under write stalls or mark
        the last beat.
      - serious
      - A 64-entry tag array in flops beside the regfiles, on the same pointers. rp_tuser layout fixed.
-     - two_subbands, every beat's subband and order against the model (planned)
+     - two_subbands, every beat's subband and order against the model
+     - two_subbands exists, fails
    * - R10
      - Threshold and noise estimate could change between the passes of one hypothesis, so offsets 0
        to 31 and 32 to 63 were judged against different thresholds.
      - minor
      - Lanes latch the pair at each allowed symbol start and copy it at pass 0 of the hypothesis.
        Changes apply from the next hypothesis.
-     - threshold_change (planned)
+     - threshold
+     - threshold exists, fails
    * - R11
      - The rewind added a sample offset to a word address, 37 samples late or one sample early for
        odd offsets.
      - minor
      - The rewind is a sample address, a word address and a half bit.
-     - two_subbands, first replayed sample-time for odd and even offsets (planned)
+     - two_subbands, first replayed sample-time for odd and even offsets
+     - two_subbands and workload exist, fail
    * - R12
      - The insertion reserve left 2 ps once the 5% late derate was applied, and the mux figure held
        only with SLVT cells.
      - minor
      - Budget stated after derate (541 of 590 ps). Clock mux cells are SLVT.
-     - insertion_skew script (planned)
+     - insertion_skew script
+     - script not written
    * - R13
      - The read-path budget used 27 ps of uncertainty though the plan rounds up.
      - minor
      - Uncertainty rounded up to 0.01 ps, 27.13 ps at clk_a and 30.52 ps at clk_b.
-     - sign-off constraint check (planned)
+     - sign-off constraint check
+     - not run to a recorded result
    * - R14
      - A 10% derate understated a typical-only SRAM at SS. Kit cells slow about 1.4 times from TT to
        SS, so access is 305 ps, not 240, and the read path keeps about 200 ps, not 350.
      - minor
      - Macros budgeted at 1.4 times typical, and their figures marked as estimates.
      - read_path_timing script, placed timing with a 1.4 derate on the macros beside sign-off's
-       (planned)
+     - script not written
    * - R15
      - The spine stack (84 and 42 um) used 126 um of a 128 um row, the rows overran the 550 um die,
        and the decision unit did not fit between rows.
      - minor
      - Rows of 130 um, die 228 x 570 um, decision unit in row 1's upper band.
-     - check_floorplan script in CI (planned)
+     - check_floorplan script in CI
+     - check_floorplan.py exists, no recorded result
    * - S1
      - A foreign reset went asynchronously into another domain's running logic and port gates. A
        core reset could drop in_ready at any point of a clk_fe cycle, and logic reset synchronously
@@ -143,7 +163,9 @@ named by their testbench run name, and physical checks by the project's own scri
      - serious
      - A foreign reset passes an asynchronous-capture synchronizer and two plain flops. Only that
        synchronous output drives running logic and port gates.
-     - reset_core, reset_fe, reset_dm with 3 ns pulses (planned), sign-off crossing check (planned)
+     - reset_core, reset_fe, reset_dm with 3 ns pulses, sign-off crossing check
+     - fixed. in_ready changes only after a clk_fe edge. Runs exist, fail. Crossing check not run
+       to a recorded result
    * - S2
      - A step seen by one lane only (antennas 2 and 3 shadowed) armed a hypothesis for which the
        other lane had latched no threshold and noise, so the pair sum mixed a valid margin with an
@@ -151,28 +173,35 @@ named by their testbench run name, and physical checks by the project's own scri
      - serious
      - Both lanes latch the pair at every allowed symbol start, and either lane's arm starts the
        hypothesis in both.
-     - one_lane_arm (planned)
+     - one_lane
+     - fixed. Either lane's arm counts for the subband in the decision unit. one_lane exists, fails
    * - S3
      - A second burst during a replay armed a new round. Its passes competed with replay reads, and
        its declaration could move the rewind of a subband that was still replaying.
      - serious
-     - From the declaration until the end beat is written, every arm is ignored and any other
-       hypothesis is cancelled.
-     - burst_during_replay (planned)
+     - From the declaration until the end beat is written, every arm is ignored. No cancel is
+       needed, because the declaration comes only when its round closes and only one round is
+       open at a time.
+     - second_burst
+     - fixed (arms ignored). The cancel was already handled by the one-round rule. second_burst
+       exists, fails
    * - S4
      - Per-burst fields were kept in registers qualified by the first-beat tag. When the next burst's
        first beat was written while beats of the previous one were still queued, those beats left
        with the new start symbol and error flag.
      - serious
      - Every rp_tuser bit and rp_tlast travel with their beat in the 64 x 15 tag array.
-     - burst_during_replay, overrun (planned)
+     - second_burst, overrun
+     - fixed. overrun checks that a flag set while the FIFO is full rides only on later beats.
+       Both exist, fail
    * - S5
      - A core reset cleared the AXI output register while rp_tvalid was high and rp_tready low, a
        protocol violation, and an open replay never got an end.
      - serious
      - Only rst_dm_n clears the output register. A core reset keeps a waiting beat until accepted and
        closes an open replay with one abort end beat.
-     - reset_core (planned)
+     - reset_core
+     - fixed. reset_core exists, fails
    * - S6
      - The end of a replay was marked on its last sample beat. At an abort with an empty FIFO there
        was no beat to carry it, and at an overrun the marked sample could lie beyond the overwritten
@@ -180,8 +209,50 @@ named by their testbench run name, and physical checks by the project's own scri
      - serious
      - Exactly one end beat (zero data, rp_tlast, reason flags) that is not a sample, for stop,
        overrun and abort.
-     - overrun, fe_reset_replay, reset_core (planned)
+     - overrun, reset_fe, reset_core
+     - fixed. All three exist, fail
 
-The clock switch itself is covered by the clock_switch bench run and the clock-switch netlist
-simulation (both planned), and the 2,300-cycle target by the workload run's bench_hypothesis_cycles
-figure (planned).
+The clock switch itself is covered by the clock_switch bench run (exists, fails) and the clock-switch
+netlist simulation (not written). The 2,300-cycle target is covered by the workload run's
+bench_hypothesis_cycles figure (see the specification's Hypothesis timing).
+
+Open findings
+-------------
+
+Three points of the built RTL fall short of the fixes above. They are listed here until they are
+fixed or reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - from
+     - failing case
+     - state
+   * - R1
+     - A page taken over while slot timing is invalid stays mapped when a later TIMING beat puts the
+       subband in a slot of the other parity. An arm then correlates against the other slot's
+       replica. The protocol model shows this case and requires the arm to check the page parity.
+     - not built. The page map keeps no parity and the arm does not check it. The interface
+       specification asks the source to write pages after TIMING
+   * - R4
+     - The replay's lap bit is chosen at the replay start by comparing the rewind word with the
+       write pointer. A rewind word that the writer overwrites between the rewind load and the
+       replay start, which needs a round kept open about 13,700 cycles by a subband with slot timing
+       far from the others, is replayed one lap late with no overrun. The protocol model carries the
+       lap from the load.
+     - not built. Still open
+   * - size
+     - The top synthesizes to 2.5 times its planned 14,000 cells and above the cells figure of its
+       limits.
+     - still open. Within the sign-off size check. The specification's Units and sizes give the
+       figures and the cause
+
+Changes since the review
+------------------------
+
+These changes of the built design alter the plan's structure and have not had the same review: the
+adder input register in the rewind loop (8 stages kept), the register stage on the buses from the
+south band to the rows and on the replay commands, the per-row copies of the thresholds and of the
+lanes' rst_n, the two ingress throttles, the replay word register and the replay request scheme with
+its free-entry count, the 17-beat and 66-beat FIFO capacities, and the top's size.

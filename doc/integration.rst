@@ -57,7 +57,8 @@ them into every domain it affects, so the chip needs no reset sequencing beyond 
 - The three resets may be released in any order, and each may be asserted alone at any time.
 - After rst_core_n, the modem must send for each subband a TIMING packet, the ALLOWED mask,
   THRESHOLD if the defaults (T = 2.0, R = 4.0) do not suit, and a replica page for each allowed start
-  symbol. Nothing arms before that.
+  symbol. Nothing arms before that. The pages must follow the TIMING packet, because a page written
+  without valid slot timing is mapped whatever its parity and the arm does not check it.
 - After rst_fe_n alone, each subband needs a TIMING packet again. Configuration is kept. An open
   replay ends with an abort end beat.
 - After rst_dm_n alone, nothing needs to be sent. An open replay ends without an end beat, and the
@@ -73,7 +74,11 @@ hypothesis (2.34 us at clk_b), and then needs about 40 core cycles for the mux h
 #. Make sure the target clock is running.
 #. Change clk_sel (0 clk_a, 1 clk_b).
 #. Keep clk_sel stable and both clocks running for at least 3 us.
-#. The clock that was left may then stop.
+#. The clock that was left may then stop. clk_b and clk_scan must not stop before the switch away
+   from them has completed.
+
+While the core clock stops the ingress FIFO absorbs the stream (17 beats). A target clock that does
+not run leaves the core without a clock, the FIFO fills and in_ready falls until the clock starts.
 
 The ingress and replay ports keep running through a switch, and no sample is lost or duplicated. A
 hypothesis is delayed by about 40 core cycles at most.
@@ -89,8 +94,9 @@ Scan
 #. To leave, set clk_sel to 0 or 1 while test_mode is still 1, wait 3 us, then set test_mode to 0,
    release rst_fe_n and rst_dm_n, and assert rst_core_n to clear the core.
 
-Lowering test_mode while clk_sel is still 2 moves every mux to clk_a without the controller's hold,
-so that order must be kept.
+test_mode may change only while clk_sel does not name clk_scan. Lowering test_mode while clk_sel is
+still 2 moves every mux to clk_a without the controller's hold and can enable two inputs of a mux at
+once, so that order must be kept.
 
 Port timing
 -----------
@@ -213,10 +219,15 @@ Cell power is not yet known. It will come from the workload run's activity on th
 What is open
 ------------
 
-- Nothing has been synthesized, placed or signed off yet, so every timing, area and power figure is
+- Both levels are synthesized. Nothing is routed or signed off, so every timing and power figure is
   a budget or an estimate. The design is not signed off.
-- NUM_OFFSETS (16) and the lane outline (49 x 122.04 um) are first cuts that the first synthesis
-  fixes.
+- The top is 2.5 times its planned size and above the cells figure of its limits, though within the
+  sign-off size check. The specification gives the figures.
+- The testbench does not pass yet. All twelve runs fail, which is put down to a race in its driving
+  of the ingress port.
+- The arm does not check the parity of the mapped replica page, and the replay's lap bit is not
+  tracked from the rewind load to the replay start. The design review notes give both cases.
+- NUM_OFFSETS stays at 16. The lane outline (49 x 122.04 um) follows the synthesized area.
 - SRAM timing rests on typical-only models, budgeted at 1.4 times typical.
 - The configuration-error flag is cleared only by rst_core_n. There is no packet to clear it.
 - An incomplete replica page blocks the subband's page writes until a fe or core reset.

@@ -167,7 +167,7 @@ unlisted bits are ignored.
      - symbol [3:0] (0 to 13), parity [4], subband from in_subband
      - the next sample beat of that subband is sample 0 (the first cyclic-prefix sample) of that
        symbol in a slot of that parity. The subband's slot timing becomes valid. A TIMING beat may
-       realign the timing at any time
+       realign the timing at any time. A symbol above 13 makes the beat ignored
    * - 2
      - ALLOWED
      - mask [13:0], bit k for symbol k
@@ -182,7 +182,8 @@ unlisted bits are ignored.
      - REPLICA
      - data [63:0] (32 two-bit samples), word [68:64] (0 to 31), symbol [75:72], parity [80],
        subband from in_subband
-     - one word of a replica page write (see Replica pages)
+     - one word of a replica page write (see Replica pages). A symbol above 13 drops the word and
+       sets the configuration-error flag
    * - 5
      - STOP
      - none
@@ -318,10 +319,17 @@ registered. A pass accepts the next pass's words while its own results stream ou
 Rounds and declaration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- An arm for symbol k of a subband is accepted when the subband's slot timing is valid, symbol k is
-  allowed, no replay is open, and a page is mapped to symbol k. Otherwise it is ignored.
+- An arm for symbol k of a subband is accepted when the slot timing was valid at the start of symbol
+  k, symbol k is allowed, a page is mapped to symbol k, no replay is open, and the subband is not
+  already in the round. Otherwise it is ignored. Either lane's arm counts for the subband.
+- The arm does not compare the mapped page's parity with the current slot's. A page taken over
+  while slot timing was invalid stays mapped when a later TIMING beat puts the subband in a slot of
+  the other parity, and an arm then correlates against it. The source must write pages after TIMING
+  to avoid this.
 - The first accepted arm opens a round for symbol k. Accepted arms for symbol k of other subbands
-  join it until it closes. Arms for other symbols are ignored while a round is open.
+  join it until it closes. Arms for other symbols are ignored while a round is open. The round
+  closes in the first cycle in which no subband of it still waits for its rewind load and no arm
+  joins.
 - A subband's hypothesis starts once its write pointer has passed S + 1,087 (samples S to S + 1,087
   are in the buffer).
 - Per subband, the pair sum ``A_o = M_west_o + M_east_o`` is 33 bits signed. The peak is the largest
@@ -331,7 +339,7 @@ Rounds and declaration
   is, the round closes without a declaration. Otherwise symbol k and the in-use mask are declared and
   the replay opens.
 - From the declaration until the replay's end beat is written into the replay FIFO, every arm is
-  ignored on every subband and any other hypothesis is cancelled.
+  ignored on every subband (see Where requests meet).
 - A TIMING beat during an open round changes the tags of later live words only. A running or armed
   hypothesis keeps its S.
 
@@ -340,7 +348,7 @@ Replica pages
 
 Each subband's replica SRAM holds eight pages of 32 words (page q is words 32q to 32q + 31). A page
 is FREE, FILLING (symbol, parity), PENDING (symbol, parity) or MAPPED (symbol). At most one page of a
-subband is FILLING or PENDING at a time.
+subband is FILLING or PENDING at a time, and at most one is mapped to each symbol.
 
 - Word 0 of a REPLICA packet allocates the lowest FREE page as FILLING. Words 1 to 31 must follow in
   order with the same symbol and parity. Word 31 makes the page PENDING.
@@ -349,24 +357,24 @@ subband is FILLING or PENDING at a time.
   symbol is below k, the next slot otherwise. The window is checked at word 0, against the timing of
   the subband's last sample beat before it on the stream. Without valid slot timing any parity is
   accepted.
-- Drops. A word 0 with no FREE page, with a page already FILLING or PENDING, or with a parity outside
-  the window is dropped together with the rest of its page. A word that does not follow its page in
-  order, symbol and parity is dropped. Every dropped word sets the sticky configuration-error flag,
-  which rides in rp_tuser[13].
+- Drops. A word 0 with no FREE page, with a page PENDING, with a symbol above 13 or with a parity
+  outside the window is dropped. A word that does not continue the FILLING page in order, symbol
+  and parity is dropped, and so is a word 0 while a page is FILLING. Either drop during a fill also
+  ends the fill and frees that page, so the rest of its words are dropped too. Every dropped word
+  sets the sticky configuration-error flag, which rides in rp_tuser[13].
 - Takeover. A PENDING page for (k, p) becomes MAPPED(k), and the page mapped to k before becomes FREE,
-  as soon as no hypothesis for symbol k is armed or running in the subband and either the current
-  slot has parity p with the boundary of symbol k still ahead, or the current slot's decision point
-  for symbol k has passed. The decision point is 12 cycles after the live read of the word in
-  which block 1 of symbol k starts, when no arm for symbol k can still reach the top. Without valid
-  slot timing the takeover is immediate.
-- A hypothesis for symbol k uses the page mapped to k at its start and holds it until it ends. A
-  subband with no page mapped to k ignores its arms for k.
-- A page that has been started must be completed. An incomplete page stays FILLING, and blocks the
-  subband's page writes, until a fe or core reset frees it.
+  as soon as no hypothesis for symbol k holds a page in the subband and one of these holds: slot
+  timing is invalid, the current slot has parity p and its symbol is below k, the current symbol is
+  above k, or the current symbol is k and its block 2 has started. So the next slot's page for
+  symbol k takes over from block 2 of the current slot's symbol k, after any arm for it has reached
+  the top.
+- A hypothesis holds the page mapped to its symbol from the cycle after its arm is accepted until
+  its rewind load, and a page held that way is never taken over or freed.
+- A fe reset frees a FILLING page. A core reset frees every page.
 
-The source can write the coming slot's page for symbol k any time after the current slot's
-hypothesis for k has ended (or its decision point has passed without an arm), and at most one page
-per subband at a time.
+The source can write the coming slot's page for symbol k any time after the boundary of the current
+slot's symbol k, and at most one page per subband at a time. The page waits as PENDING until it can
+take over.
 
 Replay port
 -----------
@@ -417,7 +425,9 @@ End of a replay
 
 A replay ends on a STOP packet, on an overrun, or on an abort (a fe reset, or a core reset seen by
 the dm side). The engine then writes no further sample beat, and writes exactly one end beat when the
-FIFO has room. The beats already in the FIFO leave first.
+FIFO has room. A beat offered to the FIFO in the cycle of the end is written, and words read but not
+yet offered are dropped, so the replay stays an unbroken prefix. The beats already in the FIFO leave
+first.
 
 .. list-table:: End beat
    :header-rows: 1
@@ -442,8 +452,16 @@ FIFO has room. The beats already in the FIFO leave first.
 - The end beat is not a sample. When a replay ends before its first sample beat was written, the end
   beat alone forms the replay.
 - When two end causes fall in one core cycle, abort wins over overrun and overrun over STOP.
-- Overrun: the replay ends when a buffer write is due to a word that still holds the next unread
-  sample of a subband in use (same word address, other lap). That word is not replayed.
+- Overrun: the replay ends when a buffer write is granted while the subband's write pointer is
+  exactly one lap ahead of its replay pointer, the next word that the replay still has to read. That
+  word is not replayed. The overrun flag of a subband belongs to the open replay and is cleared when
+  a replay starts or stops.
+- The replay pointer starts at the rewind word, with the lap bit that puts it less than one lap
+  behind the write pointer when the replay opens. The lap is not tracked from the rewind load to the
+  replay start, so a rewind word overwritten in between is replayed from the next lap without an
+  overrun. That needs the round to stay open about 190 words of the subband (13,700 cycles at
+  clk_a) after its rewind load, which only subbands with slot timings over 380 samples apart can
+  cause.
 - After the end beat has been written, the replay is closed and arming resumes.
 - A dm reset ends the replay with no end beat (see Resets).
 
@@ -459,9 +477,9 @@ least about 2,100.
 - The earliest overrun, with peak offset 0 and nothing read, is due when sample S + 1,536 arrives,
   449 samples (14.62 us) after S + 1,087. So rp_tready may be held low for 12.0 us from the first
   beat and no overrun occurs, with any subbands in use, any offset and either core clock.
-- The latest, with one subband in use, offset 63 and the FIFO filled (64 entries, the output register
-  and 2 reads in flight), is due at sample S + 1,667, 18.9 us after S + 1,087. So rp_tready held low
-  for 17 us or more from the first beat always ends the replay with an overrun.
+- The latest, with one subband in use, offset 63 and the FIFO filled (66 beats with its skid and
+  output registers), is due at sample S + 1,666, 18.8 us after S + 1,087. So rp_tready held low for
+  17 us or more from the first beat always ends the replay with an overrun.
 - Once the replay follows live samples with a backlog of b sample-times in a subband, rp_tready may
   be held low for (1,534 - b) sample periods of 32.55 ns, about 49 us.
 - On average the demodulator must accept u x 30.72 M beats/s with u subbands in use. It can take
@@ -486,15 +504,16 @@ access, with this priority:
      - one word per two sample-times of the subband, in arrival order
    * - 2
      - replay read
-     - the next word of the subband's replay while the replay FIFO has room
+     - the next word of the subband's replay, once the replay engine has requested it (see the
+       specification's data flow for when it requests). The word is registered beside the banks
    * - 3
      - live read
      - each written word exactly once, in order, from a 4-deep queue of written addresses and their
-       tags. It may be delayed but is never dropped
+       tags. It may be delayed, and waits during a clock-switch hold, but is never dropped
    * - 4
      - correlator read
-     - the next word of the running pass. A word that carries a replica word (pass word 16m) also
-       needs the replica port in the same cycle
+     - the next word of the running pass. A word that carries a replica word (pass word 16m) waits
+       while a page write takes the replica port
 
 A read and a write of the same word never meet. Live reads follow their write. Correlator words lie
 at least 544 words behind the writer when a hypothesis starts, and the writer advances about 32
@@ -507,13 +526,18 @@ and a read never meet on one page.
 FIFOs full and empty
 --------------------
 
-- Ingress FIFO, 16 beats. in_ready is 0 when it is full, and a beat offered then is not taken. The fe
-  side sees space late by up to three clk_fe cycles (the synchronized read pointer), so in_ready may
-  stay 0 that long after the core has taken a beat. The core takes nothing while it is empty. At
-  122.88 M beats/s it never fills while the core runs.
-- Replay FIFO, 64 beats. When full, the replay engine issues no replay read and its pointer stays.
-  When empty, rp_tvalid is 0. A beat written by the core into an empty FIFO appears on rp_tvalid
-  within 5 clk_dm cycles.
+- Ingress FIFO, 17 beats (16 entries and the output register). in_ready is 0 while the 16 entries
+  are full, and a beat offered then is not taken. The fe side sees space late by up to three clk_fe
+  cycles (the synchronized read pointer), so in_ready may stay 0 that long after the core has taken
+  a beat. The core takes nothing while the FIFO is empty, during a clock-switch hold, while any
+  subband has two or more live words queued, and for one cycle after a sample beat of the same
+  subband. At 122.88 M beats/s it does not fill while the core clock runs.
+- Replay FIFO, 66 beats (64 entries, a skid register and the output register). The replay engine
+  requests a word only while the free entries cover every beat already requested and the two of the
+  new word, so its sample beats never wait. When the FIFO is empty, rp_tvalid is 0. A beat written
+  into an empty FIFO appears on rp_tvalid 5 or 6 clk_dm edges after the core writes it.
+- After a reset, the read side of each FIFO stays empty until it has seen the write side's reset go
+  on and off again, and the replay FIFO's read side also until an open packet has been closed.
 
 Resets
 ------
@@ -531,9 +555,10 @@ sent.
      - rst_fe_n alone
      - rst_dm_n alone
    * - in_ready
-     - falls within 3 clk_fe edges, rises within 5 clk_fe edges of the release. A beat accepted
-       before it falls is discarded
-     - falls at once, rises within 3 clk_fe edges of the release
+     - changes only just after a clk_fe edge. It is 0 at the third edge after rst_core_n falls and
+       later, and 1 again at the fifth edge after the release. A beat accepted before it falls (at
+       the first or second edge) is discarded
+     - falls at once, 1 again at the third clk_fe edge after the release
      - unaffected
    * - ingress FIFO
      - flushed on both sides
@@ -541,7 +566,8 @@ sent.
      - unaffected
    * - rp_tvalid and beat
      - a beat waiting in the output register stays until accepted. The rest of the FIFO is dropped.
-       An open replay then gets one abort end beat
+       An open replay then gets one end beat: zero data, rp_tlast, abort, subband 0, and the start
+       symbol, subbands in use and error flag of the last beat sent
      - the beats in the FIFO leave, then the abort end beat of an open replay
      - falls at once. Output register and FIFO cleared. rp_tvalid stays 0 until the next replay's
        first beat
@@ -559,8 +585,8 @@ sent.
      - ended with the abort end beat
      - ended without an end beat, arming resumes
    * - core clock
-     - every mux back to clk_a at once. After the release a clk_sel other than 0 starts a switch,
-       and rst_n waits for it
+     - every mux back to clk_a at once. After the release a clk_sel other than 0 starts a switch.
+       The lanes' rst_n is released once the nine acks agree, before that switch
      - unaffected
      - unaffected
 
@@ -578,12 +604,14 @@ Clock switch
 A change of clk_sel runs the switch sequence of the specification and completes within 3 us. At the
 ports:
 
-- in_ready stays 1 unless the ingress FIFO fills, which it does not at the stated stream rate.
+- in_ready stays 1 unless the ingress FIFO fills, which it does not at the stated stream rate while
+  both clocks of the switch run.
 - Beats on the replay port keep their order. rp_tvalid may drop between beats while the core clock
   stops, as AXI4-Stream allows.
 - No sample-time is lost or duplicated, in the buffer or in a replay.
-- A pass that would start during hold waits for its end, about 40 cycles at most. Arms are still
-  taken.
+- Under hold the core takes no beat from the ingress FIFO and issues no live read, and a pass that
+  would start waits, about 40 cycles at most. A running pass, buffer writes and replay reads go on,
+  and arms are still taken.
 - A further change of clk_sel during a switch is taken after the switch completes.
 
 Where requests meet
@@ -603,10 +631,18 @@ Where requests meet
      - one hypothesis in both lanes
    * - arms of several subbands for one symbol
      - one round, the order is free
-   * - an arm for another symbol while a round is open, or any arm while a replay is open
+   * - an arm for another symbol while a round is open
      - ignored
-   * - an arm and a page takeover for one symbol in one cycle
-     - the arm, and the takeover waits for the hypothesis to end
+   * - a second burst during a replay (any arm from the declaration until the end beat is written
+       into the replay FIFO)
+     - ignored. No hypothesis needs to be cancelled at the declaration, because the declaration
+       comes only when the round closes, when no subband of it still waits, and arms for another
+       symbol cannot open a second round while one is open. So no other hypothesis exists then
+   * - an arm and a page takeover for one symbol
+     - cannot meet while slot timing is valid, since the takeover point (block 2) lies a whole block
+       after the arm. Once the arm is accepted, the takeover waits until the rewind load
+   * - a REPLICA word 0 while a page is filling
+     - the word and the filling page are dropped, the page is freed and the error flag is set
    * - THRESHOLD during a hypothesis
      - used from the next hypothesis
    * - ALLOWED during a symbol
@@ -621,8 +657,11 @@ Where requests meet
      - interleaving free, each subband in order
    * - full ingress FIFO and a beat
      - in_ready 0, the beat waits
-   * - full replay FIFO and a replay read
-     - the read waits, an overrun may follow
+   * - full replay FIFO and a replay
+     - no word is requested, an overrun may follow
+   * - buffer write and the replay's next word in one cycle
+     - the write. If it is the word one lap ahead of the replay pointer, the replay ends with an
+       overrun
    * - core reset and a waiting replay beat
      - the beat stays until accepted
    * - rst_dm_n with any other reset
@@ -633,8 +672,9 @@ Where requests meet
 Ports of bsd_lane
 -----------------
 
-All inputs except the clocks, clk_sel, rst_core_n and rd_data are launched by top registers on the
-core clock. rd_data and rep_data come straight from the SRAMs in the cycle after the read. Every
+All inputs except the clocks, clk_sel, rst_core_n, rd_data and rep_data are launched by top registers
+on the core clock, and cfg_threshold, cfg_step_ratio and rst_n by copies of those registers in the
+lanes' row. rd_data and rep_data come straight from the SRAMs in the cycle after the read. Every
 input is captured by the lane input register, and every output comes from a lane register. Both
 lanes of a subband receive the same control and produce their results in the same cycle.
 

@@ -61,21 +61,21 @@ The models fixed these rules:
 
 - ``clk_ack`` tells apart "no input enabled" from every input. The model keeps it one-hot on the mux's enable flops, all zero while no input is enabled. The RTL encodes the same four states in two bits (0 clk_a, 1 clk_b, 2 clk_scan, 3 none), so "none" never reads as clk_a. The controller takes a switch as complete when every synchronized ``clk_ack`` equals the select.
 - The ``clk_ack`` synchronizers in the top are non-scan flops reset asynchronously to ``clk_a`` by ``rst_core_n``.
-- The controller latches the new select when it raises hold and changes the mux select only after every ``clk_ack`` agrees. A ``clk_sel`` change during a switch is taken after that switch ends.
+- The controller latches the new select when it raises hold and changes the mux select only after every ``clk_ack`` agrees. A ``clk_sel`` change during a switch is taken after that switch ends. In the RTL the select register itself is the latch: it is loaded in the cycle after hold rises, if every subband is still quiet, and stays until the acks agree.
 - ``rst_n`` is released once every ``clk_ack`` agrees after a core reset, and stays released through later switches. The release may fall on the cycle in which a switch begins, since the lanes still capture it on the launching clock.
 - ``test_mode`` changes only while ``clk_sel`` does not name ``clk_scan`` and no mux passes or requests it.
 - ``clk_b`` or ``clk_scan`` may stop only after ``clk_sel`` names another clock and that switch has completed.
-- A buffer write is an overrun when the write pointer is exactly one lap ahead of the replay pointer. The rewind register carries a lap bit and gets the same check from its load until its replay opens.
-- The replay engine reads a word only when its staging is empty at the end of the cycle and the replay FIFO has room for two beats. On a stop, overrun or abort, beats already read are written before the end beat.
-- An arm is accepted only when the mapped page's parity equals the current slot's parity.
+- A buffer write is an overrun when the write pointer is exactly one lap ahead of the replay pointer. The RTL does this, and the flag belongs to the open replay (cleared at its start and stop). The rewind register carries a lap bit and gets the same check from its load until its replay opens. The RTL does not: it chooses the lap at the replay start (see the design review's open findings).
+- The replay engine reads a word only when its staging is empty at the end of the cycle and the replay FIFO has room for two beats. The RTL keeps the point, no beat waiting for the FIFO, with another scheme: it requests at most one word every other cycle, up to four outstanding, while the FIFO's free entries cover every beat requested and two more. On a stop, overrun or abort the model writes the beats already read before the end beat. The RTL writes the beat offered in that cycle and drops the words behind it, so the packet is still an unbroken prefix.
+- An arm is accepted only when the mapped page's parity equals the current slot's parity. The RTL does not check this (see the design review's open findings).
 - A hypothesis holds its page from the arm to the rewind load.
 - An fe reset frees a page that is still filling. The model does not show this to be needed, because its page source does not stop.
-- Outside a hold a subband writes at most one word every three core cycles. The hold also stops the word assembly, so hold cycles do not count toward that spacing. With the four subbands interleaved on the ingress stream, a subband gets one word every eight cycles after a hold and one every 64 or more in steady state.
+- Outside a hold a subband writes at most one word every three core cycles. The hold also stops the word assembly, so hold cycles do not count toward that spacing. With the four subbands interleaved on the ingress stream, a subband gets one word every eight cycles after a hold and one every 64 or more in steady state. The RTL meets this with two throttles on the ingress FIFO pops: a sample waits one cycle after a sample of its subband (so a word takes at least four cycles), and pops stop during hold and while any subband has two or more live words queued.
 
 Counterexamples
 ---------------
 
-Each counterexample below came from a variant of a model with one rule changed. Each is covered by a testbench run.
+Each counterexample below came from a variant of a model with one rule changed. The last column gives the bench run or RTL assertion that covers it in the built design. Three have no bench run, and one of them is not built.
 
 .. list-table::
    :header-rows: 1
@@ -83,19 +83,19 @@ Each counterexample below came from a variant of a model with one rule changed. 
    * - case
      - changed rule
      - result
-     - testbench run
+     - covered by
    * - clk_ack reads clk_a while no input is enabled
      - two-bit ``clk_ack`` code
      - In a switch from ``clk_b`` to ``clk_a`` every mux passes no clock but the controller sees agreement and releases hold, so lanes miss cycles.
-     - ``switch_b_to_a`` under sustained traffic
+     - ``clock_switch`` (b to a under traffic)
    * - select changes during a switch
      - controller follows ``clk_sel`` before the acks agree
      - An input whose request still sits in its first flop and the input re-requested both become enabled (two clocks on one output).
-     - ``switch_reselect``
+     - no bench run. ``clock_switch`` does not change ``clk_sel`` during a switch
    * - ``test_mode`` falls while a mux moves to ``clk_scan``
      - ``test_mode`` free
      - The same double enable as above.
-     - ``scan_entry_exit``
+     - no bench run. The bench does not enter scan. The rule is an integration rule
    * - overrun detected one write late
      - compare at one lap plus one word
      - A write overwrites a word that the open replay still has to read.
@@ -103,7 +103,7 @@ Each counterexample below came from a variant of a model with one rule changed. 
    * - page mapped before the first timing packet
      - arm ignores page parity
      - A hypothesis starts with the other slot's replica page (R1).
-     - ``replica_window``
+     - not built in the RTL, no bench run
    * - page takeover under a hypothesis
      - takeover ignores a running hypothesis
      - The held page is freed under its hypothesis.
@@ -111,12 +111,14 @@ Each counterexample below came from a variant of a model with one rule changed. 
    * - replay passes the writer
      - replay read without the distance check
      - The replay reads a word not yet written.
-     - ``two_subbands``, replay catching up with live samples
+     - ``workload`` and ``two_subbands``, replay catching up with live samples
    * - words two cycles apart
      - write spacing of two cycles
      - Replay reads take every other cycle and the live queue overflows.
-     - ``switch_during_replay`` with a full ingress FIFO
+     - assertions ``samples_apart`` and ``live_queue_bound`` in every run, ``clock_switch`` with a full ingress FIFO
    * - hold cycles counted as write spacing
      - spacing counter runs during hold
      - After a hold the writer fills the live queue before it drains.
-     - ``switch_during_replay``
+     - ``clock_switch``, assertion ``live_queue_bound``
+
+No bench run passes at present, so none of these is shown to hold in the RTL yet.

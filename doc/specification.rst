@@ -24,8 +24,15 @@ bits) on clk_fe. Each subband delivers 30.72 M sample-times/s, so the stream car
 4 x 30.72 = 122.88 M beats/s, half of the 245.76 M cycles/s of clk_fe. Configuration beats use the
 same stream.
 
-- The ingress FIFO moves the beats into the core clock. A pipelined sample bus carries them north
-  along the spine to the four subband rows.
+- The ingress FIFO moves the beats into the core clock. The configuration decoder in the south band
+  registers each beat, and the sample bus carries it north along the spine with one register stage
+  on the way to the four subband rows. The replica write bus, the slot timing, the thresholds and
+  the replay engine's start, stop and request signals take the same stage, and the thresholds and
+  the lanes' rst_n have one register copy per row.
+- Two throttles keep the rows safe. A sample waits one cycle when its subband took a sample in the
+  previous cycle, because the buffer controller builds words in place. FIFO pops stop while any
+  subband has two or more live words queued, which bounds the words still in flight, so the
+  four-deep live queue never overflows.
 - Each row pairs two sample-times into a 256-bit word and writes it into its IQ buffer. A subband
   produces 15.36 M words/s, which is one write every 1,105.92 / 15.36 = 72 core cycles at clk_a and
   983.04 / 15.36 = 64 at clk_b.
@@ -46,11 +53,20 @@ same stream.
   use. The replay engine reads them from their rewind addresses into the replay FIFO, which crosses
   to clk_dm and drives the AXI4-Stream port. Replay runs faster than the writer, so it catches up
   and then follows live samples until a stop packet, an overrun or an abort ends it.
+- The engine requests at most one word every other cycle, and a word gives two beats, so it writes
+  up to one beat a cycle. It requests a word only while the replay FIFO's count of free entries
+  (wr_free) covers every beat already requested and the two of the new word, so a sample beat never
+  waits for the FIFO. Each buffer controller reports how many written words are not yet requested,
+  up to two (replay_words), and registers each replay word beside its banks, where it stays until
+  the subband's next replay word lands. The engine takes words in request order, at most four
+  requests outstanding.
 
 Units and sizes
 ---------------
 
-Cell counts are the planned figures. They are checked at the first synthesis.
+The planned cells are the figures of the plan. The synthesized figures come from synthesis of
+commit 09611c5 (``make synth-lane`` and ``make synth-top``) with NUM_OFFSETS at 16. Synthesis reports
+one count per level, so the top's units are not counted one by one.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +126,36 @@ Cell counts are the planned figures. They are checked at the first synthesis.
      - glitch-free three-input mux
      - 100
 
-The lanes hold 8 x 24,000 cells and the top 14,000 of its own, about 206,000 placed cells.
+.. list-table:: Synthesized size, commit 09611c5
+   :header-rows: 1
+   :widths: 14 18 18 18 32
 
-NUM_OFFSETS is the lane's sizing parameter, set at 16. After the first synthesis it may be moved
-within 16 to 24, towards 24,000 lane cells. A pass of N offsets reads 512 + N/2 words (N even), and
+   * - level
+     - planned cells
+     - limit (cells)
+     - synthesized cells
+     - note
+   * - lane
+     - 24,000
+     - 48,000
+     - 23,682
+     - 3,804 flops, NUM_OFFSETS 16, four passes
+   * - top, own cells
+     - 14,000
+     - 28,000
+     - 34,927
+     - 9,575 flops, each with an inverter on its QN output. The 8 lane boxes and 18 macros are not
+       counted
+
+The top is 2.5 times its planned size and above the cells figure of its limits, 28,000. The
+sign-off size check allows 1.5 times that figure, 42,000 cells, so it still passes. The excess is in
+flops. The ingress FIFO (16 x 131 bits), the replay beat tags (64 x 15), the word assembly and replay
+word registers (4 x 512 bits), the live queues and the register stages toward the rows were planned
+as logic of a few thousand cells and are about 9,500 flops with their output inverters. With the
+lanes the design has about 224,000 cells, against the 206,000 planned.
+
+NUM_OFFSETS is the lane's sizing parameter. The range 16 to 24 was open until the first synthesis,
+and 16 was kept because the lane came out at its estimate. A pass of N offsets reads 512 + N/2 words (N even), and
 64 offsets take ceil(64/N) passes. N from 16 to 21 needs four passes (2,080 to 2,092 read cycles),
 22 to 24 needs three (1,569 to 1,572). Fewer than 16 would break the 2,300-cycle target.
 
@@ -160,10 +202,9 @@ Hypothesis timing
 -----------------
 
 A hypothesis for a symbol starting at sample S needs samples S to S + 1,087 (offsets 0 to 63 on a
-1,024-sample replica, with the last word complete). Its passes run back to back. The table gives the
-worst case from the ingress handshake of sample S + 1,087 to the first beat on rp_tvalid, which is
-what the workload run reports as bench_hypothesis_cycles. The fixed latencies are allocations that
-the RTL must keep.
+1,024-sample replica, with the last word complete). The table counts the worst case from the ingress
+handshake of sample S + 1,087 to the first beat on rp_tvalid, which is what the workload run reports
+as bench_hypothesis_cycles. The fixed items are counted from the registers of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +216,12 @@ the RTL must keep.
    * - wait for sample S + 1,088 when S is odd (four beats of the stream)
      - 36
      - 32
-   * - ingress crossing, sample bus, word assembly and write
+   * - ingress crossing, decoder register, sample bus with its row stage, word assembly and write
+     - 13
      - 12
-     - 11
+   * - start of the first pass (later passes start on the last word of the one before)
+     - 2
+     - 2
    * - correlator reads, 4 passes of 520 words
      - 2,080
      - 2,080
@@ -187,31 +231,33 @@ the RTL must keep.
    * - live reads (one per written word)
      - 32
      - 36
-   * - pass start in the top, 4 cycles per pass
-     - 16
-     - 16
    * - one replica page write during the hypothesis
      - 32
      - 32
-   * - lane pipeline after the last word and the last pass's margins
-     - 22
-     - 22
-   * - pair sum, peak and declaration
-     - 4
-     - 4
-   * - replay read and replay FIFO write
-     - 3
-     - 3
+   * - last word to the last margin at the lane port: read, lane input register, 4 cycles to finish
+       the sums, 16 margins of the last pass, final sum and margin registers
+     - 27
+     - 27
+   * - top input register, adder input register, pair sum, peak, round close and declaration
+     - 6
+     - 6
+   * - replay start and first request through the row registers, replay read, replay word register,
+       beat register and replay FIFO write
+     - 11
+     - 11
    * - replay FIFO crossing and output register (5 clk_dm cycles)
      - 8
      - 7
    * - total
-     - 2,277
      - 2,279
+     - 2,281
 
-The target is 2,300 core cycles at either clock, so the margin is 21 to 23 cycles. No replay read
+The target is 2,300 core cycles at either clock, so the margin is 19 to 21 cycles. No replay read
 competes, because a round opens only while no replay is open. A clock switch that falls inside a
 hypothesis delays it by the switch time and is not counted here.
+
+The workload run measured 2,223 cycles at clk_a on its last passing run, and the two hypotheses of
+the overrun run 2,197 and 2,233.
 
 Clocks and modes
 ----------------
@@ -281,17 +327,22 @@ clk_scan, followed by one clock tree. For each input, the enable request is true
 select names that input and no other input is enabled. The request passes a two-flop synchronizer on
 that input's own clock and then opens an ICG on that input. An OR3 joins the three gated clocks.
 
-- An input is disabled after two of its own edges and enabled after two of the new input's edges
-  once the old one is seen disabled. The ICG closes and opens only while its clock is low, so every
-  output pulse is a whole high phase of one input (452 ps at clk_a, 509 ps at clk_b, 5 ns at
-  clk_scan) and no pulse is shorter than half the clk_a period.
+- The request passes two flops on its input's own clock to the ICG enable, and a third flop (the
+  running flag) follows the enable one edge later. The other inputs wait for the running flag to
+  fall, so a new input cannot start before the last pulse of the old one has ended, whatever the
+  ratio of the periods. The ICG closes and opens only while its clock is low, so every output pulse
+  is a whole high phase of one input (452 ps at clk_a, 509 ps at clk_b, 5 ns at clk_scan) and no
+  pulse is shorter than half the clk_a period.
+- The select must stay stable until clk_ack shows it, because a change while every gate is closed
+  can decode to a third input on the way. The clock controller keeps to this.
 - The synchronizer and enable flops are non-scan and reset asynchronously by rst_core_n to "clk_a
   enabled", so a mux never waits for a clock that is not running. clk_a must run while rst_core_n is
   asserted. A core reset can cut a pulse short at the mux outputs, while everything on them is in
   reset.
 - The select value 2 (clk_scan) is honoured only while test_mode is 1, otherwise it counts as clk_a.
-- clk_ack reports the enabled input, with the code 3 while no input is enabled. The mux cells are
-  SLVT.
+- clk_ack reports the input whose running flag is set (0 clk_a, 1 clk_b, 2 clk_scan) and 3 while
+  no input runs. Its two bits change at different times, so a receiver trusts a code only after two
+  equal samples. The mux cells are SLVT.
 - The clk_fe and clk_dm domains have a test mux (``bsd_test_clock_mux``) that passes clk_scan while
   test_mode is 1.
 
@@ -299,35 +350,48 @@ Switch sequence
 ~~~~~~~~~~~~~~~
 
 The clk_sel port is static between switches. The clock controller (``bsd_clock_ctrl``) runs on the
-top's mux output and drives one select to all nine muxes.
+top's mux output and drives one select (mux_sel) to all nine muxes.
 
 #. clk_sel passes a two-flop synchronizer, and a value counts once two samples in a row agree,
-   because the two bits may be caught on different edges. A value (other than 3) that differs from
-   the current select starts a switch.
-#. The controller waits until every subband is quiet. A subband is quiet when no pass runs, the
-   last margin of its last pass has reached the top (63 cycles after its last correlator word), and
-   no live word has been read for 12 cycles, the time from a live read to an arm at the top's
-   register. Passes, writes, live reads and replay go on meanwhile, so nothing is held back.
-#. The controller asserts hold. Under hold no live read is issued and no pass starts. If a subband
-   was busy again in that cycle, hold is dropped and the controller waits as before.
-#. The controller drives the new select to all nine muxes at once.
-#. It waits until the nine clk_ack values, synchronized into the core clock, have equalled the new
-   select for two consecutive cycles. A change from 0 to 3 moves both ack bits and can be sampled
-   half-way, so one matching sample is not enough.
+   because the two bits may be caught on different edges. A value other than 3 that differs from
+   the current select starts a switch. Value 2 counts as 0 while test_mode is 0.
+#. The controller waits until every subband is quiet (passes_idle). A subband is quiet when no pass
+   runs, 63 cycles have passed since its last correlator word (the last margin has then reached the
+   top), and 12 cycles since its last live read (the time from a live read to an arm at the top's
+   register). Passes, writes, live reads and replay go on meanwhile.
+#. The controller raises hold. If every subband is still quiet in that cycle, it loads the new
+   select into mux_sel at the end of it. If a pass started in the cycle before hold, hold is dropped
+   and the controller waits as before.
+#. It waits until the nine clk_ack values, synchronized into the core clock, have equalled mux_sel
+   in two consecutive samples. A change from 0 to 3 moves both ack bits and can be sampled half-way,
+   so one matching sample is not enough.
 #. Hold is released.
 
-Buffer writes, replay reads and both FIFOs run through the switch. The top's own logic only sees a
-few stretched cycles of its clock, and the FIFOs absorb the beats of that time. The ingress FIFO
-holds 16 beats, 130 ns of stream, against a core clock stop of about 10 ns. Hold lasts about 40
-core cycles between clk_a and clk_b, and about 100 ns into or out of clk_scan. Live words come about
-every 18 cycles on average, so quiet moments occur between them, and the wait for quiet is at most
-one hypothesis. A switch therefore ends within 3 us of a clk_sel change. A hypothesis whose start
-falls inside hold is delayed by the rest of it, far less than the 288 cycles to the next symbol
-start, so its threshold and noise pair are not overwritten.
+.. list-table:: Under hold
+   :header-rows: 1
+   :widths: 50 50
 
-Entering and leaving scan_shift go through the same sequence. The lanes' rst_n is held asserted
-until all nine clk_ack values agree with the select, so a lane is never released on one clock while
-the top runs on another.
+   * - stopped
+     - continues
+   * - ingress FIFO pops, live reads, the start of a pass
+     - a running pass, buffer writes of samples already popped, replay reads and replay FIFO writes
+
+mux_sel changes only in that one step, so a clk_sel change during a switch is taken after the
+switch completes. The ingress FIFO absorbs the stream while pops stop. It holds 17 beats (16 entries
+and the output register), 138 ns of stream, against about 40 core cycles (36 ns) of hold between
+clk_a and clk_b and about 100 ns into or out of clk_scan. Live words come about every 18 cycles on
+average, so quiet moments occur between them, and the wait for quiet is at most one hypothesis. A
+switch therefore ends within 3 us of a clk_sel change. A hypothesis whose start falls inside hold is
+delayed by the rest of it, far less than the 288 cycles to the next symbol start, so its threshold
+and noise pair are not overwritten.
+
+Entering and leaving scan_shift go through the same sequence. test_mode may change only while
+clk_sel does not name clk_scan, and clk_b or clk_scan may stop only after a switch away from it has
+completed (see the integration notes).
+
+The lanes' rst_n is released once after a core reset, in the first cycle in which all nine clk_ack
+values agree with mux_sel and hold is low, so a lane is never released on one clock while the top
+runs on another. A later switch does not assert it again.
 
 Resets
 ------
@@ -360,11 +424,15 @@ running logic and port gates. The synchronizers are non-scan.
 - The core side of the replay FIFO is reset by rst_core_n or rst_dm_n. Its dm side is cleared by
   rst_dm_n, output register included. A core reset seen in the dm domain flushes the read side but
   keeps a beat waiting in the output register, and closes an open packet with one abort end beat.
+- The far side may clear its pointer only after the near side has left reset, and until then the
+  synchronized pointer is stale. The read side of each FIFO therefore stays empty after a reset
+  until it has seen the write side's reset go on and off again through a two-flop synchronizer.
+  The dm side also waits until an open packet has been closed.
 - No ASAP7 scan flop has an asynchronous reset, so the logic behind the synchronizers is reset
   synchronously.
-- Each lane gets rst_core_n unsynchronized for its mux flops only, and rst_n, a synchronous reset
-  registered on the core clock in the top, for everything else. rst_n is released when the core's
-  own reset has been released and all nine clk_ack values agree with the select.
+- Each lane gets rst_core_n unsynchronized for its mux flops only, and rst_n for everything else.
+  rst_n comes from a register on the core clock (see Switch sequence) through one copy per row,
+  placed beside the row's two lanes. All four copies release in the same cycle.
 
 What each reset alone does at the ports is stated in the interface specification. In short, a core
 reset clears the configuration, a fe reset cancels detection and aborts a replay, and a dm reset ends
@@ -611,22 +679,27 @@ registers included. The loop crosses the lane boundary and has exactly one regis
      - margin (sum minus threshold times noise)
    * - 3
      - lane
-     - output port register
+     - output port register (hyp_*)
    * - 4
      - top
-     - input register beside the spine
+     - input register beside the lanes of the row
    * - 5
      - top
-     - lane-pair sum (33 bits)
+     - adder input register beside the decision unit
    * - 6
      - top
-     - subband peak and its offset
+     - lane-pair sum (33 bits), with the rewind sample address of its offset (symbol start plus offset)
    * - 7
      - top
-     - rewind sample address, symbol start plus peak offset
+     - subband peak, loaded with its rewind address, and the rewind load pulse after the last offset
    * - 8
      - top
-     - buffer address register
+     - buffer address register (the buffer controller's rewind register)
+
+The rows are too far from the decision unit for the top input register and the adder in one cycle,
+so stage 5 was added, and the rewind address is formed with the pair sum and kept with the peak to
+stay at 8 stages. The rewind load pulse comes exactly 4 cycles after the lane's hyp_last, and an
+assertion in ``bsd_top`` checks that on every hypothesis that no fe reset cancels.
 
 Every subband loads its own rewind address, and the declaration follows once all armed subbands have
 finished.
@@ -717,64 +790,80 @@ Verification plan
 
 The specification and the bit-accurate reference model (model/) come before the RTL. The
 self-checking testbench is written from the specification by an engineer other than the RTL's
-author. All runs below are planned and none has been run yet.
+author.
 
 Model checking
 ~~~~~~~~~~~~~~
 
-Two Murphi models run by ``make model``:
-
-- the clock switch and reset messages of the controller and nine muxes, from power-up in reset with
-  any select and any clocks stopped, checking that no mux is left without a clock, that clk_ack
-  never names a third clock during a switch, and that rst_n is released on one clock for all lanes,
-- the buffer controller's pointer pipeline cycle by cycle, with write, live, correlator and replay
-  reads, the rewind, the lap bit and the replica page swap, checking order, overrun and deadlock.
-
-Their results, what their writer had to decide and what they leave out are added here when they
-have run.
+Two Murphi models run by ``make model``: the clock switch and reset messages of the controller and
+the muxes, and the buffer controller's pointer pipeline cycle by cycle. Both have run without error.
+Their sizes, results, what their writer had to decide and what they leave out are in the protocol
+model notes, which also list where the RTL departs from a model's rule.
 
 Testbench runs
 ~~~~~~~~~~~~~~
 
+The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME`` and ``make -f mk/bench.mk bench`` runs all
+twelve. Each case is generated by the reference model into tests/cases/.
+
+The bench does not pass yet. On the RTL of commit 09611c5 every run fails: nine on a replayed
+sample or the subbands in use, and workload, second_burst and clock_switch with no replay at all.
+The failures are put down to a race in the testbench's driving of the ingress port, which is not yet
+fixed. Single runs of workload and overrun passed earlier, and their figures are quoted under
+Hypothesis timing. They cannot be repeated until the race is fixed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 82
 
    * - run
      - checks
    * - workload
-     - all four subbands with bursts over at least six slots in func_a, beats against the model,
-       the figure bench_hypothesis_cycles (at most 2,300), and the activity for power
+     - all four subbands with bursts at their own timing offsets in func_a, unused opcodes ignored,
+       replay following live samples, beats against the model, the figure bench_hypothesis_cycles
+       (at most 2,300), and the activity for power
    * - func_b
-     - the workload on clk_b
-   * - reset_core, reset_fe, reset_dm
-     - each reset alone in mid-traffic, a 3 ns pulse of each, and a transfer in the first cycle after
-       each reset ends
+     - six slots of free-running slot timing on clk_b, a burst at a symbol that is not allowed, and
+       a symbol 0 burst after the sixth slot wrap
+   * - reset_core
+     - a 3 ns core reset in mid-traffic in func_b with a replay beat waiting, in_ready bounds, the
+       waiting beat held, one abort end beat, and a beat taken in the first cycle in which in_ready
+       is high again
+   * - reset_fe
+     - a 3 ns fe reset during a replay of two subbands, the abort end beat, a STOP taken in the
+       first cycles after it and ignored, and slot timing left invalid
+   * - reset_dm
+     - a 3 ns dm reset during a replay, rp_tvalid low at once, no end beat, rp_tready high in the
+       first clk_dm cycle after it, then a full second replay
    * - replica_window
-     - page writes inside the window during bursts (no miss) and outside it (dropped, flag set)
+     - page writes inside the window during a hypothesis (no miss) and outside it (dropped, flag
+       set), then a burst found with the next slot's page
    * - overrun
-     - rp_tready held low 12 us from the first beat (no overrun) and 20 us (overrun end beat)
-   * - fe_reset_replay
-     - a fe reset during a replay (abort end beat), then a stop packet in the first cycle after it
+     - rp_tready held low 20 us from the first beat (overrun end beat, error flag not carried by
+       beats already queued), then 12 us with all four subbands (no overrun)
    * - two_subbands
-     - two subbands in use with buffer write stalls, odd and even peak offsets, every beat's subband
-       and order
-   * - threshold_change
-     - a threshold packet during a hypothesis, which applies from the next one
-   * - burst_during_replay
-     - a second burst during a replay, which is not armed, and arming after the end beat
-   * - one_lane_arm
-     - a step seen by one lane only, which starts the hypothesis in both
+     - two of three armed subbands in use, odd and even offsets and symbol starts, rp_tready random
+       at 60%, every beat's subband and order
+   * - threshold
+     - a THRESHOLD beat during a hypothesis, used from the next one, and ALLOWED from the next
+       boundary
+   * - second_burst
+     - a burst on another subband during a replay, not armed, and a declaration after the end beat
+   * - one_lane
+     - a step seen by one lane of a pair only, which starts the hypothesis in both
    * - clock_switch
-     - a to b and b to a under sustained traffic, with no sample lost or duplicated
+     - a to b and b to a under traffic, and a switch to a stopped clk_b that fills the ingress FIFO,
+       with no sample lost or duplicated
 
-An assertion in the RTL checks the rewind loop (final sum to buffer address register in at most 8
-cycles) on every hypothesis in both functional modes.
+Assertions in the RTL check the rewind loop on every hypothesis, the lane pair's alignment, the live
+queue bound, the spacing of samples of one subband, the replay engine's word hand-over and that no
+sample beat waits for the replay FIFO.
 
 Own scripts
 ~~~~~~~~~~~
 
-Scripts under scripts/ cover what the sign-off command does not measure. They are planned.
+Scripts under scripts/ cover what the sign-off command does not measure. Only the floorplan check
+(``scripts/check_floorplan.py``) exists. The others are planned and none has run.
 
 - clock-switch netlist simulation: every mux a to b, b to a, into and out of shift, under traffic, no
   mux output pulse shorter than 452 ps, no sample lost or duplicated,
