@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 FLOW_COMMON := flow/common/setup.tcl $(wildcard constraints/*)
-LANE_VIEWS := build/lane/bsd_lane.lef build/lane/bsd_lane.lib
+LANE_VIEWS := build/lane/bsd_lane.lef $(foreach corner,SS TT FF,build/lane/bsd_lane_$(corner).lib)
 PICTURE_LEFS_lane :=
 PICTURE_LEFS_top := $(addprefix $(ASAP7_LEF)/,fakeram7_256x256.lef fakeram_256x64.lef fakeregfile_64x64.lef) \
   build/lane/bsd_lane.lef
@@ -22,19 +22,45 @@ floorplan-top: build/top/2_pdn.odb
 place-lane: build/lane/3_place.odb build/lane/3_place.png
 place-top: build/top/3_place.odb build/top/3_place.png
 
-build/%/1_floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/common/scan.tcl $(FLOW_COMMON)
+# Each stage waits on a stamp of its inputs' content. The scan swap reads the RTL for its
+# synchronizer instances.
+build/%/floorplan.inputs: build/%/synth.v flow/%/floorplan.tcl flow/common/scan.tcl $(FLOW_COMMON) \
+  $(RTL_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/%/1_floorplan.odb: build/%/floorplan.inputs
 	$(call run_layout,$*,floorplan,1_floorplan)
 
-build/%/2_pdn.odb: build/%/1_floorplan.odb flow/%/pdn.tcl
+build/%/pdn.inputs: build/%/1_floorplan.odb flow/%/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/%/2_pdn.odb: build/%/pdn.inputs
 	$(call run_layout,$*,pdn,2_pdn)
 
-build/%/3_place.odb build/%/3_place.def: build/%/2_pdn.odb flow/%/place.tcl flow/common/stitch.tcl
+build/%/place.inputs: build/%/2_pdn.odb flow/%/place.tcl flow/common/stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+# The DEF is written with the database. As a second target of this rule it would be redone
+# on every call, since make takes a stamp that its sibling target checked as changed.
+build/%/3_place.odb: build/%/place.inputs
 	$(call run_layout,$*,place,3_place)
 	@grep -h "^place:" build/$*/3_place.log
 
-# The lane's abstract and timing models come from its placed database for now.
-$(LANE_VIEWS): build/lane/3_place.odb
-build/top/1_floorplan.odb: $(LANE_VIEWS)
+build/%/3_place.def: build/%/3_place.odb ;
+
+# The lane's abstract and timing views come from its placed database for now. Each corner's
+# view is written in a session of its own.
+build/lane/bsd_lane.lef: build/lane/3_place.odb
+
+build/lane/views.inputs: build/lane/3_place.odb flow/lane/views.tcl $(wildcard constraints/*) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/lane/bsd_lane_%.lib: build/lane/views.inputs
+	@echo "$* timing view of lane"
+	@CORNER=$* VIEW_INPUT=build/lane/3_place.odb RESULTS=build/lane $(LAYOUT) flow/lane/views.tcl \
+	  > build/lane/views_$*.log 2>&1 || { tail -n 30 build/lane/views_$*.log; exit 1; }
+
+build/top/floorplan.inputs: $(LANE_VIEWS)
 
 # laypnr draws no picture, so OpenROAD draws it from the placed DEF.
 build/%/3_place.png: build/%/3_place.def flow/common/picture.tcl
@@ -48,3 +74,64 @@ check-floorplan-top: build/top/3_place.def
 	python3 scripts/check_floorplan.py top
 
 .SECONDARY: $(foreach level,lane top,build/$(level)/1_floorplan.odb build/$(level)/2_pdn.odb)
+.PRECIOUS: build/%/synth.inputs build/%/floorplan.inputs build/%/pdn.inputs build/%/place.inputs
+
+# CLOCK TREE, ROUTING AND STREAM OUT
+.PHONY: cts-lane route-lane final-lane
+cts-lane: build/lane/4_cts.odb build/lane/4_cts.png
+route-lane: build/lane/5_route.odb
+final-lane: build/lane/final.def build/lane/final.v build/lane/final.gds build/lane/final.png
+
+FLOW_TREE := flow/common/tree_scenes.tcl flow/common/tree_constraints.tcl $(FLOW_COMMON)
+
+# The tree builder's own bounds, which its options name: skew within 30 ps, so that the port
+# registers stay near the mean arrival, and 50 ps of slew at the registers.
+export CTS_ARGS := -max_skew 30 -max_slew 50
+
+build/%/cts.inputs: build/%/3_place.odb flow/%/cts.tcl $(FLOW_TREE) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/%/4_cts.odb build/%/4_cts.def: build/%/cts.inputs
+	$(call run_layout,$*,cts,4_cts)
+	@grep -h "^cts:" build/$*/4_cts.log
+
+build/%/route.inputs: build/%/4_cts.odb flow/%/route.tcl $(FLOW_TREE) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/%/5_route.odb: build/%/route.inputs
+	$(call run_layout,$*,route,5_route)
+	@grep -h "^route:" build/$*/5_route.log
+
+build/%/final.inputs: build/%/5_route.odb flow/%/final.tcl $(FLOW_TREE) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/%/final.def build/%/final.v: build/%/final.inputs
+	$(call run_layout,$*,final,final)
+	@grep -h "^final:" build/$*/final.log
+
+# KLayout merges the routed DEF with the kit's cell layouts.
+KLAYOUT ?= klayout
+ASAP7_GDS := $(FLOW_HOME)/platforms/asap7/gds
+LANE_STREAM_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_STREAM_GDS := $(foreach vt,R L SL,$(ASAP7_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/lane/final.gds: build/lane/final.def flow/common/stream.py
+	@echo "stream out of lane"
+	@$(KLAYOUT) -zz -rd design=$(TOP_lane) -rd def_file=$< -rd gds_file=$@ \
+	  -rd lef_files="$(LANE_STREAM_LEFS)" -rd cell_gds="$(LANE_STREAM_GDS)" \
+	  -r flow/common/stream.py > build/lane/final_gds.log 2>&1 || { tail -n 20 build/lane/final_gds.log; exit 1; }
+	@grep -h "^stream:" build/lane/final_gds.log
+
+build/%/4_cts.png: build/%/4_cts.def flow/common/picture.tcl
+	DEF=$< IMAGE=$@ MACRO_LEFS="$(PICTURE_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/common/picture.tcl > build/$*/4_cts_picture.log 2>&1 \
+	  || { tail -n 20 build/$*/4_cts_picture.log; exit 1; }
+
+build/%/final.png: build/%/final.def flow/common/picture.tcl
+	DEF=$< IMAGE=$@ MACRO_LEFS="$(PICTURE_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/common/picture.tcl > build/$*/final_picture.log 2>&1 \
+	  || { tail -n 20 build/$*/final_picture.log; exit 1; }
+
+.PRECIOUS: build/%/cts.inputs build/%/route.inputs build/%/final.inputs build/%/4_cts.odb build/%/4_cts.def \
+  build/%/5_route.odb

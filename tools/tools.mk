@@ -28,7 +28,10 @@ BOXES_top := --blackbox bsd_lane
 synth-lane: build/lane/synth.v
 synth-top: build/top/synth.v
 
-build/%/synth.v: $(SYNTH_INPUTS)
+build/%/synth.inputs: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/%/synth.v: build/%/synth.inputs
 	@mkdir -p $(@D)
 	@echo "synthesis of $(TOP_$*) into $(@D)"
 	@LIBERTY="$(LIBERTY_$*)" $(GATESYN) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
