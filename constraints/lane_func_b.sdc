@@ -15,6 +15,7 @@ set_case_analysis 0 [get_ports clk_scan]
 set_case_analysis 0 [get_pins {*.u_clock_or/A *.u_clock_or/C}]
 
 source $here/lane_ports.tcl
+source $here/mission_scan_ports.tcl
 source $here/clock_mux.tcl
 source $here/lane_crossings.tcl
 source $here/derates.tcl

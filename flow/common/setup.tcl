@@ -27,7 +27,7 @@ foreach name $macro_names {
 if {$level eq "top"} {
   set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "$project/build/lane"}]
   lappend macro_lefs $lane_views/bsd_lane.lef
-  lappend macro_libs $lane_views/bsd_lane.lib
+  lappend macro_libs $lane_views/bsd_lane_SS.lib
 }
 
 foreach lib [concat $cell_libs $macro_libs] {
@@ -56,7 +56,12 @@ array set sdc_file {}
 foreach mode $modes {
   set sdc_variable SDC_[string toupper $mode]
   set sdc_file($mode) [expr {[info exists ::env($sdc_variable)] ? $::env($sdc_variable) : "$project/constraints/${level}_${mode}.sdc"}]
-  read_sdc -mode $mode $sdc_file($mode)
+  tee -variable sdc_log [list read_sdc -mode $mode $sdc_file($mode)]
+  # A get_* that finds nothing only warns, and the command then acts on nothing, so the reading
+  # stops here instead.
+  if {[regexp {\[WARNING STA-\d+\][^\n]*not found[^\n]*} $sdc_log missing]} {
+    error "setup: $sdc_file($mode) names an object that does not exist: $missing"
+  }
 }
 foreach mode $modes {
   define_scene ss_$mode -mode $mode -liberty [concat $cell_libs $macro_libs]
@@ -80,3 +85,59 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # CELL CHOICE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_SL}
+
+# CHECKS
+# check_setup lists every endpoint without a clocked arrival, so an endpoint that a set_max_delay
+# alone bounds (a static port) is accepted when it has a required time. A register on a clock
+# that the mode holds constant (the mux flops of an idle input) has no timed data pin there, and
+# is timed in the mode that runs its clock.
+proc check_constrained {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    tee -quiet -variable report {check_setup -verbose -unconstrained_endpoints}
+    set open {}
+    foreach line [split $report "\n"] {
+      if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+      }
+      set pattern [string map {[ \\[ ] \\]} $name]
+      if {[regexp {^(.+)/[^/]+$} $pattern -> inst]} {
+        set endpoint [get_pins $pattern]
+        set clock_pin [get_pins -quiet $inst/CLK]
+        if {$clock_pin ne {} && [sta::pin_sim_logic_value $clock_pin] ne "X"} {
+          continue
+        }
+      } else {
+        set endpoint [get_ports $pattern]
+      }
+      if {[get_property $endpoint slack_max] ne "INF"} {
+        continue
+      }
+      lappend open $name
+    }
+    if {$open ne {}} {
+      error "check: [llength $open] unconstrained endpoints in $mode: [lrange $open 0 9]"
+    }
+    puts "check: every endpoint is constrained in $mode"
+  }
+}
+
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$open ne {}} {
+    error "check: [llength $open] supply pins on no supply net: [lrange $open 0 9]"
+  }
+  puts "check: every supply pin is on its supply net"
+}

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID

@@ -19,6 +19,12 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# CHECKS
+# Scan stitching and repair add cells, which the supply rules reach only now.
+global_connect
+check_supplies
+check_constrained $modes
+
 # REPORTS
 estimate_parasitics -placement
 foreach mode $modes {
@@ -34,17 +40,5 @@ global_route -verbose -allow_congestion -congestion_report_file $reports/3_place
 write_db $results/3_place.odb
 write_def $results/3_place.def
 
-# LANE VIEWS
-# The top times every lane by one model in both modes. It is written from
-# func_a with the mux's clk_b input opened, so that clk_a and clk_b both reach
-# the registers and the model holds the arcs of each.
+# ABSTRACT
 write_abstract_lef $results/bsd_lane.lef
-read_sdc -mode views $sdc_file(func_a)
-set_mode views
-set clock_or [get_cells -filter "ref_name =~ OR3*" u_clock_mux.*]
-if {[llength $clock_or] != 1} {
-  error "place: expected one OR3 in the lane clock mux, found [llength $clock_or]"
-}
-unset_case_analysis [get_pins [get_full_name $clock_or]/B]
-define_scene ss_views -mode views -liberty $cell_libs
-write_timing_model -scene ss_views -library_name bsd_lane $results/bsd_lane.lib

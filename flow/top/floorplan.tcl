@@ -194,4 +194,49 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -
   -halo_width_x 1.0 -halo_width_y 1.0
 report_design_area
 
+# MACRO CHECK
+# Every macro lies inside the die, overlaps no other, and has its signal pins on the M4 tracks,
+# where the router reaches them.
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set pitch [expr {round($track_pitch * $dbu)}]
+set offset [expr {round($track_offset * $dbu)}]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "floorplan: $name reaches outside the die"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: $name overlaps [$other getName]"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} {
+          error "floorplan: pin $name/[$mterm getName] has a shape on [[$shape getTechLayer] getName], off the M4 tracks"
+        }
+      }
+    }
+    set pin [$iterm getBBox]
+    if {([$pin yMin] + [$pin yMax] - 2 * $offset) % (2 * $pitch) != 0} {
+      error "floorplan: pin $name/[$mterm getName] lies off the M4 tracks"
+    }
+  }
+}
+puts "floorplan: [llength $macros] macros inside the die and apart, with their pins on the M4 tracks"
+
 write_db $results/1_floorplan.odb

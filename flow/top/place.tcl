@@ -20,6 +20,12 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# CHECKS
+# Scan stitching and repair add cells, which the supply rules reach only now.
+global_connect
+check_supplies
+check_constrained $modes
+
 # REPORTS
 estimate_parasitics -placement
 foreach mode $modes {
