@@ -12,16 +12,20 @@ module bsd_buffer_ctrl (
   input  logic         sample_symbol_start,
   input  logic         sample_allowed,
   input  logic [3:0]   sample_symbol,
+  input  logic         slot_parity,
   output logic         live_room,
 
   output logic         symbol_valid,
   output logic         symbol_allowed,
   output logic [3:0]   symbol_index,
+  output logic         symbol_parity,
 
   input  logic         schedule,
   output logic [10:0]  hypothesis_start,     // sample address S
+  output logic         hypothesis_lap,       // write pointer lap of S
   input  logic         rewind_load,
   input  logic [10:0]  rewind_address,
+  input  logic         rewind_lap,
 
   input  logic         replica_busy,         // replica port is written in the next cycle
   output logic         replica_read,
@@ -146,7 +150,11 @@ module bsd_buffer_ctrl (
   assign bank_wdata = write_word;
 
   // SYMBOL START RECORD
+  // slot_parity reaches the row together with the sample that it has just counted. A
+  // symbol start sample never toggles it, so it is the parity of that symbol's slot.
   logic [10:0] symbol_address;
+  logic        symbol_lap;
+  logic [10:0] write_pointer;                  // {lap, word} of the next word to write
 
   always_ff @(posedge clk) begin
     if (!rst_n || !fe_rst_n) begin
@@ -161,18 +169,20 @@ module bsd_buffer_ctrl (
       symbol_address <= {assembly_word, assembly_half};
       symbol_index <= sample_symbol;
       symbol_allowed <= sample_allowed;
+      symbol_parity <= slot_parity;
+      symbol_lap <= write_pointer[10];
     end
   end
 
   // POINTERS
-  logic [10:0] write_pointer;                  // {lap, word} of the next word to write
   logic [10:0] replay_pointer;                 // {lap, word} of the next word to replay
   logic [10:0] request_pointer;                // {lap, word} of the next word to request
   logic        replay_active;
   logic [1:0]  replay_pending;                 // requests not yet granted
   logic        replay_first;
-  logic [9:0]  rewind_word;
+  logic [10:0] rewind_pointer;                 // {lap, word} of the rewind sample
   logic        rewind_half;
+  logic        rewind_overrun;
 
   // LIVE QUEUE
   logic [9:0]  live_word [4];
@@ -285,6 +295,7 @@ module bsd_buffer_ctrl (
   always_ff @(posedge clk) begin
     if (schedule) begin
       hypothesis_start <= symbol_address;
+      hypothesis_lap <= symbol_lap;
       end_word <= (end_sum >= WORD_COUNT) ? 10'(end_sum - WORD_COUNT) : end_sum[9:0];
     end
   end
@@ -342,16 +353,30 @@ module bsd_buffer_ctrl (
   end
 
   // REWIND REGISTER
+  // The rewind word keeps the lap in which it was written. A write that laps it before its
+  // replay opens is an overrun of that replay, which then ends as soon as it opens.
+  logic rewind_lapped;
+
+  assign rewind_lapped = grant_write & (rewind_pointer == {~write_pointer[10], write_pointer[9:0]});
+
   always_ff @(posedge clk) begin
     if (rewind_load) begin
-      rewind_word <= rewind_address[10:1];
+      rewind_pointer <= {rewind_lap, rewind_address[10:1]};
       rewind_half <= rewind_address[0];
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || rewind_load) begin
+      rewind_overrun <= 1'b0;
+    end else if (rewind_lapped) begin
+      rewind_overrun <= 1'b1;
+    end
+  end
+
   // REPLAY POINTER
-  // The overrun flag belongs to the open replay. It is cleared when that replay
-  // stops, so the next replay does not see it in its first cycles.
+  // The overrun flag belongs to the open replay. It starts from the rewind register's
+  // flag and is cleared when the replay stops, so the next replay does not see it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_active <= 1'b0;
@@ -362,7 +387,7 @@ module bsd_buffer_ctrl (
       replay_active <= 1'b1;
       replay_pending <= 2'd0;
       replay_first <= 1'b1;
-      replay_overrun <= 1'b0;
+      replay_overrun <= rewind_overrun | rewind_lapped;
     end else if (replay_stop) begin
       replay_active <= 1'b0;
       replay_pending <= 2'd0;
@@ -377,11 +402,6 @@ module bsd_buffer_ctrl (
       end
     end
   end
-
-  // The lap bit puts the rewind word behind the write pointer by less than one lap.
-  logic [10:0] rewind_pointer;
-
-  assign rewind_pointer = {(rewind_word < write_pointer[9:0]) ? write_pointer[10] : ~write_pointer[10], rewind_word};
 
   always_ff @(posedge clk) begin
     if (replay_start) begin
@@ -560,6 +580,7 @@ module bsd_buffer_ctrl (
   live_queue_bound : assert property (@(posedge clk) disable iff (!rst_n) live_push |-> (live_count < 3'd4) || grant_live);
   samples_apart : assert property (@(posedge clk) disable iff (!rst_n) sample_valid |=> !sample_valid);
   replay_requests_bounded : assert property (@(posedge clk) disable iff (!rst_n) replay_request |-> (replay_pending != 2'd3) && replay_active);
+  symbol_in_open_word : assert property (@(posedge clk) disable iff (!rst_n) sample_valid |-> (write_pointer[9:0] == assembly_word));
   replica_port_free : assert property (@(posedge clk) disable iff (!rst_n) (grant_correlator && needs_replica) |-> !replica_busy);
 `endif
 

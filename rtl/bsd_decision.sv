@@ -14,14 +14,18 @@ module bsd_decision (
   input  logic [3:0]   symbol_valid,
   input  logic [3:0]   symbol_allowed,
   input  logic [15:0]  symbol_index,
+  input  logic [3:0]   symbol_parity,
   input  logic [43:0]  hypothesis_start,
+  input  logic [3:0]   hypothesis_lap,
   input  logic [55:0]  mapped,
+  input  logic [55:0]  mapped_parity,
 
   input  logic         replay_closed,
 
   output logic [3:0]   schedule,
   output logic [3:0]   rewind_load,
   output logic [43:0]  rewind_address,
+  output logic [3:0]   rewind_lap,
   output logic [3:0]   hypothesis_busy,
   output logic [3:0]   round_symbol,
   output logic         declare,
@@ -94,6 +98,7 @@ module bsd_decision (
   logic [3:0]         sum_valid;
   logic [3:0]         sum_last;
   logic [10:0]        sum_address [4];     // rewind address of this offset
+  logic [3:0]         sum_lap;
   logic signed [32:0] sum_value [4];
   logic [11:0]        address_sum [4];
 
@@ -115,6 +120,7 @@ module bsd_decision (
     for (int s = 0; s < 4; s++) begin
       sum_last[s] <= adder_last[s];
       sum_address[s] <= (address_sum[s] >= SAMPLE_COUNT) ? 11'(address_sum[s] - SAMPLE_COUNT) : address_sum[s][10:0];
+      sum_lap[s] <= hypothesis_lap[s] ^ (address_sum[s] >= SAMPLE_COUNT);
       sum_value[s] <= 33'(signed'(adder_west[s])) + 33'(signed'(adder_east[s]));
     end
   end
@@ -154,6 +160,7 @@ module bsd_decision (
       if (sum_valid[s] && waiting[s] && (!have_peak[s] || sum_value[s] > peak_value[s])) begin
         peak_value[s] <= sum_value[s];
         rewind_address[11*s +: 11] <= sum_address[s];
+        rewind_lap[s] <= sum_lap[s];
       end
     end
   end
@@ -183,11 +190,17 @@ module bsd_decision (
   logic [3:0] done_in_use;
 
   logic [15:0] mapped_table [4];
+  logic [15:0] parity_table [4];
+  logic [3:0]  page_ready;
 
+  // The mapped page must belong to the slot of the symbol start. A page mapped while slot
+  // timing was invalid can carry the other parity and then waits for a slot of its own.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       mapped_table[s] = {2'b00, mapped[14*s +: 14]};
-      candidate[s] = arm_in[s] & symbol_valid[s] & symbol_allowed[s] & mapped_table[s][symbol_index[4*s +: 4]] & ~replay_open & (state[s] == STATE_IDLE);
+      parity_table[s] = {2'b00, mapped_parity[14*s +: 14]};
+      page_ready[s] = mapped_table[s][symbol_index[4*s +: 4]] & (parity_table[s][symbol_index[4*s +: 4]] == symbol_parity[s]);
+      candidate[s] = arm_in[s] & symbol_valid[s] & symbol_allowed[s] & page_ready[s] & ~replay_open & (state[s] == STATE_IDLE);
     end
   end
 

@@ -23,6 +23,7 @@ module bsd_replica_ctrl (
   output logic [63:0] rep_data,
 
   output logic [13:0] mapped,
+  output logic [13:0] mapped_parity,         // slot parity of the page mapped to each symbol
   output logic        error
 );
 
@@ -36,6 +37,7 @@ module bsd_replica_ctrl (
   // PAGE STATE
   logic [7:0] page_mapped;
   logic [3:0] page_symbol [8];
+  logic [7:0] page_parity;
   logic [1:0] ahead_state;
   logic [2:0] ahead_page;
   logic [3:0] ahead_symbol;
@@ -120,9 +122,11 @@ module bsd_replica_ctrl (
       if (!rst_n) begin
         page_mapped[q] <= 1'b0;
         page_symbol[q] <= 4'd0;
+        page_parity[q] <= 1'b0;
       end else if (takeover && ahead_page == 3'(q)) begin
         page_mapped[q] <= 1'b1;
         page_symbol[q] <= ahead_symbol;
+        page_parity[q] <= ahead_parity;
       end else if (takeover && page_symbol[q] == ahead_symbol) begin
         page_mapped[q] <= 1'b0;
       end
@@ -133,12 +137,15 @@ module bsd_replica_ctrl (
   logic [2:0] read_page;
 
   logic [13:0] mapped_symbols;
+  logic [13:0] mapped_parities;
 
   always_comb begin
     mapped_symbols = 14'd0;
+    mapped_parities = 14'd0;
     for (int q = 0; q < 8; q++) begin
       if (page_mapped[q]) begin
         mapped_symbols = mapped_symbols | (14'd1 << page_symbol[q]);
+        mapped_parities = mapped_parities | (14'(page_parity[q]) << page_symbol[q]);
       end
     end
   end
@@ -146,8 +153,10 @@ module bsd_replica_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mapped <= 14'd0;
+      mapped_parity <= 14'd0;
     end else begin
       mapped <= mapped_symbols;
+      mapped_parity <= mapped_parities;
     end
   end
 

@@ -302,13 +302,17 @@ module bsd_top (
   logic [3:0]    symbol_valid;
   logic [3:0]    symbol_allowed;
   logic [15:0]   symbol_index;
+  logic [3:0]    symbol_parity;
   logic [43:0]   hypothesis_start;
+  logic [3:0]    hypothesis_lap;
   logic [3:0]    schedule;
   logic [3:0]    rewind_load;
   logic [43:0]   rewind_address;
+  logic [3:0]    rewind_lap;
   logic [3:0]    hypothesis_busy;
   logic [3:0]    round_symbol;
   logic [55:0]   mapped;
+  logic [55:0]   mapped_parity;
   logic [3:0]    replica_read;
   logic [4:0]    replica_read_word [4];
   logic [63:0]   rep_data [4];
@@ -356,14 +360,18 @@ module bsd_top (
     .sample_symbol_start (sample_symbol_start),
     .sample_allowed      (sample_allowed),
     .sample_symbol       (sample_symbol),
+    .slot_parity         (slot_parity[0]),
     .live_room           (live_room[0]),
     .symbol_valid        (symbol_valid[0]),
     .symbol_allowed      (symbol_allowed[0]),
     .symbol_index        (symbol_index[3:0]),
+    .symbol_parity       (symbol_parity[0]),
     .schedule            (schedule[0]),
     .hypothesis_start    (hypothesis_start[10:0]),
+    .hypothesis_lap      (hypothesis_lap[0]),
     .rewind_load         (rewind_load[0]),
     .rewind_address      (rewind_address[10:0]),
+    .rewind_lap          (rewind_lap[0]),
     .replica_busy        (replica_valid[0]),
     .replica_read        (replica_read[0]),
     .replica_word        (replica_read_word[0]),
@@ -443,6 +451,7 @@ module bsd_top (
     .read_word      (replica_read_word[0]),
     .rep_data       (rep_data[0]),
     .mapped         (mapped[13:0]),
+    .mapped_parity  (mapped_parity[13:0]),
     .error          (replica_error[0])
   );
 
@@ -459,14 +468,18 @@ module bsd_top (
     .sample_symbol_start (sample_symbol_start),
     .sample_allowed      (sample_allowed),
     .sample_symbol       (sample_symbol),
+    .slot_parity         (slot_parity[1]),
     .live_room           (live_room[1]),
     .symbol_valid        (symbol_valid[1]),
     .symbol_allowed      (symbol_allowed[1]),
     .symbol_index        (symbol_index[7:4]),
+    .symbol_parity       (symbol_parity[1]),
     .schedule            (schedule[1]),
     .hypothesis_start    (hypothesis_start[21:11]),
+    .hypothesis_lap      (hypothesis_lap[1]),
     .rewind_load         (rewind_load[1]),
     .rewind_address      (rewind_address[21:11]),
+    .rewind_lap          (rewind_lap[1]),
     .replica_busy        (replica_valid[1]),
     .replica_read        (replica_read[1]),
     .replica_word        (replica_read_word[1]),
@@ -546,6 +559,7 @@ module bsd_top (
     .read_word      (replica_read_word[1]),
     .rep_data       (rep_data[1]),
     .mapped         (mapped[27:14]),
+    .mapped_parity  (mapped_parity[27:14]),
     .error          (replica_error[1])
   );
 
@@ -562,14 +576,18 @@ module bsd_top (
     .sample_symbol_start (sample_symbol_start),
     .sample_allowed      (sample_allowed),
     .sample_symbol       (sample_symbol),
+    .slot_parity         (slot_parity[2]),
     .live_room           (live_room[2]),
     .symbol_valid        (symbol_valid[2]),
     .symbol_allowed      (symbol_allowed[2]),
     .symbol_index        (symbol_index[11:8]),
+    .symbol_parity       (symbol_parity[2]),
     .schedule            (schedule[2]),
     .hypothesis_start    (hypothesis_start[32:22]),
+    .hypothesis_lap      (hypothesis_lap[2]),
     .rewind_load         (rewind_load[2]),
     .rewind_address      (rewind_address[32:22]),
+    .rewind_lap          (rewind_lap[2]),
     .replica_busy        (replica_valid[2]),
     .replica_read        (replica_read[2]),
     .replica_word        (replica_read_word[2]),
@@ -649,6 +667,7 @@ module bsd_top (
     .read_word      (replica_read_word[2]),
     .rep_data       (rep_data[2]),
     .mapped         (mapped[41:28]),
+    .mapped_parity  (mapped_parity[41:28]),
     .error          (replica_error[2])
   );
 
@@ -665,14 +684,18 @@ module bsd_top (
     .sample_symbol_start (sample_symbol_start),
     .sample_allowed      (sample_allowed),
     .sample_symbol       (sample_symbol),
+    .slot_parity         (slot_parity[3]),
     .live_room           (live_room[3]),
     .symbol_valid        (symbol_valid[3]),
     .symbol_allowed      (symbol_allowed[3]),
     .symbol_index        (symbol_index[15:12]),
+    .symbol_parity       (symbol_parity[3]),
     .schedule            (schedule[3]),
     .hypothesis_start    (hypothesis_start[43:33]),
+    .hypothesis_lap      (hypothesis_lap[3]),
     .rewind_load         (rewind_load[3]),
     .rewind_address      (rewind_address[43:33]),
+    .rewind_lap          (rewind_lap[3]),
     .replica_busy        (replica_valid[3]),
     .replica_read        (replica_read[3]),
     .replica_word        (replica_read_word[3]),
@@ -752,6 +775,7 @@ module bsd_top (
     .read_word      (replica_read_word[3]),
     .rep_data       (rep_data[3]),
     .mapped         (mapped[55:42]),
+    .mapped_parity  (mapped_parity[55:42]),
     .error          (replica_error[3])
   );
 
@@ -1059,12 +1083,16 @@ module bsd_top (
     .symbol_valid     (symbol_valid),
     .symbol_allowed   (symbol_allowed),
     .symbol_index     (symbol_index),
+    .symbol_parity    (symbol_parity),
     .hypothesis_start (hypothesis_start),
+    .hypothesis_lap   (hypothesis_lap),
     .mapped           (mapped),
+    .mapped_parity    (mapped_parity),
     .replay_closed    (replay_closed),
     .schedule         (schedule),
     .rewind_load      (rewind_load),
     .rewind_address   (rewind_address),
+    .rewind_lap       (rewind_lap),
     .hypothesis_busy  (hypothesis_busy),
     .round_symbol     (round_symbol),
     .declare          (declare),
