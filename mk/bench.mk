@@ -26,18 +26,24 @@ $(BENCH_SIM): $(BENCH_RTL) $(BENCH_TB) $(wildcard rtl/*.svh)
 
 bench-build: $(BENCH_SIM)
 
-# A run passes when it prints BENCH PASS, no BENCH FAIL and no error, and exits 0.
+# A run passes when its last line before the simulator's own closing lines is
+# BENCH PASS, it prints no BENCH FAIL and no error, and it exits 0.
 BENCH_RUN_ONE = run() { \
 	start=$$(date +%s.%N); \
 	$(BENCH_SIM) +test=$$1 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$1.log 2>&1; \
 	status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/$$1.log \
+	verdict=$$(sed -e '/^- .*: Verilog \$$finish/,$$d' $(BENCH_DIR)/$$1.log \
+		| grep -v -e '^FIGURE ' -e '^ *$$' | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] \
 		&& ! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_DIR)/$$1.log; then \
 		printf '%-16s pass %6.1f s\n' $$1 $$seconds; \
 	else \
 		printf '%-16s FAIL %6.1f s\n' $$1 $$seconds; \
-		grep -m 1 -B 1 'BENCH FAIL' $(BENCH_DIR)/$$1.log | head -1; \
+		first=$$(grep -m 1 'MISMATCH' $(BENCH_DIR)/$$1.log); \
+		[ -n "$$first" ] || first=$$(grep -m 1 -B 1 'BENCH FAIL' $(BENCH_DIR)/$$1.log | head -1); \
+		[ -n "$$first" ] || first="last line: $$verdict"; \
+		echo "$$first"; \
 		return 1; \
 	fi; \
 }

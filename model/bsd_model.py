@@ -38,6 +38,7 @@ EVENT_READY_LOW = 5
 EVENT_WAIT = 6
 EVENT_RANDOM_READY = 7
 EVENT_CLK_B_STOP = 8
+EVENT_READY_LOW_FIRST = 9
 
 END_STOP = 0
 END_OVERRUN = 1
@@ -62,6 +63,14 @@ HYPOTHESIS_MAX_NS = 5000.0
 RACE_NS = 120.0
 # Replay FIFO depth plus the engine's own stages, in sample-times.
 REPLAY_IN_FLIGHT = 72
+# First replay beat after the handshake of the last sample a hypothesis needs:
+# at most 2,300 core cycles at clk_a, and no hypothesis is shorter than the
+# lower bound above.
+FIRST_BEAT_MIN_NS = HYPOTHESIS_MIN_NS
+FIRST_BEAT_MAX_NS = 2300 * 0.904224
+# Once rp_tready has been high this long, the replay has read past the word
+# that the writer is about to reach.
+READY_RELEASE_NS = 100.0
 
 
 class ModelError(Exception):
@@ -182,7 +191,7 @@ class Entry:
                 data |= (self.args["phase_ps"] & 0xFFFFFFFF) << 64
             elif self.code == EVENT_CLK_SEL:
                 data |= (self.args["select"] & 3) << 32
-            elif self.code == EVENT_READY_LOW:
+            elif self.code in (EVENT_READY_LOW, EVENT_READY_LOW_FIRST):
                 data |= (self.args["duration_ns"] & 0xFFFFFFFF) << 32
             elif self.code == EVENT_WAIT:
                 data |= (self.args["packet"] & 0xFF) << 16
@@ -414,6 +423,7 @@ class Model:
         # windows: list of dicts with lo, hi, kind, payload
         self.windows = []
         self.ready_low = None
+        self.replay_closed_ns = float("-inf")
 
     def new_epoch(self):
         self.samples = [[] for _ in range(SUBBANDS)]
@@ -652,6 +662,9 @@ class Model:
             "limit": {},
             "minimum": {s: 0 for s in in_use},
             "declared_ns": window["hi"],
+            "trigger_time": round_state["trigger_time"],
+            "overrun_clear": set(),
+            "read": {},  # samples known to have left the buffer
         }
         self.packets.append(packet)
         self.replay = packet
@@ -673,6 +686,7 @@ class Model:
             else:
                 packet["limit"][subband] = limit
         self.replay = None
+        self.replay_closed_ns = time_ns
         self.log("%.0f ns: replay ends (%s)" % (time_ns, END_NAMES[reason]))
 
     def stop(self, entry):
@@ -694,31 +708,48 @@ class Model:
         """With rp_tready held low, find when the writer laps the replay."""
         if self.replay is None or self.ready_low is None:
             return
-        low_from, low_to = self.ready_low
-        if low_to <= time_ns:
+        low = self.ready_low
+        if "after_first" in low:
+            trigger = self.replay["trigger_time"]
+            low_min = trigger + FIRST_BEAT_MIN_NS + low["after_first"]
+            low_max = trigger + FIRST_BEAT_MAX_NS + low["after_first"]
+            self.ready_low = None
+        else:
+            low_min = low_max = low["to"]
+        if low_max <= time_ns:
             return
-        self.replay["overrun_watch"] = (low_from, low_to)
+        self.replay["overrun_watch"] = (low["from"], low_min, low_max)
 
     def watch_overrun(self, subband, time_ns):
         packet = self.replay
         if packet is None or "overrun_watch" not in packet or packet["end"]:
             return
-        if subband not in packet["rewind"]:
+        if subband not in packet["rewind"] or subband in packet["overrun_clear"]:
             return
-        low_from, low_to = packet["overrun_watch"]
+        low_from, low_min, low_max = packet["overrun_watch"]
         written = len(self.samples[subband])
-        lap_start = packet["rewind"][subband] + BUFFER_SAMPLES - 2
+        lap_start = (packet["rewind"][subband] + packet["read"].get(subband, 0)
+                     + BUFFER_SAMPLES - 2)
         if written < lap_start:
             return
-        if time_ns >= low_to:
-            raise ModelError("overrun point of subband %d reached after rp_tready "
-                             "rose" % subband)
         if "overrun_lo" not in packet:
+            if time_ns >= low_max + READY_RELEASE_NS:
+                packet["overrun_clear"].add(subband)
+                self.log("%.0f ns: subband %d writer reaches the first replayed word after "
+                         "rp_tready rose, no overrun" % (time_ns, subband))
+                return
+            if time_ns >= low_min:
+                raise ModelError("subband %d writer reaches the replay at %.0f ns, while "
+                                 "rp_tready may rise (%.0f..%.0f ns)"
+                                 % (subband, time_ns, low_min, low_max))
             packet["overrun_lo"] = time_ns
             self.windows.append({"kind": "replay end", "lo": time_ns,
-                                 "hi": low_to + 500.0, "apply": lambda w: None})
+                                 "hi": low_max + 500.0, "apply": lambda w: None})
             self.log("%.0f ns: subband %d writer can reach the replay pointer"
                      % (time_ns, subband))
+        if time_ns >= low_min:
+            raise ModelError("overrun of subband %d undecided: rp_tready may rise at "
+                             "%.0f ns, before the writer is certain to lap" % (subband, low_min))
         if written >= lap_start + REPLAY_IN_FLIGHT + 4:
             # Overrun is certain here.  The end beat waits for FIFO room, so
             # arming resumes only after rp_tready rises.
@@ -808,14 +839,26 @@ class Model:
                 self.windows.append({"kind": "replay end", "lo": time_ns,
                                      "hi": time_ns + 200.0, "apply": lambda w: None})
         elif code == EVENT_READY_LOW:
-            self.ready_low = (time_ns, time_ns + entry.args["duration_ns"])
+            self.ready_low = {"from": time_ns, "to": time_ns + entry.args["duration_ns"]}
             self.check_overrun(time_ns)
+        elif code == EVENT_READY_LOW_FIRST:
+            # Held low from here until the next replay's first beat, and for the
+            # duration after it.
+            if self.replay is not None or time_ns < self.replay_closed_ns + 3000.0:
+                raise ModelError("rp_tready hold at %.0f ns while the last replay may "
+                                 "still be leaving" % time_ns)
+            self.check_window(time_ns, "rp_tready hold", ("replay end",))
+            self.ready_low = {"from": time_ns, "after_first": entry.args["duration_ns"]}
         elif code == EVENT_WAIT:
             self.check_window(time_ns, "wait", ("declaration",))
             packet_index = entry.args["packet"]
             if packet_index != len(self.packets) - 1 or self.replay is None:
                 raise ModelError("wait at %.0f ns for packet %d, which is not the "
                                  "open replay" % (time_ns, packet_index))
+            for subband, count in enumerate(entry.args["counts"]):
+                if subband in self.replay["rewind"]:
+                    self.replay["read"][subband] = max(count,
+                                                       self.replay["read"].get(subband, 0))
             if entry.args.get("catch_up"):
                 counts = [0] * SUBBANDS
                 for subband in self.replay["rewind"]:

@@ -23,6 +23,7 @@ module bsd_tb;
   localparam logic [7:0] EVENT_WAIT = 8'd6;
   localparam logic [7:0] EVENT_RANDOM_READY = 8'd7;
   localparam logic [7:0] EVENT_CLK_B_STOP = 8'd8;
+  localparam logic [7:0] EVENT_READY_LOW_FIRST = 8'd9;
 
   localparam int END_STOP = 0;
   localparam int END_OVERRUN = 1;
@@ -31,6 +32,17 @@ module bsd_tb;
   localparam int END_CORE_RESET = 4;
 
   localparam int FIGURE_LIMIT = 2300;
+
+  // in_ready after a reset, in clk_fe edges counted from the reset's edge: 0 from
+  // the fall edge on, 1 again exactly at the rise edge
+  localparam int CORE_RESET_FALL_EDGES = 3;
+  localparam int CORE_RESET_RISE_EDGES = 5;
+  localparam int FE_RESET_RISE_EDGES = 3;
+
+  localparam int FLAG_FIGURE = 0;
+  localparam int FLAG_STALLS = 1;
+  localparam int FLAG_CORE_RESET_WAIT = 2;
+  localparam int FLAG_FIRST_BEAT = 3;
 
   // CLOCKS
   real period_a = 0.904224;
@@ -182,7 +194,6 @@ module bsd_tb;
   int fe_edges_after_fe_rise = 99;
   realtime core_rise_time = 0.0;
   realtime fe_rise_time = 0.0;
-  int fe_edges_after_core_rise = 99;
   int dm_edges_after_dm_rise = 99;
   bit checks_armed = 1'b0;
 
@@ -210,24 +221,83 @@ module bsd_tb;
     fe_edges_after_fe_rise = 0;
     fe_rise_time = $realtime;
   end
+  always @(posedge rst_dm_n) dm_edges_after_dm_rise = 0;
+
+  // Core reset at the ingress port. The reset reaches the port gate through a
+  // synchronous synchronizer, so in_ready may stay high for a few edges after
+  // rst_core_n falls; beats taken then are lost with the flushed FIFO.
+  int core_fall_edges = 99;                      // clk_fe edges since rst_core_n fell
+  int core_rise_edges = 99;                      // since it rose
+  bit core_gate_open_wait = 1'b0;                // waiting for in_ready to fall
+  bit core_gate_closed = 1'b0;                   // in_ready low, waiting for it to rise
+  int core_gate_fall_edge;
+  int core_gate_rise_edge;
+  int beats_after_core_fall = 0;
+
+  always @(negedge rst_core_n) begin
+    core_fall_edges = 0;
+    core_rise_edges = 99;
+    if (checks_armed) begin
+      core_gate_open_wait = 1'b1;
+      core_gate_closed = 1'b0;
+      beats_after_core_fall = 0;
+    end
+  end
   always @(posedge rst_core_n) begin
-    fe_edges_after_core_rise = 0;
+    core_rise_edges = 0;
     core_rise_time = $realtime;
   end
-  always @(posedge rst_dm_n) dm_edges_after_dm_rise = 0;
 
   always @(posedge clk_fe) begin
     if (fe_edges_after_fe_rise < 99)
       fe_edges_after_fe_rise++;
-    if (fe_edges_after_core_rise < 99)
-      fe_edges_after_core_rise++;
+    if (core_fall_edges < 99)
+      core_fall_edges++;
+    if (core_rise_edges < 99)
+      core_rise_edges++;
     if (checks_armed) begin
       if (in_ready !== 1'b0 && in_ready !== 1'b1)
         mismatch("in_ready unknown");
-      if (in_ready === 1'b1 && (rst_fe_n === 1'b0 || fe_edges_after_fe_rise == 1))
-        mismatch("in_ready high while the ingress is held in its own reset");
-      if (in_ready === 1'b1 && (rst_core_n === 1'b0 || fe_edges_after_core_rise == 1))
-        mismatch("in_ready high while the core is in reset");
+      if (in_ready === 1'b1 && (rst_fe_n === 1'b0 || fe_edges_after_fe_rise < FE_RESET_RISE_EDGES))
+        mismatch($sformatf("in_ready high at clk_fe edge %0d after rst_fe_n rose, before edge %0d",
+                           fe_edges_after_fe_rise, FE_RESET_RISE_EDGES));
+      if (in_ready !== 1'b1 && fe_edges_after_fe_rise == FE_RESET_RISE_EDGES && rst_fe_n === 1'b1
+          && rst_core_n === 1'b1 && core_rise_edges >= CORE_RESET_RISE_EDGES
+          && !core_gate_open_wait && !core_gate_closed)
+        mismatch($sformatf("in_ready still low at clk_fe edge %0d after rst_fe_n rose",
+                           FE_RESET_RISE_EDGES));
+
+      if (core_gate_open_wait) begin
+        if (in_ready === 1'b0) begin
+          core_gate_open_wait = 1'b0;
+          core_gate_closed = 1'b1;
+          core_gate_fall_edge = core_fall_edges;
+        end else begin
+          if (in_valid === 1'b1)
+            beats_after_core_fall++;
+          if (core_fall_edges >= CORE_RESET_FALL_EDGES)
+            mismatch($sformatf("in_ready still high at clk_fe edge %0d after rst_core_n fell",
+                               core_fall_edges));
+        end
+      end else if (core_gate_closed) begin
+        if (in_ready === 1'b1) begin
+          core_gate_closed = 1'b0;
+          core_gate_rise_edge = core_rise_edges;
+          if (rst_core_n !== 1'b1)
+            mismatch("in_ready rises while rst_core_n is low");
+          else if (core_rise_edges < CORE_RESET_RISE_EDGES)
+            mismatch($sformatf("in_ready rises at clk_fe edge %0d after rst_core_n rose, before edge %0d",
+                               core_rise_edges, CORE_RESET_RISE_EDGES));
+          else
+            $display("%0t: in_ready fell at clk_fe edge %0d after rst_core_n fell and rose at edge %0d after it rose; %0d beats taken in between",
+                     $realtime, core_gate_fall_edge, core_gate_rise_edge, beats_after_core_fall);
+        end else if (rst_core_n === 1'b1 && core_rise_edges >= CORE_RESET_RISE_EDGES
+                     && rst_fe_n === 1'b1 && fe_edges_after_fe_rise >= FE_RESET_RISE_EDGES) begin
+          mismatch($sformatf("in_ready still low at clk_fe edge %0d after rst_core_n rose",
+                             core_rise_edges));
+          core_gate_closed = 1'b0;
+        end
+      end
     end
   end
 
@@ -236,7 +306,7 @@ module bsd_tb;
 
   always @(posedge clk_fe)
     if (checks_armed && in_valid && in_ready === 1'b0 && rst_fe_n && rst_core_n
-        && fe_edges_after_fe_rise > 4 && fe_edges_after_core_rise > 4)
+        && fe_edges_after_fe_rise > 4 && !core_gate_open_wait && !core_gate_closed)
       ingress_stalls++;
 
   always @(posedge clk_dm) begin
@@ -253,8 +323,15 @@ module bsd_tb;
   // REPLAY SINK
   int ready_percent = 100;
   realtime ready_low_until = 0.0;
+  realtime ready_hold_after_first = -1.0;       // ns, armed by an event until a first beat shows
 
   always @(posedge clk_dm) begin
+    if (ready_hold_after_first >= 0.0 && rp_tvalid === 1'b1) begin
+      ready_low_until = $realtime + ready_hold_after_first;
+      $display("%0t: first beat of packet %0d on rp_tvalid (tuser %h), rp_tready held low for %0.0f ns",
+               $realtime, packet, rp_tuser, ready_hold_after_first);
+      ready_hold_after_first = -1.0;
+    end
     if ($realtime < ready_low_until)
       rp_tready <= 1'b0;
     else if (ready_percent >= 100)
@@ -262,6 +339,55 @@ module bsd_tb;
     else
       rp_tready <= ($urandom_range(99) < ready_percent);
   end
+
+  // Core reset at the replay port. Only rst_dm_n clears the output register, so
+  // a beat waiting when rst_core_n falls must still be accepted unchanged; the
+  // rest of the FIFO is dropped and the open packet gets one abort end beat.
+  bit core_reset_watch = 1'b0;
+  bit core_reset_waiting = 1'b0;
+  int core_reset_packet;
+  int core_reset_beats;
+  logic [127:0] core_reset_data;
+  logic [15:0] core_reset_user;
+  bit last_error_flag = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    if (checks_armed) begin
+      core_reset_waiting = (rp_tvalid === 1'b1);
+      core_reset_data = rp_tdata;
+      core_reset_user = rp_tuser;
+      core_reset_watch = packet_started || (rp_tvalid === 1'b1 && rp_tuser[10] === 1'b1);
+      core_reset_packet = packet;
+      core_reset_beats = 0;
+      $display("%0t: rst_core_n falls, replay beat %s on rp_tvalid, rp_tready %b, packet %0d %s",
+               $realtime, core_reset_waiting ? "waiting" : "not", rp_tready, packet,
+               core_reset_watch ? "open" : "not open");
+      if (meta[6][FLAG_CORE_RESET_WAIT] && !(core_reset_waiting && rp_tready === 1'b0))
+        mismatch("the case needs a replay beat waiting with rp_tready low when rst_core_n falls");
+    end
+  end
+
+  task automatic check_after_core_reset(input logic [127:0] data, input logic [15:0] user,
+                                        input logic last);
+    if (!core_reset_watch || packet != core_reset_packet)
+      return;
+    if (!last) begin
+      core_reset_beats++;
+      if (core_reset_beats > 1)
+        mismatch($sformatf("packet %0d: sample beat %0d after the core reset, the FIFO behind the output register should be dropped",
+                           packet, core_reset_beats));
+      else if (core_reset_waiting && (data !== core_reset_data || user !== core_reset_user))
+        mismatch($sformatf("packet %0d: the beat accepted after the core reset (tuser %h) is not the one waiting at it (tuser %h)",
+                           packet, user, core_reset_user));
+    end else begin
+      if (core_reset_waiting && core_reset_beats == 0)
+        mismatch($sformatf("packet %0d: end beat before the beat waiting at the core reset", packet));
+      if (user[13] != last_error_flag)
+        mismatch($sformatf("packet %0d: configuration error flag %b on the end beat after the core reset, the last beat sent had %b",
+                           packet, user[13], last_error_flag));
+      core_reset_watch = 1'b0;
+    end
+  endtask
 
   // REPLAY CHECKER
   longint first_beat_cycles [0:7];
@@ -314,6 +440,9 @@ module bsd_tb;
     if (last)
       $display("%0t: packet %0d end beat, tuser %h, after %0d %0d %0d %0d samples", $realtime,
                packet, user, delivered[0], delivered[1], delivered[2], delivered[3]);
+    if (last && end_kind == END_CORE_RESET && !(core_reset_watch && packet == core_reset_packet))
+      mismatch($sformatf("packet %0d: end beat, but no core reset fell while it was open", packet));
+    check_after_core_reset(data, user, last);
     if (!last) begin
       subband = user[1:0];
       if (user[11] || user[12])
@@ -329,6 +458,7 @@ module bsd_tb;
       if (error_flag_seen && !user[13])
         mismatch($sformatf("packet %0d: configuration error flag cleared within the packet", packet));
       error_flag_seen |= user[13];
+      last_error_flag = user[13];
       if (delivered[subband] >= packet_word(packet, 10 + subband)) begin
         mismatch($sformatf("packet %0d subband %0d: sample %0d beyond the %0d that can be replayed",
                            packet, subband, delivered[subband], packet_word(packet, 10 + subband)));
@@ -392,6 +522,12 @@ module bsd_tb;
         && !first_beat_timed[packet]) begin
       first_beat_timed[packet] = 1'b1;
       first_beat_cycles[packet] = clk_sel[0] ? cycles_b : cycles_a;
+      // Cases that hold rp_tready from the first beat rely on this bound.
+      if (meta[6][FLAG_FIRST_BEAT] && packet_word(packet, 5) >= 0
+          && first_beat_cycles[packet] - handshake_cycles[packet_word(packet, 5)] > FIGURE_LIMIT)
+        mismatch($sformatf("packet %0d: first beat %0d core cycles after the last needed sample, the limit is %0d",
+                           packet, first_beat_cycles[packet] - handshake_cycles[packet_word(packet, 5)],
+                           FIGURE_LIMIT));
     end
   end
 
@@ -414,6 +550,55 @@ module bsd_tb;
     endcase
   endtask
 
+  // The driver changes the ingress inputs a little after a clk_fe edge and reads
+  // the handshake that this block saw at the edge. A process resumed by the
+  // edge itself may update the inputs before the design samples them.
+  localparam real DRIVE_DELAY = 0.1;
+
+  bit ingress_handshake = 1'b0;
+  longint ingress_handshake_cycles;
+
+  always @(posedge clk_fe) begin
+    ingress_handshake = (in_valid === 1'b1 && in_ready === 1'b1);
+    if (ingress_handshake)
+      ingress_handshake_cycles = clk_sel[0] ? cycles_b : cycles_a;
+  end
+
+  task automatic next_fe_cycle();
+    @(posedge clk_fe);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic offer_beat(input logic config_beat, input logic [1:0] subband,
+                            input logic [127:0] data);
+    #(DRIVE_DELAY);
+    in_valid = 1'b1;
+    in_config = config_beat;
+    in_subband = subband;
+    in_data = data;
+  endtask
+
+  // Beats offered back to back from the fall of rst_core_n until in_ready falls.
+  // Each is a replica word out of order, which sets the configuration-error flag
+  // if it survives the reset, so every one of them must be discarded. The next
+  // stream entry is then offered without a gap, so it is taken in the first
+  // cycle in which the port accepts again.
+  task automatic offer_until_core_gate();
+    logic [127:0] junk;
+    for (int beat = 0; beat < 8; beat++) begin
+      junk = '0;
+      junk[127:124] = 4'd4;
+      junk[80] = 1'b1;
+      junk[75:72] = 4'd4;
+      junk[68:64] = 5'd7;
+      junk[63:0] = {32'hC0DE_0000 + beat, 32'h5A5A_A5A5};
+      offer_beat(1'b1, 2'd0, junk);
+      next_fe_cycle();
+      if (!ingress_handshake)
+        return;
+    end
+  endtask
+
   task automatic wait_counts(input logic [127:0] data);
     int target_packet;
     bit reached;
@@ -422,7 +607,7 @@ module bsd_tb;
     deadline = $realtime + 50000.0;
     reached = 1'b0;
     while (!reached) begin
-      @(posedge clk_fe);
+      next_fe_cycle();
       if (packet > target_packet)
         reached = 1'b1;
       else if (packet == target_packet) begin
@@ -444,32 +629,29 @@ module bsd_tb;
     logic [3:0] kind;
     logic [7:0] code;
     int gap;
-    @(posedge clk_fe);
+    next_fe_cycle();
     for (int i = 0; i < entry_count; i++) begin
       entry = stream[i];
       kind = entry[143:140];
       gap = int'(entry[137:128]);
       case (kind)
         KIND_SAMPLE, KIND_CONFIG: begin
-          in_valid <= 1'b1;
-          in_config <= (kind == KIND_CONFIG);
-          in_subband <= entry[139:138];
-          in_data <= entry[127:0];
+          offer_beat(kind == KIND_CONFIG, entry[139:138], entry[127:0]);
           do
-            @(posedge clk_fe);
-          while (in_ready !== 1'b1);
-          handshake_cycles[i] = clk_sel[0] ? cycles_b : cycles_a;
+            next_fe_cycle();
+          while (!ingress_handshake);
+          handshake_cycles[i] = ingress_handshake_cycles;
           if (report_next_handshake) begin
             $display("%0t: first beat after the reset accepted, %0.3f ns after rst_core_n rose, %0.3f ns after rst_fe_n rose",
                      $realtime, $realtime - core_rise_time, $realtime - fe_rise_time);
             report_next_handshake = 1'b0;
           end
-          in_valid <= 1'b0;
-          repeat (gap) @(posedge clk_fe);
+          in_valid = 1'b0;
+          repeat (gap) next_fe_cycle();
         end
         KIND_IDLE: begin
-          in_valid <= 1'b0;
-          repeat (int'(entry[31:0])) @(posedge clk_fe);
+          in_valid = 1'b0;
+          repeat (int'(entry[31:0])) next_fe_cycle();
         end
         KIND_EVENT: begin
           code = entry[7:0];
@@ -481,8 +663,11 @@ module bsd_tb;
               report_next_handshake = 1'b1;
             end
             EVENT_RESET_CORE: begin
-              in_valid <= 1'b0;
-              pulse_reset(code, int'(entry[63:32]), int'(entry[95:64]));
+              fork
+                pulse_reset(code, int'(entry[63:32]), int'(entry[95:64]));
+              join_none
+              wait (rst_core_n === 1'b0);
+              offer_until_core_gate();
               report_next_handshake = 1'b1;
             end
             EVENT_RESET_DM: begin
@@ -495,8 +680,12 @@ module bsd_tb;
               $display("%0t: clk_sel %0d", $realtime, clk_sel);
             end
             EVENT_READY_LOW: ready_low_until = $realtime + real'(entry[63:32]);
+            EVENT_READY_LOW_FIRST: begin
+              ready_hold_after_first = real'(entry[63:32]);
+              ready_low_until = 1.0e12;
+            end
             EVENT_WAIT: begin
-              in_valid <= 1'b0;
+              in_valid = 1'b0;
               wait_counts(entry[127:0]);
             end
             EVENT_RANDOM_READY: ready_percent = int'(entry[39:32]);
@@ -508,7 +697,7 @@ module bsd_tb;
         default: finish_fail($sformatf("unknown entry kind %0d at entry %0d", kind, i));
       endcase
     end
-    in_valid <= 1'b0;
+    in_valid = 1'b0;
     driver_done = 1'b1;
   endtask
 
@@ -568,9 +757,9 @@ module bsd_tb;
       finish_fail($sformatf("packet %0d of %0d not complete 50 us after the last beat (%0d %0d %0d %0d samples)",
                             packet, packet_count, delivered[0], delivered[1], delivered[2],
                             delivered[3]));
-    #3000.0;
+    #1000.0;
 
-    if (meta[6][0]) begin
+    if (meta[6][FLAG_FIGURE] || meta[6][FLAG_FIRST_BEAT]) begin
       worst = -1;
       for (int p = 0; p < packet_count && p < 8; p++) begin
         trigger = packet_word(p, 5);
@@ -584,13 +773,14 @@ module bsd_tb;
       end
       if (worst < 0)
         finish_fail("no hypothesis was timed");
-      $display("FIGURE hypothesis_cycles %0d", worst);
+      if (meta[6][FLAG_FIGURE])
+        $display("FIGURE hypothesis_cycles %0d", worst);
       if (worst > FIGURE_LIMIT)
         mismatch($sformatf("hypothesis takes %0d core cycles, the limit is %0d", worst,
                            FIGURE_LIMIT));
     end
 
-    if (meta[6][1] && ingress_stalls == 0)
+    if (meta[6][FLAG_STALLS] && ingress_stalls == 0)
       mismatch("the case needs the ingress FIFO to fill, but in_ready never fell");
     if (error_count != 0)
       finish_fail($sformatf("%0d mismatches", error_count));

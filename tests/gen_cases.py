@@ -161,7 +161,11 @@ class Case:
         self.expect = []
         self.checks = []
         self.fast_until = None  # (subband, sample index): one beat a cycle before it
+        self.fast_windows = []  # (subband, first, last): one beat a cycle in between
         self.expect_stalls = False
+        self.first_beat_bound = False
+        self.steady = False  # every beat exactly `pace` cycles, no jitter
+        self.core_reset_wait = False
 
     def subband(self, subband, samples, begin_after=None):
         plan = SubbandPlan(self, subband, samples, begin_after)
@@ -171,6 +175,8 @@ class Case:
     def gap(self, rng):
         """Idle cycles after a beat, spread evenly around pace - 1."""
         mean = int(round(self.pace)) - 1
+        if self.steady:
+            return mean
         return int(rng.integers(max(mean - 1, 0), mean + 2)) if mean > 0 else 0
 
     def order(self, rng):
@@ -235,7 +241,8 @@ class Case:
                 if fast and (entry.subband, counts[entry.subband]) == self.fast_until:
                     fast = False
             if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG) and not entry.gap:
-                entry.gap = 0 if fast else self.gap(rng)
+                windowed = any(first <= counts[s] < last for s, first, last in self.fast_windows)
+                entry.gap = 0 if fast or windowed else self.gap(rng)
             if entry.kind == bm.KIND_CONFIG and entry.opcode() == bm.OP_STOP:
                 entry.gap = max(entry.gap, 8)
         self.entries = entries
@@ -288,7 +295,8 @@ def write_case(case, model, directory):
         meta[base + 2] = packet["end"]
         meta[base + 3] = 2 if packet["error_first"] is None else packet["error_first"]
         meta[base + 4] = 2 if packet["error_end"] is None else packet["error_end"]
-        meta[base + 5] = packet["trigger_entry"] if case.figure else 0xFFFFFFFF
+        timed = case.figure or case.first_beat_bound
+        meta[base + 5] = packet["trigger_entry"] if timed else 0xFFFFFFFF
         minimum = [0] * 4
         for subband in range(4):
             stream = packet["streams"].get(subband, [])
@@ -305,7 +313,8 @@ def write_case(case, model, directory):
     meta[3] = len(samples)
     meta[4] = case.clk_sel
     meta[5] = int(end_ns * 2.0 / 1000.0) + 200
-    meta[6] = (1 if case.figure else 0) | (2 if case.expect_stalls else 0)
+    meta[6] = ((1 if case.figure else 0) | (2 if case.expect_stalls else 0)
+               | (4 if case.core_reset_wait else 0) | (8 if case.first_beat_bound else 0))
 
     stem = os.path.join(directory, case.name)
     with open(stem + ".in.hex", "w") as handle:
@@ -506,16 +515,23 @@ def arms_untruncated(case, symbol):
 def case_reset_core():
     case = Case("reset_core", seed=303, pace=3.0, clk_sel=1, text="""
 Core reset alone in mid-traffic, in func_b, so the reset also returns every
-clock mux to clk_a before the select moves back to clk_b.  Subband 0 is declared at symbol 2 and
-replays; after 300 samples have left, rp_tready is held low for 250 ns and
-rst_core_n pulses low for 3 ns while the ingress and the replay are busy.
-The beat waiting on the replay port must be held until it is accepted, and
-the open packet must then close with one abort end beat; in_ready must be
-low while the core is in reset.  The first
-ingress beat is presented in the first clk_fe cycle after the pulse (the
-ALLOWED beat that the reset cleared), followed by the rest of the
-configuration, which the reset also cleared, and a second burst at symbol 4
-of a slot of parity 1.""")
+clock mux to clk_a before the select moves back to clk_b.  Subband 0 is
+declared at symbol 2 and replays; after 300 samples have left, rp_tready is
+held low for 400 ns, and 16 samples later rst_core_n pulses low for 3 ns while
+the ingress and the replay are busy.  From the fall of rst_core_n the
+testbench offers beats back to back until in_ready falls, which must happen
+within 3 clk_fe edges; each of those beats is a replica word out of order,
+which would set the configuration-error flag of the second packet had it
+survived.  in_ready must rise within 5 clk_fe edges of the release.  The
+beat waiting on the replay port must be held and accepted unchanged, no other
+sample beat of the packet may follow it, and the packet must close with one
+abort end beat.  The next stream beat (the ALLOWED beat that the reset
+cleared) is offered without a gap, so it is taken in the first cycle in which
+in_ready is high again, and is followed by the rest of the configuration and a
+second burst at symbol 4 of a slot of parity 1.  The stream before each
+hypothesis's last needed sample runs at one beat a clk_fe cycle, away from the
+reset.""")
+    case.core_reset_wait = True
     common_head(case, mask(2))
     first = Dmrs(1300, 2)
     second = Dmrs(1301, 4)
@@ -523,9 +539,10 @@ of a slot of parity 1.""")
     plan = case.subband(0, 5400)
     plan.timing(0, 1, 0)
     plan.burst(1096 + 17, 2650, 2, first, 12.0, seed=2300)
-    reset_at = 2650
-    wait_for(plan, reset_at, 0, [300, 0, 0, 0], order=6)
-    event(plan, reset_at, bm.EVENT_READY_LOW, order=7, duration_ns=250)
+    ready_at = 2650
+    reset_at = ready_at + 16
+    wait_for(plan, ready_at, 0, [300, 0, 0, 0], order=6)
+    event(plan, ready_at, bm.EVENT_READY_LOW, order=7, duration_ns=400)
     event(plan, reset_at, bm.EVENT_RESET_CORE, order=8, width_ps=3000, phase_ps=1700)
     post_reset(plan, reset_at, bm.config_allowed(mask(4)), "ALLOWED", 10)
     post_reset(plan, reset_at, bm.config_threshold(THRESHOLD_NORMAL, RATIO_NORMAL),
@@ -536,6 +553,8 @@ of a slot of parity 1.""")
     start = plan.symbol_start(4)
     plan.burst(start + 50, plan.count, 4, second, 11.0, seed=2301)
     stop_after_wait(plan, plan.count - 20, 1)
+    case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8),
+                         (0, reset_at + 60, start + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=2, in_use=0x1, end=bm.END_CORE_RESET),
                    dict(symbol=4, in_use=0x1, end=bm.END_STOP, error_first=0, error_end=0)]
     return case
@@ -550,7 +569,8 @@ the replay must end with one abort end beat, and the STOP, accepted in the
 first cycles after the reset, must be ignored.  Just before the reset a
 TIMING beat for subband 2 is sent; the reset invalidates it and subband 2 is
 never timed again, so its later burst must not join.  Subband 0 is timed
-again and declared alone at symbol 5.""")
+again and declared alone at symbol 5.  The stream before each hypothesis's
+last needed sample runs at one beat a clk_fe cycle, away from the reset.""")
     common_head(case, mask(3, 5))
     dmrs = {(s, k): Dmrs(1400 + 10 * s + k, k) for s in (0, 2) for k in (3, 5)}
     for s in (0, 2):
@@ -573,6 +593,8 @@ again and declared alone at symbol 5.""")
     sb0.burst(start + 61, count, 5, dmrs[(0, 5)], 11.0, seed=2410)
     sb2.burst(start + 5, count, 5, dmrs[(2, 5)], 12.0, seed=2412)
     stop_after_wait(sb0, count - 20, 1)
+    case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8),
+                         (0, reset_at + 60, start + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=3, in_use=0x5, end=bm.END_ABORT, error_first=0, error_end=0),
                    dict(symbol=5, in_use=0x1, end=bm.END_STOP, error_first=0, error_end=0)]
     return case
@@ -585,7 +607,9 @@ symbol 2; after 250 samples have left, rst_dm_n pulses low for 3 ns while
 the ingress keeps running.  rp_tvalid must drop at once, the packet ends
 without an end beat, and nothing of it may appear after the reset.  rp_tready
 is high in the first clk_dm cycle after the pulse.  Arming resumes, and a
-second burst at symbol 4 is declared and replayed in full.""")
+second burst at symbol 4 is declared and replayed in full.  The stream before
+each hypothesis's last needed sample runs at one beat a clk_fe cycle, away
+from the reset.""")
     common_head(case, mask(2, 4))
     first = Dmrs(1500, 2)
     second = Dmrs(1501, 4)
@@ -599,6 +623,8 @@ second burst at symbol 4 is declared and replayed in full.""")
     start = plan.symbol_start(4)
     plan.burst(start + 7, plan.count, 4, second, 11.0, seed=2501)
     stop_after_wait(plan, plan.count - 20, 1)
+    case.fast_windows = [(1, 0, 1096 + bm.HYPOTHESIS_SPAN - 8),
+                         (1, 2760, start + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=2, in_use=0x2, end=bm.END_DM_RESET),
                    dict(symbol=4, in_use=0x2, end=bm.END_STOP, error_first=0, error_end=0)]
     return case
@@ -615,7 +641,8 @@ for symbol 2 while B is pending is dropped and sets the configuration-error
 flag.  During the replay a page for symbol 2 with parity 0 (outside the
 window, the symbol-2 boundary having passed) is dropped too.  A TIMING beat
 then moves to slot parity 1, and a burst with replica B at symbol 2 must be
-found with page B.""")
+found with page B.  The stream before each hypothesis's last needed sample
+runs at one beat a clk_fe cycle.""")
     common_head(case, mask(2), threshold=0x0800)
     replica_a = Dmrs(1600, 2)
     replica_b = Dmrs(1601, 2)
@@ -634,6 +661,8 @@ found with page B.""")
     second = plan.symbol_start(2)
     plan.burst(second + 41, plan.count, 2, replica_b, 11.0, seed=2601)
     stop_after_wait(plan, plan.count - 20, 1)
+    case.fast_windows = [(0, 0, start + bm.HYPOTHESIS_SPAN - 8),
+                         (0, 3050, second + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=2, in_use=0x1, end=bm.END_STOP, error_first=1, error_end=1),
                    dict(symbol=2, in_use=0x1, end=bm.END_STOP, error_first=1, error_end=1)]
     case.checks.append(lambda m: require(what_if(m, 0, 0, replica_b.signs) < 0,
@@ -646,34 +675,69 @@ found with page B.""")
 
 
 def case_overrun():
-    case = Case("overrun", seed=707, pace=4.0, text="""
-Replay overrun on subband 2.  rp_tready is held low for 17 us from the
-handshake of the last sample that the hypothesis needs, so at least 12 us
-after the declaration.  The replay FIFO fills; while it is full, a page
-outside its window sets the configuration-error flag, which the beats
-already in the FIFO must not carry.  The writer then laps the replay
-pointer, and the packet must end with an overrun end beat after an unbroken
-prefix of the expected samples.  A STOP after that is ignored, arming
-resumes, and a second burst at symbol 4 is declared and replayed.""")
+    case = Case("overrun", seed=707, pace=2.0, text="""
+Replay overrun and the acceptance bounds of the demodulator.  All four
+subbands stream at exactly 30.72 M sample-times/s each from the last sample
+that a hypothesis needs to the end of its replay, and at one beat a clk_fe
+cycle elsewhere.  Subband 2 is declared alone at symbol 2 with its burst at
+offset 63, the latest overrun there is.  rp_tready is held low from before
+the declaration until 20 us after the first beat appears on rp_tvalid,
+beyond the 17 us after which an overrun is certain.  The replay
+FIFO fills; while it is full, a page outside its window sets the
+configuration-error flag, which the beats already in the FIFO must not carry.
+The writer then laps the replay pointer, and the packet must end with an
+overrun end beat after an unbroken prefix of the expected samples.  A STOP
+after that is ignored and arming resumes.  All four subbands are then
+declared at symbol 4, two of them at offset 0, the earliest overrun there
+is, and rp_tready is held low until 12 us after that replay's first beat.
+This replay must be a normal one: no overrun, every sample from the rewind
+addresses in order, and a STOP end beat once it has caught up.  Both first
+beats must come within 2,300 core cycles of the last sample their hypothesis
+needs, which the 12 us bound assumes.""")
+    case.first_beat_bound = True
+    case.steady = True
     common_head(case, mask(2, 4))
     first = Dmrs(1700, 2)
-    second = Dmrs(1701, 4)
     garbage = Dmrs(1702, 4)
+    later = {s: Dmrs(1710 + s, 4) for s in range(4)}
     head_page(case, 2, 2, 0, first)
-    head_page(case, 2, 4, 0, second)
-    plan = case.subband(2, 4820)
-    plan.timing(0, 1, 0)
-    start = plan.symbol_start(2)
-    plan.burst(start + 50, 2900, 2, first, 12.0, seed=2700)
-    event(plan, start + bm.HYPOTHESIS_SPAN - 1, bm.EVENT_READY_LOW, order=8,
-          duration_ns=17000)
-    plan.page(2583, 4, 1, garbage.words, "page outside the window while the FIFO is full")
-    plan.config(3300, bm.config_stop(), "STOP with no replay open")
-    later = plan.symbol_start(4)
-    plan.burst(later + 9, plan.count, 4, second, 11.0, seed=2701)
-    stop_after_wait(plan, plan.count - 20, 1)
+    for s in range(4):
+        head_page(case, s, 4, 0, later[s])
+    early = [0, 1, 2, 3]
+    count = 3 + 3 * 1096 + 1920
+    for s in range(4):
+        plan = case.subband(s, count)
+        plan.timing(early[s], 1, 0)
+    sb2 = case.plans[2]
+    start = sb2.symbol_start(2)
+    sb2.burst(start + 63, sb2.symbol_start(3) + 300, 2, first, 12.0, seed=2700)
+    event(sb2, start + 600, bm.EVENT_READY_LOW_FIRST, duration_ns=20000)
+    sb2.page(start + 1300, 4, 1, garbage.words, "page outside the window while the FIFO is full")
+    sb2.config(start + 1096 + 900, bm.config_stop(), "STOP with no replay open")
+    offsets = [3, 0, 6, 0]
+    snr = [11.0, 12.0, 10.0, 12.0]
+    for s in range(4):
+        plan = case.plans[s]
+        symbol_4 = plan.symbol_start(4)
+        plan.burst(symbol_4 + offsets[s], plan.count, 4, later[s], snr[s], seed=2710 + s)
+    sb3 = case.plans[3]
+    event(sb3, sb3.symbol_start(4) + 600, bm.EVENT_READY_LOW_FIRST, duration_ns=12000)
+    # Only the time from a hypothesis's last sample to the end of its replay
+    # needs the true sample rate, so the rest goes at one beat a cycle.
+    case.fast_windows = [(3, 0, sb3.symbol_start(2) + bm.HYPOTHESIS_SPAN - 8),
+                         (3, sb3.symbol_start(3) + 800, sb3.symbol_start(4) + bm.HYPOTHESIS_SPAN - 8)]
+    stop_after_wait(sb3, count - 20, 1)
     case.expect = [dict(symbol=2, in_use=0x4, end=bm.END_OVERRUN, error_first=0, error_end=1),
-                   dict(symbol=4, in_use=0x4, end=bm.END_STOP, error_first=1, error_end=1)]
+                   dict(symbol=4, in_use=0xF, end=bm.END_STOP, error_first=1, error_end=1)]
+    case.checks.append(lambda m: require(
+        m.packets[0]["rewind"][2] == start + 63, "first burst peak at offset 63"))
+    case.checks.append(lambda m: require(
+        sorted(s for s, r in m.packets[1]["rewind"].items()
+               if r == case.plans[s].symbol_start(4)) == [1, 3],
+        "second burst peaks at offset 0 on subbands 1 and 3"))
+    case.checks.append(lambda m: require(
+        m.packets[1]["overrun_clear"] == {0, 1, 2, 3},
+        "the second replay must be checked against the overrun point"))
     return case
 
 
@@ -687,7 +751,8 @@ burst does not match its replica, so its largest margin stays negative and
 it is not in use.  Subband 3's power step lies between the lowered step
 ratio of this case (2.5) and the reset one (4.0), so it arms only if the
 THRESHOLD beat's ratio is applied.  Every beat's subband, order and tags are
-checked.""")
+checked.  The stream before the last sample that the hypotheses need runs at
+one beat a clk_fe cycle.""")
     common_head(case, mask(6), threshold=0x0640, ratio=0x28)
     random_ready = bm.Entry(bm.KIND_EVENT, code=bm.EVENT_RANDOM_READY, args={"percent": 60})
     case.head.append(random_ready)
@@ -702,6 +767,7 @@ checked.""")
         start = plan.symbol_start(6)
         plan.burst(start + offset, plan.count, 6, burst_replica, snr, seed=2800 + s)
     stop_after_wait(case.plans[1], case.plans[1].count - 20, 0)
+    case.fast_windows = [(1, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=6, in_use=0xA, end=bm.END_STOP, error_first=0, error_end=0)]
     case.checks.append(lambda m: require(
         0 in m.packets[0]["members"] and m.packets[0]["members"][0]["peak"] <= 0,
@@ -743,7 +809,9 @@ threshold only subband 0 is in use and its peak stays at offset 5; had a
 later pass used the new value, subband 1 would be in use and the peak would
 move.  An ALLOWED beat during subband 1's symbol 4 adds symbol 5, from the
 next boundary on.  A burst on subband 1 at that symbol 5, which does not
-match its replica either, is declared with the new threshold.""")
+match its replica either, is declared with the new threshold.  The stream
+before the first hypothesis's last needed sample runs at one beat a clk_fe
+cycle.""")
     threshold_new = 0x0020
     replica_0 = Dmrs(1900, 3)
     replica_1 = Dmrs(1901, 3)
@@ -771,6 +839,7 @@ match its replica either, is declared with the new threshold.""")
         sb1.config(later - 400, bm.config_allowed(mask(3, 5)), "ALLOWED adds symbol 5")
         sb1.burst(later + 12, sb1.count, 5, unmatched_later, 12.0, seed=2902)
         stop_after_wait(sb1, sb1.count - 20, 1)
+        case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
         case.build()
         return bm.simulate(case.entries)
 
@@ -809,7 +878,8 @@ A second burst during a replay.  Subband 0 is declared at symbol 3 and
 replays.  Subband 1, timed on its own, sees a burst at its allowed symbol 4
 while that replay is open: the arm must be ignored.  After the STOP, subband
 2, also timed on its own, is declared at symbol 5.  Exactly two packets are
-expected.""")
+expected.  The stream before the first hypothesis's last needed sample runs at
+one beat a clk_fe cycle.""")
     common_head(case, mask(3, 4, 5))
     replica = {0: Dmrs(2000, 3), 1: Dmrs(2001, 4), 2: Dmrs(2002, 5)}
     head_page(case, 0, 3, 0, replica[0])
@@ -826,6 +896,7 @@ expected.""")
     sb2.burst(1096 + 55, sb2.count, 5, replica[2], 12.0, seed=3002)
     stop_after_wait(sb0, 2800, 0)
     stop_after_wait(sb2, sb2.count - 20, 1)
+    case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=3, in_use=0x1, end=bm.END_STOP, error_first=0, error_end=0),
                    dict(symbol=5, in_use=0x4, end=bm.END_STOP, error_first=0, error_end=0)]
     case.checks.append(lambda m: require(
@@ -840,7 +911,8 @@ One lane of a pair arms.  Subband 2 has its burst strong on antennas 0 and 1
 and weak on 2 and 3, so only its west lane arms; subband 3 the other way
 round, so only its east lane arms.  Both lanes of each pair latched the
 threshold and noise at the boundary and must run the hypothesis; both
-subbands are declared at symbol 2.""")
+subbands are declared at symbol 2.  The stream before the last sample that
+the hypotheses need runs at one beat a clk_fe cycle.""")
     common_head(case, mask(2))
     replica = {2: Dmrs(2100, 2), 3: Dmrs(2101, 2)}
     gains = {2: [1.0, 1.0, 0.3, 0.3], 3: [0.3, 0.3, 1.0, 1.0]}
@@ -851,6 +923,7 @@ subbands are declared at symbol 2.""")
         plan.burst(1096 + offset, plan.count, 2, replica[s], 12.0, gains=gains[s],
                    seed=3100 + s)
     stop_after_wait(case.plans[2], 2560, 0)
+    case.fast_windows = [(2, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=2, in_use=0xC, end=bm.END_STOP, error_first=0, error_end=0)]
     case.checks.append(lambda m: require(lanes_armed(m, 2) == {"[0]"}, "subband 2 west only"))
     case.checks.append(lambda m: require(lanes_armed(m, 3) == {"[1]"}, "subband 3 east only"))
@@ -865,7 +938,8 @@ replay.  It then moves to clk_b once more while clk_b is held stopped for
 1.5 us, so the core has no clock until clk_b runs: the ingress FIFO must fill
 and hold in_ready low without losing a beat.  Last it returns to clk_a while
 the replay follows the live samples.  The replay must carry every sample
-exactly once, in order.""")
+exactly once, in order.  The stream before the last sample that the
+hypotheses need runs at one beat a clk_fe cycle.""")
     common_head(case, mask(2))
     replica = {0: Dmrs(2200, 2), 1: Dmrs(2201, 2)}
     for s, offset in ((0, 3), (1, 60)):
@@ -881,6 +955,7 @@ exactly once, in order.""")
     case.expect_stalls = True
     event(sb0, 2950, bm.EVENT_CLK_SEL, select=0)
     stop_after_wait(sb0, 3100, 0)
+    case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=2, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0)]
     return case
 
