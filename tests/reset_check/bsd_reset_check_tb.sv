@@ -9,7 +9,7 @@ module bsd_reset_check_tb;
   localparam int RESET_CYCLES = 64;          // clk_a cycles with every reset asserted
   localparam int QUIET_FROM = 16;            // in_ready and rp_tvalid low from here in reset
   localparam int KNOWN_LIMIT = 48;           // clk_a cycles after release to known outputs
-  localparam int CHECK_CYCLES = 256;         // clk_a cycles checked after the limit
+  localparam int CHECK_CYCLES = 1024;        // clk_a cycles checked after the limit
   localparam int LANES = 8;
 
   // PORTS
@@ -100,6 +100,27 @@ module bsd_reset_check_tb;
     return known;
   endfunction
 
+  // Outputs seen unknown after the limit, by name
+  string late_unknown [$];
+
+  function automatic void note_unknown(string name, bit unknown);
+    if (unknown && !(name inside {late_unknown})) begin
+      late_unknown.push_back(name);
+    end
+  endfunction
+
+  function automatic void note_late_outputs();
+    note_unknown("in_ready", $isunknown(in_ready));
+    note_unknown("rp_tvalid", $isunknown(rp_tvalid));
+    note_unknown("rp_tlast", $isunknown(rp_tlast));
+    note_unknown("rp_tuser", $isunknown(rp_tuser));
+    note_unknown("scan_out", $isunknown(scan_out));
+    note_unknown("top clk_ack", $isunknown(top_ack));
+    for (int lane = 0; lane < LANES; lane++) begin
+      note_unknown($sformatf("lane %0d clk_ack", lane), $isunknown(lane_ack[lane]));
+    end
+  endfunction
+
   task automatic report_unknown();
     $display("unknown at clk_a cycle %0d after release: in_ready %b rp_tvalid %b rp_tlast %b rp_tuser %b scan_out %b top clk_ack %b",
              cycle, in_ready, rp_tvalid, rp_tlast, rp_tuser, scan_out, top_ack);
@@ -118,8 +139,8 @@ module bsd_reset_check_tb;
   // Outputs and acks are sampled in the middle of the low phase of clk_a.
   always @(negedge clk_a) begin
     #(PERIOD_A / 4);
+    cycle++;
     if (!released) begin
-      cycle++;
       if (!outputs_known()) begin
         last_unknown_in_reset = cycle;
       end
@@ -127,11 +148,11 @@ module bsd_reset_check_tb;
         fail($sformatf("in reset at clk_a cycle %0d: in_ready %b rp_tvalid %b", cycle, in_ready, rp_tvalid));
       end
     end else begin
-      cycle++;
       if (!outputs_known()) begin
         last_unknown = cycle;
         if (cycle > KNOWN_LIMIT) begin
           fail("control output unknown");
+          note_late_outputs();
           if (errors <= 3) begin
             report_unknown();
           end
@@ -216,6 +237,9 @@ module bsd_reset_check_tb;
     end else begin
       $display("RESET CHECK FAIL: %0d errors, last unknown output at cycle %0d (limit %0d)",
                errors, last_unknown, KNOWN_LIMIT);
+      foreach (late_unknown[index]) begin
+        $display("unknown after the limit: %s", late_unknown[index]);
+      end
       $error("reset check failed");
     end
     $finish;
