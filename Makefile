@@ -18,6 +18,8 @@ include tools/tools.mk
 include tools/flow.mk
 include mk/bench.mk
 include mk/model.mk
+include tools/reset_check.mk
+include tools/scan_shift.mk
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties its folder first.
@@ -28,7 +30,7 @@ lock:
 	$(SIGNOFF) lock
 
 function-lane function-top: function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*_function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage --out build/signoff/$*_function
 
 mutants-lane mutants-top: mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants --out build/signoff/$*_mutants
@@ -46,7 +48,7 @@ signoff:
 # OWN CHECKS SEEN TO FAIL
 # Each own check is run once on a damaged input and must fail there.
 .PHONY: own-checks-fail
-own-checks-fail: build/lane/3_place.def
+own-checks-fail: build/lane/3_place.def build/top/3_place.def
 	@mkdir -p build/own_checks
 	awk '/^ *- rd_data\[0\] \+ NET/ { moving = 1 } \
 		moving && /\+ (FIXED|PLACED) \(/ { sub(/\( [0-9]+ /, "( 0 "); moving = 0 } { print }' \
@@ -54,11 +56,20 @@ own-checks-fail: build/lane/3_place.def
 	@if python3 scripts/check_floorplan.py lane --def build/own_checks/lane_pin_west.def; then \
 		echo "the floorplan check passed a lane pin on the west edge"; exit 1; \
 	else echo "the floorplan check failed a lane pin on the west edge, as it must"; fi
+	awk '{ sub(/ \( scan_lockup_3_dm_core CLK \)/, "") } \
+		{ sub(/\( u_fe_clock_mux\.u_clock_select Y \)/, "& ( scan_lockup_3_dm_core CLK )") } { print }' \
+		build/top/3_place.def > build/own_checks/top_lockup_clock.def
+	@! cmp -s build/top/3_place.def build/own_checks/top_lockup_clock.def || { echo "the damaged top DEF is unchanged"; exit 1; }
+	@python3 scripts/check_floorplan.py top --def build/own_checks/top_lockup_clock.def > build/own_checks/top_lockup_clock.txt; \
+	status=$$?; grep "chain 3: clocks" build/own_checks/top_lockup_clock.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  chain 3: clocks" build/own_checks/top_lockup_clock.txt; then \
+		echo "the floorplan check failed a lockup latch on the clk_fe tree, as it must"; \
+	else echo "the floorplan check passed a lockup latch on the clk_fe tree"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := lock function-top function-lane synth-lane synth-top eqcheck-lane \
+CI_STEPS := lock function-top function-lane mutants-top synth-lane synth-top eqcheck-lane \
 	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
-	own-checks-fail
+	reset-check scan-shift own-checks-fail reset-check-fail scan-shift-fail
 
 .PHONY: ci
 ci:
