@@ -23,6 +23,7 @@ set_case_analysis 0 [get_pins {u_lane*/clk_a}]
 
 source $here/top_ports.tcl
 source $here/mission_scan_ports.tcl
+source $here/scan_lockups.tcl
 source $here/clock_mux.tcl
 source $here/top_crossings.tcl
 source $here/fifo_crossings.tcl

@@ -5,7 +5,9 @@ import os
 import re
 import sys
 
-LANE_UTILIZATION = 62.0
+# The lane's utilization is the routed one. Before routing, the clock tree, the port buffers and
+# hold repair are still to come, which add 1.8 points, so a placed lane is held to 60.2%.
+LANE_UTILIZATION = {"routed": 62.0, "placed": 60.2}
 UTILIZATION_TOLERANCE = 1.0
 MAX_CHANNEL_UM = 8.0
 TOP_LAYER = {"lane": "M5", "top": "M7"}
@@ -17,6 +19,8 @@ LANE_CHAINS = 2
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP_LATCH = re.compile(r"^DLL")
 BUFFER = re.compile(r"^(BUF|HB|INV)")
+CLOCK_GATE = re.compile(r"^ICG")
+OUTPUT_PINS = {"Y", "GCLK", "Q", "QN"}
 
 
 class CheckError(Exception):
@@ -111,7 +115,7 @@ def read_def(path):
 
 # CHECKS
 
-def check_utilization(layout, sizes, level, report):
+def check_utilization(layout, sizes, level, stage, report):
     x0, y0, x1, y1 = layout["die"]
     core = (x1 - x0) * (y1 - y0)
     area = 0.0
@@ -127,11 +131,12 @@ def check_utilization(layout, sizes, level, report):
     if level == "lane":
         aspect = (y1 - y0) / (x1 - x0)
         line += f", aspect {aspect:.2f}:1"
-        report(abs(utilization - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE,
-               f"{line} (target {LANE_UTILIZATION:.0f} +-{UTILIZATION_TOLERANCE:.0f})")
+        target = LANE_UTILIZATION[stage]
+        report(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+               f"{stage} {line} (target {target:.1f} +-{UTILIZATION_TOLERANCE:.0f})")
         report(abs(aspect - 2.5) <= 0.05, f"outline aspect {aspect:.3f}:1 (target 2.5:1)")
     else:
-        report(True, line)
+        report(True, f"{stage} {line}")
 
 
 def edge_of(pin, die):
@@ -295,14 +300,16 @@ def chain_walk(layout, start_net):
     flops = []
     lanes = []
     lockups = []
+    sequence = []
     net = start_net
     for _ in range(len(components) + 1):
         elements = next_elements(net)
         if len(elements) != 1:
-            return None, flops, lanes, lockups, f"{len(elements)} chain elements after net {net}"
+            return None, flops, lanes, lockups, sequence, f"{len(elements)} chain elements after net {net}"
         kind, item = elements[0]
         if kind == "port":
-            return item, flops, lanes, lockups, None
+            return item, flops, lanes, lockups, sequence, None
+        sequence.append((kind, item))
         if kind == "flop":
             flops.append(item)
             net = pins_of.get((item, "QN"))
@@ -314,8 +321,69 @@ def chain_walk(layout, start_net):
             lanes.append((owner, pin))
             net = pins_of.get((owner, pin.replace("scan_in", "scan_out")))
         if net is None:
-            return None, flops, lanes, lockups, f"chain stops at {item}"
-    return None, flops, lanes, lockups, "chain loops"
+            return None, flops, lanes, lockups, sequence, f"chain stops at {item}"
+    return None, flops, lanes, lockups, sequence, "chain loops"
+
+
+def clock_root(layout, owner, drivers):
+    # The cell that drives a clock pin's tree, found through buffers, inverters and clock gates.
+    components = layout["components"]
+    net = layout["pins_of"].get((owner, "CLK"))
+    for _ in range(len(components) + 1):
+        if net is None:
+            return None
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        cell, pin = driver
+        if cell == "PIN":
+            return pin
+        master = components.get(cell, {}).get("master", "")
+        if BUFFER.match(master):
+            net = layout["pins_of"].get((cell, "A"))
+        elif CLOCK_GATE.match(master):
+            net = layout["pins_of"].get((cell, "CLK"))
+        else:
+            return cell
+    return None
+
+
+def check_chain_clocks(layout, index, sequence, drivers, report):
+    # Each clock's flops form one run, a lockup latch on the clock of the run before it stands at
+    # every change of clock, and the lane is entered through one.
+    roots = {}
+    for kind, item in sequence:
+        if kind in ("flop", "lockup"):
+            roots[item] = clock_root(layout, item, drivers)
+    unclocked = [name for name, root in roots.items() if root is None]
+    if unclocked:
+        report(False, f"chain {index}: no clock traced for {' '.join(sorted(unclocked)[:4])}")
+        return
+    problems = []
+    runs = []
+    current = None
+    latched = None
+    for kind, item in sequence:
+        if kind == "flop":
+            root = roots[item]
+            if root != current:
+                if current is not None and latched is None:
+                    problems.append(f"{item} changes clock from {current} to {root} without a lockup latch")
+                runs.append(root)
+                current = root
+            latched = None
+        elif kind == "lockup":
+            if current is not None and roots[item] != current:
+                problems.append(f"{item} is clocked from {roots[item]}, not from {current}")
+            latched = item
+        elif kind == "lane" and item[1] == "scan_in[0]" and latched is None:
+            problems.append(f"{item[0]} is entered without a lockup latch")
+    repeated = sorted({root for root in runs if runs.count(root) > 1})
+    if repeated:
+        problems.append(f"flops of {' '.join(repeated)} in more than one run")
+    report(not problems, f"chain {index}: clocks {' then '.join(runs)}"
+           + (f", {'; '.join(problems[:3])}" if problems else ", one clock" if len(runs) == 1
+              else ", a lockup latch at every change"))
 
 
 def check_chains(layout, level, report):
@@ -326,13 +394,20 @@ def check_chains(layout, level, report):
             if owner == "PIN":
                 port_nets[pin] = net
     count = LANE_CHAINS if level == "lane" else TOP_CHAINS
+    layout["pins_of"] = {}
+    drivers = {}
+    for net, terminals in nets.items():
+        for owner, pin in terminals:
+            layout["pins_of"][(owner, pin)] = net
+            if owner == "PIN" or pin in OUTPUT_PINS:
+                drivers[net] = (owner, pin)
     chained = []
     for index in range(count):
         start = port_nets.get(f"scan_in[{index}]")
         if start is None:
             report(False, f"scan_in[{index}] drives nothing")
             continue
-        end, flops, lanes, lockups, problem = chain_walk(layout, start)
+        end, flops, lanes, lockups, sequence, problem = chain_walk(layout, start)
         if problem:
             report(False, f"chain {index}: {problem}")
             continue
@@ -344,6 +419,7 @@ def check_chains(layout, level, report):
             summary += f", lanes {' '.join(f'{owner}/{pin}' for owner, pin in lanes)}, {len(lockups)} lockup latches"
             good = good and lanes == expected and len(lockups) >= 1
         report(bool(good), summary)
+        check_chain_clocks(layout, index, sequence, drivers, report)
     scan_flops = {name for name, item in layout["components"].items() if SCAN_FLOP.match(item["master"])}
     missing = scan_flops - set(chained)
     twice = len(chained) - len(set(chained))
@@ -356,13 +432,25 @@ def main():
         description="Hold a placed lane or top to the floorplan and scan targets; exits 1 on a miss or on "
                     "anything that cannot be read.")
     parser.add_argument("level", choices=["lane", "top"])
-    parser.add_argument("--def", dest="def_file", help="placed DEF (default build/LEVEL/3_place.def)")
+    parser.add_argument("--def", dest="def_file",
+                        help="DEF to check (default build/LEVEL/final.def where it is newer than the placed "
+                             "build/LEVEL/3_place.def, else that one)")
+    parser.add_argument("--stage", choices=["placed", "routed"],
+                        help="stage of the DEF, which sets the lane's utilization target (default: routed for a "
+                             "DEF named final.def, placed for any other)")
     parser.add_argument("--lane-lef", help="lane abstract for the top (default build/lane/bsd_lane.lef)")
     parser.add_argument("--no-chains", action="store_true", help="chains not yet stitched (floorplan DEF)")
     arguments = parser.parse_args()
 
     project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    def_file = arguments.def_file or os.path.join(project, "build", arguments.level, "3_place.def")
+    placed_def = os.path.join(project, "build", arguments.level, "3_place.def")
+    final_def = os.path.join(project, "build", arguments.level, "final.def")
+    def_file = arguments.def_file
+    if not def_file:
+        final_is_current = (os.path.exists(final_def) and os.path.exists(placed_def)
+                            and os.path.getmtime(final_def) >= os.path.getmtime(placed_def))
+        def_file = final_def if final_is_current else placed_def
+    stage = arguments.stage or ("routed" if os.path.basename(def_file) == "final.def" else "placed")
     failures = []
 
     def report(good, text):
@@ -384,8 +472,8 @@ def main():
             lefs.append(arguments.lane_lef or os.path.join(project, "build", "lane", "bsd_lane.lef"))
         sizes = read_lef_sizes(lefs)
         layout = read_def(def_file)
-        print(f"{layout['design']}: {def_file}")
-        check_utilization(layout, sizes, arguments.level, report)
+        print(f"{layout['design']}: {def_file}, judged as {stage}")
+        check_utilization(layout, sizes, arguments.level, stage, report)
         check_pins(layout, arguments.level, report)
         check_layers(layout, arguments.level, project, report)
         if arguments.level == "top":

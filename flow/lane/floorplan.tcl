@@ -5,6 +5,36 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 # the larger scan flops.
 source $project/flow/common/scan.tcl
 
+# CLOCK MUX CELLS IN SLVT
+# The mux's clock gates and OR gate take SLVT cells, which keep the mux within
+# its share of the insertion delay. Synthesis and repair are kept off SLVT, so
+# the cells are swapped here and kept from resizing.
+set mux_cells [concat [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" u_clock_mux.*] \
+  [get_cells -filter "ref_name == OR3x1_ASAP7_75t_R" u_clock_mux.*]]
+if {[llength $mux_cells] != 4} {
+  error "floorplan: expected three clock gates and an OR gate in u_clock_mux, found [llength $mux_cells]"
+}
+foreach cell $mux_cells {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} {
+    error "floorplan: no instance [get_full_name $cell] in the database"
+  }
+  $inst swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_SL} [[$inst getMaster] getName]]]
+}
+set_dont_touch $mux_cells
+set logic_cells 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    incr logic_cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
+}
+puts [format "floorplan: %d of %d cells in SLVT, %.1f%%" $slvt_cells $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
+
 # OUTLINE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,17 +43,20 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-# Taps, the scan_en tree and the repairs of global placement add about four
-# points, so the outline is sized for 58% of the synthesized cells and the
-# placed lane comes to 62%.
-set utilization 0.58
+# The routed lane must come to 62%. Taps, the scan_en tree and placement
+# repair add about 6% to the synthesized cells, and the tree, port buffers
+# and hold repair another 3%, so the outline is sized for 1.09 times the
+# cells at 62%.
+set utilization 0.62
+set growth 1.09
 set aspect 2.5
 set width_step 0.432                           ;# sites and M5 tracks
 set height_step 0.540                          ;# an even number of rows
-set width [expr {$width_step * round(sqrt($cell_area / $utilization / $aspect) / $width_step)}]
-set height [expr {$height_step * round($cell_area / $utilization / $width / $height_step)}]
-puts [format "floorplan: cell area %.1f um2, outline %.3f x %.3f um, %.1f%%" \
-  $cell_area $width $height [expr {100.0 * $cell_area / $width / $height}]]
+set routed_area [expr {$cell_area * $growth}]
+set width [expr {$width_step * round(sqrt($routed_area / $utilization / $aspect) / $width_step)}]
+set height [expr {$height_step * round($routed_area / $utilization / $width / $height_step)}]
+puts [format "floorplan: cell area %.1f um2, outline %.3f x %.3f um, %.1f%% now, %.1f%% expected when routed" \
+  $cell_area $width $height [expr {100.0 * $cell_area / $width / $height}] [expr {100.0 * $routed_area / $width / $height}]]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M2-M5

@@ -3,6 +3,36 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 # SCAN FLOPS
 source $project/flow/common/scan.tcl
 
+# CLOCK MUX CELLS IN SLVT
+# The mux's clock gates and OR gate take SLVT cells, which keep the mux within
+# its share of the insertion delay. Synthesis and repair are kept off SLVT, so
+# the cells are swapped here and kept from resizing.
+set mux_cells [concat [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" u_clock_mux.*] \
+  [get_cells -filter "ref_name == OR3x1_ASAP7_75t_R" u_clock_mux.*]]
+if {[llength $mux_cells] != 4} {
+  error "floorplan: expected three clock gates and an OR gate in u_clock_mux, found [llength $mux_cells]"
+}
+foreach cell $mux_cells {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} {
+    error "floorplan: no instance [get_full_name $cell] in the database"
+  }
+  $inst swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_SL} [[$inst getMaster] getName]]]
+}
+set_dont_touch $mux_cells
+set logic_cells 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    incr logic_cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
+}
+puts [format "floorplan: %d of %d cells in SLVT, %.1f%%" $slvt_cells $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
+
 # MACROS BY NAME
 # Lanes, banks, replica tables and replay register files are found by their
 # cell and numbered from their instance names.
@@ -125,8 +155,12 @@ for {set subband 0} {$subband < 4} {incr subband} {
 
 # SOUTH BAND
 # The replay register files (high half west, low half east) stand at the
-# east edge and face each other across a channel.
-set file_y [snap [expr {($south_band - $file_height) / 2}] 0.048]
+# east edge and face each other across a channel. They sit 1 um above the
+# south edge, because the lowest east lane reaches down into the band.
+set file_y [snap 1.0 0.048 up]
+if {$file_y + $file_height + 1.0 > [snap $lane_stack_base 2.16]} {
+  error "floorplan: the replay register files do not fit under the lowest east lane"
+}
 set file_east_x [expr {$die_width - 1.0 - $file_width}]
 set file_west_x [expr {$file_east_x - $channel - $file_width}]
 place_macro -macro_name [lindex $replay_files 0] -location "[snap $file_west_x 0.054 up] $file_y" \

@@ -10,6 +10,12 @@ global_placement -timing_driven -density 0.70
 set lane_instance_format u_lane%d
 source $project/flow/common/stitch.tcl
 
+# The constraints are read again, so that the exceptions on the new lockup
+# latches take hold before repair.
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_file($mode)
+}
+
 # REPAIR
 # scan_en is held by case analysis in the functional modes, so repair_design
 # is told to buffer it too, under a fanout limit that gives it a tree.
