@@ -67,7 +67,7 @@ own-checks-fail: build/lane/3_place.def build/top/3_place.def
 	else echo "the floorplan check passed a lockup latch on the clk_fe tree"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := lock function-top function-lane mutants-top synth-lane synth-top eqcheck-lane \
+CI_STEPS := lock function-top function-lane bench mutants-top synth-lane synth-top eqcheck-lane \
 	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
 	reset-check scan-shift own-checks-fail reset-check-fail scan-shift-fail
 

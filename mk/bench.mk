@@ -11,7 +11,7 @@ BENCH_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
 BENCH_RTL ?= $(wildcard rtl/*.sv) $(wildcard tb/models/*.sv)
 BENCH_TB := $(wildcard tb/*.sv)
 BENCH_SIM := $(BENCH_DIR)/bsd_tb
-BENCH_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module bsd_tb -Irtl \
+BENCH_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module bsd_tb -Irtl \
 	--build-jobs $(BENCH_JOBS)
 
 .PHONY: bench cases bench-build $(addprefix bench-,$(BENCH_RUNS))
