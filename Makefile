@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/flow.mk
 include mk/bench.mk
 include mk/model.mk
+include mk/own_checks.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 
@@ -69,8 +70,13 @@ own-checks-fail: build/lane/3_place.def build/top/3_place.def
 # CONTINUOUS INTEGRATION
 CI_STEPS := lock function-top function-lane bench mutants-top synth-lane synth-top eqcheck-lane \
 	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
-	reset-check scan-shift own-checks-fail reset-check-fail scan-shift-fail
+	check-vt-mix-placed check-gray-skew reset-check scan-shift own-checks-fail reset-check-fail scan-shift-fail
 
 .PHONY: ci
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
+
+# Before the lane is routed, the Vt mix is judged on both placed layouts.
+.PHONY: check-vt-mix-placed
+check-vt-mix-placed:
+	$(MAKE) --no-print-directory check-vt-mix LANE_LAYOUT=build/lane/3_place.def TOP_LAYOUT=build/top/3_place.def

@@ -1,0 +1,121 @@
+# OWN TIMING AND VT CHECKS
+# Each check reads the layouts that the flow has left in build/ and fails when one is missing.
+# They do not depend on the flow's targets, so that a check never starts a layout run.
+OPENROAD ?= openroad
+OWN_TIMING := build/own_checks_timing
+TIMING_MODES := func_a func_b
+
+# The lane is timed from its routed netlist and extraction.
+LANE_TIMED_NETLIST ?= build/lane/final.v
+LANE_TIMED_SPEF ?= build/lane/final.spef
+LANE_LAYOUT ?= build/lane/final.def
+LANE_VIEW_FILES = LANE_ABSTRACT=build/lane/bsd_lane.lef LANE_SLOW_VIEW=build/lane/bsd_lane_SS.lib \
+  LANE_FAST_VIEW=build/lane/bsd_lane_FF.lib
+
+# The top has no clock tree yet. Its placed DEF is written out as a netlist with wires estimated
+# from placement, and its clocks are ideal. Once it is routed, set TOP_TIMED_NETLIST,
+# TOP_TIMED_SPEF, TOP_PARASITICS = extracted and TOP_TREE_BUILT = 1.
+TOP_PLACED_DEF ?= build/top/3_place.def
+TOP_TIMED_NETLIST ?= $(OWN_TIMING)/top/placed.v
+TOP_TIMED_SPEF ?= $(OWN_TIMING)/top/placed_estimated.spef
+TOP_PARASITICS ?= estimated
+TOP_TREE_BUILT ?= 0
+TOP_LAYOUT ?= $(TOP_PLACED_DEF)
+
+LANE_TIMING = TIMING_LEVEL=lane LANE_NETLIST=$(LANE_TIMED_NETLIST) LANE_SPEF=$(LANE_TIMED_SPEF) \
+  LANE_PARASITICS=extracted
+TOP_TIMING = TOP_NETLIST=$(TOP_TIMED_NETLIST) TOP_SPEF=$(TOP_TIMED_SPEF) TOP_PARASITICS=$(TOP_PARASITICS) \
+  TREE_BUILT=$(TOP_TREE_BUILT)
+FLAT_TIMING = TIMING_LEVEL=flat $(TOP_TIMING) LANE_NETLIST=$(LANE_TIMED_NETLIST) \
+  LANE_SPEF=$(LANE_TIMED_SPEF) LANE_PARASITICS=extracted
+
+# One session a mode, since a port delay that counts from a register of the tree can be given
+# for one mode only in a session. Every mode runs, then the target fails if any failed. The
+# check's own lines are shown, and the log's tail when it printed none.
+# $(1) script, $(2) environment, $(3) log folder
+own_timing = @mkdir -p $(3); failed=0; for mode in $(TIMING_MODES); do \
+    log=$(3)/$(1)_$$mode.log; \
+    $(2) TIMING_MODE=$$mode REPORTS=$(3) $(OPENROAD) -no_init -exit scripts/$(1).tcl > $$log 2>&1 || failed=1; \
+    grep -h "^$(1):" $$log || tail -n 20 $$log; \
+  done; exit $$failed
+
+.PHONY: export-top-placed check-clock-targets check-clock-targets-lane check-clock-targets-flat \
+  check-gray-skew check-vt-mix flat-timing own-timing-checks-fail
+
+export-top-placed:
+	@mkdir -p $(OWN_TIMING)/top
+	@PLACED_DEF=$(TOP_PLACED_DEF) OUT_NETLIST=$(OWN_TIMING)/top/placed.v OUT_SPEF=$(OWN_TIMING)/top/placed_estimated.spef \
+	  $(LANE_VIEW_FILES) $(OPENROAD) -no_init -exit scripts/export_placed.tcl > $(OWN_TIMING)/top/export.log 2>&1 \
+	  || { tail -n 20 $(OWN_TIMING)/top/export.log; exit 1; }
+	@grep -h "^export_placed:" $(OWN_TIMING)/top/export.log
+
+# INSERTION DELAY AND SKEW
+# The lane alone now, and flat across the top and the eight lanes once the top's tree is built.
+check-clock-targets: check-clock-targets-lane check-clock-targets-flat
+
+check-clock-targets-lane:
+	$(call own_timing,check_clock_targets,$(LANE_TIMING) TREE_BUILT=1,$(OWN_TIMING)/lane)
+
+check-clock-targets-flat: $(if $(filter 0,$(TOP_TREE_BUILT)),export-top-placed)
+	$(call own_timing,check_clock_targets,$(FLAT_TIMING),$(OWN_TIMING)/flat)
+
+# GRAY POINTER BUSES
+check-gray-skew: $(if $(filter 0,$(TOP_TREE_BUILT)),export-top-placed)
+	$(call own_timing,check_gray_skew,TIMING_LEVEL=top $(TOP_TIMING) $(LANE_VIEW_FILES),$(OWN_TIMING)/top)
+
+# FLAT TIMING
+flat-timing: TIMING_MODES := func_a func_b scan_shift
+flat-timing: $(if $(filter 0,$(TOP_TREE_BUILT)),export-top-placed)
+	$(call own_timing,flat_timing,$(FLAT_TIMING),$(OWN_TIMING)/flat)
+
+# VT MIX
+check-vt-mix:
+	python3 scripts/check_vt_mix.py bsd_lane=$(LANE_LAYOUT) bsd_top=$(TOP_LAYOUT)
+
+# CHECKS SEEN TO FAIL
+# Each check runs once on a damaged copy of its input, which it must fail:
+#   Vt mix          the lane's RVT cells made SLVT
+#   clock targets   one leaf buffer of the lane's tree made a delay cell
+#   Gray buses      one first-stage flop of the ingress write pointer moved to the far corner
+#   flat timing     every capacitance of the lane's extraction made five times larger
+BAD_INPUTS := $(OWN_TIMING)/bad
+
+# $(1) name of the check, $(2) command, $(3) log, $(4) damage
+expect_failure = if $(2) > $(3) 2>&1; then \
+    echo "$(1) passed $(4)"; exit 1; \
+  else grep -h "^$(1): FAIL" $(3) || { echo "$(1) stopped on $(4) without a verdict"; tail -n 20 $(3); exit 1; }; \
+    echo "$(1) failed on $(4), as it must"; fi
+
+own-timing-checks-fail: $(if $(filter 0,$(TOP_TREE_BUILT)),export-top-placed)
+	@mkdir -p $(BAD_INPUTS)
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && /^ *- / && !/FILLER|TAPCELL|DECAP/ { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' \
+	  $(LANE_LAYOUT) > $(BAD_INPUTS)/lane_slvt.def
+	@$(call expect_failure,check_vt_mix,python3 scripts/check_vt_mix.py bsd_lane=$(BAD_INPUTS)/lane_slvt.def \
+	  bsd_top=$(TOP_LAYOUT),$(BAD_INPUTS)/check_vt_mix.log,a lane made SLVT)
+
+	@sed -E '0,/^( *)BUF[A-Za-z0-9]*_ASAP7_75t_[RLS]+ (clkbuf_leaf_)/s//\1HB4xp67_ASAP7_75t_R \2/' \
+	  $(LANE_TIMED_NETLIST) > $(BAD_INPUTS)/lane_slow_leaf.v
+	@grep -q "HB4xp67_ASAP7_75t_R clkbuf_leaf_" $(BAD_INPUTS)/lane_slow_leaf.v || { echo "no leaf buffer to damage"; exit 1; }
+	@$(call expect_failure,check_clock_targets,TIMING_LEVEL=lane TREE_BUILT=1 TIMING_MODE=func_a \
+	  LANE_NETLIST=$(BAD_INPUTS)/lane_slow_leaf.v LANE_SPEF=$(LANE_TIMED_SPEF) LANE_PARASITICS=extracted \
+	  $(OPENROAD) -no_init -exit scripts/check_clock_targets.tcl,$(BAD_INPUTS)/check_clock_targets.log,a slow leaf buffer)
+
+	@awk '/^ *- u_ingress_fifo\.u_sync_write_pointer\.sync_first\\\[0\\\]/ { \
+	  sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 200016 540000 )") } { print }' $(TOP_PLACED_DEF) > $(BAD_INPUTS)/top_far_sync.def
+	@! cmp -s $(TOP_PLACED_DEF) $(BAD_INPUTS)/top_far_sync.def || { echo "no synchronizer flop to move"; exit 1; }
+	@PLACED_DEF=$(BAD_INPUTS)/top_far_sync.def OUT_NETLIST=$(BAD_INPUTS)/top_far_sync.v \
+	  OUT_SPEF=$(BAD_INPUTS)/top_far_sync_estimated.spef $(LANE_VIEW_FILES) \
+	  $(OPENROAD) -no_init -exit scripts/export_placed.tcl > $(BAD_INPUTS)/export.log 2>&1 \
+	  || { tail -n 20 $(BAD_INPUTS)/export.log; exit 1; }
+	@$(call expect_failure,check_gray_skew,TIMING_LEVEL=top TREE_BUILT=0 TIMING_MODE=func_a \
+	  TOP_NETLIST=$(BAD_INPUTS)/top_far_sync.v TOP_SPEF=$(BAD_INPUTS)/top_far_sync_estimated.spef \
+	  TOP_PARASITICS=estimated $(LANE_VIEW_FILES) $(OPENROAD) -no_init -exit \
+	  scripts/check_gray_skew.tcl,$(BAD_INPUTS)/check_gray_skew.log,a synchronizer flop far from its pointer)
+
+	@awk '$$1 == "*CAP" { scaling = 1; print; next } $$1 == "*RES" || $$1 == "*END" { scaling = 0 } \
+	  scaling && NF >= 3 { $$NF = $$NF * 5 } { print }' $(LANE_TIMED_SPEF) > $(BAD_INPUTS)/lane_heavy_wires.spef
+	@$(call expect_failure,flat_timing,TIMING_LEVEL=flat TIMING_MODE=func_a $(TOP_TIMING) \
+	  LANE_NETLIST=$(LANE_TIMED_NETLIST) LANE_SPEF=$(BAD_INPUTS)/lane_heavy_wires.spef LANE_PARASITICS=extracted \
+	  REPORTS=$(BAD_INPUTS) $(OPENROAD) -no_init -exit \
+	  scripts/flat_timing.tcl,$(BAD_INPUTS)/flat_timing.log,lane wires five times heavier)

@@ -1,0 +1,185 @@
+set project [file normalize [file join [file dirname [info script]] ..]]
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set_thread_count 4
+
+# A missing input ends the check as a failure, never as a pass.
+proc give_up {message} {
+  puts "$::check_name: FAIL, $message"
+  exit 1
+}
+
+proc input_file {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    give_up "$variable is not set"
+  }
+  set path [file normalize $::env($variable)]
+  if {![file readable $path]} {
+    give_up "no file $path ($variable)"
+  }
+  return $path
+}
+
+# DESIGN LEVEL
+# lane is the hardened lane alone, top the top with the lanes as timing views, flat the top with
+# every lane's netlist linked in.
+set timing_level [expr {[info exists ::env(TIMING_LEVEL)] ? $::env(TIMING_LEVEL) : ""}]
+if {$timing_level ni {lane top flat}} {
+  give_up "TIMING_LEVEL must be lane, top or flat, not '$timing_level'"
+}
+set sdc_level [expr {$timing_level eq "lane" ? "lane" : "top"}]
+set tree_built [expr {[info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT) eq "1"}]
+
+# LIBRARIES
+set slow_libs {}
+foreach flavor {R L SL} {
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_SS_nldm_2*.lib*]
+  }
+}
+set fast_libs {}
+foreach flavor {R L SL} {
+  foreach {family date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    set lib $platform/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_FF_nldm_$date
+    if {![file exists $lib]} {
+      give_up "no fast library $lib"
+    }
+    lappend fast_libs $lib
+  }
+}
+set macro_libs {}
+set slow_views {}
+set fast_views {}
+if {$timing_level ne "lane"} {
+  foreach name {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64} {
+    lappend macro_libs $platform/lib/NLDM/$name.lib
+  }
+}
+if {$timing_level eq "top"} {
+  set slow_views [list [input_file LANE_SLOW_VIEW]]
+  set fast_views [list [input_file LANE_FAST_VIEW]]
+}
+foreach lib [concat $slow_libs $macro_libs $slow_views $fast_libs $fast_views] {
+  read_liberty $lib
+}
+
+# NETLISTS
+# The lanes stay hierarchical instances in a flat link, so that the top's constraints find their
+# pins.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+if {$timing_level ne "lane"} {
+  foreach name {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$name.lef
+  }
+}
+if {$timing_level eq "top"} {
+  read_lef [input_file LANE_ABSTRACT]
+}
+if {$timing_level eq "lane"} {
+  set lane_netlist [input_file LANE_NETLIST]
+  read_verilog $lane_netlist
+  link_design bsd_lane
+} else {
+  set top_netlist [input_file TOP_NETLIST]
+  if {$timing_level eq "flat"} {
+    set lane_netlist [input_file LANE_NETLIST]
+    read_verilog $lane_netlist
+  }
+  read_verilog $top_netlist
+  link_design -hier bsd_top
+}
+
+set lane_instances {}
+if {$timing_level eq "flat"} {
+  foreach index {0 1 2 3 4 5 6 7} {
+    set lane [get_cells -quiet u_lane$index]
+    # The hierarchical link gives each copy a module name of its own, such as bsd_lane_u_lane1.
+    if {[llength $lane] != 1 || ![string match bsd_lane* [get_property $lane ref_name]]} {
+      give_up "u_lane$index is not a linked bsd_lane"
+    }
+    lappend lane_instances u_lane$index
+  }
+}
+
+# MODE AND CORNERS
+# One session times one mode at both corners. Port delays count from a register of the built
+# tree, and the sign-off command's SDC procedures refuse a second mode's delays on the same port.
+set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : ""}]
+if {$mode ni {func_a func_b scan_shift}} {
+  give_up "TIMING_MODE must be func_a, func_b or scan_shift, not '$mode'"
+}
+set sdc_file $project/constraints/${sdc_level}_$mode.sdc
+if {![file readable $sdc_file]} {
+  give_up "no constraints $sdc_file"
+}
+
+# A get_* that matches nothing only warns, so the reading stops on that warning.
+proc read_mode_constraints {} {
+  tee -variable sdc_log [list read_sdc -mode $::mode $::sdc_file]
+  if {[regexp {\[WARNING STA-\d+\][^\n]*not found[^\n]*} $sdc_log missing]} {
+    give_up "$::sdc_file names an object that does not exist: $missing"
+  }
+}
+read_mode_constraints
+define_scene ss_$mode -mode $mode -liberty [concat $slow_libs $macro_libs $slow_views]
+define_scene ff_$mode -mode $mode -liberty [concat $fast_libs $macro_libs $fast_views]
+set_mode $mode
+
+# The lane's view holds the arcs of both core clocks, so each mode cuts those of the clock that
+# its lanes do not run on.
+if {$timing_level eq "top"} {
+  set idle_clocks [dict get {func_a clk_b func_b clk_a scan_shift {clk_a clk_b}} $mode]
+  foreach clock $idle_clocks {
+    set_disable_timing -from $clock [get_cells u_lane*]
+  }
+}
+
+# PARASITICS
+# Each level has its own file, extracted after routing or estimated from placement. The kind is
+# printed with every figure.
+proc parasitics_kind {variable} {
+  set kind [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
+  if {$kind ni {extracted estimated}} {
+    give_up "$variable must be extracted or estimated, not '$kind'"
+  }
+  return $kind
+}
+set parasitics {}
+if {$timing_level in {lane flat}} {
+  set lane_spef [input_file LANE_SPEF]
+  set lane_kind [parasitics_kind LANE_PARASITICS]
+  if {$timing_level eq "lane"} {
+    read_spef $lane_spef
+  } else {
+    foreach lane $lane_instances {
+      read_spef -path $lane $lane_spef
+    }
+  }
+  lappend parasitics "lane $lane_kind ([file tail $lane_spef])"
+}
+if {$timing_level in {top flat}} {
+  set top_spef [input_file TOP_SPEF]
+  set top_kind [parasitics_kind TOP_PARASITICS]
+  read_spef $top_spef
+  lappend parasitics "top $top_kind ([file tail $top_spef])"
+}
+set parasitics [join $parasitics ", "]
+set netlists {}
+foreach variable {top_netlist lane_netlist} {
+  if {[info exists $variable]} {
+    lappend netlists [file tail [set $variable]]
+  }
+}
+set netlists [join $netlists " and "]
+
+# CLOCKS
+# Port budgets follow the built tree, so the constraints are read again once the parasitics are in.
+if {$tree_built} {
+  set ::clock_tree_built 1
+  read_mode_constraints
+  set_propagated_clock [all_clocks]
+}
+puts "$check_name: $timing_level $mode, netlists $netlists, parasitics $parasitics,\
+  clocks [expr {$tree_built ? "propagated" : "ideal"}]"
