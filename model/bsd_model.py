@@ -39,6 +39,7 @@ EVENT_WAIT = 6
 EVENT_RANDOM_READY = 7
 EVENT_CLK_B_STOP = 8
 EVENT_READY_LOW_FIRST = 9
+EVENT_TEST_MODE = 10
 
 END_STOP = 0
 END_OVERRUN = 1
@@ -201,6 +202,8 @@ class Entry:
                 data |= (self.args["percent"] & 0xFF) << 32
             elif self.code == EVENT_CLK_B_STOP:
                 data |= (self.args["duration_ns"] & 0xFFFFFFFF) << 32
+            elif self.code == EVENT_TEST_MODE:
+                data |= (self.args["value"] & 1) << 32
         else:
             data = self.data
         return (self.kind & 0xF) << 140 | (self.subband & 3) << 138 \

@@ -24,6 +24,7 @@ module bsd_tb;
   localparam logic [7:0] EVENT_RANDOM_READY = 8'd7;
   localparam logic [7:0] EVENT_CLK_B_STOP = 8'd8;
   localparam logic [7:0] EVENT_READY_LOW_FIRST = 8'd9;
+  localparam logic [7:0] EVENT_TEST_MODE = 8'd10;
 
   localparam int END_STOP = 0;
   localparam int END_OVERRUN = 1;
@@ -690,6 +691,10 @@ module bsd_tb;
             end
             EVENT_RANDOM_READY: ready_percent = int'(entry[39:32]);
             EVENT_CLK_B_STOP: clk_b_stopped_until = $realtime + real'(entry[63:32]);
+            EVENT_TEST_MODE: begin
+              test_mode = entry[32];
+              $display("%0t: test_mode %0d", $realtime, test_mode);
+            end
             default: finish_fail($sformatf("unknown event %0d in entry %0d", code, i));
           endcase
         end

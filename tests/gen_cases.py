@@ -47,13 +47,19 @@ def data_bins():
 
 
 class Dmrs:
-    """A PDCCH DMRS-like symbol and its two-bit sign replica."""
+    """A PDCCH DMRS-like symbol and its two-bit sign replica.
 
-    def __init__(self, seed, symbol):
+    The DMRS comb repeats every 256 samples with a phase step, so the coherent
+    magnitudes cannot tell the quarters of its replica apart.  A full-band
+    replica has no such repeat and shows a misplaced replica word.
+    """
+
+    def __init__(self, seed, symbol, full_band=False):
         rng = np.random.default_rng(seed)
         cp = bm.symbol_length(symbol) - bm.USEFUL
         self.cp = cp
-        self.wave = ofdm_symbol(rng, dmrs_bins(), cp)
+        self.bins = all_bins() if full_band else dmrs_bins()
+        self.wave = ofdm_symbol(rng, self.bins, cp)
         head = self.wave[:bm.USEFUL]
         self.words = bm.replica_words((head.real < 0).astype(int),
                                       (head.imag < 0).astype(int))
@@ -71,6 +77,8 @@ class SubbandPlan:
         self.anchors = []  # (sample index, order, entry)
         self.bursts = []
         self.timings = []  # (sample index, symbol, parity)
+        self.loud = []  # (first, end, factor, antennas): noise scaled up
+        self.spikes = []  # (sample index, antennas): full-scale sample
 
     def anchor(self, index, entry, order=0):
         entry.subband = self.subband if entry.kind != bm.KIND_EVENT else 0
@@ -117,14 +125,19 @@ class SubbandPlan:
     def samples(self, rng):
         noise = rng.normal(0.0, NOISE_SIGMA, (self.count, bm.ANTENNAS, 2))
         wave = noise[..., 0] + 1j * noise[..., 1]
+        for first, end, factor, antennas in self.loud:
+            for antenna in antennas:
+                wave[first:end, antenna] *= factor
         for burst in self.bursts:
             burst_rng = np.random.default_rng(burst["seed"])
             parts = []
             symbol = burst["symbol"]
             dmrs = burst["dmrs"]
-            first = ofdm_symbol(burst_rng, data_bins(), dmrs.cp) * np.sqrt(
-                len(data_bins()) / len(all_bins()))
-            first = first + dmrs.wave * np.sqrt(len(dmrs_bins()) / len(all_bins()))
+            rest = np.setdiff1d(all_bins(), dmrs.bins)
+            first = dmrs.wave * np.sqrt(len(dmrs.bins) / len(all_bins()))
+            if len(rest):
+                first = first + ofdm_symbol(burst_rng, rest, dmrs.cp) * np.sqrt(
+                    len(rest) / len(all_bins()))
             parts.append(first)
             length = len(first)
             while length < burst["end"] - burst["start"]:
@@ -141,7 +154,11 @@ class SubbandPlan:
                 stop = min(burst["end"], self.count)
                 wave[burst["start"]:stop, antenna] += gain * signal[:stop - burst["start"]]
         iq = np.stack([wave.real, wave.imag], axis=-1)
-        return np.clip(np.rint(iq), -32768, 32767).astype(np.int64)
+        iq = np.clip(np.rint(iq), -32768, 32767).astype(np.int64)
+        for index, antennas in self.spikes:
+            for antenna in antennas:
+                iq[index, antenna, :] = 32767
+        return iq
 
 
 # CASE ASSEMBLY
@@ -356,6 +373,8 @@ def write_case(case, model, directory):
 
 THRESHOLD_NORMAL = 0x0500
 RATIO_NORMAL = 0x40
+WEST = [1.0, 1.0, 0.0, 0.0]
+EAST = [0.0, 0.0, 1.0, 1.0]
 
 
 def common_head(case, allowed, threshold=THRESHOLD_NORMAL, ratio=RATIO_NORMAL):
@@ -385,34 +404,81 @@ def case_workload():
     case = Case("workload", seed=101, pace=2.0, figure=True, text="""
 Sustained workload on all four subbands in func_a.  Each subband starts its
 slot timing one symbol ahead of allowed start symbol 2 and carries a burst
-from symbol 2 at its own timing offset (0, 37, 63 and 20 samples, two of
-them on an odd symbol start address).  Configuration beats with unused
-opcodes are mixed in and must be ignored.  All four are declared, replayed
-while the replay follows the live samples, and stopped.  The run prints the
+from symbol 2 at its own timing offset (4, 37, 63 and 26 samples, two of
+them on an odd symbol start address).  The bursts reach only the antennas
+of one lane of each pair, west in subbands 0 and 2 and east in 1 and 3, so
+that lane alone decides its subband.  The replicas are full-band.  The
+threshold is the largest that keeps every subband in use, so the peak of
+subband 3, the weakest, ends just above zero, and it lies above the peak
+that any subband would have with half of its replica.  A lane that loses
+part of its correlation therefore leaves its subband out of use.  Block 6
+of symbol 1 is 12 dB louder on every antenna, so a noise level taken from
+any block but block 7 would raise the threshold above every peak.  Configuration beats with unused opcodes are
+mixed in and must be ignored.  All four are declared, replayed while the
+replay follows the live samples, and stopped.  The run prints the
 hypothesis figure.""")
-    common_head(case, mask(2, 5, 9))
     junk = [0x0 << 124 | 0x5A5A_0000_1234, 0x6 << 124 | 0xFFFF_FFFF, 0xF << 124 | (1 << 100) - 1]
-    for value in junk:
-        case.head.append(bm.Entry(bm.KIND_CONFIG, subband=1, data=value))
-    offsets = [0, 37, 63, 20]
+    offsets = [4, 37, 63, 26]
     early = [0, 1, 2, 3]
-    snr = [12.0, 10.0, 14.0, 11.0]
-    for s in range(4):
-        dmrs = Dmrs(1000 + s, 2)
-        head_page(case, s, 2, 0, dmrs)
-        plan = case.subband(s, early[s] + 1096 + 1560)
-        plan.timing(early[s], 1, 0)
-        start = plan.symbol_start(2)
-        plan.burst(start + offsets[s], plan.count, 2, dmrs, snr[s], seed=2000 + s)
-    for index, value in enumerate(junk):
-        case.plans[2].config(600 + 200 * index, value, "unused opcode")
-    stop_after_wait(case.plans[3], case.plans[3].count - 20, 0)
+    snr = [10.0, 10.0, 10.0, 9.0]
+    sides = [WEST, EAST, WEST, EAST]
+    block = bm.symbol_length(1) // 8
+    replicas = [Dmrs(1000 + s, 2, full_band=True) for s in range(4)]
+
+    def build(threshold):
+        case.head = []
+        case.plans = {}
+        common_head(case, mask(2, 5, 9), threshold=threshold)
+        for value in junk:
+            case.head.append(bm.Entry(bm.KIND_CONFIG, subband=1, data=value))
+        for s in range(4):
+            head_page(case, s, 2, 0, replicas[s])
+            plan = case.subband(s, early[s] + 1096 + 1560)
+            plan.timing(early[s], 1, 0)
+            start = plan.symbol_start(2)
+            plan.loud.append((start - 2 * block, start - block, 4.0, range(bm.ANTENNAS)))
+            plan.burst(start + offsets[s], plan.count, 2, replicas[s], snr[s],
+                       gains=sides[s], seed=2000 + s)
+        for index, value in enumerate(junk):
+            case.plans[2].config(600 + 200 * index, value, "unused opcode")
+        stop_after_wait(case.plans[3], case.plans[3].count - 20, 0)
+        case.build()
+        return bm.simulate(case.entries)
+
+    threshold = tight_threshold(build(THRESHOLD_NORMAL), 0, replicas, lowest_peak=True)
+    build(threshold)
+    case.text += "\nThe threshold is 0x%04x.\n" % threshold
+    case.prebuilt = True
     case.expect = [dict(symbol=2, in_use=0xF, end=bm.END_STOP, error_first=0,
                         error_end=0)]
     case.checks.append(lambda m: [m.expected()[0]["rewind"][s]
                                   == case.plans[s].symbol_start(2) - 0 + offsets[s]
                                   or fail("rewind of subband %d" % s) for s in range(4)])
     return case
+
+
+def tight_threshold(model, packet, replicas, lowest_peak=False):
+    """A threshold between every member's peak and its peak with half of its replica.
+
+    With lowest_peak the threshold leaves the weakest member just above zero.
+    """
+    low = 0
+    high = 0xFFFF
+    for s, member in model.packets[packet]["members"].items():
+        samples = np.array(member_samples(model, packet, s), dtype=np.int64)
+        half = half_replica(replicas[s].signs)
+        partial = None
+        for antennas in ((0, 1), (2, 3)):
+            sums = bm.noncoherent_sums(samples, member["start"], half, antennas)
+            partial = sums if partial is None else partial + sums
+        west, east = member["sums"]
+        full = int((np.array(west) + np.array(east)).max())
+        noise = member["noises"][0] + member["noises"][1]
+        high = min(high, full * 256 // noise - 2)
+        low = max(low, int(partial.max()) * 256 // noise + 2)
+    require(low < high, "no threshold separates full and half replicas (%d..%d)"
+            % (low, high))
+    return high if lowest_peak else (low + high) // 2
 
 
 def fail(text):
@@ -457,7 +523,8 @@ for symbol 0 of the coming slot (parity 1) is written in the slot before,
 inside the window.  After the sixth wrap a burst starts at symbol 0 (88-sample
 prefix, 139-sample blocks), any drift of the slot timer would move its blocks
 and symbol start away from the burst.  Subband 3, timed only shortly before,
-joins the same round.""")
+joins the same round with its burst on antennas 2 and 3 only, so its east
+lane must arm and correlate on clk_b by itself.""")
     common_head(case, mask(0, 3, 5, 7, 9, 10, 11, 13))
     slot = sum(bm.symbol_length(k) for k in range(bm.SYMBOLS_PER_SLOT))
     sb0_replica = Dmrs(1200, 0)
@@ -475,7 +542,7 @@ joins the same round.""")
     sb3 = case.subband(3, 1096 + 1700, begin_after=(0, start - 1096))
     sb3.timing(0, 13, 0)
     sb3.page(40, 0, 1, sb3_replica.words, "page symbol 0 parity 1")
-    sb3.burst(1096 + 8, sb3.count, 0, sb3_replica, 11.0, seed=2203)
+    sb3.burst(1096 + 8, sb3.count, 0, sb3_replica, 11.0, gains=EAST, seed=2203)
     case.fast_until = (0, start - 1200)
     stop_after_wait(sb0, sb0.count - 20, 0)
     case.expect = [dict(symbol=0, in_use=0x9, end=bm.END_STOP, error_first=0, error_end=0)]
@@ -483,6 +550,7 @@ joins the same round.""")
                                          "subband 0 rewind"))
     case.checks.append(lambda m: require(arms_untruncated(case, 13),
                                          "the decoy should arm if symbol 13 counted"))
+    case.checks.append(lambda m: require(lanes_armed(m, 3) == {"[1]"}, "subband 3 east only"))
     return case
 
 
@@ -632,44 +700,47 @@ from the reset.""")
 
 def case_replica_window():
     case = Case("replica_window", seed=606, pace=3.0, text="""
-Replica page window on subband 0.  The page for symbol 2 of the current slot
-(parity 0, replica A) is written during symbol 1.  Right after the symbol 2
-boundary the next slot's page (parity 1, replica B) is written: it is inside
-its window and must stay pending while the current slot's hypothesis holds
-page A, so the burst at symbol 2 (replica A) is found.  A third page write
-for symbol 2 while B is pending is dropped and sets the configuration-error
-flag.  During the replay a page for symbol 2 with parity 0 (outside the
-window, the symbol-2 boundary having passed) is dropped too.  A TIMING beat
-then moves to slot parity 1, and a burst with replica B at symbol 2 must be
-found with page B.  The stream before each hypothesis's last needed sample
-runs at one beat a clk_fe cycle.""")
-    common_head(case, mask(2), threshold=0x0800)
-    replica_a = Dmrs(1600, 2)
-    replica_b = Dmrs(1601, 2)
-    garbage_c = Dmrs(1602, 2)
-    garbage_d = Dmrs(1603, 2)
-    plan = case.subband(0, 5720)
-    plan.timing(0, 1, 0)
-    plan.page(30, 2, 0, replica_a.words, "page A symbol 2 parity 0")
-    start = plan.symbol_start(2)
-    plan.burst(start + 26, 2900, 2, replica_a, 11.0, seed=2600)
-    plan.page(start + 12, 2, 1, replica_b.words, "page B symbol 2 parity 1")
-    plan.page(start + 400, 2, 1, garbage_c.words, "page C while B is pending")
-    plan.page(2700, 2, 0, garbage_d.words, "page D outside the window")
+Replica page window on subband 2.  Four pages for other symbols are written
+first, so the pages of this case are pages 4 to 6.  The page for symbol 6 of
+the current slot (parity 0, replica A) is written during symbol 5.  Right
+after the symbol 6 boundary the next slot's page (parity 1, replica B) is
+written: it is inside its window and must stay pending while the current
+slot's hypothesis holds page A, so the burst at symbol 6 (replica A) is
+found.  A third page write for symbol 6 while B is pending is dropped and
+sets the configuration-error flag.  During the replay a page for symbol 6
+with parity 0 (outside the window, the symbol-6 boundary having passed) is
+dropped too.  A TIMING beat then moves to slot parity 1, and a burst with
+replica B at symbol 6 must be found with page B.  The stream before each
+hypothesis's last needed sample runs at one beat a clk_fe cycle.""")
+    common_head(case, mask(6), threshold=0x0800)
+    for symbol in (0, 1, 3, 4):
+        head_page(case, 2, symbol, 0, Dmrs(1610 + symbol, symbol))
+    replica_a = Dmrs(1600, 6)
+    replica_b = Dmrs(1601, 6)
+    garbage_c = Dmrs(1602, 6)
+    garbage_d = Dmrs(1603, 6)
+    plan = case.subband(2, 5720)
+    plan.timing(0, 5, 0)
+    plan.page(30, 6, 0, replica_a.words, "page A symbol 6 parity 0")
+    start = plan.symbol_start(6)
+    plan.burst(start + 26, 2900, 6, replica_a, 11.0, seed=2600)
+    plan.page(start + 12, 6, 1, replica_b.words, "page B symbol 6 parity 1")
+    plan.page(start + 400, 6, 1, garbage_c.words, "page C while B is pending")
+    plan.page(2700, 6, 0, garbage_d.words, "page D outside the window")
     stop_after_wait(plan, 2800, 0)
-    plan.timing(3000, 1, 1)
-    second = plan.symbol_start(2)
-    plan.burst(second + 41, plan.count, 2, replica_b, 11.0, seed=2601)
+    plan.timing(3000, 5, 1)
+    second = plan.symbol_start(6)
+    plan.burst(second + 41, plan.count, 6, replica_b, 11.0, seed=2601)
     stop_after_wait(plan, plan.count - 20, 1)
-    case.fast_windows = [(0, 0, start + bm.HYPOTHESIS_SPAN - 8),
-                         (0, 3050, second + bm.HYPOTHESIS_SPAN - 8)]
-    case.expect = [dict(symbol=2, in_use=0x1, end=bm.END_STOP, error_first=1, error_end=1),
-                   dict(symbol=2, in_use=0x1, end=bm.END_STOP, error_first=1, error_end=1)]
-    case.checks.append(lambda m: require(what_if(m, 0, 0, replica_b.signs) < 0,
+    case.fast_windows = [(2, 0, start + bm.HYPOTHESIS_SPAN - 8),
+                         (2, 3050, second + bm.HYPOTHESIS_SPAN - 8)]
+    case.expect = [dict(symbol=6, in_use=0x4, end=bm.END_STOP, error_first=1, error_end=1),
+                   dict(symbol=6, in_use=0x4, end=bm.END_STOP, error_first=1, error_end=1)]
+    case.checks.append(lambda m: require(what_if(m, 0, 2, replica_b.signs) < 0,
                                          "replica B would also find burst 1"))
-    case.checks.append(lambda m: require(what_if(m, 1, 0, garbage_d.signs) < 0,
+    case.checks.append(lambda m: require(what_if(m, 1, 2, garbage_d.signs) < 0,
                                          "replica D would also find burst 2"))
-    case.checks.append(lambda m: require(what_if(m, 1, 0, garbage_c.signs) < 0,
+    case.checks.append(lambda m: require(what_if(m, 1, 2, garbage_c.signs) < 0,
                                          "replica C would also find burst 2"))
     return case
 
@@ -906,40 +977,82 @@ one beat a clk_fe cycle.""")
 
 
 def case_one_lane():
-    case = Case("one_lane", seed=1111, pace=2.0, text="""
-One lane of a pair arms.  Subband 2 has its burst strong on antennas 0 and 1
-and weak on 2 and 3, so only its west lane arms; subband 3 the other way
-round, so only its east lane arms.  Both lanes of each pair latched the
-threshold and noise at the boundary and must run the hypothesis; both
-subbands are declared at symbol 2.  The stream before the last sample that
-the hypotheses need runs at one beat a clk_fe cycle.""")
-    common_head(case, mask(2))
-    replica = {2: Dmrs(2100, 2), 3: Dmrs(2101, 2)}
-    gains = {2: [1.0, 1.0, 0.3, 0.3], 3: [0.3, 0.3, 1.0, 1.0]}
-    for s, offset in ((2, 11), (3, 52)):
-        head_page(case, s, 2, 0, replica[s])
+    case = Case("one_lane", seed=1111, pace=1.0, text="""
+One lane of each pair arms and decides.  All four subbands are timed to
+symbol 5 of a slot of parity 1 and burst at symbol 6, each on the antennas
+of one lane only: east in subbands 0 and 2, west in 1 and 3, the other side
+of each pair from the workload.  Only that lane sees the step and only its
+margins carry the peak, but both lanes of each pair latched the threshold
+and noise at the boundary and must run the hypothesis.  Subband 0 starts its
+burst with a full-scale sample on antennas 2 and 3 at the symbol start,
+which is the first sample-time of its word: the block split must put it in
+block 0 for the east lane to arm.  Subbands 0 and 2 peak at offsets 26
+and 42 on an even symbol start.  Subband 2 first fills seven pages
+with replicas of other symbols, so its symbol-6 page is the eighth page.
+The replicas are full-band, and every subband's burst is weak enough that
+a replica with its first half replaced by its second would leave the
+subband out of use.  The stream runs
+at one beat a clk_fe cycle.""")
+    common_head(case, mask(6), threshold=0x0B80)
+    replica = {s: Dmrs(2100 + s, 6, full_band=True) for s in range(4)}
+    decoys = [0, 1, 2, 3, 4, 5, 7]
+    for symbol in decoys:
+        head_page(case, 2, symbol, 1, Dmrs(2110 + symbol, symbol, full_band=True))
+    sides = {0: EAST, 1: WEST, 2: EAST, 3: WEST}
+    offsets = {0: 26, 1: 45, 2: 42, 3: 51}
+    snr = {0: 9.0, 1: 9.0, 2: 9.0, 3: 9.0}
+    for s in range(4):
+        head_page(case, s, 6, 1, replica[s])
         plan = case.subband(s, 2580)
-        plan.timing(0, 1, 0)
-        plan.burst(1096 + offset, plan.count, 2, replica[s], 12.0, gains=gains[s],
+        plan.timing(0, 5, 1)
+        start = plan.symbol_start(6)
+        plan.burst(start + offsets[s], plan.count, 6, replica[s], snr[s], gains=sides[s],
                    seed=3100 + s)
+    sb0 = case.plans[0]
+    sb0.spikes.append((sb0.symbol_start(6), (2, 3)))
     stop_after_wait(case.plans[2], 2560, 0)
-    case.fast_windows = [(2, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
-    case.expect = [dict(symbol=2, in_use=0xC, end=bm.END_STOP, error_first=0, error_end=0)]
-    case.checks.append(lambda m: require(lanes_armed(m, 2) == {"[0]"}, "subband 2 west only"))
-    case.checks.append(lambda m: require(lanes_armed(m, 3) == {"[1]"}, "subband 3 east only"))
+    case.expect = [dict(symbol=6, in_use=0xF, end=bm.END_STOP, error_first=0, error_end=0)]
+    for s, lane in ((0, "[1]"), (1, "[0]"), (2, "[1]"), (3, "[0]")):
+        case.checks.append(lambda m, s=s, lane=lane: require(
+            lanes_armed(m, s) == {lane}, "subband %d lane %s only" % (s, lane)))
+    for s in range(4):
+        case.checks.append(lambda m, s=s: require(
+            m.packets[0]["rewind"][s] == case.plans[s].symbol_start(6) + offsets[s],
+            "subband %d peak offset" % s))
+        case.checks.append(lambda m, s=s: require(
+            what_if(m, 0, s, half_replica(replica[s].signs)) < 0,
+            "subband %d would be in use with half of its replica" % s))
     return case
+
+
+def half_replica(signs):
+    """The replica with its first 512 samples replaced by the last 512."""
+    copy = np.array(signs)
+    copy[:bm.USEFUL // 2] = signs[bm.USEFUL // 2:]
+    return copy
 
 
 def case_clock_switch():
     case = Case("clock_switch", seed=1212, pace=2.0, text="""
-Core clock switches under traffic.  Subbands 0 and 1 burst at symbol 2.
-clk_sel moves to clk_b during the hypothesis and back to clk_a during the
-replay.  It then moves to clk_b once more while clk_b is held stopped for
+Core clock switches, into and out of shift while the ports are idle, then
+under traffic.  With test_mode 1 the core moves to clk_scan and back to
+clk_a before any beat is sent, and test_mode then returns to 0.  Subbands 0
+and 1 burst at symbol 2.  clk_sel moves to clk_b during the hypothesis and
+back during the replay with the value 2, which counts as clk_a while
+test_mode is 0.  It then moves to clk_b once more while clk_b is held stopped for
 1.5 us, so the core has no clock until clk_b runs: the ingress FIFO must fill
 and hold in_ready low without losing a beat.  Last it returns to clk_a while
 the replay follows the live samples.  The replay must carry every sample
 exactly once, in order.  The stream before the last sample that the
 hypotheses need runs at one beat a clk_fe cycle.""")
+    scan_visit = [(bm.EVENT_TEST_MODE, {"value": 1}), (bm.EVENT_CLK_SEL, {"select": 2}),
+                  (None, 250), (bm.EVENT_CLK_SEL, {"select": 0}), (None, 250),
+                  (bm.EVENT_TEST_MODE, {"value": 0})]
+    for code, args in scan_visit:
+        if code is None:
+            case.head.append(bm.Entry(bm.KIND_IDLE, data=args, args={"cycles": args}))
+        else:
+            case.head.append(bm.Entry(bm.KIND_EVENT, code=code, args=args))
     common_head(case, mask(2))
     replica = {0: Dmrs(2200, 2), 1: Dmrs(2201, 2)}
     for s, offset in ((0, 3), (1, 60)):
@@ -949,7 +1062,7 @@ hypotheses need runs at one beat a clk_fe cycle.""")
         plan.burst(1096 + offset, plan.count, 2, replica[s], 12.0, seed=3200 + s)
     sb0 = case.plans[0]
     event(sb0, 1096 + 1087 + 20, bm.EVENT_CLK_SEL, select=1)
-    event(sb0, 2650, bm.EVENT_CLK_SEL, select=0)
+    event(sb0, 2650, bm.EVENT_CLK_SEL, select=2)
     event(sb0, 2800, bm.EVENT_CLK_B_STOP, order=7, duration_ns=1500)
     event(sb0, 2800, bm.EVENT_CLK_SEL, order=8, select=1)
     case.expect_stalls = True
