@@ -19,6 +19,7 @@ include tools/flow.mk
 include mk/bench.mk
 include mk/model.mk
 include mk/own_checks.mk
+include mk/clock_switch.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 
