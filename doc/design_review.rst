@@ -6,11 +6,12 @@ requirements and the plan. They worked concrete cases through it and reported th
 show. R1 to R15 are their findings. The fixed plan then went through the same kind of review, which
 found S1 to S6. Every fix below is in the specification and the interface specification.
 
-Bench runs are named by their testbench run name, and physical checks by the project's own script.
-The last column says whether the covering test exists and whether it has run, on the RTL of commit
-09611c5. The bench does not pass yet. Every one of its twelve runs exists and runs, and every one
-fails at present, which is put down to a race in the testbench's driving of the ingress port. So no
-bench entry below is shown to hold. Only the two protocol models have run to a pass.
+Bench runs are named by their testbench run name, and physical checks by their make target. The
+status column says whether the covering test has run and what it gave. Bench results are for the RTL
+of commit c66acf9 with the bench and cases of commit 13fc520, where all twelve runs pass, both in
+sign-off's bench check and in ``make bench``. Only ``make bench`` builds with the RTL assertions on.
+The second review's cases (S1 to S6) open their status with one of fixed, already handled, not
+built yet or still open.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,8 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
        start. One page ahead at most. A page with no free page or outside the window is dropped and
        sets a sticky error flag in rp_tuser.
      - replica_window, buffer pointer-pipeline model
-     - replica_window exists, fails. Model passed. Its rule that an arm checks the page parity
-       is not built (see Open findings)
+     - replica_window passes. Model passed. The arm's parity check that the model asks for is built
+       (commit c66acf9). No run arms against a page of the other parity
    * - R2
      - The power-step detector had no slot timing. Blocks of 137 or 139 samples start mid-word half
        the time, and a lane counting 1,096 samples a symbol drifted 16 samples a slot, 80 after five
@@ -43,7 +44,7 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - The top's slot timer tags every live word with block start and its position, symbol start and
        allowed start symbol, on lane pins of the buffer-read group.
      - func_b, six slots with a symbol 0 burst late in the run, against the model
-     - func_b exists, fails
+     - func_b passes (six slot wraps, symbol 0 burst after the sixth)
    * - R3
      - The rewind waited for every armed subband. Subband 3's beats come about 27 cycles after subband
        0's, so subband 0's rewind reached its buffer about 35 cycles after its own final sum, against
@@ -52,7 +53,8 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - Each subband loads its own rewind address within 8 cycles of its own final sum. The
        declaration follows when all have finished.
      - RTL assertion on every hypothesis in workload and func_b
-     - assertion exists in bsd_top and runs in every bench run
+     - assertion ``rewind_in_time`` in bsd_top holds in every run of ``make bench``, func_a and
+       func_b included. Sign-off's bench build leaves assertions out
    * - R4
      - Replay had no overrun rule. With rp_tready held low long after a declaration, the writer
        overwrote unread words and the 768-word pointers let the replay go on one lap (1,536 samples)
@@ -63,8 +65,8 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
        specification (12 us without overrun from the first beat, overrun certain after 17 us).
      - overrun with rp_tready low 12 us and 20 us from the first beat, buffer
        pointer-pipeline model
-     - overrun exists, fails (passed once earlier). Model passed. The rewind lap is not
-       tracked from the load (see Open findings)
+     - overrun passes. Model passed. The rewind lap is carried from the load (commit c66acf9). No
+       run laps a rewind word before its replay opens
    * - R5
      - Resets did not reach the far side of a FIFO at once. On rst_core_n, in_ready stayed high for 1
        to 3 clk_fe cycles and rp_tvalid for 1 to 3 clk_dm cycles while the core was in reset. A 3 ns
@@ -76,7 +78,7 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
        gated by them.
      - reset_core, reset_fe, reset_dm, each in mid-traffic, with 3 ns pulses and a transfer in the
        first cycle after
-     - all three exist, fail
+     - all three pass
    * - R6
      - The clock-select register was reset only by the clock it selected. Powered up naming clk_scan
        with clk_scan stopped, all nine muxes stayed dead. A lane's rst_n could also be released on
@@ -87,7 +89,10 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
        until all nine clk_ack values agree.
      - four-state reset script from X with clk_scan stopped, clock-switch netlist
        simulation with a core reset during a switch, clock-switch model
-     - model passed. Reset script and netlist simulation not written
+     - model passed. Four-state reset check passes with clk_sel 0 and 2 on the RTL and the
+       synthesized netlists. Clock-switch netlist simulation passes on synthesized and routed
+       netlists outside core resets, with core resets during switches. Scan shift, which enters
+       clk_scan with test_mode 1, passes on the placed netlists
    * - R7
      - A fe reset alone left armed hypotheses and a replay running across a gap of 5 to 8
        sample-times. The word assembly paired a sample from before the reset with one after it, the
@@ -96,7 +101,7 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - A fe reset cancels every hypothesis, clears the word assembly, makes slot timing invalid until
        the next TIMING beat and ends the replay with an abort end beat.
      - reset_fe, with a stop packet in the first cycles after the reset
-     - reset_fe exists (fe reset during a replay, STOP after it), fails
+     - reset_fe passes
    * - R8
      - The top's tree could not meet 590 ps. With the top mux at the south centre balanced to the
        lane muxes, its tree had to cross about 500 um of spine, about 700 ps in all, and delaying the
@@ -104,8 +109,9 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - serious
      - Sink arrivals are balanced, not mux inputs. The top mux sits at the spine centre and its tree
        spans about 285 um each way. Lane and top splits are budgeted after the 5% late derate.
-     - insertion_skew script after clock tree synthesis, func_a and func_b at SS and FF
-     - script not written
+     - ``check-clock-targets`` after clock tree synthesis, func_a and func_b at SS and FF
+     - lane part passes (229.6 ps inside the lane against its 296 ps share). Flat part not run, it
+       waits for the top's tree
    * - R9
      - The replay FIFO had no room for beat tags. Two 64x64 regfiles give 128 bits an entry, all taken
        by the sample-time, so the dm side could not tell a beat's subband under write stalls or mark
@@ -113,7 +119,7 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - serious
      - A 64-entry tag array in flops beside the regfiles, on the same pointers. rp_tuser layout fixed.
      - two_subbands, every beat's subband and order against the model
-     - two_subbands exists, fails
+     - two_subbands passes
    * - R10
      - Threshold and noise estimate could change between the passes of one hypothesis, so offsets 0
        to 31 and 32 to 63 were judged against different thresholds.
@@ -121,41 +127,42 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - Lanes latch the pair at each allowed symbol start and copy it at pass 0 of the hypothesis.
        Changes apply from the next hypothesis.
      - threshold
-     - threshold exists, fails
+     - threshold passes
    * - R11
      - The rewind added a sample offset to a word address, 37 samples late or one sample early for
        odd offsets.
      - minor
      - The rewind is a sample address, a word address and a half bit.
      - two_subbands, first replayed sample-time for odd and even offsets
-     - two_subbands and workload exist, fail
+     - two_subbands and workload pass (offsets 37 and 63, odd symbol starts)
    * - R12
      - The insertion reserve left 2 ps once the 5% late derate was applied, and the mux figure held
        only with SLVT cells.
      - minor
      - Budget stated after derate (541 of 590 ps). Clock mux cells are SLVT.
-     - insertion_skew script
-     - script not written
+     - ``check-clock-targets``, ``check-vt-mix``
+     - as R8 for the insertion delay. Vt mix passes, SLVT mux cells included
    * - R13
      - The read-path budget used 27 ps of uncertainty though the plan rounds up.
      - minor
      - Uncertainty rounded up to 0.01 ps, 27.13 ps at clk_a and 30.52 ps at clk_b.
      - sign-off constraint check
-     - not run to a recorded result
+     - passed in the lane's sign-off run (signoff_lane_02). Not run on the top
    * - R14
      - A 10% derate understated a typical-only SRAM at SS. Kit cells slow about 1.4 times from TT to
        SS, so access is 305 ps, not 240, and the read path keeps about 200 ps, not 350.
      - minor
      - Macros budgeted at 1.4 times typical, and their figures marked as estimates.
-     - read_path_timing script, placed timing with a 1.4 derate on the macros beside sign-off's
-     - script not written
+     - ``flat-timing`` on the placed top with the lanes linked in
+     - fails, -137.7 ps setup in func_a on the bank-to-lane read path (estimated wires, ideal
+       clocks). Run with the constraints' 10% macro derate. The 1.4 derate has not been run
    * - R15
      - The spine stack (84 and 42 um) used 126 um of a 128 um row, the rows overran the 550 um die,
        and the decision unit did not fit between rows.
      - minor
      - Rows of 130 um, die 228 x 570 um, decision unit in row 1's upper band.
-     - check_floorplan script in CI
-     - check_floorplan.py exists, no recorded result
+     - ``check-floorplan-lane``, ``check-floorplan-top`` in CI
+     - pass on the routed lane and the placed top
    * - S1
      - A foreign reset went asynchronously into another domain's running logic and port gates. A
        core reset could drop in_ready at any point of a clk_fe cycle, and logic reset synchronously
@@ -164,8 +171,8 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - A foreign reset passes an asynchronous-capture synchronizer and two plain flops. Only that
        synchronous output drives running logic and port gates.
      - reset_core, reset_fe, reset_dm with 3 ns pulses, sign-off crossing check
-     - fixed. in_ready changes only after a clk_fe edge. Runs exist, fail. Crossing check not run
-       to a recorded result
+     - fixed. in_ready changes only after a clk_fe edge. The three reset runs pass. Sign-off's
+       crossing check has not run
    * - S2
      - A step seen by one lane only (antennas 2 and 3 shadowed) armed a hypothesis for which the
        other lane had latched no threshold and noise, so the pair sum mixed a valid margin with an
@@ -174,7 +181,8 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - Both lanes latch the pair at every allowed symbol start, and either lane's arm starts the
        hypothesis in both.
      - one_lane
-     - fixed. Either lane's arm counts for the subband in the decision unit. one_lane exists, fails
+     - fixed. Either lane's arm counts for the subband. workload (one lane of each subband) and
+       one_lane (the other lane) pass
    * - S3
      - A second burst during a replay armed a new round. Its passes competed with replay reads, and
        its declaration could move the rewind of a subband that was still replaying.
@@ -183,8 +191,8 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
        needed, because the declaration comes only when its round closes and only one round is
        open at a time.
      - second_burst
-     - fixed (arms ignored). The cancel was already handled by the one-round rule. second_burst
-       exists, fails
+     - fixed for the arms. The cancel was already handled by the one-round rule. second_burst
+       passes
    * - S4
      - Per-burst fields were kept in registers qualified by the first-beat tag. When the next burst's
        first beat was written while beats of the previous one were still queued, those beats left
@@ -193,7 +201,7 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - Every rp_tuser bit and rp_tlast travel with their beat in the 64 x 15 tag array.
      - second_burst, overrun
      - fixed. overrun checks that a flag set while the FIFO is full rides only on later beats.
-       Both exist, fail
+       Both pass
    * - S5
      - A core reset cleared the AXI output register while rp_tvalid was high and rp_tready low, a
        protocol violation, and an open replay never got an end.
@@ -201,7 +209,7 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - Only rst_dm_n clears the output register. A core reset keeps a waiting beat until accepted and
        closes an open replay with one abort end beat.
      - reset_core
-     - fixed. reset_core exists, fails
+     - fixed. reset_core passes
    * - S6
      - The end of a replay was marked on its last sample beat. At an abort with an empty FIFO there
        was no beat to carry it, and at an overrun the marked sample could lie beyond the overwritten
@@ -210,17 +218,16 @@ bench entry below is shown to hold. Only the two protocol models have run to a p
      - Exactly one end beat (zero data, rp_tlast, reason flags) that is not a sample, for stop,
        overrun and abort.
      - overrun, reset_fe, reset_core
-     - fixed. All three exist, fail
+     - fixed. All three pass
 
-The clock switch itself is covered by the clock_switch bench run (exists, fails) and the clock-switch
-netlist simulation (not written). The 2,300-cycle target is covered by the workload run's
+The clock switch itself is covered by the clock_switch bench run (passes) and the clock-switch
+netlist simulation (passes outside core resets, see its results notes). The 2,300-cycle target is covered by the workload run's
 bench_hypothesis_cycles figure (see the specification's Hypothesis timing).
 
-Open findings
--------------
+Findings in the built RTL
+-------------------------
 
-Three points of the built RTL fall short of the fixes above. They are listed here until they are
-fixed or reviewed.
+These points of the built RTL fell short of the fixes above, or depart from a model's rule.
 
 .. list-table::
    :header-rows: 1
@@ -231,17 +238,22 @@ fixed or reviewed.
      - state
    * - R1
      - A page taken over while slot timing is invalid stays mapped when a later TIMING beat puts the
-       subband in a slot of the other parity. An arm then correlates against the other slot's
+       subband in a slot of the other parity. An arm then correlated against the other slot's
        replica. The protocol model shows this case and requires the arm to check the page parity.
-     - not built. The page map keeps no parity and the arm does not check it. The interface
-       specification asks the source to write pages after TIMING
+     - fixed in commit c66acf9. An arm is taken only when slot timing was valid at the symbol start
+       and the mapped page carries that slot's parity
    * - R4
-     - The replay's lap bit is chosen at the replay start by comparing the rewind word with the
-       write pointer. A rewind word that the writer overwrites between the rewind load and the
-       replay start, which needs a round kept open about 13,700 cycles by a subband with slot timing
-       far from the others, is replayed one lap late with no overrun. The protocol model carries the
-       lap from the load.
-     - not built. Still open
+     - The replay's lap bit was chosen at the replay start. A rewind word that the writer overwrote
+       between the rewind load and the replay start, which needs a round kept open about 13,700
+       cycles by a subband with slot timing far from the others, was replayed one lap late with no
+       overrun.
+     - fixed in commit c66acf9. The rewind register carries its lap from the load, and a write that
+       laps it before the replay opens makes that replay the overrun end beat alone
+   * - model
+     - At the end of a replay the model writes the beats already read before the end beat. The RTL
+       writes the beat offered in that cycle and drops the words read behind it.
+     - kept as the stated behaviour. A replay is an unbroken prefix of its samples, as the
+       interface specification states
    * - size
      - The top synthesizes to 2.5 times its planned 14,000 cells and above the cells figure of its
        limits.

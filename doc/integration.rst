@@ -57,8 +57,9 @@ them into every domain it affects, so the chip needs no reset sequencing beyond 
 - The three resets may be released in any order, and each may be asserted alone at any time.
 - After rst_core_n, the modem must send for each subband a TIMING packet, the ALLOWED mask,
   THRESHOLD if the defaults (T = 2.0, R = 4.0) do not suit, and a replica page for each allowed start
-  symbol. Nothing arms before that. The pages must follow the TIMING packet, because a page written
-  without valid slot timing is mapped whatever its parity and the arm does not check it.
+  symbol. Nothing arms before that. A page written without valid slot timing is mapped whatever its
+  parity and then serves only slots of that parity, so pages written before TIMING must carry the
+  parity of the slot in which their symbol will be used.
 - After rst_fe_n alone, each subband needs a TIMING packet again. Configuration is kept. An open
   replay ends with an abort end beat.
 - After rst_dm_n alone, nothing needs to be sent. An open replay ends without an end beat, and the
@@ -219,14 +220,11 @@ Cell power is not yet known. It will come from the workload run's activity on th
 What is open
 ------------
 
-- Both levels are synthesized. Nothing is routed or signed off, so every timing and power figure is
-  a budget or an estimate. The design is not signed off.
+- The lane is routed and has passed sign-off's timing and layout checks. The top is placed and has
+  no clock tree in its recorded runs, so every top and flat timing figure is an estimate, and flat
+  timing fails on it today. The design is not signed off.
 - The top is 2.5 times its planned size and above the cells figure of its limits, though within the
   sign-off size check. The specification gives the figures.
-- The testbench does not pass yet. All twelve runs fail, which is put down to a race in its driving
-  of the ingress port.
-- The arm does not check the parity of the mapped replica page, and the replay's lap bit is not
-  tracked from the rewind load to the replay start. The design review notes give both cases.
 - NUM_OFFSETS stays at 16. The lane outline (49 x 122.04 um) follows the synthesized area.
 - SRAM timing rests on typical-only models, budgeted at 1.4 times typical.
 - The configuration-error flag is cleared only by rst_core_n. There is no packet to clear it.

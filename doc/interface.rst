@@ -320,12 +320,12 @@ Rounds and declaration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - An arm for symbol k of a subband is accepted when the slot timing was valid at the start of symbol
-  k, symbol k is allowed, a page is mapped to symbol k, no replay is open, and the subband is not
-  already in the round. Otherwise it is ignored. Either lane's arm counts for the subband.
-- The arm does not compare the mapped page's parity with the current slot's. A page taken over
-  while slot timing was invalid stays mapped when a later TIMING beat puts the subband in a slot of
-  the other parity, and an arm then correlates against it. The source must write pages after TIMING
-  to avoid this.
+  k, symbol k is allowed, the page mapped to symbol k carries the parity of the slot in which that
+  symbol start lies, no replay is open, and the subband is not already in the round. Otherwise it is
+  ignored. Either lane's arm counts for the subband.
+- A page taken over while slot timing was invalid keeps the parity it was written with. It serves
+  only slots of that parity, and in slots of the other parity arms for its symbol are ignored until
+  a page of that parity takes over.
 - The first accepted arm opens a round for symbol k. Accepted arms for symbol k of other subbands
   join it until it closes. Arms for other symbols are ignored while a round is open. The round
   closes in the first cycle in which no subband of it still waits for its rewind load and no arm
@@ -455,13 +455,13 @@ first.
 - Overrun: the replay ends when a buffer write is granted while the subband's write pointer is
   exactly one lap ahead of its replay pointer, the next word that the replay still has to read. That
   word is not replayed. The overrun flag of a subband belongs to the open replay and is cleared when
-  a replay starts or stops.
-- The replay pointer starts at the rewind word, with the lap bit that puts it less than one lap
-  behind the write pointer when the replay opens. The lap is not tracked from the rewind load to the
-  replay start, so a rewind word overwritten in between is replayed from the next lap without an
-  overrun. That needs the round to stay open about 190 words of the subband (13,700 cycles at
-  clk_a) after its rewind load, which only subbands with slot timings over 380 samples apart can
-  cause.
+  the replay stops.
+- The rewind address keeps the lap bit of its word from the rewind load, and the same check applies
+  to it until the replay opens. A buffer write that laps the rewind word in that time marks the
+  subband overrun, and the replay then consists of the overrun end beat alone. This needs the round
+  to stay open about 190 words of the subband (13,700 cycles at clk_a) after the rewind load, which
+  only subbands with slot timings over 380 samples apart can cause. Otherwise the replay pointer
+  starts at the rewind word with that lap.
 - After the end beat has been written, the replay is closed and arming resumes.
 - A dm reset ends the replay with no end beat (see Resets).
 
@@ -632,6 +632,8 @@ Where requests meet
    * - arms of several subbands for one symbol
      - one round, the order is free
    * - an arm for another symbol while a round is open
+     - ignored
+   * - an arm whose mapped page carries the other slot parity
      - ignored
    * - a second burst during a replay (any arm from the declaration until the end beat is written
        into the replay FIFO)

@@ -65,9 +65,9 @@ The models fixed these rules:
 - ``rst_n`` is released once every ``clk_ack`` agrees after a core reset, and stays released through later switches. The release may fall on the cycle in which a switch begins, since the lanes still capture it on the launching clock.
 - ``test_mode`` changes only while ``clk_sel`` does not name ``clk_scan`` and no mux passes or requests it.
 - ``clk_b`` or ``clk_scan`` may stop only after ``clk_sel`` names another clock and that switch has completed.
-- A buffer write is an overrun when the write pointer is exactly one lap ahead of the replay pointer. The RTL does this, and the flag belongs to the open replay (cleared at its start and stop). The rewind register carries a lap bit and gets the same check from its load until its replay opens. The RTL does not: it chooses the lap at the replay start (see the design review's open findings).
-- The replay engine reads a word only when its staging is empty at the end of the cycle and the replay FIFO has room for two beats. The RTL keeps the point, no beat waiting for the FIFO, with another scheme: it requests at most one word every other cycle, up to four outstanding, while the FIFO's free entries cover every beat requested and two more. On a stop, overrun or abort the model writes the beats already read before the end beat. The RTL writes the beat offered in that cycle and drops the words behind it, so the packet is still an unbroken prefix.
-- An arm is accepted only when the mapped page's parity equals the current slot's parity. The RTL does not check this (see the design review's open findings).
+- A buffer write is an overrun when the write pointer is exactly one lap ahead of the replay pointer. The RTL does this, and the flag belongs to the open replay (cleared at its start and stop). The rewind register carries a lap bit and gets the same check from its load until its replay opens. The RTL does the same from commit c66acf9: a write that laps the rewind word before the replay opens marks that replay overrun, and it then consists of the overrun end beat alone.
+- The replay engine reads a word only when its staging is empty at the end of the cycle and the replay FIFO has room for two beats. The RTL keeps the point, no beat waiting for the FIFO, with another scheme: it requests at most one word every other cycle, up to four outstanding, while the FIFO's free entries cover every beat requested and two more. On a stop, overrun or abort the model writes the beats already read before the end beat. The RTL writes the beat offered in that cycle and drops the words behind it, so the packet is still an unbroken prefix. The interface specification states this as the behaviour at the port.
+- An arm is accepted only when the mapped page's parity equals the current slot's parity. The RTL checks this from commit c66acf9, against the parity of the slot of the symbol start, and takes an arm only when slot timing was valid at that symbol start.
 - A hypothesis holds its page from the arm to the rewind load.
 - An fe reset frees a page that is still filling. The model does not show this to be needed, because its page source does not stop.
 - Outside a hold a subband writes at most one word every three core cycles. The hold also stops the word assembly, so hold cycles do not count toward that spacing. With the four subbands interleaved on the ingress stream, a subband gets one word every eight cycles after a hold and one every 64 or more in steady state. The RTL meets this with two throttles on the ingress FIFO pops: a sample waits one cycle after a sample of its subband (so a word takes at least four cycles), and pops stop during hold and while any subband has two or more live words queued.
@@ -75,7 +75,7 @@ The models fixed these rules:
 Counterexamples
 ---------------
 
-Each counterexample below came from a variant of a model with one rule changed. The last column gives the bench run or RTL assertion that covers it in the built design. Three have no bench run, and one of them is not built.
+Each counterexample below came from a variant of a model with one rule changed. The last column gives the bench run or RTL assertion that covers it in the built design. Three have no bench run.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ Each counterexample below came from a variant of a model with one rule changed. 
    * - ``test_mode`` falls while a mux moves to ``clk_scan``
      - ``test_mode`` free
      - The same double enable as above.
-     - no bench run. The bench does not enter scan. The rule is an integration rule
+     - no bench run. ``clock_switch`` visits ``clk_scan`` and returns to ``clk_a`` before ``test_mode`` falls, keeping to the rule. The rule is an integration rule
    * - overrun detected one write late
      - compare at one lap plus one word
      - A write overwrites a word that the open replay still has to read.
@@ -103,7 +103,7 @@ Each counterexample below came from a variant of a model with one rule changed. 
    * - page mapped before the first timing packet
      - arm ignores page parity
      - A hypothesis starts with the other slot's replica page (R1).
-     - not built in the RTL, no bench run
+     - built in the RTL (commit c66acf9). No bench run arms against a page of the other parity. Every run writes its first pages before TIMING with the parity of the burst's slot, so only the accepting side is run
    * - page takeover under a hypothesis
      - takeover ignores a running hypothesis
      - The held page is freed under its hypothesis.
@@ -121,4 +121,4 @@ Each counterexample below came from a variant of a model with one rule changed. 
      - After a hold the writer fills the live queue before it drains.
      - ``clock_switch``, assertion ``live_queue_bound``
 
-No bench run passes at present, so none of these is shown to hold in the RTL yet.
+Every bench run passes on the current RTL with the RTL assertions on (the specification's Testbench runs), so each counterexample with a bench run or assertion is shown not to occur in the cases that run covers.
