@@ -76,42 +76,36 @@ Sequence
 Results
 -------
 
-Commit fdcf21c, with the RTL unchanged. Two pairs of netlists were run (sha256, first 16 digits):
-
-- synthesized: build/top/synth.v (f91dd125396b500f) and build/lane/synth.v (75a4fe676980d903)
-- routed: the top and the lane after routing, written from their 5_route databases
-  (ca85f75be88ea728 and 681188413cc2675e)
-
-Both gave the same figures, which is expected with cell delays off.
+Commit 12c6ed3 with the core reset change to the clock mux and controller, on netlists
+synthesized from that RTL (sha256, first 16 digits): build/top/synth.v (8fd477962491d898) and
+build/lane/synth.v (eb99d827a7b4eea9). The routed netlists were not rerun, because they predate
+the change.
 
 .. list-table:: Phases at the mux outputs, identical at all nine muxes
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 25 25
 
    * - figure
-     - top
-     - each lane
+     - before (fdcf21c)
+     - after
    * - shortest high phase outside a core reset
      - 452.112 ps
      - 452.112 ps
    * - shortest low phase outside a core reset
      - 452.112 ps
      - 452.112 ps
+   * - shortest phase overlapping a core reset
+     - 26.084 to 82.598 ps (low)
+     - 508.626 ps (a whole clk_b pulse)
+   * - phases shorter than 452.112 ps, core resets included
+     - 11 of 16 sweep resets
+     - 0
    * - whole clk_a, clk_b and clk_scan pulses
      - 99,563, 35,515, 339
-     - 99,563, 35,515, 339
-   * - pulses of another width
-     - 0
-     - 0
-   * - phases shorter than 452.112 ps outside a core reset
-     - 0
-     - 0
-   * - unknown values outside a core reset
-     - 0
-     - 0
-   * - shortest phase overlapping a core reset
-     - 82.598 ps (low)
-     - 82.598 ps (low)
+     - 99,566, 35,533, 339
+   * - pulses of another width, unknown values outside a core reset
+     - 0, 0
+     - 0, 0
 
 .. list-table:: Replay across the switches
    :header-rows: 1
@@ -133,26 +127,26 @@ Both gave the same figures, which is expected with cell delays off.
      - 0
      - 0
 
-The samples are two full packets ended by STOP (2,001 and 1,944 each) and two packets cut by the
-core resets (1,205 and 1,207, then 608 and 608).
-
-All 44 switches that the bench timed completed. Between clk_a and clk_b they took 17 to 36 ns, into and out of shift 94
-to 111 ns, and through a core reset 93 to 98 ns, each counted to the eighth whole pulse of the new
-clock.
+All 44 switches completed and the run ended with ``CLOCK SWITCH PASS``. The 18 switches through a
+core reset took 94.8 to 99.9 ns, counted to the eighth whole pulse of the new clock.
 
 Core reset
 ----------
 
-A core reset forces every mux back to clk_a at once. When it falls inside a clk_b pulse, the clk_b
-gate passes the rest of that pulse while the clk_a gate opens in the next low phase of clk_a, so
-the low phase between the last clk_b pulse and the first clk_a pulse can be short. 11 of the 16
-resets of the sweep cut such a low phase, to between 82.598 and 421.682 ps, at all nine muxes,
-ending 0.2 to 0.9 ns after rst_core_n fell. With the case's earlier timing the same sweep saw
-26.084 ps. The two clocks are not related, so in silicon this low phase can be arbitrarily short.
-A reset while every gate is closed cut nothing.
+Before the change a core reset set every mux's clk_a enable flops at once. When the reset fell
+inside a clk_b pulse, that pulse went on in its gate's latch while clk_a's gate opened in the next
+low phase of clk_a, so the low phase between them was 26 to 422 ps at all nine muxes.
 
-The specification allows this, because every register on the mux outputs is then in reset, but it
-means that the statement of work's bound holds outside core resets only.
+A core reset now clears the enable flops of all three inputs, so no input is enabled (clk_ack 3),
+and the select resets to clk_a. After the release clk_a requests through its own two flops, so
+its first pulse comes at least two clk_a periods after the reset ends, and a pulse held in a
+latch has long ended by then. The core clock stops while rst_core_n is low, and the core reset
+synchronizer, which releases on the mux output, gives the synchronous logic its two reset edges
+after the release. The controller loads a new select only once that reset is released and starts
+a switch only once every clk_ack agrees, because the muxes report no input until clk_a is open.
+
+A clk_scan high phase (5 ns) can outlast a short reset, so rst_core_n must not fall while
+clk_scan is high. This is not simulated.
 
 Seen to fail
 ------------

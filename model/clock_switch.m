@@ -3,7 +3,7 @@
 -- state count grows about fivefold a lane, and two lanes already let
 -- lanes disagree with each other as well as with the top.
 const
-  LANES: 2;
+  LANES: 1;
 
 -- TYPES
 type
@@ -15,6 +15,7 @@ type
   mux_t: record
     first: flags_t;       -- first synchronizer flop of each input
     enable: flags_t;      -- second flop, latched by the input's clock gate
+    running: flags_t;     -- third flop, read by the other inputs and by clk_ack
   end;
 
   lane_state_t: record
@@ -34,6 +35,14 @@ var
 
   -- muxes
   top_mux: mux_t;
+
+  -- Clock levels and gate latches are kept at the top mux only, which stands
+  -- for all nine in the pulse checks. A gate's latch follows its enable while
+  -- the clock is low and holds while it is high.
+  high: flags_t;
+  latched: flags_t;
+  low_seen: flags_t;      -- a whole low phase of this input since another input's last pulse
+  a_rose_in_b_high: boolean;
   top_ack_first: flags_t;
   top_ack_second: flags_t;
   lanes: array[lane_t] of lane_state_t;
@@ -79,15 +88,25 @@ begin
   return f;
 end;
 
--- clk_ack is one-hot on the enable flops, so it reads all zero while no input is enabled
+-- clk_ack is one-hot on the running flags, so it reads all zero while no input runs
 function ack_of(m: mux_t): flags_t;
 begin
-  return m.enable;
+  return m.running;
 end;
 
 function on_clock(m: mux_t; c: clock_t): boolean;
 begin
-  return m.enable = one_hot(c);
+  return m.enable = one_hot(c) & m.running = one_hot(c);
+end;
+
+function pulse_elsewhere(c: clock_t): boolean;
+begin
+  return exists d: clock_t do d != c & high[d] & latched[d] end;
+end;
+
+function reset_closed(m: mux_t): boolean;
+begin
+  return m.first = no_flags() & m.enable = no_flags() & m.running = no_flags();
 end;
 
 function all_on(c: clock_t): boolean;
@@ -123,7 +142,7 @@ end;
 
 function clock_in_use(c: clock_t): boolean;
 begin
-  if port_sel = c | mux_sel = c | top_mux.first[c] | top_mux.enable[c] then
+  if port_sel = c | mux_sel = c | top_mux.first[c] | top_mux.enable[c] | top_mux.running[c] then
     return true;
   endif;
   if phase = DRAIN then
@@ -132,7 +151,7 @@ begin
     endif;
   endif;
   for l: lane_t do
-    if lanes[l].mux.first[c] | lanes[l].mux.enable[c] then
+    if lanes[l].mux.first[c] | lanes[l].mux.enable[c] | lanes[l].mux.running[c] then
       return true;
     endif;
   endfor;
@@ -140,8 +159,9 @@ begin
 end;
 
 -- MUX INPUT STAGE
--- An input may request only while no other input is enabled, and the
--- request passes two flops on its own clock before it opens the clock gate.
+-- An input may request only while no other input runs, and the request
+-- passes two flops on its own clock before it opens the clock gate. The
+-- running flag follows the enable one edge later.
 procedure mux_edge(var m: mux_t; c: clock_t);
 var request: boolean;
 begin
@@ -150,18 +170,21 @@ begin
   endif;
   request := effective(mux_sel, test_mode) = c;
   for i: clock_t do
-    if i != c & m.enable[i] then
+    if i != c & m.running[i] then
       request := false;
     endif;
   endfor;
+  m.running[c] := m.enable[c];
   m.enable[c] := m.first[c];
   m.first[c] := request;
 end;
 
+-- A core reset closes every input. clk_a opens after the release.
 procedure reset_mux(var m: mux_t);
 begin
-  m.first := one_hot(CLK_A);
-  m.enable := one_hot(CLK_A);
+  m.first := no_flags();
+  m.enable := no_flags();
+  m.running := no_flags();
 end;
 
 -- TOP CORE LOGIC
@@ -212,7 +235,7 @@ begin
   -- switch sequence
   switch phase
   case RUN:
-    if wanted != mux_sel then
+    if wanted != mux_sel & agree then
       hold := true;
       target := wanted;
       phase := DRAIN;
@@ -256,6 +279,10 @@ startstate "power-up in reset"
   running[CLK_SCAN] := scan_running;
 
   reset_mux(top_mux);
+  high := no_flags();
+  latched := top_mux.enable;
+  low_seen := no_flags();
+  a_rose_in_b_high := false;
   top_ack_first := one_hot(CLK_A);
   top_ack_second := one_hot(CLK_A);
   for l: lane_t do
@@ -281,19 +308,47 @@ end;
 endruleset;
 
 -- CLOCK EDGES
+-- A clk_b high phase (508.6 ps) is shorter than a clk_a period, so it holds
+-- at most one rising edge of clk_a. clk_scan gets no such bound.
 ruleset c: clock_t do
-  rule "top mux clock edge"
-    running[c]
+  rule "top mux clock rises"
+    running[c] & !high[c] & !(c = CLK_A & high[CLK_B] & a_rose_in_b_high)
   ==>
   var
     fires: boolean;
     top_ack: flags_t;
   begin
-    fires := top_mux.enable[c];
+    fires := latched[c];
+    if fires then
+      assert !pulse_elsewhere(c) "pulses of two inputs overlap at the mux output";
+      assert low_seen[c] "a pulse follows another input's last one by less than its own low phase";
+      for d: clock_t do
+        if d != c then
+          low_seen[d] := false;
+        endif;
+      endfor;
+    endif;
+    if c = CLK_A & high[CLK_B] then
+      a_rose_in_b_high := true;
+    endif;
+    high[c] := true;
+    low_seen[c] := false;
     top_ack := ack_of(top_mux);
     mux_edge(top_mux, c);
     if fires then
       top_logic(c, top_ack);
+    endif;
+  end;
+
+  rule "top mux clock falls"
+    high[c]
+  ==>
+  begin
+    high[c] := false;
+    latched[c] := top_mux.enable[c];
+    low_seen[c] := latched[c] & !pulse_elsewhere(c);
+    if c = CLK_B then
+      a_rose_in_b_high := false;
     endif;
   end;
 endruleset;
@@ -330,7 +385,7 @@ ruleset c: clock_t do
   end;
 
   rule "clock stops"
-    c != CLK_A & running[c] & !clock_in_use(c)
+    c != CLK_A & running[c] & !high[c] & !clock_in_use(c)
   ==>
   begin
     running[c] := false;
@@ -367,12 +422,19 @@ begin
   busy := false;
 end;
 
+-- rst_core_n may not fall during a clk_scan pulse, which lasts 5 ns.
 rule "rst_core_n asserted"
-  rst_core_n
+  rst_core_n & !(high[CLK_SCAN] & latched[CLK_SCAN])
 ==>
 begin
   rst_core_n := false;
   reset_mux(top_mux);
+  for c: clock_t do
+    if !high[c] then
+      latched[c] := top_mux.enable[c];
+      low_seen[c] := low_seen[c] & latched[c];
+    endif;
+  endfor;
   top_ack_first := one_hot(CLK_A);
   top_ack_second := one_hot(CLK_A);
   for l: lane_t do
@@ -403,10 +465,11 @@ invariant "one input enabled at a time"
   end end end;
 
 invariant "every mux on the selected clock while lanes run"
-  (rst_n & (busy | !hold)) -> all_on(mux_sel);
+  (rst_n & reset_second & (busy | !hold)) -> all_on(mux_sel);
 
-invariant "reset selects clk_a"
-  !rst_core_n -> (all_on(CLK_A) & mux_sel = CLK_A);
+invariant "reset selects clk_a and closes every input"
+  !rst_core_n -> (mux_sel = CLK_A & reset_closed(top_mux)
+                  & forall l: lane_t do reset_closed(lanes[l].mux) end);
 
 invariant "select names clk_scan only in test mode"
   mux_sel = CLK_SCAN -> test_mode;

@@ -89,14 +89,16 @@ module bsd_clock_ctrl (
   // SWITCH SEQUENCE
   // hold is raised only once no pass runs. A pass that started in the same
   // cycle shows up in CHECK_IDLE, where hold is dropped again so that the
-  // pass can finish.
+  // pass can finish. After a core reset the muxes report no input until each
+  // has opened clk_a, and a switch waits for that, since mux_sel may change
+  // only while every clk_ack shows it.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       state <= STEADY;
     end else begin
       case (state)
         STEADY: begin
-          if (switch_wanted) begin
+          if (switch_wanted && acks_agree) begin
             state <= WAIT_IDLE;
           end
         end
@@ -131,10 +133,12 @@ module bsd_clock_ctrl (
   assign hold = (state == CHECK_IDLE) || (state == WAIT_ACKS);
 
   // SELECT REGISTER
+  // The load waits for the synchronized reset. The core clock stops during a
+  // core reset, so the first edge after it still finds the state from before.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       mux_select <= SELECT_A;
-    end else if (state == CHECK_IDLE && passes_idle && switch_wanted) begin
+    end else if (rst_n && state == CHECK_IDLE && passes_idle && switch_wanted) begin
       mux_select <= select_requested;
     end
   end

@@ -48,10 +48,17 @@ module bsd_clock_mux (
   // cannot start before the last pulse of this input has ended, whatever the
   // ratio of the periods. Feeding back the enable itself would not hold for
   // clk_scan, whose last high phase outlasts a request through two clk_a flops.
+  //
+  // A core reset closes all three gates, and the select resets to clk_a. After
+  // the release clk_a requests through its own two flops, so its first pulse
+  // comes two clk_a periods later, long after a clk_b pulse held in its gate's
+  // latch has ended. Forcing clk_a's enable in reset would start it beside that
+  // pulse. A clk_scan high phase can outlast a short reset, so rst_core_n must
+  // not fall while clk_scan is high.
   always_ff @(posedge clk_a or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      mux_sync_a <= 2'b11;
-      mux_sync_a_running <= 1'b1;
+      mux_sync_a <= 2'b00;
+      mux_sync_a_running <= 1'b0;
     end else begin
       mux_sync_a <= {mux_sync_a[0], request_a};
       mux_sync_a_running <= mux_sync_a[1];

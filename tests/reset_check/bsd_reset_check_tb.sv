@@ -58,7 +58,7 @@ module bsd_reset_check_tb;
   logic top_running_scan;
 
   assign top_clock = dut.\u_clock_mux.u_clock_or .Y;
-  assign top_running_a = !dut.\u_clock_mux.mux_sync_a_running$_DFF_PN1_ .QN;
+  assign top_running_a = !dut.\u_clock_mux.mux_sync_a_running$_DFF_PN0_ .QN;
   assign top_running_b = !dut.\u_clock_mux.mux_sync_b_running$_DFF_PN0_ .QN;
   assign top_running_scan = !dut.\u_clock_mux.mux_sync_scan_running$_DFF_PN0_ .QN;
   assign top_ack = top_running_a ? 2'd0 : top_running_b ? 2'd1 : top_running_scan ? 2'd2 :

@@ -65,7 +65,7 @@ module bsd_scan_shift_tb;
   logic [1:0] top_ack;
   logic [1:0] lane_ack [LANES];
 
-  assign top_running_a = !dut.\u_clock_mux.mux_sync_a_running$_DFF_PN1_ .QN;
+  assign top_running_a = !dut.\u_clock_mux.mux_sync_a_running$_DFF_PN0_ .QN;
   assign top_running_b = !dut.\u_clock_mux.mux_sync_b_running$_DFF_PN0_ .QN;
   assign top_running_scan = !dut.\u_clock_mux.mux_sync_scan_running$_DFF_PN0_ .QN;
   assign top_ack = {top_running_a, top_running_b, top_running_scan} === 3'b001 ? 2'd2 :
