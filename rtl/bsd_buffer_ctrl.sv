@@ -577,11 +577,15 @@ module bsd_buffer_ctrl (
 
 `ifndef SYNTHESIS
   // CHECKS
-  live_queue_bound : assert property (@(posedge clk) disable iff (!rst_n) live_push |-> (live_count < 3'd4) || grant_live);
-  samples_apart : assert property (@(posedge clk) disable iff (!rst_n) sample_valid |=> !sample_valid);
-  replay_requests_bounded : assert property (@(posedge clk) disable iff (!rst_n) replay_request |-> (replay_pending != 2'd3) && replay_active);
-  symbol_in_open_word : assert property (@(posedge clk) disable iff (!rst_n) sample_valid |-> (write_pointer[9:0] == assembly_word));
-  replica_port_free : assert property (@(posedge clk) disable iff (!rst_n) (grant_correlator && needs_replica) |-> !replica_busy);
+  // Checks wait for a first reset, since a simulation may start from any state.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
+  live_queue_bound : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) live_push |-> (live_count < 3'd4) || grant_live);
+  samples_apart : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) sample_valid |=> !sample_valid);
+  replay_requests_bounded : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) replay_request |-> (replay_pending != 2'd3) && replay_active);
+  symbol_in_open_word : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) sample_valid |-> (write_pointer[9:0] == assembly_word));
+  replica_port_free : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) (grant_correlator && needs_replica) |-> !replica_busy);
 `endif
 
 endmodule

@@ -355,10 +355,16 @@ module bsd_correlator (
   end
 
   // ASSERTIONS
-  a_replica_timing: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from any state.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
+  a_replica_timing: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     correlator_word |-> rep_valid_q == (pair_valid && word_index[3:0] == 4'd0));
-  a_replica_kind: assert property (@(posedge clk) disable iff (!rst_n) rep_valid_q |-> correlator_word);
-  a_pass_length: assert property (@(posedge clk) disable iff (!rst_n)
+  a_replica_kind: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) rep_valid_q |-> correlator_word);
+  a_pass_length: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     correlator_word && rd_pass_last_q |-> word_index == WORD_INDEX_WIDTH'(phase ? LAST_WORD_ODD : LAST_WORD_EVEN));
+`endif
 
 endmodule

@@ -136,7 +136,13 @@ module bsd_noncoherent_unit #(
   assign head = ring[0];
 
   // ASSERTIONS
-  a_one_end: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(segment_end));
-  a_read_idle: assert property (@(posedge clk) disable iff (!rst_n) advance |-> !sum_valid && magnitude_sum == '0 && !sum_zero);
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from any state.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
+  a_one_end: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) $onehot0(segment_end));
+  a_read_idle: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) advance |-> !sum_valid && magnitude_sum == '0 && !sum_zero);
+`endif
 
 endmodule

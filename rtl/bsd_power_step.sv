@@ -287,8 +287,14 @@ module bsd_power_step (
 
   // ASSERTIONS
   // Symbol starts and block starts are far apart, so the serial products are always complete in time.
-  a_threshold_product_idle: assert property (@(posedge clk) disable iff (!rst_n) allowed_start |-> !threshold_busy);
-  a_ratio_product_done: assert property (@(posedge clk) disable iff (!rst_n) completion_b && block_zero_pending |-> step_count <= 5'd8);
-  a_arm_latency: assert property (@(posedge clk) disable iff (!rst_n) pwr_arm |-> $past(boundary, 3));
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from any state.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
+  a_threshold_product_idle: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) allowed_start |-> !threshold_busy);
+  a_ratio_product_done: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) completion_b && block_zero_pending |-> step_count <= 5'd8);
+  a_arm_latency: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) pwr_arm |-> $past(boundary, 3));
+`endif
 
 endmodule

@@ -273,10 +273,14 @@ module bsd_replay_engine (
 
 `ifndef SYNTHESIS
   // CHECKS
+  // Checks wait for a first reset, since a simulation may start from any state.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   for (genvar s = 0; s < 4; s++) begin : gen_checks
-    word_taken_in_time : assert property (@(posedge clk) disable iff (!rst_n || !dm_rst_n || !running) replay_valid[s] |-> !landed[s] || (take && head_subband == 2'(s)));
+    word_taken_in_time : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n || !dm_rst_n || !running) replay_valid[s] |-> !landed[s] || (take && head_subband == 2'(s)));
   end
-  beats_never_wait : assert property (@(posedge clk) disable iff (!rst_n || !dm_rst_n) (wr_valid && !wr_tag[14]) |-> wr_ready);
+  beats_never_wait : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n || !dm_rst_n) (wr_valid && !wr_tag[14]) |-> wr_ready);
 `endif
 
 endmodule

@@ -213,7 +213,11 @@ module bsd_replica_ctrl (
 
 `ifndef SYNTHESIS
   // CHECKS
-  read_write_apart : assert property (@(posedge clk) disable iff (!rst_n) !(sram_write && read_enable));
+  // Checks wait for a first reset, since a simulation may start from any state.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
+  read_write_apart : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) !(sram_write && read_enable));
 `endif
 
 endmodule

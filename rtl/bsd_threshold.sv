@@ -158,16 +158,22 @@ module bsd_threshold (
     end
   end
 
-  a_result_latency: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from any state.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
+  a_result_latency: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     hyp_valid == ($past(final_valid, 2) && !$past(flush, 1) && !$past(flush, 2)));
-  a_result_fields: assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_fields: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     hyp_valid |-> hyp_last == $past(final_last, 2) && hyp_offset == $past(final_offset, 2));
-  a_last_offset: assert property (@(posedge clk) disable iff (!rst_n)
+  a_last_offset: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     final_valid |-> final_last == (final_offset == FINAL_OFFSET));
-  a_offset_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_offset_order: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     final_valid && $past(final_valid) && !$past(flush) |-> final_offset == $past(final_offset) + 1'b1);
-  a_stream_idle: assert property (@(posedge clk) disable iff (!rst_n) sums_ready |-> !streaming);
-  a_hypothesis_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_stream_idle: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) sums_ready |-> !streaming);
+  a_hypothesis_idle: assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     hypothesis_start |-> !threshold_busy && (!hypothesis_open || (final_valid && final_last)));
+`endif
 
 endmodule

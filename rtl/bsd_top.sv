@@ -1175,10 +1175,14 @@ module bsd_top (
   // rewind register.
   localparam int REWIND_DELAY = 4;
 
+  // Checks wait for a first reset, since a simulation may start from any state.
+  logic checks_armed = 1'b0;
+  always @(posedge clk_core) if (!core_reset_n) checks_armed <= 1'b1;
+
   for (genvar s = 0; s < 4; s++) begin : gen_checks
-    rewind_in_time : assert property (@(posedge clk_core) disable iff (!core_reset_n) ($past(lane_hyp_valid[2*s] && lane_hyp_last[2*s] && hypothesis_busy[s], REWIND_DELAY) && $stable(fe_reset_core_n) && $past($stable(fe_reset_core_n), 1) && $past($stable(fe_reset_core_n), 2) && $past(fe_reset_core_n, 3)) |-> rewind_load[s]);
-    rewind_from_last : assert property (@(posedge clk_core) disable iff (!core_reset_n) rewind_load[s] |-> $past(lane_hyp_valid[2*s] && lane_hyp_last[2*s], REWIND_DELAY));
-    lanes_aligned : assert property (@(posedge clk_core) disable iff (!row_lane_reset_n[s]) (lane_hyp_valid[2*s] == lane_hyp_valid[2*s+1]) && (!lane_hyp_valid[2*s] || (lane_hyp_last[2*s] == lane_hyp_last[2*s+1] && lane_hyp_offset[2*s] == lane_hyp_offset[2*s+1])));
+    rewind_in_time : assert property (@(posedge clk_core) disable iff (!checks_armed || !core_reset_n) ($past(lane_hyp_valid[2*s] && lane_hyp_last[2*s] && hypothesis_busy[s], REWIND_DELAY) && $stable(fe_reset_core_n) && $past($stable(fe_reset_core_n), 1) && $past($stable(fe_reset_core_n), 2) && $past(fe_reset_core_n, 3)) |-> rewind_load[s]);
+    rewind_from_last : assert property (@(posedge clk_core) disable iff (!checks_armed || !core_reset_n) rewind_load[s] |-> $past(lane_hyp_valid[2*s] && lane_hyp_last[2*s], REWIND_DELAY));
+    lanes_aligned : assert property (@(posedge clk_core) disable iff (!checks_armed || !row_lane_reset_n[s]) (lane_hyp_valid[2*s] == lane_hyp_valid[2*s+1]) && (!lane_hyp_valid[2*s] || (lane_hyp_last[2*s] == lane_hyp_last[2*s+1] && lane_hyp_offset[2*s] == lane_hyp_offset[2*s+1])));
   end
 `endif
 
