@@ -135,3 +135,43 @@ build/%/final.png: build/%/final.def flow/common/picture.tcl
 
 .PRECIOUS: build/%/cts.inputs build/%/route.inputs build/%/final.inputs build/%/4_cts.odb build/%/4_cts.def \
   build/%/5_route.odb
+
+# TOP AFTER PLACEMENT
+# The top's tree, routing and final timing read views of the routed lane, which carry the
+# lane's own tree as the latency of its clock pins. The lane's constraints propagate its clocks
+# once the tree is built, so the views are written with that flag set.
+.PHONY: cts-top route-top final-top
+cts-top: build/top/4_cts.odb build/top/4_cts.png
+route-top: build/top/5_route.odb
+final-top: build/top/final.def build/top/final.v build/top/final.gds build/top/final.png
+
+TOP_LANE_VIEWS := build/top/lane_views
+TOP_LANE_LIBS := $(foreach corner,SS TT FF,$(TOP_LANE_VIEWS)/bsd_lane_$(corner).lib)
+
+$(TOP_LANE_VIEWS)/bsd_lane_%.lib: build/lane/5_route.odb flow/lane/views.tcl $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	@echo "$* timing view of the routed lane"
+	@echo 'set ::clock_tree_built 1; source flow/lane/views.tcl' | CORNER=$* VIEW_INPUT=$< RESULTS=$(@D) \
+	  $(LAYOUT) /dev/stdin > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
+
+build/top/cts.inputs build/top/route.inputs build/top/final.inputs: $(TOP_LANE_LIBS)
+build/top/4_cts.odb build/top/4_cts.def build/top/5_route.odb build/top/final.def build/top/final.v: \
+  export LANE_VIEWS := $(TOP_LANE_VIEWS)
+
+# The macros have no layout in the kit and stay empty. The lane's cell is empty in the first
+# stream and takes the lane's own GDS in the second, which overwrites cells of the same name, so
+# that the kit cells inside the lane are not doubled.
+TOP_STREAM_LEFS := $(LANE_STREAM_LEFS) \
+  $(addprefix $(ASAP7_LEF)/,fakeram7_256x256.lef fakeram_256x64.lef fakeregfile_64x64.lef) build/lane/bsd_lane.lef
+TOP_STREAM_GDS := $(LANE_STREAM_GDS) $(ASAP7_GDS)/asap7sc7p5t_28_SRAM_220121a.gds
+
+build/top/final.gds: build/top/final.def build/lane/final.gds flow/common/stream.py
+	@echo "stream out of top"
+	@$(KLAYOUT) -zz -rd design=$(TOP_top) -rd def_file=$< -rd gds_file=build/top/final_cells.gds \
+	  -rd lef_files="$(TOP_STREAM_LEFS)" -rd cell_gds="$(TOP_STREAM_GDS)" -rd allow_empty="fake.* bsd_lane" \
+	  -r flow/common/stream.py > build/top/final_gds.log 2>&1 || { tail -n 20 build/top/final_gds.log; exit 1; }
+	@strm2gds --blend-mode=1 build/top/final_cells.gds+build/lane/final.gds $@ >> build/top/final_gds.log 2>&1 \
+	  || { tail -n 20 build/top/final_gds.log; exit 1; }
+	@grep -h "^stream:" build/top/final_gds.log
+
+.PRECIOUS: $(TOP_LANE_LIBS)
