@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pya
@@ -29,12 +30,12 @@ for path in cell_gds.split():
     layout.read(path)
 
 # CHECKS
-allowed = [pya.Regex(pattern) for pattern in allow_empty.split()] if "allow_empty" in globals() else []
+allowed = [re.compile(pattern) for pattern in allow_empty.split()] if "allow_empty" in globals() else []
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
 streamed.create_cell(design).copy_tree(top)
 empty = [cell.name for cell in streamed.each_cell()
-         if cell.is_empty() and not any(pattern.match(cell.name) for pattern in allowed)]
+         if cell.is_empty() and not any(pattern.fullmatch(cell.name) for pattern in allowed)]
 if empty:
     sys.exit(f"stream: {len(empty)} cells have no layout, among them {', '.join(sorted(empty)[:5])}")
 orphans = [cell.name for cell in streamed.each_cell() if cell.name != design and cell.parent_cells() == 0]

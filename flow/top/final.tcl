@@ -1,0 +1,48 @@
+set ::clock_tree_built 1
+set input_stage 5_route
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $project/flow/common/tree_scenes.tcl
+set reports $results/reports
+file mkdir $reports
+
+# FAST LANE VIEW
+set lane_fast $lane_views/bsd_lane_FF.lib
+read_liberty -corner ss_[lindex $modes 0] $lane_fast
+foreach mode $modes {
+  define_scene ff_$mode -mode $mode -liberty [concat $fast_libs [lreplace $macro_libs end end $lane_fast]]
+}
+set_mode [lindex $modes 0]
+
+# HAND-OFF FILES
+# The DEF is written ahead of the extraction, which drops the router's patches.
+write_def $results/final.def
+write_verilog $results/final.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+source $project/flow/common/tree_constraints.tcl
+foreach mode $modes {
+  report_checks -scene ss_$mode -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $reports/final_${mode}_setup.rpt
+  report_checks -scene ff_$mode -path_delay min -group_path_count 5 -format full_clock_expanded \
+    > $reports/final_${mode}_hold.rpt
+  puts "final: $mode setup [format %.1f [worst_slack -max -scene ss_$mode]] ps,\
+    [format %.1f [total_negative_slack -max -scene ss_$mode]] ps total at the slow corner,\
+    hold [format %.1f [worst_slack -min -scene ff_$mode]] ps,\
+    [format %.1f [total_negative_slack -min -scene ff_$mode]] ps total at the fast corner"
+}
+
+# INSERTION AND SKEW
+# The lanes' registers count with their own tree, which their views give as
+# the internal latency of the clock pins.
+foreach mode $modes {
+  foreach scene [list ss_$mode ff_$mode] {
+    puts "final: clock latency and skew in $scene"
+    report_clock_latency -scenes $scene -include_internal_latency
+    report_clock_skew -scenes $scene -setup -include_internal_latency
+  }
+}
+report_design_area
+report_design_area > $reports/final_area.rpt
