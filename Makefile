@@ -81,3 +81,10 @@ ci:
 .PHONY: check-vt-mix-placed
 check-vt-mix-placed:
 	$(MAKE) --no-print-directory check-vt-mix LANE_LAYOUT=build/lane/3_place.def TOP_LAYOUT=build/top/3_place.def
+
+# README PICTURES
+# The committed pictures are the flow's final pictures, reduced for the README.
+doc/images/lane_layout.png: build/lane/final.png
+	convert $< -resize x360 -colors 64 $@
+doc/images/top_layout.png: build/top/final.png
+	convert $< -resize x480 -colors 64 $@

@@ -7,3 +7,8 @@ place_02,2026-12-22,09611c5,top,global placement,-80.8,47.1,,,,,,,first_placemen
 route_01,2026-12-22,09611c5,lane,final (GDS),12.1,121.7,0,10.9,0,0,4164,63.3,lane_route.rst
 signoff_lane_01,2026-12-22,09611c5,lane,sign-off timing and layout,,,,,,,,,lane_route.rst
 signoff_lane_02,2026-12-22,09611c5,lane,sign-off timing and layout,18.9,128.5,0,10.5,0,0,4123,63.3,lane_route.rst
+route_02,2026-12-22,6ee0da8,lane,final (GDS),19.5,129.2,0,11.5,0,0,,61.9,lane_route.rst
+place_03,2026-12-22,6ee0da8,top,global placement,-10.6,66.1,,,,,,,first_placement.rst
+route_01,2026-12-22,6ee0da8,top,final (GDS),-204.3,-204.3,-2295.1,8.9,,,,,top_route.rst
+signoff_lane_03,2026-12-22,13fc520,lane,whole sign-off,27.8,,0,11.5,0,0,4115,61.9,lane_signoff.rst
+signoff_lane_04,2026-12-22,ac9f757,lane,whole sign-off,22.7,,0,10.9,0,0,4086,61.9,lane_signoff.rst

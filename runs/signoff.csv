@@ -1,0 +1,15 @@
+name,figure,value
+lane,bench_hypothesis_cycles,2223
+lane,cell_area_um2,4086.32
+lane,core_area_um2,6718.46
+lane,die_area_um2,6718.46
+lane,excepted_endpoints,102
+lane,exceptions,20
+lane,hold_slack_ns,0.010882
+lane,max_delays_ns,0.8
+lane,period_ns,0.904224
+lane,power_mw,7.41989
+lane,setup_slack_ns,0.022655
+lane,synth_cells,23682
+lane,timed_endpoints,26727
+lane,wire_length_um,122863
