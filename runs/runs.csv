@@ -12,3 +12,4 @@ place_03,2026-12-22,6ee0da8,top,global placement,-10.6,66.1,,,,,,,first_placemen
 route_01,2026-12-22,6ee0da8,top,final (GDS),-204.3,-204.3,-2295.1,8.9,,,,,top_route.rst
 signoff_lane_03,2026-12-22,13fc520,lane,whole sign-off,27.8,,0,11.5,0,0,4115,61.9,lane_signoff.rst
 signoff_lane_04,2026-12-22,ac9f757,lane,whole sign-off,22.7,,0,10.9,0,0,4086,61.9,lane_signoff.rst
+route_02,2026-12-22,6ee0da8,top,final (GDS) and sign-off timing and layout,-67.3,-67.8,,10.35,0,0,100541,77,top_route.rst

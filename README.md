@@ -13,8 +13,8 @@ The top (left, first routed run, not closed) and one lane (right, routed), drawn
 `flow/common/picture.tcl` and reduced by `make doc/images/top_layout.png`.
 
 **The design is not signed off.** No level has a SIGNOFF PASS yet. The lane is routed and passes
-every sign-off check but its own mutant draw; the top is routed for the first time and
-misses setup. Open items are listed below and in `signoff/pending`.
+every sign-off check but its own mutant draw; the top is routed and misses its scan_out bound
+and its drop limit. Open items are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -29,8 +29,9 @@ Figures come from the runs named; the runs table and records are in `runs/`.
 | mutants, lane draw | 85% of 30, 70% of 20 | 24 of 30, 13 of 20 (missed) | signoff_lane_04 (ac9f757) |
 | lane setup, SS, worst of func_a, func_b, scan_shift | not negative | +22.7 ps | signoff_lane_04 (ac9f757) |
 | lane hold, FF, every mode (8 ps uncertainty) | not negative | +10.9 ps | signoff_lane_04 |
-| top setup, SS, func_a / func_b | not negative | -204.3 ps / -204.3 ps (first route, open) | top route_01 (6ee0da8) |
-| top hold, FF | not negative | +8.9 ps | top route_01 |
+| top setup, SS, func_a / func_b | not negative | -67.3 ps / -67.8 ps, only on scan_out[4..7] (open) | top route_02 sign-off timing and layout (6ee0da8) |
+| top hold, FF | not negative | +10.35 ps | top route_02 |
+| top insertion delay, lane-to-top skew | 590 ps, 100 ps | 532 ps worst, lanes 29 to 68 ps after top registers (extracted, SS) | top route_02 |
 | insertion delay, port to flop through the mux | at most 590 ps | lane part 229.6 ps (its share 296 ps); flat not measured | check-clock-targets-lane |
 | skew within a lane / lane to top | 80 ps / 100 ps | 9.4 ps / not measured | check-clock-targets-lane |
 | Gray pointer buses | 800 ps, 120 ps bit to bit | 129.5 ps, 30.0 ps (placed top, estimated wires) | check-gray-skew (6ee0da8) |
@@ -38,7 +39,7 @@ Figures come from the runs named; the runs table and records are in `runs/`.
 | lane utilization, outline | 62%, 2.5:1, M1 to M5 | 61.9%, 51.84 x 129.6 um, M2 to M5 | signoff_lane_03 (13fc520) |
 | channels at the top | at most 8 um | 6.48 um between lanes | check-floorplan-top |
 | static drop, lane share | 0.7% | 0.155% at 7.46 mW (7.42 mW in signoff_lane_04) | signoff_lane_03 (13fc520) |
-| static drop, top share | 1.8% | not measured | |
+| static drop, top share | 1.8% | 11.46% VDD, 4.49% VSS at the replay register files (missed) | top route_02 |
 | clock mux pulses during switches | none under 452.112 ps | none at any of the nine muxes, core resets included (synthesized netlists) | clock-switch (b695415) |
 | samples across a functional switch | none lost or duplicated | 0 of 11,518 | clock-switch (b695415) |
 | control outputs after reset, from X | none unknown | none unknown (RTL and synthesized netlists) | reset-check |
@@ -61,7 +62,10 @@ checks (all in CI), the lane through routing and GDS, the clock-switch measureme
 
 Open:
 
-- The top misses setup by 204 ps after its first route, and its whole sign-off has not run.
+- The top's sign-off timing and layout run fails two items: scan_out[4..7] miss their mission-mode
+  800 ps bound by 67 ps, and the static drop at the replay register files is 11.46% against 1.8%.
+  Its whole sign-off (bench, gate simulation, DRC, LVS and the rest) has not run. The clock trunks
+  carry the double-width rule but were routed at default width.
 - The lane's own mutant draw (24 of 30, 13 of 20) is under its bars.
 - Flat timing of the placed top with the lanes fails (-137.7 ps func_a, hold -12.3 ps at FF) with
   estimated wires and ideal clocks; flat insertion delay and lane-to-top skew wait for the top's
