@@ -16,6 +16,7 @@ set_case_analysis 0 [get_pins {*.u_clock_or/A *.u_clock_or/C}]
 
 source $here/lane_ports.tcl
 source $here/mission_scan_ports.tcl
+source $here/lane_mission_scan_out.tcl
 source $here/clock_mux.tcl
 source $here/lane_crossings.tcl
 source $here/derates.tcl

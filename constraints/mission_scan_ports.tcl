@@ -3,7 +3,3 @@
 # while scan_en is high, so the input is bounded like an asynchronous port and not checked for hold.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-
-# Nothing reads scan_out outside test, so the end of each chain is bounded the same way.
-set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -81,6 +81,26 @@ class Netlist:
                     self.drivers[net] = (name, pin)
 
 
+def source_port(netlist, net):
+    """The input port that drives net through buffers, or None."""
+    while net not in netlist.ports:
+        if net not in netlist.drivers:
+            return None
+        name, pin = netlist.drivers[net]
+        master, pins = netlist.instances[name]
+        cell = CELL.match(master)
+        function = cell.group(1) if cell else master
+        if not (function.startswith(("BUF", "HB")) and pin == "Y"):
+            return None
+        net = pins["A"]
+    return net
+
+
+def gated_by_test_mode(netlist, pins):
+    """An output gate passes the chain when one of its inputs is test_mode."""
+    return any(source_port(netlist, pins[pin]) == "test_mode" for pin in ("A", "B") if pin in pins)
+
+
 def trace(netlist, net, stop_port, lane=None, lane_result=None):
     """Walk back from net to an input port named stop_port[index]."""
     flops = 0
@@ -114,6 +134,8 @@ def trace(netlist, net, stop_port, lane=None, lane_result=None):
         elif function.startswith("DLL") and pin == "Q":
             lockups += 1
             net = pins["D"]
+        elif function.startswith("AND2") and pin == "Y" and gated_by_test_mode(netlist, pins):
+            net = pins["A"] if gated_by_test_mode(netlist, {"B": pins["B"]}) else pins["B"]
         elif lane is not None and master == lane and pin.startswith("scan_out["):
             inner = lane_result[pin]
             flops += inner["flops"]

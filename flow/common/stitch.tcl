@@ -5,7 +5,7 @@
 # k. A lockup latch sits at every change of clock, clocked like the last
 # flop before it, so that it holds the shifted bit for half a cycle against
 # skew between the trees. The lane's last chain drives the scan output port,
-# which needs no latch. Only SDFH flops are chained and scan.tcl swaps no
+# which needs no latch; at the top through a gate on test_mode. Only SDFH flops are chained and scan.tcl swaps no
 # synchronizer or clock mux flop, so no chain can end on a synchronizer's
 # first stage.
 set block [ord::get_db_block]
@@ -80,6 +80,41 @@ proc drive_with_buffer {from_net to_net near name} {
   $buffer setLocation {*}[$near getLocation]
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# At the top each scan output is gated by test_mode, so that outside test
+# the port is held at 0 from power-up on, whatever the unreset flop at the
+# end of the chain holds, and has no path in the mission modes. The gate and
+# the port buffer stand at the port.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+proc gate_scan_output {from_net to_net gate_name buffer_name} {
+  clear_drivers $to_net
+  set bterm [lindex [$to_net getBTerms] 0]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {$boxes eq {}} {
+    error "stitch: port [$bterm getName] has no placed pin"
+  }
+  set box [lindex $boxes 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$::block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+  set gate [odb::dbInst_create $::block $::gate_master $gate_name]
+  [$gate findITerm A] connect $from_net
+  [$gate findITerm B] connect [port_net test_mode]
+  set gated_net [odb::dbNet_create $::block ${gate_name}_y]
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $::block $::buffer_master $buffer_name]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $to_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 proc reconnect {iterm net} {
@@ -263,8 +298,7 @@ if {$level eq "top"} {
     }
     set lane_out [odb::dbNet_create $block scan_lane_out_$index]
     reconnect [$lane findITerm "scan_out\[1\]"] $lane_out
-    set port_net [port_net "scan_out\[$index\]"]
-    drive_with_buffer $lane_out $port_net [$block findInst scan_lockup_$index] scan_out_buffer_$index
+    gate_scan_output $lane_out [port_net "scan_out\[$index\]"] scan_out_gate_$index scan_out_buffer_$index
     puts "stitch: chain $index has [join $counts {, }] flops, [llength $counts] lockup latches and lane [$lane getName]"
   }
 }
