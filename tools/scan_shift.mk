@@ -1,6 +1,7 @@
 # SCAN SHIFT SIMULATION
-# laypnr writes the stitched netlists of the placed lane and top, the chains are traced from
-# them, and Poppy shifts a pattern through all eight top chains after the muxes move to clk_scan.
+# laypnr writes the stitched netlists of the placed lane and top (SCAN_STAGE = 5_route for the
+# routed ones), the chains are traced from them, and Poppy shifts a pattern through all eight
+# top chains after the muxes move to clk_scan.
 LAYPNR ?= laypnr
 POPPY ?= poppy
 FLOW_HOME ?= /opt/orfs/flow
@@ -10,14 +11,15 @@ SIM_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap
 SIM_EMPTY_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
 SIM_FLAGS := -nospecify --threads 4
-SCAN_DIR := $(OWN_SIM_DIR)/scan
+SCAN_STAGE ?= 3_place
+SCAN_DIR ?= $(OWN_SIM_DIR)/scan
 SCAN_SHIFT_TB := tests/scan_shift/bsd_scan_shift_tb.sv
 
 .DELETE_ON_ERROR:
-.PHONY: scan-shift scan-shift-fail reset-check-placed
+.PHONY: scan-shift scan-shift-fail reset-check-stitched
 
 # NETLISTS
-$(SCAN_DIR)/lane.v $(SCAN_DIR)/top.v: $(SCAN_DIR)/%.v: build/%/3_place.odb tests/scan_shift/write_netlist.tcl
+$(SCAN_DIR)/lane.v $(SCAN_DIR)/top.v: $(SCAN_DIR)/%.v: build/%/$(SCAN_STAGE).odb tests/scan_shift/write_netlist.tcl
 	@mkdir -p $(@D)
 	@DATABASE=$< NETLIST=$@ $(LAYPNR) -no_init -exit tests/scan_shift/write_netlist.tcl > $(SCAN_DIR)/$*_netlist.log 2>&1 \
 	  || { tail -n 20 $(SCAN_DIR)/$*_netlist.log; exit 1; }
@@ -79,19 +81,19 @@ scan-shift-run-bad:
 
 # RESET CHECK ON THE STITCHED NETLISTS
 # The power-up testbench of the reset check on the same netlists as the shift.
-reset-check-placed: $(SCAN_DIR)/vt_cells.v tests/reset_check/bsd_reset_check_tb.sv $(SIM_MODELS)
-	@mkdir -p $(OWN_SIM_DIR)/reset_placed
+reset-check-stitched: $(SCAN_DIR)/vt_cells.v tests/reset_check/bsd_reset_check_tb.sv $(SIM_MODELS)
+	@mkdir -p $(SCAN_DIR)/reset
 	@printf '%s\n' $(abspath tests/reset_check/bsd_reset_check_tb.sv $(SCAN_DIR)/top.v $(SCAN_DIR)/lane.v \
-	  $(SIM_MODELS) $<) $(SIM_CELLS) $(SIM_EMPTY_CELLS) > $(OWN_SIM_DIR)/reset_placed/files.f
+	  $(SIM_MODELS) $<) $(SIM_CELLS) $(SIM_EMPTY_CELLS) > $(SCAN_DIR)/reset/files.f
 	@for select in 0 2; do \
-	  log=$(OWN_SIM_DIR)/reset_placed/clk_sel_$$select.log; \
-	  $(POPPY) sim -f $(OWN_SIM_DIR)/reset_placed/files.f -DNETLIST --top bsd_reset_check_tb $(SIM_FLAGS) \
+	  log=$(SCAN_DIR)/reset/clk_sel_$$select.log; \
+	  $(POPPY) sim -f $(SCAN_DIR)/reset/files.f -DNETLIST --top bsd_reset_check_tb $(SIM_FLAGS) \
 	    +clk_sel=$$select > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^RESET CHECK PASS" $$log; then \
-	    echo "reset check, placed netlists, clk_sel $$select: $$(grep '^RESET CHECK PASS' $$log)"; \
+	    echo "reset check, $(SCAN_STAGE) netlists, clk_sel $$select: $$(grep '^RESET CHECK PASS' $$log)"; \
 	  else \
-	    echo "reset check, placed netlists, clk_sel $$select: FAIL (exit $$status), see $$log"; \
+	    echo "reset check, $(SCAN_STAGE) netlists, clk_sel $$select: FAIL (exit $$status), see $$log"; \
 	    grep -e "^RESET CHECK FAIL" -e "^unknown after" $$log; \
 	    exit 1; \
 	  fi; \
