@@ -9,18 +9,20 @@ check_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, M5 and M6 straps at the cells' pitch, sparse M7 straps,
-# and M8 and M9 straps of 1.6 um that alternate VDD and VSS every 25 um, so
-# that each rail has a feed point every 50 um for the bumps. The cut pitches
-# keep the M6-M7 and M8-M9 vias apart by the deck's spacing.
+# Rails on M1 and M2, M5 and M6 straps at the cells' pitch, M7 straps every
+# 10.8 um, and M8 and M9 straps of 1.6 um that alternate VDD and VSS every
+# 5 um. M8 and M9 carry no signals, and at a 50 um pitch the macros in the
+# south-east corner lay 35 um of upper metal away from their nearest VDD
+# strap and dropped 11%. The cut pitches keep the M6-M7 and M8-M9 vias
+# apart by the deck's spacing.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 21.600 -offset 5.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -pitch 50.000 -offset 12.500
-add_pdn_stripe -grid top -layer M9 -width 1.600 -pitch 50.000 -offset 12.500
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.800 -offset 5.000
+add_pdn_stripe -grid top -layer M8 -width 1.600 -pitch 10.000 -offset 2.500
+add_pdn_stripe -grid top -layer M9 -width 1.600 -pitch 10.000 -offset 2.500
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -30,9 +32,19 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORIES
 # Their supply pins are M4 bars, reached from the M5 straps above them.
-define_pdn_grid -name memories -macro -cells {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64} \
-  -voltage_domains CORE -halo 1.0
+define_pdn_grid -name memories -macro -cells {fakeram7_256x256 fakeram_256x64} -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# REPLAY REGISTER FILES
+# A register file is 8.4 um wide, so the core's M5 straps cross it only twice
+# for each rail, and it draws as much as a large SRAM. Its own M5 and M6
+# straps every 1.08 um carry its current up to the M7 straps.
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid register_files -layer M5 -width 0.120 -spacing 0.420 -pitch 1.080 -offset 0.300
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.252 -pitch 1.080 -offset 0.300
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
 
 # LANES
 # A lane's supply pins are its M5 straps, joined by the top's M6 straps.
