@@ -1,5 +1,9 @@
 # PORT LOADS AND DRIVERS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A session that writes the top's timing views sets timing_view, because a driver here would
+# count into every arc of the view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -37,7 +37,12 @@ unset_timing_derate
 define_scene views -mode views -liberty $cell_libs
 
 # MODEL
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# A routed lane is timed on its extracted parasitics, a placed one on estimated wires.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 write_timing_model -scene views -library_name bsd_lane_$corner $results/bsd_lane_$corner.lib
