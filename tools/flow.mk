@@ -151,12 +151,15 @@ TOP_LANE_LIBS := $(foreach corner,SS TT FF,$(TOP_LANE_VIEWS)/bsd_lane_$(corner).
 $(TOP_LANE_VIEWS)/bsd_lane_%.lib: build/lane/5_route.odb flow/lane/views.tcl $(wildcard constraints/*)
 	@mkdir -p $(@D)
 	@echo "$* timing view of the routed lane"
-	@echo 'set ::clock_tree_built 1; source flow/lane/views.tcl' | CORNER=$* VIEW_INPUT=$< RESULTS=$(@D) \
+	@echo 'set ::clock_tree_built 1; source flow/lane/views.tcl' | CORNER=$* VIEW_INPUT=$< \
+	  VIEW_SPEF=build/lane/5_route.spef RESULTS=$(@D) \
 	  $(LAYOUT) /dev/stdin > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
 
 build/top/cts.inputs build/top/route.inputs build/top/final.inputs: $(TOP_LANE_LIBS)
 build/top/4_cts.odb build/top/4_cts.def build/top/5_route.odb build/top/final.def build/top/final.v: \
   export LANE_VIEWS := $(TOP_LANE_VIEWS)
+# A target's variable passes to its prerequisites, so the stages up to placement name their own.
+build/top/1_floorplan.odb build/top/2_pdn.odb build/top/3_place.odb: export LANE_VIEWS := build/lane
 
 # The macros have no layout in the kit and stay empty. The lane's cell is empty in the first
 # stream and takes the lane's own GDS in the second, which overwrites cells of the same name, so
@@ -175,3 +178,41 @@ build/top/final.gds: build/top/final.def build/lane/final.gds flow/common/stream
 	@grep -h "^stream:" build/top/final_gds.log
 
 .PRECIOUS: $(TOP_LANE_LIBS)
+
+# HAND-OFF VIEWS
+# Each level's views come from its routed database and final parasitics: GDS, abstract, netlist,
+# SPEF, the constraints of each mode as read on the layout, and a timing view for each corner,
+# written in a session of its own.
+HANDOFF := build/views
+HANDOFF_FILES_lane := $(addprefix $(HANDOFF)/lane/bsd_lane,.gds .v .spef .lef _func_a.sdc _func_b.sdc _scan_shift.sdc \
+  _SS.lib _TT.lib _FF.lib)
+HANDOFF_FILES_top := $(addprefix $(HANDOFF)/top/bsd_top,.gds .v .spef .lef _func_a.sdc _func_b.sdc _scan_shift.sdc \
+  _SS.lib _TT.lib _FF.lib)
+
+.PHONY: views
+views: $(HANDOFF_FILES_lane) $(HANDOFF_FILES_top)
+
+$(HANDOFF)/lane/bsd_lane.%: build/lane/final.%
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/top/bsd_top.%: build/top/final.%
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/lane/bsd_lane_%.lib: $(TOP_LANE_VIEWS)/bsd_lane_%.lib
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/top/bsd_top_%.lib: build/top/5_route.odb build/top/final.spef flow/top/views.tcl $(TOP_LANE_LIBS) \
+  $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	@echo "$* timing view of the routed top"
+	@CORNER=$* VIEW_INPUT=$< VIEW_SPEF=build/top/final.spef LANE_VIEWS=$(TOP_LANE_VIEWS) RESULTS=$(@D) \
+	  $(LAYOUT) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
+
+$(HANDOFF)/%/abstract.stamp: build/%/5_route.odb build/%/final.spef flow/common/handoff.tcl $(FLOW_TREE)
+	@mkdir -p $(@D)
+	@echo "abstract and constraints of $*"
+	@LEVEL=$* RESULTS=build/$* VIEWS=$(@D) LANE_VIEWS=$(TOP_LANE_VIEWS) $(LAYOUT) flow/common/handoff.tcl \
+	  > $(@D)/handoff.log 2>&1 || { tail -n 30 $(@D)/handoff.log; exit 1; }
+	@grep -h "^handoff:" $(@D)/handoff.log
+	@touch $@
+$(addprefix $(HANDOFF)/lane/bsd_lane,.lef _func_a.sdc _func_b.sdc _scan_shift.sdc): $(HANDOFF)/lane/abstract.stamp ;
+$(addprefix $(HANDOFF)/top/bsd_top,.lef _func_a.sdc _func_b.sdc _scan_shift.sdc): $(HANDOFF)/top/abstract.stamp ;
