@@ -41,11 +41,28 @@ early-lane: build/lane/3_place.def
 	$(SIGNOFF) run signoff/lane.toml --early build/lane/3_place.def --out build/signoff/lane_early
 
 early-top: build/top/3_place.def
-	$(SIGNOFF) run signoff/top.toml --early build/top/3_place.def --out build/signoff/top_early
+	$(SIGNOFF) run signoff/top.toml -D lane_views=build/lane --early build/top/3_place.def --out build/signoff/top_early
 
+# Every level is built to GDS with its hand-off views, the command judges each level, and the
+# own scripts run on the routed layouts. Each step runs even when one before it failed, and the
+# target fails if any did.
+SIGNOFF_STEPS := final-lane final-top views signoff-lane signoff-top own-checks-routed scan-shift-routed \
+	reset-check-routed clock-switch-routed
 signoff:
-	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane
-	$(SIGNOFF) run signoff/top.toml --out build/signoff/top
+	@STEP_LOG_DIR=build/signoff_steps scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+.PHONY: signoff-lane signoff-top scan-shift-routed reset-check-routed clock-switch-routed
+signoff-lane signoff-top: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+
+ROUTED_SCAN := SCAN_STAGE=5_route SCAN_DIR=build/own_checks_sim/scan_routed
+scan-shift-routed:
+	$(MAKE) --no-print-directory scan-shift $(ROUTED_SCAN)
+reset-check-routed:
+	$(MAKE) --no-print-directory reset-check-stitched $(ROUTED_SCAN)
+clock-switch-routed: build/clock_switch/netlists/top/5_route.v build/clock_switch/netlists/lane/5_route.v
+	$(MAKE) --no-print-directory clock-switch CLOCK_SWITCH_NAME=routed CLOCK_SWITCH_TOP=$(word 1,$^) \
+	  CLOCK_SWITCH_LANE=$(word 2,$^)
 
 # OWN CHECKS SEEN TO FAIL
 # Each own check is run once on a damaged input and must fail there.
@@ -71,7 +88,8 @@ own-checks-fail: build/lane/3_place.def build/top/3_place.def
 # CONTINUOUS INTEGRATION
 CI_STEPS := lock function-top function-lane bench mutants-top synth-lane synth-top eqcheck-lane \
 	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
-	check-vt-mix-placed check-gray-skew reset-check scan-shift own-checks-fail reset-check-fail scan-shift-fail
+	check-vt-mix-placed check-gray-skew reset-check scan-shift reset-check-stitched own-checks-fail reset-check-fail \
+	scan-shift-fail
 
 .PHONY: ci
 ci:

@@ -68,6 +68,15 @@ flat-timing: TIMING_MODES := func_a func_b scan_shift
 flat-timing: $(if $(filter 0,$(TOP_TREE_BUILT)),export-top-placed)
 	$(call own_timing,flat_timing,$(FLAT_TIMING),$(OWN_TIMING)/flat)
 
+# ON THE ROUTED LAYOUTS
+# The top's final netlist and extraction, with its built tree, and the routed lane's views.
+ROUTED_TIMING := TOP_TIMED_NETLIST=build/top/final.v TOP_TIMED_SPEF=build/top/final.spef TOP_PARASITICS=extracted \
+  TOP_TREE_BUILT=1 TOP_LAYOUT=build/top/final.def LANE_VIEW_FILES="LANE_ABSTRACT=build/lane/bsd_lane.lef \
+  LANE_SLOW_VIEW=build/top/lane_views/bsd_lane_SS.lib LANE_FAST_VIEW=build/top/lane_views/bsd_lane_FF.lib"
+.PHONY: own-checks-routed
+own-checks-routed:
+	$(MAKE) --no-print-directory -k check-clock-targets check-gray-skew flat-timing check-vt-mix $(ROUTED_TIMING)
+
 # VT MIX
 check-vt-mix:
 	python3 scripts/check_vt_mix.py bsd_lane=$(LANE_LAYOUT) bsd_top=$(TOP_LAYOUT)

@@ -1,6 +1,11 @@
 include = "signoff/top.limits.toml"
 design = "designs/top.json"
 
+# The routed top is timed with the views of the routed lane. The placed top
+# takes the placed lane's (-D lane_views=build/lane).
+[vars]
+lane_views = "build/top/lane_views"
+
 [files]
 synth = "build/top/synth.v"
 def = "build/top/final.def"
@@ -56,7 +61,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "bsd_lane"
 lef = "build/lane/bsd_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/bsd_lane_SS.lib", typical = "build/lane/bsd_lane_TT.lib", fast = "build/lane/bsd_lane_FF.lib" }
+lib = { slow = "$lane_views/bsd_lane_SS.lib", typical = "$lane_views/bsd_lane_TT.lib", fast = "$lane_views/bsd_lane_FF.lib" }
 
 # SCAN
 [[inserted]]
@@ -64,6 +69,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latches at each change of clock on the scan chains, put in with the chains"
+
+[[allow]]
+what = "constant_output"
+names = ["rp_tuser[14]", "rp_tuser[15]"]
+reason = "reserved bits of the replay tag, which the interface holds at 0"
 
 # CROSSINGS
 [[crossing]]
