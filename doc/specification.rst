@@ -827,17 +827,22 @@ replaced by its second would leave the subband out of use.
      - clk_b from reset. Subband 0 is timed once and runs through six slot wraps. ALLOWED sets eight
        bits, so symbol 13 does not count and a burst there with a mapped page must not arm. The page
        for symbol 0 of the coming slot is written in the slot before, and a symbol 0 burst follows
-       the sixth wrap. Subband 3 joins with its burst on the east lane only
+       the sixth wrap. Subband 3 joins with its burst on the east lane only. A page for symbol 3 is
+       written for parity 0 before the timing is valid and keeps that parity, so a burst at symbol 3
+       of a parity-1 slot arms the lanes and must be ignored
    * - reset_core
      - a 3 ns core reset in mid-traffic in func_b with a replay beat waiting. in_ready bounds, the
        waiting beat held and taken unchanged, one abort end beat, beats taken after the fall
        discarded, the next beat taken in the first cycle in which in_ready is high again, and a
-       second burst after the configuration is sent again
+       second burst after the configuration is sent again. The reset falls in block 0 of an allowed
+       symbol, and the first block start after it is an allowed symbol start with a mapped page,
+       where no lane may arm
    * - reset_fe
      - a 3 ns fe reset during a replay of subbands 0 and 2 with a STOP already presented. The abort
-       end beat, the STOP ignored, a TIMING beat of subband 2 sent just before the reset
-       invalidated (its later burst does not join), and subband 0 declared alone after its next
-       TIMING
+       end beat, the STOP ignored, and a TIMING beat of subband 2 sent just before the reset
+       invalidated (its later burst does not join). Subband 0 is timed again straight at allowed
+       symbol 5, where a matching burst must not arm because the block before it was never counted,
+       and is declared alone at symbol 6
    * - reset_dm
      - a 3 ns dm reset during a replay of subband 1. rp_tvalid low at once, no end beat, nothing of
        the packet after it, rp_tready high in the first clk_dm cycle after it, then a second burst
@@ -856,15 +861,23 @@ replaced by its second would leave the subband out of use.
        2,300 cycles of the last sample the hypothesis needs
    * - two_subbands
      - subbands 0, 1 and 3 arm at symbol 6, only 1 and 3 in use (offset 37 on an even symbol start,
-       offset 20 on an odd one). Subband 3 arms only with the lowered step ratio of its THRESHOLD
-       beat. rp_tready random at 60%, and every beat's subband, order and tags
+       offset 20 on an odd one). Subband 0 steps from a silent block to a constant level on every
+       antenna, against a replica with as many -1 as +1 signs in every segment, so all 64 of its
+       margins are exactly 0 and a lane that adds anything to any offset puts it in use. Subband 3
+       arms only with the lowered step ratio of its THRESHOLD beat. rp_tready random at 60%, and
+       every beat's subband, order and tags
    * - threshold
      - a THRESHOLD beat during a hypothesis of subbands 0 and 1, used from the next hypothesis (the
        peak stays at offset 5 and subband 1 stays out), and an ALLOWED beat used from the next
-       boundary
+       boundary. A third THRESHOLD beat and a block 7 with an exact noise level leave subband 1's
+       peak pair margin at symbol 5 at exactly 1 (offset 13), so a lane that loses one unit of that
+       sum leaves it out of use. A TIMING beat during that hypothesis moves subband 1 to a symbol
+       that is not allowed, and the lanes must keep the threshold and noise level of symbol 5
    * - second_burst
-     - a burst on subband 1 during the replay of subband 0, not armed, and subband 2 declared after
-       the end beat. Exactly two packets
+     - a burst on subband 1 during the replay of subband 2, not armed. After the end beat subband 0
+       arms at symbol 5 and subband 1 joins about 500 samples later, so subband 0's writer overwrites
+       its rewind word before the replay opens and the replay is one overrun end beat alone. Exactly
+       two packets
    * - one_lane
      - all four subbands at symbol 6 of a parity-1 slot, each burst on the other lane of its pair
        from the workload (east in subbands 0 and 2, west in 1 and 3), so that lane alone arms and
@@ -877,10 +890,23 @@ replaced by its second would leave the subband out of use.
        held stopped for 1.5 us that fills the ingress FIFO, and back to clk_a. Every sample exactly
        once, in order
 
-All twelve runs pass on the RTL of commit c66acf9 with the bench and cases of commit 13fc520, in
-sign-off's bench check and in ``make bench``. The workload's figure is given in Hypothesis timing.
-Sign-off measured 99.25% line coverage (1,192 of 1,201) and 98.0% branch coverage (494 of
-504).
+All twelve runs pass on the RTL of commit ac9f757, in sign-off's bench check and in ``make bench``,
+and take about 35 s together in sign-off's build. The workload's figure is given in Hypothesis
+timing. Sign-off measured the coverage of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - lines
+     - branches
+   * - lane
+     - 99.2% (352 of 355)
+     - 97.0% (164 of 169)
+   * - top
+     - 99.3% (1,208 of 1,217)
+     - 98.1% (510 of 520)
 
 Assertions in the RTL check the rewind loop on every hypothesis (``rewind_in_time``,
 ``rewind_from_last``), the lane pair's alignment (``lanes_aligned``), the live queue bound, the
@@ -892,9 +918,52 @@ checked only in ``make bench``, which CI runs.
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check catches 26 of 30 mutants (at least 85% needed) and 14 of 20 in control
-logic (at least 70%) since commit 13fc520. Six survivors change nothing that this specification or
-the interface specification lets the ports show:
+Sign-off draws the mutants of each level from that level's RTL and runs them in the top testbench.
+The lane's are drawn in ``bsd_lane`` and its units, and because every lane instance shares the
+module, a lane mutant is present in all eight lanes of a run. The bars are 26 of 30 mutants (85%)
+and 14 of 20 in control logic (70%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - all
+     - control
+   * - lane
+     - 29 of 30
+     - 17 of 20
+   * - top
+     - 26 of 30
+     - 15 of 20
+
+Four lane survivors change nothing that the interface specification lets the ports show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - survivor
+     - why no run can see it
+   * - clock input of the clk_b gate inverted (``bsd_clock_gate``)
+     - on clk_b every lane then runs on the falling edge. Its inputs come from top registers and
+       SRAM outputs that hold for the whole period, and its outputs go to top registers, so it
+       computes the same values and the top takes them one cycle earlier. A hypothesis is then one
+       cycle shorter on clk_b, and its time is specified only as a bound
+   * - before-noise taken at every counted block, not only at symbol starts
+     - the value reaches only the pending pair of an allowed symbol start, and there it is the
+       same block 7 unless that block was not counted. A block is uncounted only after a cancel or
+       a reset, and both set the before-noise to 0 first
+   * - margin valid set by a reset or a cancel
+     - hyp_valid then shows for one cycle after the reset or cancel ends. The decision unit takes
+       margins only while the subband's hypothesis waits, and the same reset has just returned it
+       to idle with slot timing invalid, so no hypothesis can wait yet
+   * - final-last flag not cleared by the lane reset
+     - hyp_last can then show for one cycle after the reset without hyp_valid, and the decision
+       unit reads hyp_last only together with hyp_valid
+
+Six survivors of the top's draw change nothing that this specification or the interface
+specification lets the ports show:
 
 .. list-table::
    :header-rows: 1
@@ -923,10 +992,10 @@ the interface specification lets the ports show:
      - the subband counts as quiet 4 cycles early after a reset, which moves the first clock
        switch after it by up to 4 cycles. The switch time is given only as an upper bound
 
-The other four survivors are not caught by any run, and no reason has been shown why they would be
-invisible: bit 19 of a west margin stuck at 1 in the pair sum, one energy bit of lane 6's
-power-step detector, the rewind lap check of subband 0 never firing (no run laps a rewind word
-before its replay opens), and the pass setup condition of subband 0 inverted for its pass index.
+The other three survivors of the top's draw are not caught by any run, and no reason has been shown
+why they would be invisible: bit 19 of a west margin stuck at 1 in the pair sum, one energy bit of
+lane 6's power-step detector, and the pass setup condition of subband 0 inverted for its pass
+index. The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
 
 Own scripts
 ~~~~~~~~~~~

@@ -69,6 +69,9 @@ REPLAY_IN_FLIGHT = 72
 # lower bound above.
 FIRST_BEAT_MIN_NS = HYPOTHESIS_MIN_NS
 FIRST_BEAT_MAX_NS = 2300 * 0.904224
+# The replay opens before its first beat, so within 2,300 cycles of the last
+# trigger at the slower core clock, unless a clock switch falls in between.
+REPLAY_OPEN_MAX_NS = 2300 * 1.017252
 # Once rp_tready has been high this long, the replay has read past the word
 # that the writer is about to reach.
 READY_RELEASE_NS = 100.0
@@ -570,13 +573,15 @@ class Model:
 
     # rounds and hypotheses
 
-    def arm(self, subband, symbol, start, entry_index, time_ns):
+    def arm(self, subband, symbol, parity, start, entry_index, time_ns):
         reason = None
         pages = self.pages[subband]
         if self.replay is not None:
             reason = "replay open"
         elif pages.mapped(symbol) is None:
             reason = "no page mapped"
+        elif pages.parity[pages.mapped(symbol)] != parity:
+            reason = "page for slot parity %d" % (parity ^ 1)
         elif self.round is not None and self.round["symbol"] != symbol:
             reason = "round for symbol %d open" % self.round["symbol"]
         elif self.round is not None and subband in self.round["members"]:
@@ -673,7 +678,34 @@ class Model:
         self.replay = packet
         self.log("%.0f ns: declared symbol %d, subbands in use %s, rewind %s"
                  % (window["hi"], packet["symbol"], in_use, packet["rewind"]))
+        lapped = self.rewind_lapped(packet)
+        if lapped:
+            self.log("%.0f ns: rewind word of subband %s lapped before the replay opens"
+                     % (window["hi"], lapped))
+            self.end_replay(END_OVERRUN, window["hi"], limit=0)
+            return
         self.check_overrun(window["hi"])
+
+    def rewind_lapped(self, packet):
+        """Subbands whose writer laps the rewind word while the round is still open."""
+        last_trigger = packet["trigger_time"]
+        lapped = []
+        for subband, rewind in sorted(packet["rewind"].items()):
+            lap = 2 * (rewind // 2) + BUFFER_SAMPLES + 1
+            if lap >= len(self.sample_entry[subband]):
+                continue
+            time_ns = self.entries[self.sample_entry[subband][lap]].time_ns
+            if time_ns >= last_trigger + REPLAY_OPEN_MAX_NS:
+                continue
+            if time_ns >= last_trigger + HYPOTHESIS_MIN_NS:
+                raise ModelError("subband %d laps its rewind word at %.0f ns, while the "
+                                 "replay may open" % (subband, time_ns))
+            member = packet["members"][subband]
+            if time_ns < member["trigger_time"] + REPLAY_OPEN_MAX_NS:
+                raise ModelError("subband %d laps its rewind word at %.0f ns, before its "
+                                 "rewind load is certain" % (subband, time_ns))
+            lapped.append(subband)
+        return lapped
 
     def deliverable(self, subband):
         written = len(self.samples[subband]) & ~1
@@ -786,7 +818,7 @@ class Model:
             start = position - tags["position"]
             self.log("%.0f ns: subband %d lanes %s arm for symbol %d"
                      % (time_ns, subband, arms, symbol))
-            self.arm(subband, symbol, start, index, time_ns)
+            self.arm(subband, symbol, tags["parity"], start, index, time_ns)
         if tags is not None:
             self.try_takeover(subband, time_ns)
         if self.round is not None and subband in self.round["members"]:
@@ -877,6 +909,7 @@ class Model:
 
     def run(self, entries):
         assign_times(entries)
+        self.entries = entries
         self.last_boundary = {}
         end_time = 0.0
         for index, entry in enumerate(entries):

@@ -489,7 +489,9 @@ module bsd_tb;
       if (error_end != 2 && user[13] != error_end[0])
         mismatch($sformatf("packet %0d: configuration error flag %b on the end beat, expected %0d",
                            packet, user[13], error_end));
-      if (!packet_started)
+      // A replay whose rewind word was overwritten before it opened is its end beat alone.
+      if (!packet_started && packet_word(packet, 10) + packet_word(packet, 11)
+          + packet_word(packet, 12) + packet_word(packet, 13) != 0)
         mismatch($sformatf("packet %0d: end beat before any sample", packet));
       close_packet();
     end

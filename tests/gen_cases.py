@@ -66,6 +66,22 @@ class Dmrs:
         self.signs = bm.replica_signs(self.words)
 
 
+class BalancedReplica:
+    """A random replica with as many -1 as +1 signs, in I and in Q, in every segment.
+
+    Against a constant input every coherent segment sum is then exactly zero,
+    at every offset.
+    """
+
+    def __init__(self, seed):
+        rng = np.random.default_rng(seed)
+        half = np.repeat([0, 1], bm.SEGMENT // 2)
+        signs_i = np.concatenate([rng.permutation(half) for _ in range(bm.USEFUL // bm.SEGMENT)])
+        signs_q = np.concatenate([rng.permutation(half) for _ in range(bm.USEFUL // bm.SEGMENT)])
+        self.words = bm.replica_words(signs_i, signs_q)
+        self.signs = bm.replica_signs(self.words)
+
+
 class SubbandPlan:
     """Samples of one subband and the beats anchored to them."""
 
@@ -79,6 +95,7 @@ class SubbandPlan:
         self.timings = []  # (sample index, symbol, parity)
         self.loud = []  # (first, end, factor, antennas): noise scaled up
         self.spikes = []  # (sample index, antennas): full-scale sample
+        self.held = []  # (first, end, values (4, 2)): exact samples, no noise
 
     def anchor(self, index, entry, order=0):
         entry.subband = self.subband if entry.kind != bm.KIND_EVENT else 0
@@ -158,6 +175,8 @@ class SubbandPlan:
         for index, antennas in self.spikes:
             for antenna in antennas:
                 iq[index, antenna, :] = 32767
+        for first, end, values in self.held:
+            iq[first:end] = np.asarray(values, dtype=np.int64)
         return iq
 
 
@@ -518,7 +537,10 @@ clk_b from reset.  Subband 0 is timed once, at symbol 13 of a slot of parity
 1, and then runs through six slot wraps of noise, sent at one beat a clk_fe
 cycle to keep the run short.  The ALLOWED beat sets eight bits (symbols 0, 3,
 5, 7, 9, 10, 11 and 13), so symbol 13 is not allowed: a burst at symbol 13 in
-the fourth slot, with a page mapped for it, must not arm.  The page
+the fourth slot, with a page mapped for it, must not arm.  The page for
+symbol 3 is written for slot parity 0 before the timing is valid, so it is
+mapped at once and keeps that parity: a burst at symbol 3 of a parity-1 slot
+arms the lanes and must be ignored.  The page
 for symbol 0 of the coming slot (parity 1) is written in the slot before,
 inside the window.  After the sixth wrap a burst starts at symbol 0 (88-sample
 prefix, 139-sample blocks), any drift of the slot timer would move its blocks
@@ -530,13 +552,17 @@ lane must arm and correlate on clk_b by itself.""")
     sb0_replica = Dmrs(1200, 0)
     sb3_replica = Dmrs(1203, 0)
     decoy_replica = Dmrs(1204, 13)
+    parity_replica = Dmrs(1205, 3)
     head_page(case, 0, 13, 0, decoy_replica)
+    head_page(case, 0, 3, 0, parity_replica)
     start = 1096 + 5 * slot
     sb0 = case.subband(0, start + 1700)
     sb0.timing(0, 13, 1)
     require(sb0.symbol_start(0, slots_later=5) == start, "six wraps intended")
     decoy = sb0.symbol_start(13, slots_later=3)
     sb0.burst(decoy + 4, decoy + 1096, 13, decoy_replica, 12.0, seed=2204)
+    other_parity = sb0.symbol_start(3, slots_later=1)
+    sb0.burst(other_parity + 10, other_parity + 1096, 3, parity_replica, 12.0, seed=2205)
     sb0.page(start - 5000, 0, 1, sb0_replica.words, "page symbol 0 parity 1")
     sb0.burst(start + 45, sb0.count, 0, sb0_replica, 12.0, seed=2200)
     sb3 = case.subband(3, 1096 + 1700, begin_after=(0, start - 1096))
@@ -551,7 +577,27 @@ lane must arm and correlate on clk_b by itself.""")
     case.checks.append(lambda m: require(arms_untruncated(case, 13),
                                          "the decoy should arm if symbol 13 counted"))
     case.checks.append(lambda m: require(lanes_armed(m, 3) == {"[1]"}, "subband 3 east only"))
+    case.checks.append(lambda m: require(
+        any("subband 0 for symbol 3 ignored (page for slot parity 0)" in line for line in m.notes),
+        "the symbol 3 burst should arm in a slot of the other parity"))
+    case.checks.append(lambda m: require(declared_with_parity(case, 0, 3, 1),
+                                         "a page for parity 1 should find the symbol 3 burst"))
     return case
+
+
+def declared_with_parity(case, subband, symbol, parity):
+    """Would the subband be declared at `symbol` had its page been written for `parity`?"""
+    entries = copied(case.entries)
+    for entry in entries:
+        if (entry.kind == bm.KIND_CONFIG and entry.subband == subband
+                and entry.opcode() == bm.OP_REPLICA and entry.data >> 72 & 0xF == symbol):
+            entry.data = entry.data & ~(1 << 80) | parity << 80
+    model = bm.Model()
+    try:
+        model.run(entries)
+    except bm.ModelError:
+        pass
+    return any("declared symbol %d" % symbol in line for line in model.notes)
 
 
 def copied(entries):
@@ -586,42 +632,57 @@ Core reset alone in mid-traffic, in func_b, so the reset also returns every
 clock mux to clk_a before the select moves back to clk_b.  Subband 0 is
 declared at symbol 2 and replays; after 300 samples have left, rp_tready is
 held low for 400 ns, and 16 samples later rst_core_n pulses low for 3 ns while
-the ingress and the replay are busy.  From the fall of rst_core_n the
-testbench offers beats back to back until in_ready falls, which must happen
-within 3 clk_fe edges; each of those beats is a replica word out of order,
-which would set the configuration-error flag of the second packet had it
-survived.  in_ready must rise within 5 clk_fe edges of the release.  The
-beat waiting on the replay port must be held and accepted unchanged, no other
-sample beat of the packet may follow it, and the packet must close with one
-abort end beat.  The next stream beat (the ALLOWED beat that the reset
+the ingress and the replay are busy.  The stream pauses for 5.7 us after
+the hypothesis's last sample, so that the replay is open before symbol 3
+starts.  Symbol 3 is allowed and starts 40 samples before the reset, so the
+lanes are waiting for the end of its block 0 when it falls.  From the fall
+of rst_core_n the testbench offers beats back to back until in_ready falls,
+which must happen within 3 clk_fe edges; each of those beats is a replica
+word out of order, which would set the configuration-error flag of the
+second packet had it survived.  in_ready must rise within 5 clk_fe edges of
+the release.  The beat waiting on the replay port must be held and accepted
+unchanged, no other sample beat of the packet may follow it, and the packet
+must close with one abort end beat.  The next stream beat (the ALLOWED beat that the reset
 cleared) is offered without a gap, so it is taken in the first cycle in which
-in_ready is high again, and is followed by the rest of the configuration and a
-second burst at symbol 4 of a slot of parity 1.  The stream before each
+in_ready is high again.  It is followed by the rest of the configuration, a
+page for symbol 3 of a slot of parity 1, and a TIMING beat for that symbol, so
+the first block start after the reset is an allowed symbol start with a
+mapped page.  No lane may arm there, because the block before it was never
+counted.  A second burst at symbol 4 is declared.  The stream before each
 hypothesis's last needed sample runs at one beat a clk_fe cycle, away from the
 reset.""")
     case.core_reset_wait = True
-    common_head(case, mask(2))
+    common_head(case, mask(2, 3))
     first = Dmrs(1300, 2)
     second = Dmrs(1301, 4)
+    quiet = Dmrs(1302, 3)
     head_page(case, 0, 2, 0, first)
-    plan = case.subband(0, 5400)
-    plan.timing(0, 1, 0)
-    plan.burst(1096 + 17, 2650, 2, first, 12.0, seed=2300)
-    ready_at = 2650
+    ready_at = 2192 + 24
     reset_at = ready_at + 16
+    plan = case.subband(0, reset_at + 2734)
+    plan.timing(0, 1, 0)
+    symbol_2 = plan.symbol_start(2)
+    require(reset_at - plan.symbol_start(3) == 40, "the reset should fall in block 0 of symbol 3")
+    plan.burst(symbol_2 + 17, ready_at, 2, first, 12.0, seed=2300)
+
+    # The stream pauses after the hypothesis's last sample, so the replay is open before symbol 3
+    pause = 1400
+    plan.anchor(symbol_2 + bm.HYPOTHESIS_SPAN + 8,
+                bm.Entry(bm.KIND_IDLE, data=pause, args={"cycles": pause}))
     wait_for(plan, ready_at, 0, [300, 0, 0, 0], order=6)
     event(plan, ready_at, bm.EVENT_READY_LOW, order=7, duration_ns=400)
     event(plan, reset_at, bm.EVENT_RESET_CORE, order=8, width_ps=3000, phase_ps=1700)
-    post_reset(plan, reset_at, bm.config_allowed(mask(4)), "ALLOWED", 10)
+    post_reset(plan, reset_at, bm.config_allowed(mask(3, 4)), "ALLOWED", 10)
     post_reset(plan, reset_at, bm.config_threshold(THRESHOLD_NORMAL, RATIO_NORMAL),
                "THRESHOLD", 11)
+    plan.page(reset_at, 3, 1, quiet.words, "page symbol 3 parity 1", order=12)
     plan.timings.append((reset_at, 3, 1))
-    post_reset(plan, reset_at, bm.config_timing(3, 1), "TIMING symbol 3 parity 1", 12)
+    post_reset(plan, reset_at, bm.config_timing(3, 1), "TIMING symbol 3 parity 1", 13)
     plan.page(reset_at + 20, 4, 1, second.words, "page symbol 4 parity 1")
     start = plan.symbol_start(4)
     plan.burst(start + 50, plan.count, 4, second, 11.0, seed=2301)
     stop_after_wait(plan, plan.count - 20, 1)
-    case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8),
+    case.fast_windows = [(0, 0, symbol_2 + bm.HYPOTHESIS_SPAN - 8),
                          (0, reset_at + 60, start + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=2, in_use=0x1, end=bm.END_CORE_RESET),
                    dict(symbol=4, in_use=0x1, end=bm.END_STOP, error_first=0, error_end=0)]
@@ -637,35 +698,58 @@ the replay must end with one abort end beat, and the STOP, accepted in the
 first cycles after the reset, must be ignored.  Just before the reset a
 TIMING beat for subband 2 is sent; the reset invalidates it and subband 2 is
 never timed again, so its later burst must not join.  Subband 0 is timed
-again and declared alone at symbol 5.  The stream before each hypothesis's
-last needed sample runs at one beat a clk_fe cycle, away from the reset.""")
-    common_head(case, mask(3, 5))
-    dmrs = {(s, k): Dmrs(1400 + 10 * s + k, k) for s in (0, 2) for k in (3, 5)}
-    for s in (0, 2):
-        head_page(case, s, 3, 0, dmrs[(s, 3)])
-        head_page(case, s, 5, 0, dmrs[(s, 5)])
+again straight at allowed symbol 5, where a burst that matches its mapped
+page steps up from the first block.  The block before that symbol was never
+counted, so no lane may arm there.  Subband 0 is then declared alone at
+symbol 6.  The stream before each hypothesis's last needed sample runs at
+one beat a clk_fe cycle, away from the reset.""")
+    common_head(case, mask(3, 5, 6))
+    pages = [(0, 3), (0, 5), (0, 6), (2, 3), (2, 6)]
+    dmrs = {(s, k): Dmrs(1400 + 10 * s + k, k) for s, k in pages}
+    for s, k in pages:
+        head_page(case, s, k, 0, dmrs[(s, k)])
     reset_at = 2560
     count = 5170
+
+    # The first bursts end in block 1 of symbol 4, so the block that the reset cuts holds noise only
     for s, offset in ((0, 33), (2, 2)):
         plan = case.subband(s, count)
         plan.timing(0, 2, 0)
-        plan.burst(1096 + offset, reset_at, 3, dmrs[(s, 3)], 12.0, seed=2400 + s)
+        plan.burst(1096 + offset, 2400, 3, dmrs[(s, 3)], 12.0, seed=2400 + s)
     sb0 = case.plans[0]
     sb2 = case.plans[2]
     wait_for(sb0, reset_at, 0, [150, 0, 150, 0], order=6)
-    sb0.foreign(reset_at, 2, bm.config_timing(4, 0), "TIMING subband 2, invalidated", order=7)
+    sb0.foreign(reset_at, 2, bm.config_timing(5, 0), "TIMING subband 2, invalidated", order=7)
     event(sb0, reset_at, bm.EVENT_RESET_FE, order=8, width_ps=3000, phase_ps=900)
     sb0.config(reset_at, bm.config_stop(), "STOP after the reset", order=9)
-    sb0.timing(reset_at, 4, 0, order=10)
-    start = sb0.symbol_start(5)
-    sb0.burst(start + 61, count, 5, dmrs[(0, 5)], 11.0, seed=2410)
-    sb2.burst(start + 5, count, 5, dmrs[(2, 5)], 12.0, seed=2412)
+    sb0.timing(reset_at, 5, 0, order=10)
+    sb0.burst(reset_at + 20, reset_at + 900, 5, dmrs[(0, 5)], 12.0, seed=2405)
+    start = sb0.symbol_start(6)
+    sb0.burst(start + 61, count, 6, dmrs[(0, 6)], 11.0, seed=2410)
+    sb2.burst(start + 5, count, 6, dmrs[(2, 6)], 12.0, seed=2412)
     stop_after_wait(sb0, count - 20, 1)
     case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8),
                          (0, reset_at + 60, start + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=3, in_use=0x5, end=bm.END_ABORT, error_first=0, error_end=0),
-                   dict(symbol=5, in_use=0x1, end=bm.END_STOP, error_first=0, error_end=0)]
+                   dict(symbol=6, in_use=0x1, end=bm.END_STOP, error_first=0, error_end=0)]
+    case.checks.append(lambda m: require(
+        what_if_at(m, 0, reset_at - (count - len(m.samples[0])), dmrs[(0, 5)].signs) > 0,
+        "the symbol 5 burst should be found had a lane armed for it"))
     return case
+
+
+def what_if_at(model, subband, start, signs):
+    """Largest pair margin of a hypothesis at `start` (counted from the last fe reset),
+    with the thresholds and noise levels that the lanes hold at the end of the stream."""
+    samples = np.array(model.samples[subband], dtype=np.int64)
+    pair = None
+    for lane, antennas in enumerate(((0, 1), (2, 3))):
+        detector = model.detectors[2 * subband + lane]
+        sums = bm.noncoherent_sums(samples, start, signs, antennas)
+        margins = np.array(bm.lane_margins(sums, detector.pending_threshold,
+                                           detector.pending_noise))
+        pair = margins if pair is None else pair + margins
+    return int(pair.max())
 
 
 def case_reset_dm():
@@ -817,9 +901,12 @@ def case_two_subbands():
 Two subbands in use out of three armed, with rp_tready random at 60%.
 Subbands 0, 1 and 3 are timed to symbol 5 of a slot of parity 1 and all arm
 at symbol 6.  Subband 1 has its burst at offset 37 (odd) on an even symbol
-start, subband 3 at offset 20 on an odd symbol start address.  Subband 0's
-burst does not match its replica, so its largest margin stays negative and
-it is not in use.  Subband 3's power step lies between the lowered step
+start, subband 3 at offset 20 on an odd symbol start address.  Subband 0
+steps from a silent block 7 to a constant sample on every antenna, and its
+replica has as many -1 as +1 signs in every segment, so each of its coherent
+sums, its noise level and all 64 of its margins are exactly zero: it joins the
+round and is not in use.  A lane that adds anything to any offset's sum puts
+it in use.  Subband 3's power step lies between the lowered step
 ratio of this case (2.5) and the reset one (4.0), so it arms only if the
 THRESHOLD beat's ratio is applied.  Every beat's subband, order and tags are
 checked.  The stream before the last sample that the hypotheses need runs at
@@ -827,22 +914,32 @@ one beat a clk_fe cycle.""")
     common_head(case, mask(6), threshold=0x0640, ratio=0x28)
     random_ready = bm.Entry(bm.KIND_EVENT, code=bm.EVENT_RANDOM_READY, args={"percent": 60})
     case.head.append(random_ready)
-    replicas = {s: Dmrs(1800 + s, 6) for s in (0, 1, 3)}
-    other = Dmrs(1810, 6)
-    settings = {0: (2, 10, other, 6.0), 1: (0, 37, replicas[1], 11.0),
-                3: (1, 20, replicas[3], 5.0)}
-    for s, (early, offset, burst_replica, snr) in settings.items():
+    replicas = {0: BalancedReplica(1800), 1: Dmrs(1801, 6), 3: Dmrs(1803, 6)}
+    settings = {1: (0, 37, 11.0), 3: (1, 20, 5.0)}
+    for s, (early, offset, snr) in settings.items():
         head_page(case, s, 6, 1, replicas[s])
         plan = case.subband(s, early + 1096 + 1430)
         plan.timing(early, 5, 1)
         start = plan.symbol_start(6)
-        plan.burst(start + offset, plan.count, 6, burst_replica, snr, seed=2800 + s)
+        plan.burst(start + offset, plan.count, 6, replicas[s], snr, seed=2800 + s)
+
+    # Constant levels, with I and Q apart on every antenna
+    head_page(case, 0, 6, 1, replicas[0])
+    flat = case.subband(0, 2 + 1096 + 1430)
+    flat.timing(2, 5, 1)
+    start = flat.symbol_start(6)
+    level = [[1200, -2900], [-2300, 800], [3100, 1700], [-900, -2600]]
+    flat.held.append((start - 1096 // 8, start, np.zeros((bm.ANTENNAS, 2))))
+    flat.held.append((start, flat.count, level))
     stop_after_wait(case.plans[1], case.plans[1].count - 20, 0)
     case.fast_windows = [(1, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
     case.expect = [dict(symbol=6, in_use=0xA, end=bm.END_STOP, error_first=0, error_end=0)]
     case.checks.append(lambda m: require(
-        0 in m.packets[0]["members"] and m.packets[0]["members"][0]["peak"] <= 0,
-        "subband 0 should join without being in use"))
+        0 in m.packets[0]["members"] and lanes_armed(m, 0) == {"[0, 1]"},
+        "subband 0 should join, armed by both lanes"))
+    case.checks.append(lambda m: require(
+        all(value == 0 for lane in m.packets[0]["members"][0]["margins"] for value in lane),
+        "every margin of subband 0 should be zero"))
     case.checks.append(lambda m: require(
         m.packets[0]["rewind"][3] % 2 == 1 and m.packets[0]["rewind"][1] % 2 == 1,
         "odd rewind addresses intended"))
@@ -879,18 +976,23 @@ beat lowering the threshold arrives during the hypothesis.  With the latched
 threshold only subband 0 is in use and its peak stays at offset 5; had a
 later pass used the new value, subband 1 would be in use and the peak would
 move.  An ALLOWED beat during subband 1's symbol 4 adds symbol 5, from the
-next boundary on.  A burst on subband 1 at that symbol 5, which does not
-match its replica either, is declared with the new threshold.  The stream
-before the first hypothesis's last needed sample runs at one beat a clk_fe
-cycle.""")
+next boundary on, and a third THRESHOLD beat follows.  Subband 1's burst at
+that symbol 5 matches its replica at offset 13.  Block 7 before it is
+silent on antennas 2 and 3 and carries an exact noise level on antennas 0
+and 1, chosen with the third threshold so that the peak pair margin is
+exactly 1.  Subband 1 is declared, and any lane that loses as little as one
+unit of its sum at that offset leaves it out of use.  A TIMING beat after
+the arm moves subband 1 to the start of symbol 7, which is not allowed, so
+the lanes must keep the threshold and noise level of symbol 5 for the
+hypothesis, which keeps its symbol start.  The stream before the
+first hypothesis's last needed sample runs at one beat a clk_fe cycle.""")
     threshold_new = 0x0020
     replica_0 = Dmrs(1900, 3)
     replica_1 = Dmrs(1901, 3)
     replica_1_later = Dmrs(1902, 5)
     unmatched = Dmrs(1903, 3)
-    unmatched_later = Dmrs(1904, 5)
 
-    def build(threshold_old):
+    def build(threshold_old, edge=None):
         case.head = []
         case.plans = {}
         common_head(case, mask(3), threshold=threshold_old)
@@ -908,7 +1010,13 @@ cycle.""")
         stop_after_wait(sb0, 2560, 0)
         later = sb1.symbol_start(5)
         sb1.config(later - 400, bm.config_allowed(mask(3, 5)), "ALLOWED adds symbol 5")
-        sb1.burst(later + 12, sb1.count, 5, unmatched_later, 12.0, seed=2902)
+        sb1.burst(later + 13, sb1.count, 5, replica_1_later, 12.0, seed=2902)
+        if edge:
+            threshold_edge, noise = edge
+            sb1.config(later - 300, bm.config_threshold(threshold_edge, RATIO_NORMAL),
+                       "THRESHOLD for the exact margin")
+            sb1.held.append((later - 137, later, block_with_noise(noise, antennas=(0, 1))))
+        sb1.timing(later + 600, 7, 0)
         stop_after_wait(sb1, sb1.count - 20, 1)
         case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
         case.build()
@@ -930,49 +1038,83 @@ cycle.""")
     high = peak * 256 // noise0 - 2
     require(low < high, "no threshold separates the two outcomes (%d..%d)" % (low, high))
     threshold_old = (low + high) // 2
-    build(threshold_old)
-    case.text += "\nThe latched threshold is 0x%04x, the new one 0x%04x.\n" % (
-        threshold_old, threshold_new)
+    model = build(threshold_old)
+    west, east = model.packets[1]["members"][1]["sums"]
+    edge = exact_edge(int((np.array(west) + np.array(east)).max()))
+    build(threshold_old, edge)
+    case.text += ("\nThe latched threshold is 0x%04x, the new one 0x%04x, the third 0x%04x "
+                  "with a noise level of %d.\n" % ((threshold_old, threshold_new) + edge))
     case.expect = [dict(symbol=3, in_use=0x1, end=bm.END_STOP, error_first=0, error_end=0),
                    dict(symbol=5, in_use=0x2, end=bm.END_STOP, error_first=0, error_end=0)]
     case.checks.append(lambda m: require(m.packets[0]["rewind"][0] == 1096 + 5,
                                          "subband 0 peak should stay at offset 5"))
     case.checks.append(lambda m: require(1 in m.packets[0]["members"],
                                          "subband 1 should join the first round"))
+    case.checks.append(lambda m: require(m.expected()[1]["peaks"][1] == (13, 1),
+                                         "subband 1 peak margin should be exactly 1 at offset 13"))
     case.prebuilt = True
     return case
 
 
+def exact_edge(peak):
+    """A threshold T, as large as allowed, and a noise level N with (T * N) >> 8 == peak - 1."""
+    for threshold in range(0x6700, 0x0100, -1):
+        noise = -(-256 * (peak - 1) // threshold)
+        if threshold * noise < 256 * peak:
+            return threshold, noise
+    fail("no threshold gives a margin of exactly 1")
+
+
+def block_with_noise(noise, antennas):
+    """Block of 137 sample-times whose |I| + |Q| over `antennas` adds up to `noise`."""
+    block = np.zeros((1096 // 8, bm.ANTENNAS, 2), dtype=np.int64)
+    parts = len(antennas) * 2 * len(block)
+    magnitude = np.full(parts, noise // parts)
+    magnitude[:noise % parts] += 1
+    signs = np.where(np.arange(parts) % 3 == 0, -1, 1)
+    block[:, list(antennas), :] = (magnitude * signs).reshape(len(block), len(antennas), 2)
+    return block
+
+
 def case_second_burst():
     case = Case("second_burst", seed=1010, pace=2.0, text="""
-A second burst during a replay.  Subband 0 is declared at symbol 3 and
-replays.  Subband 1, timed on its own, sees a burst at its allowed symbol 4
-while that replay is open: the arm must be ignored.  After the STOP, subband
-2, also timed on its own, is declared at symbol 5.  Exactly two packets are
-expected.  The stream before the first hypothesis's last needed sample runs at
-one beat a clk_fe cycle.""")
+A second burst during a replay, and a rewind word lapped before its replay
+opens.  Subband 2 is declared at symbol 3 and replays.  Subband 1, timed on
+its own, sees a burst at its allowed symbol 4 while that replay is open: the
+arm must be ignored.  After the STOP, subband 0, also timed on its own, arms
+at symbol 5, and subband 1 joins that round with a burst at its own symbol 5,
+about 500 samples later.  The round stays open until subband 1's hypothesis
+ends, and by then subband 0's writer has overwritten the word of its rewind
+address.  The replay of both subbands must consist of one overrun end beat
+and nothing else.  Exactly two packets are expected.  The stream before the
+first hypothesis's last needed sample runs at one beat a clk_fe cycle.""")
     common_head(case, mask(3, 4, 5))
-    replica = {0: Dmrs(2000, 3), 1: Dmrs(2001, 4), 2: Dmrs(2002, 5)}
-    head_page(case, 0, 3, 0, replica[0])
+    replica = {2: Dmrs(2000, 3), 1: Dmrs(2001, 4), 0: Dmrs(2002, 5)}
+    late = Dmrs(2003, 5)
+    head_page(case, 2, 3, 0, replica[2])
     head_page(case, 1, 4, 0, replica[1])
-    head_page(case, 2, 5, 0, replica[2])
-    sb0 = case.subband(0, 2820)
-    sb1 = case.subband(1, 2700, begin_after=(0, 1400))
-    sb2 = case.subband(2, 2950, begin_after=(0, 2000))
-    sb0.timing(0, 2, 0)
-    sb0.burst(1096 + 14, sb0.count, 3, replica[0], 12.0, seed=3000)
+    head_page(case, 1, 5, 0, late)
+    head_page(case, 0, 5, 0, replica[0])
+    sb2 = case.subband(2, 2820)
+    sb1 = case.subband(1, 3400, begin_after=(2, 1400))
+    sb0 = case.subband(0, 2950, begin_after=(2, 2000))
+    sb2.timing(0, 2, 0)
+    sb2.burst(1096 + 14, sb2.count, 3, replica[2], 12.0, seed=3000)
     sb1.timing(0, 3, 0)
-    sb1.burst(1096 + 3, sb1.count, 4, replica[1], 12.0, seed=3001)
-    sb2.timing(0, 4, 0)
-    sb2.burst(1096 + 55, sb2.count, 5, replica[2], 12.0, seed=3002)
-    stop_after_wait(sb0, 2800, 0)
-    stop_after_wait(sb2, sb2.count - 20, 1)
-    case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
-    case.expect = [dict(symbol=3, in_use=0x1, end=bm.END_STOP, error_first=0, error_end=0),
-                   dict(symbol=5, in_use=0x4, end=bm.END_STOP, error_first=0, error_end=0)]
+    sb1.burst(1096 + 3, 2000, 4, replica[1], 12.0, seed=3001)
+    sb1.burst(2192 + 21, sb1.count, 5, late, 12.0, seed=3003)
+    sb0.timing(0, 4, 0)
+    sb0.burst(1096 + 55, sb0.count, 5, replica[0], 12.0, seed=3002)
+    stop_after_wait(sb2, 2800, 0)
+    case.fast_windows = [(2, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
+    case.expect = [dict(symbol=3, in_use=0x4, end=bm.END_STOP, error_first=0, error_end=0),
+                   dict(symbol=5, in_use=0x3, end=bm.END_OVERRUN, error_end=0)]
     case.checks.append(lambda m: require(
         any("subband 1 for symbol 4 ignored (replay open)" in line for line in m.notes),
         "subband 1 should arm while the replay is open"))
+    case.checks.append(lambda m: require(
+        any("rewind word of subband [0] lapped" in line for line in m.notes),
+        "subband 0 should lap its rewind word before the replay opens"))
     return case
 
 
