@@ -41,4 +41,6 @@ write_db $results/3_place.odb
 write_def $results/3_place.def
 
 # ABSTRACT
-write_abstract_lef $results/bsd_lane.lef
+# The lane routes on M2 to M5 later, so the abstract blocks each of those layers over the whole
+# lane, and the top routes over it on M6 and M7 only.
+write_abstract_lef -bloat_occupied_layers $results/bsd_lane.lef
