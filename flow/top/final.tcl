@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input_stage 5_route
+set input_stage 6_eco
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $project/flow/common/tree_scenes.tcl
 set reports $results/reports
