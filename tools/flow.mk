@@ -134,15 +134,16 @@ build/%/final.png: build/%/final.def flow/common/picture.tcl
 	  || { tail -n 20 build/$*/final_picture.log; exit 1; }
 
 .PRECIOUS: build/%/cts.inputs build/%/route.inputs build/%/final.inputs build/%/4_cts.odb build/%/4_cts.def \
-  build/%/5_route.odb
+  build/%/5_route.odb build/top/eco.inputs build/top/6_eco.odb
 
 # TOP AFTER PLACEMENT
 # The top's tree, routing and final timing read views of the routed lane, which carry the
 # lane's own tree as the latency of its clock pins. The lane's constraints propagate its clocks
 # once the tree is built, so the views are written with that flag set.
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 cts-top: build/top/4_cts.odb build/top/4_cts.png
 route-top: build/top/5_route.odb
+eco-top: build/top/6_eco.odb
 final-top: build/top/final.def build/top/final.v build/top/final.gds build/top/final.png
 
 TOP_LANE_VIEWS := build/top/lane_views
@@ -155,9 +156,20 @@ $(TOP_LANE_VIEWS)/bsd_lane_%.lib: build/lane/5_route.odb flow/lane/views.tcl $(w
 	  VIEW_SPEF=build/lane/5_route.spef RESULTS=$(@D) \
 	  $(LAYOUT) /dev/stdin > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
 
-build/top/cts.inputs build/top/route.inputs build/top/final.inputs: $(TOP_LANE_LIBS)
-build/top/4_cts.odb build/top/4_cts.def build/top/5_route.odb build/top/final.def build/top/final.v: \
-  export LANE_VIEWS := $(TOP_LANE_VIEWS)
+# The top's last routed database is that of its ECO stage, which repairs what routing left.
+build/top/eco.inputs: build/top/5_route.odb flow/top/eco.tcl $(FLOW_TREE) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/top/6_eco.odb: build/top/eco.inputs
+	$(call run_layout,top,eco,6_eco)
+	@grep -h "^eco:" build/top/6_eco.log
+
+build/top/final.inputs: build/top/6_eco.odb flow/top/final.tcl $(FLOW_TREE) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+build/top/cts.inputs build/top/route.inputs build/top/eco.inputs build/top/final.inputs: $(TOP_LANE_LIBS)
+build/top/4_cts.odb build/top/4_cts.def build/top/5_route.odb build/top/6_eco.odb build/top/final.def \
+  build/top/final.v: export LANE_VIEWS := $(TOP_LANE_VIEWS)
 # A target's variable passes to its prerequisites, so the stages up to placement name their own.
 build/top/1_floorplan.odb build/top/2_pdn.odb build/top/3_place.odb: export LANE_VIEWS := build/lane
 
@@ -200,14 +212,14 @@ $(HANDOFF)/top/bsd_top.%: build/top/final.%
 $(HANDOFF)/lane/bsd_lane_%.lib: $(TOP_LANE_VIEWS)/bsd_lane_%.lib
 	@mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF)/top/bsd_top_%.lib: build/top/5_route.odb build/top/final.spef flow/top/views.tcl $(TOP_LANE_LIBS) \
+$(HANDOFF)/top/bsd_top_%.lib: build/top/6_eco.odb build/top/final.spef flow/top/views.tcl $(TOP_LANE_LIBS) \
   $(wildcard constraints/*)
 	@mkdir -p $(@D)
 	@echo "$* timing view of the routed top"
 	@CORNER=$* VIEW_INPUT=$< VIEW_SPEF=build/top/final.spef LANE_VIEWS=$(TOP_LANE_VIEWS) RESULTS=$(@D) \
 	  $(LAYOUT) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
 
-$(HANDOFF)/%/abstract.stamp: build/%/5_route.odb build/%/final.spef flow/common/handoff.tcl $(FLOW_TREE)
+$(HANDOFF)/%/abstract.stamp: build/%/final.def build/%/final.spef flow/common/handoff.tcl $(FLOW_TREE)
 	@mkdir -p $(@D)
 	@echo "abstract and constraints of $*"
 	@LEVEL=$* RESULTS=build/$* VIEWS=$(@D) LANE_VIEWS=$(TOP_LANE_VIEWS) $(LAYOUT) flow/common/handoff.tcl \

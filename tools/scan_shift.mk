@@ -1,6 +1,6 @@
 # SCAN SHIFT SIMULATION
-# laypnr writes the stitched netlists of the placed lane and top (SCAN_STAGE = 5_route for the
-# routed ones), the chains are traced from them, and Poppy shifts a pattern through all eight
+# laypnr writes the stitched netlists of the placed lane and top (SCAN_STAGE_lane and SCAN_STAGE_top
+# name the routed ones), the chains are traced from them, and Poppy shifts a pattern through all eight
 # top chains after the muxes move to clk_scan.
 LAYPNR ?= laypnr
 POPPY ?= poppy
@@ -12,6 +12,8 @@ SIM_EMPTY_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
 SIM_FLAGS := -nospecify --threads 4
 SCAN_STAGE ?= 3_place
+SCAN_STAGE_lane ?= $(SCAN_STAGE)
+SCAN_STAGE_top ?= $(SCAN_STAGE)
 SCAN_DIR ?= $(OWN_SIM_DIR)/scan
 SCAN_SHIFT_TB := tests/scan_shift/bsd_scan_shift_tb.sv
 
@@ -19,11 +21,13 @@ SCAN_SHIFT_TB := tests/scan_shift/bsd_scan_shift_tb.sv
 .PHONY: scan-shift scan-shift-fail reset-check-stitched
 
 # NETLISTS
-$(SCAN_DIR)/lane.v $(SCAN_DIR)/top.v: $(SCAN_DIR)/%.v: build/%/$(SCAN_STAGE).odb tests/scan_shift/write_netlist.tcl
+$(SCAN_DIR)/lane.v: build/lane/$(SCAN_STAGE_lane).odb
+$(SCAN_DIR)/top.v: build/top/$(SCAN_STAGE_top).odb
+$(SCAN_DIR)/lane.v $(SCAN_DIR)/top.v: $(SCAN_DIR)/%.v: tests/scan_shift/write_netlist.tcl
 	@mkdir -p $(@D)
-	@DATABASE=$< NETLIST=$@ $(LAYPNR) -no_init -exit tests/scan_shift/write_netlist.tcl > $(SCAN_DIR)/$*_netlist.log 2>&1 \
+	@DATABASE=$(filter %.odb,$^) NETLIST=$@ $(LAYPNR) -no_init -exit tests/scan_shift/write_netlist.tcl > $(SCAN_DIR)/$*_netlist.log 2>&1 \
 	  || { tail -n 20 $(SCAN_DIR)/$*_netlist.log; exit 1; }
-	@test -s $@ || { echo "scan shift: no netlist written from $<"; exit 1; }
+	@test -s $@ || { echo "scan shift: no netlist written from $(filter %.odb,$^)"; exit 1; }
 
 $(SCAN_DIR)/vt_cells.v: $(SCAN_DIR)/top.v $(SCAN_DIR)/lane.v scripts/vt_wrappers.py
 	@test -n "$(SIM_CELLS)" || { echo "scan shift: no cell models under $(FLOW_HOME)"; exit 1; }
