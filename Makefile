@@ -55,12 +55,12 @@ signoff:
 signoff-lane signoff-top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
 
-ROUTED_SCAN := SCAN_STAGE=5_route SCAN_DIR=build/own_checks_sim/scan_routed
+ROUTED_SCAN := SCAN_STAGE_lane=5_route SCAN_STAGE_top=6_eco SCAN_DIR=build/own_checks_sim/scan_routed
 scan-shift-routed:
 	$(MAKE) --no-print-directory scan-shift $(ROUTED_SCAN)
 reset-check-routed:
 	$(MAKE) --no-print-directory reset-check-stitched $(ROUTED_SCAN)
-clock-switch-routed: build/clock_switch/netlists/top/5_route.v build/clock_switch/netlists/lane/5_route.v
+clock-switch-routed: build/clock_switch/netlists/top/6_eco.v build/clock_switch/netlists/lane/5_route.v
 	$(MAKE) --no-print-directory clock-switch CLOCK_SWITCH_NAME=routed CLOCK_SWITCH_TOP=$(word 1,$^) \
 	  CLOCK_SWITCH_LANE=$(word 2,$^)
 
