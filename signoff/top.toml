@@ -65,10 +65,10 @@ lib = { slow = "$lane_views/bsd_lane_SS.lib", typical = "$lane_views/bsd_lane_TT
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "bsd_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are put in after placement"
+reason = "scan flops, chains, lockup latches and the scan_out gates are put in after placement, and the chains rewire the lanes' scan inputs, which the RTL ties to 0; with scan_en at 0 a lane reads its scan inputs nowhere, as the lane's own comparison shows"
 
 [[allow]]
 what = "latch"
@@ -86,6 +86,20 @@ scheme = "synchroniser"
 from = ["clk_sel"]
 to = ["u_clock_ctrl.u_sync_select.sync_first"]
 reason = "the clock select port is static between switches, and the controller acts on two equal samples"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_ctrl.mux_select"]
+to = ["u_clock_mux.mux_sync_a", "u_clock_mux.mux_sync_b"]
+gated_by = ["u_clock_ctrl.mux_select", "u_clock_mux.mux_sync_a_running", "u_clock_mux.mux_sync_b_running", "u_clock_mux.mux_sync_scan_running"]
+reason = "the controller's select register enters the enable synchronizers of the top mux's clk_a and clk_b inputs (in shift, where the clk_scan input is live, the select register runs on clk_scan itself); its two bits are decoded together, which is safe because the controller holds them until every mux acknowledges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.mux_sync_a_running", "u_clock_mux.mux_sync_b_running", "u_clock_mux.mux_sync_scan_running"]
+to = ["u_clock_mux.mux_sync_a", "u_clock_mux.mux_sync_b", "u_clock_mux.mux_sync_scan", "u_clock_ctrl.u_sync_acks.sync_first"]
+gated_by = ["u_clock_ctrl.mux_select", "u_clock_mux.mux_sync_a_running", "u_clock_mux.mux_sync_b_running", "u_clock_mux.mux_sync_scan_running"]
+reason = "an input's enable request waits until the other inputs' gates are closed, whose flags run on their own clocks, and the controller reads the top mux's flags as its acknowledge through a synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
