@@ -262,13 +262,28 @@ def check_macros(layout, sizes, report):
 # SCAN CHAINS
 
 def chain_walk(layout, start_net):
-    # Buffers and inverters that repair put on a chain are followed through.
+    # Buffers and inverters that repair put on a chain are followed through, and so is the gate on
+    # test_mode at a top scan output.
     components = layout["components"]
     nets = layout["nets"]
     pins_of = {}
     for net, terminals in nets.items():
         for owner, pin in terminals:
             pins_of[(owner, pin)] = net
+
+    def from_test_mode(net):
+        # The top gates each scan output with test_mode, which may reach the gate through buffers.
+        for _ in range(len(components) + 1):
+            terminals = nets.get(net, [])
+            if ("PIN", "test_mode") in terminals:
+                return True
+            drivers = [owner for owner, pin in terminals
+                       if pin == "Y" and BUFFER.match(components.get(owner, {}).get("master", ""))
+                       and not components[owner]["master"].startswith("INV")]
+            if len(drivers) != 1:
+                return False
+            net = pins_of.get((drivers[0], "A"))
+        return False
 
     def next_elements(net):
         found = []
@@ -294,6 +309,11 @@ def chain_walk(layout, start_net):
                 elif BUFFER.match(master) and pin == "A":
                     output = pins_of.get((owner, "Y"))
                     if output:
+                        queue.append(output)
+                elif master.startswith("AND2") and pin in ("A", "B"):
+                    other = pins_of.get((owner, "B" if pin == "A" else "A"))
+                    output = pins_of.get((owner, "Y"))
+                    if output and other and from_test_mode(other):
                         queue.append(output)
         return found
 
