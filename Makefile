@@ -35,7 +35,7 @@ function-lane function-top: function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage --out build/signoff/$*_function
 
 mutants-lane mutants-top: mutants-%:
-	$(SIGNOFF) run signoff/$*.toml --only mutants --out build/signoff/$*_mutants
+	$(SIGNOFF) run signoff/$*.toml -j 8 --only mutants --out build/signoff/$*_mutants
 
 early-lane: build/lane/3_place.def
 	$(SIGNOFF) run signoff/lane.toml --early build/lane/3_place.def --out build/signoff/lane_early
@@ -86,7 +86,7 @@ own-checks-fail: build/lane/3_place.def build/top/3_place.def
 	else echo "the floorplan check passed a lockup latch on the clk_fe tree"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := lock function-top function-lane bench mutants-top synth-lane synth-top eqcheck-lane \
+CI_STEPS := lock function-top function-lane bench mutants-top mutants-lane synth-lane synth-top eqcheck-lane \
 	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
 	check-vt-mix-placed check-gray-skew reset-check scan-shift reset-check-stitched own-checks-fail reset-check-fail \
 	scan-shift-fail
