@@ -1,2 +1,3 @@
+# Physical cells have no simulation model, so they are left out.
 read_db $::env(DATABASE)
-write_verilog $::env(NETLIST)
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $::env(NETLIST)
