@@ -95,9 +95,9 @@ reset-check-stitched: $(SCAN_DIR)/vt_cells.v tests/reset_check/bsd_reset_check_t
 	    +clk_sel=$$select > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^RESET CHECK PASS" $$log; then \
-	    echo "reset check, $(SCAN_STAGE) netlists, clk_sel $$select: $$(grep '^RESET CHECK PASS' $$log)"; \
+	    echo "reset check, $(SCAN_STAGE_top) netlists, clk_sel $$select: $$(grep '^RESET CHECK PASS' $$log)"; \
 	  else \
-	    echo "reset check, $(SCAN_STAGE) netlists, clk_sel $$select: FAIL (exit $$status), see $$log"; \
+	    echo "reset check, $(SCAN_STAGE_top) netlists, clk_sel $$select: FAIL (exit $$status), see $$log"; \
 	    grep -e "^RESET CHECK FAIL" -e "^unknown after" $$log; \
 	    exit 1; \
 	  fi; \
