@@ -13,3 +13,8 @@ route_01,2026-12-22,6ee0da8,top,final (GDS),-204.3,-204.3,-2295.1,8.9,,,,,top_ro
 signoff_lane_03,2026-12-22,13fc520,lane,whole sign-off,27.8,,0,11.5,0,0,4115,61.9,lane_signoff.rst
 signoff_lane_04,2026-12-22,ac9f757,lane,whole sign-off,22.7,,0,10.9,0,0,4086,61.9,lane_signoff.rst
 route_02,2026-12-22,6ee0da8,top,final (GDS) and sign-off timing and layout,-67.3,-67.8,,10.35,0,0,100541,77,top_route.rst
+route_03,2026-12-22,ac9f757,top,final (GDS) and sign-off timing and layout,22.6,48.8,0,11.1,0,0,9563,77.1,top_route.rst
+signoff_top_whole_03,2026-12-22,ac9f757,top,whole sign-off (8 checks failed),22.6,48.8,0,11.1,0,272,9563,77.1,top_signoff.rst
+route_04,2026-12-22,ac9f757,top,route and ECO,11.4,70.4,0,11.0,0,,,,top_route.rst
+release_lane,2026-12-22,ac9f757,lane,whole sign-off (SIGNOFF PASS),22.7,132.3,0,10.9,0,0,4086,61.4,top_signoff.rst
+release_top,2026-12-22,ac9f757,top,whole sign-off (SIGNOFF PASS),16.5,75.2,0,10.9,0,0,9594,77.1,top_signoff.rst
