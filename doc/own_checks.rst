@@ -60,9 +60,10 @@ off.
    * - synthesized lane and top netlists (RTL of commit 8b5bfda)
      - 0 and 2
      - pass, every output known from the release on
-   * - stitched netlists written from the placed lane and top (``make reset-check-placed``)
-     - 0
-     - fail, scan_out unknown for the whole run
+   * - stitched netlists written from the placed lane and top (``make reset-check-stitched``,
+       flow of c575cf9, in CI)
+     - 0 and 2
+     - pass, every output known from the release on
 
 In every passing run the outputs are unknown at the start and known by the first clk_a cycle of
 reset. Each run takes under a second.
@@ -77,10 +78,9 @@ both must fail:
 
 What the check leaves out:
 
-- The stitched netlists fail. Each chain ends on the last flop of a lane chain, which has no
-  functional reset, and scan_out is not gated outside scan mode, so it stays unknown after reset.
-  Every other output is known. Either the chain must end on a reset flop or scan_out must be gated
-  by test_mode. Until then this stands as an open miss.
+- On the stitched netlists each chain ends on a lane flop with no functional reset. The top gates
+  every scan_out with test_mode, so the port is 0 outside test. Before that gate was added
+  in c575cf9, scan_out stayed unknown for the whole run.
 - clk_b runs in no case, and clk_sel 1 at power-up is not run.
 - Resets of one domain alone, and resets in mid-traffic, are covered by the testbench runs of the
   verification plan, not here.
@@ -119,73 +119,72 @@ QN output, so every flop inverts, and the inverters on the chain links count as 
      - result
    * - 0
      - 0
-     - 4,976
-     - 1,181
+     - 4,990
+     - 1,195
      - no
-     - 514
+     - 515
      - pass
    * - 1
      - 1
-     - 4,977
-     - 1,182
+     - 4,991
+     - 1,196
      - yes
-     - 513
+     - 514
      - pass
    * - 2
      - 2
-     - 4,976
-     - 1,181
-     - no
+     - 4,991
+     - 1,196
+     - yes
      - 514
      - pass
    * - 3
      - 3
-     - 4,977
-     - 1,182
-     - yes
+     - 4,992
+     - 1,197
+     - no
      - 513
      - pass
    * - 4
      - 4
-     - 4,976
-     - 1,181
+     - 4,990
+     - 1,195
      - no
-     - 514
+     - 515
      - pass
    * - 5
      - 5
-     - 4,977
-     - 1,182
-     - yes
+     - 4,992
+     - 1,197
+     - no
      - 513
      - pass
    * - 6
      - 6
-     - 4,975
-     - 1,180
+     - 4,989
+     - 1,194
      - yes
-     - 515
+     - 516
      - pass
    * - 7
      - 7
-     - 4,976
-     - 1,181
-     - no
+     - 4,991
+     - 1,196
+     - yes
      - 514
      - pass
 
-The table gives the run on the databases placed from the RTL of commit 8b5bfda. Each lane holds
-3,795 scan flops, 1,897 on its chain 0 and 1,898 on its chain 1, and its links pass 46 and 32
-inverters. The top holds 9,450. All 39,810 scan flops are on the chains. A full load takes 49.8 us
-at 100 MHz. The run takes about 20 seconds.
+The table gives the run on the routed lane and the ECO database of the top, from the layouts of a
+clean checkout of bd6ef57 (``make scan-shift-routed``). CI runs the same check on the placed
+databases. Each lane holds 3,795 scan flops, 1,897 on its chain 0 and 1,898 on its chain 1. The
+top holds 9,566. All 39,926 scan flops are on the chains. A full load takes about 50 us at
+100 MHz. The run takes about 20 seconds.
 
-These netlists differ from the Test section of the specification in two ways, which that section
-or the stitching must settle:
-
-- Each top chain runs through all of its top share first and ends with the lane's two chains. Its
-  only lockup latch is where it enters the lane, so there are 8 latches, not 16.
-- The chains are about 5,000 flops long, against an estimate of 4,000, because the top has 9,450
-  scan flops rather than 4,500.
+Each top chain runs through a share of the top's clk_fe flops, then of its clk_dm flops, then of
+its core flops near its lane, and last through the lane's two chains. A lockup latch stands at
+each of the three changes of clock, 24 in all, and the chain leaves through a gate on test_mode
+at the scan_out pin. The chains are about 5,000 flops long, against an estimate of 4,000, because
+the top has 9,566 scan flops rather than 4,500.
 
 ``make scan-shift-fail`` damages a copy of the top netlist so that the first chain of lane 3 takes a
 constant 0 instead of the top's share of chain 3. The trace fails with ``chain 3: net 1'b0 has no

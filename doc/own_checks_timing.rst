@@ -149,9 +149,10 @@ today, so for it the damage is shown by the figure it moves.
 Figures
 -------
 
-The lane figures come from its routed netlist and extraction, the top's from its placed DEF with
-estimated wires and ideal clocks. The flat figures therefore judge the lanes against a top that
-has no clock tree and no timing repair after placement, and are estimates.
+The figures come from the routed lane and the top's ECO database, rebuilt from a clean checkout of
+bd6ef57 (``make own-checks-routed``). The lane is timed from its routed netlist and extraction,
+the top from its final netlist and extraction with its clock tree, and the flat figures from both
+linked together, each lane with its own copy of the lane's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -162,61 +163,52 @@ has no clock tree and no timing repair after placement, and are estimates.
      - func_b
      - source and limit
    * - lane insertion delay, SS late, from the lane pin
-     - 229.6 ps
-     - 230.2 ps
+     - 231.1 ps
+     - 231.5 ps
      - lane routed netlist, extracted. Limit 296 ps
-   * - skew within the lane (SS, FF)
-     - 9.4 ps
-     - 9.4 ps
-     - the same. Limit 80 ps
-   * - flat insertion delay, lane-to-top skew and hold
-     - not measured
-     - not measured
-     - the top has no tree
-   * - Gray bus delay, worst bit (replay read pointer, SS)
-     - 129.5 ps
-     - 129.5 ps
-     - top placed netlist, estimated, ideal clocks. Limit 800 ps
-   * - Gray bus skew, worst bus (replay read pointer, SS)
-     - 30.0 ps
-     - 30.0 ps
-     - the same. Limit 120 ps. Ingress write 12.5 ps, ingress read 23.3 ps, replay write 5.8 ps
+   * - flat insertion delay, SS late, port to flop through the mux
+     - 521.6 ps
+     - 525.1 ps
+     - flat, extracted. Limit 590 ps
+   * - skew within a lane (SS, FF)
+     - 8.4 ps
+     - 8.4 ps
+     - flat. Limit 80 ps
+   * - skew on lane-to-top paths, over 2,168 lane pins
+     - 49.1 ps
+     - 57.3 ps
+     - flat. Limit 100 ps
+   * - hold on lane-to-top paths, FF
+     - 43.8 ps
+     - 34.5 ps
+     - flat
+   * - Gray bus delay, worst bit (ingress write pointer, SS)
+     - 301.3 ps
+     - 301.3 ps
+     - top final netlist, extracted. Limit 800 ps
+   * - Gray bus skew, worst bus (ingress read pointer, SS)
+     - 43.3 ps
+     - 43.3 ps
+     - the same. Limit 120 ps
    * - flat setup, SS
-     - -137.7 ps
-     - -28.0 ps
-     - flat, top estimated with ideal clocks, lane extracted. scan_shift 62.1 ps
+     - 15.2 ps
+     - 68.6 ps
+     - flat, extracted. scan_shift 109.9 ps
    * - flat hold, FF
-     - -12.3 ps
-     - -12.3 ps
-     - the same. scan_shift -12.3 ps. Hold at SS 35.5 ps and setup at FF at least 324.7 ps in
-       every mode
+     - 9.7 ps
+     - 9.7 ps
+     - the same in every mode. Hold at SS 27.1 ps, setup at FF at least 307.9 ps
 
-The Vt mix is 698 SLVT cells of 26,369 in the lane (2.65%, routed DEF, 93,045 taps and fill not
-counted) and 91 of 63,626 in the top (0.14%, placed DEF, 12,578 taps and fill and 26 macros not
+The Vt mix is 711 SLVT cells of 26,272 in the lane (2.71%, routed DEF, 94,176 taps and fill not
+counted) and 65 of 70,443 in the top (0.09%, final DEF, 861,271 taps and fill and 26 macros not
 counted). Both pass.
 
-The worst flat setup path in func_a and func_b runs from the bank select register of subband 3
-(``u_buf3.data_bank[0]``) through the bank mux to the input register of u_lane7
-(``u_input.rd_data_q[18]``). In the placed top it passes about 30 buffers along the spine, and
-then three hold buffers inside the lane. The worst hold path is in the top alone, from the write
-data registers of the replica controllers into their SRAMs (``u_rep2.sram_write_data[59]`` into
-``u_rep2.u_sram.u_macro``), which the top's hold repair after the tree has yet to see.
-
-Each flat mode took about three minutes and 3.5 GB in one session with four threads.
+Flat setup in func_a is 1.3 ps under the top's own sign-off figure (16.5 ps), which times the
+lanes by their views. Flat hold at FF (9.7 ps) is 1.2 ps under the top's 10.9 ps.
 
 What is left out
 ----------------
 
-- The top has no clock tree yet, so the flat insertion delay, the lane-to-top skew and the hold
-  across the lane pins cannot be measured. ``check-clock-targets`` fails for that reason, and its
-  lane part passes. The flat part was run once in func_a on the placed top with its clocks
-  propagated through the unbuffered nets, only to exercise the code. It found 37,591 flops behind
-  the muxes and left out the 27 synchronizer flops of the nine muxes, gave the same 9.4 ps of skew
-  inside the lanes as the lane alone, covered 2,168 lane pins and failed, as it must without a tree
-  (28 ns of insertion delay). That session took about 13 minutes and 6 GB.
-- Flat timing and the Gray buses rest on the top's placement, with estimated wires and ideal
-  clocks. Once the top is routed, its netlist and extraction replace the export (see the variables
-  at the head of ``mk/own_checks.mk``).
 - SRAM timing comes from typical-only views with the constraints' 10% derate, so every figure
   through an SRAM is an estimate.
 - The lane's own mux flops and their crossings are judged by sign-off and not here.

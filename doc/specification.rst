@@ -480,6 +480,28 @@ Crossings are bounded with set_max_delay that ignores clock latency, and are not
 No clock groups are declared between the core clocks and clk_fe or clk_dm. clk_a and clk_b are
 exclusive behind the muxes, and each mode times only the selected one beyond the mux flops.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ac9f757. Later RTL changes need a reason from a report, a review or a
+failing test. The outlines at freeze, which join the locked limits, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - level
+     - die (width x height)
+     - basis
+   * - lane
+     - 51.84 x 129.6 um
+     - 62% utilization at placement, 2.5:1, pins on the spine edge
+   * - top
+     - 228.528 x 570.24 um
+     - four rows of two lanes around the SRAM spine, replay register files in the south band
+
+Both levels reached SIGNOFF PASS on these outlines (layouts of bd6ef57).
+
 Floorplan
 ---------
 
@@ -1015,7 +1037,7 @@ netlist simulation*. Each check has a target that runs it on a damaged input, wh
      - ``check-floorplan-lane``, ``check-floorplan-top`` (CI)
      - passes on the routed lane and the placed top. Seen to fail with ``own-checks-fail``
    * - four-state reset
-     - ``reset-check``, ``reset-check-placed``
+     - ``reset-check``, ``reset-check-stitched``
      - passes on the RTL and the synthesized netlists with clk_sel 0 and 2. Fails on the stitched
        placed netlists, where scan_out stays unknown. Seen to fail with ``reset-check-fail``
    * - scan shift through every chain
