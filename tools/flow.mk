@@ -3,6 +3,8 @@ LAYPNR ?= laypnr
 LAYOUT ?= $(LAYPNR) -no_init -exit
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
+# The layout scripts read the platform from the environment.
+export FLOW_HOME
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 FLOW_COMMON := flow/common/setup.tcl $(wildcard constraints/*)
