@@ -592,12 +592,7 @@ def declared_with_parity(case, subband, symbol, parity):
         if (entry.kind == bm.KIND_CONFIG and entry.subband == subband
                 and entry.opcode() == bm.OP_REPLICA and entry.data >> 72 & 0xF == symbol):
             entry.data = entry.data & ~(1 << 80) | parity << 80
-    model = bm.Model()
-    try:
-        model.run(entries)
-    except bm.ModelError:
-        pass
-    return any("declared symbol %d" % symbol in line for line in model.notes)
+    return any("declared symbol %d" % symbol in line for line in what_if_notes(entries))
 
 
 def copied(entries):
@@ -611,19 +606,26 @@ def copied(entries):
     return result
 
 
+def what_if_notes(entries):
+    """Notes of a what-if run. A changed case may lead the model into a state that it refuses,
+    which then ends the run early and leaves the notes so far."""
+    model = bm.Model()
+    try:
+        model.run(entries)
+    except bm.ModelError:
+        pass
+    return model.notes
+
+
 def arms_untruncated(case, symbol):
     """Would a lane arm at `symbol` if every ALLOWED bit counted?"""
     keep = bm.seven_lowest
     bm.seven_lowest = lambda value: value
     try:
-        model = bm.Model()
-        try:
-            model.run(copied(case.entries))
-        except bm.ModelError:
-            pass
+        notes = what_if_notes(copied(case.entries))
     finally:
         bm.seven_lowest = keep
-    return any("arm for symbol %d" % symbol in line for line in model.notes)
+    return any("arm for symbol %d" % symbol in line for line in notes)
 
 
 def case_reset_core():
@@ -959,12 +961,7 @@ def arms_with_ratio(case, ratio, subband):
             entries.append(copy)
         else:
             entries.append(entry)
-    model = bm.Model()
-    try:
-        model.run(entries)
-    except bm.ModelError:
-        pass
-    return any("subband %d lanes" % subband in line for line in model.notes)
+    return any("subband %d lanes" % subband in line for line in what_if_notes(entries))
 
 
 def case_threshold():
