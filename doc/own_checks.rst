@@ -90,7 +90,7 @@ Scan shift simulation
 ---------------------
 
 The check runs on the stitched netlists of the placed lane and top, written from
-``build/lane/3_place.odb`` and ``build/top/3_place.odb`` by ``tests/scan_shift/write_netlist.tcl``.
+``build/lane/3_place.odb`` and ``build/top/3_place.odb`` by ``scripts/write_netlist.tcl``.
 ``scripts/scan_chains.py`` then traces each top chain from scan_out back to scan_in. It passes scan
 flops, buffers, inverters, lockup latches and the lane instances, counts flops and inversions, and
 fails on any other cell, a constant, the wrong scan_in or a loop. It also fails unless every scan
