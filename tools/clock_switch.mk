@@ -10,9 +10,8 @@ CLOCK_SWITCH_SIM ?= $(POPPY) sim --threads $(CLOCK_SWITCH_JOBS) -nospecify --top
 #   make clock-switch CLOCK_SWITCH_TOP=build/clock_switch/netlists/top/3_place.v
 LAYPNR ?= laypnr
 
-build/clock_switch/netlists/%.v: build/%.odb
+build/clock_switch/netlists/%.v: build/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	@printf 'read_db %s\nwrite_verilog -remove_cells {FILLER* TAPCELL* DECAP*} %s\n' $< $@ \
-		| $(LAYPNR) -no_init -exit /dev/stdin > $(@:.v=.log) 2>&1 \
+	@DATABASE=$< NETLIST=$@ $(LAYPNR) -no_init -exit scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
 		|| { tail -n 20 $(@:.v=.log); exit 1; }
 	@test -s $@ || { echo "no netlist written from $<"; exit 1; }

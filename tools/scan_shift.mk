@@ -23,9 +23,9 @@ SCAN_SHIFT_TB := tests/scan_shift/bsd_scan_shift_tb.sv
 # NETLISTS
 $(SCAN_DIR)/lane.v: build/lane/$(SCAN_STAGE_lane).odb
 $(SCAN_DIR)/top.v: build/top/$(SCAN_STAGE_top).odb
-$(SCAN_DIR)/lane.v $(SCAN_DIR)/top.v: $(SCAN_DIR)/%.v: tests/scan_shift/write_netlist.tcl
+$(SCAN_DIR)/lane.v $(SCAN_DIR)/top.v: $(SCAN_DIR)/%.v: scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	@DATABASE=$(filter %.odb,$^) NETLIST=$@ $(LAYPNR) -no_init -exit tests/scan_shift/write_netlist.tcl > $(SCAN_DIR)/$*_netlist.log 2>&1 \
+	@DATABASE=$(filter %.odb,$^) NETLIST=$@ $(LAYPNR) -no_init -exit scripts/write_netlist.tcl > $(SCAN_DIR)/$*_netlist.log 2>&1 \
 	  || { tail -n 20 $(SCAN_DIR)/$*_netlist.log; exit 1; }
 	@test -s $@ || { echo "scan shift: no netlist written from $(filter %.odb,$^)"; exit 1; }
 
