@@ -35,3 +35,34 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# LANE FAST VIEW
+# At the top the fast scenes are defined again with the lanes' fast view, so
+# that hold across the lane pins is timed with the lanes' fast clock-to-output.
+if {$level eq "top"} {
+  set lane_fast $lane_views/bsd_lane_FF.lib
+  read_liberty -corner ss_[lindex $modes 0] $lane_fast
+  foreach mode $modes {
+    define_scene ff_$mode -mode $mode -liberty [concat $fast_libs [lreplace $macro_libs end end $lane_fast]]
+  }
+  set_mode [lindex $modes 0]
+}
+
+# STAGE TIMING
+proc report_slack {stage} {
+  foreach mode $::modes {
+    puts "$stage: $mode setup [format %.1f [worst_slack -max -scene ss_$mode]] ps,\
+      [format %.1f [total_negative_slack -max -scene ss_$mode]] ps total at the slow corner,\
+      hold [format %.1f [worst_slack -min -scene ff_$mode]] ps at the fast corner"
+  }
+}
+
+# Extracted parasitics are written and read back, and the constraints are
+# read again so that port delays follow the registers nearest the new mean
+# clock arrival.
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  uplevel #0 [list source $::project/flow/common/tree_constraints.tcl]
+}

@@ -11,10 +11,7 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
-source $project/flow/common/tree_constraints.tcl
+time_extracted $results/final.spef
 foreach mode $modes {
   report_checks -scene ss_$mode -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $reports/final_${mode}_setup.rpt

@@ -5,13 +5,6 @@ source $project/flow/common/tree_scenes.tcl
 set reports $results/reports
 file mkdir $reports
 
-proc report_slack {stage} {
-  foreach mode $::modes {
-    puts "$stage: $mode setup [format %.1f [worst_slack -max -scene ss_$mode]] ps at the slow corner,\
-      hold [format %.1f [worst_slack -min -scene ff_$mode]] ps at the fast corner"
-  }
-}
-
 # GLOBAL ROUTE
 # Without -allow_congestion the stage stops on any overflow that is left.
 set_routing_layers -signal M2-M5 -clock M2-M5
@@ -48,20 +41,14 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $repor
 # HOLD ON EXTRACTED WIRES
 # Hold is timed again on the extracted routes and repaired where it falls
 # under 5 ps. Only the nets that change are routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-source $project/flow/common/tree_constraints.tcl
+time_extracted $results/5_route.spef
 report_slack route
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports/5_route_drc.rpt -verbose 1
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-source $project/flow/common/tree_constraints.tcl
+time_extracted $results/5_route.spef
 report_slack route
 
 # FILL

@@ -2,15 +2,6 @@ set input_stage 3_place
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $project/flow/common/tree_scenes.tcl
 
-# FAST LANE VIEW
-# The fast scenes take the lanes' fast view, so that hold across the lane
-# pins is timed with the lanes' fast clock-to-output.
-set lane_fast $lane_views/bsd_lane_FF.lib
-read_liberty -corner ss_[lindex $modes 0] $lane_fast
-foreach mode $modes {
-  define_scene ff_$mode -mode $mode -liberty [concat $fast_libs [lreplace $macro_libs end end $lane_fast]]
-}
-set_mode [lindex $modes 0]
 set reports $results/reports
 file mkdir $reports
 set block [ord::get_db_block]

@@ -5,24 +5,13 @@ source $project/flow/common/tree_scenes.tcl
 set reports $results/reports
 file mkdir $reports
 
-# FAST LANE VIEW
-set lane_fast $lane_views/bsd_lane_FF.lib
-read_liberty -corner ss_[lindex $modes 0] $lane_fast
-foreach mode $modes {
-  define_scene ff_$mode -mode $mode -liberty [concat $fast_libs [lreplace $macro_libs end end $lane_fast]]
-}
-set_mode [lindex $modes 0]
-
 # HAND-OFF FILES
 # The DEF is written ahead of the extraction, which drops the router's patches.
 write_def $results/final.def
 write_verilog $results/final.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
-source $project/flow/common/tree_constraints.tcl
+time_extracted $results/final.spef
 foreach mode $modes {
   report_checks -scene ss_$mode -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $reports/final_${mode}_setup.rpt

@@ -6,22 +6,6 @@ set reports $results/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# FAST LANE VIEW
-set lane_fast $lane_views/bsd_lane_FF.lib
-read_liberty -corner ss_[lindex $modes 0] $lane_fast
-foreach mode $modes {
-  define_scene ff_$mode -mode $mode -liberty [concat $fast_libs [lreplace $macro_libs end end $lane_fast]]
-}
-set_mode [lindex $modes 0]
-
-proc report_slack {stage} {
-  foreach mode $::modes {
-    puts "$stage: $mode setup [format %.1f [worst_slack -max -scene ss_$mode]] ps,\
-      [format %.1f [total_negative_slack -max -scene ss_$mode]] ps total at the slow corner,\
-      hold [format %.1f [worst_slack -min -scene ff_$mode]] ps at the fast corner"
-  }
-}
-
 # LAYERS
 # Signals and clocks route on M2 to M7, and M8 and M9 carry power only. The
 # clock trunks keep to M6 and M7.
@@ -69,20 +53,14 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # HOLD ON EXTRACTED WIRES
 # Hold is timed again on the extracted routes and repaired where it falls
 # under 5 ps. Only the nets that change are routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-source $project/flow/common/tree_constraints.tcl
+time_extracted $results/5_route.spef
 report_slack route
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/5_route_drc.rpt -verbose 1
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-source $project/flow/common/tree_constraints.tcl
+time_extracted $results/5_route.spef
 report_slack route
 
 # FILL
