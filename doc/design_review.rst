@@ -92,7 +92,8 @@ built yet or still open.
      - model passed. Four-state reset check passes with clk_sel 0 and 2 on the RTL and the
        synthesized netlists. Clock-switch netlist simulation passes on synthesized and routed
        netlists outside core resets, with core resets during switches. Scan shift, which enters
-       clk_scan with test_mode 1, passes on the placed netlists
+       clk_scan with test_mode 1, passes on the placed netlists. On the release layouts (bd6ef57)
+       the reset check, the scan shift and the clock switch pass on the routed netlists
    * - R7
      - A fe reset alone left armed hypotheses and a replay running across a gap of 5 to 8
        sample-times. The word assembly paired a sample from before the reset with one after it, the
@@ -110,8 +111,8 @@ built yet or still open.
      - Sink arrivals are balanced, not mux inputs. The top mux sits at the spine centre and its tree
        spans about 285 um each way. Lane and top splits are budgeted after the 5% late derate.
      - ``check-clock-targets`` after clock tree synthesis, func_a and func_b at SS and FF
-     - lane part passes (229.6 ps inside the lane against its 296 ps share). Flat part not run, it
-       waits for the top's tree
+     - passes on the release layouts (bd6ef57): flat insertion 521.6 ps in func_a and 525.1 ps in
+       func_b at SS, lane part 231.1 ps of its 296 ps share, lane-to-top skew 49.1 and 57.3 ps
    * - R9
      - The replay FIFO had no room for beat tags. Two 64x64 regfiles give 128 bits an entry, all taken
        by the sample-time, so the dm side could not tell a beat's subband under write stalls or mark
@@ -147,22 +148,23 @@ built yet or still open.
      - minor
      - Uncertainty rounded up to 0.01 ps, 27.13 ps at clk_a and 30.52 ps at clk_b.
      - sign-off constraint check
-     - passed in the lane's sign-off run (signoff_lane_02). Not run on the top
+     - passed in the sign-off of both levels (release, bd6ef57)
    * - R14
      - A 10% derate understated a typical-only SRAM at SS. Kit cells slow about 1.4 times from TT to
        SS, so access is 305 ps, not 240, and the read path keeps about 200 ps, not 350.
      - minor
      - Macros budgeted at 1.4 times typical, and their figures marked as estimates.
      - ``flat-timing`` on the placed top with the lanes linked in
-     - fails, -137.7 ps setup in func_a on the bank-to-lane read path (estimated wires, ideal
-       clocks). Run with the constraints' 10% macro derate. The 1.4 derate has not been run
+     - passes on the routed top with the lanes linked in (release, bd6ef57): setup +15.2 ps in
+       func_a at SS, hold +9.7 ps at FF. Run with the constraints' 10% macro derate. The 1.4 derate
+       has not been run, so the read path's margin under it is not known
    * - R15
      - The spine stack (84 and 42 um) used 126 um of a 128 um row, the rows overran the 550 um die,
        and the decision unit did not fit between rows.
      - minor
      - Rows of 130 um, die 228 x 570 um, decision unit in row 1's upper band.
      - ``check-floorplan-lane``, ``check-floorplan-top`` in CI
-     - pass on the routed lane and the placed top
+     - pass on the routed lane and the placed top, in CI
    * - S1
      - A foreign reset went asynchronously into another domain's running logic and port gates. A
        core reset could drop in_ready at any point of a clk_fe cycle, and logic reset synchronously
@@ -171,8 +173,8 @@ built yet or still open.
      - A foreign reset passes an asynchronous-capture synchronizer and two plain flops. Only that
        synchronous output drives running logic and port gates.
      - reset_core, reset_fe, reset_dm with 3 ns pulses, sign-off crossing check
-     - fixed. in_ready changes only after a clk_fe edge. The three reset runs pass. Sign-off's
-       crossing check has not run
+     - fixed. in_ready changes only after a clk_fe edge. The three reset runs pass, and sign-off's
+       crossing check passes at both levels (release, bd6ef57)
    * - S2
      - A step seen by one lane only (antennas 2 and 3 shadowed) armed a hypothesis for which the
        other lane had latched no threshold and noise, so the pair sum mixed a valid margin with an

@@ -18,3 +18,6 @@ signoff_top_whole_03,2026-12-22,ac9f757,top,whole sign-off (8 checks failed),22.
 route_04,2026-12-22,ac9f757,top,route and ECO,11.4,70.4,0,11.0,0,,,,top_route.rst
 release_lane,2026-12-22,ac9f757,lane,whole sign-off (SIGNOFF PASS),22.7,132.3,0,10.9,0,0,4086,61.4,top_signoff.rst
 release_top,2026-12-22,ac9f757,top,whole sign-off (SIGNOFF PASS),16.5,75.2,0,10.9,0,0,9594,77.1,top_signoff.rst
+top_tl_03,2026-12-22,ac9f757,top,sign-off timing and layout groups (pass but stale pending rows),22.6,48.8,0,11.1,0,,9563,77.1,top_route.rst
+lane_whole_05,2026-12-22,ac9f757,lane,whole sign-off (failed only on stale pending rows),22.7,132.3,0,10.9,0,0,4086,61.4,top_signoff.rst
+verify_ab67f73,2026-12-22,ac9f757,both,cts to final from the release placement (identical layouts),11.4,70.4,0,11.0,0,,,,top_route.rst

@@ -131,3 +131,13 @@ ECO stage (``flow/top/eco.tcl``) repairs setup on the extracted wires of the rou
 
 A first ECO at 0 ps of margin reached +2.7 ps. The clean-checkout rebuild of the release gave the
 same figures to the tenth of a ps (about 17 minutes from synthesis to the hand-off views).
+
+Rebuild after the script clean-up (verify_ab67f73)
+--------------------------------------------------
+
+ab67f73 moved the top's fast lane view, the slack report and the extracted-timing steps of the
+stages after the tree into shared procs. Both levels were rebuilt from the release's placement
+through the hand-off views. The DEF, netlist and SPEF of both levels were byte for byte those of
+the release, strmcmp found the GDS of both equal, and the top's hand-off constraints differed
+only in the library list of their header. No sign-off was run on this rebuild, since it holds the
+release's layouts.

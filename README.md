@@ -16,9 +16,12 @@ layouts of commit bd6ef57 and reduced by `make doc/images/top_layout.png`.
 rebuilt from synthesis to GDS and hand-off views, and `signoff run --record` gave SIGNOFF PASS for
 `bsd_lane` (26 checks) and for `bsd_top` (29 checks, its lanes' run included), in func_a, func_b
 and scan_shift at the slow and fast corners. The own checks of `make signoff` passed on the same
-layouts. Later commits change checks, CI and documents only; the routed scan shift and reset
-check ran with the netlist writer of 6f32747, which leaves out filler cells. The steps of
-`make signoff` were run one by one in that checkout, not as one `make signoff` call.
+layouts. The routed scan shift and reset check ran with the netlist writer of 6f32747, which
+leaves out filler cells. The steps of `make signoff` were run one by one in that checkout, not
+as one `make signoff` call. Later commits change checks, CI and documents, and ab67f73 moves
+repeated steps of the layout scripts into shared procs; rebuilt from the release's placement,
+that commit gave the same DEF, netlist and SPEF byte for byte and the same GDS by stream
+comparison (`verify_ab67f73` in `runs/runs.csv`).
 
 ## Targets and measured results
 
@@ -86,6 +89,8 @@ Open and noted:
   power plus the specification's figure. Figures through the SRAMs are estimates.
 - The top has 35,727 cells of its own against a planned 14,000. The locked figure is 28,000, and
   sign-off's size check passes at 1.5 times that.
+- The read path through the SRAMs has been timed with the constraints' 10% macro derate only.
+  The review's case for a 1.4 times typical derate at SS (R14) has not been run.
 - Flat hold at FF is 9.7 ps, 1.2 ps under the top's own figure with the lanes' views.
 - The top's timing view is that of func_a. Whether the router kept the double-width rule on the
   clock trunks was not measured.
