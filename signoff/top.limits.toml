@@ -74,3 +74,7 @@ macro_mw.fakeregfile_64x64 = 0.8
 [[goal]]
 figure = "bench_hypothesis_cycles"  # worst hypothesis of the workload, 64-offset window
 max = 2300
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze, 228.528 x 570.24 um
+max = 130316
