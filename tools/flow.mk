@@ -193,34 +193,79 @@ build/top/final.gds: build/top/final.def build/lane/final.gds flow/common/stream
 
 .PRECIOUS: $(TOP_LANE_LIBS)
 
-# HAND-OFF VIEWS
-# Each level's views come from its routed database and final parasitics: GDS, abstract, netlist,
-# SPEF, the constraints of each mode as read on the layout, and a timing view for each corner,
-# written in a session of its own.
-HANDOFF := build/views
-HANDOFF_FILES_lane := $(addprefix $(HANDOFF)/lane/bsd_lane,.gds .v .spef .lef _func_a.sdc _func_b.sdc _scan_shift.sdc \
-  _SS.lib _TT.lib _FF.lib)
-HANDOFF_FILES_top := $(addprefix $(HANDOFF)/top/bsd_top,.gds .v .spef .lef _func_a.sdc _func_b.sdc _scan_shift.sdc \
-  _SS.lib _TT.lib _FF.lib)
+# HAND-OFF PACKAGE
+# Each level's package comes from its routed database: GDS, abstract, netlist with and without
+# the physical cells, SPEF under each corner's name, the constraints of each mode as read on the
+# layout, and timing views a corner at a time. The SPEF is extracted by OpenROAD, whose extraction
+# is the one that sign-off reads; the layout tool's own reads about 11% more capacitance.
+HANDOFF := build/handoff
+HANDOFF_STAGE_lane := 5_route
+HANDOFF_STAGE_top := 6_eco
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func_a func_b scan_shift
+TOP_VIEW_MODES := func_a func_b
+handoff_common = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .lef .v _physical.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_FILES_lane := $(call handoff_common,lane,bsd_lane) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lane/bsd_lane_$(corner).lib)
+HANDOFF_FILES_top := $(call handoff_common,top,bsd_top) \
+  $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/top/bsd_top_$(mode)_$(corner).lib))
 
-.PHONY: views
-views: $(HANDOFF_FILES_lane) $(HANDOFF_FILES_top)
+.PHONY: handoff views
+handoff: $(HANDOFF_FILES_lane) $(HANDOFF_FILES_top)
+	@cd $(HANDOFF) && ls -l lane top | awk 'NF == 9 && $$9 !~ /\.(log|stamp)$$/ { print "handoff:", $$5, $$9 }'
+views: handoff
 
-$(HANDOFF)/lane/bsd_lane.%: build/lane/final.%
+$(HANDOFF)/lane/bsd_lane.gds: build/lane/final.gds
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/top/bsd_top.%: build/top/final.%
+$(HANDOFF)/top/bsd_top.gds: build/top/final.gds
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/lane/bsd_lane_physical.v: build/lane/final.v
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/top/bsd_top_physical.v: build/top/final.v
 	@mkdir -p $(@D) && cp $< $@
 
+# NETLIST WITHOUT PHYSICAL CELLS
+handoff_netlist = @mkdir -p $(@D); DATABASE=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+  || { tail -n 20 $(@D)/netlist.log; exit 1; }
+$(HANDOFF)/lane/bsd_lane.v: build/lane/$(HANDOFF_STAGE_lane).odb build/lane/final.def scripts/write_netlist.tcl
+	$(handoff_netlist)
+$(HANDOFF)/top/bsd_top.v: build/top/$(HANDOFF_STAGE_top).odb build/top/final.def scripts/write_netlist.tcl
+	$(handoff_netlist)
+
+# EXTRACTION
+# The date line is blanked, so that a rebuild gives the same file.
+$(HANDOFF)/lane/bsd_lane_SS.spef: build/lane/final.def flow/common/extract.tcl
+	@mkdir -p $(@D)
+	@DEF=$< SPEF=$@ $(OPENROAD) -no_init -exit -threads 4 flow/common/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 20 $(@D)/extract.log; exit 1; }
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
+	@grep -h "^extract:" $(@D)/extract.log
+$(HANDOFF)/top/bsd_top_SS.spef: build/top/final.def flow/common/extract.tcl $(PICTURE_LEFS_top)
+	@mkdir -p $(@D)
+	@DEF=$< SPEF=$@ MACRO_LEFS="$(PICTURE_LEFS_top)" $(OPENROAD) -no_init -exit -threads 4 flow/common/extract.tcl \
+	  > $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; exit 1; }
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
+	@grep -h "^extract:" $(@D)/extract.log
+$(HANDOFF)/%_TT.spef $(HANDOFF)/%_FF.spef: $(HANDOFF)/%_SS.spef
+	@cp $< $@
+
+# TIMING VIEWS
+# The lane's are the views of the routed lane that the top was closed and signed off with. The
+# top's are written for each functional mode and corner in a session of their own.
 $(HANDOFF)/lane/bsd_lane_%.lib: $(TOP_LANE_VIEWS)/bsd_lane_%.lib
 	@mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF)/top/bsd_top_%.lib: build/top/6_eco.odb build/top/final.spef flow/top/views.tcl $(TOP_LANE_LIBS) \
-  $(wildcard constraints/*)
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
+$(HANDOFF)/top/bsd_top_%.lib: build/top/$(HANDOFF_STAGE_top).odb $(HANDOFF)/top/bsd_top_SS.spef flow/top/views.tcl \
+  $(TOP_LANE_LIBS) $(wildcard constraints/*)
 	@mkdir -p $(@D)
-	@echo "$* timing view of the routed top"
-	@CORNER=$* VIEW_INPUT=$< VIEW_SPEF=build/top/final.spef LANE_VIEWS=$(TOP_LANE_VIEWS) RESULTS=$(@D) \
-	  $(LAYOUT) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
+	@echo "$(call view_mode,$*) timing view of the routed top at $(call view_corner,$*)"
+	@VIEW_MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VIEW_INPUT=$< VIEW_SPEF=$(HANDOFF)/top/bsd_top_SS.spef \
+	  LANE_VIEWS=$(TOP_LANE_VIEWS) RESULTS=$(@D) $(LAYOUT) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -n 30 $(@D)/views_$*.log; exit 1; }
 
+# ABSTRACT AND CONSTRAINTS
 $(HANDOFF)/%/abstract.stamp: build/%/final.def build/%/final.spef flow/common/handoff.tcl $(FLOW_TREE)
 	@mkdir -p $(@D)
 	@echo "abstract and constraints of $*"
@@ -228,5 +273,5 @@ $(HANDOFF)/%/abstract.stamp: build/%/final.def build/%/final.spef flow/common/ha
 	  > $(@D)/handoff.log 2>&1 || { tail -n 30 $(@D)/handoff.log; exit 1; }
 	@grep -h "^handoff:" $(@D)/handoff.log
 	@touch $@
-$(addprefix $(HANDOFF)/lane/bsd_lane,.lef _func_a.sdc _func_b.sdc _scan_shift.sdc): $(HANDOFF)/lane/abstract.stamp ;
-$(addprefix $(HANDOFF)/top/bsd_top,.lef _func_a.sdc _func_b.sdc _scan_shift.sdc): $(HANDOFF)/top/abstract.stamp ;
+$(addprefix $(HANDOFF)/lane/bsd_lane,.lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)): $(HANDOFF)/lane/abstract.stamp ;
+$(addprefix $(HANDOFF)/top/bsd_top,.lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)): $(HANDOFF)/top/abstract.stamp ;

@@ -43,17 +43,17 @@ build/%/synth.v: build/%/synth.inputs
 comma := ,
 quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
 
-.PHONY: eqcheck-lane eqcheck-top
-eqcheck-lane eqcheck-top: eqcheck-%: build/%/synth.v
-	rm -rf build/$*/eqcheck
-	mkdir -p build/$*/eqcheck/reference build/$*/eqcheck/netlist
+.PHONY: equivalence-lane equivalence-top
+equivalence-lane equivalence-top: equivalence-%: build/%/synth.v
+	rm -rf build/$*/equivalence
+	mkdir -p build/$*/equivalence/reference build/$*/equivalence/netlist
 	@echo "reference of $(TOP_$*) for equivalence"
 	@$(GATESYN) ref --top $(TOP_$*) $(addprefix --lib ,$(LIBERTY_$*)) $(BOXES_$*) -I rtl \
-	  -o build/$*/eqcheck/reference/reference.v --findings build/$*/eqcheck/reference/findings.txt \
-	  $(RTL_SOURCES) > build/$*/eqcheck/reference.log 2>&1 || { tail -n 20 build/$*/eqcheck/reference.log; exit 1; }
-	cp build/$*/synth.v build/$*/eqcheck/netlist/synth.v
-	cp -r build/$*/stages build/$*/eqcheck/stages
-	@{ cat tools/eqcheck/$*.yaml; echo "liberty_files: [$(call quoted_list,$(LIBERTY_$*))]"; } > build/$*/eqcheck/job.yaml
+	  -o build/$*/equivalence/reference/reference.v --findings build/$*/equivalence/reference/findings.txt \
+	  $(RTL_SOURCES) > build/$*/equivalence/reference.log 2>&1 || { tail -n 20 build/$*/equivalence/reference.log; exit 1; }
+	cp build/$*/synth.v build/$*/equivalence/netlist/synth.v
+	cp -r build/$*/stages build/$*/equivalence/stages
+	@{ cat tools/eqcheck/$*.yaml; echo "liberty_files: [$(call quoted_list,$(LIBERTY_$*))]"; } > build/$*/equivalence/job.yaml
 	@echo "equivalence of build/$*/synth.v against the RTL"
-	@cd "$$(realpath build/$*/eqcheck)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	@cd "$$(realpath build/$*/equivalence)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 15 eqcheck.log; exit $$status
