@@ -20,6 +20,7 @@ include mk/bench.mk
 include mk/model.mk
 include mk/own_checks.mk
 include mk/clock_switch.mk
+include mk/analyses.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 
@@ -46,7 +47,7 @@ early-top: build/top/3_place.def
 # Every level is built to GDS with its hand-off views, the command judges each level, and the
 # own scripts run on the routed layouts. Each step runs even when one before it failed, and the
 # target fails if any did.
-SIGNOFF_STEPS := final-lane final-top views signoff-lane signoff-top own-checks-routed scan-shift-routed \
+SIGNOFF_STEPS := final-lane final-top handoff signoff-lane signoff-top own-checks-routed scan-shift-routed \
 	reset-check-routed clock-switch-routed
 signoff:
 	@STEP_LOG_DIR=build/signoff_steps scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -86,7 +87,7 @@ own-checks-fail: build/lane/3_place.def build/top/3_place.def
 	else echo "the floorplan check passed a lockup latch on the clk_fe tree"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := lock function-top function-lane bench mutants-top mutants-lane synth-lane synth-top eqcheck-lane \
+CI_STEPS := lock function-top function-lane bench mutants-top mutants-lane synth-lane synth-top equivalence-lane \
 	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
 	check-vt-mix-placed check-gray-skew reset-check scan-shift reset-check-stitched own-checks-fail reset-check-fail \
 	scan-shift-fail

@@ -14,7 +14,7 @@ read_spef $results/final.spef
 source $project/flow/common/tree_constraints.tcl
 
 # ABSTRACT AND CONSTRAINTS
-write_abstract_lef $views/$design.lef
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
 foreach mode $modes {
   write_sdc -mode $mode -map_hpins $views/${design}_$mode.sdc
 }

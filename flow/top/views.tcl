@@ -1,6 +1,11 @@
 set project [file normalize [file join [file dirname [info script]] .. ..]]
 set results [file normalize $::env(RESULTS)]
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+if {$mode ni {func_a func_b scan_shift}} {
+  error "VIEW_MODE must be func_a, func_b or scan_shift, not '$mode'"
+}
+set view_name bsd_top_${mode}_$corner
 set_thread_count 4
 
 # LIBRARIES OF ONE CORNER
@@ -23,17 +28,21 @@ foreach lib $libs {
 read_db $::env(VIEW_INPUT)
 
 # CONSTRAINTS
-# The model is that of the mission mode on clk_a, without port drivers,
-# which would count into every arc, and without derates, which the chip
-# applies itself.
+# One model per mode, without port drivers, which would count into every
+# arc, and without derates, which the chip applies itself. The lane views
+# hold the arcs of all three mux inputs, so each mode cuts those of the
+# clocks that its lanes do not run on.
 set timing_view 1
 set ::clock_tree_built 1
-read_sdc -mode views $project/constraints/top_func_a.sdc
+read_sdc -mode views $project/constraints/top_$mode.sdc
 set_mode views
-set_disable_timing -from clk_b [get_cells u_lane*]
+set idle_clocks [dict get {func_a clk_b func_b clk_a scan_shift {clk_a clk_b}} $mode]
+foreach clock $idle_clocks {
+  set_disable_timing -from $clock [get_cells u_lane*]
+}
 unset_timing_derate
 define_scene views -mode views -liberty $libs
 
 # MODEL
 read_spef $::env(VIEW_SPEF)
-write_timing_model -scene views -library_name bsd_top_$corner $results/bsd_top_$corner.lib
+write_timing_model -scene views -library_name $view_name $results/$view_name.lib

@@ -1,0 +1,34 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach lef [split [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}]] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# CUT RESISTANCE
+# The technology LEF gives the cuts no resistance. They take the platform's
+# figures, which are in kilohms.
+set tech [ord::get_db_tech]
+set rc_file [open $platform/setRC.tcl]
+set cuts 0
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    incr cuts
+  }
+}
+close $rc_file
+if {$cuts == 0} {
+  error "extract: no cut resistance in $platform/setRC.tcl"
+}
+
+# EXTRACTION
+# The rule file holds one process corner, which serves the slow, typical and
+# fast timing alike.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF)
+puts "extract: [llength [[ord::get_db_block] getNets]] nets, $cuts cut layers, $::env(SPEF)"
