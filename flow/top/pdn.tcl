@@ -10,19 +10,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps at the cells' pitch, M7 straps every
-# 10.8 um, and M8 and M9 straps of 1.6 um that alternate VDD and VSS every
-# 5 um. M8 and M9 carry no signals, and at a 50 um pitch the macros in the
+# 10.8 um, and M8 and M9 straps of 1.4 um that alternate VDD and VSS every
+# 2.5 um. M8 and M9 carry no signals. At a 50 um pitch the macros in the
 # south-east corner lay 35 um of upper metal away from their nearest VDD
-# strap and dropped 11%. The cut pitches keep the M6-M7 and M8-M9 vias
-# apart by the deck's spacing.
+# strap and dropped 11%, and at 10 um the replay register files still
+# dropped 2.5% from the bumps. 1.4 um keeps the 1 um spacing of wide M8 and
+# M9. The cut pitches keep the M6-M7 and M8-M9 vias apart by the deck's
+# spacing.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.800 -offset 5.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -pitch 10.000 -offset 2.500
-add_pdn_stripe -grid top -layer M9 -width 1.600 -pitch 10.000 -offset 2.500
+add_pdn_stripe -grid top -layer M8 -width 1.400 -pitch 5.000 -offset 2.500
+add_pdn_stripe -grid top -layer M9 -width 1.400 -pitch 5.000 -offset 2.500
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
