@@ -303,8 +303,10 @@ foreach {port shift} {clk_a -4.0 clk_b 0.0 clk_scan 4.0} {
 
 # TRUNK ROUTING
 # The trunk nets, from the ports to the lane pins and to the mux branch, are
-# routed on M6 and M7 at double width and spacing, the same for every trunk.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# routed on M6 and M7 at the default width and double spacing, the same for
+# every trunk. The kit's width table has no double width on these layers,
+# and the router writes such a rule at the default width as taper.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach port {clk_a clk_b clk_scan} {
   set names {}
   foreach net [$block getNets] {
@@ -316,7 +318,7 @@ foreach port {clk_a clk_b clk_scan} {
     assign_ndr -ndr clock_trunk -net $name
   }
   set_net_routing -layers M6-M7 [get_nets $names]
-  puts "cts: $port trunk has [llength $names] nets on M6 and M7 at double width and spacing"
+  puts "cts: $port trunk has [llength $names] nets on M6 and M7 at double spacing"
 }
 detailed_placement
 
@@ -457,6 +459,18 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
   }
 }
+
+# The trunk buffers stay where they were placed, since legalization after
+# later repairs had moved one centre buffer 38 um.
+set held_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(a|b|scan)_trunk_} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    $inst setPlacementStatus FIRM
+    incr held_buffers
+  }
+}
+puts "cts: $held_buffers trunk buffers held in place"
 detailed_placement
 estimate_parasitics -placement
 
