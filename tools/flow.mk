@@ -212,6 +212,8 @@ HANDOFF_FILES_top := $(call handoff_common,top,bsd_top) \
 
 .PHONY: handoff views
 handoff: $(HANDOFF_FILES_lane) $(HANDOFF_FILES_top)
+	@missing=0; for file in $^; do [ -s $$file ] || { echo "handoff: $$file is missing or empty"; missing=1; }; done; \
+	  [ $$missing -eq 0 ]
 	@cd $(HANDOFF) && ls -l lane top | awk 'NF == 9 && $$9 !~ /\.(log|stamp)$$/ { print "handoff:", $$5, $$9 }'
 views: handoff
 
@@ -246,7 +248,10 @@ $(HANDOFF)/top/bsd_top_SS.spef: build/top/final.def flow/common/extract.tcl $(PI
 	  > $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; exit 1; }
 	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 	@grep -h "^extract:" $(@D)/extract.log
-$(HANDOFF)/%_TT.spef $(HANDOFF)/%_FF.spef: $(HANDOFF)/%_SS.spef
+# Two rules, since one pattern rule with both targets would make only one of them.
+$(HANDOFF)/%_TT.spef: $(HANDOFF)/%_SS.spef
+	@cp $< $@
+$(HANDOFF)/%_FF.spef: $(HANDOFF)/%_SS.spef
 	@cp $< $@
 
 # TIMING VIEWS
