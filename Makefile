@@ -53,8 +53,10 @@ signoff:
 	@STEP_LOG_DIR=build/signoff_steps scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 .PHONY: signoff-lane signoff-top scan-shift-routed reset-check-routed clock-switch-routed
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, for a run whose figures are to be kept.
+SIGNOFF_FLAGS ?=
 signoff-lane signoff-top: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 ROUTED_SCAN := SCAN_STAGE_lane=5_route SCAN_STAGE_top=6_eco SCAN_DIR=build/own_checks_sim/scan_routed
 scan-shift-routed:
