@@ -203,7 +203,7 @@ HANDOFF_STAGE_lane := 5_route
 HANDOFF_STAGE_top := 6_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func_a func_b scan_shift
-TOP_VIEW_MODES := func_a func_b
+TOP_VIEW_MODES := func_a func_b scan_shift
 handoff_common = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .lef .v _physical.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_FILES_lane := $(call handoff_common,lane,bsd_lane) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lane/bsd_lane_$(corner).lib)
@@ -256,7 +256,8 @@ $(HANDOFF)/%_FF.spef: $(HANDOFF)/%_SS.spef
 
 # TIMING VIEWS
 # The lane's are the views of the routed lane that the top was closed and signed off with. The
-# top's are written for each functional mode and corner in a session of their own.
+# top's are written for each mode and corner in a session of their own. The shift view times the
+# tester's ports, which the functional views leave out.
 $(HANDOFF)/lane/bsd_lane_%.lib: $(TOP_LANE_VIEWS)/bsd_lane_%.lib
 	@mkdir -p $(@D) && cp $< $@
 
