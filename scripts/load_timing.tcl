@@ -146,23 +146,38 @@ proc parasitics_kind {variable} {
   }
   return $kind
 }
+# Read once for both scenes, the parasitics gave the fast scene 4 to 6 ps less clock insertion
+# than a session of FF alone, so each scene reads its own. read_spef -corner starts a new set at
+# every call, so a flat link adds the lanes to the scene's set by name.
 set parasitics {}
 if {$timing_level in {lane flat}} {
   set lane_spef [input_file LANE_SPEF]
   set lane_kind [parasitics_kind LANE_PARASITICS]
-  if {$timing_level eq "lane"} {
-    read_spef $lane_spef
-  } else {
-    foreach lane $lane_instances {
-      read_spef -path $lane $lane_spef
-    }
-  }
-  lappend parasitics "lane $lane_kind ([file tail $lane_spef])"
 }
 if {$timing_level in {top flat}} {
   set top_spef [input_file TOP_SPEF]
   set top_kind [parasitics_kind TOP_PARASITICS]
-  read_spef $top_spef
+}
+foreach scene [list ss_$mode ff_$mode] {
+  switch $timing_level {
+    lane {
+      read_spef -corner $scene $lane_spef
+    }
+    top {
+      read_spef -corner $scene $top_spef
+    }
+    flat {
+      read_spef -corner $scene $top_spef
+      foreach lane $lane_instances {
+        read_spef -name $scene -path $lane $lane_spef
+      }
+    }
+  }
+}
+if {$timing_level in {lane flat}} {
+  lappend parasitics "lane $lane_kind ([file tail $lane_spef])"
+}
+if {$timing_level in {top flat}} {
   lappend parasitics "top $top_kind ([file tail $top_spef])"
 }
 set parasitics [join $parasitics ", "]
