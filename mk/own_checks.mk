@@ -128,3 +128,30 @@ own-timing-checks-fail: $(if $(filter 0,$(TOP_TREE_BUILT)),export-top-placed)
 	  LANE_NETLIST=$(LANE_TIMED_NETLIST) LANE_SPEF=$(BAD_INPUTS)/lane_heavy_wires.spef LANE_PARASITICS=extracted \
 	  REPORTS=$(BAD_INPUTS) $(OPENROAD) -no_init -exit \
 	  scripts/flat_timing.tcl,$(BAD_INPUTS)/flat_timing.log,lane wires five times heavier)
+
+# TIMING VIEWS AGAINST FLAT TIMING
+# The top's hand-off views of every mode are read against flat timing of the routed layouts at SS
+# and FF. The flat sessions read the top extraction that the views were written from.
+COMPARE_VIEWS := $(OWN_TIMING)/compare_views
+COMPARE_VIEW_MODES := func_a func_b scan_shift
+COMPARE_VIEW_FOLDER ?= build/handoff/top
+
+.PHONY: compare-views compare-views-runs
+compare-views:
+	@$(MAKE) --no-print-directory compare-views-runs $(ROUTED_TIMING) \
+	  TOP_TIMED_SPEF=$(COMPARE_VIEW_FOLDER)/bsd_top_SS.spef
+
+# Every mode runs, then the views are read against all of them.
+compare-views-runs:
+	@mkdir -p $(COMPARE_VIEWS); rm -f $(COMPARE_VIEWS)/*.tsv; failed=0; \
+	for mode in $(COMPARE_VIEW_MODES); do \
+	  log=$(COMPARE_VIEWS)/compare_views_$$mode.log; \
+	  $(FLAT_TIMING) TREE_BUILT=0 TIMING_MODE=$$mode REPORTS=$(COMPARE_VIEWS) \
+	    $(OPENROAD) -no_init -exit scripts/compare_views.tcl > $$log 2>&1 || failed=1; \
+	  grep -h "^compare_views: FAIL\|^compare_views: .* figures in" $$log || tail -n 20 $$log; \
+	done; \
+	python3 scripts/compare_views.py $(COMPARE_VIEW_FOLDER) \
+	  $(foreach mode,$(COMPARE_VIEW_MODES),$(COMPARE_VIEWS)/compare_views_flat_$(mode).tsv) \
+	  > $(COMPARE_VIEWS)/compare_views.txt || failed=1; \
+	grep -h "^compare_views:" $(COMPARE_VIEWS)/compare_views.txt; \
+	exit $$failed
