@@ -46,17 +46,20 @@ def window_tile(path, columns, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
+    parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs, each as NAME=FOLDER")
     parser.add_argument("--json", help="write the windows of each run here")
     arguments = parser.parse_args()
 
     seen = {}
     design = None
     lowest = 1.0
-    for run in arguments.runs:
-        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+    for argument in arguments.runs:
+        run, _, folder = argument.partition("=")
+        if not folder:
+            sys.exit(f"drc_windows: {argument} is not NAME=FOLDER")
+        files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not files:
-            sys.exit(f"drc_windows: no window GDS in {run}/drc")
+            sys.exit(f"drc_windows: no window GDS in {folder}/drc")
         tiles = []
         for path in files:
             layout = db.Layout()
@@ -85,10 +88,11 @@ def main():
     print(f"drc_windows: {design}: {len(union)} of {columns * rows} windows checked in {len(seen)} runs")
     if arguments.json:
         with open(arguments.json, "w") as output:
-            json.dump({"design": design, "grid": [columns, rows],
-                       "runs": {os.path.basename(run.rstrip("/")): [list(tile) for tile in tiles]
-                                for run, tiles in seen.items()},
-                       "union": len(union)}, output, indent=1)
+            json.dump({"generated_by": "scripts/drc_windows.py", "design": design,
+                       "grid": [columns, rows], "windows_checked": len(union),
+                       "runs": {run: [list(tile) for tile in tiles] for run, tiles in seen.items()}},
+                      output, indent=None, separators=(",", ":"))
+            output.write("\n")
 
 
 if __name__ == "__main__":
