@@ -21,3 +21,18 @@ release_top,2026-12-22,ac9f757,top,whole sign-off (SIGNOFF PASS),16.5,75.2,0,10.
 top_tl_03,2026-12-22,ac9f757,top,sign-off timing and layout groups (pass but stale pending rows),22.6,48.8,0,11.1,0,,9563,77.1,top_route.rst
 lane_whole_05,2026-12-22,ac9f757,lane,whole sign-off (failed only on stale pending rows),22.7,132.3,0,10.9,0,0,4086,61.4,top_signoff.rst
 verify_ab67f73,2026-12-22,ac9f757,both,cts to final from the release placement (identical layouts),11.4,70.4,0,11.0,0,,,,top_route.rst
+make_signoff_01,2026-12-22,ac9f757,both,whole make signoff of b42d453 (lane PASS; top sign-off killed out of memory),,,,,,,,,release_signoff.rst
+ir_bumps_01,2026-12-22,ac9f757,top,sign-off drop with bump sources (VSS 2.91%),,,,,,,,,release_signoff.rst
+ir_bumps_02,2026-12-22,ac9f757,top,sign-off drop with bump rows shared by both rails (VSS 2.46%),,,,,,,,,release_signoff.rst
+ir_bumps_03,2026-12-22,ac9f757,top,sign-off drop after the M8 and M9 strap change (VSS 1.20%),,,,,,,,,release_signoff.rst
+sram_derate_01,2026-12-22,ac9f757,both,flat SS with the macros at 1.1 and 1.4 on the previous layout,,,,,,,,,sram_derate.rst
+clock_trunks_01,2026-12-22,ac9f757,top,trunk wires and spacing on the previous layout (rule not kept),,,,,,,,,clock_trunks.rst
+views_01,2026-12-22,ac9f757,top,timing views against flat timing on the previous layout,,,,,,,,,view_versus_flat.rst
+make_signoff_02,2026-12-23,ac9f757,both,whole make signoff of 58d7188 stopped after the hand-off step (FF SPEF missing),,,,,,,,,release_signoff.rst
+make_signoff_03,2026-12-23,ac9f757,both,whole make signoff of 5e0f2bd stopped after the hand-off step,,,,,,,,,release_signoff.rst
+make_signoff_04,2026-12-23,ac9f757,lane,whole make signoff of cff88ee (SIGNOFF PASS; release 1.0),22.7,132.3,0,10.9,0,0,4086,61.4,release_signoff.rst
+make_signoff_04,2026-12-23,ac9f757,top,whole make signoff of cff88ee (SIGNOFF PASS; release 1.0),21.2,103.0,0,9.4,0,0,9496,,release_signoff.rst
+sram_derate_02,2026-12-23,ac9f757,both,flat SS with the macros at 1.1 and 1.4 on the release layout,,,,,,,,,sram_derate.rst
+clock_trunks_02,2026-12-23,ac9f757,top,trunk wires and spacing on the release layout (rule kept),,,,,,,,,clock_trunks.rst
+views_02,2026-12-23,ac9f757,top,timing views against flat timing on the release layout,,,,,,,,,view_versus_flat.rst
+drc_draws,2026-12-23,ac9f757,both,DRC draws with other seeds on the release layouts,,,,,,,,,drc_draws.rst

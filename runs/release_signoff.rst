@@ -1,0 +1,140 @@
+Release sign-off with make signoff
+==================================
+
+Release 1.0 is signed off by one ``make signoff`` call on a clean checkout with an empty build
+folder. The call builds both levels from synthesis to GDS, writes the hand-off package, runs the
+sign-off command on each level and then the own checks on the routed layouts. We ran it four
+times on the way to the release. The runs below name their commit. Wall times are those of the
+machine with other runs beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - run
+     - commit
+     - result
+   * - make_signoff_01
+     - b42d453
+     - 8 of 9 steps passed. ``SIGNOFF PASS lane: 28 passed``. The top's sign-off was killed at its
+       grid check (1,072 s), when the machine ran out of memory beside four analysis sessions of
+       7 to 8 GB. Every own check passed. 91 minutes
+   * - make_signoff_02
+     - 58d7188
+     - stopped by us after the hand-off step, which had passed without the two FF SPEF files
+   * - make_signoff_03
+     - 5e0f2bd
+     - stopped by us after the hand-off step, to take in the own checks' fix and the top's shift
+       view
+   * - make_signoff_04
+     - cff88ee
+     - 9 of 9 steps passed, SIGNOFF PASS on both levels, every own check passed. The release run.
+       101 minutes
+
+Faults found on the way
+-----------------------
+
+Each was fixed at its cause, and the changed stages were run again on their own before
+make_signoff_04.
+
+- **Top drop with bumps as sources.** The top's sign-off had fed every M9 strap along its whole
+  length, while the specification (section Floorplan) takes bump feed points at about 50 um as
+  the power sources. With the bumps of scripts/bump_sources.py in ``signoff/top.toml``, the drop
+  check failed in the south-east corner at the replay register files (``--only ir``).
+
+  .. code-block:: text
+
+     ir_bumps_01  fail drop/VSS: 2.9064 % (at most 1.8), 20.3 mV at u_replay_fifo.u_data_low.u_macro
+     ir_bumps_02  fail drop/VSS: 2.4604 % (at most 1.8), 17.2 mV at u_replay_fifo.u_data_low.u_macro
+     ir_bumps_03  pass drop/VSS: 1.1969 % (at most 1.8), 8.38 mV at u_replay_fifo.u_data_low.u_macro
+                  pass drop/VDD: 0.91271 % (at most 1.8), 6.39 mV at clkbuf_4_12__f__13509_
+
+  ir_bumps_01 put each rail's bumps on its own rows, so that the south band had no VSS bump
+  within 50 um. ir_bumps_02 shares the rows between the rails, as a bump array does, and still
+  failed by 0.66%. The corner read 8.2 mV on VDD, whose nearest bump lay 14 um away, and 17.2
+  mV on VSS, whose nearest bump lay 23 um away, so we took the path along M8 and M9 as the cause.
+  Their straps were 1.6 um wide every 10 um for each rail. They are now 1.4 um every 5 um for
+  each rail (982f0a0), which keeps the 1 um spacing that wide M8 and M9 need, and ir_bumps_03
+  read 1.20% on the layout with that change alone. The release layout, with the trunk change
+  below as well, reads 1.24% in make_signoff_04. The grid change moved the placement, so the top was built again from its power
+  grid.
+- **Clock trunk rule.** The router wrote the trunks' double-width rule at the default width, so
+  nothing of the rule was built (Clock trunks on the routed top). The rule is now double spacing
+  at the default width, which the router keeps on all of the trunks' M6 and M7 wire, and the
+  trunk buffers are held in place (7fa67ec).
+- **Hand-off FF SPEF.** One pattern rule with the TT and FF names as its targets made only the TT
+  copy, and the hand-off step passed without the FF files in make_signoff_02. The rules are apart
+  and the step checks every file now (400b6bd). This showed only in a whole call.
+- **Fast scene of the own timing checks.** They read each SPEF once for both scenes, which gave
+  the FF scene 4 to 6 ps less clock insertion than a session of FF alone. Each scene reads its own
+  now (9482e56). With it, flat func_a hold at FF on the release layout reads 11.0 ps.
+- **Memory.** make_signoff_01's top run needs about 17 GB in the sign-off command and up to 8 GB
+  in its timing tool. Analyses of 8 GB each ran beside it, and the kernel killed the command. No
+  step of make_signoff_04 had another large session beside its top sign-off.
+
+The release run
+---------------
+
+make_signoff_04 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of cff88ee, with
+``build/`` a link to an empty folder, in 6,042 s. Its final DEF, extraction and hand-off SPEF and
+Liberty files are byte for byte those of the scratch build on which sram_derate_02,
+clock_trunks_02, views_02 and the top's DRC draws ran. It wrote ``runs/signoff.csv`` from a run
+that passed on both levels.
+
+.. code-block:: text
+
+   step final-lane: PASS (174 s)
+   step final-top: PASS (1115 s)
+   step handoff: PASS (170 s)
+   step signoff-lane: PASS (719 s)
+   step signoff-top: PASS (1436 s)
+   step own-checks-routed: PASS (2382 s)
+   step scan-shift-routed: PASS (13 s)
+   step reset-check-routed: PASS (3 s)
+   step clock-switch-routed: PASS (30 s)
+   9 passed, 0 failed
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   check_clock_targets: PASS flat func_a, insertion 534.0 ps, lane skew 8.4 ps, lane-to-top skew 26.2 ps, lane-to-top hold 62.0 ps
+   check_clock_targets: PASS flat func_b, insertion 534.8 ps, lane skew 8.4 ps, lane-to-top skew 27.0 ps, lane-to-top hold 57.1 ps
+   check_gray_skew: PASS func_a, delay 343.3 ps, skew 44.6 ps
+   flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 31.2 ps, setup FF 283.8 ps, hold FF 11.0 ps
+   flat_timing: PASS func_b, setup SS 102.8 ps, hold SS 31.2 ps, setup FF 340.8 ps, hold FF 11.0 ps
+   flat_timing: PASS scan_shift, setup SS 127.6 ps, hold SS 31.2 ps, setup FF 418.8 ps, hold FF 11.0 ps
+   check_vt_mix: PASS, worst SLVT share 2.71%, limit 32%
+   SCAN SHIFT PASS: 8 chains, 5504 shift cycles
+   RESET CHECK PASS (6_eco netlists, clk_sel 0 and 2)
+   clock switch pass (0 of 11,518 samples lost, no mux pulse under 452.112 ps)
+
+.. list-table:: The top before and after the release changes
+   :header-rows: 1
+
+   * - figure
+     - release of bd6ef57
+     - make_signoff_04
+   * - setup func_a / func_b / scan_shift, SS
+     - +16.5 / +75.2 / +92.3 ps
+     - +21.2 / +103.0 / +113.3 ps
+   * - hold, FF
+     - +10.9 ps
+     - +9.4 ps
+   * - static drop, worst rail
+     - 1.26%, fed along every M9 strap
+     - 1.24%, fed at the bumps
+   * - cell area, wire length
+     - 9,594 um2, 953,768 um
+     - 9,496 um2, 945,984 um
+   * - flat insertion func_a / func_b
+     - 521.6 / 525.1 ps
+     - 534.0 / 534.8 ps
+   * - lane-to-top skew func_a / func_b
+     - 49.1 / 57.3 ps
+     - 26.2 / 27.0 ps
+   * - mutants, top draw
+     - 26 of 30, 15 of 20
+     - 26 of 30, 15 of 20
+
+The lane was not changed, and its figures are those of the earlier release. The flat figures of
+make_signoff_04 come from the own checks with each scene's own parasitics. DRC ran on the default
+draw of windows in this run. The further draws are in *DRC window draws*.
+
