@@ -92,8 +92,8 @@ built yet or still open.
      - model passed. Four-state reset check passes with clk_sel 0 and 2 on the RTL and the
        synthesized netlists. Clock-switch netlist simulation passes on synthesized and routed
        netlists outside core resets, with core resets during switches. Scan shift, which enters
-       clk_scan with test_mode 1, passes on the placed netlists. On the release layouts (bd6ef57)
-       the reset check, the scan shift and the clock switch pass on the routed netlists
+       clk_scan with test_mode 1, passes on the placed netlists. On the layouts of release 1.0
+       (make_signoff_04) the reset check, the scan shift and the clock switch pass on the routed netlists
    * - R7
      - A fe reset alone left armed hypotheses and a replay running across a gap of 5 to 8
        sample-times. The word assembly paired a sample from before the reset with one after it, the
@@ -111,8 +111,9 @@ built yet or still open.
      - Sink arrivals are balanced, not mux inputs. The top mux sits at the spine centre and its tree
        spans about 285 um each way. Lane and top splits are budgeted after the 5% late derate.
      - ``check-clock-targets`` after clock tree synthesis, func_a and func_b at SS and FF
-     - passes on the release layouts (bd6ef57): flat insertion 521.6 ps in func_a and 525.1 ps in
-       func_b at SS, lane part 231.1 ps of its 296 ps share, lane-to-top skew 49.1 and 57.3 ps
+     - passes on the layouts of release 1.0 (make_signoff_04): flat insertion 534.0 ps in
+       func_a and 534.8 ps in func_b at SS, lane part 231.1 ps of its 296 ps share, lane-to-top
+       skew 26.2 and 27.0 ps
    * - R9
      - The replay FIFO had no room for beat tags. Two 64x64 regfiles give 128 bits an entry, all taken
        by the sample-time, so the dm side could not tell a beat's subband under write stalls or mark
@@ -148,16 +149,18 @@ built yet or still open.
      - minor
      - Uncertainty rounded up to 0.01 ps, 27.13 ps at clk_a and 30.52 ps at clk_b.
      - sign-off constraint check
-     - passed in the sign-off of both levels (release, bd6ef57)
+     - passed in the sign-off of both levels (make_signoff_04)
    * - R14
      - A 10% derate understated a typical-only SRAM at SS. Kit cells slow about 1.4 times from TT to
        SS, so access is 305 ps, not 240, and the read path keeps about 200 ps, not 350.
      - minor
      - Macros budgeted at 1.4 times typical, and their figures marked as estimates.
-     - ``flat-timing`` on the placed top with the lanes linked in
-     - passes on the routed top with the lanes linked in (release, bd6ef57): setup +15.2 ps in
-       func_a at SS, hold +9.7 ps at FF. Run with the constraints' 10% macro derate. The 1.4 derate
-       has not been run, so the read path's margin under it is not known
+     - ``sram-derate``, flat at SS on the routed top with the lanes linked in, macros at 1.1 and
+       1.4 times typical
+     - passes at 1.4 on the layouts of release 1.0 (sram_derate_02). The bank read into a lane
+       keeps +25.4 ps in func_a and +136.1 ps in func_b (+90.8 and +201.5 ps at 1.1), the replica
+       read +49.7 ps in func_a, and writes, addresses and enables at least +140.9 ps. Estimates on
+       the typical-only views. The macros' setup checks and hold were not derated
    * - R15
      - The spine stack (84 and 42 um) used 126 um of a 128 um row, the rows overran the 550 um die,
        and the decision unit did not fit between rows.
@@ -174,7 +177,7 @@ built yet or still open.
        synchronous output drives running logic and port gates.
      - reset_core, reset_fe, reset_dm with 3 ns pulses, sign-off crossing check
      - fixed. in_ready changes only after a clk_fe edge. The three reset runs pass, and sign-off's
-       crossing check passes at both levels (release, bd6ef57)
+       crossing check passes at both levels (make_signoff_04)
    * - S2
      - A step seen by one lane only (antennas 2 and 3 shadowed) armed a hypothesis for which the
        other lane had latched no threshold and noise, so the pair sum mixed a valid margin with an

@@ -1,111 +1,422 @@
 Hearthstone-BSD integration notes
 =================================
 
-Hearthstone-BSD is handed over as one hard macro (``bsd_top``) that contains its eight lanes and 18
-SRAMs. It sits between the channelizer (ingress stream on clk_fe, west edge) and the demodulator
-(replay stream on clk_dm, east edge), and takes its core clock from the modem's two PLL outputs at
-the south centre of the die. These notes list what the chip must provide and what it gets. The port
-behaviour is in the interface specification, and the floorplan and budgets in the specification.
+Hearthstone-BSD is handed over as one hard macro, ``bsd_top``, 228.528 x 570.24 um. It holds the
+eight hardened lanes (``bsd_lane``, 51.84 x 129.6 um, u_lane0 to u_lane7) and all 18 SRAM macros,
+so the chip places and connects a single block. The channelizer's stream enters on the west edge,
+the replay stream to the demodulator leaves on the east edge, and every clock, reset, static and
+scan pin is on the south edge, with the PLL clocks at its centre.
+
+Release 1.0 is signed off by run make_signoff_04, one ``make signoff`` on a clean checkout of
+commit cff88ee. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
+same layouts. Every figure below names its run. The port behaviour is in the interface
+specification, and the floorplan, clocking and budgets are in the specification.
+
+Pins
+----
+
+We counted the pins on the routed top's DEF of make_signoff_04. Positions are pin centres in um
+from the macro's lower left corner, with the macro in R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 7 7 26
+
+   * - group
+     - ports
+     - edge
+     - layer
+     - pins
+     - position (um)
+   * - ingress stream
+     - in_valid, in_ready, in_config, in_subband[1:0], in_data[127:0]
+     - west
+     - M4
+     - 133
+     - y 1.98 to 30.11
+   * - replay stream
+     - rp_tvalid, rp_tready, rp_tlast, rp_tuser[15:0], rp_tdata[127:0]
+     - east
+     - M4
+     - 147
+     - y 1.98 to 30.11
+   * - core clocks
+     - clk_a, clk_b
+     - south
+     - M7
+     - 2
+     - x 113.30, 115.28
+   * - channelizer clock and reset
+     - clk_fe, rst_fe_n
+     - south
+     - M5
+     - 2
+     - x 54.30, 55.26
+   * - demodulator clock and reset
+     - clk_dm, rst_dm_n
+     - south
+     - M5
+     - 2
+     - x 174.30, 173.29
+   * - test clock, core reset, static
+     - rst_core_n, test_mode, clk_scan, clk_sel[0], clk_sel[1], scan_en
+     - south
+     - M5
+     - 6
+     - x 106.28, 107.29, 108.30, 120.30, 121.26, 122.27
+   * - scan chains
+     - scan_in[7:0], scan_out[7:0]
+     - south
+     - M5
+     - 16
+     - scan_in[0] at x 94.28 down to scan_in[7] at 80.27, scan_out[0] at 134.27 up to
+       scan_out[7] at 148.28, 2 um apart
+   * - supply
+     - VDD, VSS
+     - whole macro
+     - M9
+     - 45 VDD and 46 VSS straps
+     - see Power grid
+
+That makes 308 signal pins, none of them on the north edge. The die centre is at x 114.26, so
+clk_a and clk_b stand about 1 um either side of it. The edge pins on M4 and M5 are 0.024 um wide
+and reach 0.084 um into the macro, and the two M7 pins are 0.032 by 0.070 um. The abstract gives
+every shape.
+
+The stream pins run upward in port order at 0.24 um, five M4 tracks apart. The lowest lanes start
+30.24 um above the south edge, so the top of each column would have run into them, and the pin
+placer moved those pins down into free tracks between their neighbours. in_data[113] to
+in_data[127] (15 pins) now lie between y 29.24 and 30.11, and rp_tdata[99] to rp_tdata[127] (29
+pins) between y 28.43 and 30.11. These pins are out of bit order and only one M4 track (0.048 um)
+from their neighbours, so the chip's router has to reach them on adjacent tracks.
+
+Lane pins
+~~~~~~~~~
+
+The lanes are connected inside the macro. Their pins matter only to a user of the lane views. All
+285 signal pins of ``bsd_lane`` are on its east long edge on M4 at 0.288 um, and the east lanes
+are placed mirrored (MY) so that every pin edge faces the spine. The figures come from the routed
+lane's DEF of make_signoff_04, with y counted from the lane's south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 10 10
+
+   * - group
+     - ports
+     - pins
+     - y (um)
+   * - buffer read
+     - rd_data[127:0], rd_kind[1:0], rd_tag_*, rd_pass_*
+     - 140
+     - 23.77 to 63.80
+   * - replica
+     - rep_data[63:0], rep_valid
+     - 65
+     - 65.10 to 83.53
+   * - configuration
+     - cfg_threshold[15:0], cfg_step_ratio[7:0]
+     - 24
+     - 84.83 to 91.45
+   * - results
+     - hyp_margin[31:0], hyp_offset[5:0], hyp_valid, hyp_last, pwr_arm
+     - 41
+     - 92.75 to 104.27
+   * - clocks, resets and test
+     - clk_a, clk_b, clk_scan, clk_sel[1:0], clk_ack[1:0], rst_core_n, rst_n, test_mode,
+       scan_en, scan_in[1:0], scan_out[1:0]
+     - 15
+     - 105.56 to 109.60
+
+The lane's supply pins are its 20 VDD and 20 VSS straps on M5, the full height of the lane.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 20 54
+   :widths: 12 14 24 50
 
    * - clock
      - frequency
-     - entry
+     - pin
      - requirement
    * - clk_a
      - 1,105.92 MHz
-     - south centre
+     - south centre, M7
      - must run whenever rst_core_n is asserted and whenever it is selected
    * - clk_b
      - 983.04 MHz
-     - south centre
-     - must run whenever it is selected. May stop otherwise
+     - south centre, M7
+     - must run while it is selected, and may stop once a switch away from it has completed
    * - clk_fe
      - 245.76 MHz
-     - west edge, with the ingress pins
-     - asynchronous to the core. Must run for the ingress port to move
+     - south edge, 60 um west of the centre, M5
+     - asynchronous to the core, must run for the ingress port to move
    * - clk_dm
      - 737.28 MHz
-     - east edge, with the replay pins
-     - asynchronous to the core. Must run for the replay port to move
+     - south edge, 60 um east of the centre, M5
+     - asynchronous to the core, must run for the replay port to move
    * - clk_scan
      - 100 MHz
-     - south edge
-     - tester clock. Stopped (low) in func_a and func_b
+     - south centre, M5
+     - tester clock, held low in func_a and func_b
 
-Jitter and duty-cycle error of every clock must fit in its setup uncertainty, 3% of the period
-(27.13 ps at clk_a, 30.52 ps at clk_b, 122.08 ps at clk_fe, 40.70 ps at clk_dm), with hold at 8 ps.
-clk_a and clk_b enter on matched M7 trunks, so their pins should be driven with matched insertion on
-the chip side. Insertion from the clk_a and clk_b pins to every core flop is at most 590 ps in both
-functional modes.
+clk_a and clk_b enter at the south centre and run up the spine centre on M7 to the nine muxes.
+clk_fe and clk_dm have trees of their own, with a test mux to clk_scan at their root. The setup
+uncertainty of every clock is 3% of its period and the hold uncertainty 8 ps (the specification,
+Clocks and modes), and the chip's jitter and duty-cycle error must fit in them. The switching
+simulation drove clocks with an exact 50% duty cycle. A clk_a or clk_b high phase shorter than
+half the clk_a period (452.112 ps) at the pin reaches the mux output as it is.
+
+Insertion delay and skew are measured on the flat design, the top with its eight lanes linked in,
+by the own checks of make_signoff_04 (``make own-checks-routed``, method in *Hearthstone-BSD own
+timing and Vt checks*, section Insertion delay and skew). In both modes the latest sink is the
+replica SRAM u_rep1.u_sram.u_macro. The checks measure the core clocks only, so shift has no
+figures here.
+
+.. list-table:: Clock targets, own checks of make_signoff_04
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - func_a (clk_a)
+     - func_b (clk_b)
+     - scan_shift
+     - limit
+   * - insertion, clock pin through the mux to the latest sink, SS late
+     - 534.0 ps
+     - 534.8 ps
+     - not measured
+     - 590 ps
+   * - the lane alone, from its clock pin
+     - 231.1 ps
+     - 231.5 ps
+     - not measured
+     - 296 ps
+   * - skew within a lane, SS and FF
+     - 8.4 ps
+     - 8.4 ps
+     - not measured
+     - 80 ps
+   * - skew on lane-to-top paths, over 2,168 lane pins
+     - 26.2 ps
+     - 27.0 ps
+     - not measured
+     - 100 ps
+   * - hold on lane-to-top paths, FF
+     - 62.0 ps
+     - 57.1 ps
+     - not measured
+     - at least 0 ps
+
+The port budgets count from the mean clock arrival at the top's own registers. The top's sign-off
+in make_signoff_04 measured that mean for each clock, and how far the farthest port register lies
+from it. A chip register at the far end of a stream should be clocked when the clock has reached
+the macro's pin and this mean has passed.
+
+.. list-table:: Mean clock arrival, top sign-off of make_signoff_04
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - clock (mode)
+     - mean arrival, SS / TT / FF
+     - farthest port register from the mean, SS
+   * - clk_a (func_a)
+     - 472.7 / 361.1 / 297.4 ps
+     - no port on clk_a
+   * - clk_b (func_b)
+     - 474.0 / 362.3 / 298.6 ps
+     - no port on clk_b
+   * - clk_fe (func_a, func_b)
+     - 318.3 / 232.5 / 184.1 ps
+     - 3.8 ps over 2,109 registers
+   * - clk_dm (func_a, func_b)
+     - 227.8 / 168.5 / 135.2 ps
+     - 6.8 ps over 321 registers
+   * - clk_scan (scan_shift)
+     - 437.4 / 334.8 / 277.1 ps
+     - 44.8 ps over 9,569 registers
+
+Modes and static pins
+---------------------
+
+The three modes func_a, func_b and scan_shift run on one layout. The chip holds the static pins as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - pin
+     - func_a
+     - func_b
+     - scan_shift
+   * - test_mode
+     - 0
+     - 0
+     - 1
+   * - clk_sel[1:0]
+     - 0
+     - 1
+     - 2
+   * - scan_en
+     - 0
+     - 0
+     - timed on clk_scan, 4 ns input delay
+   * - clk_scan
+     - low
+     - low
+     - 100 MHz
+   * - scan_in[7:0]
+     - static
+     - static
+     - timed on clk_scan, 4 ns input delay
+   * - scan_out[7:0]
+     - 0
+     - 0
+     - timed on clk_scan, 4 ns output delay
+   * - in_*, rp_*
+     - timed on clk_fe and clk_dm
+     - timed on clk_fe and clk_dm
+     - clocked by clk_scan, held quiet by the chip
+   * - rst_core_n, rst_fe_n, rst_dm_n
+     - asynchronous
+     - asynchronous
+     - asynchronous
+
+- test_mode, scan_en and clk_scan are set by case analysis in the constraints of each mode.
+  clk_sel is not. The constraints hold every mux on the mode's clock by case analysis on the inputs
+  of its OR gate and on the lanes' idle clock pins, so the chip must drive clk_sel to the mode's
+  value and keep it there.
+- clk_sel 3 keeps the current clock, and clk_sel 2 counts as clk_a while test_mode is 0.
+- The three resets and clk_sel in every mode, and scan_in outside scan_shift, are bounded like
+  asynchronous inputs (800 ps of maximum delay, no hold check). scan_out is gated by test_mode, so
+  it is 0 outside test.
+- In scan_shift the ingress and replay registers run on clk_scan and keep their functional
+  budgets. No capture mode is constrained.
+
+Clock switching
+---------------
+
+The modem picks clk_a or clk_b per RF channel and moves the core with clk_sel. The clock
+controller synchronizes clk_sel, waits until no correlator pass runs, stops the ingress pops and
+live reads, drives the new select to the nine muxes at once and releases hold when all nine
+acknowledge it (the specification, Switch sequence). The block has no status output for the
+switch, so the modem keeps to fixed times:
+
+#. Make sure the target clock runs.
+#. Set clk_sel (0 clk_a, 1 clk_b).
+#. Keep clk_sel stable and both clocks running for at least 3 us.
+#. The clock that was left may then stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - part of a switch
+     - time
+     - source
+   * - wait until no pass runs
+     - at most one hypothesis, 2.34 us at clk_b
+     - specification, Switch sequence
+   * - hold between clk_a and clk_b
+     - about 40 core cycles (36 ns)
+     - specification, Switch sequence
+   * - hold into or out of clk_scan
+     - about 100 ns
+     - specification, Switch sequence
+   * - whole switch after a clk_sel change
+     - within 3 us
+     - specification, Switch sequence
+   * - switch through a core reset, to the eighth whole pulse of the new clock
+     - 94.8 to 99.9 ns
+     - *Clock switch netlist simulation*, Results (synthesized netlists)
+
+The ingress FIFO absorbs the stream while the pops stop. It holds 17 beats, 138 ns of stream. If
+the target clock does not run, the core has no clock, the FIFO fills and in_ready falls until the
+clock starts. The ingress and replay ports keep running through a switch, and a hypothesis is
+delayed by the hold at most.
+
+The switching results are given in *Clock switch netlist simulation* (sections Sequence and
+Results). On the routed netlists of make_signoff_04 (its clock-switch-routed step) no mux output
+pulse was shorter than 452.112 ps at any of the nine muxes, core resets included, and none of
+11,518 replayed samples was lost or duplicated across the functional switches. A change of clk_sel
+during a switch, and a switch straight between clk_scan and the other functional clock, were not
+simulated.
+
+Entering and leaving test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Stop the stream traffic and assert rst_fe_n and rst_dm_n, because test_mode hands the clk_fe
+   and clk_dm domains to clk_scan through plain test muxes.
+#. Set test_mode to 1, start clk_scan, then set clk_sel to 2 and wait 3 us.
+#. Shift with scan_en, scan_in[7:0] and scan_out[7:0] on clk_scan.
+#. To leave, set clk_sel to 0 or 1 while test_mode is still 1 and wait 3 us. Then set test_mode
+   to 0, release rst_fe_n and rst_dm_n, and assert rst_core_n to clear the core.
+
+test_mode may change only while clk_sel does not name clk_scan. Lowering test_mode while clk_sel is
+still 2 moves every mux to clk_a without the controller's hold and can enable two inputs of a mux
+at once. rst_core_n must not fall while clk_scan is high, because a 5 ns clk_scan phase can outlast
+a short reset. That case was not simulated.
+
+The scan shift simulation on the routed netlists of make_signoff_04 (its scan-shift-routed step)
+found all nine muxes on clk_scan 41 clk_a cycles after the change of clk_sel. It shifted eight
+chains of 4,989 to 4,992 flops, and chains 1, 2, 6 and 7 invert (method in *Hearthstone-BSD own
+checks*, section Scan shift simulation). A full load takes about 50 us at 100 MHz.
 
 Resets
 ------
 
 rst_core_n, rst_fe_n and rst_dm_n are asynchronous and active low. The block synchronizes each of
-them into every domain it affects, so the chip needs no reset sequencing beyond these rules:
+them into every domain that it affects, so the chip needs no sequencing beyond these rules:
 
-- Every reset pulse must be at least 3 ns long.
-- At power-up, hold rst_core_n asserted with clk_a running. clk_sel may have any value, and clk_b and
-  clk_scan may be stopped.
+- Every reset pulse is at least 3 ns long.
+- At power-up, hold rst_core_n asserted with clk_a running. clk_sel may have any value, and clk_b
+  and clk_scan may be stopped.
 - The three resets may be released in any order, and each may be asserted alone at any time.
-- After rst_core_n, the modem must send for each subband a TIMING packet, the ALLOWED mask,
-  THRESHOLD if the defaults (T = 2.0, R = 4.0) do not suit, and a replica page for each allowed start
-  symbol. Nothing arms before that. A page written without valid slot timing is mapped whatever its
-  parity and then serves only slots of that parity, so pages written before TIMING must carry the
-  parity of the slot in which their symbol will be used.
-- After rst_fe_n alone, each subband needs a TIMING packet again. Configuration is kept. An open
-  replay ends with an abort end beat.
-- After rst_dm_n alone, nothing needs to be sent. An open replay ends without an end beat, and the
-  next replay starts with a first beat.
+- After rst_core_n the modem sends, for each subband, a TIMING packet, the ALLOWED mask, THRESHOLD
+  if the defaults (T = 2.0, R = 4.0) do not suit, and a replica page for each allowed start
+  symbol. Nothing arms before that. A page written before TIMING is taken with any parity and then
+  serves only slots of that parity.
 
-Clock switching
----------------
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-The modem picks clk_a or clk_b per RF channel. The block has no status output for the switch, so the
-modem keeps to fixed times. The controller waits for a moment when no pass runs, at most one
-hypothesis (2.34 us at clk_b), and then needs about 40 core cycles for the mux handshakes.
+   * - reset
+     - ports
+     - inside
+     - the modem then
+   * - rst_core_n
+     - in_ready falls and both FIFOs are flushed. A beat waiting on the replay port stays until it
+       is taken, and an open replay ends with an abort end beat
+     - configuration and detection cleared, every mux back to clk_a, lanes held in reset until the
+       nine muxes agree
+     - sends the whole configuration again
+   * - rst_fe_n
+     - in_ready falls and the ingress FIFO is flushed. Beats in the replay FIFO leave, then an open
+       replay ends with an abort end beat
+     - hypotheses cancelled, an open round closed, word assembly cleared, slot timing invalid, a
+       filling replica page freed, the rest of the configuration kept
+     - sends a TIMING packet for each subband
+   * - rst_dm_n
+     - rp_tvalid falls at once, and an open replay ends without an end beat
+     - the replay FIFO is cleared, arming resumes
+     - sends nothing. The next replay starts with a first beat
 
-#. Make sure the target clock is running.
-#. Change clk_sel (0 clk_a, 1 clk_b).
-#. Keep clk_sel stable and both clocks running for at least 3 us.
-#. The clock that was left may then stop. clk_b and clk_scan must not stop before the switch away
-   from them has completed.
-
-While the core clock stops the ingress FIFO absorbs the stream (17 beats). A target clock that does
-not run leaves the core without a clock, the FIFO fills and in_ready falls until the clock starts.
-
-The ingress and replay ports keep running through a switch, and no sample is lost or duplicated. A
-hypothesis is delayed by about 40 core cycles at most.
-
-Scan
-~~~~
-
-#. Stop the stream traffic and assert rst_fe_n and rst_dm_n, because test_mode switches the clk_fe
-   and clk_dm domains to clk_scan through plain test muxes.
-#. Set test_mode to 1, start clk_scan, then set clk_sel to 2 and wait 3 us.
-#. Shift with scan_en, scan_in[7:0] and scan_out[7:0] on clk_scan (4 ns of input and output delay).
-   The eight chains are about 4,000 flops each, and they invert.
-#. To leave, set clk_sel to 0 or 1 while test_mode is still 1, wait 3 us, then set test_mode to 0,
-   release rst_fe_n and rst_dm_n, and assert rst_core_n to clear the core.
-
-test_mode may change only while clk_sel does not name clk_scan. Lowering test_mode while clk_sel is
-still 2 moves every mux to clk_a without the controller's hold and can enable two inputs of a mux at
-once, so that order must be kept.
+The exact cycles at the ports are given in the interface specification (section Resets). Every
+reset alone in mid-traffic with a 3 ns pulse, followed by a transfer in the first cycle that
+allows one, is covered by the bench runs reset_core, reset_fe and reset_dm. They pass on the RTL
+and on the final netlists in make_signoff_04's sign-off of both levels.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's port registers. An input delay is the
-time the chip may take outside the block up to the input pin, and an output delay the time it needs
-after the output pin. Every input is characterized with a BUFx2_ASAP7_75t_R
-driver and every output with a 4 fF load.
+Budgets count from the mean clock arrival at the block's port registers (see Clocks). An input
+delay is the time the chip may take outside the block up to the input pin, and an output delay the
+time it needs after the output pin. Every input is characterized with a BUFx2_ASAP7_75t_R driver
+and every output with a 4 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -144,90 +455,418 @@ driver and every output with a 4 fF load.
      - asynchronous, synchronized inside
      - all
 
-The demodulator must accept the replay as the interface specification states. rp_tready may be held
-low for 12 us from the first beat of a replay without an overrun, and on average the demodulator must
-take 30.72 M beats/s for each subband in use.
+The demodulator must accept the replay as the interface specification states (section
+Demodulator acceptance). rp_tready may be held low for 12 us from the first beat of a replay
+without an overrun, and on average the demodulator must take 30.72 M beats/s for each subband in
+use.
 
-Hand-off views
---------------
+Power grid
+----------
 
-``make views`` builds every view of both levels from a clean checkout into build/views/, after the
-flow has reached a routed and signed-off database. ``make signoff`` runs the whole flow and sign-off
-first.
+The top's grid is built for a supply taken from bumps on M9. Its straps are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 14 18 18 50
 
-   * - view
-     - levels
-     - content
-   * - GDS
-     - lane, top
-     - top GDS with the lane and the kit's cells and macros merged
-   * - LEF
-     - lane, top
-     - abstracts with pins and obstructions. The top's supply pins are on M9
-   * - Liberty
-     - lane, top
-     - timing models at SS and FF for func_a, func_b and scan_shift
-   * - netlist
-     - lane, top
-     - routed Verilog netlists, scan stitched
-   * - SPEF
-     - lane, top
-     - parasitics extracted from the routed layouts
-   * - SDC
-     - lane, top
-     - one file per mode (func_a, func_b, scan_shift) from constraints/
+   * - layer
+     - width (um)
+     - pitch of a net (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows of the top's cells
+   * - M5
+     - 0.120
+     - 5.4
+     - core straps. Over each replay register file 1.08 um, and inside a lane the lane's own
+       straps every 2.592 um
+   * - M6
+     - 0.288
+     - 5.4
+     - core straps, joining the lanes' M5 straps. Over each replay register file 1.08 um
+   * - M7
+     - 0.544
+     - 10.8
+     - core straps
+   * - M8
+     - 1.4
+     - 5
+     - horizontal, VDD and VSS alternating every 2.5 um
+   * - M9
+     - 1.4
+     - 5
+     - vertical, VDD and VSS alternating every 2.5 um, the full height of the macro
 
-SRAM timing in every view rests on the kit's typical-only macro models, so it is an estimate.
+The supply pins are the 45 VDD and 46 VSS straps on M9. VDD straps are centred at x = 5 + 5k um
+and VSS straps at x = 2.5 + 5k um. The SRAM macros take their supply from M4 bars under the M5
+straps.
 
-Power
------
+The limit is 2.5% per rail, split by the specification as 0.7% in a lane and 1.8% in the top.
+The top's sign-off feeds the grid at bump points, not along the whole strap. Each rail has its
+bumps on a 50 um grid, in rows at y = 25 + 50k um that both rails share, with VDD bumps at
+x = 25 + 50k um and VSS bumps at x = 50k um. Each bump is taken as a 16 um pad that feeds the M9
+straps of its rail passing under it, at three points 7 um apart (scripts/bump_sources.py writes
+them into the sign-off configuration). In make_signoff_04 that gave 462 feed points on VDD and
+594 on VSS. The chip's bumps must be at least this dense over the macro. The worst points lie in
+the south-east corner, at the replay register files, about 21 um (VDD) and 25 um (VSS) from the
+nearest bump of their rail, and the chip's bumps must be no farther from them. A sparser bump
+map needs a new drop analysis.
 
-The top takes its supply from bumps on M8 and M9 at about 50 um pitch. The core supply is 0.63 V at
-the slow corner. Static IR drop is limited to 2.5% per rail, shared as 0.7% in a lane and 1.8% in the
-top.
+The analyses ran at 0.7 V with the power of the workload at the typical corner, 191.36 mW for the
+whole macro with each lane at 7.42 mW (make_signoff_04). The SRAM share of that power is an
+estimate (see SRAM views).
 
-.. list-table:: SRAM power used for IR drop
+.. list-table::
    :header-rows: 1
-   :widths: 34 12 18 18
+   :widths: 30 14 18 18 20
 
-   * - macro
-     - count
-     - mW each
-     - mW
-   * - fakeram7_256x256
-     - 12
-     - 4.0
-     - 48.0
-   * - fakeram_256x64
-     - 4
-     - 1.2
-     - 4.8
-   * - fakeregfile_64x64
-     - 2
-     - 0.8
-     - 1.6
-   * - total
-     - 18
-     -
-     - 54.4
+   * - level
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - lane, fed along its M5 straps
+     - 0.7%
+     - 0.169% (1.18 mV)
+     - 0.151% (1.06 mV)
+     - make_signoff_04
+   * - top, fed at the bumps, with its lanes and macros as loads
+     - 1.8%
+     - 0.951% (6.66 mV)
+     - 1.236% (8.65 mV)
+     - make_signoff_04
+   * - worst of both added
+     - 2.5%
+     - 1.120% (7.84 mV)
+     - 1.388% (9.71 mV)
+     - make_signoff_04
 
-Cell power is not yet known. It will come from the workload run's activity on the routed netlists.
+The specification's split hands the whole 2.5% to the two levels, so it leaves no drop for the
+chip between its bumps and the macro's M9 straps. The sum of the two worst drops overstates the
+total, because the worst points of the two levels are not on one path. The chip may use the
+margin left on the measured figures only if the split is changed. No analysis ran at the slow
+corner's 0.63 V.
 
-What is open
-------------
+Keep-outs and routing
+---------------------
 
-- The lane is routed and has passed sign-off's timing and layout checks. The top is placed and has
-  no clock tree in its recorded runs, so every top and flat timing figure is an estimate, and flat
-  timing fails on it today. The design is not signed off.
-- The top is 2.5 times its planned size and above the cells figure of its limits, though within the
-  sign-off size check. The specification gives the figures.
-- NUM_OFFSETS stays at 16. The lane outline (49 x 122.04 um) follows the synthesized area.
-- SRAM timing rests on typical-only models, budgeted at 1.4 times typical.
-- The configuration-error flag is cleared only by rst_core_n. There is no packet to clear it.
-- An incomplete replica page blocks the subband's page writes until a fe or core reset.
-- There is no status output for a clock switch, so the modem waits the fixed 3 us.
-- Only scan shift is constrained. The synchronizer and clock-mux flops are not on the chains.
+The macro uses every metal layer of the kit. Its signals route on M2 to M7, and over the lanes on
+M6 and M7 only. Its grid covers M1, M2 and M5 to M9, and it carries no signal on M8 or M9. The
+top's sign-off in make_signoff_04 found no signal net above M7 (routing), and we read the layers
+over the lanes from the final DEF of the same run. Its own cells, taps and rails reach the outline
+on every side. We therefore ask the following of the chip.
+
+- The chip routes no signal over the macro on any layer. It reaches the macro only at the edge
+  pins and joins its supply to the M9 straps. The macro has no feedthroughs.
+- The abstract blocks every layer that the macro uses, M1 to M9, over the whole outline, so the
+  chip's router finds no gap between the macro's own shapes. Our top once routed through such gaps
+  in a lane abstract and shorted to the lane's wiring (*First route of the top*, section Fourth
+  route (route_04) and the ECO stage). A chip that builds its own abstract from the GDS must block
+  the layers in the same way.
+- The chip must keep its cells off the outline. Inside the top we keep 1 um between the top's
+  cells and every macro and lane. No chip-level halo has been checked.
+
+SRAM views
+----------
+
+The kit gives the three SRAM macros a typical Liberty view only (218 ps clock to output for the
+256x256 banks) and no layout.
+
+- Sign-off and our constraints derate the macros by 1.1 late and 0.9 early, where the cells take
+  1.05 and 0.95, because the views are typical only. The specification budgets the slow corner at
+  1.4 times typical (305 ps), the kit's cell ratio from TT to SS. Every timing figure through an
+  SRAM, in sign-off, the own checks and the timing views, is therefore an estimate.
+- The SRAM power in the IR analysis is each macro's Liberty power plus the specification's figure
+  (4.0, 1.2 and 0.8 mW for a 256x256, 256x64 and 64x64 macro), also an estimate.
+- The GDS holds empty cells for the macros, so DRC and LVS did not see inside the memories, and
+  a layout of them must be merged into the GDS before manufacture.
+- Simulation of the netlists uses our own behavioural models of the macros.
+
+SRAM read path at 1.4 times typical
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification budgets the macros' access at SS as 1.4 times typical. Run sram_derate_02
+timed the layout of 5e0f2bd flat at SS with the macros' late delay at 1.1, as sign-off does, and
+at 1.4 (``make sram-derate``, record *SRAM read path under a 1.4 macro derate*). No layout script
+changed between 5e0f2bd and cff88ee, so this is the layout of release 1.0. No macro path is
+negative at 1.4, and the worst keeps 25.4 ps. These are estimates on the typical-only views.
+
+.. list-table:: Worst setup slack at SS, sram_derate_02 (ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - group
+     - func_a at 1.1
+     - func_a at 1.4
+     - func_b at 1.4
+   * - bank reads into the lanes
+     - 90.8
+     - 25.4
+     - 136.1
+   * - bank reads into the top
+     - 201.0
+     - 135.6
+     - 245.2
+   * - replica reads into the lanes
+     - 115.1
+     - 49.7
+     - 160.4
+   * - replay reads (clk_dm)
+     - 699.2
+     - 633.8
+     - 633.8
+   * - addresses, enables and write data into every macro
+     - 140.9
+     - 140.9
+     - 171.2
+
+Hand-off package
+----------------
+
+``make handoff`` writes the package into build/handoff/lane/ and build/handoff/top/ from the
+routed databases of the lane (its routing stage) and the top (its ECO stage), and builds them
+first when they are out of date. The package is not committed. In the file names below LEVEL is
+lane or top and DESIGN is ``bsd_lane`` or ``bsd_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - file
+     - what it is for
+     - how it is made
+   * - DESIGN.gds
+     - routed layout. The top's has the lane's GDS merged in, and its SRAM cells are empty
+     - the flow's final GDS, streamed from the final DEF with the kit's cells. The top's is then
+       merged with the lane's
+   * - DESIGN.lef
+     - abstract with the pins, and every layer that the level uses blocked over its outline, for
+       the chip's floorplan and routing
+     - written from the routed database
+   * - DESIGN.v
+     - routed netlist without physical cells (no fill, tap or decap), for simulation,
+       equivalence and timing. The top's netlist holds the lanes as ``bsd_lane`` instances
+     - written from the routed database
+   * - DESIGN_physical.v
+     - routed netlist with the physical cells, for LVS and physical checks
+     - the flow's final netlist
+   * - DESIGN_SS.spef, DESIGN_TT.spef, DESIGN_FF.spef
+     - parasitics of the level's own wires. For flat timing the lane's file is read once for each
+       u_lane instance. The kit's extraction rules hold a single process corner, so the three
+       files are one extraction under the names that sign-off reads
+     - extracted from the final DEF with the extraction that sign-off uses, then copied under the
+       TT and FF names
+   * - DESIGN_func_a.sdc, DESIGN_func_b.sdc, DESIGN_scan_shift.sdc
+     - constraints of each mode as read on the layout, with the port delays counted from the
+       registers nearest the mean clock arrival
+     - the project's constraints, read on the routed database with its final extraction and
+       written out
+   * - bsd_lane_SS.lib, bsd_lane_TT.lib, bsd_lane_FF.lib
+     - timing view of the lane at each corner. One view serves every mode of the top (the three
+       mux inputs open, scan_en free)
+     - the views of the routed lane with which the top was closed and signed off, written one
+       corner per session without port drivers or derates
+   * - bsd_top_func_a_SS.lib, bsd_top_func_a_TT.lib, bsd_top_func_a_FF.lib
+     - timing view of the top in func_a at each corner, for the chip's timing
+     - written from the top's routed database, its extraction and the lane views, one corner per
+       session, without port drivers or derates, which the chip applies itself
+   * - bsd_top_func_b_SS.lib, bsd_top_func_b_TT.lib, bsd_top_func_b_FF.lib
+     - timing view of the top in func_b at each corner
+     - as for func_a
+   * - bsd_top_scan_shift_SS.lib, bsd_top_scan_shift_TT.lib, bsd_top_scan_shift_FF.lib
+     - timing view of the top in scan_shift at each corner, which times the tester's ports
+     - as for func_a
+
+The sizes below are those of the package that make_signoff_04's hand-off step wrote, without its
+logs. The three SPEF files of a level are the same extraction, and they are equal byte for byte.
+
+.. list-table:: File sizes in bytes, hand-off step of make_signoff_04
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - file
+     - lane
+     - top
+   * - DESIGN.gds
+     - 37,145,424
+     - 190,350,582
+   * - DESIGN.lef
+     - 128,250
+     - 105,694
+   * - DESIGN.v
+     - 3,210,084
+     - 7,875,054
+   * - DESIGN_physical.v
+     - 6,882,807
+     - 42,840,397
+   * - DESIGN_SS.spef, DESIGN_TT.spef, DESIGN_FF.spef, each
+     - 41,097,826
+     - 137,210,135
+   * - DESIGN_func_a.sdc
+     - 142,374
+     - 564,940
+   * - DESIGN_func_b.sdc
+     - 142,374
+     - 564,940
+   * - DESIGN_scan_shift.sdc
+     - 145,621
+     - 142,214
+   * - bsd_lane_SS.lib, bsd_lane_TT.lib, bsd_lane_FF.lib
+     - 1,972,090, 1,974,253, 1,945,937
+     - none
+   * - bsd_top_func_a_SS.lib, bsd_top_func_a_TT.lib, bsd_top_func_a_FF.lib
+     - none
+     - 759,138, 761,813, 752,884
+   * - bsd_top_func_b_SS.lib, bsd_top_func_b_TT.lib, bsd_top_func_b_FF.lib
+     - none
+     - 759,139, 761,777, 752,902
+   * - bsd_top_scan_shift_SS.lib, bsd_top_scan_shift_TT.lib, bsd_top_scan_shift_FF.lib
+     - none
+     - 762,039, 764,137, 750,575
+
+The top has a shift view, because the functional views have no arcs for clk_scan, scan_en and
+scan_out, so a chip timing shift with them would leave the tester's ports untimed. The shift view
+has one known error. The lane views carry clk_scan ideal inside the lane, so the shift view gives
+the paths that end or start in a lane without the lane's clock tree. Against flat timing of the
+layouts of release 1.0 (run views_02) it gives scan_out 173.5 ps early at SS and 105.3 ps at FF,
+which is optimistic for the tester's setup, and scan_en's setup 215.4 ps and 125.3 ps too large,
+which is pessimistic. In flat timing scan_out still keeps more than 4 ns of slack, so shift is not
+at risk. The lane views are those with which the top was signed off, and the release keeps them.
+
+Timing view against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the SS and FF views of every mode in the package against flat timing of the layouts of
+release 1.0, the top's netlist with its eight routed lanes, both with the package's extraction of
+the top (run views_02, *Timing views against flat timing*). The table gives the largest
+difference of each port group, the view's figure less the flat one. This is the error that the
+chip's timing carries when it reads the views. Inputs agree within 1 ps. Outputs read up to
+14.7 ps late, partly because a chip's timer counts the output pin's own capacitance twice. The
+earliest figure therefore hides up to 12.0 ps of hold at the chip's receiving register. At SS the
+core clock's minimum period misses the lanes' own paths by 5.0 ps. scan_out and scan_en carry the
+error of the lane views (see Hand-off package). TT and derated timing were not compared.
+
+.. list-table:: Largest difference, view less flat, views_02 (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - port group and figure
+     - func_a, func_b at SS
+     - func_a, func_b at FF
+     - scan_shift at SS
+     - scan_shift at FF
+     - the view is
+   * - stream inputs, setup and hold
+     - -0.2 to +0.6
+     - -0.2 to +0.3
+     - -0.1 to +0.8
+     - -0.2 to +0.3
+     - within 1 ps either way
+   * - stream outputs, latest
+     - +14.4
+     - +6.2
+     - +14.7
+     - +6.5
+     - pessimistic
+   * - stream outputs, earliest
+     - +12.0
+     - +6.5
+     - +12.0
+     - +6.1
+     - optimistic for hold at the chip
+   * - minimum period of the mode's core clock
+     - -5.0
+     - +0.4 to +5.3
+     - no core clock
+     - no core clock
+     - optimistic at SS, pessimistic at FF
+   * - minimum period of the idle core clock
+     - +5.8
+     - +2.7
+     - +5.8
+     - +2.7
+     - pessimistic
+   * - latest insertion of the mode's core clock
+     - -0.2 to +0.2
+     - +9.1 to +9.6
+     - no core clock
+     - no core clock
+     - read by no check
+   * - latest insertion of the idle core clock
+     - +281.3
+     - +189.1
+     - +281.3
+     - +189.1
+     - read by no check
+   * - clk_fe and clk_dm, insertion and minimum period
+     - -0.1 to +0.3
+     - 0.0 to +0.1
+     - not in shift
+     - not in shift
+     - within 0.3 ps
+   * - scan_in setup and hold, scan_en hold
+     - static
+     - static
+     - -0.1 to +0.2
+     - 0.0 to +0.1
+     - within 0.2 ps
+   * - scan_en setup
+     - static
+     - static
+     - +215.4
+     - +125.3
+     - pessimistic
+   * - scan_out, latest
+     - static
+     - static
+     - -173.5
+     - -105.3
+     - optimistic for setup at the tester
+   * - scan_out, earliest
+     - static
+     - static
+     - -166.5
+     - -103.7
+     - pessimistic
+   * - clk_scan insertion
+     - static
+     - static
+     - 0.0
+     - 0.0
+     - the same
+   * - clk_scan minimum period
+     - static
+     - static
+     - +120.5
+     - +286.4
+     - pessimistic
+
+Open points
+-----------
+
+- Sign-off runs the DRC deck on a draw of windows. All 78 of the lane's windows have been checked,
+  in 16 runs of the check that held 14 different draws. In the top, 573 of the 1,334 windows have been
+  checked in five draws, which the record *DRC window draws* lists.
+  Markers in rules that stock blocks break too were not judged (18,181 in 12 rules in the lane and
+  268,007 in 17 rules in the top, make_signoff_04).
+- The SRAM views are typical only, so every figure through an SRAM is an estimate. The read path
+  passes at 1.4 times typical, and its worst path keeps 25.4 ps (sram_derate_02).
+- The lane views carry clk_scan ideal inside the lane. The shift view therefore gives scan_out
+  173.5 ps early at SS (views_02). Flat timing still leaves scan_out more than 4 ns of slack.
+- The flat link leaves out the top's wire on nets that enter a lane. On the previous layout its
+  parasitic annotation listed 1,687 drivers without parasitics (clock_trunks_01). No change since
+  addresses this, and it was not counted again on the layout of release 1.0. Flat figures across
+  the lane pins, such as the lane-to-top skew and hold in Clocks, lack that wire.
+- The timing views give the stream outputs up to 14.7 ps late at SS and 6.5 ps at FF (views_02).
+  Their earliest figure is therefore optimistic for hold at the chip's receiving register, by up
+  to 12.0 ps.
+- Flat timing gives 15.2 ps of setup at SS in func_a, 6.0 ps under the top's sign-off with the
+  lane views (21.2 ps). Flat hold at FF is 11.0 ps in every mode, against 9.4 ps in the top's
+  sign-off (own checks and sign-off of make_signoff_04).
+- in_data[113] to in_data[127] and rp_tdata[99] to rp_tdata[127] are out of bit order and one M4
+  track (0.048 um) from their neighbours (see Pins).
+- The configuration-error flag is cleared only by rst_core_n, since no packet clears it.
+- No drop analysis ran at the slow corner's 0.63 V.
+- No chip-level halo has been checked.

@@ -174,8 +174,8 @@ QN output, so every flop inverts, and the inverters on the chain links count as 
      - 514
      - pass
 
-The table gives the run on the routed lane and the ECO database of the top, from the layouts of a
-clean checkout of bd6ef57 (``make scan-shift-routed``). CI runs the same check on the placed
+The table gives the run on the routed lane and the ECO database of the top, from the layouts of release
+1.0 (``make scan-shift-routed`` in make_signoff_04). CI runs the same check on the placed
 databases. Each lane holds 3,795 scan flops, 1,897 on its chain 0 and 1,898 on its chain 1. The
 top holds 9,566. All 39,926 scan flops are on the chains. A full load takes about 50 us at
 100 MHz. The run takes about 20 seconds.

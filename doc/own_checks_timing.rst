@@ -149,8 +149,9 @@ today, so for it the damage is shown by the figure it moves.
 Figures
 -------
 
-The figures come from the routed lane and the top's ECO database, rebuilt from a clean checkout of
-bd6ef57 (``make own-checks-routed``). The lane is timed from its routed netlist and extraction,
+The figures come from the routed lane and the top's ECO database of release 1.0, in the own-checks
+step of make_signoff_04 (``make own-checks-routed`` within ``make signoff`` on a clean checkout of
+cff88ee). Each scene reads its own parasitics. The lane is timed from its routed netlist and extraction,
 the top from its final netlist and extraction with its clock tree, and the flat figures from both
 linked together, each lane with its own copy of the lane's parasitics.
 
@@ -167,37 +168,37 @@ linked together, each lane with its own copy of the lane's parasitics.
      - 231.5 ps
      - lane routed netlist, extracted. Limit 296 ps
    * - flat insertion delay, SS late, port to flop through the mux
-     - 521.6 ps
-     - 525.1 ps
+     - 534.0 ps
+     - 534.8 ps
      - flat, extracted. Limit 590 ps
    * - skew within a lane (SS, FF)
      - 8.4 ps
      - 8.4 ps
      - flat. Limit 80 ps
    * - skew on lane-to-top paths, over 2,168 lane pins
-     - 49.1 ps
-     - 57.3 ps
+     - 26.2 ps
+     - 27.0 ps
      - flat. Limit 100 ps
    * - hold on lane-to-top paths, FF
-     - 43.8 ps
-     - 34.5 ps
+     - 62.0 ps
+     - 57.1 ps
      - flat
    * - Gray bus delay, worst bit (ingress write pointer, SS)
-     - 301.3 ps
-     - 301.3 ps
+     - 343.3 ps
+     - 343.3 ps
      - top final netlist, extracted. Limit 800 ps
    * - Gray bus skew, worst bus (ingress read pointer, SS)
-     - 43.3 ps
-     - 43.3 ps
+     - 44.6 ps
+     - 44.6 ps
      - the same. Limit 120 ps
    * - flat setup, SS
      - 15.2 ps
-     - 68.6 ps
-     - flat, extracted. scan_shift 109.9 ps
+     - 102.8 ps
+     - flat, extracted. scan_shift 127.6 ps
    * - flat hold, FF
-     - 9.7 ps
-     - 9.7 ps
-     - the same in every mode. Hold at SS 27.1 ps, setup at FF at least 307.9 ps
+     - 11.0 ps
+     - 11.0 ps
+     - the same in every mode. Hold at SS 31.2 ps, setup at FF at least 283.8 ps
 
 The Vt mix is 711 SLVT cells of 26,272 in the lane (2.71%, routed DEF, 94,176 taps and fill not
 counted) and 65 of 70,443 in the top (0.09%, final DEF, 861,271 taps and fill and 26 macros not

@@ -500,7 +500,8 @@ failing test. The outlines at freeze, which join the locked limits, are:
      - 228.528 x 570.24 um
      - four rows of two lanes around the SRAM spine, replay register files in the south band
 
-Both levels reached SIGNOFF PASS on these outlines (layouts of bd6ef57).
+Both levels reached SIGNOFF PASS on these outlines, on the layouts of bd6ef57 and again on those
+of release 1.0 (make_signoff_04).
 
 Floorplan
 ---------
@@ -589,17 +590,27 @@ rows of 130 um above a south band.
 - The south band holds the ingress FIFO and the configuration decoder at the west edge, the clock
   ports and the clock controller at the centre, and the replay FIFO (two regfiles, 28 um high) and
   port at the east edge.
-- Ingress pins (133 and clk_fe) are on the west edge of the south band at 0.288 um, 38.6 um of edge.
-  Replay pins (147 and clk_dm) are on its east edge at 0.24 um, 35.5 um. clk_a and clk_b enter at
-  the south centre, with the static, reset and scan pins beside them.
+- Ingress pins (133) are on the west edge of the south band and replay pins (147) on its east
+  edge, both on M4 at 0.24 um from y = 2 um. clk_a and clk_b enter at the south centre on M7, and
+  clk_fe, clk_dm, clk_scan, the resets, clk_sel, the static and the scan pins on the south edge on
+  M5. clk_fe and rst_fe_n sit 60 um west of the centre and clk_dm and rst_dm_n 60 um east of it.
+- As built, each stream column runs into the lowest lanes, which start at y = 30.24 um. The pin
+  placer moved the last pins (in_data[113:127], rp_tdata[99:127]) off the lanes onto the free M4
+  tracks below, 0.048 um apart and out of bit order. The floorplan script's own bound is the
+  south band's top, not the lanes' edge, so it did not stop this. The layout is kept as it is,
+  and the integration notes give the pin positions.
 - The top routes signals on M2 to M7, over the lanes on M6 and M7 only. M8 and M9 carry power from
-  bump feed points at about 50 um pitch, which sign-off takes as the power sources.
+  bump feed points at about 50 um pitch, which sign-off takes as the power sources. Each rail has
+  its bumps on a 50 um grid in rows that both rails share, VSS 25 um west of VDD, and each 16 um
+  pad feeds the M9 straps of its rail that pass under it. The M8 and M9 straps are 1.4 um wide and
+  alternate VDD and VSS every 2.5 um.
 
 Clock tree
 ----------
 
-clk_a and clk_b run from the south-centre pins up the spine centre as matched trunks on M7, at double
-width and spacing, and branch along the rows to the lane muxes. The top's mux sits at the spine
+clk_a and clk_b run from the south-centre pins up the spine centre as matched trunks on M7, at the
+default width and double spacing, and branch along the rows to the lane muxes. The kit's M6 and M7
+width table has no double width, and the router writes such a rule at the default width. The top's mux sits at the spine
 centre, so its tree spans about 285 um each way. Sink arrivals are balanced, not mux inputs, and one
 tree after each mux serves both functional modes.
 
