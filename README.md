@@ -5,98 +5,138 @@ demodulator sleeps, it watches four 20 MHz LBT subbands on four receive antennas
 symbol of a gNB burst, and replays the buffered samples from that symbol to the demodulator. It is
 built in ASAP7 at 1,105.92 MHz (clk_a) or 983.04 MHz (clk_b) as eight hardened lane partitions
 (`bsd_lane`) and a top (`bsd_top`) with 18 SRAMs, in three modes (func_a, func_b, scan_shift) on one
-layout.
+layout. It is handed to chip integration as one hard macro, the top with its lanes inside.
 
-<img src="doc/images/top_layout.png" height="480" alt="routed top"> <img src="doc/images/lane_layout.png" height="360" alt="routed lane">
+<img src="doc/images/top_layout.png" height="420" alt="routed top with its eight lanes">
 
-The routed top (left) and one routed lane (right), drawn by `flow/common/picture.tcl` from the
-layouts of commit bd6ef57 and reduced by `make doc/images/top_layout.png`.
+The routed top of release 1.0, 228.528 x 570.24 um, with the eight lanes in four rows around the
+SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of make_signoff_04 and reduced by
+`make doc/images/top_layout.png`.
 
-**Both levels are signed off on the layouts of commit bd6ef57.** A clean checkout of bd6ef57 was
-rebuilt from synthesis to GDS and hand-off views, and `signoff run --record` gave SIGNOFF PASS for
-`bsd_lane` (26 checks) and for `bsd_top` (29 checks, its lanes' run included), in func_a, func_b
-and scan_shift at the slow and fast corners. The own checks of `make signoff` passed on the same
-layouts. The routed scan shift and reset check ran with the netlist writer of 6f32747, which
-leaves out filler cells. The steps of `make signoff` were run one by one in that checkout, not
-as one `make signoff` call. Later commits change checks, CI and documents, and ab67f73 moves
-repeated steps of the layout scripts into shared procs; rebuilt from the release's placement,
-that commit gave the same DEF, netlist and SPEF byte for byte and the same GDS by stream
-comparison (`verify_ab67f73` in `runs/runs.csv`).
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its design, flow, constraints and checks are
+those of commit cff88ee, and the later commits add the release's records and documents only.
+`make_signoff_04` ran `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of cff88ee with
+an empty build folder, as one call, and every step passed (record *Release sign-off with make
+signoff*, in `runs/release_signoff.rst`):
+
+    SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 31.2 ps, setup FF 283.8 ps, hold FF 11.0 ps
+    check_clock_targets: PASS flat func_a, insertion 534.0 ps, lane skew 8.4 ps, lane-to-top skew 26.2 ps
+    SCAN SHIFT PASS: 8 chains, 5504 shift cycles
+    9 passed, 0 failed (make signoff, 6,042 s)
+
+The lane is judged in func_a, func_b and scan_shift at SS, TT and FF, and the top the same way
+with the lane's run as its level check. `runs/signoff.csv` holds the figures that this run
+recorded. A clean clone of cff88ee also passed `.ci/run` (23 of 23 steps, 22 minutes, with
+`PATH` alone in the environment).
 
 ## Targets and measured results
 
-Figures come from the runs named; the runs table and records are in `runs/`. `release` is the
-sign-off of a clean checkout of bd6ef57, rebuilt from synthesis to GDS (`signoff run --record`
-on each level, then the own checks of `make signoff` on the same layouts).
+Every figure comes from make_signoff_04 (`make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of cff88ee) unless the run column names an analysis. The records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hypothesis time, 64-offset window | at most 2,300 core cycles | 2,223 (ingress to first replay beat, an upper bound) | bench workload, release |
-| bench | every run passes | 12 of 12, RTL and netlists (gate simulation 24 of 24 at each level) | release |
-| coverage | 90% lines and branches | lane 99.16% / 97.04%, top 99.26% / 98.08% | release |
-| mutants, lane draw | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | release |
-| mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | release |
-| lane setup, SS, every mode | not negative | +22.7 / +132.3 / +537.5 ps (func_a / func_b / scan_shift) | release |
-| lane hold, FF, every mode (8 ps uncertainty) | not negative | +10.9 ps | release |
-| top setup, SS, func_a / func_b / scan_shift | not negative | +16.5 / +75.2 / +92.3 ps | release |
-| top hold, FF, every mode | not negative | +10.9 ps | release |
-| insertion delay, port to flop through the mux (flat, SS) | at most 590 ps | 521.6 ps func_a, 525.1 ps func_b (lane part 231.1 ps of its 296 ps share) | release, check-clock-targets |
-| skew within a lane / on lane-to-top paths (flat, SS) | 80 ps / 100 ps | 8.4 ps / 49.1 ps func_a, 57.3 ps func_b (hold across the lane pins at FF at least 34.5 ps) | release, check-clock-targets |
-| flat timing, top with eight lanes, every mode, SS and FF | not negative | setup +15.2 / +68.6 / +109.9 ps (SS), hold +9.7 ps (FF) | release, flat-timing |
-| Gray pointer buses | 800 ps, 120 ps bit to bit | 301.3 ps, 43.3 ps (top final netlist, extracted) | release, check-gray-skew |
-| SLVT share | at most 32% per level | lane 2.71%, top 0.09% (routed) | release, check-vt-mix |
-| lane utilization, outline | 62%, 2.5:1, M1 to M5 | 61.4% (sign-off's count), 51.84 x 129.6 um, M2 to M5 | release |
-| top outline, channels | floorplan, at most 8 um | 228.528 x 570.24 um, 6.48 um between lanes | release, check-floorplan-top |
-| static drop, lane share | 0.7% | 0.169% at 7.42 mW | release |
-| static drop, top share | 1.8% | 1.26% on the worst rail, lanes and macros included | release |
-| power (workload, typical, macros as estimates) | reported | lane 7.42 mW, top 191.2 mW (173.6 mW of it in lanes and macros, estimates) | release |
-| DRC, LVS | clean | both levels: no marker in a judged rule, 0 shorts, 0 opens (the deck runs on a draw of windows: 36 of 78 in the lane, 267 of 1,334 in the top) | release |
-| clock mux pulses during switches | none under 452.112 ps | none at any of the nine muxes, core resets included (routed netlists) | release, clock-switch-routed |
-| samples across a functional switch | none lost or duplicated | 0 of 11,518 | release, clock-switch-routed |
-| control outputs after reset, from X, clk_scan stopped | none unknown | none unknown on RTL, synthesized, placed and routed netlists | reset-check, release |
-| scan chains | every flop on a chain | 39,926 flops on 8 chains, each shifts its pattern (routed netlists) | release, scan-shift-routed |
-| top size | about 14,000 own cells | 35,727 cells (locked figure 28,000, size check passes at 1.5 times) | release |
+| hypothesis time, 64-offset window | at most 2,300 core cycles | 2,223 (ingress to first replay beat, an upper bound) | bench workload |
+| bench | every run passes | 12 of 12, RTL and netlists (gate simulation 24 of 24 at each level) | |
+| coverage | 90% lines and branches | lane 99.15% / 97.04%, top 99.26% / 98.08% | |
+| mutants, lane draw | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | |
+| mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | |
+| lane setup, SS, func_a / func_b / scan_shift | not negative | +22.7 / +132.3 / +537.5 ps | |
+| lane hold, FF, every mode (8 ps uncertainty) | not negative | +10.9 ps | |
+| top setup, SS, func_a / func_b / scan_shift | not negative | +21.2 / +103.0 / +113.3 ps | |
+| top hold, FF, every mode | not negative | +9.4 ps | |
+| insertion delay, port to flop through the mux (flat, SS) | at most 590 ps | 534.0 ps func_a, 534.8 ps func_b (lane part 231.1 ps of its 296 ps share) | check-clock-targets |
+| skew within a lane / on lane-to-top paths (flat, SS) | 80 ps / 100 ps | 8.4 ps / 26.2 ps func_a, 27.0 ps func_b (hold across the lane pins at FF at least 57.1 ps) | check-clock-targets |
+| flat timing, top with eight lanes, every mode, SS and FF | not negative | setup +15.2 / +102.8 / +127.6 ps (SS), hold +11.0 ps (FF) | flat-timing |
+| Gray pointer buses | 800 ps, 120 ps bit to bit | 343.3 ps, 44.6 ps (top final netlist, extracted) | check-gray-skew |
+| SLVT share | at most 32% per level | lane 2.71%, top 0.08% (routed) | check-vt-mix |
+| lane utilization, outline | 62%, 2.5:1, M1 to M5 | 61.4% (sign-off's count), 51.84 x 129.6 um, M2 to M5 | |
+| top outline, channels | floorplan, at most 8 um | 228.528 x 570.24 um, 6.48 um between lanes | check-floorplan-top in CI |
+| static drop, lane share, fed along its M5 pins | 0.7% | 0.169% at 7.42 mW | |
+| static drop, top share, fed at bumps every 50 um for each rail | 1.8% | 1.24% (VSS, 8.65 mV), 0.95% (VDD), lanes and macros included | |
+| power (workload, typical, macros as estimates) | reported | lane 7.42 mW, top 191.4 mW (173.6 mW of it in lanes and macros) | |
+| DRC, LVS | clean | no marker in a judged rule, 0 shorts, 0 opens. DRC windows checked: lane 78 of 78 (14 draws), top 573 of 1,334 (5 draws) | DRC window draws |
+| SRAM paths at SS with the macros at 1.4 times typical | not negative (review case R14) | worst +25.4 ps (bank read into a lane, func_a), estimate | sram_derate_02 |
+| clock trunks, M6 and M7 | double spacing | 100% of 4,880 um under the rule, nothing closer than 64 nm | clock_trunks_02 |
+| clock mux pulses during switches | none under 452.112 ps | none at any of the nine muxes, core resets included (routed netlists) | clock-switch-routed |
+| samples across a functional switch | none lost or duplicated | 0 of 11,518 | clock-switch-routed |
+| control outputs after reset, from X, clk_scan stopped | none unknown | none unknown on the routed netlists, clk_sel 0 and 2 | reset-check-routed |
+| scan chains | every flop on a chain | 39,926 flops on 8 chains, each shifts its pattern (routed netlists) | scan-shift-routed |
+| top size | about 14,000 own cells | 35,727 cells (locked figure 28,000, size check passes at 1.5 times) | |
 
 SRAM timing and power rest on the kit's typical-only macro views and are estimates. Sign-off
 charges each macro its Liberty power plus the specification's figure.
 
+## What is closed and what is open
+
+Closed: the specification, interface notes, integration notes and review table (`doc/`), the
+reference model and Murphi models, the RTL of both levels (frozen), the self-checking bench with its
+mutant and coverage bars met at both levels, constraints for the three modes of both levels,
+synthesis and equivalence, the flow of both levels to GDS with the top's ECO stage, the hand-off
+package, whole sign-off of both levels in one `make signoff`, the own checks (flat timing,
+insertion and skew, Gray buses, Vt mix, floorplan and chains, scan shift, four-state reset, clock
+switch), and the analyses of the SRAM paths at 1.4 times typical, the clock trunks, the timing
+views against flat timing and the DRC draws. CI runs the function checks and both mutant draws,
+the flow through placement with its early sign-off and own checks, and the runs that show the own
+checks failing on damaged inputs. `signoff/pending` is empty.
+
+Open and noted:
+
+- DRC: every lane window and 573 of 1,334 of the top's windows have been checked (record *DRC
+  window draws*). Markers in rules that stock blocks break too are not judged, and the SRAMs have
+  no layout.
+- SRAM timing and power rest on typical-only views and are estimates. Sign-off charges each macro
+  its Liberty power plus the specification's figure, about 5.9 mW for a 64x64 register file
+  against the 0.8 mW specified, so the drop near the replay register files is overstated.
+- The top's drop assumes bumps of each rail on a 50 um grid (integration notes, section Power
+  grid). A sparser bump map needs a new analysis. No analysis ran at 0.63 V.
+- The lane's timing views carry clk_scan as an ideal clock inside the lane, since
+  `flow/lane/views.tcl` sources the scan clock after the clocks are made propagated. The top's
+  shift view reads scan_out 173.5 ps early at SS (views_02), and the top's sign-off in scan_shift
+  reads the lane pins with these views. Flat timing, which links the lanes' netlists, passes
+  scan_shift. The fix waits for the next layout change.
+- The top's timing views give the outputs 6 to 14 ps late, so their earliest clock-to-output is
+  optimistic for hold at the chip, and the func_a minimum period 5.0 ps short at SS (views_02).
+- Flat timing across the lane pins lacks the top's wire on the nets that enter a lane, which the
+  flat link leaves without parasitics (1,687 drivers, clock_trunks_01).
+- The last stream pins (in_data[113:127], rp_tdata[99:127]) sit out of bit order on M4 tracks
+  0.048 um apart below the lowest lanes, and clk_fe and clk_dm enter on the south edge, unlike the
+  plan (specification, section Floorplan).
+- The top has 35,727 cells of its own against a planned 14,000. The locked figure is 28,000, and
+  sign-off's size check passes at 1.5 times that.
+- Mutant survivors within the bars: 1 of 30 and 3 of 20 in the lane draw, which the specification
+  lists with the reason that no port shows them, and 4 of 30 and 5 of 20 in the top draw.
+- The hand-off package is rebuilt, not committed, so sign-off's rebuilt check has nothing to
+  compare.
+- check-clock-targets names the replica SRAM u_rep1 as the latest sink on the core clocks, though
+  its document says the macros are left out of the insertion figure. The script or the document
+  is to be put right.
+- The name of the top's last routed stage (6_eco) stands in final.tcl, handoff.tcl, the make
+  files and the own checks. One make variable passed to the scripts would serve.
+
+## Hand-off package
+
+`make handoff` (or `make views`) writes the package into `build/handoff/lane/` and
+`build/handoff/top/`: GDS, abstract, routed netlist with and without physical cells, SPEF under
+the SS, TT and FF names, the constraints of func_a, func_b and scan_shift as read on the layout,
+and Liberty views (the lane's for every mode, the top's one per mode and corner). The integration
+notes (doc/integration.rst, section Hand-off package) list every file, what it is for and how it
+is made, with the sizes of the release build. The package is rebuilt, not committed.
+
 ## RTL freeze
 
-The RTL is frozen at commit ac9f757 (the files in `rtl/`). Later RTL changes need a reason from a
-report, a review or a failing test. The outlines at freeze are:
+The RTL is frozen at commit ac9f757 (the files in `rtl/`). The layout scripts are frozen at release
+1.0, so that `make` rebuilds the release. Later changes follow the ECO rules of the specification.
+The outlines at freeze are the die-area goals of the locked limits:
 
 | level | die width x height | utilization |
 |---|---|---|
 | `bsd_lane` | 51.84 x 129.6 um | 62% of the core at placement (61.4% by sign-off's count) |
 | `bsd_top` | 228.528 x 570.24 um | 77% with the macros |
-
-## What is closed and what is open
-
-Closed: the specification, interface notes and review table (`doc/`), the reference model and
-Murphi models, the RTL of both levels at full size (frozen), the self-checking bench with its mutant
-and coverage bars met at both levels, constraints for the three modes of both levels, synthesis and
-equivalence, the flow of both levels to GDS with the top's ECO stage, the hand-off views
-(`make views`), whole sign-off of both levels, and the own checks (flat timing, insertion and
-skew, Gray buses, Vt mix, floorplan and chains, scan shift, four-state reset, clock switch). CI runs
-the function checks and both mutant draws, the flow through placement with its early sign-off and
-own checks, and the runs that show the own checks failing on damaged inputs.
-
-Open and noted:
-
-- The DRC deck runs on a draw of windows, so parts of each die were not checked in this run;
-  `signoff run --seed` draws others. Markers in rules that stock blocks break too are not judged.
-- SRAM timing and power rest on typical-only views, and sign-off charges each macro its Liberty
-  power plus the specification's figure. Figures through the SRAMs are estimates.
-- The top has 35,727 cells of its own against a planned 14,000. The locked figure is 28,000, and
-  sign-off's size check passes at 1.5 times that.
-- The read path through the SRAMs has been timed with the constraints' 10% macro derate only.
-  The review's case for a 1.4 times typical derate at SS (R14) has not been run.
-- Flat hold at FF is 9.7 ps, 1.2 ps under the top's own figure with the lanes' views.
-- The top's timing view is that of func_a. Whether the router kept the double-width rule on the
-  clock trunks was not measured.
-- Mutant survivors within the bars: 1 of 30 and 3 of 20 in the lane draw, which the specification
-  lists with the reason that no port shows them, and 4 of 30 and 5 of 20 in the top draw.
-- The hand-off views are built, not committed, so sign-off's rebuilt check has nothing to compare.
 
 ## Building
 
@@ -104,13 +144,12 @@ Open and noted:
     make bench         # the testbench, all runs, assertions on
     make final-lane    # the lane through routing and GDS
     make final-top     # the top through routing, its ECO stage and GDS (builds the lane first)
-    make views         # hand-off views of both levels in build/views/LEVEL
-    make signoff       # every level to GDS, the sign-off command on each, and the own checks
+    make handoff       # the hand-off package of both levels in build/handoff/LEVEL
+    make signoff       # every level to GDS, the package, the sign-off command on each, the own checks
+    make sram-derate   # analysis: SRAM paths at SS with the macros at 1.1 and 1.4 times typical
+    make clock-trunks  # analysis: widths, rule and neighbours of the clock trunks
+    make compare-views # analysis: the top's timing views against flat timing
     make model         # the Murphi models (needs the Debian package rumur; not in CI)
-
-The hand-off views are the GDS, abstract (LEF), netlist, SPEF, the constraints of each mode as
-read on the layout, and a Liberty view for each corner (SS, TT, FF), each written in a session of
-its own from constraints without port drivers. The top's Liberty view is that of func_a.
 
 The project needs the installed sign-off command `signoff`, Verilator, OpenROAD, KLayout and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, four-state
