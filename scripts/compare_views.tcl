@@ -16,26 +16,9 @@ file mkdir $reports
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
-# PARASITICS OF EACH SCENE
-# Read once for both scenes, the parasitics gave the fast scene 4 to 6 ps less clock insertion than
-# a session of FF alone, in which the views are written, so each scene reads its own. read_spef
-# -corner starts a new set at every call, so the lanes are added to the scene's set by name.
-foreach scene [list ss_$mode ff_$mode] {
-  read_spef -corner $scene $top_spef
-  if {$timing_level eq "flat"} {
-    foreach lane $lane_instances {
-      read_spef -name $scene -path $lane $lane_spef
-    }
-  }
-}
-
 # LANE CLOCK SELECT AND ACKNOWLEDGE
-# Linked flat, the lane pins are no start or end points, so the top's bounds on clk_sel and clk_ack
-# are set again through them, as flat timing does.
 if {$timing_level eq "flat"} {
-  set_max_delay 800 -ignore_clock_latency -through [get_pins u_lane*/clk_sel[*]]
-  set_max_delay 800 -ignore_clock_latency -through [get_pins u_lane*/clk_ack[*]]
-  set_false_path -hold -through [get_pins u_lane*/clk_ack[*]]
+  bound_lane_handshake
 }
 
 # PORT GROUPS

@@ -7,16 +7,7 @@ if {$timing_level ne "flat"} {
 set reports [file normalize [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "."}]]
 file mkdir $reports
 
-# LANE CLOCK SELECT AND ACKNOWLEDGE
-# Linked flat, the lane pins are no longer start or end points, so the top's bounds on clk_sel and
-# clk_ack (top crossings) name nothing here. They are set again through the pins. clk_sel keeps
-# its hold check, as in the top. clk_ack changes on any mux input clock and is synchronized by
-# the clock controller, so it has none.
-set select_pins [get_pins u_lane*/clk_sel[*]]
-set acknowledge_pins [get_pins u_lane*/clk_ack[*]]
-set_max_delay 800 -ignore_clock_latency -through $select_pins
-set_max_delay 800 -ignore_clock_latency -through $acknowledge_pins
-set_false_path -hold -through $acknowledge_pins
+bound_lane_handshake
 
 # WORST SLACK PER CORNER
 # Setup and hold are both judged at both corners. The worst paths of each go to the reports

@@ -198,3 +198,15 @@ if {$tree_built} {
 }
 puts "$check_name: $timing_level $mode, netlists $netlists, parasitics $parasitics,\
   clocks [expr {$tree_built ? "propagated" : "ideal"}]"
+
+# LANE CLOCK SELECT AND ACKNOWLEDGE
+# Linked flat, the lane pins are no longer start or end points, so the top's bounds on clk_sel and
+# clk_ack (top crossings) name nothing there. A check of the flat link sets them again through the
+# pins. clk_sel keeps its hold check, as in the top. clk_ack changes on any mux input clock and is
+# synchronized by the clock controller, so it has none.
+proc bound_lane_handshake {} {
+  set acknowledge_pins [get_pins u_lane*/clk_ack[*]]
+  set_max_delay 800 -ignore_clock_latency -through [get_pins u_lane*/clk_sel[*]]
+  set_max_delay 800 -ignore_clock_latency -through $acknowledge_pins
+  set_false_path -hold -through $acknowledge_pins
+}
