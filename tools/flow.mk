@@ -65,7 +65,7 @@ build/lane/bsd_lane_%.lib: build/lane/views.inputs
 build/top/floorplan.inputs: $(LANE_VIEWS)
 
 # laypnr draws no picture, so OpenROAD draws it from the placed DEF.
-build/%/3_place.png: build/%/3_place.def flow/common/picture.tcl
+build/%/3_place.png: build/%/3_place.def flow/common/picture.tcl flow/common/read_def.tcl
 	DEF=$< IMAGE=$@ MACRO_LEFS="$(PICTURE_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/common/picture.tcl > build/$*/3_place_picture.log 2>&1 \
 	  || { tail -n 20 build/$*/3_place_picture.log; exit 1; }
@@ -125,12 +125,12 @@ build/lane/final.gds: build/lane/final.def flow/common/stream.py
 	  -r flow/common/stream.py > build/lane/final_gds.log 2>&1 || { tail -n 20 build/lane/final_gds.log; exit 1; }
 	@grep -h "^stream:" build/lane/final_gds.log
 
-build/%/4_cts.png: build/%/4_cts.def flow/common/picture.tcl
+build/%/4_cts.png: build/%/4_cts.def flow/common/picture.tcl flow/common/read_def.tcl
 	DEF=$< IMAGE=$@ MACRO_LEFS="$(PICTURE_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/common/picture.tcl > build/$*/4_cts_picture.log 2>&1 \
 	  || { tail -n 20 build/$*/4_cts_picture.log; exit 1; }
 
-build/%/final.png: build/%/final.def flow/common/picture.tcl
+build/%/final.png: build/%/final.def flow/common/picture.tcl flow/common/read_def.tcl
 	DEF=$< IMAGE=$@ MACRO_LEFS="$(PICTURE_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/common/picture.tcl > build/$*/final_picture.log 2>&1 \
 	  || { tail -n 20 build/$*/final_picture.log; exit 1; }
@@ -236,13 +236,13 @@ $(HANDOFF)/top/bsd_top.v: build/top/$(HANDOFF_STAGE_top).odb build/top/final.def
 
 # EXTRACTION
 # The date line is blanked, so that a rebuild gives the same file.
-$(HANDOFF)/lane/bsd_lane_SS.spef: build/lane/final.def flow/common/extract.tcl
+$(HANDOFF)/lane/bsd_lane_SS.spef: build/lane/final.def flow/common/extract.tcl flow/common/read_def.tcl
 	@mkdir -p $(@D)
 	@DEF=$< SPEF=$@ $(OPENROAD) -no_init -exit -threads 4 flow/common/extract.tcl > $(@D)/extract.log 2>&1 \
 	  || { tail -n 20 $(@D)/extract.log; exit 1; }
 	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 	@grep -h "^extract:" $(@D)/extract.log
-$(HANDOFF)/top/bsd_top_SS.spef: build/top/final.def flow/common/extract.tcl $(PICTURE_LEFS_top)
+$(HANDOFF)/top/bsd_top_SS.spef: build/top/final.def flow/common/extract.tcl flow/common/read_def.tcl $(PICTURE_LEFS_top)
 	@mkdir -p $(@D)
 	@DEF=$< SPEF=$@ MACRO_LEFS="$(PICTURE_LEFS_top)" $(OPENROAD) -no_init -exit -threads 4 flow/common/extract.tcl \
 	  > $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; exit 1; }
@@ -275,7 +275,8 @@ $(HANDOFF)/top/bsd_top_%.lib: build/top/$(HANDOFF_STAGE_top).odb $(HANDOFF)/top/
 $(HANDOFF)/%/abstract.stamp: build/%/final.def build/%/final.spef flow/common/handoff.tcl $(FLOW_TREE)
 	@mkdir -p $(@D)
 	@echo "abstract and constraints of $*"
-	@LEVEL=$* RESULTS=build/$* VIEWS=$(@D) LANE_VIEWS=$(TOP_LANE_VIEWS) $(LAYOUT) flow/common/handoff.tcl \
+	@LEVEL=$* INPUT_STAGE=$(HANDOFF_STAGE_$*) RESULTS=build/$* VIEWS=$(@D) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  $(LAYOUT) flow/common/handoff.tcl \
 	  > $(@D)/handoff.log 2>&1 || { tail -n 30 $(@D)/handoff.log; exit 1; }
 	@grep -h "^handoff:" $(@D)/handoff.log
 	@touch $@
