@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 set level $::env(LEVEL)
-set input_stage [expr {$level eq "top" ? "6_eco" : "5_route"}]
+set input_stage $::env(INPUT_STAGE)
 source [file join [file dirname [info script]] setup.tcl]
 source $project/flow/common/tree_scenes.tcl
 set design [expr {$level eq "lane" ? "bsd_lane" : "bsd_top"}]
