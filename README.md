@@ -15,8 +15,11 @@ SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of make_signoff_0
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its design, flow, constraints and checks are
-those of commit cff88ee, and the later commits add the release's records and documents only.
+Release 1.0 is commit 519e13b (tag v1.0). Its design, flow, constraints and checks are those of
+commit cff88ee, and the commits between add the release's records and documents only. Four
+later commits share repeated script code (the DEF reader of the picture and the extraction, the
+hand-off stage name, the lane handshake bounds of the flat checks). The hand-off files, the
+lane's picture and the flat func_a and view comparison figures came out the same after them.
 `make_signoff_04` ran `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of cff88ee with
 an empty build folder, as one call, and every step passed (record *Release sign-off with make
 signoff*, in `runs/release_signoff.rst`):
