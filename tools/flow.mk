@@ -13,9 +13,11 @@ PICTURE_LEFS_lane :=
 PICTURE_LEFS_top := $(addprefix $(ASAP7_LEF)/,fakeram7_256x256.lef fakeram_256x64.lef fakeregfile_64x64.lef) \
   build/lane/bsd_lane.lef
 
-# A stage's log is kept beside its database, and its tail is shown when it fails.
+# A stage's log is kept beside its database, and its tail is shown when it fails. STAGE names
+# the database that the stage writes, and INPUT_STAGE the level's last routed one, which the final
+# stage reads.
 run_layout = @echo "$(2) of $(1)"; \
-  LEVEL=$(1) RESULTS=build/$(1) $(LAYOUT) flow/$(1)/$(2).tcl > build/$(1)/$(3).log 2>&1 \
+  LEVEL=$(1) RESULTS=build/$(1) STAGE=$(3) INPUT_STAGE=$(ROUTED_STAGE_$(1)) $(LAYOUT) flow/$(1)/$(2).tcl > build/$(1)/$(3).log 2>&1 \
   || { tail -n 30 build/$(1)/$(3).log; exit 1; }
 
 .PHONY: floorplan-lane floorplan-top place-lane place-top check-floorplan-lane check-floorplan-top
@@ -136,16 +138,19 @@ build/%/final.png: build/%/final.def flow/common/picture.tcl flow/common/read_de
 	  || { tail -n 20 build/$*/final_picture.log; exit 1; }
 
 .PRECIOUS: build/%/cts.inputs build/%/route.inputs build/%/final.inputs build/%/4_cts.odb build/%/4_cts.def \
-  build/%/5_route.odb build/top/eco.inputs build/top/6_eco.odb
+  build/%/5_route.odb build/top/eco.inputs build/top/$(ROUTED_STAGE_top).odb
 
 # TOP AFTER PLACEMENT
 # The top's tree, routing and final timing read views of the routed lane, which carry the
 # lane's own tree as the latency of its clock pins. The lane's constraints propagate its clocks
-# once the tree is built, so the views are written with that flag set.
+# once the tree is built, so the views are written with that flag set. These are the views of
+# release 1.0, with clk_scan ideal inside the lane (LANE_SCAN_CLOCK=ideal), which the top's layout
+# was made with, so that the layout stays that of the release. Sign-off, the hand-off package and
+# the own checks read the routed lane's views below, with clk_scan through the lane's tree.
 .PHONY: cts-top route-top eco-top final-top
 cts-top: build/top/4_cts.odb build/top/4_cts.png
 route-top: build/top/5_route.odb
-eco-top: build/top/6_eco.odb
+eco-top: build/top/$(ROUTED_STAGE_top).odb
 final-top: build/top/final.def build/top/final.v build/top/final.gds build/top/final.png
 
 TOP_LANE_VIEWS := build/top/lane_views
@@ -155,22 +160,37 @@ $(TOP_LANE_VIEWS)/bsd_lane_%.lib: build/lane/5_route.odb flow/lane/views.tcl $(w
 	@mkdir -p $(@D)
 	@echo "$* timing view of the routed lane"
 	@echo 'set ::clock_tree_built 1; source flow/lane/views.tcl' | CORNER=$* VIEW_INPUT=$< \
-	  VIEW_SPEF=build/lane/5_route.spef RESULTS=$(@D) \
+	  VIEW_SPEF=build/lane/5_route.spef LANE_SCAN_CLOCK=ideal RESULTS=$(@D) \
+	  $(LAYOUT) /dev/stdin > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
+
+# VIEWS OF THE ROUTED LANE
+# Written as above, a corner in a session of its own, with every clock of the lane propagated
+# through its tree, clk_scan included.
+LANE_ROUTED_VIEWS := build/lane/routed_views
+LANE_ROUTED_LIBS := $(foreach corner,SS TT FF,$(LANE_ROUTED_VIEWS)/bsd_lane_$(corner).lib)
+.PHONY: lane-views
+lane-views: $(LANE_ROUTED_LIBS)
+
+$(LANE_ROUTED_VIEWS)/bsd_lane_%.lib: build/lane/$(ROUTED_STAGE_lane).odb flow/lane/views.tcl $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	@echo "$* timing view of the routed lane, clk_scan propagated"
+	@echo 'set ::clock_tree_built 1; source flow/lane/views.tcl' | CORNER=$* VIEW_INPUT=$< \
+	  VIEW_SPEF=build/lane/$(ROUTED_STAGE_lane).spef LANE_SCAN_CLOCK=propagated RESULTS=$(@D) \
 	  $(LAYOUT) /dev/stdin > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
 
 # The top's last routed database is that of its ECO stage, which repairs what routing left.
 build/top/eco.inputs: build/top/5_route.odb flow/top/eco.tcl $(FLOW_TREE) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-build/top/6_eco.odb: build/top/eco.inputs
-	$(call run_layout,top,eco,6_eco)
-	@grep -h "^eco:" build/top/6_eco.log
+build/top/$(ROUTED_STAGE_top).odb: build/top/eco.inputs
+	$(call run_layout,top,eco,$(ROUTED_STAGE_top))
+	@grep -h "^eco:" build/top/$(ROUTED_STAGE_top).log
 
-build/top/final.inputs: build/top/6_eco.odb flow/top/final.tcl $(FLOW_TREE) FORCE
+build/top/final.inputs: build/top/$(ROUTED_STAGE_top).odb flow/top/final.tcl $(FLOW_TREE) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 build/top/cts.inputs build/top/route.inputs build/top/eco.inputs build/top/final.inputs: $(TOP_LANE_LIBS)
-build/top/4_cts.odb build/top/4_cts.def build/top/5_route.odb build/top/6_eco.odb build/top/final.def \
+build/top/4_cts.odb build/top/4_cts.def build/top/5_route.odb build/top/$(ROUTED_STAGE_top).odb build/top/final.def \
   build/top/final.v: export LANE_VIEWS := $(TOP_LANE_VIEWS)
 # A target's variable passes to its prerequisites, so the stages up to placement name their own.
 build/top/1_floorplan.odb build/top/2_pdn.odb build/top/3_place.odb: export LANE_VIEWS := build/lane
@@ -191,7 +211,7 @@ build/top/final.gds: build/top/final.def build/lane/final.gds flow/common/stream
 	  || { tail -n 20 build/top/final_gds.log; exit 1; }
 	@grep -h "^stream:" build/top/final_gds.log
 
-.PRECIOUS: $(TOP_LANE_LIBS)
+.PRECIOUS: $(TOP_LANE_LIBS) $(LANE_ROUTED_LIBS)
 
 # HAND-OFF PACKAGE
 # Each level's package comes from its routed database: GDS, abstract, netlist with and without
@@ -199,8 +219,6 @@ build/top/final.gds: build/top/final.def build/lane/final.gds flow/common/stream
 # layout, and timing views a corner at a time. The SPEF is extracted by OpenROAD, whose extraction
 # is the one that sign-off reads; the layout tool's own reads about 11% more capacitance.
 HANDOFF := build/handoff
-HANDOFF_STAGE_lane := 5_route
-HANDOFF_STAGE_top := 6_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func_a func_b scan_shift
 TOP_VIEW_MODES := func_a func_b scan_shift
@@ -229,9 +247,9 @@ $(HANDOFF)/top/bsd_top_physical.v: build/top/final.v
 # NETLIST WITHOUT PHYSICAL CELLS
 handoff_netlist = @mkdir -p $(@D); DATABASE=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
   || { tail -n 20 $(@D)/netlist.log; exit 1; }
-$(HANDOFF)/lane/bsd_lane.v: build/lane/$(HANDOFF_STAGE_lane).odb build/lane/final.def scripts/write_netlist.tcl
+$(HANDOFF)/lane/bsd_lane.v: build/lane/$(ROUTED_STAGE_lane).odb build/lane/final.def scripts/write_netlist.tcl
 	$(handoff_netlist)
-$(HANDOFF)/top/bsd_top.v: build/top/$(HANDOFF_STAGE_top).odb build/top/final.def scripts/write_netlist.tcl
+$(HANDOFF)/top/bsd_top.v: build/top/$(ROUTED_STAGE_top).odb build/top/final.def scripts/write_netlist.tcl
 	$(handoff_netlist)
 
 # EXTRACTION
@@ -255,30 +273,33 @@ $(HANDOFF)/%_FF.spef: $(HANDOFF)/%_SS.spef
 	@cp $< $@
 
 # TIMING VIEWS
-# The lane's are the views of the routed lane that the top was closed and signed off with. The
-# top's are written for each mode and corner in a session of their own. The shift view times the
+# The lane's are the views of the routed lane with every clock through its tree, which the top is
+# signed off with. The top's are written for each mode and corner in a session of their own, with
+# those lane views. The shift view times the
 # tester's ports, which the functional views leave out.
-$(HANDOFF)/lane/bsd_lane_%.lib: $(TOP_LANE_VIEWS)/bsd_lane_%.lib
+$(HANDOFF)/lane/bsd_lane_%.lib: $(LANE_ROUTED_VIEWS)/bsd_lane_%.lib
 	@mkdir -p $(@D) && cp $< $@
 
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
-$(HANDOFF)/top/bsd_top_%.lib: build/top/$(HANDOFF_STAGE_top).odb $(HANDOFF)/top/bsd_top_SS.spef flow/top/views.tcl \
-  $(TOP_LANE_LIBS) $(wildcard constraints/*)
+$(HANDOFF)/top/bsd_top_%.lib: build/top/$(ROUTED_STAGE_top).odb $(HANDOFF)/top/bsd_top_SS.spef flow/top/views.tcl \
+  $(LANE_ROUTED_LIBS) $(wildcard constraints/*)
 	@mkdir -p $(@D)
 	@echo "$(call view_mode,$*) timing view of the routed top at $(call view_corner,$*)"
 	@VIEW_MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VIEW_INPUT=$< VIEW_SPEF=$(HANDOFF)/top/bsd_top_SS.spef \
-	  LANE_VIEWS=$(TOP_LANE_VIEWS) RESULTS=$(@D) $(LAYOUT) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  LANE_VIEWS=$(LANE_ROUTED_VIEWS) RESULTS=$(@D) $(LAYOUT) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || { tail -n 30 $(@D)/views_$*.log; exit 1; }
 
 # ABSTRACT AND CONSTRAINTS
 $(HANDOFF)/%/abstract.stamp: build/%/final.def build/%/final.spef flow/common/handoff.tcl $(FLOW_TREE)
 	@mkdir -p $(@D)
 	@echo "abstract and constraints of $*"
-	@LEVEL=$* INPUT_STAGE=$(HANDOFF_STAGE_$*) RESULTS=build/$* VIEWS=$(@D) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	@LEVEL=$* INPUT_STAGE=$(ROUTED_STAGE_$*) RESULTS=build/$* VIEWS=$(@D) LANE_VIEWS=$(LANE_ROUTED_VIEWS) \
 	  $(LAYOUT) flow/common/handoff.tcl \
 	  > $(@D)/handoff.log 2>&1 || { tail -n 30 $(@D)/handoff.log; exit 1; }
 	@grep -h "^handoff:" $(@D)/handoff.log
 	@touch $@
+# The top's constraints are read with the lane views that it is signed off with.
+$(HANDOFF)/top/abstract.stamp: $(LANE_ROUTED_LIBS)
 $(addprefix $(HANDOFF)/lane/bsd_lane,.lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)): $(HANDOFF)/lane/abstract.stamp ;
 $(addprefix $(HANDOFF)/top/bsd_top,.lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)): $(HANDOFF)/top/abstract.stamp ;
