@@ -14,6 +14,13 @@ stamp = @mkdir -p $(@D); sha256sum $(sort $(1)) > $@.new; \
 .PHONY: FORCE
 FORCE:
 
+# LAST ROUTED STAGE
+# The database that each level's routing ends with: the lane's routing and the top's ECO stage,
+# which repairs what routing left. The final stage, the hand-off package and the own checks on the
+# routed netlists all read the stage named here.
+ROUTED_STAGE_lane := 5_route
+ROUTED_STAGE_top := 6_eco
+
 include tools/tools.mk
 include tools/flow.mk
 include mk/bench.mk
@@ -58,12 +65,14 @@ SIGNOFF_FLAGS ?=
 signoff-lane signoff-top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
 
-ROUTED_SCAN := SCAN_STAGE_lane=5_route SCAN_STAGE_top=6_eco SCAN_DIR=build/own_checks_sim/scan_routed
+ROUTED_SCAN := SCAN_STAGE_lane=$(ROUTED_STAGE_lane) SCAN_STAGE_top=$(ROUTED_STAGE_top) \
+  SCAN_DIR=build/own_checks_sim/scan_routed
 scan-shift-routed:
 	$(MAKE) --no-print-directory scan-shift $(ROUTED_SCAN)
 reset-check-routed:
 	$(MAKE) --no-print-directory reset-check-stitched $(ROUTED_SCAN)
-clock-switch-routed: build/clock_switch/netlists/top/6_eco.v build/clock_switch/netlists/lane/5_route.v
+clock-switch-routed: build/clock_switch/netlists/top/$(ROUTED_STAGE_top).v \
+  build/clock_switch/netlists/lane/$(ROUTED_STAGE_lane).v
 	$(MAKE) --no-print-directory clock-switch CLOCK_SWITCH_NAME=routed CLOCK_SWITCH_TOP=$(word 1,$^) \
 	  CLOCK_SWITCH_LANE=$(word 2,$^)
 

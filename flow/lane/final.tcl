@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
-set input_stage 5_route
+# The level's last routed database, which make names (ROUTED_STAGE_lane, ROUTED_STAGE_top).
+set input_stage $::env(INPUT_STAGE)
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $project/flow/common/tree_scenes.tcl
 set reports $results/reports

@@ -1,5 +1,7 @@
 set ::clock_tree_built 1
 set input_stage 5_route
+# The database that this stage writes, which make names (ROUTED_STAGE_top).
+set output_stage $::env(STAGE)
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $project/flow/common/tree_scenes.tcl
 set reports $results/reports
@@ -21,8 +23,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 10 -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/6_eco_drc.rpt -verbose 1
-time_extracted $results/6_eco.spef
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/${output_stage}_drc.rpt -verbose 1
+time_extracted $results/$output_stage.spef
 report_slack eco
 
 # FILL
@@ -31,4 +33,4 @@ global_connect
 check_placement
 check_supplies
 
-write_db $results/6_eco.odb
+write_db $results/$output_stage.odb
