@@ -1,10 +1,11 @@
 include = "signoff/top.limits.toml"
 design = "designs/top.json"
 
-# The routed top is timed with the views of the routed lane. The placed top
-# takes the placed lane's (-D lane_views=build/lane).
+# The routed top is timed with the views of the routed lane, every clock of the
+# lane through its tree (make lane-views). The placed top takes the placed
+# lane's (-D lane_views=build/lane).
 [vars]
-lane_views = "build/top/lane_views"
+lane_views = "build/lane/routed_views"
 
 [files]
 synth = "build/top/synth.v"

@@ -29,6 +29,18 @@ set timing_view 1
 read_sdc -mode views $project/constraints/lane_func_a.sdc
 set_mode views
 source $project/constraints/scan_clock.tcl
+# The lane's constraints made the clocks that they create propagated once the tree is built, and
+# clk_scan is created after them, so it is propagated here: every scan arc then counts the lane's
+# tree. The views that the top was laid out with, in release 1.0, left clk_scan ideal inside the
+# lane, and the layout flow still reads those (LANE_SCAN_CLOCK=ideal), so that the top's layout
+# stays that of the release.
+set scan_clock [expr {[info exists ::env(LANE_SCAN_CLOCK)] ? $::env(LANE_SCAN_CLOCK) : "propagated"}]
+if {$scan_clock ni {propagated ideal}} {
+  error "LANE_SCAN_CLOCK must be propagated or ideal, not '$scan_clock'"
+}
+if {$scan_clock eq "propagated" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk_scan]
+}
 unset_case_analysis [get_ports {clk_scan scan_en}]
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
