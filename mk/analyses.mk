@@ -11,11 +11,12 @@ sram-derate:
 
 # Every run goes ahead, then the target fails if any failed.
 sram-derate-runs:
+	@$(call flat_spef,$(TOP_TIMED_SPEF),$(LANE_TIMED_SPEF),$(FLAT_SPEF))
 	@mkdir -p $(SRAM_DERATE_REPORTS); failed=0; \
 	for derate in $(SRAM_DERATES); do for mode in $(SRAM_DERATE_MODES); do \
 	  log=$(SRAM_DERATE_REPORTS)/sram_derate_$${mode}_$$derate.log; \
 	  $(FLAT_TIMING) TIMING_MODE=$$mode SRAM_DERATE=$$derate REPORTS=$(SRAM_DERATE_REPORTS) \
-	    $(OPENROAD) -no_init -exit scripts/sram_derate.tcl > $$log 2>&1 || failed=1; \
+	    $(STA) -no_init -exit scripts/sram_derate.tcl > $$log 2>&1 || failed=1; \
 	  grep -h "^sram_derate:" $$log || tail -n 20 $$log; \
 	done; done; exit $$failed
 
@@ -33,9 +34,10 @@ sram-derate-cut-replica:
 	  $(TOP_TIMED_NETLIST) > $(SRAM_DERATE_REPORTS)/bad/top_replica_cut.v
 	@test $$(grep -c "fakeram_256x64 .*(.rd_out()," $(SRAM_DERATE_REPORTS)/bad/top_replica_cut.v) -eq 4 \
 	  || { echo "the four replica macros were not cut"; exit 1; }
+	@$(call flat_spef,$(TOP_TIMED_SPEF),$(LANE_TIMED_SPEF),$(FLAT_SPEF))
 	@log=$(SRAM_DERATE_REPORTS)/bad/sram_derate.log; \
 	if $(FLAT_TIMING) TOP_NETLIST=$(SRAM_DERATE_REPORTS)/bad/top_replica_cut.v TIMING_MODE=func_a \
-	  REPORTS=$(SRAM_DERATE_REPORTS)/bad $(OPENROAD) -no_init -exit scripts/sram_derate.tcl > $$log 2>&1; then \
+	  REPORTS=$(SRAM_DERATE_REPORTS)/bad $(STA) -no_init -exit scripts/sram_derate.tcl > $$log 2>&1; then \
 	  echo "sram_derate passed with the replica reads cut"; exit 1; fi; \
 	grep -h "^sram_derate: FAIL" $$log; \
 	if grep -q "^sram_derate: FAIL, replica reads: no constrained path" $$log; then \

@@ -1,6 +1,7 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
-set_thread_count 4
+# Four threads, in OpenROAD and in sta alike.
+sta::set_thread_count 4
 
 # A missing input ends the check as a failure, never as a pass.
 proc give_up {message} {
@@ -62,20 +63,33 @@ foreach lib [concat $slow_libs $macro_libs $slow_views $fast_libs $fast_views] {
   read_liberty $lib
 }
 
+# TIMER
+# The checks run in OpenROAD or in OpenSTA alone (sta). A flat link runs in sta: OpenROAD's
+# hierarchical netlist keeps a net that crosses a lane pin as two nets, one for its name and one
+# for its pins, and parasitics read under the name never reach the pins (3,473 drivers without
+# parasitics on the release layout). sta keeps one net per level and times a crossing net on the
+# parasitics read under its top-level name.
+set timer [expr {[llength [info commands read_lef]] ? "openroad" : "sta"}]
+if {$timing_level eq "flat" && $timer ne "sta"} {
+  give_up "a flat link is timed in sta, not in $timer"
+}
+
 # NETLISTS
 # The lanes stay hierarchical instances in a flat link, so that the top's constraints find their
-# pins.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-if {$timing_level ne "lane"} {
-  foreach name {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64} {
-    read_lef $platform/lef/$name.lef
+# pins. sta reads no LEF, which only OpenROAD's netlist needs.
+if {$timer eq "openroad"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
   }
-}
-if {$timing_level eq "top"} {
-  read_lef [input_file LANE_ABSTRACT]
+  if {$timing_level ne "lane"} {
+    foreach name {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64} {
+      read_lef $platform/lef/$name.lef
+    }
+  }
+  if {$timing_level eq "top"} {
+    read_lef [input_file LANE_ABSTRACT]
+  }
 }
 if {$timing_level eq "lane"} {
   set lane_netlist [input_file LANE_NETLIST]
@@ -88,7 +102,11 @@ if {$timing_level eq "lane"} {
     read_verilog $lane_netlist
   }
   read_verilog $top_netlist
-  link_design -hier bsd_top
+  if {$timer eq "openroad"} {
+    link_design -hier bsd_top
+  } else {
+    link_design bsd_top
+  }
 }
 
 set lane_instances {}
@@ -117,8 +135,10 @@ if {![file readable $sdc_file]} {
 
 # A get_* that matches nothing only warns, so the reading stops on that warning.
 proc read_mode_constraints {} {
-  tee -variable sdc_log [list read_sdc -mode $::mode $::sdc_file]
-  if {[regexp {\[WARNING STA-\d+\][^\n]*not found[^\n]*} $sdc_log missing]} {
+  with_output_to_variable sdc_log [list read_sdc -mode $::mode $::sdc_file]
+  puts -nonewline $sdc_log
+  # OpenROAD writes "[WARNING STA-N]", sta "Warning N:".
+  if {[regexp {(\[WARNING STA-\d+\]|Warning \d+:)[^\n]*not found[^\n]*} $sdc_log missing]} {
     give_up "$::sdc_file names an object that does not exist: $missing"
   }
 }
@@ -147,8 +167,11 @@ proc parasitics_kind {variable} {
   return $kind
 }
 # Read once for both scenes, the parasitics gave the fast scene 4 to 6 ps less clock insertion
-# than a session of FF alone, so each scene reads its own. read_spef -corner starts a new set at
-# every call, so a flat link adds the lanes to the scene's set by name.
+# than a session of FF alone, so each scene reads its own. A flat link reads one SPEF of the flat
+# design (FLAT_SPEF, written by scripts/flat_spef.py from the top's and the lane's). Read one
+# after the other, the top's and the lane's parts of a net that crosses a lane pin were kept
+# under one net only, and 1,686 drivers had no parasitics and 1,908 had loads without them on the
+# release layout.
 set parasitics {}
 if {$timing_level in {lane flat}} {
   set lane_spef [input_file LANE_SPEF]
@@ -157,6 +180,9 @@ if {$timing_level in {lane flat}} {
 if {$timing_level in {top flat}} {
   set top_spef [input_file TOP_SPEF]
   set top_kind [parasitics_kind TOP_PARASITICS]
+}
+if {$timing_level eq "flat"} {
+  set flat_spef [input_file FLAT_SPEF]
 }
 foreach scene [list ss_$mode ff_$mode] {
   switch $timing_level {
@@ -167,18 +193,83 @@ foreach scene [list ss_$mode ff_$mode] {
       read_spef -corner $scene $top_spef
     }
     flat {
-      read_spef -corner $scene $top_spef
-      foreach lane $lane_instances {
-        read_spef -name $scene -path $lane $lane_spef
+      read_spef -corner $scene $flat_spef
+    }
+  }
+}
+
+# PARASITIC ANNOTATION
+# Every driver with a load has parasitics that reach each of its loads, or the check fails. A
+# driver whose net has no load (an adder's unused carry or sum output) has no wire, and is
+# counted apart.
+proc driver_has_load {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    give_up "the parasitic annotation names $name, which is neither a pin nor a port"
+  }
+  # The pins and ports on the driver's net besides the driver. The fan-out would also follow an
+  # arc inside the cell, such as a full adder's CON to SN.
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    return 0
+  }
+  set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  return [expr {$others > 1}]
+}
+proc check_parasitic_annotation {scene} {
+  with_output_to_variable text [list report_parasitic_annotation -name $scene -report_unannotated]
+  if {![regexp {Found (\d+) unannotated drivers\.} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers\.} $text -> partial]} {
+    give_up "unread parasitic annotation report of $scene: [string range $text 0 200]"
+  }
+  set section ""
+  set listed 0
+  set floating 0
+  set missing {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+      set section unannotated
+    } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+      set section partial
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      incr listed
+      if {[driver_has_load $name]} {
+        lappend missing $name
+      } else {
+        incr floating
       }
     }
   }
+  if {$listed != $unannotated} {
+    give_up "the parasitic annotation of $scene lists $listed of its $unannotated unannotated drivers"
+  }
+  set report $::reports_folder/parasitic_annotation_$scene.txt
+  set channel [open $report w]
+  puts $channel $text
+  close $channel
+  puts "$::check_name: parasitics $scene, [llength $missing] drivers with loads and no parasitics,\
+    $partial with loads that have none, $floating without a load (listed in [file tail $report])"
+  if {[llength $missing] || $partial} {
+    give_up "parasitics missing in $scene on [llength $missing] drivers and on loads of $partial, first\
+      [lindex [concat $missing {-}] 0] ([file tail $report])"
+  }
+}
+set reports_folder [file normalize [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "."}]]
+file mkdir $reports_folder
+foreach scene [list ss_$mode ff_$mode] {
+  check_parasitic_annotation $scene
 }
 if {$timing_level in {lane flat}} {
   lappend parasitics "lane $lane_kind ([file tail $lane_spef])"
 }
 if {$timing_level in {top flat}} {
   lappend parasitics "top $top_kind ([file tail $top_spef])"
+}
+if {$timing_level eq "flat"} {
+  lappend parasitics "joined in [file tail $flat_spef]"
 }
 set parasitics [join $parasitics ", "]
 set netlists {}
