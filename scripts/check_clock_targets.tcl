@@ -7,9 +7,8 @@ if {!$tree_built} {
 if {$timing_level eq "top"} {
   give_up "the lanes' registers are hidden behind their timing views, so the top is checked flat"
 }
-if {$mode ni {func_a func_b}} {
-  give_up "the clock targets hold in func_a and func_b, not in $mode"
-}
+# The targets are the specification's for the core clock of func_a and func_b. In scan_shift
+# clk_scan runs through the same muxes and tree, and is held to the same figures.
 
 # LIMITS
 # A lane alone is measured from its own clock pin. Its share is what the 590 ps leave once the
@@ -21,7 +20,7 @@ if {$timing_level eq "lane"} {
 set lane_skew_limit 80.0
 set boundary_skew_limit 100.0
 
-set core_clock [dict get {func_a clk_a func_b clk_b} $mode]
+set core_clock [dict get {func_a clk_a func_b clk_b scan_shift clk_scan} $mode]
 set half_period [expr {[get_property [get_clocks $core_clock] period] / 2.0}]
 set scenes [list ss_$mode ff_$mode]
 
@@ -45,14 +44,22 @@ proc clock_arrival {pin scene edge} {
 
 # TREE SINKS
 # Every edge-triggered flop on the core clock is a sink, except the mux's synchronizer flops,
-# which are clocked by the mux inputs ahead of the mux. Macros are not flops.
+# which are clocked by the mux inputs ahead of the mux. The SRAMs are not flops: the kit's views
+# declare them as memories, not as macros, so both are asked. Their clock arrivals are reported
+# beside the flops' figures and judged by none of the limits.
 set sinks {}
+set macros {}
 set mux_flops 0
 foreach edge {rise fall} {
   foreach pin [all_registers -${edge}_clock $core_clock -clock_pins -edge_triggered] {
     set instance [$pin instance]
     set name [get_full_name $instance]
-    if {[get_property $instance is_macro]} {
+    if {[get_property $instance is_macro] || [get_property $instance is_memory]} {
+      set record [dict create pin $pin]
+      foreach scene $scenes {
+        dict set record $scene [clock_arrival $pin $scene $edge]
+      }
+      dict set macros $name $record
       continue
     }
     if {[regexp {(^|/)u_clock_mux\.} $name]} {
@@ -70,7 +77,22 @@ foreach edge {rise fall} {
 if {[dict size $sinks] == 0} {
   give_up "no flop is clocked by $core_clock in $mode"
 }
-puts "$check_name: [dict size $sinks] flops behind the muxes on $core_clock, $mux_flops mux synchronizer flops left out"
+puts "$check_name: [dict size $sinks] flops behind the muxes on $core_clock, $mux_flops mux synchronizer flops\
+  and [dict size $macros] macros left out"
+# The buffer banks and the replicas (fakeram7_256x256, fakeram_256x64) run on the core clock,
+# the replay register files on clk_dm. Each bank and replica must be found among the macros.
+if {$timing_level eq "flat"} {
+  set core_rams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+  set found 0
+  foreach ram $core_rams {
+    if {[dict exists $macros [get_full_name $ram]]} {
+      incr found
+    }
+  }
+  if {[llength $core_rams] != 16 || $found != 16} {
+    give_up "$found of [llength $core_rams] buffer bank and replica SRAMs found on $core_clock, where the top has 16"
+  }
+}
 
 proc mean_arrival {record scene} {
   lassign [dict get $record $scene] early late
@@ -78,17 +100,58 @@ proc mean_arrival {record scene} {
 }
 
 # INSERTION DELAY
-set insertion -1e9
-dict for {name record} $sinks {
-  set late [lindex [dict get $record ss_$mode] 1]
-  if {$late > $insertion} {
-    set insertion $late
-    set insertion_sink $name
+# The limit is on the latest arrival at SS. The FF figure and the macros' arrivals are reported.
+proc latest_arrival {records scene} {
+  set latest -1e9
+  set where ""
+  dict for {name record} $records {
+    set late [lindex [dict get $record $scene] 1]
+    if {$late > $latest} {
+      set latest $late
+      set where $name
+    }
   }
+  return [list $latest $where]
 }
+proc earliest_arrival {records scene} {
+  set earliest 1e9
+  set where ""
+  dict for {name record} $records {
+    set early [lindex [dict get $record $scene] 0]
+    if {$early < $earliest} {
+      set earliest $early
+      set where $name
+    }
+  }
+  return [list $earliest $where]
+}
+lassign [latest_arrival $sinks ss_$mode] insertion insertion_sink
 set insertion_pass [expr {$insertion <= $insertion_limit}]
 puts "$check_name: insertion delay $mode SS late [format %.1f $insertion] ps at $insertion_sink,\
   limit [format %.1f $insertion_limit] ps"
+lassign [latest_arrival $sinks ff_$mode] insertion_ff insertion_ff_sink
+lassign [earliest_arrival $sinks ss_$mode] earliest_ss earliest_ss_sink
+lassign [earliest_arrival $sinks ff_$mode] earliest_ff earliest_ff_sink
+puts "$check_name: flop arrivals $mode SS [format %.1f $earliest_ss] to [format %.1f $insertion] ps,\
+  FF [format %.1f $earliest_ff] to [format %.1f $insertion_ff] ps (latest at FF $insertion_ff_sink)"
+if {[dict size $macros]} {
+  set macro_figures {}
+  foreach scene $scenes {
+    lassign [earliest_arrival $macros $scene] early early_where
+    lassign [latest_arrival $macros $scene] late late_where
+    lappend macro_figures "[string toupper [lindex [split $scene _] 0]] [format %.1f $early] to\
+      [format %.1f $late] ps (latest $late_where)"
+  }
+  puts "$check_name: macro clock arrivals $mode, not judged, [join $macro_figures {, }]"
+  dict for {name record} $macros {
+    set figures {}
+    foreach scene $scenes {
+      lassign [dict get $record $scene] early late
+      lappend figures "[string toupper [lindex [split $scene _] 0]] [format %.1f $early] to [format %.1f $late] ps"
+    }
+    puts "$check_name: macro $name [join $figures {, }]"
+  }
+}
 
 # SKEW WITHIN EACH LANE
 # Skew is the spread of the mean of early and late arrival, so the derates do not count twice.
@@ -211,7 +274,7 @@ if {$timing_level eq "flat"} {
 }
 
 # VERDICT
-set figures "insertion [format %.1f $insertion] ps, lane skew [format %.1f $lane_skew] ps"
+set figures "insertion [format %.1f $insertion] ps (FF [format %.1f $insertion_ff] ps), lane skew [format %.1f $lane_skew] ps"
 if {$timing_level eq "flat"} {
   append figures ", lane-to-top skew [format %.1f $boundary_skew] ps, lane-to-top hold [format %.1f $boundary_hold] ps"
 }

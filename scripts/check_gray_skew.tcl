@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] load_timing.tcl]
 if {$timing_level eq "lane"} {
   give_up "the Gray pointer buses are in the top"
 }
-if {$mode ni {func_a func_b}} {
-  give_up "the pointers are checked in func_a and func_b, not in $mode"
-}
+# The pointers are checked in every mode: in scan_shift the FIFOs' registers run on clk_scan.
 set delay_limit 800.0
 set skew_limit 120.0
 
