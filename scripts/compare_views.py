@@ -254,13 +254,19 @@ def compare(view_folder, figure_files):
     missing = []
     lines = []
     for (level, mode, corner) in sorted(timed):
-        path = os.path.join(view_folder, f"bsd_top_{mode}_{corner}.lib")
+        # The top has a view per mode and corner, the lane one per corner for every mode.
+        name = f"bsd_lane_{corner}.lib" if level == "lane" else f"bsd_top_{mode}_{corner}.lib"
+        path = os.path.join(view_folder, name)
         if not os.path.isfile(path):
             fail(f"no view {path}")
         view = View(path)
         figures = timed[(level, mode, corner)]
         names = declared[(level, mode, corner)]
         view_keys = {key for key in view.figures if key[0] in names}
+        if level == "lane":
+            # The lane is compared on its scan ports in shift (clk_scan) and on its clocks'
+            # insertion; compare_views.tcl says why.
+            view_keys = {key for key in view_keys if key[2] != "min_period" and (key[1] == "clk_scan" or key[0] == key[1])}
         for key in sorted(view_keys | set(figures), key=lambda key: (key[0], key[1], FIGURES.index(key[2]))):
             group, clock, figure = key
             arc = view.worst(key)

@@ -3,8 +3,10 @@ set check_name compare_views
 set timing_view 1
 source [file join [file dirname [info script]] load_timing.tcl]
 
-if {$timing_level eq "lane"} {
-  give_up "the top's views are set against TIMING_LEVEL flat, or top for their own netlist, not lane"
+# The top's views are set against TIMING_LEVEL flat, or top for their own netlist. The lane's
+# views are set against the routed lane alone (TIMING_LEVEL lane, TIMING_MODE func_a).
+if {$timing_level eq "lane" && $mode ne "func_a"} {
+  give_up "the lane's views are written from its func_a constraints, so the lane is compared in func_a, not $mode"
 }
 if {$tree_built} {
   give_up "TREE_BUILT must be 0, since the views count from the clock ports, not from a register of the tree"
@@ -13,8 +15,32 @@ set reports [file normalize [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS
 file mkdir $reports
 
 # CONSTRAINTS OF THE VIEWS
+# The lane's views serve every mode of the top: flow/lane/views.tcl adds clk_scan to the func_a
+# constraints, opens the mux's OR gate to all three clocks, leaves scan_en free and takes the
+# mission-mode bounds off the scan ports. The same is done here.
+if {$timing_level eq "lane"} {
+  source $project/constraints/scan_clock.tcl
+  unset_case_analysis [get_ports {clk_scan scan_en}]
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+  unset_case_analysis [get_pins {u_clock_mux.u_clock_or/B u_clock_mux.u_clock_or/C}]
+  # The scan ports are compared in shift, on clk_scan alone. Their only bounds were the mission
+  # ones taken off above, so they are timed from and to the clk_scan edge at the pin.
+  set_input_delay 0 -clock clk_scan [get_ports {scan_in[*] scan_en}]
+  set_output_delay 0 -clock clk_scan [get_ports {scan_out[*]}]
+}
 unset_timing_derate
 set_propagated_clock [all_clocks]
+
+# OUTPUT LOADS
+# A chip reads a view at its external load plus the pin's own capacitance. OpenSTA gives an output
+# port of an annotated net the larger of its extracted load and its set_load, not their sum, so the
+# flat side reads parasitics that carry the constraints' 4 fF at every output port node
+# (scripts/spef_port_loads.py, OUTPUT_LOAD_IN_PARASITICS=4), and the port loads are set to zero.
+if {![info exists ::env(OUTPUT_LOAD_IN_PARASITICS)] || $::env(OUTPUT_LOAD_IN_PARASITICS) ne "4"} {
+  give_up "the parasitics must carry 4 fF at every output port (OUTPUT_LOAD_IN_PARASITICS=4)"
+}
+set_load 0 [all_outputs]
 
 # LANE CLOCK SELECT AND ACKNOWLEDGE
 if {$timing_level eq "flat"} {
@@ -28,6 +54,9 @@ set port_groups {in_data in_subband in_valid in_config rp_tready in_ready rp_tda
   rp_tlast}
 if {$mode eq "scan_shift"} {
   lappend port_groups scan_en scan_in scan_out
+}
+if {$timing_level eq "lane"} {
+  set port_groups {scan_en scan_in scan_out}
 }
 
 proc in_ps {time} {
@@ -97,7 +126,13 @@ foreach corner {SS FF} {
     foreach delay {max min} {
       set figure [expr {$direction eq "output" ? "output_$delay" : ($delay eq "max" ? "setup" : "hold")}]
       set worst {}
-      foreach path_end [find_timing_paths $side $ports -path_delay $delay -scenes $scene \
+      # In the lane every register passes all three clocks, so the paths of the scan ports are
+      # asked of clk_scan alone.
+      set clock_side {}
+      if {$timing_level eq "lane"} {
+        set clock_side [expr {$direction eq "output" ? [list -from [get_clocks clk_scan]] : [list -to [get_clocks clk_scan]]}]
+      }
+      foreach path_end [find_timing_paths $side $ports {*}$clock_side -path_delay $delay -scenes $scene \
           -group_path_count 20 -endpoint_path_count 1] {
         if {[$path_end is_path_delay] || !([$path_end is_check] || [$path_end is_output_delay])} {
           continue
@@ -106,6 +141,9 @@ foreach corner {SS FF} {
           set clock [get_name [get_property $path_end startpoint_clock]]
         } else {
           set clock [get_name [$path_end target_clk]]
+        }
+        if {$timing_level eq "lane" && $clock ne "clk_scan"} {
+          continue
         }
         set value [path_figure $path_end $direction $delay]
         set previous [expr {[dict exists $worst $clock] ? [lindex [dict get $worst $clock] 0] : ""}]
@@ -151,6 +189,13 @@ foreach corner {SS FF} {
     puts $figures [join [list group $timing_level $mode $corner $name] "\t"]
     record $corner $name $name insertion_min [lindex $insertion 0] {}
     record $corner $name $name insertion_max [lindex $insertion 1] {}
+    # In the lane the three clocks all pass the open OR gate, so its register paths mix launch
+    # and capture clocks: the lane's minimum period is left to its sign-off.
+    if {$timing_level eq "lane"} {
+      puts "$check_name: $mode $corner $name insertion [format %.1f [lindex $insertion 0]] to\
+        [format %.1f [lindex $insertion 1]] ps"
+      continue
+    }
     set period {}
     set launch [all_registers -clock $name -edge_triggered -clock_pins]
     set capture [all_registers -clock $name -edge_triggered -data_pins]
