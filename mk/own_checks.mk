@@ -129,7 +129,7 @@ own-timing-checks-fail: $(if $(filter 0,$(TOP_TREE_BUILT)),export-top-placed)
 	@sed -E '0,/^( *)BUF[A-Za-z0-9]*_ASAP7_75t_[RLS]+ (clkbuf_leaf_)/s//\1HB4xp67_ASAP7_75t_R \2/' \
 	  $(LANE_TIMED_NETLIST) > $(BAD_INPUTS)/lane_slow_leaf.v
 	@grep -q "HB4xp67_ASAP7_75t_R clkbuf_leaf_" $(BAD_INPUTS)/lane_slow_leaf.v || { echo "no leaf buffer to damage"; exit 1; }
-	@$(call expect_failure,check_clock_targets,TIMING_LEVEL=lane TREE_BUILT=1 TIMING_MODE=func_a \
+	@$(call expect_failure,check_clock_targets,TIMING_LEVEL=lane TREE_BUILT=1 TIMING_MODE=func_a REPORTS=$(BAD_INPUTS) \
 	  LANE_NETLIST=$(BAD_INPUTS)/lane_slow_leaf.v LANE_SPEF=$(LANE_TIMED_SPEF) LANE_PARASITICS=extracted \
 	  $(OPENROAD) -no_init -exit scripts/check_clock_targets.tcl,$(BAD_INPUTS)/check_clock_targets.log,a slow leaf buffer)
 
@@ -140,7 +140,7 @@ own-timing-checks-fail: $(if $(filter 0,$(TOP_TREE_BUILT)),export-top-placed)
 	  OUT_SPEF=$(BAD_INPUTS)/top_far_sync_estimated.spef $(LANE_VIEW_FILES) \
 	  $(OPENROAD) -no_init -exit scripts/export_placed.tcl > $(BAD_INPUTS)/export.log 2>&1 \
 	  || { tail -n 20 $(BAD_INPUTS)/export.log; exit 1; }
-	@$(call expect_failure,check_gray_skew,TIMING_LEVEL=top TREE_BUILT=0 TIMING_MODE=func_a \
+	@$(call expect_failure,check_gray_skew,TIMING_LEVEL=top TREE_BUILT=0 TIMING_MODE=func_a REPORTS=$(BAD_INPUTS) \
 	  TOP_NETLIST=$(BAD_INPUTS)/top_far_sync.v TOP_SPEF=$(BAD_INPUTS)/top_far_sync_estimated.spef \
 	  TOP_PARASITICS=estimated $(LANE_VIEW_FILES) $(OPENROAD) -no_init -exit \
 	  scripts/check_gray_skew.tcl,$(BAD_INPUTS)/check_gray_skew.log,a synchronizer flop far from its pointer)
