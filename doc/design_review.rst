@@ -265,6 +265,62 @@ These points of the built RTL fell short of the fixes above, or depart from a mo
      - still open. Within the sign-off size check. The specification's Units and sizes give the
        figures and the cause
 
+Findings in release 1.0's views and own checks
+----------------------------------------------
+
+A reading of release 1.0 as chip integration reads it found these faults in the hand-off views and
+in the own checks that judge the flat design. None needed the layout to change. Release 1.0.1
+corrects them (record *Release 1.0.1: timing views and own checks*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 27 17 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V1
+     - The lane's timing views created clk_scan after the other clocks were made propagated, so
+       clk_scan had no tree inside the lane. Hold into a lane's scan_in read about 204 ps too easy
+       at SS, and the top's shift view gave scan_out 173.5 ps early.
+     - serious
+     - clk_scan propagated in the views that sign-off, the hand-off package and the top's views
+       read. The layout flow keeps release 1.0's views, so that the layout stays the release's.
+     - ``compare-lane-views``, the top's sign-off in scan_shift, ``compare-views``
+     - fixed. The lane's scan ports agree with the routed lane within 0.3 ps (was up to 203.7 ps).
+       Top sign-off passes in the release run of 1.0.1
+   * - V2
+     - The top's views read the outputs up to 14.7 ps later than flat timing, which would hide hold
+       at the chip's receiving register.
+     - serious
+     - None in the views. The flat side of the comparison had each output's own wire only, since
+       the timer takes the larger of an annotated port's load and its set_load. With the 4 fF in
+       the parasitics the views agree. The core clock's minimum period, which the top's view takes
+       from the top's registers only, is given to integration as a margin.
+     - ``compare-views`` (views_03), ``compare-lane-views``
+     - closed for the outputs (views_03). The minimum period margin stands in the integration notes
+   * - V3
+     - The flat link left 1,686 drivers without parasitics and 1,908 with loads that had none,
+       among them every net across a lane pin, so the flat insertion, lane-to-top skew and hold
+       lacked the top's wire.
+     - serious
+     - One joined SPEF of the flat design, timed in sta, and every session fails on a driver with
+       loads left without parasitics.
+     - ``flat-timing``, ``check-clock-targets``, ``own-timing-checks-fail`` (u_lane3 left out)
+     - fixed. No driver with loads lacks parasitics in any flat session. Every flat check passes in
+       all three modes at SS and FF
+   * - V4
+     - check-clock-targets counted the replica SRAM u_rep1 as the latest sink of the core clocks,
+       against its document.
+     - minor
+     - SRAMs left out as memories or macros, their arrivals printed apart, and all 16 core-clock
+       SRAMs required to be found.
+     - ``check-clock-targets``
+     - fixed. Insertion to the flops 535.1 ps in func_a (limit 590)
+
 Changes since the review
 ------------------------
 

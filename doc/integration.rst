@@ -169,46 +169,60 @@ Clocks and modes), and the chip's jitter and duty-cycle error must fit in them. 
 simulation drove clocks with an exact 50% duty cycle. A clk_a or clk_b high phase shorter than
 half the clk_a period (452.112 ps) at the pin reaches the mux output as it is.
 
-Insertion delay and skew are measured on the flat design, the top with its eight lanes linked in,
-by the own checks of make_signoff_04 (``make own-checks-routed``, method in *Hearthstone-BSD own
-timing and Vt checks*, section Insertion delay and skew). In both modes the latest sink is the
-replica SRAM u_rep1.u_sram.u_macro. The checks measure the core clocks only, so shift has no
-figures here.
+Insertion delay and skew are measured on the flat design, the top with its eight lanes linked in
+and one joined extraction, by the own checks of make_signoff_05 (``make own-checks-routed``, method in
+*Hearthstone-BSD own timing and Vt checks*, section Insertion delay and skew). The sinks are the
+flops behind the muxes; the SRAMs' clock arrivals are given apart. In scan_shift clk_scan runs
+through the same muxes and tree, and is held to the same figures.
 
-.. list-table:: Clock targets, own checks of make_signoff_04
+.. list-table:: Clock targets, own checks of make_signoff_05 (ps)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 36 16 16 16 16
 
    * - figure
      - func_a (clk_a)
      - func_b (clk_b)
-     - scan_shift
+     - scan_shift (clk_scan)
      - limit
-   * - insertion, clock pin through the mux to the latest sink, SS late
-     - 534.0 ps
-     - 534.8 ps
-     - not measured
-     - 590 ps
+   * - insertion, clock pin through the mux to the latest flop, SS late
+     - 535.1
+     - 536.4
+     - 542.0
+     - 590
+   * - latest flop arrival, FF
+     - 350.2
+     - 352.0
+     - 354.3
+     - none
+   * - SRAM clock arrivals, SS, earliest to latest
+     - 442.8 to 534.0 (16)
+     - 444.1 to 534.8 (16)
+     - 405.7 to 531.7 (18)
+     - none
    * - the lane alone, from its clock pin
-     - 231.1 ps
-     - 231.5 ps
-     - not measured
-     - 296 ps
+     - 231.1
+     - 231.5
+     - 231.4
+     - 296
    * - skew within a lane, SS and FF
-     - 8.4 ps
-     - 8.4 ps
-     - not measured
-     - 80 ps
+     - 8.4
+     - 8.4
+     - 8.4
+     - 80
    * - skew on lane-to-top paths, over 2,168 lane pins
-     - 26.2 ps
-     - 27.0 ps
-     - not measured
-     - 100 ps
+     - 35.6
+     - 36.6
+     - 78.9
+     - 100
    * - hold on lane-to-top paths, FF
-     - 62.0 ps
-     - 57.1 ps
-     - not measured
-     - at least 0 ps
+     - 60.8
+     - 55.8
+     - 37.3
+     - at least 0
+
+Release 1.0's figures (make_signoff_04) lacked the top's wire on the nets across the lane pins and
+counted the replica SRAM u_rep1 as the latest sink: 534.0 and 534.8 ps of insertion, 26.2 and
+27.0 ps of lane-to-top skew and 62.0 and 57.1 ps of hold in func_a and func_b.
 
 The port budgets count from the mean clock arrival at the top's own registers. The top's sign-off
 in make_signoff_04 measured that mean for each clock, and how far the farthest port register lies
@@ -665,9 +679,10 @@ lane or top and DESIGN is ``bsd_lane`` or ``bsd_top``.
        written out
    * - bsd_lane_SS.lib, bsd_lane_TT.lib, bsd_lane_FF.lib
      - timing view of the lane at each corner. One view serves every mode of the top (the three
-       mux inputs open, scan_en free)
-     - the views of the routed lane with which the top was closed and signed off, written one
-       corner per session without port drivers or derates
+       mux inputs open, scan_en free), with every lane clock, clk_scan included, through the
+       lane's tree
+     - written from the routed lane one corner per session, without port drivers or derates. The
+       top is signed off with these views
    * - bsd_top_func_a_SS.lib, bsd_top_func_a_TT.lib, bsd_top_func_a_FF.lib
      - timing view of the top in func_a at each corner, for the chip's timing
      - written from the top's routed database, its extraction and the lane views, one corner per
@@ -679,10 +694,12 @@ lane or top and DESIGN is ``bsd_lane`` or ``bsd_top``.
      - timing view of the top in scan_shift at each corner, which times the tester's ports
      - as for func_a
 
-The sizes below are those of the package that make_signoff_04's hand-off step wrote, without its
-logs. The three SPEF files of a level are the same extraction, and they are equal byte for byte.
+The sizes below are those of the package that make_signoff_05's hand-off step wrote (release
+1.0.1), without its logs. Against release 1.0 (make_signoff_04) only the Liberty views differ: the
+lane's, which now give clk_scan its tree, and the top's, written with them (func_a SS 759,136 bytes
+against 759,138, scan_shift SS 762,702 against 762,039). Every other file has the size it had. The three SPEF files of a level are the same extraction, and they are equal byte for byte.
 
-.. list-table:: File sizes in bytes, hand-off step of make_signoff_04
+.. list-table:: File sizes in bytes, hand-off step of make_signoff_05
    :header-rows: 1
    :widths: 52 24 24
 
@@ -714,41 +731,38 @@ logs. The three SPEF files of a level are the same extraction, and they are equa
      - 145,621
      - 142,214
    * - bsd_lane_SS.lib, bsd_lane_TT.lib, bsd_lane_FF.lib
-     - 1,972,090, 1,974,253, 1,945,937
+     - 1,954,421, 1,990,982, 1,994,844
      - none
    * - bsd_top_func_a_SS.lib, bsd_top_func_a_TT.lib, bsd_top_func_a_FF.lib
      - none
-     - 759,138, 761,813, 752,884
+     - 759,136, 761,813, 752,884
    * - bsd_top_func_b_SS.lib, bsd_top_func_b_TT.lib, bsd_top_func_b_FF.lib
      - none
      - 759,139, 761,777, 752,902
    * - bsd_top_scan_shift_SS.lib, bsd_top_scan_shift_TT.lib, bsd_top_scan_shift_FF.lib
      - none
-     - 762,039, 764,137, 750,575
+     - 762,702, 764,304, 750,755
 
 The top has a shift view, because the functional views have no arcs for clk_scan, scan_en and
-scan_out, so a chip timing shift with them would leave the tester's ports untimed. The shift view
-has one known error. The lane views carry clk_scan ideal inside the lane, so the shift view gives
-the paths that end or start in a lane without the lane's clock tree. Against flat timing of the
-layouts of release 1.0 (run views_02) it gives scan_out 173.5 ps early at SS and 105.3 ps at FF,
-which is optimistic for the tester's setup, and scan_en's setup 215.4 ps and 125.3 ps too large,
-which is pessimistic. In flat timing scan_out still keeps more than 4 ns of slack, so shift is not
-at risk. The lane views are those with which the top was signed off, and the release keeps them.
+scan_out, so a chip timing shift with them would leave the tester's ports untimed. In release 1.0
+the lane views carried clk_scan ideal inside the lane, so the shift view gave scan_out 173.5 ps
+early at SS (views_02). Release 1.0.1's lane views propagate clk_scan through the lane's tree, and
+the top's views are written with them. The layout is that of release 1.0: its tree and ECO were
+made with the older lane views, and the top's sign-off of 1.0.1 judges that layout with the new
+ones.
 
 Timing view against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We read the SS and FF views of every mode in the package against flat timing of the layouts of
-release 1.0, the top's netlist with its eight routed lanes, both with the package's extraction of
-the top (run views_02, *Timing views against flat timing*). The table gives the largest
-difference of each port group, the view's figure less the flat one. This is the error that the
-chip's timing carries when it reads the views. Inputs agree within 1 ps. Outputs read up to
-14.7 ps late, partly because a chip's timer counts the output pin's own capacitance twice. The
-earliest figure therefore hides up to 12.0 ps of hold at the chip's receiving register. At SS the
-core clock's minimum period misses the lanes' own paths by 5.0 ps. scan_out and scan_en carry the
-error of the lane views (see Hand-off package). TT and derated timing were not compared.
+We read the SS and FF views of every mode in the package against flat timing of the release
+layout, the top's netlist with its eight routed lanes, both with the package's extraction of the
+top (run views_03, *Timing views against flat timing*). The flat side reads one joined SPEF of the
+flat design and carries the 4 fF output load in its parasitics, as a chip reads the view at its
+load plus the pin's capacitance. The table gives the difference of each port group, the view's
+figure less the flat one, which is the error that the chip's timing carries when it reads the
+views. TT and derated timing were not compared.
 
-.. list-table:: Largest difference, view less flat, views_02 (ps)
+.. list-table:: Difference, view less flat, views_03 (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 24
 
@@ -765,40 +779,40 @@ error of the lane views (see Hand-off package). TT and derated timing were not c
      - -0.2 to +0.3
      - within 1 ps either way
    * - stream outputs, latest
-     - +14.4
-     - +6.2
-     - +14.7
-     - +6.5
-     - pessimistic
+     - -0.2 to +1.1
+     - 0.0 to +0.4
+     - +0.3 to +1.4
+     - +0.2 to +0.5
+     - within 1.4 ps
    * - stream outputs, earliest
-     - +12.0
-     - +6.5
-     - +12.0
-     - +6.1
-     - optimistic for hold at the chip
+     - -0.6 to +0.1
+     - -0.4 to +0.1
+     - -1.0 to +0.1
+     - -0.5 to 0.0
+     - at most 0.1 ps later
    * - minimum period of the mode's core clock
      - -5.0
-     - +0.4 to +5.3
+     - +0.4
      - no core clock
      - no core clock
-     - optimistic at SS, pessimistic at FF
+     - optimistic at SS
    * - minimum period of the idle core clock
-     - +5.8
-     - +2.7
-     - +5.8
-     - +2.7
+     - +5.7, +5.8
+     - +2.6, +2.7
+     - +5.7, +5.8
+     - +2.6, +2.7
      - pessimistic
-   * - latest insertion of the mode's core clock
-     - -0.2 to +0.2
-     - +9.1 to +9.6
+   * - insertion of the mode's core clock
+     - -0.2 to 0.0
+     - 0.0
      - no core clock
      - no core clock
-     - read by no check
+     - the same
    * - latest insertion of the idle core clock
-     - +281.3
-     - +189.1
-     - +281.3
-     - +189.1
+     - +280.6, +281.3
+     - +187.9, +189.1
+     - +280.6, +281.3
+     - +187.9, +189.1
      - read by no check
    * - clk_fe and clk_dm, insertion and minimum period
      - -0.1 to +0.3
@@ -806,34 +820,22 @@ error of the lane views (see Hand-off package). TT and derated timing were not c
      - not in shift
      - not in shift
      - within 0.3 ps
-   * - scan_in setup and hold, scan_en hold
+   * - scan_in and scan_en, setup and hold
      - static
      - static
-     - -0.1 to +0.2
+     - -0.1 to +0.3
      - 0.0 to +0.1
-     - within 0.2 ps
-   * - scan_en setup
+     - within 0.3 ps
+   * - scan_out, latest and earliest
      - static
      - static
-     - +215.4
-     - +125.3
-     - pessimistic
-   * - scan_out, latest
-     - static
-     - static
-     - -173.5
-     - -105.3
-     - optimistic for setup at the tester
-   * - scan_out, earliest
-     - static
-     - static
-     - -166.5
-     - -103.7
+     - +1.7, -0.5
+     - +0.9, -0.2
      - pessimistic
    * - clk_scan insertion
      - static
      - static
-     - 0.0
+     - -0.1, 0.0
      - 0.0
      - the same
    * - clk_scan minimum period
@@ -843,28 +845,52 @@ error of the lane views (see Hand-off package). TT and derated timing were not c
      - +286.4
      - pessimistic
 
+The margins that integration adds, measured in views_03:
+
+.. list-table:: Margins to add to the views, views_03
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode
+     - setup, SS
+     - setup, FF
+     - hold, SS and FF
+   * - func_a
+     - the block's minimum period on clk_a is 845.5 ps, 5.0 ps over the view's 840.5 ps
+     - none (the view is 0.4 ps larger)
+     - none: no port's earliest figure is later than flat timing by more than 0.1 ps
+   * - func_b
+     - the block's minimum period on clk_b is 848.9 ps, 5.0 ps over the view's 843.9 ps
+     - none
+     - none, as for func_a
+   * - scan_shift
+     - none (clk_scan's period in the view is larger)
+     - none
+     - none, as for func_a
+
+The minimum period figure cannot stand in the top's view: its writer takes the top's registers'
+paths, and the worst path of the core clock lies inside a lane (u_power_step.square_a[92] to
+energy_accumulator[26]). In release 1.0's comparison (views_02) the outputs read up to 14.7 ps late
+and scan_out 173.5 ps early. The first came from that comparison's flat side, which lacked the
+4 fF, and the second from the lane views' ideal clk_scan, which 1.0.1 corrects.
+
 Open points
 -----------
 
 - Sign-off runs the DRC deck on a draw of windows. All 78 of the lane's windows have been checked,
-  in 16 runs of the check that held 14 different draws. In the top, 573 of the 1,334 windows have been
-  checked in five draws, which the record *DRC window draws* lists.
-  Markers in rules that stock blocks break too were not judged (18,181 in 12 rules in the lane and
-  268,007 in 17 rules in the top, make_signoff_04).
+  in 16 runs of the check that held 14 different draws. In the top, 799 of the 1,334
+  windows have been checked in 11 draws, which the record *DRC window draws* lists.
+  Markers in rules that stock blocks break too were not judged.
 - The SRAM views are typical only, so every figure through an SRAM is an estimate. The read path
-  passes at 1.4 times typical, and its worst path keeps 25.4 ps (sram_derate_02).
-- The lane views carry clk_scan ideal inside the lane. The shift view therefore gives scan_out
-  173.5 ps early at SS (views_02). Flat timing still leaves scan_out more than 4 ns of slack.
-- The flat link leaves out the top's wire on nets that enter a lane. On the previous layout its
-  parasitic annotation listed 1,687 drivers without parasitics (clock_trunks_01). No change since
-  addresses this, and it was not counted again on the layout of release 1.0. Flat figures across
-  the lane pins, such as the lane-to-top skew and hold in Clocks, lack that wire.
-- The timing views give the stream outputs up to 14.7 ps late at SS and 6.5 ps at FF (views_02).
-  Their earliest figure is therefore optimistic for hold at the chip's receiving register, by up
-  to 12.0 ps.
-- Flat timing gives 15.2 ps of setup at SS in func_a, 6.0 ps under the top's sign-off with the
-  lane views (21.2 ps). Flat hold at FF is 11.0 ps in every mode, against 9.4 ps in the top's
-  sign-off (own checks and sign-off of make_signoff_04).
+  passes at 1.4 times typical, and its worst path keeps 25.4 ps (sram_derate_02, on release 1.0's
+  flat link, not run again on the joined parasitics).
+- The top's views take the core clock's minimum period from the top's registers, 5.0 ps under the
+  block's at SS (views_03); see Timing view against flat timing for the margin.
+- The top's layout was closed with lane views that left clk_scan ideal inside the lanes. Release
+  1.0.1 signs the same layout off with the corrected views.
+- Flat timing gives 15.2 ps of setup at SS in func_a, where the top's sign-off with the lane views
+  gives 21.2 ps, and 11.0 ps of hold at FF in every mode, against 9.4 ps in the
+  top's sign-off (own checks and sign-off of make_signoff_05).
 - in_data[113] to in_data[127] and rp_tdata[99] to rp_tdata[127] are out of bit order and one M4
   track (0.048 um) from their neighbours (see Pins).
 - The configuration-error flag is cleared only by rst_core_n, since no packet clears it.

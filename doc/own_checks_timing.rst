@@ -18,11 +18,11 @@ that the flow leaves in ``build/``, and write to ``build/own_checks_timing/``.
      - ``scripts/check_clock_targets.tcl``
      - insertion delay 590 ps from the clock port through the mux at SS with the late derate, skew
        80 ps within a lane and 100 ps on lane-to-top paths at SS and FF, hold on lane-to-top paths
-       met at FF, in func_a and func_b
+       met at FF, in func_a, func_b and scan_shift
    * - ``check-gray-skew``
      - ``scripts/check_gray_skew.tcl``
-     - 800 ps maximum delay and 120 ps bit-to-bit skew on every Gray pointer bus, in func_a and
-       func_b at SS and FF
+     - 800 ps maximum delay and 120 ps bit-to-bit skew on every Gray pointer bus, in func_a,
+       func_b and scan_shift at SS and FF
    * - ``check-vt-mix``
      - ``scripts/check_vt_mix.py``
      - SLVT at most 32% of the cells of the lane and of the top
@@ -45,10 +45,26 @@ one scene per corner. There are three levels:
 
 - ``lane``: the lane's routed netlist (``build/lane/final.v``) and its extraction (``final.spef``).
 - ``top``: the top's netlist with the lanes as their abstract and SS and FF timing views.
-- ``flat``: the top's netlist with ``bsd_lane`` linked under each of u_lane0 to u_lane7, the top's
-  parasitics, and the lane's extraction read once for each copy (``read_spef -path``).
+- ``flat``: the top's netlist with ``bsd_lane`` linked under each of u_lane0 to u_lane7, and one
+  SPEF of the flat design that ``scripts/flat_spef.py`` joins from the top's extraction and the
+  lane's. Each net that crosses a lane pin holds its top part and, at a node where each lane pin
+  was, the lane's part, under the top's net name; the lane's other nets are copied under each
+  instance's path. The constraints' 4 fF at each top output is written into the file at the
+  port's node (``scripts/spef_port_loads.py``), since the timer gives an annotated port the larger
+  of its extracted load and its set_load, not their sum.
 
-Each OpenROAD session times one mode at both corners, so a target runs one session per mode. The
+The lane and top levels run in OpenROAD. The flat level runs in OpenSTA alone (sta): OpenROAD's
+hierarchical netlist keeps a net that crosses a module pin as one net for its name and another for
+its pins, and the parasitics read under the name never reach the drivers (3,473 drivers without
+parasitics on the joined file of the release layout). sta times a crossing net on the parasitics
+read under its top-level name. Every session lists the parasitic annotation of both scenes and
+fails on a driver with loads and no parasitics, or on one whose loads have none. Drivers whose net
+has no load (unused adder outputs) are counted apart. Release 1.0 read the lane's extraction once
+for each copy (``read_spef -path``) after the top's, which left 1,686 drivers without parasitics
+and 1,908 with loads that had none, the nets across the lane pins among them.
+
+Each session times one mode at both corners, so a target runs one session per mode, side by side.
+The
 port delays of a built tree count from a register near the mean clock arrival, and the sign-off
 command's SDC procedures, which the constraints source, refuse a second mode's delays on the same
 port in one session. Until a level's
@@ -63,10 +79,15 @@ names the netlists and says whether the parasitics were extracted or estimated.
 Insertion delay and skew
 ------------------------
 
-The sinks are the edge-triggered flops on the mode's core clock (clk_a in func_a, clk_b in func_b).
-The mux's own synchronizer flops are left out, because they sit on the mux inputs ahead of the mux,
-and so are the macros. For each sink the script takes the early and late arrival of its active edge
-at SS and FF with ``report_arrival``.
+The sinks are the edge-triggered flops on the mode's core clock (clk_a in func_a, clk_b in func_b,
+clk_scan in scan_shift, which runs through the same muxes and tree and is held to the same
+figures). The mux's own synchronizer flops are left out, because they sit on the mux inputs ahead
+of the mux, and so are the SRAMs: the kit's views declare them as memories, not as macros, and
+either property leaves an instance out. Their clock arrivals are printed apart at SS and FF and
+judged by no limit, and the flat check fails unless it finds all 16 bank and replica SRAMs on the
+core clock (the two replay register files run on clk_dm in the functional modes). For each sink
+the script takes the early and late arrival of its active edge at SS and FF with
+``report_arrival``, and prints the flops' latest arrival at FF beside the SS figure.
 
 - Insertion delay is the latest late arrival at SS. On the flat design it counts from the chip's
   clock port. The lane alone is measured from its own clock pin and is held to what the 590 ps
@@ -114,7 +135,7 @@ Flat timing
 -----------
 
 ``flat_timing.tcl`` reads the flat design and reports the worst setup and hold slack and their
-totals at SS and FF, for func_a, func_b and scan_shift. The ten worst paths of each go to
+totals at SS and FF, for func_a, func_b and scan_shift, in sta on the joined parasitics. The ten worst paths of each go to
 ``build/own_checks_timing/flat/``. Linked flat, the lane pins clk_sel and clk_ack are no longer
 start or end points, so the top's bounds on them would name nothing. The script sets the same
 800 ps bounds through those pins, and keeps the hold check on clk_sel as the top does.
@@ -123,8 +144,9 @@ Checks seen to fail
 -------------------
 
 ``make own-timing-checks-fail`` damages one input of each check in
-``build/own_checks_timing/bad/`` and requires a FAIL. Flat timing fails on the real input as well
-today, so for it the damage is shown by the figure it moves.
+``build/own_checks_timing/bad/`` and requires a FAIL; for flat timing it requires the FAIL line
+that the damage gives. The results below are those of release 1.0.1's scripts on the release
+layout (record *Release 1.0.1: timing views and own checks*).
 
 .. list-table::
    :header-rows: 1
@@ -135,77 +157,86 @@ today, so for it the damage is shown by the figure it moves.
      - result
    * - Vt mix
      - the lane's RVT cells renamed SLVT in its routed DEF
-     - FAIL, 65.63% SLVT in the lane
+     - FAIL, 62.10% SLVT in the lane
    * - clock targets
      - one leaf buffer of the lane's tree made a delay cell (HB4xp67)
-     - FAIL, insertion 623.8 ps and skew 354.2 ps in func_a
+     - FAIL, insertion 584.4 ps (limit 296) and skew 318.4 ps in func_a
    * - Gray buses
-     - first-stage flop 0 of the ingress write pointer moved to the far corner of the top
-     - FAIL, delay 978.5 ps and skew 876.0 ps on that bus
+     - first-stage flop 0 of the ingress write pointer moved to the far corner of the placed top
+     - FAIL, delay 880.1 ps and skew 777.9 ps on that bus
    * - flat timing
      - every capacitance of the lane's extraction five times larger, func_a only
-     - FAIL, setup at SS -500.2 ps against -137.7 ps on the real input
+     - FAIL, setup at SS -503.7 ps and hold at FF -12.1 ps, against +15.2 and +11.0 ps on the real
+       input
+   * - flat timing, parasitic annotation
+     - the nets inside u_lane3 left out of the joined flat parasitics, func_a only
+     - FAIL, 29,585 drivers with loads and no parasitics
 
 Figures
 -------
 
-The figures come from the routed lane and the top's ECO database of release 1.0, in the own-checks
-step of make_signoff_04 (``make own-checks-routed`` within ``make signoff`` on a clean checkout of
-cff88ee). Each scene reads its own parasitics. The lane is timed from its routed netlist and extraction,
-the top from its final netlist and extraction with its clock tree, and the flat figures from both
-linked together, each lane with its own copy of the lane's parasitics.
+The figures come from the routed lane and the top's ECO database of release 1.0.1 (the layout of
+release 1.0), in the own-checks step of make_signoff_05 (``make own-checks-routed`` within ``make
+signoff`` on a clean checkout of d5401fa). Each scene reads its own parasitics. The lane is timed
+from its routed netlist and extraction, the top from its final netlist and extraction with its
+clock tree, and the flat figures from both linked together on the joined extraction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 42
+   :widths: 34 14 14 14 24
 
    * - figure
      - func_a
      - func_b
+     - scan_shift
      - source and limit
    * - lane insertion delay, SS late, from the lane pin
      - 231.1 ps
      - 231.5 ps
+     - 231.4 ps
      - lane routed netlist, extracted. Limit 296 ps
    * - flat insertion delay, SS late, port to flop through the mux
-     - 534.0 ps
-     - 534.8 ps
+     - 535.1 ps
+     - 536.4 ps
+     - 542.0 ps
      - flat, extracted. Limit 590 ps
    * - skew within a lane (SS, FF)
      - 8.4 ps
      - 8.4 ps
+     - 8.4 ps
      - flat. Limit 80 ps
    * - skew on lane-to-top paths, over 2,168 lane pins
-     - 26.2 ps
-     - 27.0 ps
+     - 35.6 ps
+     - 36.6 ps
+     - 78.9 ps
      - flat. Limit 100 ps
    * - hold on lane-to-top paths, FF
-     - 62.0 ps
-     - 57.1 ps
+     - 60.8 ps
+     - 55.8 ps
+     - 37.3 ps
      - flat
-   * - Gray bus delay, worst bit (ingress write pointer, SS)
+   * - Gray bus delay, worst bit (SS)
+     - 343.3 ps
      - 343.3 ps
      - 343.3 ps
      - top final netlist, extracted. Limit 800 ps
-   * - Gray bus skew, worst bus (ingress read pointer, SS)
+   * - Gray bus skew, worst bus (SS)
+     - 44.6 ps
      - 44.6 ps
      - 44.6 ps
      - the same. Limit 120 ps
    * - flat setup, SS
      - 15.2 ps
-     - 102.8 ps
-     - flat, extracted. scan_shift 127.6 ps
+     - 72.6 ps
+     - 127.6 ps
+     - flat, extracted
    * - flat hold, FF
      - 11.0 ps
      - 11.0 ps
-     - the same in every mode. Hold at SS 31.2 ps, setup at FF at least 283.8 ps
+     - 11.0 ps
+     - the same
 
-The Vt mix is 711 SLVT cells of 26,272 in the lane (2.71%, routed DEF, 94,176 taps and fill not
-counted) and 65 of 70,443 in the top (0.09%, final DEF, 861,271 taps and fill and 26 macros not
-counted). Both pass.
-
-Flat setup in func_a is 1.3 ps under the top's own sign-off figure (16.5 ps), which times the
-lanes by their views. Flat hold at FF (9.7 ps) is 1.2 ps under the top's 10.9 ps.
+The Vt mix is 2.71% SLVT in the lane and under 0.1% in the top (``check_vt_mix: PASS, worst SLVT share 2.71%``).
 
 What is left out
 ----------------

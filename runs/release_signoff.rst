@@ -1,8 +1,8 @@
 Release sign-off with make signoff
 ==================================
 
-Release 1.0 is signed off by one ``make signoff`` call on a clean checkout with an empty build
-folder. The call builds both levels from synthesis to GDS, writes the hand-off package, runs the
+Releases 1.0 and 1.0.1 are each signed off by one ``make signoff`` call on a clean checkout with
+an empty build folder. The call builds both levels from synthesis to GDS, writes the hand-off package, runs the
 sign-off command on each level and then the own checks on the routed layouts. We ran it four
 times on the way to the release. The runs below name their commit. Wall times are those of the
 machine with other runs beside it.
@@ -28,8 +28,11 @@ machine with other runs beside it.
        view
    * - make_signoff_04
      - cff88ee
-     - 9 of 9 steps passed, SIGNOFF PASS on both levels, every own check passed. The release run.
-       101 minutes
+     - 9 of 9 steps passed, SIGNOFF PASS on both levels, every own check passed. The release run
+       of 1.0. 101 minutes
+   * - make_signoff_05
+     - d5401fa
+     - 9 of 9 steps passed, SIGNOFF PASS on both levels, every own check passed. 181 minutes beside other runs. The release run of 1.0.1
 
 Faults found on the way
 -----------------------
@@ -138,3 +141,40 @@ The lane was not changed, and its figures are those of the earlier release. The 
 make_signoff_04 come from the own checks with each scene's own parasitics. DRC ran on the default
 draw of windows in this run. The further draws are in *DRC window draws*.
 
+
+Release 1.0.1
+-------------
+
+make_signoff_05 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of d5401fa, with
+``build/`` a link to an empty folder under /var/cache, as one call, beside DRC draws, view
+comparisons and a CI run on the same machine. Its final DEF of both levels, the top's final netlist
+and extraction and its ECO database are byte for byte those of the base build of release 1.0's
+scripts (record *Release 1.0.1: timing views and own checks*). It wrote ``runs/signoff.csv`` from a
+run that passed on both levels.
+
+.. code-block:: text
+
+   step final-lane: PASS (440 s)
+   step final-top: PASS (2252 s)
+   step handoff: PASS (330 s)
+   step signoff-lane: PASS (1941 s)
+   step signoff-top: PASS (4297 s)
+   step own-checks-routed: PASS (1529 s)
+   step scan-shift-routed: PASS (35 s)
+   step reset-check-routed: PASS (6 s)
+   step clock-switch-routed: PASS (44 s)
+   9 passed, 0 failed
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 31.2 ps, setup FF 271.0 ps, hold FF 11.0 ps
+   flat_timing: PASS func_b, setup SS 72.6 ps, hold SS 31.2 ps, setup FF 327.9 ps, hold FF 11.0 ps
+   flat_timing: PASS scan_shift, setup SS 127.6 ps, hold SS 31.2 ps, setup FF 404.8 ps, hold FF 11.0 ps
+   check_clock_targets: PASS flat func_a, insertion 535.1 ps (FF 350.2 ps), lane skew 8.4 ps, lane-to-top skew 35.6 ps, lane-to-top hold 60.8 ps
+   check_clock_targets: PASS flat func_b, insertion 536.4 ps (FF 352.0 ps), lane skew 8.4 ps, lane-to-top skew 36.6 ps, lane-to-top hold 55.8 ps
+   check_clock_targets: PASS flat scan_shift, insertion 542.0 ps (FF 354.3 ps), lane skew 8.4 ps, lane-to-top skew 78.9 ps, lane-to-top hold 37.3 ps
+   check_gray_skew: PASS func_a, func_b and scan_shift, delay 343.3 ps, skew 44.6 ps
+   check_vt_mix: PASS, worst SLVT share 2.71%, limit 32%
+   SCAN SHIFT PASS: 8 chains, 5504 shift cycles
+   RESET CHECK PASS (6_eco netlists, clk_sel 0 and 2)
+   top sign-off figures: setup +21.2 / +103.0 / +131.2 ps (func_a / func_b / scan_shift, SS), hold +9.4 ps (FF),
+   drop 1.24% (VSS, 8.66 mV), power 191.36 mW; release 1.0 read scan_shift setup +113.3 ps with the old lane views

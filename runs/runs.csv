@@ -36,3 +36,7 @@ sram_derate_02,2026-12-23,ac9f757,both,flat SS with the macros at 1.1 and 1.4 on
 clock_trunks_02,2026-12-23,ac9f757,top,trunk wires and spacing on the release layout (rule kept),,,,,,,,,clock_trunks.rst
 views_02,2026-12-23,ac9f757,top,timing views against flat timing on the release layout,,,,,,,,,view_versus_flat.rst
 drc_draws,2026-12-23,ac9f757,both,DRC draws with other seeds on the release layouts,,,,,,,,,drc_draws.rst
+views_and_checks,2026-12-23,ac9f757,both,release 1.0.1 fixes: lane views with clk_scan propagated; joined flat parasitics in sta; clock targets to flops,,,,,,,,,views_and_checks.rst
+views_03,2026-12-23,ac9f757,top,timing views of 1.0.1 against flat timing with the joined parasitics and 4 fF in them,,,,,,,,,view_versus_flat.rst
+drc_draws_02,2026-12-23,ac9f757,top,DRC draws seeds 110 to 117 on the release layout (799 of 1334 windows),,,,,,,,,drc_draws.rst
+make_signoff_05,2026-12-23,ac9f757,top,whole make signoff of d5401fa (SIGNOFF PASS; release 1.0.1),21.2,103.0,0,9.4,0,0,9496,,release_signoff.rst

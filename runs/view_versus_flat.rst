@@ -1,6 +1,126 @@
 Timing views against flat timing
 ================================
 
+views_03 (release 1.0.1)
+------------------------
+
+views_03 compares the views of release 1.0.1, written with the lane views that give clk_scan its
+tree inside the lane, against flat timing of the release layout (the work build of *Release 1.0.1:
+timing views and own checks*, byte for byte release 1.0's layout). Two things changed in the flat
+side since views_02. It reads one joined SPEF of the flat design in sta, so the nets that cross a
+lane pin carry both their parts (views_02's flat link left them without parasitics). And it
+carries the 4 fF output load at each output port's node in its parasitics: the timer gives an
+annotated port the larger of its extracted load and its set_load, not their sum, so views_02's
+flat side had each output's own wire only, while the chip reads the view at 4 fF plus the pin's
+capacitance. ``make compare-views`` on work:
+
+.. code-block:: text
+
+   compare_views: PASS, 198 figures, largest difference +286.4 ps (scan_shift FF clk_scan min_period)
+
+.. list-table:: Difference, view less flat, views_03 (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - port group and figure
+     - func_a, func_b at SS
+     - func_a, func_b at FF
+     - scan_shift at SS
+     - scan_shift at FF
+     - the view is
+   * - stream inputs, setup and hold
+     - -0.2 to +0.6
+     - -0.2 to +0.3
+     - -0.1 to +0.8
+     - -0.2 to +0.3
+     - within 1 ps either way
+   * - stream outputs, latest
+     - -0.2 to +1.1
+     - 0.0 to +0.4
+     - +0.3 to +1.4
+     - +0.2 to +0.5
+     - within 1.4 ps, pessimistic where over 0.5 ps
+   * - stream outputs, earliest
+     - -0.6 to +0.1
+     - -0.4 to +0.1
+     - -1.0 to +0.1
+     - -0.5 to 0.0
+     - within 0.1 ps where later (optimistic for hold)
+   * - minimum period of the mode's core clock
+     - -5.0
+     - +0.4
+     - no core clock
+     - no core clock
+     - optimistic at SS
+   * - minimum period of the idle core clock
+     - +5.7, +5.8
+     - +2.6, +2.7
+     - +5.7, +5.8
+     - +2.6, +2.7
+     - pessimistic
+   * - insertion of the mode's core clock, latest and earliest
+     - -0.2 to 0.0
+     - 0.0
+     - no core clock
+     - no core clock
+     - the same
+   * - latest insertion of the idle core clock
+     - +280.6, +281.3
+     - +187.9, +189.1
+     - +280.6, +281.3
+     - +187.9, +189.1
+     - read by no check
+   * - clk_fe and clk_dm, insertion and minimum period
+     - -0.1 to +0.3
+     - 0.0 to +0.1
+     - not in shift
+     - not in shift
+     - within 0.3 ps
+   * - scan_in, scan_en, setup and hold
+     - static
+     - static
+     - -0.1 to +0.3
+     - 0.0 to +0.1
+     - within 0.3 ps
+   * - scan_out, latest, earliest
+     - static
+     - static
+     - +1.7, -0.5
+     - +0.9, -0.2
+     - pessimistic
+   * - clk_scan insertion
+     - static
+     - static
+     - -0.1, 0.0
+     - 0.0
+     - the same
+   * - clk_scan minimum period
+     - static
+     - static
+     - +120.5
+     - +286.4
+     - pessimistic
+
+Against views_02, the outputs' 4 to 15 ps came from the flat side's missing 4 fF, and scan_out's
+and scan_en's 100 to 215 ps from the lane views' ideal clk_scan; both are gone. What remains:
+
+- The core clock's minimum period reads 5.0 ps short at SS in both functional modes. The worst
+  flat path lies inside a lane (u_lane0/u_power_step.square_a[92] to energy_accumulator[26] for
+  clk_a, the same pair in u_lane2 for clk_b), and the top's view takes its minimum period from the
+  top's registers only, since the writer does not pass on the lane views' own minimum period arcs.
+  The view format has no place for it in the top's arcs, so the integration notes give it as a
+  margin: at SS the block's minimum period is 845.5 ps for clk_a and 848.9 ps for clk_b.
+- No port figure is optimistic by 0.5 ps or more, so no hold or setup margin is needed at the
+  ports.
+- The idle core clock and clk_scan's minimum period, and the idle clock's insertion, differ as
+  in views_02, all pessimistic or read by no check.
+
+The flat sessions took 24 minutes side by side, three sessions of 4 threads and about 5 GB each in
+sta, beside other runs. The TT views were not compared.
+
+views_01 and views_02 (release 1.0)
+-----------------------------------
+
 The top is handed over with one Liberty view per mode and corner, written by flow/top/views.tcl
 from the routed top with the lanes as their own views. In views_02 we set the SS and FF views of
 func_a, func_b and scan_shift from the hand-off package against flat timing of the release layouts
@@ -360,7 +480,9 @@ What the differences come from
 ------------------------------
 
 Each cause found in views_01 was checked against the views_02 figures, and we say where they do
-not bear it out.
+not bear it out. views_03 later showed two of these readings wrong: the outputs' late figures
+came from the flat side, which lacked the 4 fF port load, not from a double count of the pin's
+capacitance, and the flat figures across the lane pins lacked the top's wire.
 
 - Inputs agree within 0.8 ps in every mode and at both corners. Their first registers are all in
   the top.

@@ -2,6 +2,7 @@
 import argparse
 import glob
 import json
+import multiprocessing
 import os
 import sys
 
@@ -44,15 +45,36 @@ def window_tile(path, columns, rows):
     return top.name, tile, share
 
 
+def read_window(path):
+    """The design and window of one window file, and the share of its shapes in that window."""
+    layout = db.Layout()
+    layout.read(path)
+    name = layout.top_cell().name
+    if name not in GRIDS:
+        return name, None, 0.0
+    return window_tile(path, *GRIDS[name])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs, each as NAME=FOLDER")
     parser.add_argument("--json", help="write the windows of each run here")
+    parser.add_argument("--keep", help="a JSON file that this script wrote earlier, whose runs are kept beside the new")
+    parser.add_argument("-j", type=int, default=1, help="window files read side by side")
     arguments = parser.parse_args()
 
     seen = {}
     design = None
     lowest = 1.0
+    if arguments.keep:
+        with open(arguments.keep) as handle:
+            kept = json.load(handle)
+        if kept.get("generated_by") != "scripts/drc_windows.py" or not kept.get("runs"):
+            sys.exit(f"drc_windows: {arguments.keep} holds no runs of this script")
+        design = kept["design"]
+        for run, tiles in kept["runs"].items():
+            seen[run] = sorted(tuple(tile) for tile in tiles)
+        print(f"drc_windows: {len(seen)} runs kept from {arguments.keep}")
     for argument in arguments.runs:
         run, _, folder = argument.partition("=")
         if not folder:
@@ -61,22 +83,22 @@ def main():
         if not files:
             sys.exit(f"drc_windows: no window GDS in {folder}/drc")
         tiles = []
-        for path in files:
-            layout = db.Layout()
-            layout.read(path)
-            name = layout.top_cell().name
-            if name not in GRIDS:
+        with multiprocessing.Pool(max(1, arguments.j)) as pool:
+            readings = pool.map(read_window, files)
+        for path, (name, tile, share) in zip(files, readings):
+            if tile is None:
                 sys.exit(f"drc_windows: no grid for {name}")
             design = design or name
             if name != design:
                 sys.exit(f"drc_windows: {path} is of {name}, not {design}")
-            name, tile, share = window_tile(path, *GRIDS[name])
             lowest = min(lowest, share)
             if share < 0.3:
                 sys.exit(f"drc_windows: {path} has no dominant window ({share:.0%} of shapes in the best)")
             tiles.append(tile)
         if len(set(tiles)) != len(tiles):
             sys.exit(f"drc_windows: two window files of {run} fall on one window")
+        if run in seen:
+            sys.exit(f"drc_windows: run {run} is named twice")
         seen[run] = sorted(tiles)
         print(f"drc_windows: {run}: {len(tiles)} windows")
 

@@ -9,9 +9,54 @@ layout. It is handed to chip integration as one hard macro, the top with its lan
 
 <img src="doc/images/top_layout.png" height="420" alt="routed top with its eight lanes">
 
-The routed top of release 1.0, 228.528 x 570.24 um, with the eight lanes in four rows around the
-SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of make_signoff_04 and reduced by
-`make doc/images/top_layout.png`.
+The routed top of release 1.0 and 1.0.1 (the same layout), 228.528 x 570.24 um, with the eight
+lanes in four rows around the SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of
+make_signoff_04 and reduced by `make doc/images/top_layout.png`.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit RELCOMMIT (tag v1.0.1). Its design, flow, constraints and checks are
+those of commit d5401fa, and the commits between add records and documents only. It corrects the
+lane's timing views and the own checks that judge the flat design, and keeps the RTL and the
+layout of release 1.0: the final DEF of both levels, the top's final netlist and extraction and
+its ECO database are the same files, byte for byte, as those of a build of release 1.0's scripts
+(record *Release 1.0.1: timing views and own checks*, in `runs/views_and_checks.rst`).
+make_signoff_05 ran `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of d5401fa with an empty
+build folder, as one call (record *Release sign-off with make signoff*):
+
+    SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 31.2 ps, setup FF 271.0 ps, hold FF 11.0 ps
+    flat_timing: PASS func_b, setup SS 72.6 ps, hold SS 31.2 ps, setup FF 327.9 ps, hold FF 11.0 ps
+    flat_timing: PASS scan_shift, setup SS 127.6 ps, hold SS 31.2 ps, setup FF 404.8 ps, hold FF 11.0 ps
+    check_clock_targets: PASS flat func_a, insertion 535.1 ps (FF 350.2 ps), lane skew 8.4 ps, lane-to-top skew 35.6 ps, lane-to-top hold 60.8 ps
+    check_clock_targets: PASS flat func_b, insertion 536.4 ps (FF 352.0 ps), lane skew 8.4 ps, lane-to-top skew 36.6 ps, lane-to-top hold 55.8 ps
+    check_clock_targets: PASS flat scan_shift, insertion 542.0 ps (FF 354.3 ps), lane skew 8.4 ps, lane-to-top skew 78.9 ps, lane-to-top hold 37.3 ps
+    check_gray_skew: PASS func_a, func_b and scan_shift, delay 343.3 ps, skew 44.6 ps
+    check_vt_mix: PASS, worst SLVT share 2.71%, limit 32%
+    SCAN SHIFT PASS: 8 chains, 5504 shift cycles
+    RESET CHECK PASS (6_eco netlists, clk_sel 0 and 2)
+    9 passed, 0 failed (make signoff, 10,874 s)
+
+What changed against 1.0:
+
+- **Lane views.** `flow/lane/views.tcl` made clk_scan after the other clocks were propagated, so
+  every lane view had no clk_scan tree inside the lane, and hold into a lane's scan_in read about
+  204 ps too easy at SS. The views that sign-off, the hand-off package and the top's views read
+  now propagate clk_scan; the lane's scan ports agree with the routed lane within 0.3 ps (were up
+  to 203.7 ps off). The layout flow keeps release 1.0's views, so the layout is unchanged.
+- **Top views against flat timing.** The outputs' 4 to 15 ps in 1.0's comparison came from its flat
+  side, which lacked the 4 fF port load, since the timer takes the larger of an annotated port's
+  load and its set_load. With the load in the parasitics every port agrees within 1.7 ps, and no
+  port figure is optimistic by 0.5 ps or more (views_03). The core clock's minimum period is 5.0 ps
+  short at SS in the view, and the integration notes give it as a margin.
+- **Flat link.** The flat checks read one SPEF of the flat design joined from the top's and the
+  lane's extractions (`scripts/flat_spef.py`), in OpenSTA, and fail on any driver with loads left
+  without parasitics. Release 1.0's link left 1,686 drivers bare and 1,908 with bare loads.
+- **Clock targets.** Insertion is reported port to flop; the SRAMs' clock arrivals are printed
+  beside it. The clock targets and Gray buses are also checked in scan_shift.
+- **Stage names.** `ROUTED_STAGE_lane` and `ROUTED_STAGE_top` in the Makefile name the last routed
+  databases for every script and target.
 
 ## Release 1.0
 
@@ -32,14 +77,15 @@ signoff*, in `runs/release_signoff.rst`):
     9 passed, 0 failed (make signoff, 6,042 s)
 
 The lane is judged in func_a, func_b and scan_shift at SS, TT and FF, and the top the same way
-with the lane's run as its level check. `runs/signoff.csv` holds the figures that this run
-recorded. A clean clone of cff88ee also passed `.ci/run` (23 of 23 steps, 22 minutes, with
-`PATH` alone in the environment).
+with the lane's run as its level check. This run recorded `runs/signoff.csv` until release 1.0.1. A clean clone
+of cff88ee also passed `.ci/run` (23 of 23 steps, 22 minutes, with `PATH` alone in the
+environment).
 
 ## Targets and measured results
 
-Every figure comes from make_signoff_04 (`make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of cff88ee) unless the run column names an analysis. The records are in `runs/`.
+Every figure comes from make_signoff_05 (`make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of d5401fa, release 1.0.1) unless the run column names an analysis; where 1.0's figure
+(make_signoff_04) differs it is given in brackets. The records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,20 +96,21 @@ checkout of cff88ee) unless the run column names an analysis. The records are in
 | mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | |
 | lane setup, SS, func_a / func_b / scan_shift | not negative | +22.7 / +132.3 / +537.5 ps | |
 | lane hold, FF, every mode (8 ps uncertainty) | not negative | +10.9 ps | |
-| top setup, SS, func_a / func_b / scan_shift | not negative | +21.2 / +103.0 / +113.3 ps | |
+| top setup, SS, func_a / func_b / scan_shift | not negative | +21.2 / +103.0 / +131.2 ps (1.0: scan_shift +113.3 with the old lane views) | |
 | top hold, FF, every mode | not negative | +9.4 ps | |
-| insertion delay, port to flop through the mux (flat, SS) | at most 590 ps | 534.0 ps func_a, 534.8 ps func_b (lane part 231.1 ps of its 296 ps share) | check-clock-targets |
-| skew within a lane / on lane-to-top paths (flat, SS) | 80 ps / 100 ps | 8.4 ps / 26.2 ps func_a, 27.0 ps func_b (hold across the lane pins at FF at least 57.1 ps) | check-clock-targets |
-| flat timing, top with eight lanes, every mode, SS and FF | not negative | setup +15.2 / +102.8 / +127.6 ps (SS), hold +11.0 ps (FF) | flat-timing |
-| Gray pointer buses | 800 ps, 120 ps bit to bit | 343.3 ps, 44.6 ps (top final netlist, extracted) | check-gray-skew |
+| insertion delay, port to flop through the mux (flat, SS) | at most 590 ps | 535.1 / 536.4 / 542.0 ps func_a / func_b / scan_shift, SRAMs at most 534.8 ps apart (lane part 231.1 ps of its 296 ps share; 1.0: 534.0 / 534.8 at an SRAM) | check-clock-targets |
+| skew within a lane / on lane-to-top paths (flat, SS and FF) | 80 ps / 100 ps | 8.4 ps / 35.6, 36.6, 78.9 ps in func_a, func_b, scan_shift (hold across the lane pins at FF at least 37.3 ps; 1.0: 26.2 / 27.0 without the top's wire) | check-clock-targets |
+| flat timing, top with eight lanes, every mode, SS and FF | not negative | setup +15.2 / +72.6 / +127.6 ps (SS), hold +11.0 ps (FF), no driver without parasitics (1.0: func_b +102.8, 1,686 drivers bare) | flat-timing |
+| Gray pointer buses | 800 ps, 120 ps bit to bit | 343.3 ps, 44.6 ps in every mode (top final netlist, extracted) | check-gray-skew |
 | SLVT share | at most 32% per level | lane 2.71%, top 0.08% (routed) | check-vt-mix |
 | lane utilization, outline | 62%, 2.5:1, M1 to M5 | 61.4% (sign-off's count), 51.84 x 129.6 um, M2 to M5 | |
 | top outline, channels | floorplan, at most 8 um | 228.528 x 570.24 um, 6.48 um between lanes | check-floorplan-top in CI |
 | static drop, lane share, fed along its M5 pins | 0.7% | 0.169% at 7.42 mW | |
 | static drop, top share, fed at bumps every 50 um for each rail | 1.8% | 1.24% (VSS, 8.65 mV), 0.95% (VDD), lanes and macros included | |
 | power (workload, typical, macros as estimates) | reported | lane 7.42 mW, top 191.4 mW (173.6 mW of it in lanes and macros) | |
-| DRC, LVS | clean | no marker in a judged rule, 0 shorts, 0 opens. DRC windows checked: lane 78 of 78 (14 draws), top 573 of 1,334 (5 draws) | DRC window draws |
+| DRC, LVS | clean | no marker in a judged rule, 0 shorts, 0 opens. DRC windows checked: lane 78 of 78 (14 draws), top 799 of 1,334 (11 draws; 1.0: 573) | DRC window draws |
 | SRAM paths at SS with the macros at 1.4 times typical | not negative (review case R14) | worst +25.4 ps (bank read into a lane, func_a), estimate | sram_derate_02 |
+| timing views against flat timing | | every port within 1.7 ps, none optimistic by 0.5 ps; core clock minimum period 5.0 ps short at SS (margin in the integration notes) | views_03 |
 | clock trunks, M6 and M7 | double spacing | 100% of 4,880 um under the rule, nothing closer than 64 nm | clock_trunks_02 |
 | clock mux pulses during switches | none under 452.112 ps | none at any of the nine muxes, core resets included (routed netlists) | clock-switch-routed |
 | samples across a functional switch | none lost or duplicated | 0 of 11,518 | clock-switch-routed |
@@ -89,23 +136,23 @@ checks failing on damaged inputs. `signoff/pending` is empty.
 
 Open and noted:
 
-- DRC: every lane window and 573 of 1,334 of the top's windows have been checked (record *DRC
-  window draws*). Markers in rules that stock blocks break too are not judged, and the SRAMs have
-  no layout.
+- DRC: every lane window and 799 of 1,334 of the top's windows have been checked
+  (record *DRC window draws*). A draw of the top takes about 70 to 95 minutes at `-j 3` beside other
+  runs, and each new draw adds fewer unchecked windows, since the draws share most of their
+  windows. Markers in rules that stock blocks break too are not judged, and the SRAMs have no
+  layout.
 - SRAM timing and power rest on typical-only views and are estimates. Sign-off charges each macro
   its Liberty power plus the specification's figure, about 5.9 mW for a 64x64 register file
   against the 0.8 mW specified, so the drop near the replay register files is overstated.
 - The top's drop assumes bumps of each rail on a 50 um grid (integration notes, section Power
   grid). A sparser bump map needs a new analysis. No analysis ran at 0.63 V.
-- The lane's timing views carry clk_scan as an ideal clock inside the lane, since
-  `flow/lane/views.tcl` sources the scan clock after the clocks are made propagated. The top's
-  shift view reads scan_out 173.5 ps early at SS (views_02), and the top's sign-off in scan_shift
-  reads the lane pins with these views. Flat timing, which links the lanes' netlists, passes
-  scan_shift. The fix waits for the next layout change.
-- The top's timing views give the outputs 6 to 14 ps late, so their earliest clock-to-output is
-  optimistic for hold at the chip, and the func_a minimum period 5.0 ps short at SS (views_02).
-- Flat timing across the lane pins lacks the top's wire on the nets that enter a lane, which the
-  flat link leaves without parasitics (1,687 drivers, clock_trunks_01).
+- The top's views take the core clock's minimum period from the top's registers, 5.0 ps under
+  the block's at SS, whose worst path lies inside a lane (views_03). The integration notes give
+  the margin. The view format has no place for it.
+- The top's layout was closed, in release 1.0, with lane views that left clk_scan ideal inside
+  the lanes. Release 1.0.1 signs the same layout off with the corrected views and passes.
+- sram-derate now runs on the joined flat parasitics in OpenSTA and was not run again; its
+  figures (sram_derate_02) are those of release 1.0's flat link.
 - The last stream pins (in_data[113:127], rp_tdata[99:127]) sit out of bit order on M4 tracks
   0.048 um apart below the lowest lanes, and clk_fe and clk_dm enter on the south edge, unlike the
   plan (specification, section Floorplan).
@@ -115,11 +162,9 @@ Open and noted:
   lists with the reason that no port shows them, and 4 of 30 and 5 of 20 in the top draw.
 - The hand-off package is rebuilt, not committed, so sign-off's rebuilt check has nothing to
   compare.
-- check-clock-targets names the replica SRAM u_rep1 as the latest sink on the core clocks, though
-  its document says the macros are left out of the insertion figure. The script or the document
-  is to be put right.
-- The name of the top's last routed stage (6_eco) stands in final.tcl, handoff.tcl, the make
-  files and the own checks. One make variable passed to the scripts would serve.
+- OpenROAD's timer gives an annotated output port the larger of its wire and its set_load, not
+  their sum (seen in a session of the routed lane). The own flat checks and the view comparisons
+  carry the 4 fF in their parasitics instead.
 
 ## Hand-off package
 
@@ -152,9 +197,10 @@ The outlines at freeze are the die-area goals of the locked limits:
     make sram-derate   # analysis: SRAM paths at SS with the macros at 1.1 and 1.4 times typical
     make clock-trunks  # analysis: widths, rule and neighbours of the clock trunks
     make compare-views # analysis: the top's timing views against flat timing
+    make compare-lane-views # analysis: the lane's timing views against the routed lane
     make model         # the Murphi models (needs the Debian package rumur; not in CI)
 
-The project needs the installed sign-off command `signoff`, Verilator, OpenROAD, KLayout and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, four-state
-simulation and equivalence tools, with their versions and the steps each runs, are described in
-`tools/README.rst`. `rumur` is installed from Debian for `make model`.
+The project needs the installed sign-off command `signoff`, Verilator, OpenROAD, OpenSTA (`sta`,
+for the flat own checks), KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. The synthesis, layout, four-state simulation and equivalence tools, with their
+versions and the steps each runs, are described in `tools/README.rst`. `rumur` is installed from Debian for `make model`.
