@@ -15,8 +15,12 @@ make_signoff_04 and reduced by `make doc/images/top_layout.png`.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit RELCOMMIT (tag v1.0.1). Its design, flow, constraints and checks are
-those of commit d5401fa, and the commits between add records and documents only. It corrects the
+Release 1.0.1 is commit 9c043da (tag v1.0.1). Its design, flow, constraints and checks are
+those of commit d5401fa; the commits between add records and documents, a line in
+`tools/README.rst`, and the report folder of two damaged-input runs (a388d38), which no sign-off
+step runs. The CI run of 7fb81e1 (clean clone, `PATH` alone) passed 23 of 23 steps in 4,207 s
+beside the release run. `runs/signoff.csv` was written again by make_signoff_05 and came out the
+same as 1.0's. It corrects the
 lane's timing views and the own checks that judge the flat design, and keeps the RTL and the
 layout of release 1.0: the final DEF of both levels, the top's final netlist and extraction and
 its ECO database are the same files, byte for byte, as those of a build of release 1.0's scripts
