@@ -252,7 +252,7 @@ wire on clk_sel; the same path keeps 71.5 ps in func_a. Setup at FF fell by 12.8
      - 542.0 at a u_lane0 flop
    * - flop arrivals at FF, latest
      - not printed / 350.2
-     - not printed / 536.4 at a u_lane1 flop_FF
+     - not printed / 352.0
      - 354.3
    * - SRAM clock arrivals at SS, not judged
      - not printed / 442.8 to 534.0 (16 SRAMs)
