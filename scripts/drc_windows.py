@@ -15,10 +15,15 @@ GRIDS = {"bsd_lane": (6, 13), "bsd_top": (23, 58)}
 BOUNDARY_LAYER = (235, 0)
 
 
-def window_tile(path, columns, rows):
+def window_tile(path):
+    """The design and window of one window file, and the share of its shapes in that window. The
+    window is None for a design without a grid."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    if top.name not in GRIDS:
+        return top.name, None, 0.0
+    columns, rows = GRIDS[top.name]
     die = None
     counts = {}
     for index in layout.layer_indexes():
@@ -45,16 +50,6 @@ def window_tile(path, columns, rows):
     return top.name, tile, share
 
 
-def read_window(path):
-    """The design and window of one window file, and the share of its shapes in that window."""
-    layout = db.Layout()
-    layout.read(path)
-    name = layout.top_cell().name
-    if name not in GRIDS:
-        return name, None, 0.0
-    return window_tile(path, *GRIDS[name])
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs, each as NAME=FOLDER")
@@ -75,6 +70,7 @@ def main():
         for run, tiles in kept["runs"].items():
             seen[run] = sorted(tuple(tile) for tile in tiles)
         print(f"drc_windows: {len(seen)} runs kept from {arguments.keep}")
+    pool = multiprocessing.Pool(max(1, arguments.j))
     for argument in arguments.runs:
         run, _, folder = argument.partition("=")
         if not folder:
@@ -83,8 +79,7 @@ def main():
         if not files:
             sys.exit(f"drc_windows: no window GDS in {folder}/drc")
         tiles = []
-        with multiprocessing.Pool(max(1, arguments.j)) as pool:
-            readings = pool.map(read_window, files)
+        readings = pool.map(window_tile, files)
         for path, (name, tile, share) in zip(files, readings):
             if tile is None:
                 sys.exit(f"drc_windows: no grid for {name}")
@@ -101,6 +96,7 @@ def main():
             sys.exit(f"drc_windows: run {run} is named twice")
         seen[run] = sorted(tiles)
         print(f"drc_windows: {run}: {len(tiles)} windows")
+    pool.close()
 
     columns, rows = GRIDS[design]
     union = set()
