@@ -20,8 +20,9 @@ those of commit d5401fa; the commits between add records and documents, a line i
 `tools/README.rst`, and the report folder of two damaged-input runs (a388d38), which no sign-off
 step runs. The CI run of 7fb81e1 (clean clone, `PATH` alone) passed 23 of 23 steps in 4,207 s
 beside the release run. `runs/signoff.csv` was written again by make_signoff_05 and came out the
-same as 1.0's. It corrects the
-lane's timing views and the own checks that judge the flat design, and keeps the RTL and the
+same as 1.0's.
+
+Release 1.0.1 corrects the lane's timing views and the own checks that judge the flat design, and keeps the RTL and the
 layout of release 1.0: the final DEF of both levels, the top's final netlist and extraction and
 its ECO database are the same files, byte for byte, as those of a build of release 1.0's scripts
 (record *Release 1.0.1: timing views and own checks*, in `runs/views_and_checks.rst`).
@@ -102,7 +103,7 @@ checkout of d5401fa, release 1.0.1) unless the run column names an analysis; whe
 | lane hold, FF, every mode (8 ps uncertainty) | not negative | +10.9 ps | |
 | top setup, SS, func_a / func_b / scan_shift | not negative | +21.2 / +103.0 / +131.2 ps (1.0: scan_shift +113.3 with the old lane views) | |
 | top hold, FF, every mode | not negative | +9.4 ps | |
-| insertion delay, port to flop through the mux (flat, SS) | at most 590 ps | 535.1 / 536.4 / 542.0 ps func_a / func_b / scan_shift, SRAMs at most 534.8 ps apart (lane part 231.1 ps of its 296 ps share; 1.0: 534.0 / 534.8 at an SRAM) | check-clock-targets |
+| insertion delay, port to flop through the mux (flat, SS) | at most 590 ps | 535.1 / 536.4 / 542.0 ps func_a / func_b / scan_shift, SRAM clock arrivals reported apart, latest 534.8 ps (lane part 231.1 ps of its 296 ps share; 1.0: 534.0 / 534.8 at an SRAM) | check-clock-targets |
 | skew within a lane / on lane-to-top paths (flat, SS and FF) | 80 ps / 100 ps | 8.4 ps / 35.6, 36.6, 78.9 ps in func_a, func_b, scan_shift (hold across the lane pins at FF at least 37.3 ps; 1.0: 26.2 / 27.0 without the top's wire) | check-clock-targets |
 | flat timing, top with eight lanes, every mode, SS and FF | not negative | setup +15.2 / +72.6 / +127.6 ps (SS), hold +11.0 ps (FF), no driver without parasitics (1.0: func_b +102.8, 1,686 drivers bare) | flat-timing |
 | Gray pointer buses | 800 ps, 120 ps bit to bit | 343.3 ps, 44.6 ps in every mode (top final netlist, extracted) | check-gray-skew |
@@ -141,7 +142,7 @@ checks failing on damaged inputs. `signoff/pending` is empty.
 Open and noted:
 
 - DRC: every lane window and 799 of 1,334 of the top's windows have been checked
-  (record *DRC window draws*). A draw of the top takes about 70 to 95 minutes at `-j 3` beside other
+  (record *DRC window draws*). A draw of the top took 68 to 95 minutes at `-j 3` beside other
   runs, and each new draw adds fewer unchecked windows, since the draws share most of their
   windows. Markers in rules that stock blocks break too are not judged, and the SRAMs have no
   layout.
