@@ -5,6 +5,10 @@ This is what is seen at the ports of ``bsd_top`` and ``bsd_lane``, and the exact
 detector and correlator. The testbench and the reference model are written from it. All cycle counts
 are core cycles unless a clock is named. Numbers are decimal unless written in hexadecimal (0x).
 
+This is release 1.1. It adds a replay lead-in, set by the LEAD configuration packet (opcode 6,
+which release 1.0 ignored). With lead 0, the value after a core reset, the ports behave beat for
+beat as in release 1.0.
+
 Ports of bsd_top
 ----------------
 
@@ -188,6 +192,11 @@ unlisted bits are ignored.
      - STOP
      - none
      - ends an open replay. Ignored when no replay is open
+   * - 6
+     - LEAD (release 1.1)
+     - lead [6:0] (0 to 127 sample-times), for all subbands
+     - replay lead-in. A replay then starts up to lead sample-times ahead of the peak (see Replay
+       lead-in). Each round uses the value in force when its first arm is accepted
 
 Slot timing
 ~~~~~~~~~~~
@@ -223,6 +232,18 @@ Configuration state
    * - configuration-error flag
      - 0
      - set by a dropped REPLICA word, cleared by core reset only
+   * - lead (release 1.1)
+     - 0 (no lead-in, as release 1.0)
+     - LEAD, core reset. fe and dm resets leave it
+
+LEAD is static configuration. The host writes it only while the ALLOWED mask has been 0 for at
+least one symbol and no replay is open, because rp_tuser does not carry the lead and the
+demodulator must know the lead of every replay. Outside this rule the behaviour is still defined.
+A round takes the lead once, in the core cycle in which the arm that opens the round is accepted,
+and a LEAD beat decoded in that same cycle already counts. Every subband of the round uses that
+value, also one that joins the round later. A LEAD beat decoded while a round is open (so also
+during any hypothesis, since every hypothesis belongs to a round) or while a replay is open is used
+from the next round.
 
 IQ buffer
 ---------
@@ -334,7 +355,8 @@ Rounds and declaration
   are in the buffer).
 - Per subband, the pair sum ``A_o = M_west_o + M_east_o`` is 33 bits signed. The peak is the largest
   A_o, the lowest offset on ties. Within 8 cycles of the lanes' final sum the subband loads its
-  rewind address S + o_peak (word address and half bit).
+  rewind address S + o_peak - m (word address and half bit), where m is the subband's lead-in of
+  release 1.1 (see Replay lead-in), 0 at lead 0.
 - When every subband of the round has finished, the subbands with a peak above 0 are in use. If none
   is, the round closes without a declaration. Otherwise symbol k and the in-use mask are declared and
   the replay opens.
@@ -420,6 +442,74 @@ Start and follow
 - The replay never passes the write pointer. Once it has caught up, it follows live samples, and a
   sample-time is replayed only after its word has been written.
 
+Replay lead-in (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demodulator's timing acquisition wants samples ahead of the detected start, because a start
+found a few samples late would otherwise cut the head of the first cyclic prefix. Release 1.1
+therefore starts each replayed subband up to lead sample-times ahead of the address release 1.0
+used.
+
+- Each subband counts the sample beats written into its buffer since its last core or fe reset,
+  whichever came later. The count saturates at 127 and does not depend on slot timing. The count at
+  S is its value just before sample S was written, which is the number of samples of the subband
+  written ahead of S since that reset (0 to 127).
+- The lead-in of a subband is m = min(lead, count at S), where lead is the value its round took. The
+  subband is replayed from sample address S + o_peak - m, counted in stream order, so its first
+  replayed sample is the one written m sample-times before sample S + o_peak. When 127 or more
+  samples were written ahead of S since the reset, m equals lead.
+- The base S - m wraps at 1,536 sample addresses. When S is below m, the base is S + 1,536 - m and
+  carries the lap bit before that of S. Adding o_peak then wraps forward as in release 1.0, so the
+  rewind word and lap bit are those with which sample S + o_peak - m was written.
+- The rest of the replay is unchanged. rp_tuser[5:2] carries the declared symbol, and rp_tuser[10]
+  marks the first beat written, which is the first sample of the lead-in when m is above 0.
+
+The count keeps every lead-in inside the samples written since the subband's last reset. After a
+core reset the write pointer starts at word 0, and after a fe reset the first sample starts half 0
+of the word at the write pointer. While fewer than 127 samples precede S, the count c is therefore
+exactly the number written since the reset, and they lie at addresses S - c to S - 1 with the first
+of them at half 0 of its word. With 127 or more, the 127 samples before S were all written since the
+reset. The replay starts at S + o_peak - m, and since o_peak is at least 0 and m at most c, it never
+starts before S - c. So every word the replay reads was written after the reset, and no sample from
+before a fe reset is replayed. For example, a core reset followed by TIMING for symbol 0, 20 sample
+beats and TIMING for symbol 1 gives S = 20 with a count of 20, and a replay at lead 127 and peak
+offset 0 starts at sample address 0.
+
+The lead-in brings the rewind word up to 64 words closer to being lapped, and the overrun rule
+remains the protection. The rewind word is overwritten on the next lap, at the earliest, when sample
+S + o_peak - m + 1,536 is written (an odd rewind address shares its word with the sample before
+it). That sample arrives 449 + o_peak - m sample periods after S + 1,087. The declaration comes at
+most 2,260 core cycles after the handshake of S + 1,087 at clk_a and 2,263 at clk_b (the
+specification's Hypothesis timing without its replay items), which is 62.8 and 70.7 sample periods.
+The writer's margin at the declaration of a single-subband round is therefore 386 + o_peak - m
+samples at clk_a and 378 + o_peak - m at clk_b. The write itself comes 12 to 13 cycles after its
+handshake, which only adds to these.
+
+.. list-table:: Writer margin at the declaration, one subband, peak offset 0
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - lead
+     - clk_a
+     - clk_b
+   * - 0 (release 1.0)
+     - 386 samples (12.6 us)
+     - 378 samples (12.3 us)
+   * - 127
+     - 259 samples (8.4 us)
+     - 251 samples (8.2 us)
+
+In a round that a subband joins late, the declaration waits for the last subband's hypothesis. When
+that subband's symbol start arrives d sample periods after the first subband's, the first subband's
+margin at the declaration is d smaller. Its rewind word is lapped before the replay opens once d
+exceeds 386 + o_peak - m at clk_a or 378 + o_peak - m at clk_b. That is about 380 samples without
+lead-in and about 255 at lead 127 (259 at clk_a, 251 at clk_b), at peak offset 0.
+
+In normal operation the overrun rule can therefore fire only when the demodulator holds rp_tready
+low for longer than the acceptance below allows, or when subbands whose symbol starts lie more than
+about 380 - lead samples apart meet in one round. Both limits are lead sample periods tighter than
+in release 1.0.
+
 End of a replay
 ~~~~~~~~~~~~~~~
 
@@ -459,9 +549,10 @@ first.
 - The rewind address keeps the lap bit of its word from the rewind load, and the same check applies
   to it until the replay opens. A buffer write that laps the rewind word in that time marks the
   subband overrun, and the replay then consists of the overrun end beat alone. This needs the round
-  to stay open about 190 words of the subband (13,700 cycles at clk_a) after the rewind load, which
-  only subbands with slot timings over 380 samples apart can cause. Otherwise the replay pointer
-  starts at the rewind word with that lap.
+  to stay open about (386 - m) / 2 words of the subband after the rewind load (190 words or 13,700
+  cycles at clk_a without lead-in, 130 words at lead 127), which only a subband that joins the round
+  late can cause (see Replay lead-in). Otherwise the replay pointer starts at the rewind word with
+  that lap.
 - After the end beat has been written, the replay is closed and arming resumes.
 - A dm reset ends the replay with no end beat (see Resets).
 
@@ -472,19 +563,65 @@ The writer of a subband advances 30.72 M sample-times/s whatever the demodulator
 therefore comes when the samples written since a subband's next unread sample reach the 1,536 of the
 buffer. We derive the bounds from the sample S + 1,087 whose handshake starts the hypothesis clock,
 with the first beat at most 2,300 core cycles later (2.08 us at clk_a, 2.34 us at clk_b) and at
-least about 2,100.
+least about 2,100. The lead-in m of release 1.1 shortens each hold-low bound by m sample periods
+of 32.55 ns. Since m is at most lead, the bound that promises no overrun is stated with lead.
 
-- The earliest overrun, with peak offset 0 and nothing read, is due when sample S + 1,536 arrives,
-  449 samples (14.62 us) after S + 1,087. So rp_tready may be held low for 12.0 us from the first
-  beat and no overrun occurs, with any subbands in use, any offset and either core clock.
-- The latest, with one subband in use, offset 63 and the FIFO filled (66 beats with its skid and
-  output registers), is due at sample S + 1,666, 18.8 us after S + 1,087. So rp_tready held low for
-  17 us or more from the first beat always ends the replay with an overrun.
+- The earliest overrun, with peak offset 0 and nothing read, is due when sample S - m + 1,536
+  arrives, 449 - m samples after S + 1,087 (14.62 us without lead-in). That is 12.28 us less
+  m x 32.55 ns after the latest first beat at clk_b, and 0.26 us more at clk_a. So rp_tready may be
+  held low for 12.0 us less lead x 32.55 ns from the first beat and no overrun occurs, with any
+  subbands in use, any offset and either core clock. This keeps the 0.28 us that release 1.0 left.
+- The latest, with one subband in use and the FIFO filled (66 beats with its skid and output
+  registers), is due at sample S + o_peak - m + 1,603 (S + 1,666, 18.8 us after S + 1,087, at offset
+  63 without lead-in). So rp_tready held low from the first beat for 17 us less
+  (63 - o_peak + m) x 32.55 ns or more always ends the replay with an overrun, and 17 us less
+  m x 32.55 ns is enough at any offset.
 - Once the replay follows live samples with a backlog of b sample-times in a subband, rp_tready may
   be held low for (1,534 - b) sample periods of 32.55 ns, about 49 us.
 - On average the demodulator must accept u x 30.72 M beats/s with u subbands in use. It can take
-  one beat per clk_dm cycle, so a replay of four subbands catches up from about 1,150 sample-times
-  each in about 7.5 us.
+  one beat per clk_dm cycle, 614.4 M beats/s more than four subbands write, so a replay of four
+  subbands catches up from about 1,150 + m sample-times each in about 7.5 us plus 6.5 ns per sample
+  of lead-in.
+
+.. list-table:: Acceptance by lead, m equal to lead
+   :header-rows: 1
+   :widths: 12 12 16 16 14 16 14
+
+   * - lead
+     - lead-in (us)
+     - earliest overrun after S + 1,087, offset 0 (us)
+     - left after the latest first beat at clk_b (us)
+     - rp_tready may be held low (us)
+     - held low this long always overruns, any offset (us)
+     - four-subband catch-up (us)
+   * - 0 (release 1.0)
+     - 0
+     - 14.62
+     - 12.28
+     - 12.0
+     - 17.0
+     - 7.5
+   * - 1
+     - 0.03
+     - 14.58
+     - 12.24
+     - 11.96
+     - 16.97
+     - 7.5
+   * - 64
+     - 2.08
+     - 12.53
+     - 10.19
+     - 9.91
+     - 14.92
+     - 7.9
+   * - 127
+     - 4.13
+     - 10.48
+     - 8.14
+     - 7.86
+     - 12.87
+     - 8.3
 
 Buffer port arbitration
 -----------------------
@@ -595,8 +732,8 @@ a beat with rp_tlast does.
 
 After every reset, a transfer in the first cycle in which the port allows one is taken normally. The
 first sample beat after a fe reset starts half 0 of a new word, and the buffer pointers keep their
-values. After a core reset nothing arms until TIMING, ALLOWED and the replica pages are written
-again.
+values. The sample count that limits a lead-in restarts from 0 after a core or fe reset. After a
+core reset nothing arms until TIMING, ALLOWED and the replica pages are written again.
 
 Clock switch
 ------------
@@ -647,6 +784,10 @@ Where requests meet
      - the word and the filling page are dropped, the page is freed and the error flag is set
    * - THRESHOLD during a hypothesis
      - used from the next hypothesis
+   * - LEAD during an open round (so during any hypothesis) or during a replay
+     - used from the next round
+   * - LEAD and the arm that opens a round in one cycle
+     - the round uses the new lead
    * - ALLOWED during a symbol
      - used from the next symbol boundary
    * - TIMING during an open round

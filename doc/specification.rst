@@ -5,7 +5,8 @@ Hearthstone-BSD finds the start of a gNB transmit burst while the demodulator of
 modem sleeps. The carrier is 80 MHz wide at 30 kHz subcarrier spacing, split into four 20 MHz LBT
 subbands, and the handset has four receive antennas. A burst may start at any allowed start symbol
 of a slot. When the block sees one, it declares the start symbol and the subbands in use, and it
-replays the buffered samples of those subbands from that symbol to the demodulator.
+replays the buffered samples of those subbands from that symbol to the demodulator. Release 1.1
+can start the replay up to 127 samples earlier, with a lead-in set by the LEAD packet.
 
 The design is built in ASAP7. It has eight identical lane partitions (module ``bsd_lane``, level
 ``lane``, instances ``u_lane0`` to ``u_lane7``) around a top (module ``bsd_top``, level ``top``) that
@@ -49,6 +50,11 @@ same stream.
 - The top adds the margins of the two lanes offset by offset, finds the subband's peak, and loads the
   rewind address (symbol start plus peak offset, as a word address and a half bit) within 8 core
   cycles of the lanes' final sum.
+- In release 1.1 the rewind address also steps back by the lead-in, which is the LEAD value limited
+  to the samples the subband has written since its last core or fe reset (at most 127). Two cycles
+  after an arm is accepted, ``bsd_replay_lead`` registers the subband's base, the symbol start less
+  the lead-in, with its lap bit, and the rewind loop adds the peak offset to that base. With lead 0
+  the base is the symbol start.
 - When every subband of the round has finished, the subbands with a positive peak are declared in
   use. The replay engine reads them from their rewind addresses into the replay FIFO, which crosses
   to clk_dm and drives the AXI4-Stream port. Replay runs faster than the writer, so it catches up
@@ -721,7 +727,7 @@ registers included. The loop crosses the lane boundary and has exactly one regis
      - adder input register beside the decision unit
    * - 6
      - top
-     - lane-pair sum (33 bits), with the rewind sample address of its offset (symbol start plus offset)
+     - lane-pair sum (33 bits), with the rewind sample address of its offset (base plus offset)
    * - 7
      - top
      - subband peak, loaded with its rewind address, and the rewind load pulse after the last offset
@@ -731,8 +737,11 @@ registers included. The loop crosses the lane boundary and has exactly one regis
 
 The rows are too far from the decision unit for the top input register and the adder in one cycle,
 so stage 5 was added, and the rewind address is formed with the pair sum and kept with the peak to
-stay at 8 stages. The rewind load pulse comes exactly 4 cycles after the lane's hyp_last, and an
-assertion in ``bsd_top`` checks that on every hypothesis that no fe reset cancels.
+stay at 8 stages. The base is the symbol start less the lead-in of release 1.1. It is registered
+two cycles after the arm is accepted, about 1,000 samples ahead of the rewind load, so the lead-in
+adds no stage and no cycle to the loop or to the hypothesis. The rewind load pulse comes exactly 4
+cycles after the lane's hyp_last, and an assertion in ``bsd_top`` checks that on every hypothesis
+that no fe reset cancels.
 
 Every subband loads its own rewind address, and the declaration follows once all armed subbands have
 finished.
