@@ -28,6 +28,7 @@ include mk/model.mk
 include mk/own_checks.mk
 include mk/clock_switch.mk
 include mk/analyses.mk
+include mk/eco.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 

@@ -1,0 +1,143 @@
+# RELEASE 1.1: REPLAY LEAD-IN
+# The RTL, model and testbench of the change are patches in eco/, applied to a copy of the
+# project in build/eco/src, which builds and tests on its own. Release 1.0's sources stay as
+# they are, so that make still builds its database.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := Makefile mk tools rtl tb tests model constraints scripts designs
+
+.PHONY: eco-source eco-bench eco-synth eco-equivalence
+eco-source: $(ECO_SRC)/patched.stamp
+
+$(ECO_SRC)/patched.inputs: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_SRC)/patched.stamp: $(ECO_SRC)/patched.inputs
+	@echo "patched copy in $(ECO_SRC)"
+	@find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build ! -name 'patched.*' -exec rm -rf {} +
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+eco-bench: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SRC) bench
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SRC) synth-top
+
+eco-equivalence: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SRC) equivalence-top
+
+# ECO OF THE ROUTED TOP
+# The changed registers' cones come from synthesis of the patched copy and are written into the
+# routed top of release 1.0 by a script. The decision unit reads each subband's base where it read
+# the symbol start, so the loads of the start registers move to the base registers.
+ECO_LEAD := build/top_lead
+ECO_NEW_NETLIST := $(ECO_SRC)/build/top/synth.v
+ECO_START := $(ROUTED_STAGE_top)
+ECO_MOVES := $(foreach pair,0:0 1:11 2:22 3:33,--move-bus u_buf$(word 1,$(subst :, ,$(pair))).hypothesis_start=u_lead.base_start:$(word 2,$(subst :, ,$(pair))) \
+  --move-loads u_buf$(word 1,$(subst :, ,$(pair))).hypothesis_lap=u_lead.base_lap[$(word 1,$(subst :, ,$(pair)))])
+
+.PHONY: eco-lead
+eco-lead: $(ECO_LEAD)/7_lead.odb
+
+$(ECO_NEW_NETLIST): $(ECO_SRC)/patched.stamp FORCE
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) build/top/synth.v
+
+$(ECO_LEAD)/eco_netlist.inputs: build/top/synth.v $(ECO_NEW_NETLIST) build/top/final.v scripts/eco_netlist.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LEAD)/eco_netlist.tcl: $(ECO_LEAD)/eco_netlist.inputs
+	python3 scripts/eco_netlist.py --old build/top/synth.v --new $(ECO_NEW_NETLIST) --routed build/top/final.v \
+	  $(ECO_MOVES) --scan-flop DFFHQN=SDFH --tcl $@ --summary $(ECO_LEAD)/eco_netlist.json
+
+$(ECO_LEAD)/placed.inputs: $(ECO_LEAD)/eco_netlist.tcl build/top/$(ECO_START).odb build/top/$(ECO_START).spef \
+  flow/top/eco_lead.tcl $(FLOW_TREE) $(TOP_LANE_LIBS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LEAD)/7_placed.odb: $(ECO_LEAD)/placed.inputs
+	@echo "eco_lead of top"
+	@LEVEL=top RESULTS=$(ECO_LEAD) START_STAGE=$(ECO_START) ECO_SCRIPT=$(ECO_LEAD)/eco_netlist.tcl \
+	  LANE_VIEWS=$(TOP_LANE_VIEWS) $(LAYOUT) flow/top/eco_lead.tcl > $(ECO_LEAD)/7_placed.log 2>&1 \
+	  || { tail -n 30 $(ECO_LEAD)/7_placed.log; exit 1; }
+	@grep -h "^eco_lead" $(ECO_LEAD)/7_placed.log
+
+# ROUTING OF THE CHANGED NETS
+# Every other net is made a special net of a scratch DEF, so that the router holds it, and the
+# changed nets' wiring is spliced into the ECO's DEF.
+$(ECO_LEAD)/7_placed.def $(ECO_LEAD)/eco_lead_nets.txt: $(ECO_LEAD)/7_placed.odb ;
+
+$(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_placed.odb scripts/eco_route.py flow/top/eco_route.tcl
+	@echo "routing of the changed nets of top_lead"
+	@python3 scripts/eco_route.py split --def $(ECO_LEAD)/7_placed.def --nets $(ECO_LEAD)/eco_lead_nets.txt \
+	  --out $(ECO_LEAD)/7_scratch.def > $(ECO_LEAD)/7_routed.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed.log; exit 1; }
+	@ECO_DEF=$(ECO_LEAD)/7_scratch.def ECO_NETS=$(ECO_LEAD)/eco_lead_nets.txt ECO_OUT=$(ECO_LEAD)/7_scratch_routed.def \
+	  ECO_DRC=$(ECO_LEAD)/reports/7_routed_drc.rpt MACRO_LEFS="$(PICTURE_LEFS_top)" \
+	  $(LAYOUT) flow/top/eco_route.tcl >> $(ECO_LEAD)/7_routed.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed.log; exit 1; }
+	@python3 scripts/eco_route.py splice --def $(ECO_LEAD)/7_placed.def --nets $(ECO_LEAD)/eco_lead_nets.txt \
+	  --routed $(ECO_LEAD)/7_scratch_routed.def --out $@ >> $(ECO_LEAD)/7_routed.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed.log; exit 1; }
+	@grep -h "^eco_route" $(ECO_LEAD)/7_routed.log
+
+$(ECO_LEAD)/7_lead.odb: $(ECO_LEAD)/7_routed.def flow/common/def_to_db.tcl flow/common/read_def.tcl
+	@DEF=$< DATABASE=$@ MACRO_LEFS="$(PICTURE_LEFS_top)" $(LAYOUT) flow/common/def_to_db.tcl > $(ECO_LEAD)/7_lead.log 2>&1 \
+	  || { tail -n 20 $(ECO_LEAD)/7_lead.log; exit 1; }
+	@grep -h "^def_to_db" $(ECO_LEAD)/7_lead.log
+
+# FINAL STAGE, STREAM AND PICTURE
+.PHONY: final-top-lead
+final-top-lead: $(ECO_LEAD)/final.def $(ECO_LEAD)/final.v $(ECO_LEAD)/final.gds $(ECO_LEAD)/final.png
+
+$(ECO_LEAD)/final.def $(ECO_LEAD)/final.v: $(ECO_LEAD)/7_lead.odb flow/top/final.tcl $(FLOW_TREE)
+	@echo "final of top_lead"
+	@LEVEL=top RESULTS=$(ECO_LEAD) STAGE=final INPUT_STAGE=7_lead LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  $(LAYOUT) flow/top/final.tcl > $(ECO_LEAD)/final.log 2>&1 || { tail -n 30 $(ECO_LEAD)/final.log; exit 1; }
+	@grep -h "^final:" $(ECO_LEAD)/final.log
+
+$(ECO_LEAD)/final.gds: $(ECO_LEAD)/final.def build/lane/final.gds flow/common/stream.py
+	@echo "stream out of top_lead"
+	@$(KLAYOUT) -zz -rd design=$(TOP_top) -rd def_file=$< -rd gds_file=$(ECO_LEAD)/final_cells.gds \
+	  -rd lef_files="$(TOP_STREAM_LEFS)" -rd cell_gds="$(TOP_STREAM_GDS)" -rd allow_empty="fake.* bsd_lane" \
+	  -r flow/common/stream.py > $(ECO_LEAD)/final_gds.log 2>&1 || { tail -n 20 $(ECO_LEAD)/final_gds.log; exit 1; }
+	@strm2gds --blend-mode=1 $(ECO_LEAD)/final_cells.gds+build/lane/final.gds $@ >> $(ECO_LEAD)/final_gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_LEAD)/final_gds.log; exit 1; }
+	@grep -h "^stream:" $(ECO_LEAD)/final_gds.log
+
+$(ECO_LEAD)/final.png: $(ECO_LEAD)/final.def flow/common/picture.tcl flow/common/read_def.tcl
+	DEF=$< IMAGE=$@ MACRO_LEFS="$(PICTURE_LEFS_top)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/common/picture.tcl > $(ECO_LEAD)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_LEAD)/final_picture.log; exit 1; }
+
+# OWN CHECKS ON THE ECO'S LAYOUT
+# The same checks as on release 1.0's routed top, each in a folder of its own: timing, insertion,
+# skew, Gray buses and Vt mix on the ECO's final netlist and extraction; scan shift through every
+# chain, the four-state reset and the clock switch on the netlist of its database. The clock
+# switch runs release 1.0's case, which sends no LEAD packet and so gives lead 0.
+ECO_TIMING := TOP_TIMED_NETLIST=$(ECO_LEAD)/final.v TOP_TIMED_SPEF=$(ECO_LEAD)/final.spef TOP_PARASITICS=extracted \
+  TOP_TREE_BUILT=1 TOP_LAYOUT=$(ECO_LEAD)/final.def OWN_TIMING=build/own_checks_timing_lead \
+  LANE_VIEW_FILES="LANE_ABSTRACT=build/lane/bsd_lane.lef LANE_SLOW_VIEW=build/lane/routed_views/bsd_lane_SS.lib \
+  LANE_FAST_VIEW=build/lane/routed_views/bsd_lane_FF.lib"
+ECO_SCAN := SCAN_STAGE_lane=$(ROUTED_STAGE_lane) SCAN_STAGE_top=../top_lead/7_lead SCAN_DIR=build/own_checks_sim/scan_lead
+
+.PHONY: own-checks-eco scan-shift-eco reset-check-eco clock-switch-eco
+own-checks-eco:
+	$(MAKE) --no-print-directory -k check-clock-targets check-gray-skew flat-timing check-vt-mix $(ECO_TIMING)
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN)
+reset-check-eco:
+	$(MAKE) --no-print-directory reset-check-stitched $(ECO_SCAN)
+clock-switch-eco: build/own_checks_sim/scan_lead/top.v build/own_checks_sim/scan_lead/lane.v
+	$(MAKE) --no-print-directory clock-switch CLOCK_SWITCH_NAME=eco_lead CLOCK_SWITCH_TOP=$(word 1,$^) \
+	  CLOCK_SWITCH_LANE=$(word 2,$^)
+build/own_checks_sim/scan_lead/top.v build/own_checks_sim/scan_lead/lane.v: $(ECO_LEAD)/7_lead.odb
+	$(MAKE) --no-print-directory $@ $(ECO_SCAN)
+
+# SIGN-OFF OF THE ECO
+.PHONY: signoff-top-lead
+signoff-top-lead:
+	$(SIGNOFF) run signoff/top_lead.toml $(SIGNOFF_FLAGS) --out build/signoff/top_lead
+.PHONY: clock-trunks-eco
+clock-trunks-eco:
+	$(MAKE) --no-print-directory clock-trunks CLOCK_TRUNK_REPORTS=build/clock_trunks_lead \
+	  CLOCK_TRUNK_INPUTS="TRUNK_DEF=$(ECO_LEAD)/final.def LANE_ABSTRACT=build/lane/bsd_lane.lef"
