@@ -40,3 +40,4 @@ views_and_checks,2026-12-23,ac9f757,both,release 1.0.1 fixes: lane views with cl
 views_03,2026-12-23,ac9f757,top,timing views of 1.0.1 against flat timing with the joined parasitics and 4 fF in them,,,,,,,,,view_versus_flat.rst
 drc_draws_02,2026-12-23,ac9f757,top,DRC draws seeds 110 to 117 on the release layout (799 of 1334 windows),,,,,,,,,drc_draws.rst
 make_signoff_05,2026-12-23,ac9f757,top,whole make signoff of d5401fa (SIGNOFF PASS; release 1.0.1),21.2,103.0,0,9.4,0,0,9496,,release_signoff.rst
+eco_route_01,2026-12-23,ac9f757,top,ECO route of 300 stripped nets on the release layout: 0 violations and 0 other nets changed; the stock incremental route changed 176 other nets,,,,,,0,,,eco_route.rst
