@@ -102,7 +102,7 @@ own-checks-fail: build/lane/3_place.def build/top/3_place.def
 CI_STEPS := lock function-top function-lane bench mutants-top mutants-lane synth-lane synth-top equivalence-lane \
 	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
 	check-vt-mix-placed check-gray-skew reset-check scan-shift reset-check-stitched own-checks-fail reset-check-fail \
-	scan-shift-fail
+	scan-shift-fail eco-bench function-top-lead mutants-top-lead eco-equivalence
 
 .PHONY: ci
 ci:

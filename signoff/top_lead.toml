@@ -41,6 +41,26 @@ max = 0
 figure = "nets_rerouted"
 max = 1300
 
+# LEAD-IN RUNS
+# The release 1.0 runs, which send no LEAD packet, are the design's bench; these are the runs of
+# the lead-in, as a second bench of the same testbench.
+[[extra_bench]]
+top = "bsd_tb"
+files = ["build/eco/src/tb/bsd_tb.sv"]
+plusargs = [
+  "+test=lead_one +cases=build/eco/src/tests/cases",
+  "+test=lead_max +cases=build/eco/src/tests/cases",
+  "+test=lead_wrap +cases=build/eco/src/tests/cases",
+  "+test=lead_lapped +cases=build/eco/src/tests/cases",
+  "+test=lead_change +cases=build/eco/src/tests/cases",
+  "+test=lead_reset_core +cases=build/eco/src/tests/cases",
+  "+test=lead_reset_fe +cases=build/eco/src/tests/cases",
+  "+test=lead_ready_in +cases=build/eco/src/tests/cases",
+  "+test=lead_ready_past +cases=build/eco/src/tests/cases",
+  "+test=workload_lead +cases=build/eco/src/tests/cases",
+  "+test=workload_lead_b +cases=build/eco/src/tests/cases",
+]
+
 # MODES
 [[mode]]
 name = "func_a"
