@@ -1,7 +1,8 @@
 # RELEASE 1.1: REPLAY LEAD-IN
 # The RTL, model and testbench of the change are patches in eco/, applied to a copy of the
 # project in build/eco/src, which builds and tests on its own. Release 1.0's sources stay as
-# they are, so that make still builds its database.
+# they are, so that make still builds its database. The copy's testbench cases are written by its
+# own case generator.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := Makefile mk tools rtl tb tests model constraints scripts designs
@@ -19,6 +20,7 @@ $(ECO_SRC)/patched.stamp: $(ECO_SRC)/patched.inputs
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@cd $(ECO_SRC) && python3 tests/gen_cases.py --out tests/cases > cases.log 2>&1 || { tail -n 20 cases.log; exit 1; }
 	@touch $@
 
 eco-bench: eco-source
@@ -69,16 +71,49 @@ $(ECO_LEAD)/7_placed.odb: $(ECO_LEAD)/placed.inputs
 # changed nets' wiring is spliced into the ECO's DEF.
 $(ECO_LEAD)/7_placed.def $(ECO_LEAD)/eco_lead_nets.txt: $(ECO_LEAD)/7_placed.odb ;
 
-$(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_placed.odb scripts/eco_route.py flow/top/eco_route.tcl
+# Repair removes the wiring of some start nets whose pins it leaves as they were; they take their
+# wiring from the start again, byte for byte.
+$(ECO_LEAD)/7_restored.def: $(ECO_LEAD)/7_placed.odb scripts/eco_route.py
+	@python3 scripts/eco_route.py restore --def $(ECO_LEAD)/7_placed.def --start build/top/final.def --out $@ \
+	  --list $(ECO_LEAD)/restored_nets.txt
+
+# A new cell whose pins lie under held wiring has no access point, and a new wire may find no legal
+# way past held ones. The held nets over such cells, and those that the router's violations name,
+# are then routed again with the changed nets, for at most six rounds.
+ECO_CELL_LEFS := $(foreach vt,R L SL,--cell-lef $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+$(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/top/eco_route.tcl
 	@echo "routing of the changed nets of top_lead"
-	@python3 scripts/eco_route.py split --def $(ECO_LEAD)/7_placed.def --nets $(ECO_LEAD)/eco_lead_nets.txt \
-	  --out $(ECO_LEAD)/7_scratch.def > $(ECO_LEAD)/7_routed.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed.log; exit 1; }
-	@ECO_DEF=$(ECO_LEAD)/7_scratch.def ECO_NETS=$(ECO_LEAD)/eco_lead_nets.txt ECO_OUT=$(ECO_LEAD)/7_scratch_routed.def \
-	  ECO_DRC=$(ECO_LEAD)/reports/7_routed_drc.rpt MACRO_LEFS="$(PICTURE_LEFS_top)" \
-	  $(LAYOUT) flow/top/eco_route.tcl >> $(ECO_LEAD)/7_routed.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed.log; exit 1; }
-	@python3 scripts/eco_route.py splice --def $(ECO_LEAD)/7_placed.def --nets $(ECO_LEAD)/eco_lead_nets.txt \
+	@cp $(ECO_LEAD)/eco_lead_nets.txt $(ECO_LEAD)/route_nets.txt; : > $(ECO_LEAD)/7_routed.log; \
+	for round in 1 2 3 4 5 6; do \
+	  python3 scripts/eco_route.py split --def $(ECO_LEAD)/7_restored.def --nets $(ECO_LEAD)/route_nets.txt \
+	    --out $(ECO_LEAD)/7_scratch.def > $(ECO_LEAD)/7_routed_$$round.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; }; \
+	  if ECO_DEF=$(ECO_LEAD)/7_scratch.def ECO_NETS=$(ECO_LEAD)/route_nets.txt ECO_OUT=$(ECO_LEAD)/7_scratch_routed.def \
+	    ECO_DRC=$(ECO_LEAD)/reports/7_routed_drc.rpt MACRO_LEFS="$(PICTURE_LEFS_top)" \
+	    $(LAYOUT) flow/top/eco_route.tcl >> $(ECO_LEAD)/7_routed_$$round.log 2>&1; then break; fi; \
+	  grep -o "No access point for [^ ]*" $(ECO_LEAD)/7_routed_$$round.log | sed 's/No access point for //; s|/[A-Z0-9]*$$||' \
+	    | sort -u > $(ECO_LEAD)/blocked_$$round.txt; \
+	  : > $(ECO_LEAD)/blockers_$$round.txt; \
+	  if [ -s $(ECO_LEAD)/blocked_$$round.txt ]; then \
+	    python3 scripts/eco_route.py blockers --def $(ECO_LEAD)/7_restored.def --nets $(ECO_LEAD)/route_nets.txt \
+	      --insts $(ECO_LEAD)/blocked_$$round.txt $(ECO_CELL_LEFS) --out $(ECO_LEAD)/blockers_$$round.txt \
+	      >> $(ECO_LEAD)/7_routed_$$round.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; }; \
+	  elif [ -s $(ECO_LEAD)/reports/7_routed_drc.rpt ]; then \
+	    grep -o "net:[^ ]*" $(ECO_LEAD)/reports/7_routed_drc.rpt | sed 's/^net://' | sort -u \
+	      | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt > $(ECO_LEAD)/blockers_$$round.txt; \
+	    if [ ! -s $(ECO_LEAD)/blockers_$$round.txt ]; then \
+	      python3 scripts/eco_route.py blockers --def $(ECO_LEAD)/7_restored.def --nets $(ECO_LEAD)/route_nets.txt \
+	        --drc $(ECO_LEAD)/reports/7_routed_drc.rpt --layers M1,M2,M3 $(ECO_CELL_LEFS) --out $(ECO_LEAD)/blockers_$$round.txt \
+	        >> $(ECO_LEAD)/7_routed_$$round.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; }; \
+	    fi; \
+	  fi; \
+	  grep -h "^eco_route" $(ECO_LEAD)/7_routed_$$round.log; \
+	  echo "eco_route: round $$round: $$(wc -l < $(ECO_LEAD)/blockers_$$round.txt) held nets routed again in the next round"; \
+	  if [ $$round -eq 6 ] || [ ! -s $(ECO_LEAD)/blockers_$$round.txt ]; then tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; fi; \
+	  cat $(ECO_LEAD)/blockers_$$round.txt >> $(ECO_LEAD)/route_nets.txt; \
+	done; cat $(ECO_LEAD)/7_routed_*.log > $(ECO_LEAD)/7_routed.log
+	@python3 scripts/eco_route.py splice --def $(ECO_LEAD)/7_restored.def --nets $(ECO_LEAD)/route_nets.txt \
 	  --routed $(ECO_LEAD)/7_scratch_routed.def --out $@ >> $(ECO_LEAD)/7_routed.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed.log; exit 1; }
-	@grep -h "^eco_route" $(ECO_LEAD)/7_routed.log
+	@grep -h "^eco_route" $(ECO_LEAD)/7_routed.log | tail -n 3
 
 $(ECO_LEAD)/7_lead.odb: $(ECO_LEAD)/7_routed.def flow/common/def_to_db.tcl flow/common/read_def.tcl
 	@DEF=$< DATABASE=$@ MACRO_LEFS="$(PICTURE_LEFS_top)" $(LAYOUT) flow/common/def_to_db.tcl > $(ECO_LEAD)/7_lead.log 2>&1 \
@@ -141,3 +176,10 @@ signoff-top-lead:
 clock-trunks-eco:
 	$(MAKE) --no-print-directory clock-trunks CLOCK_TRUNK_REPORTS=build/clock_trunks_lead \
 	  CLOCK_TRUNK_INPUTS="TRUNK_DEF=$(ECO_LEAD)/final.def LANE_ABSTRACT=build/lane/bsd_lane.lef"
+
+# CHECKS OF THE PATCHED COPY
+.PHONY: function-top-lead mutants-top-lead
+function-top-lead: eco-source
+	$(SIGNOFF) run signoff/top_lead.toml --only lock,design,bench,coverage --out build/signoff/top_lead_function
+mutants-top-lead: eco-source
+	$(SIGNOFF) run signoff/top_lead.toml -j 8 --only mutants --out build/signoff/top_lead_mutants

@@ -784,6 +784,109 @@ def cmd_strip(a):
     note("strip: wiring of %d nets removed; wrote %s" % (len(repl), a.out))
 
 
+def cell_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def cmd_blockers(a):
+    """Held nets whose wiring on the lowest layers lies over the given instances, whose pins the
+    router then cannot reach."""
+    d, tech = load(a.defin, a.lef)
+    for v, (bot, top) in tech.via_layers.items():
+        VIA_LAYER[v] = bot
+    boxes = []
+    if a.drc:
+        # Areas of the router's violations, widened by the margin.
+        margin = round(a.margin_um * d.dbu)
+        for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", open(a.drc).read()):
+            x1, y1, x2, y2 = (round(float(v) * d.dbu) for v in match.groups())
+            boxes.append((x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+        if not boxes:
+            fail("blockers: no violation area in %s" % a.drc)
+    wanted = set(read_list(a.insts)) if a.insts else set()
+    sizes = cell_sizes(a.cell_lef)
+    text = d.data.decode()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    for match in re.finditer(r"^\s*- (\S+) (\S+)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                             text[start:end], re.M):
+        name, master, x, y, orient = match.groups()
+        if name not in wanted:
+            continue
+        if master not in sizes:
+            fail("blockers: no size for %s" % master)
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes.append((int(x), int(y), int(x) + round(width * d.dbu), int(y) + round(height * d.dbu)))
+        wanted.discard(name)
+    if wanted:
+        fail("blockers: %d instances not found, first %s" % (len(wanted), sorted(wanted)[0]))
+    layers = set(a.layers.split(","))
+    listed = set(read_list(a.nets))
+    found = []
+    for name in d.order_nets:
+        if name in listed:
+            continue
+        nm, conns, options, wiring = split_statement(tokens_of(d.text(d.nets[name])))
+        ndr = next((v[0] for k, v in options if k == "NONDEFAULTRULE"), None)
+        for shape in regular_shapes(nm, wiring, ndr, tech) if wiring else []:
+            if shape[0] == "R" and shape[1] in layers:
+                x1, y1, x2, y2 = shape[2:6]
+            elif shape[0] == "V" and VIA_LAYER.get(shape[1]) in layers:
+                x1 = x2 = shape[2]
+                y1 = y2 = shape[3]
+            else:
+                continue
+            if any(x1 <= bx2 and x2 >= bx1 and y1 <= by2 and y2 >= by1 for bx1, by1, bx2, by2 in boxes):
+                found.append(name)
+                break
+    with open(a.out, "w") as f:
+        f.writelines(n + "\n" for n in found)
+    note("blockers: %d held nets lie over %d instances or violation areas on %s; wrote %s" % (len(found), len(boxes), a.layers, a.out))
+
+
+def cmd_restore(a):
+    """Nets that lost their wiring in the ECO's database without a change of their pins take
+    their wiring from the start DEF again, byte for byte."""
+    d, tech = load(a.defin, a.lef)
+    start, _ = load(a.start, a.lef)
+    replaced = {}
+    for name in d.order_nets:
+        nm, conns, options, wiring = split_statement(tokens_of(d.text(d.nets[name])))
+        if wiring or len(conns) < 2 or name not in start.nets:
+            continue
+        old_text = start.text(start.nets[name])
+        old_name, old_conns, old_options, old_wiring = split_statement(tokens_of(old_text))
+        if not old_wiring:
+            continue
+        if sorted(map(tuple, old_conns)) != sorted(map(tuple, conns)):
+            continue
+        replaced[name] = old_text
+    data = d.data
+    spans = sorted((d.nets[n][0], d.nets[n][1], n) for n in replaced)
+    with open(a.out, "wb") as f:
+        position = 0
+        for begin, end, name in spans:
+            f.write(data[position:begin])
+            f.write(replaced[name].encode())
+            position = end
+        f.write(data[position:])
+    with open(a.list, "w") as f:
+        f.writelines(n + "\n" for n in sorted(replaced))
+    note("restore: %d nets without wiring and with the start's pins took the start's wiring; wrote %s"
+         % (len(replaced), a.out))
+
+
 def main():
     p = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     sub = p.add_subparsers(dest="cmd", required=True)
@@ -808,8 +911,24 @@ def main():
     s.add_argument("--def", dest="defin", required=True)
     s.add_argument("--nets", required=True)
     s.add_argument("--out", required=True)
+    s = sub.add_parser("blockers")
+    s.add_argument("--def", dest="defin", required=True)
+    s.add_argument("--nets", required=True, help="the nets already to be routed")
+    s.add_argument("--insts")
+    s.add_argument("--drc", help="a router violation report, whose areas are taken instead")
+    s.add_argument("--margin-um", type=float, default=0.3, help="widening of each violation area")
+    s.add_argument("--cell-lef", action="append", required=True)
+    s.add_argument("--layers", default="M1,M2")
+    s.add_argument("--out", required=True)
+    s.add_argument("--lef", default=default_lef())
+    s = sub.add_parser("restore")
+    s.add_argument("--def", dest="defin", required=True)
+    s.add_argument("--start", required=True)
+    s.add_argument("--out", required=True)
+    s.add_argument("--list", required=True)
+    s.add_argument("--lef", default=default_lef())
     a = p.parse_args()
-    {"split": cmd_split, "splice": cmd_splice, "compare": cmd_compare, "strip": cmd_strip}[a.cmd](a)
+    {"restore": cmd_restore, "blockers": cmd_blockers, "split": cmd_split, "splice": cmd_splice, "compare": cmd_compare, "strip": cmd_strip}[a.cmd](a)
 
 
 if __name__ == "__main__":
