@@ -68,7 +68,7 @@
    logic [3:0] accept;
 --- a/rtl/bsd_replay_lead.sv
 +++ b/rtl/bsd_replay_lead.sv
-@@ -0,0 +1,121 @@
+@@ -0,0 +1,137 @@
 +// Replay lead-in: sample counts since reset, the lead of each round and each subband's rewind base.
 +module bsd_replay_lead (
 +  input  logic        clk,
@@ -91,14 +91,24 @@
 +  localparam logic [6:0]  COUNT_LIMIT = 7'd127;
 +  localparam logic [11:0] SAMPLE_COUNT = 12'd1536;
 +
++  // LOCAL RESET
++  // Both resets are taken into one register, so that the reset trees get one load each. Its
++  // cycle of delay after a release is harmless, since no sample reaches the rows that soon.
++  logic clear;
++
++  always_ff @(posedge clk) begin
++    clear <= !rst_n || !fe_rst_n;
++  end
++
 +  // SAMPLES WRITTEN SINCE RESET
 +  // A count stands as it was before the symbol start sample, so it counts the samples ahead of S.
 +  logic [6:0] written [4];
 +  logic [6:0] written_at_symbol [4];
++  logic [6:0] written_at_hypothesis [4];
 +
 +  always_ff @(posedge clk) begin
 +    for (int s = 0; s < 4; s++) begin
-+      if (!rst_n || !fe_rst_n) begin
++      if (clear) begin
 +        written[s] <= 7'd0;
 +      end else if (sample_valid[s] && written[s] != COUNT_LIMIT) begin
 +        written[s] <= written[s] + 7'd1;
@@ -106,66 +116,72 @@
 +    end
 +  end
 +
-+  // Taken with the buffer controller's symbol address, so that each count belongs to the same
-+  // symbol start as the address.
++  // Taken with the buffer controller's symbol address and hypothesis start, so that each count
++  // belongs to the same symbol start as the address.
 +  always_ff @(posedge clk) begin
 +    for (int s = 0; s < 4; s++) begin
 +      if (sample_valid[s] && sample_symbol_start) begin
 +        written_at_symbol[s] <= written[s];
++      end
++      if (schedule[s]) begin
++        written_at_hypothesis[s] <= written_at_symbol[s];
 +      end
 +    end
 +  end
 +
 +  // ROUND LEAD
 +  // schedule follows the accepted arm by a cycle, and round_open was still low in the cycle of
-+  // the arm that opened the round. The opening subbands take the lead register itself, which
-+  // the round keeps for the subbands that join later.
++  // the arm that opened the round.
 +  logic       round_was_open;
-+  logic       opening;
 +  logic [6:0] round_lead;
-+  logic [6:0] lead_in_use;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || !fe_rst_n) begin
++    if (clear) begin
 +      round_was_open <= 1'b0;
 +    end else begin
 +      round_was_open <= round_open;
 +    end
 +  end
 +
-+  assign opening = |schedule & ~round_was_open;
-+  assign lead_in_use = opening ? lead : round_lead;
-+
 +  always_ff @(posedge clk) begin
-+    if (opening) begin
++    if (|schedule && !round_was_open) begin
 +      round_lead <= lead;
 +    end
 +  end
 +
 +  // REACH
 +  // The lead-in of a subband is its round's lead, cut to the samples written ahead of S. It is
-+  // taken with the hypothesis start.
++  // taken in the cycle after the hypothesis start, once the round's lead stands.
++  logic [3:0] reach_pending;
 +  logic [6:0] reach [4];
 +
 +  always_ff @(posedge clk) begin
++    if (clear) begin
++      reach_pending <= 4'd0;
++    end else begin
++      reach_pending <= schedule;
++    end
++  end
++
++  always_ff @(posedge clk) begin
 +    for (int s = 0; s < 4; s++) begin
-+      if (schedule[s]) begin
-+        reach[s] <= (lead_in_use < written_at_symbol[s]) ? lead_in_use : written_at_symbol[s];
++      if (reach_pending[s]) begin
++        reach[s] <= (round_lead < written_at_hypothesis[s]) ? round_lead : written_at_hypothesis[s];
 +      end
 +    end
 +  end
 +
 +  // REWIND BASE
-+  // The base is loaded in the cycle after the hypothesis start, about 1,000 samples ahead of the
++  // The base is loaded two cycles after the hypothesis start, about 1,000 samples ahead of the
 +  // rewind load that adds the peak offset to it.
 +  logic [3:0]  base_pending;
 +  logic [11:0] wrapped [4];
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || !fe_rst_n) begin
++    if (clear) begin
 +      base_pending <= 4'd0;
 +    end else begin
-+      base_pending <= schedule;
++      base_pending <= reach_pending;
 +    end
 +  end
 +
