@@ -53,10 +53,12 @@ early-top: build/top/3_place.def
 	$(SIGNOFF) run signoff/top.toml -D lane_views=build/lane --early build/top/3_place.def --out build/signoff/top_early
 
 # Every level is built to GDS with its hand-off views, the command judges each level, and the
-# own scripts run on the routed layouts. Each step runs even when one before it failed, and the
+# own scripts run on the routed layouts. Release 1.1's ECO is then applied to the routed top,
+# signed off as top_lead, and the own scripts run again on its layout. Each step runs even when one before it failed, and the
 # target fails if any did.
 SIGNOFF_STEPS := final-lane final-top handoff signoff-lane signoff-top own-checks-routed scan-shift-routed \
-	reset-check-routed clock-switch-routed
+	reset-check-routed clock-switch-routed final-top-lead handoff-lead signoff-top-lead own-checks-eco scan-shift-eco \
+	reset-check-eco clock-switch-eco clock-trunks-eco check-floorplan-eco
 signoff:
 	@STEP_LOG_DIR=build/signoff_steps scripts/run_steps.sh $(SIGNOFF_STEPS)
 

@@ -34,8 +34,9 @@ eco-equivalence: eco-source
 
 # ECO OF THE ROUTED TOP
 # The changed registers' cones come from synthesis of the patched copy and are written into the
-# routed top of release 1.0 by a script. The decision unit reads each subband's base where it read
-# the symbol start, so the loads of the start registers move to the base registers.
+# routed top of release 1.0 by a script. The decision unit's pair sums read each subband's base
+# where they read the symbol start, so the start registers' loads in the cones of the pair sums'
+# address and lap registers move to the base registers; their other loads stay.
 ECO_LEAD := build/top_lead
 ECO_NEW_NETLIST := $(ECO_SRC)/build/top/synth.v
 ECO_START := $(ROUTED_STAGE_top)
@@ -53,7 +54,7 @@ $(ECO_LEAD)/eco_netlist.inputs: build/top/synth.v $(ECO_NEW_NETLIST) build/top/f
 
 $(ECO_LEAD)/eco_netlist.tcl: $(ECO_LEAD)/eco_netlist.inputs
 	python3 scripts/eco_netlist.py --old build/top/synth.v --new $(ECO_NEW_NETLIST) --routed build/top/final.v \
-	  $(ECO_MOVES) --scan-flop DFFHQN=SDFH --tcl $@ --summary $(ECO_LEAD)/eco_netlist.json
+	  $(ECO_MOVES) --move-into 'u_decision\.sum_address(\[\d+\])+' --move-into 'u_decision\.sum_lap\[\d+\]' --scan-flop DFFHQN=SDFH --tcl $@ --summary $(ECO_LEAD)/eco_netlist.json
 
 $(ECO_LEAD)/placed.inputs: $(ECO_LEAD)/eco_netlist.tcl build/top/$(ECO_START).odb build/top/$(ECO_START).spef \
   flow/top/eco_lead.tcl $(FLOW_TREE) $(TOP_LANE_LIBS) FORCE
@@ -183,3 +184,53 @@ function-top-lead: eco-source
 	$(SIGNOFF) run signoff/top_lead.toml --only lock,design,bench,coverage --out build/signoff/top_lead_function
 mutants-top-lead: eco-source
 	$(SIGNOFF) run signoff/top_lead.toml -j 8 --only mutants --out build/signoff/top_lead_mutants
+
+# The floorplan and chain check of the top, on the ECO's layout: every chain keeps one run per
+# clock with a lockup latch at each change, and every scan flop is on a chain.
+.PHONY: check-floorplan-eco
+check-floorplan-eco:
+	python3 scripts/check_floorplan.py top --def $(ECO_LEAD)/final.def
+
+# HAND-OFF PACKAGE OF RELEASE 1.1
+# The top's package comes from the ECO's database, as release 1.0's comes from its routed top; the
+# lane's package is release 1.0's.
+HANDOFF_LEAD := build/handoff_lead
+HANDOFF_LEAD_FILES := $(addprefix $(HANDOFF_LEAD)/bsd_top,.gds .lef .v _physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+  $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)))
+
+.PHONY: handoff-lead
+handoff-lead: $(HANDOFF_LEAD_FILES) $(HANDOFF_FILES_lane)
+	@missing=0; for file in $^; do [ -s $$file ] || { echo "handoff: $$file is missing or empty"; missing=1; }; done; \
+	  [ $$missing -eq 0 ]
+	@cd $(HANDOFF_LEAD) && ls -l | awk 'NF == 9 && $$9 !~ /\.(log|stamp)$$/ { print "handoff:", $$5, $$9 }'
+
+$(HANDOFF_LEAD)/bsd_top.gds: $(ECO_LEAD)/final.gds
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF_LEAD)/bsd_top_physical.v: $(ECO_LEAD)/final.v
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF_LEAD)/bsd_top.v: $(ECO_LEAD)/7_lead.odb $(ECO_LEAD)/final.def scripts/write_netlist.tcl
+	$(handoff_netlist)
+$(HANDOFF_LEAD)/bsd_top_SS.spef: $(ECO_LEAD)/final.def flow/common/extract.tcl flow/common/read_def.tcl $(PICTURE_LEFS_top)
+	@mkdir -p $(@D)
+	@DEF=$< SPEF=$@ MACRO_LEFS="$(PICTURE_LEFS_top)" $(OPENROAD) -no_init -exit -threads 4 flow/common/extract.tcl \
+	  > $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; exit 1; }
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
+	@grep -h "^extract:" $(@D)/extract.log
+$(HANDOFF_LEAD)/bsd_top_%.lib: $(ECO_LEAD)/7_lead.odb $(HANDOFF_LEAD)/bsd_top_SS.spef flow/top/views.tcl \
+  $(LANE_ROUTED_LIBS) $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	@echo "$(call view_mode,$*) timing view of the ECO's top at $(call view_corner,$*)"
+	@VIEW_MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VIEW_INPUT=$< VIEW_SPEF=$(HANDOFF_LEAD)/bsd_top_SS.spef \
+	  LANE_VIEWS=$(LANE_ROUTED_VIEWS) RESULTS=$(@D) $(LAYOUT) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -n 30 $(@D)/views_$*.log; exit 1; }
+$(HANDOFF_LEAD)/abstract.stamp: $(ECO_LEAD)/final.def $(ECO_LEAD)/final.spef flow/common/handoff.tcl $(FLOW_TREE) $(LANE_ROUTED_LIBS)
+	@mkdir -p $(@D)
+	@echo "abstract and constraints of top_lead"
+	@LEVEL=top INPUT_STAGE=7_lead RESULTS=$(ECO_LEAD) VIEWS=$(@D) LANE_VIEWS=$(LANE_ROUTED_VIEWS) \
+	  $(LAYOUT) flow/common/handoff.tcl > $(@D)/handoff.log 2>&1 || { tail -n 30 $(@D)/handoff.log; exit 1; }
+	@grep -h "^handoff:" $(@D)/handoff.log
+	@touch $@
+$(addprefix $(HANDOFF_LEAD)/bsd_top,.lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)): $(HANDOFF_LEAD)/abstract.stamp ;
+$(foreach corner,TT FF,$(HANDOFF_LEAD)/bsd_top_$(corner).spef): $(HANDOFF_LEAD)/bsd_top_SS.spef
+	@cp $< $@

@@ -82,6 +82,8 @@ def main():
                         help="an old register whose loads read a new one, by name")
     parser.add_argument("--move-bus", action="append", default=[], metavar="OLD=NEW:OFFSET",
                         help="every bit OLD[i] of an old register bus moves its loads to NEW[OFFSET + i]")
+    parser.add_argument("--move-into", action="append", default=[], metavar="REGEX",
+                        help="registers, by name, whose fan-in cones take the moved loads")
     parser.add_argument("--scan-flop", action="append", default=[], metavar="PLAIN=SCAN",
                         help="the scan twin of a flop's master, by part of its name (DFFHQN=SDFH)")
     parser.add_argument("--prefix", default="eco_lead_", help="name prefix of the new cells and nets")
@@ -234,9 +236,10 @@ def main():
     for net, (tie, master, pin) in sorted(ties.items()):
         lines.append(f"odb::dbInst_create $block [eco_master {master}] {tie}")
         lines.append(f"[eco_iterm {tie} {pin}] connect {tcl_net[net]}")
-    # Loads of an old register that now read a new one. A load moves unless it lies in the old
-    # register's own next-state cone (its hold mux) or is a scan input, and it moves before the
-    # new cones join the old register's net.
+    # Loads of an old register that now read a new one: those in the fan-in cones of the registers
+    # that --move-into names, found in the routed netlist back to registers. A buffer or inverter
+    # of such a cone that also serves other loads is copied onto the new register's net. The loads
+    # move before the new cones join the old register's net.
     routed_drivers = drivers_of(routed_cells)
     routed_loads = {}
     for name, cell in routed_cells.items():
@@ -244,33 +247,40 @@ def main():
             if not is_output(cell, pin):
                 routed_loads.setdefault(net, []).append((name, pin))
 
-    def own_cone(register):
-        cone, stack, visited = set(), [routed_cells[register]["pins"]["D"]], set()
-        while stack:
-            net = stack.pop()
-            if net in visited or net not in routed_drivers:
-                continue
-            visited.add(net)
-            name, _ = routed_drivers[net]
-            cell = routed_cells[name]
-            if SEQUENTIAL.match(cell["master"]):
-                continue
-            cone.add(name)
-            stack.extend(n for p, n in cell["pins"].items() if not is_output(cell, p))
-        return cone
+    targets = {name for name, cell in routed_cells.items() if SEQUENTIAL.match(cell["master"])
+               and any(re.fullmatch(pattern, register_name(name)) for pattern in args.move_into)}
+    if moves and not targets:
+        sys.exit("eco_netlist: --move-into names no register of the routed netlist")
+    inside = set(targets)
+    stack = [cell["pins"]["D"] for cell in (routed_cells[name] for name in targets)]
+    visited = set()
+    while stack:
+        net = stack.pop()
+        if net in visited or net not in routed_drivers:
+            continue
+        visited.add(net)
+        name, _ = routed_drivers[net]
+        cell = routed_cells[name]
+        if SEQUENTIAL.match(cell["master"]):
+            continue
+        inside.add(name)
+        stack.extend(n for p, n in cell["pins"].items() if not is_output(cell, p))
 
-    # A buffer or inverter of the old register's own cone that also serves other loads is
-    # copied onto the new register's net for those loads.
-    def reaches_outside(net, cone, depth=0):
+    def output_net(cell):
+        nets = [n for p, n in cell["pins"].items() if is_output(cell, p)]
+        return nets[0] if nets else None
+
+    def reaches_outside(net, depth=0):
         for name, pin in routed_loads.get(net, []):
             if pin in ("SI", "SE"):
                 continue
-            if name not in cone:
+            if name not in inside:
                 return True
             cell = routed_cells[name]
+            if name in targets:
+                continue
             if depth < 8 and re.match(r"^(BUF|INV|HB)", cell["master"]):
-                output = [n for p, n in cell["pins"].items() if is_output(cell, p)][0]
-                if reaches_outside(output, cone, depth + 1):
+                if reaches_outside(output_net(cell), depth + 1):
                     return True
         return False
 
@@ -278,18 +288,17 @@ def main():
     moved_pins = []
     copies = []
 
-    def relocate(net, target, cone, depth=0):
+    def relocate(net, target, depth=0):
         count = 0
         for name, pin in routed_loads.get(net, []):
-            if pin in ("SI", "SE"):
+            if pin in ("SI", "SE") or name not in inside:
                 continue
             cell = routed_cells[name]
-            if name not in cone:
+            if name in targets or not reaches_outside(output_net(cell)):
                 lines.append(f"eco_move_pin {{{odb_name(name)}}} {pin} {target}")
                 moved_pins.append((odb_name(name), pin))
                 count += 1
-            elif re.match(r"^(BUF|INV|HB)", cell["master"]) and reaches_outside(
-                    [n for p, n in cell["pins"].items() if is_output(cell, p)][0], cone):
+            elif re.match(r"^(BUF|INV|HB)", cell["master"]):
                 output_pin = [p for p in cell["pins"] if is_output(cell, p)][0]
                 copy = f"{args.prefix}copy{len(copies)}"
                 copy_net = f"{args.prefix}copy{len(copies)}_net"
@@ -298,18 +307,15 @@ def main():
                 lines.append(f"odb::dbInst_create $block [eco_master {cell['master']}] {copy}")
                 lines.append(f"[eco_iterm {copy} {pin}] connect {target}")
                 lines.append(f"[eco_iterm {copy} {output_pin}] connect [$block findNet {copy_net}]")
-                count += relocate(cell["pins"][output_pin], f"[$block findNet {copy_net}]", cone, depth + 1)
-            elif name in cone and reaches_outside(
-                    [n for p, n in cell["pins"].items() if is_output(cell, p)][0] if any(
-                        is_output(cell, p) for p in cell["pins"]) else "", cone):
-                sys.exit(f"eco_netlist: {name} serves both the old register's cone and other loads")
+                count += relocate(cell["pins"][output_pin], f"[$block findNet {copy_net}]", depth + 1)
+            else:
+                sys.exit(f"eco_netlist: {name} serves both the cones of --move-into and other loads")
         return count
 
     for old, new in moves:
-        cone = own_cone(old) | {old}
         target = tcl_net[new_cells[new]["pins"]["QN"]]
-        if relocate(routed_cells[old]["pins"]["QN"], target, cone) == 0:
-            sys.exit(f"eco_netlist: register {old} has no load to move")
+        if relocate(routed_cells[old]["pins"]["QN"], target) == 0:
+            sys.exit(f"eco_netlist: register {old} has no load in the cones of --move-into")
 
     lines.append("# NEW CELLS")
     lines.append("set ::eco_cells {}")
@@ -338,6 +344,7 @@ def main():
         "leaf_registers": sorted({leaf[1] for leaf in leaves.values() if leaf[0] == "register"}),
         "leaf_ports": sorted(leaf[1] for leaf in leaves.values() if leaf[0] == "port"),
         "moved_loads": [(odb_name(a), odb_name(b)) for a, b in moves],
+        "move_into": sorted(odb_name(n) for n in targets),
         "moved_pins": moved_pins,
         "masters": {},
     }

@@ -34,21 +34,29 @@ foreach inst $new_cells {
 }
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {5 * $dbu}]
-gui::clear_selections
-foreach inst $new_cells {
-  gui::select_inst [$inst getName] 0
-}
-set nets {}
+# Only the new cells, the macros and the wiring of the changed nets are left in the picture.
+array set keep_net {}
 foreach name $changed {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    lappend nets $net
+  set keep_net($name) 1
+}
+set nets 0
+foreach net [$block getNets] {
+  if {[info exists keep_net([$net getName])]} {
+    incr nets
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-foreach net $nets {
-  gui::highlight_net [$net getName] 1
+array set is_new {}
+foreach inst $new_cells {
+  set is_new($inst) 1
+}
+foreach inst [$block getInsts] {
+  if {![info exists is_new($inst)] && ![[$inst getMaster] isBlock]} {
+    odb::dbInst_destroy $inst
+  }
 }
 set area [list [expr {double($x_min - $margin) / $dbu}] [expr {double($y_min - $margin) / $dbu}] \
   [expr {double($x_max + $margin) / $dbu}] [expr {double($y_max + $margin) / $dbu}]]
-puts "eco_picture: [llength $new_cells] new cells, [llength $nets] changed nets, area $area um"
-save_image -area $area -width 1200 $::env(IMAGE)
+puts "eco_picture: [llength $new_cells] new cells, $nets changed nets, area $area um"
+save_image -area $area -width 500 $::env(IMAGE)
