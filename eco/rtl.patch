@@ -68,7 +68,7 @@
    logic [3:0] accept;
 --- a/rtl/bsd_replay_lead.sv
 +++ b/rtl/bsd_replay_lead.sv
-@@ -0,0 +1,137 @@
+@@ -0,0 +1,138 @@
 +// Replay lead-in: sample counts since reset, the lead of each round and each subband's rewind base.
 +module bsd_replay_lead (
 +  input  logic        clk,
@@ -91,14 +91,9 @@
 +  localparam logic [6:0]  COUNT_LIMIT = 7'd127;
 +  localparam logic [11:0] SAMPLE_COUNT = 12'd1536;
 +
-+  // LOCAL RESET
-+  // Both resets are taken into one register, so that the reset trees get one load each. Its
-+  // cycle of delay after a release is harmless, since no sample reaches the rows that soon.
 +  logic clear;
 +
-+  always_ff @(posedge clk) begin
-+    clear <= !rst_n || !fe_rst_n;
-+  end
++  assign clear = !rst_n || !fe_rst_n;
 +
 +  // SAMPLES WRITTEN SINCE RESET
 +  // A count stands as it was before the symbol start sample, so it counts the samples ahead of S.
@@ -151,9 +146,13 @@
 +
 +  // REACH
 +  // The lead-in of a subband is its round's lead, cut to the samples written ahead of S. It is
-+  // taken in the cycle after the hypothesis start, once the round's lead stands.
-+  logic [3:0] reach_pending;
-+  logic [6:0] reach [4];
++  // taken in the cycle after the hypothesis start, once the round's lead stands. The start is
++  // taken with it into a register beside the subtractor, since the buffer controllers stand in
++  // the rows, too far for the subtraction in the same cycle.
++  logic [3:0]  reach_pending;
++  logic [6:0]  reach [4];
++  logic [10:0] start [4];
++  logic [3:0]  start_lap;
 +
 +  always_ff @(posedge clk) begin
 +    if (clear) begin
@@ -167,6 +166,8 @@
 +    for (int s = 0; s < 4; s++) begin
 +      if (reach_pending[s]) begin
 +        reach[s] <= (round_lead < written_at_hypothesis[s]) ? round_lead : written_at_hypothesis[s];
++        start[s] <= hypothesis_start[11*s +: 11];
++        start_lap[s] <= hypothesis_lap[s];
 +      end
 +    end
 +  end
@@ -187,19 +188,19 @@
 +
 +  always_comb begin
 +    for (int s = 0; s < 4; s++) begin
-+      wrapped[s] = {1'b0, hypothesis_start[11*s +: 11]} + SAMPLE_COUNT - {5'd0, reach[s]};
++      wrapped[s] = {1'b0, start[s]} + SAMPLE_COUNT - {5'd0, reach[s]};
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    for (int s = 0; s < 4; s++) begin
 +      if (base_pending[s]) begin
-+        if (hypothesis_start[11*s +: 11] >= {4'd0, reach[s]}) begin
-+          base_start[11*s +: 11] <= hypothesis_start[11*s +: 11] - {4'd0, reach[s]};
-+          base_lap[s] <= hypothesis_lap[s];
++        if (start[s] >= {4'd0, reach[s]}) begin
++          base_start[11*s +: 11] <= start[s] - {4'd0, reach[s]};
++          base_lap[s] <= start_lap[s];
 +        end else begin
 +          base_start[11*s +: 11] <= wrapped[s][10:0];
-+          base_lap[s] <= ~hypothesis_lap[s];
++          base_lap[s] <= ~start_lap[s];
 +        end
 +      end
 +    end

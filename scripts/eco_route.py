@@ -817,7 +817,7 @@ def cmd_blockers(a):
     text = d.data.decode()
     start = text.index("\nCOMPONENTS ")
     end = text.index("\nEND COMPONENTS", start)
-    for match in re.finditer(r"^\s*- (\S+) (\S+)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+    for match in re.finditer(r"^\s*- (\S+) (\S+)\s+(?:\+ SOURCE \S+\s+)?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
                              text[start:end], re.M):
         name, master, x, y, orient = match.groups()
         if name not in wanted:

@@ -339,11 +339,18 @@ foreach link [array names link_flops] {
 puts "eco_lead: new flops stitched into $used_links chain links"
 
 # REPAIR
-# Only the new cells and their nets may change: every start cell is held and locked, and the
-# resized new cells are legalised again with the start cells locked.
+# Only the new cells and their nets may change: every start cell and net is held, the start
+# cells are locked, and the resized new cells are legalised again with the start cells locked.
 foreach inst $kept_insts {
-  set_dont_touch $inst
+  $inst setDoNotTouch 1
   $inst setPlacementStatus LOCKED
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[info exists pins_before([$net getName])]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
 }
 set new_nets {}
 foreach net [$block getNets] {
@@ -356,8 +363,11 @@ report_slack eco_lead_placed
 repair_timing -setup -setup_margin 10 -hold -hold_margin 5
 detailed_placement
 foreach inst $kept_insts {
-  unset_dont_touch $inst
+  $inst setDoNotTouch 0
   $inst setPlacementStatus $status_before($inst)
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 set moved 0
 foreach inst $kept_insts {
