@@ -163,11 +163,10 @@ scan-shift-eco:
 	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN)
 reset-check-eco:
 	$(MAKE) --no-print-directory reset-check-stitched $(ECO_SCAN)
-clock-switch-eco: build/own_checks_sim/scan_lead/top.v build/own_checks_sim/scan_lead/lane.v
-	$(MAKE) --no-print-directory clock-switch CLOCK_SWITCH_NAME=eco_lead CLOCK_SWITCH_TOP=$(word 1,$^) \
-	  CLOCK_SWITCH_LANE=$(word 2,$^)
-build/own_checks_sim/scan_lead/top.v build/own_checks_sim/scan_lead/lane.v: $(ECO_LEAD)/7_lead.odb
-	$(MAKE) --no-print-directory $@ $(ECO_SCAN)
+clock-switch-eco:
+	$(MAKE) --no-print-directory build/own_checks_sim/scan_lead/top.v build/own_checks_sim/scan_lead/lane.v $(ECO_SCAN)
+	$(MAKE) --no-print-directory clock-switch CLOCK_SWITCH_NAME=eco_lead CLOCK_SWITCH_TOP=build/own_checks_sim/scan_lead/top.v \
+	  CLOCK_SWITCH_LANE=build/own_checks_sim/scan_lead/lane.v
 
 # SIGN-OFF OF THE ECO
 .PHONY: signoff-top-lead
@@ -234,3 +233,12 @@ $(HANDOFF_LEAD)/abstract.stamp: $(ECO_LEAD)/final.def $(ECO_LEAD)/final.spef flo
 $(addprefix $(HANDOFF_LEAD)/bsd_top,.lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)): $(HANDOFF_LEAD)/abstract.stamp ;
 $(foreach corner,TT FF,$(HANDOFF_LEAD)/bsd_top_$(corner).spef): $(HANDOFF_LEAD)/bsd_top_SS.spef
 	@cp $< $@
+
+# PICTURE OF THE TOUCHED REGION
+# The new cells, the macros and the wiring of the routed nets, over the area that the new cells span.
+$(ECO_LEAD)/eco_region.png: $(ECO_LEAD)/final.def flow/top/eco_picture.tcl flow/common/read_def.tcl
+	DEF=$< IMAGE=$@ ECO_NETS=$(ECO_LEAD)/route_nets.txt MACRO_LEFS="$(PICTURE_LEFS_top)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/top/eco_picture.tcl > $(ECO_LEAD)/eco_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_LEAD)/eco_picture.log; exit 1; }
+doc/images/eco_lead_region.png: $(ECO_LEAD)/eco_region.png
+	convert $< -resize x700 -colors 64 $@

@@ -95,10 +95,32 @@ for {set round 0} {$round < 30} {incr round} {
     }
   }
 }
+# A cell joined only by wide nets takes the mean of all its nets' cells.
 foreach inst $new_cells {
-  if {$target($inst) eq {}} {
+  if {$target($inst) ne {}} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set center [inst_center [$other getInst]]
+      if {[$other getInst] ne $inst && $center ne {}} {
+        set sum_x [expr {$sum_x + [lindex $center 0]}]
+        set sum_y [expr {$sum_y + [lindex $center 1]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
     error "eco_lead: [$inst getName] connects to no placed cell"
   }
+  set target($inst) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
 # ROOM
