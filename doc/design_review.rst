@@ -329,3 +329,88 @@ adder input register in the rewind loop (8 stages kept), the register stage on t
 south band to the rows and on the replay commands, the per-row copies of the thresholds and of the
 lanes' rst_n, the two ingress throttles, the replay word register and the replay request scheme with
 its free-entry count, the 17-beat and 66-beat FIFO capacities, and the top's size.
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan of release 1.1, the replay lead-in made as a functional ECO on release 1.0's routed top,
+was reviewed in the same way by a reader who had no part in it, with the requirements, the plan and
+release 1.0's specification and interface notes. Each finding was checked against the interface
+notes, the chain stitching script or the sign-off command's notes, and is fixed in the plan. Bench
+results are for the patched copy of commit 0b93d64 (``make eco-bench``, all 23 runs pass), and
+layout results for run top_lead_04 (record *Release 1.1: the lead-in ECO on the routed top*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 27 17 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The lead-in breaks the published demodulator acceptance. With lead 127 and peak offset 0
+       the writer laps sample S - 127 about 8.1 us after the first beat at clk_b, so a demodulator
+       that holds rp_tready low for 10 us, which release 1.0 allows, gets the overrun end beat.
+     - serious
+     - The interface specification states the acceptance as a function of lead (12.0 us less
+       lead x 32.55 ns, 7.86 us at lead 127) and restates the four-subband catch-up.
+     - lead_ready_in, lead_ready_past (func_b)
+     - fixed. lead_ready_in holds rp_tready low 7.8 us with no overrun, lead_ready_past 12.0 us
+       and gets the overrun end beat, as the model predicts. Both pass
+   * - E2
+     - After a reset, TIMING (symbol 0), 20 sample-times and TIMING (symbol 1) make S = 20 with a
+       block before it that counts as complete. With lead 127 the lead-in would replay words not
+       written since the reset, or samples from before a fe reset, with no flag.
+     - serious
+     - Each subband counts the sample-times written since its last core or fe reset, saturating
+       at 127, as it stood at the symbol start; the replay starts min(lead, count at S) before
+       S + o_peak.
+     - lead_reset_core, lead_reset_fe
+     - fixed. In both runs the first replayed sample is the first one written since the reset.
+       Both pass
+   * - E3
+     - Stitching the new flops into the nearest chain gives a fe, core, fe run with no lockup
+       latch, since the lead register would sit beside the ingress FIFO's clk_fe flops.
+     - serious
+     - New flops join the core-clock run of a chain, between two core flops and ahead of the
+       lane's lockup latch.
+     - ``scan-shift-eco``, ``check-floorplan-eco`` (chain clock runs) on the ECO's layout
+     - fixed. On the ECO's layout (top_lead_04) every chain keeps one run per clock with a lockup
+       latch at each change and all 9,797 scan flops of the top are on a chain
+       (``check-floorplan-eco``), and the scan shift passes through all eight chains (40,157 flops,
+       5,635 shift cycles)
+   * - E4
+     - An 11-bit subtractor wraps at 2,048: S = 20 and lead 127 give 1,941, outside the buffer.
+     - minor
+     - The subtraction wraps at 1,536 sample addresses and takes the lap bit back; the base is
+       12 bits.
+     - lead_wrap
+     - fixed. lead_wrap crosses the wrap from S = 20 and S = 100 with the lap bit going both
+       ways, and passes
+   * - E5
+     - The demodulator cannot tell which lead a replay used when a LEAD beat arrives just after a
+       round opened.
+     - minor
+     - LEAD is static configuration, written only while the ALLOWED mask has been 0 for a symbol
+       and no replay is open. Outside that rule the round takes the lead at its opening arm.
+     - lead_change
+     - fixed. A LEAD beat during an open round and one during a replay are each used from the
+       next round. lead_change passes
+   * - E6
+     - The router on a routed database also moves neighbours and the hand-built clock trunks, so
+       the trunk rule and a nets-rerouted goal set from the touched nets can both break.
+     - minor
+     - Only the changed nets are routed, with every other net held as a special net, and their
+       wiring is spliced in. The trunk report and the skew and insertion checks run again.
+     - ``clock-trunks-eco``, ``own-checks-eco`` (check-clock-targets), the frozen check of
+       top_lead, run eco_route_01
+     - still open. Every held net keeps its wiring byte for byte and the frozen check passes, but
+       the router needed 323 held nets again to reach pins or clear violations, so 1,898 nets were
+       routed against the goal of 1,300, and new wires came closer than the trunk rule's 64 nm to
+       parts of 12 trunk nets on M6 and M7 (36% of clk_scan_trunk_centre's 272 um of M7), where
+       release 1.0 has none in the same report (``clock-trunks-eco``). The rule's spacing was put
+       back on the held trunks, but the router did not keep new wires at it. Insertion and skew on the ECO's layout pass in func_a (541.2 ps, lane-to-top
+       skew 34.4 ps); func_b and scan_shift were not run

@@ -41,3 +41,5 @@ views_03,2026-12-23,ac9f757,top,timing views of 1.0.1 against flat timing with t
 drc_draws_02,2026-12-23,ac9f757,top,DRC draws seeds 110 to 117 on the release layout (799 of 1334 windows),,,,,,,,,drc_draws.rst
 make_signoff_05,2026-12-23,ac9f757,top,whole make signoff of d5401fa (SIGNOFF PASS; release 1.0.1),21.2,103.0,0,9.4,0,0,9496,,release_signoff.rst
 eco_route_01,2026-12-23,ac9f757,top,ECO route of 300 stripped nets on the release layout: 0 violations and 0 other nets changed; the stock incremental route changed 176 other nets,,,,,,0,,,eco_route.rst
+top_lead_01,2026-12-23,c0f493d,top_lead,ECO layout 1 signed off: equiv and rtl failed 44 pass origin registers; nets_rerouted 1351 (goal 1300),-45.3,,,,,0,,,eco_lead.rst
+top_lead_04,2026-12-23,0b93d64,top_lead,ECO layout 4 signed off (SIGNOFF FAIL: slack, electrical, goals): 1216 cells added, 0 moved, 1880 nets rerouted,-30.4,79.2,-107.8,-2.1,,0,,,eco_lead.rst

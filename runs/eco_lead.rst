@@ -1,0 +1,166 @@
+Release 1.1: the lead-in ECO on the routed top
+===============================================
+
+The replay lead-in of release 1.1 was put into release 1.0's routed top (build/top/6_eco.odb) as a
+scripted functional ECO (``make eco-lead final-top-lead``, results in build/top_lead). The RTL,
+model and testbench changes are patches in eco/, applied to a copy in build/eco/src, whose
+synthesis gives the new registers' cones. Four layouts were made in this session. The first was
+signed off whole (top_lead_01); its faults decided the changes that the fourth carries, and the
+fourth, which the committed scripts make, was signed off whole as top_lead_04.
+
+How the ECO works
+-----------------
+
+- ``scripts/eco_netlist.py`` compares the synthesized netlists of release 1.0 and of the patched
+  copy, takes the registers that the patch adds (by name) and copies their fan-in cones down to
+  registers both netlists share. The decision unit's pair sums read each subband's base where they
+  read the symbol start, so the loads of the 48 symbol start registers that lie in the fan-in
+  cones of ``u_decision.sum_address`` and ``sum_lap`` move to the base registers. Buffers and
+  inverters that those cones share with other loads are copied. No start cell is removed.
+- ``flow/top/eco_lead.tcl`` places each new cell at the mean place of the cells it connects to,
+  takes out the fillers within 8 um and four rows of those places, and legalises the new cells with
+  every start cell locked (the stage stops if one moves). A new load of an old signal joins the
+  nearest net of that signal's buffer tree. Each new flop hangs on the leaf net of the nearest core
+  flop whose clock arrives within 15 ps of the median (506.3 ps at SS), and joins the nearest chain
+  link between two core-clock scan flops. Repair runs with every start cell and net held.
+- ``scripts/eco_route.py`` and ``flow/top/eco_route.tcl`` route only the changed nets, with every
+  other net held as a special net, and splice their wiring into the DEF (run eco_route_01 proved
+  the step on 300 stripped nets). Held nets over a new cell whose pins the router cannot reach, or
+  within 0.3 um of a violation it leaves, are routed again with the changed nets in the next round.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - RTL of the lead-in
+     - cells added by the script
+     - result
+   * - build/top_lead (top_lead_01)
+     - base from min(round lead, count) in one cycle
+     - 734 (151 registers, 534 cone cells, 49 copies)
+     - signed off whole: equiv and rtl failed 44 registers, setup func_a -45.3 ps, nets_rerouted
+       1,351 against at most 1,300, levels and record open; drc (267 windows), lvs, routing,
+       frozen, ir, clocks and 19 other checks passed
+   * - build/top_lead2
+     - three stages, one local reset register
+     - 831
+     - stopped after placement: repair removed 175 old buffers and changed 1,369 old nets, since
+       only the cells were held
+   * - build/top_lead3
+     - three stages, resets as before
+     - 813
+     - routed and extracted by the flow: func_a setup -187.5 ps at SS (the base subtractor)
+   * - build/top_lead4, now build/top_lead (top_lead_04)
+     - three stages, and the symbol start taken into a register beside the subtractor
+     - 967 (231 registers, 699 cone cells, 37 copies), then 230 repair buffers
+     - see below
+
+Faults found and what followed
+------------------------------
+
+**Equivalence.** top_lead_01's equiv and rtl checks failed the pass origin registers of all four
+buffer controllers (``u_buf0.next_origin[0]`` and 43 more). The first script moved every load of
+the symbol start registers outside their own hold muxes, and the controllers' ``next_origin``
+reads the start too. The script now moves only the loads in the cones of the registers named by
+``--move-into`` (105 pins instead of 149), and copies the 37 buffers and inverters that both sides
+share.
+
+**Setup in func_a.** top_lead_01 missed by 45.3 ps (6 endpoints, 73.9 ps in all), from
+``u_decision.schedule[2]`` through the choice of the round's lead and the cut to the count into
+``u_lead.reach[2][2]``. The schedule register's output already drives the hold muxes of the
+buffer controllers in the rows (199.7 ps from its clock pin). The patch now takes the count at the
+hypothesis start, the reach a cycle later from the round's lead, and the base a cycle after that.
+At placement the third layout's worst path then ran from the symbol start registers in the rows
+through the 11-bit subtractor into ``u_lead.base_start`` (-162.0 ps with estimated wires, the
+subtractor's full adders strung along the 150 um between the rows and the decision unit). The
+fourth layout takes the start into a register beside the subtractor in the reach cycle.
+
+**Repair of old nets.** In the second layout, with only the start cells held, repair removed 175
+old buffers and rewired 1,369 old nets. Every start net is now held as well during repair.
+
+**Wiring that repair dropped.** Repair took the wiring off 85 start nets whose pins it left as
+they were, and the first extraction stopped on them as opens (RCX-0577). They now take their
+wiring from the start DEF again, byte for byte.
+
+**Nets rerouted.** The goal of at most 1,300 rerouted nets was set from the plan (the new nets
+and about 200 old ones). top_lead_01 rerouted 1,351: 759 new nets, 425 old ones whose pins
+changed, and 172 held nets that the router needed again to reach pins or clear violations.
+
+The fourth layout
+-----------------
+
+The script added 967 cells and 230 repair buffers, took out 39,881 fillers (which sign-off's
+frozen check does not count), moved new cells at most 55.5 um from their targets, and stitched the
+231 new flops into 129 chain links. 1,575 nets changed pins (992 of them new). Routing took three
+rounds: 482 violations with 1,605 listed nets, 83 with 1,745, then none with 1,898; the splice
+found all 73,943 held nets unchanged. Timing by the flow's own extraction, before (release 1.0's
+routed top) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS before
+     - setup SS after
+     - hold FF before
+     - hold FF after
+   * - func_a
+     - +14.9 ps
+     - -31.1 ps
+     - +10.9 ps
+     - +3.9 ps
+   * - func_b
+     - +103.4 ps
+     - +78.6 ps
+     - +10.9 ps
+     - +3.9 ps
+   * - scan_shift
+     - +113.3 ps
+     - +112.8 ps
+     - +10.9 ps
+     - +3.9 ps
+
+Sign-off of top_lead_04 (``make signoff-top-lead SIGNOFF_FLAGS=--record`` on the working build):
+
+.. code-block:: text
+
+   FAIL  slack        59 of 63 items passed
+           fail setup/func_a/SS: -0.030422 ns, u_fe_reset_core.sync_retime[1]$_DFF_P_/QN to
+             u_ingress_fifo.output_entry[1]$_DFFE_PP_/D; 9 of 25259 endpoints miss
+           fail hold/func_a/FF: -0.002079 ns, u_lead.reach[2][5]$_DFFE_PP_/QN to
+             u_lead.reach[2][6]$_DFFE_PP_/SI (the same in func_b and scan_shift)
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func_a/SS: 9 pins over; worst rebuffer54077/A 0.4558 ns (at most 0.32)
+   FAIL  goals        4 of 5 items passed
+           fail nets_rerouted: 1880 (at most 1300)
+   PASS  equiv, rtl, frozen, bench, coverage, mutants, lvs, drc (267 windows), routing, grid, ir
+   SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, faults, record
+
+Figures: setup at SS -30.4 / +79.2 / +131.2 ps in func_a / func_b / scan_shift, hold at FF -2.1 ps,
+cells_added 1,216, cells_moved 0, cells_removed 0, nets_rerouted 1,880, static drop 1.24%.
+
+The worst setup path now starts at ``u_fe_reset_core.sync_retime[1]``, whose net the new counters'
+resets load, and ends at the ingress FIFO's output register, a release 1.0 path that had +21.2 ps.
+The hold miss is a scan link between two new flops placed side by side, and the slew misses are on
+long nets of the new logic that repair left. A further round would give the counters a reset of
+their own tree leaf, buffer the new scan links and nets, and keep new wires at the trunks' spacing.
+
+Own checks on the fourth layout: ``scan-shift-eco`` passes (8 chains, 40,157 flops, 5,635 shift
+cycles), ``reset-check-eco`` passes at clk_sel 0 and 2, ``check-floorplan-eco`` passes (every
+chain one run per clock with a lockup latch at each change, 9,797 top scan flops on chains),
+``own-checks-eco`` in func_a only: check_clock_targets passes (insertion 541.2 ps, lane-to-top
+skew 34.4 ps, hold across lane pins 63.8 ps), check_gray_skew passes (343.3 ps, 44.6 ps),
+check_vt_mix passes (2.71%), flat_timing fails (setup SS -30.6 ps, hold FF +3.8 ps).
+``clock-trunks-eco``: new wires closer than the rule's 64 nm to parts of 12 trunk nets on M6 and
+M7 (36% of clk_scan_trunk_centre's 272 um of M7), where the same report on release 1.0 finds none.
+
+What was not run
+----------------
+
+- The flat own checks in func_b and scan_shift, the clock switch simulation and the hand-off
+  package (``make handoff-lead``) on the ECO's layout.
+- A clean-checkout ``make signoff`` with the ECO steps; the layouts were made in the working build.
+- The third layout was not signed off, and the second stopped after placement.

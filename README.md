@@ -13,6 +13,81 @@ The routed top of release 1.0 and 1.0.1 (the same layout), 228.528 x 570.24 um, 
 lanes in four rows around the SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of
 make_signoff_04 and reduced by `make doc/images/top_layout.png`.
 
+## Release 1.1
+
+Release 1.1 adds a configurable replay lead-in. A LEAD configuration packet (opcode 6, lead in
+in_data[6:0], 0 to 127 sample-times) makes each subband in use replay from S + o_peak less
+min(lead, count at S), where the count is the samples written into its buffer since its last core
+or fe reset (interface specification, section Replay lead-in). Lead 0, the value after a core
+reset, gives release 1.0's output. The change is a functional ECO on release 1.0's routed top. The
+RTL, model and testbench changes are patches in `eco/` that make applies to a copy
+(`make eco-source`, in `build/eco/src`), the ECO is a script on the routed database
+(`make eco-lead final-top-lead`, in `build/top_lead`), and `signoff/top_lead.toml` signs it off
+against the release layout with the top's locked limits, a `[frozen]` table and goals on cells
+added, cells moved and nets rerouted. The lanes, ports, memories and release 1.0's sources are
+unchanged, so make still builds release 1.0 first, and release 1.0 stays buildable from its tag.
+`make signoff` now also builds top_lead and its hand-off package (`make handoff-lead`), signs it
+off and runs the own checks on its layout.
+
+**Release 1.1 is not signed off.** The figures below come from the layout that the scripts of
+commit 0b93d64 make (run top_lead_04, `make signoff-top-lead SIGNOFF_FLAGS=--record` on the
+working build, not a clean-checkout `make signoff`). Its verdict:
+
+    SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, faults, record
+
+What passes: bench (all 23 runs, the 12 of release 1.0 as the design's bench and the 11 lead-in
+runs as a second one), coverage, mutants, equivalence of the ECO netlist with the patched copy's
+synthesis and with the patched RTL, the frozen table (ports, pins, pin order, outline, placement
+and clock tree, with the new flops listed), LVS, DRC in the drawn windows, grid, IR drop and the
+clock checks. What fails, each listed in `signoff/pending`:
+
+- setup in func_a at SS, -30.4 ps on 9 endpoints: the fe reset's path from
+  `u_fe_reset_core.sync_retime[1]` into the ingress FIFO's output register, which the new counters'
+  resets load (release 1.0: +21.2 ps). Flat timing in func_a gives the same path at -30.6 ps.
+- hold at FF, -2.1 ps on one scan link between two new flops (in every mode).
+- slew on 9 pins at SS, worst 0.456 ns against 0.32 ns, on nets of the new logic.
+- nets rerouted, 1,880 against the goal of at most 1,300 set from the plan: the router needed
+  323 held nets again to reach new pins or clear its violations.
+
+The ECO (record *Release 1.1: the lead-in ECO on the routed top*, `runs/eco_lead.rst`) added 967
+cells by script (231 registers, 699 cells of their cones, 37 copies of shared buffers) and 230
+repair buffers (sign-off counts 1,216 added), moved no start cell, removed none, and routed 1,898
+nets with every other net held (sign-off counts 1,880 rerouted).
+Checks on its layout: scan shift through all eight chains (40,157 flops) passes, the four-state
+reset check passes at clk_sel 0 and 2, every chain keeps one run per clock with a lockup latch at
+each change, insertion to the flops in func_a 541.2 ps (flat, SS; 1.0.1: 535.1), Gray buses
+343.3 ps and 44.6 ps, SLVT 2.71%. New wires came closer than the trunk rule's 64 nm to parts of 12
+trunk nets, where release 1.0 has none.
+
+<img src="doc/images/eco_lead_region.png" height="420" alt="new cells and rerouted wires of the lead-in ECO">
+
+The region that the new cells span (87.7 to 136.3 um across, 145.4 to 422.4 um up), with only
+the new cells, the macros and the rerouted wires drawn, by `flow/top/eco_picture.tcl` from
+top_lead_04's layout (`make doc/images/eco_lead_region.png`).
+
+| target | specification | 1.1 (top_lead_04) | 1.0.1 (make_signoff_05) |
+|---|---|---|---|
+| bench | every run passes | 23 of 23 (12 + 11 lead-in runs) | 12 of 12 |
+| top setup, SS, func_a / func_b / scan_shift | not negative | -30.4 / +79.2 / +131.2 ps | +21.2 / +103.0 / +131.2 ps |
+| top hold, FF | not negative | -2.1 ps (every mode, one scan link) | +9.4 ps |
+| slew | at most 0.32 ns | 9 pins over, worst 0.456 ns | none over |
+| equivalence (equiv, rtl) | proved | passes | passes |
+| frozen (ports, pins, pin order, outline, placement, clock tree) | unchanged | passes | not applicable |
+| cells added / moved | at most 1,500 / 0 | 1,216 / 0 | |
+| nets rerouted | at most 1,300 | 1,880 | |
+| flat timing func_a, SS setup / FF hold | not negative | -30.6 / +3.8 ps | +15.2 / +11.0 ps |
+| insertion, flat func_a SS | at most 590 ps | 541.2 ps | 535.1 ps |
+| lane-to-top skew and hold, flat func_a | 100 ps | 34.4 ps, hold 63.8 ps | 35.6 ps, 60.8 ps |
+| Gray pointer buses | 800 ps, 120 ps | 343.3 ps, 44.6 ps | 343.3 ps, 44.6 ps |
+| scan chains | every flop on a chain | 40,157 flops on 8 chains shift | 39,926 |
+| clock trunks, M6 and M7 | double spacing | 12 nets with parts closer than 64 nm | none |
+
+Open in release 1.1 beyond the misses above: the flat own checks ran in func_a only (func_b and
+scan_shift not run on the ECO's layout), the clock switch simulation and the hand-off package of
+1.1 were not run, no clean-checkout `make signoff` has run with the ECO steps, and the goal on
+nets rerouted was not moved. The trunk spacing and the fe reset path need another ECO round,
+which this session did not make.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 9c043da (tag v1.0.1). Its design, flow, constraints and checks are
