@@ -2,8 +2,8 @@ ECO route of the top: only the changed nets
 ===========================================
 
 Run eco_route_01 proved the routing step of release 1.1 on release 1.0's routed top
-(build/top/final.def, copied to a scratch folder with the test's inputs, scripts
-and logs are kept). The step routes only the nets that an ECO changes, with every other net held as
+(build/top/final.def, copied to a scratch folder, where the test's inputs, scripts and logs
+were kept). The step routes only the nets that an ECO changes, with every other net held as
 a special net whose shapes are its routed shapes, and splices the new wiring into the original DEF
 (signoff help closing, "ECOs").
 

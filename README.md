@@ -212,10 +212,14 @@ insertion and skew, Gray buses, Vt mix, floorplan and chains, scan shift, four-s
 switch), and the analyses of the SRAM paths at 1.4 times typical, the clock trunks, the timing
 views against flat timing and the DRC draws. CI runs the function checks and both mutant draws,
 the flow through placement with its early sign-off and own checks, and the runs that show the own
-checks failing on damaged inputs. `signoff/pending` is empty.
+checks failing on damaged inputs. `signoff/pending` holds only rows of top_lead and of the own flat check on its layout.
 
 Open and noted:
 
+- Release 1.1 (the lead-in ECO, top_lead) is not signed off: setup, hold, slew and the goal on
+  nets rerouted miss on run top_lead_04, the ECO's wires crowd 12 clock trunk nets, and no
+  clean-checkout `make signoff` with the ECO steps has run (section Release 1.1, and the rows in
+  `signoff/pending`). Release 1.0.1's layout, which the ECO starts from, stays signed off.
 - DRC: every lane window and 799 of 1,334 of the top's windows have been checked
   (record *DRC window draws*). A draw of the top took 68 to 95 minutes at `-j 3` beside other
   runs, and each new draw adds fewer unchecked windows, since the draws share most of their
