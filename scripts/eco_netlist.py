@@ -266,9 +266,13 @@ def main():
         inside.add(name)
         stack.extend(n for p, n in cell["pins"].items() if not is_output(cell, p))
 
+    def output_pin(cell):
+        pins = [p for p in cell["pins"] if is_output(cell, p)]
+        return pins[0] if pins else None
+
     def output_net(cell):
-        nets = [n for p, n in cell["pins"].items() if is_output(cell, p)]
-        return nets[0] if nets else None
+        pin = output_pin(cell)
+        return cell["pins"][pin] if pin else None
 
     def reaches_outside(net, depth=0):
         for name, pin in routed_loads.get(net, []):
@@ -299,15 +303,15 @@ def main():
                 moved_pins.append((odb_name(name), pin))
                 count += 1
             elif re.match(r"^(BUF|INV|HB)", cell["master"]):
-                output_pin = [p for p in cell["pins"] if is_output(cell, p)][0]
+                out_pin = output_pin(cell)
                 copy = f"{args.prefix}copy{len(copies)}"
                 copy_net = f"{args.prefix}copy{len(copies)}_net"
                 copies.append((copy, cell["master"], odb_name(name)))
                 lines.append(f"odb::dbNet_create $block {copy_net}")
                 lines.append(f"odb::dbInst_create $block [eco_master {cell['master']}] {copy}")
                 lines.append(f"[eco_iterm {copy} {pin}] connect {target}")
-                lines.append(f"[eco_iterm {copy} {output_pin}] connect [$block findNet {copy_net}]")
-                count += relocate(cell["pins"][output_pin], f"[$block findNet {copy_net}]", depth + 1)
+                lines.append(f"[eco_iterm {copy} {out_pin}] connect [$block findNet {copy_net}]")
+                count += relocate(output_net(cell), f"[$block findNet {copy_net}]", depth + 1)
             else:
                 sys.exit(f"eco_netlist: {name} serves both the cones of --move-into and other loads")
         return count

@@ -515,12 +515,30 @@ def default_lef():
     return os.path.join(home, "platforms/asap7/lef/asap7_tech_1x_201209.lef")
 
 
+# Via name -> the routing layer below it, as a special net's ROUTED via statement names it.
+VIA_LAYER = {}
+
+
 def load(path, lef):
     d = Def(path)
     tech = Tech(lef, d.dbu)
     head = d.data[:d.snets_hdr].decode()
     tech.read_def_header(head)
+    for v, (bot, top) in tech.via_layers.items():
+        VIA_LAYER[v] = bot
     return d, tech
+
+
+def replace_statements(d, repl):
+    """The DEF's bytes with the NETS statements of the names in repl ({name: bytes}) replaced."""
+    spans = sorted((d.nets[n][0], d.nets[n][1], n) for n in repl)
+    out, pos = [], 0
+    for begin, end, name in spans:
+        out.append(d.data[pos:begin])
+        out.append(repl[name])
+        pos = end
+    out.append(d.data[pos:])
+    return b"".join(out)
 
 
 def special_statement(name, conns, options, shapes):
@@ -553,14 +571,10 @@ def special_statement(name, conns, options, shapes):
     return "\n".join(out) + "\n"
 
 
-VIA_LAYER = {}
-
 
 def cmd_split(a):
     listed = read_list(a.nets)
     d, tech = load(a.defin, a.lef)
-    for v, (bot, top) in tech.via_layers.items():
-        VIA_LAYER[v] = bot
     missing = [n for n in listed if n not in d.nets]
     if missing:
         fail("%d listed nets are not regular nets of %s (first: %s)" % (len(missing), a.defin, missing[0]))
@@ -681,17 +695,8 @@ def cmd_splice(a):
     if single:
         note("splice: %d listed nets have fewer than two pins and no wiring; kept as they are: %s"
              % (len(single), " ".join(single[:20])))
-    spans = sorted((d.nets[n][0], d.nets[n][1], n) for n in repl)
-    out = []
-    pos = 0
-    for s, e, n in spans:
-        out.append(d.data[pos:s])
-        out.append(repl[n])
-        pos = e
-    out.append(d.data[pos:])
-    blob = b"".join(out)
     with open(a.out, "wb") as f:
-        f.write(blob)
+        f.write(replace_statements(d, repl))
     # check the result: only the listed statements differ
     o = Def(a.out)
     diff_text, diff_shape, outside = compare_defs(d, o, lset, tech, shapes=False)
@@ -772,15 +777,8 @@ def cmd_strip(a):
         if not h.rstrip().endswith(";"):
             h = h + " ;"
         repl[name] = (h + "\n").encode()
-    spans = sorted((d.nets[n][0], d.nets[n][1], n) for n in repl)
-    out, pos = [], 0
-    for s, e, n in spans:
-        out.append(d.data[pos:s])
-        out.append(repl[n])
-        pos = e
-    out.append(d.data[pos:])
     with open(a.out, "wb") as f:
-        f.write(b"".join(out))
+        f.write(replace_statements(d, repl))
     note("strip: wiring of %d nets removed; wrote %s" % (len(repl), a.out))
 
 
@@ -801,8 +799,6 @@ def cmd_blockers(a):
     """Held nets whose wiring on the lowest layers lies over the given instances, whose pins the
     router then cannot reach."""
     d, tech = load(a.defin, a.lef)
-    for v, (bot, top) in tech.via_layers.items():
-        VIA_LAYER[v] = bot
     boxes = []
     if a.drc:
         # Areas of the router's violations, widened by the margin.
@@ -871,16 +867,9 @@ def cmd_restore(a):
             continue
         if sorted(map(tuple, old_conns)) != sorted(map(tuple, conns)):
             continue
-        replaced[name] = old_text
-    data = d.data
-    spans = sorted((d.nets[n][0], d.nets[n][1], n) for n in replaced)
+        replaced[name] = old_text.encode()
     with open(a.out, "wb") as f:
-        position = 0
-        for begin, end, name in spans:
-            f.write(data[position:begin])
-            f.write(replaced[name].encode())
-            position = end
-        f.write(data[position:])
+        f.write(replace_statements(d, replaced))
     with open(a.list, "w") as f:
         f.writelines(n + "\n" for n in sorted(replaced))
     note("restore: %d nets without wiring and with the start's pins took the start's wiring; wrote %s"
