@@ -56,13 +56,14 @@ $(ECO_LEAD)/eco_netlist.tcl: $(ECO_LEAD)/eco_netlist.inputs
 	python3 scripts/eco_netlist.py --old build/top/synth.v --new $(ECO_NEW_NETLIST) --routed build/top/final.v \
 	  $(ECO_MOVES) --move-into 'u_decision\.sum_address(\[\d+\])+' --move-into 'u_decision\.sum_lap\[\d+\]' --scan-flop DFFHQN=SDFH --tcl $@ --summary $(ECO_LEAD)/eco_netlist.json
 
+ECO_CLUSTERS := eco/lead_clusters.txt
 $(ECO_LEAD)/placed.inputs: $(ECO_LEAD)/eco_netlist.tcl build/top/$(ECO_START).odb build/top/$(ECO_START).spef \
-  flow/top/eco_lead.tcl $(FLOW_TREE) $(TOP_LANE_LIBS) FORCE
+  flow/top/eco_lead.tcl $(ECO_CLUSTERS) $(FLOW_TREE) $(TOP_LANE_LIBS) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_LEAD)/7_placed.odb: $(ECO_LEAD)/placed.inputs
 	@echo "eco_lead of top"
-	@LEVEL=top RESULTS=$(ECO_LEAD) START_STAGE=$(ECO_START) ECO_SCRIPT=$(ECO_LEAD)/eco_netlist.tcl \
+	@LEVEL=top RESULTS=$(ECO_LEAD) START_STAGE=$(ECO_START) ECO_SCRIPT=$(ECO_LEAD)/eco_netlist.tcl ECO_CLUSTERS=$(ECO_CLUSTERS) \
 	  LANE_VIEWS=$(TOP_LANE_VIEWS) $(LAYOUT) flow/top/eco_lead.tcl > $(ECO_LEAD)/7_placed.log 2>&1 \
 	  || { tail -n 30 $(ECO_LEAD)/7_placed.log; exit 1; }
 	@grep -h "^eco_lead" $(ECO_LEAD)/7_placed.log
@@ -80,7 +81,9 @@ $(ECO_LEAD)/7_restored.def: $(ECO_LEAD)/7_placed.odb scripts/eco_route.py
 
 # A new cell whose pins lie under held wiring has no access point, and a new wire may find no legal
 # way past held ones. The held nets over such cells, and those that the router's violations name,
-# are then routed again with the changed nets, for at most six rounds.
+# are then routed again with the changed nets, for at most six rounds. The supply nets are special
+# nets of the grid and are never routed again; a new wire too near one moves in the next round.
+ECO_SUPPLY_NETS := VDD VSS
 ECO_CELL_LEFS := $(foreach vt,R L SL,--cell-lef $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 $(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/top/eco_route.tcl
 	@echo "routing of the changed nets of top_lead"
@@ -100,7 +103,8 @@ $(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/t
 	      >> $(ECO_LEAD)/7_routed_$$round.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; }; \
 	  elif [ -s $(ECO_LEAD)/reports/7_routed_drc.rpt ]; then \
 	    grep -o "net:[^ ]*" $(ECO_LEAD)/reports/7_routed_drc.rpt | sed 's/^net://' | sort -u \
-	      | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt > $(ECO_LEAD)/blockers_$$round.txt; \
+	      | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt | grep -v -x -F $(foreach net,$(ECO_SUPPLY_NETS),-e $(net)) \
+	      > $(ECO_LEAD)/blockers_$$round.txt; \
 	    if [ ! -s $(ECO_LEAD)/blockers_$$round.txt ]; then \
 	      python3 scripts/eco_route.py blockers --def $(ECO_LEAD)/7_restored.def --nets $(ECO_LEAD)/route_nets.txt \
 	        --drc $(ECO_LEAD)/reports/7_routed_drc.rpt --layers M1,M2,M3 $(ECO_CELL_LEFS) --out $(ECO_LEAD)/blockers_$$round.txt \

@@ -39,6 +39,61 @@ foreach inst $old_insts {
   set location_before([$inst getName]) [$inst getLocation]
 }
 
+# SLACK OF THE OLD SIGNALS
+# The new cones read old registers' outputs (eco_leaf_net in the netlist script). The worst setup
+# slack at each such output is read now, on release 1.0's netlist and parasitics; once the new
+# cells hang on these nets without parasitics of their own, the timer reads figures down to
+# -5,000 ps there.
+set fh [open $::env(ECO_SCRIPT)]
+set eco_text [read $fh]
+close $fh
+array set slack_before {}
+foreach {all inst_name pin_name} [regexp -all -inline {eco_leaf_net \{([^\}]*)\} (\S+)\]} $eco_text] {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_lead: the netlist script reads $inst_name, which is not in the start database"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin_name"]]
+  if {$net eq "NULL" || [llength $pin] != 1} {
+    error "eco_lead: no net or timing pin for [$inst getName]/$pin_name"
+  }
+  set slack_before([$net getName]) [get_property $pin slack_max]
+}
+puts "eco_lead: setup slack read at [array size slack_before] old outputs that the new cones read"
+
+# SLACK OF THE OLD FLOPS
+# Setup slack of the paths that each flop or latch launches and hold slack of those it captures,
+# read before the change too, for the choice of the leaf nets that the new leaf buffers hang on.
+proc timing_pin {inst pin} {
+  set found [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]]
+  if {[llength $found] != 1} {
+    error "eco_lead: no timing pin [$inst getName]/$pin"
+  }
+  return $found
+}
+array set launch_slack {}
+array set capture_hold {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(SDFH|DFF|DHL|DLL)} [$master getName]]} {
+    continue
+  }
+  set launch inf
+  set hold inf
+  foreach mterm [$master getMTerms] {
+    set pin [$mterm getName]
+    if {$pin in {Q QN}} {
+      set launch [expr {min($launch, [get_property [timing_pin $inst $pin] slack_max])}]
+    } elseif {$pin in {D SI}} {
+      set hold [expr {min($hold, [get_property [timing_pin $inst $pin] slack_min])}]
+    }
+  }
+  set launch_slack($inst) $launch
+  set capture_hold($inst) $hold
+}
+puts "eco_lead: setup and hold slack read at [array size launch_slack] flops and latches"
+
 # NETLIST CHANGE
 # Cells and nets of the new registers' cones, and the loads that now read the new registers.
 source $::env(ECO_SCRIPT)
@@ -66,6 +121,33 @@ proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# Registers named together in the cluster file (ECO_CLUSTERS, one regular expression a line, on
+# names without DEF escapes) share the mean of their targets in every round, so that the logic of
+# one cycle between them settles around them. In the ninth layout a subband's reach registers
+# stood 90 um from its start and base registers, by the pull of the counters, and the base
+# subtractor's path between them missed setup by 54.9 ps with estimated wires.
+set clusters {}
+if {[info exists ::env(ECO_CLUSTERS)] && $::env(ECO_CLUSTERS) ne ""} {
+  set fh [open $::env(ECO_CLUSTERS)]
+  foreach line [split [read $fh] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set cluster {}
+    foreach flop $::eco_flops {
+      if {[regexp -- $line [string map {\\ ""} [$flop getName]]]} {
+        lappend cluster $flop
+      }
+    }
+    if {[llength $cluster] == 0} {
+      error "eco_lead: cluster $line names no new register"
+    }
+    lappend clusters $cluster
+    puts "eco_lead: cluster of [llength $cluster] registers: $line"
+  }
+  close $fh
+}
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
     set sum_x 0.0
@@ -92,6 +174,24 @@ for {set round 0} {$round < 30} {incr round} {
     }
     if {$count > 0} {
       set target($inst) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    }
+  }
+  foreach cluster $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach flop $cluster {
+      if {$target($flop) ne {}} {
+        set sum_x [expr {$sum_x + [lindex $target($flop) 0]}]
+        set sum_y [expr {$sum_y + [lindex $target($flop) 1]}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set centre [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      foreach flop $cluster {
+        set target($flop) $centre
+      }
     }
   }
 }
@@ -123,12 +223,125 @@ foreach inst $new_cells {
   set target($inst) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
+# TAPS
+# An old net that gains pins is routed again whole, and carries the new loads and their wire. In
+# the fifth layout a buffer for loads 29.2 um away, put beside the old pin nearest to them, took
+# 5.3 fF more onto the core reset's synchroniser (an x1 flop with set and reset), whose path into
+# u_buf0.data_bank[1] went from +40.8 to -8.2 ps. New loads of an old signal now get a buffer of
+# their own beside the driver of the net of its buffer tree that has the pin nearest to them,
+# when they lie more than 20 um from that pin or when the driver's worst setup slack is under
+# 60 ps; otherwise they join that net directly.
+proc tree_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![info exists ::is_new($inst)]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+set tap_reach [expr {20 * $dbu}]
+set tap_slack 60.0
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+if {$tap_master eq "NULL"} {
+  error "eco_lead: no tap buffer master"
+}
+array set tap_loads {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+        || ![info exists pins_before([$net getName])] || [[$iterm getMTerm] getName] in {CLK SI SE}} {
+      continue
+    }
+    lappend tap_loads([$net getName]) $iterm
+  }
+}
+set taps {}
+set direct 0
+foreach name [lsort [array names tap_loads]] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $tap_loads($name) {
+    lassign $target([$iterm getInst]) x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $tap_loads($name)]
+  set cx [expr {$sum_x / $count}]
+  set cy [expr {$sum_y / $count}]
+  set best_net {}
+  set best_place {}
+  set best_distance inf
+  foreach tree_net [tree_nets [$block findNet $name]] {
+    foreach pin [$tree_net getITerms] {
+      set other [$pin getInst]
+      if {[info exists is_new($other)]} {
+        continue
+      }
+      set center [inst_center $other]
+      set distance [expr {abs([lindex $center 0] - $cx) + abs([lindex $center 1] - $cy)}]
+      if {$distance < $best_distance} {
+        set best_net $tree_net
+        set best_place $center
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best_net eq {}} {
+    error "eco_lead: net $name has no placed pin"
+  }
+  # The signal's slack as read before the change; a signal whose slack was not read gets a tap.
+  set slack [expr {[info exists slack_before($name)] ? $slack_before($name) : -1e9}]
+  set driver [$best_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set best_place [inst_center [$driver getInst]]
+  }
+  if {$best_distance <= $tap_reach && $slack >= $tap_slack} {
+    incr direct
+    continue
+  }
+  set index [llength $taps]
+  set tap [odb::dbInst_create $block $tap_master eco_tap_$index]
+  set tap_net [odb::dbNet_create $block eco_tap_net_$index]
+  [$tap findITerm A] connect $best_net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $tap_loads($name) {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set target($tap) $best_place
+  set is_new($tap) 1
+  set is_tap($tap) 1
+  lappend taps $tap
+  lappend new_cells $tap
+  lappend ::eco_cells $tap
+  puts "eco_lead: tap $index on [$best_net getName] (slack [format %.1f $slack] ps) for $count loads\
+    [format %.1f [expr {$best_distance / $dbu}]] um away"
+}
+puts "eco_lead: [llength $taps] tap buffers added, $direct old signals joined directly"
+
 # ROOM
-# Fillers within 8 um across and four rows up or down of a target make room; every other cell is
-# locked while the new ones are legalised.
+# Fillers within ECO_ROOM_UM across and ECO_ROOM_ROWS rows up or down of a target make room; every
+# other cell is locked while the new ones are legalised, each new cell with ECO_PAD_SITES free
+# sites kept on either side. With 8 um and four rows, the clustered registers of the tenth layout
+# and their logic were moved up to 66.5 um from their targets, the base subtractor's wires were
+# cut by buffers, and its path missed setup by 81.7 ps with estimated wires. With 20 um, ten rows
+# and no padding (the eleventh layout), the new cells filled every site around the clusters, and
+# the router left 177 violations on M2 after six rounds.
+foreach {var default} {ECO_ROOM_UM 20 ECO_ROOM_ROWS 10 ECO_PAD_SITES 1} {
+  set $var [expr {[info exists ::env($var)] ? $::env($var) : $default}]
+}
+puts "eco_lead: room $ECO_ROOM_UM um across and $ECO_ROOM_ROWS rows, $ECO_PAD_SITES sites of padding"
 set removed_fillers {}
-set reach_x [expr {8 * $dbu}]
-set reach_y [expr {round(4 * 0.27 * $dbu)}]
+set reach_x [expr {round($ECO_ROOM_UM * $dbu)}]
+set reach_y [expr {round($ECO_ROOM_ROWS * 0.27 * $dbu)}]
 foreach inst $old_insts {
   if {![string match FILLER* [[$inst getMaster] getName]]} {
     continue
@@ -159,6 +372,13 @@ foreach inst $new_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+if {$ECO_PAD_SITES > 0} {
+  set padded [get_cells [lmap inst $new_cells {string map {[ \\[ ] \\]} [$inst getName]}]]
+  if {[llength $padded] != [llength $new_cells]} {
+    error "eco_lead: [llength $padded] of [llength $new_cells] new cells found for padding"
+  }
+  set_placement_padding -instances $padded -left $ECO_PAD_SITES -right $ECO_PAD_SITES
+}
 detailed_placement
 foreach inst $kept_insts {
   $inst setPlacementStatus $status_before($inst)
@@ -183,21 +403,6 @@ puts "eco_lead: [llength $removed_fillers] fillers taken out, largest move from 
 # NEAREST LEAF NETS
 # A new load of an old signal joins the net of its buffer tree whose driver is nearest, so that
 # the tree's root net is not drawn across the die.
-proc tree_nets {net} {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![info exists ::is_new($inst)]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
-          lappend nets $out
-        }
-      }
-    }
-  }
-  return $nets
-}
 proc driver_center {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -210,7 +415,8 @@ foreach inst $new_cells {
   lassign [$inst getLocation] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || ![info exists pins_before([$net getName])]} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![info exists pins_before([$net getName])]
+        || [info exists is_tap($inst)]} {
       continue
     }
     set best $net
@@ -236,9 +442,15 @@ foreach inst $new_cells {
 puts "eco_lead: $rejoined new loads moved to a nearer net of their signal's buffer tree"
 
 # CLOCKS
-# Each new flop hangs on the leaf net of the nearest flop of the core clock's tree whose clock
-# arrives within 15 ps of the median at the slow corner. Some leaves are early on purpose (the
-# lane port registers), and a new flop there would lose that skew from its paths.
+# The new flops get leaf buffers of their own. Hung on the old leaf nets, as in the fourth layout,
+# they piled up on the nearest ones: the same placement put 44 new flops on a leaf of 45 and 23 on
+# the leaf of 41 that clocks u_fe_reset_core.sync_retime[1], where the fe reset path starts that
+# missed setup by 30.4 ps in that layout, and every old flop of such a leaf is clocked later. The
+# new flops are now split by place into groups of about the mean fanout of the core tree's leaf
+# buffers, and each group gets a copy of the leaf buffer nearest to it, driven from that buffer's
+# leaf net, among the leaves whose flops' clock arrives within 15 ps of the median at the slow
+# corner. Some leaves are early on purpose (the lane port registers), and a new flop there would
+# lose that skew from its paths.
 set core_flops {}
 foreach inst $kept_insts {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -308,16 +520,184 @@ proc nearest {inst candidates} {
   }
   return $best
 }
-foreach flop $::eco_flops {
-  set neighbour [nearest $flop $clock_candidates]
-  [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+# A new leaf buffer hangs on an old leaf net, whose flops it loads like one more flop, and not on
+# the net above the leaves: in the fifth and seventh layouts copies hung there clocked the whole
+# subtree later (u_fe_reset_core.sync_retime[1] by 14.0 and 26.7 ps), and old paths that start
+# there missed setup. The leaf net must be one whose flops launch paths with at least 30 ps of
+# setup slack and capture paths with at least 15 ps of hold slack, by release 1.0's timing.
+# The new leaves are balanced to the median: a leaf whose flops' clock arrives more than 3 ps from
+# it is not copied. In the seventh layout two new leaves came 29.5 ps apart at SS, which the
+# subtractor's path from the reach registers to the base registers paid.
+array set leaf_arrival {}
+foreach inst $clock_candidates {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set leaf_arrival([$driver getInst]) $arrival($inst)
+  }
 }
-puts "eco_lead: [llength $::eco_flops] new flops on the core tree's leaf nets, of [llength $core_candidates] core flops"
+set leaf_buffers {}
+set leaf_sinks 0
+set unsafe_leaves 0
+array set seen_leaf {}
+foreach inst $clock_candidates {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {[info exists seen_leaf($buffer)] || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set seen_leaf($buffer) 1
+  set sinks [expr {[llength [[$driver getNet] getITerms]] - 1}]
+  incr leaf_sinks $sinks
+  # Every sink must be a flop or latch with that slack; a clock gate, a macro or a lane is not
+  # judged here, and its leaf is not used.
+  set safe [expr {abs($leaf_arrival($buffer) - $median) <= 3.0}]
+  foreach iterm [[$driver getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $buffer} {
+      continue
+    }
+    if {![info exists launch_slack($sink)] || $launch_slack($sink) < 30.0 || $capture_hold($sink) < 15.0} {
+      set safe 0
+      break
+    }
+  }
+  if {$safe} {
+    lappend leaf_buffers $buffer
+  } else {
+    incr unsafe_leaves
+  }
+}
+if {[llength $leaf_buffers] == 0} {
+  error "eco_lead: no leaf net of the core tree within 3 ps of the median with the slack to carry a new leaf buffer"
+}
+set mean_fanout [expr {double($leaf_sinks) / ([llength $leaf_buffers] + $unsafe_leaves)}]
+puts "eco_lead: [llength $leaf_buffers] leaf nets may carry a new leaf buffer; $unsafe_leaves are off the median or have too little slack"
+set flop_count [llength $::eco_flops]
+set group_count [expr {int(ceil($flop_count / $mean_fanout))}]
+# Groups by k-means on the flops' places, from centres spread through the flops sorted by x.
+proc place_of {inst} {
+  return [$inst getLocation]
+}
+set by_x [lsort -integer -index 1 [lmap flop $::eco_flops {list $flop [lindex [place_of $flop] 0]}]]
+set centres {}
+for {set g 0} {$g < $group_count} {incr g} {
+  set pick [lindex $by_x [expr {int(($g + 0.5) * $flop_count / $group_count)}] 0]
+  lappend centres [place_of $pick]
+}
+for {set round 0} {$round < 30} {incr round} {
+  array unset members
+  foreach flop $::eco_flops {
+    lassign [place_of $flop] x y
+    set best 0
+    set best_distance inf
+    for {set g 0} {$g < $group_count} {incr g} {
+      lassign [lindex $centres $g] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best $g
+        set best_distance $distance
+      }
+    }
+    lappend members($best) $flop
+  }
+  set moved_centre 0
+  for {set g 0} {$g < $group_count} {incr g} {
+    if {![info exists members($g)]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members($g) {
+      lassign [place_of $flop] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {round($sum_x / [llength $members($g)])}] [expr {round($sum_y / [llength $members($g)])}]]
+    if {$centre ne [lindex $centres $g]} {
+      set moved_centre 1
+    }
+    lset centres $g $centre
+  }
+  if {!$moved_centre} {
+    break
+  }
+}
+# k-means leaves some groups far larger than a leaf: such a group is cut into strips along its
+# wider side, each no larger than the mean fanout.
+set groups {}
+for {set g 0} {$g < $group_count} {incr g} {
+  if {![info exists members($g)]} {
+    continue
+  }
+  set size [llength $members($g)]
+  if {$size <= $mean_fanout} {
+    lappend groups $members($g)
+    continue
+  }
+  set xs [lmap flop $members($g) {lindex [place_of $flop] 0}]
+  set ys [lmap flop $members($g) {lindex [place_of $flop] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lmap pair [lsort -integer -index 1 [lmap flop $members($g) {list $flop [lindex [place_of $flop] $axis]}]] {lindex $pair 0}]
+  set pieces [expr {int(ceil($size / $mean_fanout))}]
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    lappend groups [lrange $ordered [expr {$piece * $size / $pieces}] [expr {($piece + 1) * $size / $pieces - 1}]]
+  }
+}
+set clock_buffers {}
+set clock_nets {}
+set parents {}
+foreach group $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $group {
+    lassign [place_of $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set cx [expr {round($sum_x / [llength $group])}]
+  set cy [expr {round($sum_y / [llength $group])}]
+  set template {}
+  set best_distance inf
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set template $buffer
+      set best_distance $distance
+    }
+  }
+  set index [llength $clock_buffers]
+  set parent [[$template findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block [$template getMaster] u_lead.eco_clkbuf_$index]
+  set leaf [odb::dbNet_create $block u_lead.eco_clknet_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  foreach flop $group {
+    [$flop findITerm CLK] connect $leaf
+  }
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  set is_new($buffer) 1
+  lappend clock_buffers $buffer
+  lappend clock_nets $leaf
+  lappend parents [$parent getName]
+  puts "eco_lead: leaf buffer $index ([[$template getMaster] getName], a copy of [$template getName], on its net [$parent getName])\
+    for [llength $group] new flops, [format %.1f [expr {$best_distance / double($dbu)}]] um from it"
+}
+puts "eco_lead: $flop_count new flops on [llength $clock_buffers] new leaf buffers (mean fanout of the\
+  core tree's leaves [format %.1f $mean_fanout]) on [llength [lsort -unique $parents]] old leaf nets"
 
 # SCAN
-# A new flop joins the chain link between two core flops nearest to it, ahead of the lane's lockup
-# latch, so that every chain keeps one run per clock. Flops that share a link follow each other
-# from the link's first flop on, nearest first.
+# Each group of new flops that shares a leaf buffer is one run of the chain, put into the link
+# between two core flops nearest to the group, ahead of the lane's lockup latch, so that every
+# chain keeps one run per clock; no link takes two groups. The run starts with a buffer of its own
+# on the link's first net: in the fifth layout new flops took their scan input straight from the
+# held output net of an old flop, where repair could put no hold buffer, and one such link missed
+# hold by 1.4 ps. Within a run the flops follow each other nearest first.
 set links {}
 foreach inst $core_candidates {
   set si_net [[$inst findITerm SI] getNet]
@@ -333,19 +713,48 @@ foreach inst $core_candidates {
     lappend links $inst
   }
 }
-array set link_flops {}
-foreach flop $::eco_flops {
-  set link [nearest $flop $links]
-  lappend link_flops($link) $flop
-}
-set used_links 0
-foreach link [array names link_flops] {
-  incr used_links
+set scan_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set scan_buffers {}
+foreach group $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $group {
+    lassign [place_of $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set cx [expr {$sum_x / [llength $group]}]
+  set cy [expr {$sum_y / [llength $group]}]
+  set link {}
+  set best_distance inf
+  foreach candidate $links {
+    lassign [$candidate getLocation] x y
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set link $candidate
+      set best_distance $distance
+    }
+  }
+  if {$link eq {}} {
+    error "eco_lead: no chain link left for a group of new flops"
+  }
+  set links [lsearch -all -inline -not -exact $links $link]
   set si [$link findITerm SI]
-  set previous_net [$si getNet]
+  set link_net [$si getNet]
   set scan_enable [[$link findITerm SE] getNet]
-  set driver_inst [[$previous_net getFirstOutput] getInst]
-  set remaining $link_flops($link)
+  set driver_inst [[$link_net getFirstOutput] getInst]
+  set first [nearest $driver_inst $group]
+  set index [llength $scan_buffers]
+  set buffer [odb::dbInst_create $block $scan_master u_lead.eco_scanbuf_$index]
+  set previous_net [odb::dbNet_create $block u_lead.eco_scannet_$index]
+  [$buffer findITerm A] connect $link_net
+  [$buffer findITerm Y] connect $previous_net
+  lassign [$first getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set is_new($buffer) 1
+  lappend scan_buffers $buffer
+  set remaining $group
   set here $driver_inst
   while {$remaining ne {}} {
     set next [nearest $here $remaining]
@@ -358,6 +767,7 @@ foreach link [array names link_flops] {
   $si disconnect
   $si connect $previous_net
 }
+set used_links [llength $scan_buffers]
 puts "eco_lead: new flops stitched into $used_links chain links"
 
 # REPAIR
@@ -380,16 +790,35 @@ foreach net [$block getNets] {
     lappend new_nets $net
   }
 }
+# The new leaf buffers keep the size of the leaf buffer they copy; placement may still move them.
+foreach inst $clock_buffers {
+  $inst setDoNotTouch 1
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 report_slack eco_lead_placed
-repair_timing -setup -setup_margin 10 -hold -hold_margin 5
+# Routed new wires came out longer than estimated: in the fourth layout nine pins of new nets were
+# over the 320 ps slew limit at sign-off (up to 456 ps), and a scan link between two new flops
+# missed hold by 2.1 ps where the estimate had left more than the 5 ps margin. Slew and
+# capacitance are repaired with 30% to spare ahead of the timing repair, and hold with 15 ps to
+# spare, and once more after the timing repair for the nets that it made. In a trial that also cut
+# new wires at 80 um, the second design repair took the estimated setup from -61.1 to -126.7 ps;
+# the wires are not cut now.
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 10 -hold -hold_margin 15
+repair_design -slew_margin 30 -cap_margin 30
 detailed_placement
 foreach inst $kept_insts {
   $inst setDoNotTouch 0
   $inst setPlacementStatus $status_before($inst)
 }
-foreach net $held_nets {
+foreach net [concat $held_nets $clock_nets] {
   $net setDoNotTouch 0
+}
+foreach inst $clock_buffers {
+  $inst setDoNotTouch 0
 }
 set moved 0
 foreach inst $kept_insts {

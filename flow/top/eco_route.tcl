@@ -104,6 +104,63 @@ if {[file exists $ndr_file]} {
 puts "eco_route: [llength $listed_nets] listed nets to route, $held special nets held\
   ($ndr_count of them with a non-default rule)"
 
+# SPACING OF THE CLOCK TRUNKS
+# The router keeps a special net's own spacing rule away from new wires only as the layer's
+# minimum: in the fourth layout new wires came closer than 64 nm to parts of 12 clock trunks.
+# Each wire of a held net with the trunk rule gets a routing obstruction of its own, grown by the
+# rule's spacing less the layer's, so that new wires keep the rule's spacing. The tree's own rule
+# (double spacing on every layer) gets none: its wires on M2 to M5 run over the cells, and halos
+# there walled off pins and left 6,713 violations in a trial.
+set halo_rules [expr {[info exists ::env(ECO_HALO_RULES)] ? $::env(ECO_HALO_RULES) : "clock_trunk"}]
+set halos 0
+set halo_nets 0
+set ndr_nets {}
+if {[file exists $ndr_file]} {
+  set fh [open $ndr_file]
+  foreach line [split [read $fh] "\n"] {
+    if {[llength $line] == 2} {
+      lappend ndr_nets $line
+    }
+  }
+  close $fh
+}
+foreach entry $ndr_nets {
+  lassign $entry name rule_name
+  if {$rule_name ni $halo_rules} {
+    continue
+  }
+  incr halo_nets
+  set net [find_net $block $name]
+  set rule [$block findNonDefaultRule $rule_name]
+  array unset grow
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [$layer_rule getLayer]
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra > 0} {
+      set grow([$layer getName]) $extra
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {![info exists grow([$layer getName])]} {
+        continue
+      }
+      set extra $grow([$layer getName])
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+        [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]
+      incr halos
+    }
+  }
+}
+puts "eco_route: $halos obstructions keep new wires at the spacing of $halo_nets held nets with the rules $halo_rules"
+if {$halo_nets > 0 && $halos == 0} {
+  eco_fail "$halo_nets held nets carry the rules $halo_rules, and no obstruction was made for their spacing"
+}
+
 # LAYERS
 # As the top's route stage: signals and clocks on M2 to M7, trunks on M6 and M7.
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -136,6 +193,55 @@ if {[file exists $::env(ECO_DRC)]} {
   if {$violations == 0 && [string trim $report] ne ""} {
     set unparsed 1
     lappend failures "the DRC report $::env(ECO_DRC) is not empty, and holds no violation that this script reads"
+  }
+  # A trunk's obstruction covers the trunk itself and reaches its neighbours, which the router
+  # reports as shorts and spacing faults between held nets and obstructions. Neither kind of
+  # shape changes or stays in the spliced DEF, so such entries are taken out of the report (and
+  # kept in a copy beside it); any entry that names a listed net or a cell stays.
+  array set is_listed {}
+  foreach net $listed_nets {
+    set is_listed([$net getName]) 1
+  }
+  set kept {}
+  set dropped 0
+  set entries [lrange [regexp -all -inline -line -indices {^\s*violation type} $report] 0 end]
+  set starts {}
+  foreach range $entries {
+    lappend starts [lindex $range 0]
+  }
+  lappend starts [string length $report]
+  for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+    set entry [string range $report [lindex $starts $index] [expr {[lindex $starts [expr {$index + 1}]] - 1}]]
+    if {![regexp -line {^\s*srcs:(.*)$} $entry -> sources]} {
+      lappend failures "a violation in $::env(ECO_DRC) names no sources"
+      lappend kept $entry
+      continue
+    }
+    set artifact [string match *obstruction* $sources]
+    foreach source $sources {
+      if {[string match inst:* $source]} {
+        set artifact 0
+      } elseif {[string match net:* $source]} {
+        set name [string range $source 4 end]
+        if {[info exists is_listed($name)] || [info exists is_listed([string map {\\ ""} $name])]} {
+          set artifact 0
+        }
+      }
+    }
+    if {$artifact} {
+      incr dropped
+    } else {
+      lappend kept $entry
+    }
+  }
+  if {$dropped} {
+    file copy -force $::env(ECO_DRC) $::env(ECO_DRC).all
+    set fh [open $::env(ECO_DRC) w]
+    puts -nonewline $fh [join $kept ""]
+    close $fh
+    set violations [llength $kept]
+    puts "eco_route: $dropped violations between held nets and the trunk obstructions left out\
+      (all in $::env(ECO_DRC).all)"
   }
 }
 if {$violations} {
