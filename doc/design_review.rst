@@ -407,10 +407,12 @@ layout results for run top_lead_04 (record *Release 1.1: the lead-in ECO on the 
        wiring is spliced in. The trunk report and the skew and insertion checks run again.
      - ``clock-trunks-eco``, ``own-checks-eco`` (check-clock-targets), the frozen check of
        top_lead, run eco_route_01
-     - still open. Every held net keeps its wiring byte for byte and the frozen check passes, but
-       the router needed 323 held nets again to reach pins or clear violations, so 1,898 nets were
-       routed against the goal of 1,300, and new wires came closer than the trunk rule's 64 nm to
-       parts of 12 trunk nets on M6 and M7 (36% of clk_scan_trunk_centre's 272 um of M7), where
-       release 1.0 has none in the same report (``clock-trunks-eco``). The rule's spacing was put
-       back on the held trunks, but the router did not keep new wires at it. Insertion and skew on the ECO's layout pass in func_a (541.2 ps, lane-to-top
-       skew 34.4 ps); func_b and scan_shift were not run
+     - trunk rule fixed, goal still missed. The router keeps a held net's own spacing rule
+       only as the layer's minimum, so each wire of a held trunk now gets a routing obstruction
+       grown by the rule's spacing less the layer's (``flow/top/eco_route.tcl``). On layout 12
+       (top_lead_12) the trunk report finds no new wire closer than 64 nm on M6 and M7 (smallest
+       gap 76 nm; top_lead_04: parts of 12 trunk nets), and the frozen check passes. The router
+       still needed 596 held nets again to reach pins or clear violations, eight clock nets among
+       them, so 2,276 nets were rerouted against the goal of 1,300. Flat insertion misses in
+       func_a and func_b (596.1 and 596.8 ps against 590, at a new flop); lane-to-top skew passes
+       in every mode (at most 73.1 ps)

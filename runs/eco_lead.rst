@@ -4,9 +4,12 @@ Release 1.1: the lead-in ECO on the routed top
 The replay lead-in of release 1.1 was put into release 1.0's routed top (build/top/6_eco.odb) as a
 scripted functional ECO (``make eco-lead final-top-lead``, results in build/top_lead). The RTL,
 model and testbench changes are patches in eco/, applied to a copy in build/eco/src, whose
-synthesis gives the new registers' cones. Four layouts were made in this session. The first was
+synthesis gives the new registers' cones. Four layouts were made in a first round. The first was
 signed off whole (top_lead_01); its faults decided the changes that the fourth carries, and the
-fourth, which the committed scripts make, was signed off whole as top_lead_04.
+fourth was signed off whole as top_lead_04. A second round (section The second round) made
+layouts 5 to 13; layout 12, which the committed scripts make, was signed off whole as
+top_lead_12. The sections up to The fourth layout describe the scripts as they were in the first
+round.
 
 How the ECO works
 -----------------
@@ -53,7 +56,7 @@ Layouts
      - three stages, resets as before
      - 813
      - routed and extracted by the flow: func_a setup -187.5 ps at SS (the base subtractor)
-   * - build/top_lead4, now build/top_lead (top_lead_04)
+   * - build/top_lead4 (top_lead_04)
      - three stages, and the symbol start taken into a register beside the subtractor
      - 967 (231 registers, 699 cone cells, 37 copies), then 230 repair buffers
      - see below
@@ -164,3 +167,131 @@ What was not run
   package (``make handoff-lead``) on the ECO's layout.
 - A clean-checkout ``make signoff`` with the ECO steps; the layouts were made in the working build.
 - The third layout was not signed off, and the second stopped after placement.
+
+The second round (layouts 5 to 13)
+----------------------------------
+
+A later session took the fourth layout's misses up again on a new machine. make rebuilt release
+1.0 from the committed files first; the flow's own figures for the routed top came out as recorded
+above (func_a +14.9 ps, func_b +103.4 ps, scan_shift +113.3 ps, hold +10.9 ps), and the lane's
+sign-off passed again (``SIGNOFF PASS lane: 28 passed``). Each layout below was judged first by
+timing at placement, with release 1.0's parasitics on the nets that the ECO leaves alone and
+estimated wires on the rest (an analysis session outside the flow), and routed only where that
+looked closed. The figures after routing are the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - layout
+     - what changed
+     - result
+   * - 5
+     - new flops on leaf buffers of their own, copies of a nearby leaf buffer hung on the net
+       above the leaves; new loads more than 20 um from an old signal's pins behind a buffer beside
+       the nearest pin (4 such taps); design repair before and after the timing repair, hold
+       margin 15 ps; obstructions around the trunks' wires in routing. A first try of this
+       session put obstructions around every net with a rule (the tree's own too): 6,713 router
+       violations in its third round, and a design repair that cut new wires at 80 um took the
+       estimated setup from -61.1 to -126.7 ps. Both were taken out.
+     - routed in five rounds. func_a -8.2 ps: the core reset synchroniser's output, an x1 flop
+       with set and reset, carried a tap 18 um away (5.3 fF more, +30.1 ps on its output; release
+       1.0: +40.8 ps on that path). Hold -1.4 ps on a scan link from an old flop's held output
+       net into a new flop, where repair can put no buffer
+   * - 6
+     - taps also where the driver's setup slack is under 60 ps, read after the netlist change
+     - stopped at placement: with the new cells on the old nets and no parasitics of their own
+       the timer read driver slacks down to -5,252.8 ps, and 37 taps were made. The slack is
+       now read before the change
+   * - 7
+     - slack read before the change (6 taps, each beside its driver); each clock group one run of
+       the chain behind a scan buffer of its own (8 links instead of 129)
+     - routed in five rounds. func_a -61.9 ps on the base subtractor (u_lead.reach[2][2] to
+       u_lead.base_lap[2]), whose two new leaves came 29.5 ps apart; the fe reset path -5.9 ps,
+       since the copy on the net above its leaf clocked u_fe_reset_core.sync_retime[1] 26.7 ps
+       later than release 1.0 (14.0 ps in layout 5); hold -4.8 ps on an old scan link in u_buf2
+   * - 8
+     - copies hung on the leaf net itself, only on leaves whose flops have 30 ps of launch setup
+       and 15 ps of capture hold slack
+     - stopped at placement: the slack filter read scan flops only, and the leaf of the fe
+       reset's synchroniser passed it; estimated setup -110.4 ps on the subtractor
+   * - 9
+     - every flop and latch read for the filter, other sinks (clock gates, macros, lanes) make a
+       leaf unusable, and only leaves within 3 ps of the median arrival
+     - stopped at placement: estimated -54.9 ps on the subtractor, whose reach registers stood 90
+       um from its start and base registers, pulled by the counters
+   * - 10
+     - each subband's reach, start and base registers share one target (eco/lead_clusters.txt)
+     - stopped at placement: the legaliser moved cells up to 66.5 um, buffers cut the
+       subtractor's wires, estimated -81.7 ps
+   * - 11
+     - fillers within 20 um and ten rows of a target taken out (8 um and four rows before)
+     - estimated +16.2 ps, hold +10.9 ps, but the router left 177 violations on M2 after its
+       six rounds around the packed clusters; no layout
+   * - 12
+     - one free site kept on either side of each new cell
+     - routed in five rounds (2,300 nets). func_a -26.8 ps, hold -7.4 ps; signed off whole as
+       top_lead_12, below
+   * - 13
+     - as 11 with fillers taken out within 12 um and six rows, no padding (run beside 12)
+     - routed. func_a -39.7 ps (u_lead.reach_pending[0] to u_lead.reach[0][4]), hold -9.3 ps
+
+Sign-off of layout 12 (top_lead_12)
+-----------------------------------
+
+``make signoff-top-lead SIGNOFF_FLAGS=--record`` on the working build, with layout 12 in
+build/top_lead (scripts of commit 07921e6, which make it with their defaults):
+
+.. code-block:: text
+
+   OPEN  slack        59 of 63 items passed
+           fail setup/func_a/SS: -0.013657 ns, u_core_reset.sync_second$_DFF_PN0_/QN to
+             u_buf0.data_bank[1]$_DFF_P_/D; 4 of 25259 endpoints miss
+           fail hold/func_a/FF: -0.004594 ns, u_buf2.write_word[112]$_DFFE_PP_/QN to
+             u_buf2.write_word[133]$_DFFE_PP_/SI; 12 of 25167 endpoints miss (the same in
+             func_b and scan_shift)
+   FAIL  electrical   19 of 22 items passed
+           fail pending/slew/...: nothing fails under the pending row ... remove the row
+   FAIL  goals        3 of 5 items passed
+           fail cells_added: 1555 (at most 1500)
+           fail nets_rerouted: 2276 (at most 1300)
+   PASS  equiv, rtl, frozen (239 clock tree changes under except), bench, coverage, mutants,
+         gatesim, lvs, drc, routing, grid, ir, clocks, crossings, levels and 12 more
+   SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: electrical, goals; open: slack; not applicable: antenna, rebuilt, faults, record
+
+No pin is over the slew limit any more; electrical fails only on the three pending rows of
+top_lead_04's slew misses, which are now taken out. Setup at SS: func_a -13.7 ps (top_lead_04:
+-30.4), hold at FF -4.6 ps (-2.1). The fe reset path that top_lead_04 missed passes. Cells added
+1,555 (989 by script: 967 of the cones and copies, 6 taps, 8 leaf buffers and 8 scan buffers; 566
+by repair), moved 0, removed 0.
+
+What is left, and what the next round would change:
+
+- **Setup, core reset.** u_core_reset.sync_second is an x1 flop with set and reset, and each
+  load on its output costs much: with the tap beside it the output takes 122 ps against 84 ps in
+  release 1.0 (flow extraction). A tap should read from a stronger net of the signal's tree with the
+  same polarity (after the inverter pair that follows it), which the tree search, which follows
+  buffers only, does not offer.
+- **Hold on an old scan link.** The router took 596 held nets again as blockers, among them eight
+  clock nets (clknet_4_2__f__13509_, clknet_2_0_0__13509_ and six leaf nets). Clock nets should
+  be held like the supply nets, so that new wires go round them.
+- **Goals.** 1,014 nets are new before repair, so the nets rerouted cannot come under 1,300 with
+  this RTL patch in this library; repair at placement reads estimated wires on every old net, and
+  chases old paths that it may not change. Timing at placement with release 1.0's parasitics on
+  the nets that the ECO leaves alone (the judgement used above) would let it stop sooner.
+
+Own checks on layout 12: scan shift through the eight chains passes (5,671 shift cycles; chain 4
+now has 5,159 flops, the others 4,989 to 5,053), the four-state reset check passes at clk_sel 0
+and 2, the chain and floorplan check passes (9,797 top scan flops on chains), and the clock trunk
+report finds no new wire closer than the rule's 64 nm on M6 and M7 (smallest gap 76 nm; 12 trunk
+nets in top_lead_04). The flat clock targets fail in func_a and func_b: insertion 596.1 and 596.8
+ps against at most 590 ps, latest at u_lead.base_lap[2], since a new leaf buffer hangs one buffer
+below an old leaf (scan_shift 550.6 ps passes; lane-to-top skew 37.7 ps and hold 63.7 ps in
+func_a pass). A copy hung on the net above the leaves instead clocked old subtrees later (layouts
+5 and 7); the next round needs a branch of its own at the leaves' level, or a leaf net from which
+a faster copy is driven. Flat timing fails: setup in func_a at SS -26.7 ps (the core reset path,
+and the base subtractor from u_lead.start[2][1] to u_lead.base_start[32] at -21.6 ps), func_b
++72.1 ps,
+scan_shift +126.1 ps, hold at FF -5.7 ps in every mode (u_decision.adder_offset[2][5] to
+u_buf3.replay_data[52], and u_buf2's scan link as in the sign-off). Gray buses 343.3 ps and 44.6 ps
+and the SLVT share (top 0.08%) pass.

@@ -43,3 +43,8 @@ make_signoff_05,2026-12-23,ac9f757,top,whole make signoff of d5401fa (SIGNOFF PA
 eco_route_01,2026-12-23,ac9f757,top,ECO route of 300 stripped nets on the release layout: 0 violations and 0 other nets changed; the stock incremental route changed 176 other nets,,,,,,0,,,eco_route.rst
 top_lead_01,2026-12-23,c0f493d,top_lead,ECO layout 1 signed off: equiv and rtl failed 44 pass origin registers; nets_rerouted 1351 (goal 1300),-45.3,,,,,0,,,eco_lead.rst
 top_lead_04,2026-12-23,0b93d64,top_lead,ECO layout 4 signed off (SIGNOFF FAIL: slack, electrical, goals): 1216 cells added, 0 moved, 1880 nets rerouted,-30.4,79.2,-107.8,-2.1,,0,,,eco_lead.rst
+top_lead_05,2026-12-24,0b93d64,top_lead,ECO layout 5 routed (flow extraction): new leaf buffers on the nets above the leaves; core reset path and a held scan link miss,-8.2,101.4,-8.2,-1.4,,0,,,eco_lead.rst
+top_lead_07,2026-12-24,0b93d64,top_lead,ECO layout 7 routed (flow extraction): base subtractor across two new leaves 29.5 ps apart,-61.9,47.8,-236.8,-4.8,,0,,,eco_lead.rst
+top_lead_11,2026-12-24,0b93d64,top_lead,ECO layout 11: estimate at placement +16.2 ps; router left 177 violations after six rounds,,,,,,177,,,eco_lead.rst
+top_lead_12,2026-12-24,0b93d64,top_lead,ECO layout 12 signed off (SIGNOFF FAIL: electrical on stale pending rows and goals; slack open): 1555 cells added; 0 moved; 2276 nets rerouted,-13.7,96.0,-26.2,-4.6,,0,9721,,eco_lead.rst
+top_lead_13,2026-12-24,0b93d64,top_lead,ECO layout 13 routed (flow extraction): less room and no padding,-39.7,69.9,-55.1,-9.3,,0,,,eco_lead.rst

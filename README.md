@@ -29,64 +29,73 @@ unchanged, so make still builds release 1.0 first, and release 1.0 stays buildab
 `make signoff` now also builds top_lead and its hand-off package (`make handoff-lead`), signs it
 off and runs the own checks on its layout.
 
-**Release 1.1 is not signed off.** The figures below come from the layout that the scripts of
-commit 0b93d64 make (run top_lead_04, `make signoff-top-lead SIGNOFF_FLAGS=--record` on the
-working build, not a clean-checkout `make signoff`). Its verdict:
+**Release 1.1 is not signed off.** The figures below come from layout 12 of the ECO, which the
+scripts of commit 07921e6 make (run top_lead_12, `make signoff-top-lead SIGNOFF_FLAGS=--record` on
+the working build, not a clean-checkout `make signoff`). Its verdict:
 
-    SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: electrical, goals; open: slack; not applicable: antenna, rebuilt, faults, record
 
 What passes: bench (all 23 runs, the 12 of release 1.0 as the design's bench and the 11 lead-in
-runs as a second one), coverage, mutants, equivalence of the ECO netlist with the patched copy's
-synthesis and with the patched RTL, the frozen table (ports, pins, pin order, outline, placement
-and clock tree, with the new flops listed), LVS, DRC in the drawn windows, grid, IR drop and the
-clock checks. What fails, each listed in `signoff/pending`:
+runs as a second one), coverage, mutants, gate simulation, equivalence of the ECO netlist with the
+patched copy's synthesis and with the patched RTL, the frozen table (ports, pins, pin order,
+outline, placement and clock tree, with the new flops and leaf buffers listed), LVS, DRC, routing,
+grid, IR drop and the clock checks. No pin is over the slew limit; electrical fails only on the
+pending rows of the earlier layout's slew misses, which `signoff/pending` no longer holds. What
+misses, each listed in `signoff/pending`:
 
-- setup in func_a at SS, -30.4 ps on 9 endpoints: the fe reset's path from
-  `u_fe_reset_core.sync_retime[1]` into the ingress FIFO's output register, which the new counters'
-  resets load (release 1.0: +21.2 ps). Flat timing in func_a gives the same path at -30.6 ps.
-- hold at FF, -2.1 ps on one scan link between two new flops (in every mode).
-- slew on 9 pins at SS, worst 0.456 ns against 0.32 ns, on nets of the new logic.
-- nets rerouted, 1,880 against the goal of at most 1,300 set from the plan: the router needed
-  323 held nets again to reach new pins or clear its violations.
+- setup in func_a at SS, -13.7 ps on 4 endpoints: the core reset synchroniser
+  `u_core_reset.sync_second` (an x1 flop with set and reset) drives a buffer for two new loads
+  beside it, and its path into `u_buf0.data_bank[1]` (release 1.0: +40.8 ps) misses.
+- hold at FF, -4.6 ps on 12 endpoints (every mode): an old scan link in `u_buf2`, whose leaves
+  hang on a clock net that the router took again as a held net in its way.
+- cells added 1,555 against at most 1,500, and nets rerouted 2,276 against at most 1,300, both
+  goals set from the plan and not moved.
+- insertion delay, flat at SS (own check): 596.1 ps in func_a and 596.8 ps in func_b against at
+  most 590 ps, at a new flop, since the new leaf buffers hang one buffer below old leaves.
+- flat timing (own check): setup in func_a at SS -26.7 ps (the same core reset path; the base
+  subtractor -21.6 ps) and hold at FF -5.7 ps in every mode, on old paths in `u_decision`,
+  `u_buf2` and `u_buf3`.
 
-The ECO (record *Release 1.1: the lead-in ECO on the routed top*, `runs/eco_lead.rst`) added 967
-cells by script (231 registers, 699 cells of their cones, 37 copies of shared buffers) and 230
-repair buffers (sign-off counts 1,216 added), moved no start cell, removed none, and routed 1,898
-nets with every other net held (sign-off counts 1,880 rerouted).
-Checks on its layout: scan shift through all eight chains (40,157 flops) passes, the four-state
-reset check passes at clk_sel 0 and 2, every chain keeps one run per clock with a lockup latch at
-each change, insertion to the flops in func_a 541.2 ps (flat, SS; 1.0.1: 535.1), Gray buses
-343.3 ps and 44.6 ps, SLVT 2.71%. New wires came closer than the trunk rule's 64 nm to parts of 12
-trunk nets, where release 1.0 has none.
+The ECO (record *Release 1.1: the lead-in ECO on the routed top*, `runs/eco_lead.rst`, section
+The second round) adds 989 cells by script (231 registers, 699 cells of their cones, 37 copies of
+shared buffers, 6 buffers for new loads of old signals, 8 leaf buffers of the core tree and 8 scan
+buffers) and 566 repair cells, moves and removes no start cell, and routes 2,301 nets with every
+other net held. The new flops hang on leaf buffers of their own, copies of nearby leaf buffers on
+leaf nets that have the slack to carry them, and each subband's reach, start and base registers
+are placed together around the base subtractor. Nine layouts were made in that round; the record
+gives what each changed and found.
+Checks on layout 12: scan shift through all eight chains passes (5,671 shift cycles), the
+four-state reset check passes at clk_sel 0 and 2, every chain keeps one run per clock with a
+lockup latch at each change, and no new wire comes closer than the trunk rule's 64 nm to a clock
+trunk (smallest gap 76 nm).
 
 <img src="doc/images/eco_lead_region.png" height="420" alt="new cells and rerouted wires of the lead-in ECO">
 
-The region that the new cells span (87.7 to 136.3 um across, 145.4 to 422.4 um up), with only
+The region that the new cells span (74.2 to 136.3 um across, 145.4 to 422.4 um up), with only
 the new cells, the macros and the rerouted wires drawn, by `flow/top/eco_picture.tcl` from
-top_lead_04's layout (`make doc/images/eco_lead_region.png`).
+layout 12.
 
-| target | specification | 1.1 (top_lead_04) | 1.0.1 (make_signoff_05) |
+| target | specification | 1.1 (top_lead_12) | 1.0.1 (make_signoff_05) |
 |---|---|---|---|
 | bench | every run passes | 23 of 23 (12 + 11 lead-in runs) | 12 of 12 |
-| top setup, SS, func_a / func_b / scan_shift | not negative | -30.4 / +79.2 / +131.2 ps | +21.2 / +103.0 / +131.2 ps |
-| top hold, FF | not negative | -2.1 ps (every mode, one scan link) | +9.4 ps |
-| slew | at most 0.32 ns | 9 pins over, worst 0.456 ns | none over |
+| top setup, SS, func_a / func_b / scan_shift | not negative | -13.7 / +96.0 / +131.2 ps | +21.2 / +103.0 / +131.2 ps |
+| top hold, FF | not negative | -4.6 ps (every mode, an old scan link) | +9.4 ps |
+| slew | at most 0.32 ns | none over | none over |
 | equivalence (equiv, rtl) | proved | passes | passes |
 | frozen (ports, pins, pin order, outline, placement, clock tree) | unchanged | passes | not applicable |
-| cells added / moved | at most 1,500 / 0 | 1,216 / 0 | |
-| nets rerouted | at most 1,300 | 1,880 | |
-| flat timing func_a, SS setup / FF hold | not negative | -30.6 / +3.8 ps | +15.2 / +11.0 ps |
-| insertion, flat func_a SS | at most 590 ps | 541.2 ps | 535.1 ps |
-| lane-to-top skew and hold, flat func_a | 100 ps | 34.4 ps, hold 63.8 ps | 35.6 ps, 60.8 ps |
-| Gray pointer buses | 800 ps, 120 ps | 343.3 ps, 44.6 ps | 343.3 ps, 44.6 ps |
+| cells added / moved | at most 1,500 / 0 | 1,555 / 0 | |
+| nets rerouted | at most 1,300 | 2,276 | |
+| flat timing, SS setup func_a / func_b / scan_shift, FF hold | not negative | -26.7 / +72.1 / +126.1 ps, hold -5.7 ps | +15.2 / +72.6 / +127.6 ps, +11.0 ps |
+| insertion, flat, SS, func_a / func_b / scan_shift | at most 590 ps | 596.1 / 596.8 / 550.6 ps, latest at a new flop | 535.1 / 536.4 / 542.0 ps |
+| lane-to-top skew and hold, flat func_a | 100 ps | 37.7 ps, hold 63.7 ps | 35.6 ps, 60.8 ps |
 | scan chains | every flop on a chain | 40,157 flops on 8 chains shift | 39,926 |
-| clock trunks, M6 and M7 | double spacing | 12 nets with parts closer than 64 nm | none |
+| clock trunks, M6 and M7 | double spacing | nothing closer than 64 nm | none |
 
-Open in release 1.1 beyond the misses above: the flat own checks ran in func_a only (func_b and
-scan_shift not run on the ECO's layout), the clock switch simulation and the hand-off package of
-1.1 were not run, no clean-checkout `make signoff` has run with the ECO steps, and the goal on
-nets rerouted was not moved. The trunk spacing and the fe reset path need another ECO round,
-which this session did not make.
+Open in release 1.1 beyond the misses above: the hand-off package of 1.1 and the clock switch
+simulation were not run on layout 12, no clean-checkout `make signoff` has run with the ECO
+steps, and CI ran on a clean clone of 07921e6 only. The next round would let a new load read
+from a stronger net of the signal's tree than the core reset's x1 synchroniser, and hold the
+clock nets from the router as the supply nets are held (record, section The second round).
 
 ## Release 1.0.1
 
@@ -212,14 +221,14 @@ insertion and skew, Gray buses, Vt mix, floorplan and chains, scan shift, four-s
 switch), and the analyses of the SRAM paths at 1.4 times typical, the clock trunks, the timing
 views against flat timing and the DRC draws. CI runs the function checks and both mutant draws,
 the flow through placement with its early sign-off and own checks, and the runs that show the own
-checks failing on damaged inputs. `signoff/pending` holds only rows of top_lead and of the own flat check on its layout.
+checks failing on damaged inputs. `signoff/pending` holds only rows of top_lead and of the own flat checks on its layout.
 
 Open and noted:
 
-- Release 1.1 (the lead-in ECO, top_lead) is not signed off: setup, hold, slew and the goal on
-  nets rerouted miss on run top_lead_04, the ECO's wires crowd 12 clock trunk nets, and no
-  clean-checkout `make signoff` with the ECO steps has run (section Release 1.1, and the rows in
-  `signoff/pending`). Release 1.0.1's layout, which the ECO starts from, stays signed off.
+- Release 1.1 (the lead-in ECO, top_lead) is not signed off: setup, hold and the goals on cells
+  added and nets rerouted miss on run top_lead_12, and no clean-checkout `make signoff` with the
+  ECO steps has run (section Release 1.1, and the rows in `signoff/pending`). Release 1.0.1's
+  layout, which the ECO starts from, stays signed off.
 - DRC: every lane window and 799 of 1,334 of the top's windows have been checked
   (record *DRC window draws*). A draw of the top took 68 to 95 minutes at `-j 3` beside other
   runs, and each new draw adds fewer unchecked windows, since the draws share most of their
