@@ -44,6 +44,13 @@ foreach inst $old_insts {
 # slack at each such output is read now, on release 1.0's netlist and parasitics; once the new
 # cells hang on these nets without parasitics of their own, the timer reads figures down to
 # -5,000 ps there.
+proc timing_pin {inst pin} {
+  set found [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]]
+  if {[llength $found] != 1} {
+    error "eco_lead: no timing pin [$inst getName]/$pin"
+  }
+  return $found
+}
 set fh [open $::env(ECO_SCRIPT)]
 set eco_text [read $fh]
 close $fh
@@ -54,24 +61,16 @@ foreach {all inst_name pin_name} [regexp -all -inline {eco_leaf_net \{([^\}]*)\}
     error "eco_lead: the netlist script reads $inst_name, which is not in the start database"
   }
   set net [[$inst findITerm $pin_name] getNet]
-  set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin_name"]]
-  if {$net eq "NULL" || [llength $pin] != 1} {
-    error "eco_lead: no net or timing pin for [$inst getName]/$pin_name"
+  if {$net eq "NULL"} {
+    error "eco_lead: no net on [$inst getName]/$pin_name"
   }
-  set slack_before([$net getName]) [get_property $pin slack_max]
+  set slack_before([$net getName]) [get_property [timing_pin $inst $pin_name] slack_max]
 }
 puts "eco_lead: setup slack read at [array size slack_before] old outputs that the new cones read"
 
 # SLACK OF THE OLD FLOPS
 # Setup slack of the paths that each flop or latch launches and hold slack of those it captures,
 # read before the change too, for the choice of the leaf nets that the new leaf buffers hang on.
-proc timing_pin {inst pin} {
-  set found [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]]
-  if {[llength $found] != 1} {
-    error "eco_lead: no timing pin [$inst getName]/$pin"
-  }
-  return $found
-}
 array set launch_slack {}
 array set capture_hold {}
 foreach inst [$block getInsts] {
@@ -506,8 +505,9 @@ foreach inst $core_candidates {
   }
 }
 puts "eco_lead: core clock arrival median [format %.1f $median] ps, [llength $clock_candidates] of [llength $core_candidates] flops within 15 ps"
-proc nearest {inst candidates} {
-  lassign [$inst getLocation] x y
+# The candidate placed nearest to a point, and its distance.
+proc nearest_to {point candidates} {
+  lassign $point x y
   set best {}
   set best_distance inf
   foreach candidate $candidates {
@@ -518,7 +518,10 @@ proc nearest {inst candidates} {
       set best_distance $distance
     }
   }
-  return $best
+  return [list $best $best_distance]
+}
+proc nearest {inst candidates} {
+  return [lindex [nearest_to [$inst getLocation] $candidates] 0]
 }
 # A new leaf buffer hangs on an old leaf net, whose flops it loads like one more flop, and not on
 # the net above the leaves: in the fifth and seventh layouts copies hung there clocked the whole
@@ -581,6 +584,17 @@ set group_count [expr {int(ceil($flop_count / $mean_fanout))}]
 proc place_of {inst} {
   return [$inst getLocation]
 }
+# The mean place of some cells, not rounded.
+proc mean_place {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [place_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
 set by_x [lsort -integer -index 1 [lmap flop $::eco_flops {list $flop [lindex [place_of $flop] 0]}]]
 set centres {}
 for {set g 0} {$g < $group_count} {incr g} {
@@ -608,14 +622,7 @@ for {set round 0} {$round < 30} {incr round} {
     if {![info exists members($g)]} {
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach flop $members($g) {
-      lassign [place_of $flop] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set centre [list [expr {round($sum_x / [llength $members($g)])}] [expr {round($sum_y / [llength $members($g)])}]]
+    set centre [lmap value [mean_place $members($g)] {expr {round($value)}}]
     if {$centre ne [lindex $centres $g]} {
       set moved_centre 1
     }
@@ -650,25 +657,8 @@ set clock_buffers {}
 set clock_nets {}
 set parents {}
 foreach group $groups {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach flop $group {
-    lassign [place_of $flop] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set cx [expr {round($sum_x / [llength $group])}]
-  set cy [expr {round($sum_y / [llength $group])}]
-  set template {}
-  set best_distance inf
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $best_distance} {
-      set template $buffer
-      set best_distance $distance
-    }
-  }
+  lassign [lmap value [mean_place $group] {expr {round($value)}}] cx cy
+  lassign [nearest_to [list $cx $cy] $leaf_buffers] template best_distance
   set index [llength $clock_buffers]
   set parent [[$template findITerm Y] getNet]
   set buffer [odb::dbInst_create $block [$template getMaster] u_lead.eco_clkbuf_$index]
@@ -716,25 +706,7 @@ foreach inst $core_candidates {
 set scan_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set scan_buffers {}
 foreach group $groups {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach flop $group {
-    lassign [place_of $flop] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set cx [expr {$sum_x / [llength $group]}]
-  set cy [expr {$sum_y / [llength $group]}]
-  set link {}
-  set best_distance inf
-  foreach candidate $links {
-    lassign [$candidate getLocation] x y
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $best_distance} {
-      set link $candidate
-      set best_distance $distance
-    }
-  }
+  set link [lindex [nearest_to [mean_place $group] $links] 0]
   if {$link eq {}} {
     error "eco_lead: no chain link left for a group of new flops"
   }
