@@ -68,6 +68,36 @@ foreach {all inst_name pin_name} [regexp -all -inline {eco_leaf_net \{([^\}]*)\}
 }
 puts "eco_lead: setup slack read at [array size slack_before] old outputs that the new cones read"
 
+# CRITICAL OLD NETS
+# Nets whose driver's worst setup slack in release 1.0 is under ECO_CRITICAL_PS are listed, and
+# the ECO's routing never takes them as blockers for a violation. In layout 16 the router took 472
+# held nets near violations again, and two nets of u_replay_engine's path into wr_data[49] came
+# back with 8.1 to 11.7 fF and 5.7 to 9.1 fF: that path went from +16.3 to -14.3 ps.
+set critical_ps [expr {[info exists ::env(ECO_CRITICAL_PS)] ? $::env(ECO_CRITICAL_PS) : 60.0}]
+set critical_nets {}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $critical_ps} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[llength $net] == 1} {
+    lappend critical_nets [string map {\\ ""} [get_full_name $net]]
+  }
+}
+set critical_nets [lsort -unique $critical_nets]
+# Each name as the database and the router's report write it, and as the DEF escapes it.
+set channel [open $results/eco_lead_critical.txt w]
+foreach name $critical_nets {
+  puts $channel $name
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {$escaped ne $name} {
+    puts $channel $escaped
+  }
+}
+close $channel
+puts "eco_lead: [llength $critical_nets] old nets with under $critical_ps ps of setup slack, held from rerouting"
+
 # SLACK OF THE OLD FLOPS
 # Setup slack of the paths that each flop or latch launches and hold slack of those it captures,
 # read before the change too, for the choice of the leaf nets that the new leaf buffers hang on.
@@ -147,28 +177,38 @@ if {[info exists ::env(ECO_CLUSTERS)] && $::env(ECO_CLUSTERS) ne ""} {
   }
   close $fh
 }
+# A cell with nets of at most ECO_LOCAL_PINS pins takes the mean of those alone. In layout 15 an
+# inverter that all four subbands' subtractors share sat at the mean of the four clusters, and
+# through its five-pin net it drew subband 2's full adders 40 to 90 um from their registers; after
+# repair the subtractor still missed by 271.2 ps.
+set local_pins [expr {[info exists ::env(ECO_LOCAL_PINS)] ? $::env(ECO_LOCAL_PINS) : 4}]
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
-        continue
+    foreach limit [list $local_pins 16] {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $limit} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          set center [inst_center $other_inst]
+          if {$center eq {}} {
+            continue
+          }
+          set sum_x [expr {$sum_x + [lindex $center 0]}]
+          set sum_y [expr {$sum_y + [lindex $center 1]}]
+          incr count
+        }
       }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
-          continue
-        }
-        set center [inst_center $other_inst]
-        if {$center eq {}} {
-          continue
-        }
-        set sum_x [expr {$sum_x + [lindex $center 0]}]
-        set sum_y [expr {$sum_y + [lindex $center 1]}]
-        incr count
+      if {$count > 0} {
+        break
       }
     }
     if {$count > 0} {
@@ -230,20 +270,35 @@ foreach inst $new_cells {
 # their own beside the driver of the net of its buffer tree that has the pin nearest to them,
 # when they lie more than 20 um from that pin or when the driver's worst setup slack is under
 # 60 ps; otherwise they join that net directly.
+# The tree follows buffers and pairs of inverters, so that every net of it carries the signal with
+# its own polarity. In layout 12 the tap of the core reset sat on the synchroniser's own output,
+# an x1 flop, whose output then took 122 ps against 84 ps in release 1.0; the same signal comes
+# again two inverters on, driven by an x2 inverter and then by x6 buffers. A tap for a signal with
+# under 60 ps of slack therefore never reads the signal's first net where the tree has another.
 proc tree_nets {net} {
   set nets [list $net]
+  set parity [list 0]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![info exists ::is_new($inst)]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
-          lappend nets $out
-        }
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || [info exists ::is_new($inst)] || ![regexp {^(BUF|HB|INV)} $master]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
+        lappend nets $out
+        lappend parity [expr {([lindex $parity $index] + [string match INV* $master]) % 2}]
       }
     }
   }
-  return $nets
+  set same {}
+  foreach tree_net $nets odd $parity {
+    if {!$odd} {
+      lappend same $tree_net
+    }
+  }
+  return $same
 }
 set tap_reach [expr {20 * $dbu}]
 set tap_slack 60.0
@@ -278,7 +333,13 @@ foreach name [lsort [array names tap_loads]] {
   set best_net {}
   set best_place {}
   set best_distance inf
-  foreach tree_net [tree_nets [$block findNet $name]] {
+  # The signal's slack as read before the change; a signal whose slack was not read gets a tap.
+  set slack [expr {[info exists slack_before($name)] ? $slack_before($name) : -1e9}]
+  set candidates [tree_nets [$block findNet $name]]
+  if {$slack < $tap_slack && [llength $candidates] > 1} {
+    set candidates [lrange $candidates 1 end]
+  }
+  foreach tree_net $candidates {
     foreach pin [$tree_net getITerms] {
       set other [$pin getInst]
       if {[info exists is_new($other)]} {
@@ -296,8 +357,6 @@ foreach name [lsort [array names tap_loads]] {
   if {$best_net eq {}} {
     error "eco_lead: net $name has no placed pin"
   }
-  # The signal's slack as read before the change; a signal whose slack was not read gets a tap.
-  set slack [expr {[info exists slack_before($name)] ? $slack_before($name) : -1e9}]
   set driver [$best_net getFirstOutput]
   if {$driver ne "NULL"} {
     set best_place [inst_center [$driver getInst]]
@@ -377,6 +436,16 @@ if {$ECO_PAD_SITES > 0} {
     error "eco_lead: [llength $padded] of [llength $new_cells] new cells found for padding"
   }
   set_placement_padding -instances $padded -left $ECO_PAD_SITES -right $ECO_PAD_SITES
+}
+# The global placer then spreads the new cells from their targets into the room made for them, by
+# their wires, before legalisation; every other cell stands locked. Legalised from the targets
+# alone (layouts 16 to 20), the new logic kept long wires that the estimate at placement did not
+# foretell: repair added 300 to 330 cells, and the routed layouts missed setup in func_a by 41.3
+# to 168.4 ps on new paths (a subband's count of written samples, and its comparison with the
+# round's lead). Placed so (layout 21), repair added 91 cells and the routed layout met setup
+# (+10.3 ps in func_a by the flow's extraction). ECO_GLOBAL_PLACE=0 leaves the step out.
+if {![info exists ::env(ECO_GLOBAL_PLACE)] || $::env(ECO_GLOBAL_PLACE)} {
+  global_placement -incremental -density [expr {[info exists ::env(ECO_GLOBAL_DENSITY)] ? $::env(ECO_GLOBAL_DENSITY) : 0.9}]
 }
 detailed_placement
 foreach inst $kept_insts {
@@ -653,12 +722,28 @@ for {set g 0} {$g < $group_count} {incr g} {
     lappend groups [lrange $ordered [expr {$piece * $size / $pieces}] [expr {($piece + 1) * $size / $pieces - 1}]]
   }
 }
+# Each copy stands beside the leaf buffer that it copies, so that the old leaf net gains a pin and
+# next to no wire, and drives its new flops from there; each leaf buffer is copied once. In layout
+# 12 the copies stood at their groups' centres, three of them on one leaf net and up to 22 um from
+# its buffer, and the new flops were clocked up to 596 ps at SS, against at most 590. Fillers
+# within ECO_CLOCK_ROOM_UM and ECO_CLOCK_ROOM_ROWS of the copied buffer make room for the copy.
+foreach {var default} {ECO_CLOCK_ROOM_UM 4 ECO_CLOCK_ROOM_ROWS 2} {
+  set $var [expr {[info exists ::env($var)] ? $::env($var) : $default}]
+}
+set clock_reach_x [expr {round($ECO_CLOCK_ROOM_UM * $dbu)}]
+set clock_reach_y [expr {round($ECO_CLOCK_ROOM_ROWS * 0.27 * $dbu)}]
+array set gone {}
 set clock_buffers {}
 set clock_nets {}
 set parents {}
+set free_leaves $leaf_buffers
 foreach group $groups {
   lassign [lmap value [mean_place $group] {expr {round($value)}}] cx cy
-  lassign [nearest_to [list $cx $cy] $leaf_buffers] template best_distance
+  lassign [nearest_to [list $cx $cy] $free_leaves] template best_distance
+  if {$template eq {}} {
+    error "eco_lead: no leaf buffer left to copy for a group of [llength $group] new flops"
+  }
+  set free_leaves [lsearch -all -inline -not -exact $free_leaves $template]
   set index [llength $clock_buffers]
   set parent [[$template findITerm Y] getNet]
   set buffer [odb::dbInst_create $block [$template getMaster] u_lead.eco_clkbuf_$index]
@@ -669,15 +754,38 @@ foreach group $groups {
   foreach flop $group {
     [$flop findITerm CLK] connect $leaf
   }
-  $buffer setLocation $cx $cy
+  lassign [$template getLocation] tx ty
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $tx - $clock_reach_x && [$box xMin] < $tx + $clock_reach_x
+        && [$box yMax] > $ty - $clock_reach_y && [$box yMin] < $ty + $clock_reach_y} {
+      set gone($inst) 1
+      lappend removed_fillers [$inst getName]
+      odb::dbInst_destroy $inst
+      incr cleared
+    }
+  }
+  $buffer setLocation $tx $ty
   $buffer setPlacementStatus PLACED
   set is_new($buffer) 1
   lappend clock_buffers $buffer
   lappend clock_nets $leaf
   lappend parents [$parent getName]
-  puts "eco_lead: leaf buffer $index ([[$template getMaster] getName], a copy of [$template getName], on its net [$parent getName])\
-    for [llength $group] new flops, [format %.1f [expr {$best_distance / double($dbu)}]] um from it"
+  puts "eco_lead: leaf buffer $index ([[$template getMaster] getName], a copy of [$template getName] beside it, on its net\
+    [$parent getName], $cleared fillers taken out) for [llength $group] new flops, whose centre is\
+    [format %.1f [expr {$best_distance / double($dbu)}]] um from it"
 }
+set kept {}
+foreach inst $kept_insts {
+  if {![info exists gone($inst)]} {
+    lappend kept $inst
+  }
+}
+set kept_insts $kept
 puts "eco_lead: $flop_count new flops on [llength $clock_buffers] new leaf buffers (mean fanout of the\
   core tree's leaves [format %.1f $mean_fanout]) on [llength [lsort -unique $parents]] old leaf nets"
 
@@ -769,8 +877,36 @@ foreach inst $clock_buffers {
 foreach net $clock_nets {
   $net setDoNotTouch 1
 }
+# Nets whose pins changed, and new nets.
+proc changed_nets {} {
+  set changed {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {![info exists ::pins_before($name)] || $::pins_before($name) ne [net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  return [lsort $changed]
+}
 estimate_parasitics -placement
 report_slack eco_lead_placed
+# Repair runs on estimated wires on every net; the ECO is judged by the timing with release
+# 1.0's extraction on the nets that it leaves alone (eco_lead_mixed below). For layout 12 the
+# estimate read -53.7 ps in func_a after repair, the mixed timing +12.4 ps. Repair on the mixed
+# parasitics was tried on layout 14: design repair then put 559 buffers onto the new nets, chains
+# of slew buffers among them, and took func_a from -1,213.7 to -1,322.0 ps; timing repair alone on
+# them changed only 55 cells, as on extracted wires, and left -378.5 ps, where repair on the
+# estimate left -271.2 ps on the same placement (layout 15). Repair changes no old net, so the
+# list of estimated nets is that of now.
+set channel [open $results/eco_lead_estimated.txt w]
+puts $channel [join [changed_nets] \n]
+close $channel
+set kept_spef $results/eco_lead_kept.spef
+exec python3 $project/scripts/filter_spef.py --spef $project/build/top/$::env(START_STAGE).spef \
+  --drop $results/eco_lead_estimated.txt --out $kept_spef >@ stdout 2>@ stderr
 # Routed new wires came out longer than estimated: in the fourth layout nine pins of new nets were
 # over the 320 ps slew limit at sign-off (up to 456 ps), and a scan link between two new flops
 # missed hold by 2.1 ps where the estimate had left more than the 5 ps margin. Slew and
@@ -778,8 +914,11 @@ report_slack eco_lead_placed
 # spare, and once more after the timing repair for the nets that it made. In a trial that also cut
 # new wires at 80 um, the second design repair took the estimated setup from -61.1 to -126.7 ps;
 # the wires are not cut now.
+# ECO_REPAIR_ARGS: further options of the timing repair (none by default).
+set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 10 -hold -hold_margin 15
+repair_timing -setup -setup_margin 10 -hold -hold_margin 15 {*}$repair_args
+estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
 detailed_placement
 foreach inst $kept_insts {
@@ -801,7 +940,11 @@ foreach inst $kept_insts {
 if {$moved > 0} {
   error "eco_lead: $moved start cells moved in repair"
 }
+estimate_parasitics -placement
 report_slack eco_lead_repaired
+read_spef $kept_spef
+file delete $kept_spef
+report_slack eco_lead_mixed
 
 # FILL
 filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -809,18 +952,9 @@ global_connect
 check_placement
 
 # CHANGED NETS
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-    lappend changed $name
-  }
-}
+set changed [changed_nets]
 set channel [open $results/eco_lead_nets.txt w]
-puts $channel [join [lsort $changed] \n]
+puts $channel [join $changed \n]
 close $channel
 set channel [open $results/eco_lead_fillers.txt w]
 puts $channel [join [lsort $removed_fillers] \n]
