@@ -81,13 +81,28 @@ $(ECO_LEAD)/7_restored.def: $(ECO_LEAD)/7_placed.odb scripts/eco_route.py
 
 # A new cell whose pins lie under held wiring has no access point, and a new wire may find no legal
 # way past held ones. The held nets over such cells, and those that the router's violations name,
-# are then routed again with the changed nets, for at most six rounds. The supply nets are special
+# are then routed again with the changed nets, for at most six rounds. Where the violations name
+# fewer held nets than a tenth of their number (most are then between changed nets), the held nets
+# on M1 to M3 within 0.3 um of each violation are routed again as well. The supply nets are special
 # nets of the grid and are never routed again; a new wire too near one moves in the next round.
+# Nor are the clock nets routed again for a violation: in layout 12 the router took eight of them
+# as blockers, and the rerouted clknet_4_2__f__13509_ clocked a leaf of u_buf2 so much later that
+# an old scan link missed hold by 4.6 ps. A clock net over a new cell's pins is still routed again,
+# since the cell cannot be reached otherwise, and so are the clock nets that the violations name
+# when no other held net lies near them (layout 16 ended its fifth round with seven violations,
+# each between a clock leaf's held wire and a new cell or net on M2). The old nets with little
+# setup slack in release 1.0 (eco_lead_critical.txt, from the placement stage) are held as the
+# clock nets are: rerouted as blockers in layout 16, two of them came back with up to 3.6 fF more.
 ECO_SUPPLY_NETS := VDD VSS
 ECO_CELL_LEFS := $(foreach vt,R L SL,--cell-lef $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 $(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/top/eco_route.tcl
 	@echo "routing of the changed nets of top_lead"
 	@cp $(ECO_LEAD)/eco_lead_nets.txt $(ECO_LEAD)/route_nets.txt; : > $(ECO_LEAD)/7_routed.log; \
+	python3 scripts/eco_route.py clock-nets --def $(ECO_LEAD)/7_restored.def --out $(ECO_LEAD)/held_always.txt \
+	  > $(ECO_LEAD)/7_routed_0.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_0.log; exit 1; }; \
+	printf '%s\n' $(ECO_SUPPLY_NETS) >> $(ECO_LEAD)/held_always.txt; \
+	cat $(ECO_LEAD)/eco_lead_critical.txt >> $(ECO_LEAD)/held_always.txt || exit 1; \
+	sort -u -o $(ECO_LEAD)/held_always.txt $(ECO_LEAD)/held_always.txt; \
 	for round in 1 2 3 4 5 6; do \
 	  python3 scripts/eco_route.py split --def $(ECO_LEAD)/7_restored.def --nets $(ECO_LEAD)/route_nets.txt \
 	    --out $(ECO_LEAD)/7_scratch.def > $(ECO_LEAD)/7_routed_$$round.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; }; \
@@ -103,12 +118,21 @@ $(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/t
 	      >> $(ECO_LEAD)/7_routed_$$round.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; }; \
 	  elif [ -s $(ECO_LEAD)/reports/7_routed_drc.rpt ]; then \
 	    grep -o "net:[^ ]*" $(ECO_LEAD)/reports/7_routed_drc.rpt | sed 's/^net://' | sort -u \
-	      | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt | grep -v -x -F $(foreach net,$(ECO_SUPPLY_NETS),-e $(net)) \
+	      | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt | grep -v -x -F -f $(ECO_LEAD)/held_always.txt \
 	      > $(ECO_LEAD)/blockers_$$round.txt; \
-	    if [ ! -s $(ECO_LEAD)/blockers_$$round.txt ]; then \
+	    if [ $$(( $$(wc -l < $(ECO_LEAD)/blockers_$$round.txt) * 10 )) -lt $$(grep -c "violation type" $(ECO_LEAD)/reports/7_routed_drc.rpt) ]; then \
 	      python3 scripts/eco_route.py blockers --def $(ECO_LEAD)/7_restored.def --nets $(ECO_LEAD)/route_nets.txt \
-	        --drc $(ECO_LEAD)/reports/7_routed_drc.rpt --layers M1,M2,M3 $(ECO_CELL_LEFS) --out $(ECO_LEAD)/blockers_$$round.txt \
+	        --drc $(ECO_LEAD)/reports/7_routed_drc.rpt --layers M1,M2,M3 --keep $(ECO_LEAD)/held_always.txt $(ECO_CELL_LEFS) \
+	        --out $(ECO_LEAD)/blockers_area_$$round.txt \
 	        >> $(ECO_LEAD)/7_routed_$$round.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; }; \
+	      sort -u $(ECO_LEAD)/blockers_$$round.txt $(ECO_LEAD)/blockers_area_$$round.txt -o $(ECO_LEAD)/blockers_$$round.txt; \
+	    fi; \
+	    if [ ! -s $(ECO_LEAD)/blockers_$$round.txt ]; then \
+	      grep -o "net:[^ ]*" $(ECO_LEAD)/reports/7_routed_drc.rpt | sed 's/^net://' | sort -u \
+	        | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt | grep -v -x -F $(foreach net,$(ECO_SUPPLY_NETS),-e $(net)) \
+	        > $(ECO_LEAD)/blockers_$$round.txt; \
+	      echo "eco_route: round $$round: no other held net is near the violations left; the clock nets they name are routed again:" \
+	        $$(cat $(ECO_LEAD)/blockers_$$round.txt) >> $(ECO_LEAD)/7_routed_$$round.log; \
 	    fi; \
 	  fi; \
 	  grep -h "^eco_route" $(ECO_LEAD)/7_routed_$$round.log; \

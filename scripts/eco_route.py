@@ -20,12 +20,15 @@ clock trunks. This script takes them out of its reach instead:
           differ outside the list, and whether everything outside the NETS statements is
           byte-identical. Exit 1 if anything outside the list differs.
   strip   DEF + list -> DEF with the listed nets' wiring removed (a test input).
+  clock-nets  DEF -> the names of its regular nets marked USE CLOCK, which the ECO's routing
+          holds whatever violations name them, so that no clock arrival changes.
 
 Usage:
   eco_route.py split  --def IN.def --nets NETS.txt --out SCRATCH.def [--lef TECH.lef]
   eco_route.py splice --def IN.def --nets NETS.txt --routed ROUTED.def --out OUT.def [--lef TECH.lef]
   eco_route.py compare A.def B.def [--nets NETS.txt] [--lef TECH.lef] [--list FILE]
   eco_route.py strip  --def IN.def --nets NETS.txt --out OUT.def
+  eco_route.py clock-nets --def IN.def --out NETS.txt
 
 Python 3, standard library only. The tech LEF gives the default widths and wire extensions
 (default: $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef).
@@ -829,9 +832,10 @@ def cmd_blockers(a):
         fail("blockers: %d instances not found, first %s" % (len(wanted), sorted(wanted)[0]))
     layers = set(a.layers.split(","))
     listed = set(read_list(a.nets))
+    kept = set(read_list(a.keep)) if a.keep else set()
     found = []
     for name in d.order_nets:
-        if name in listed:
+        if name in listed or name in kept:
             continue
         nm, conns, options, wiring = split_statement(tokens_of(d.text(d.nets[name])))
         ndr = next((v[0] for k, v in options if k == "NONDEFAULTRULE"), None)
@@ -849,6 +853,21 @@ def cmd_blockers(a):
     with open(a.out, "w") as f:
         f.writelines(n + "\n" for n in found)
     note("blockers: %d held nets lie over %d instances or violation areas on %s; wrote %s" % (len(found), len(boxes), a.layers, a.out))
+
+
+def cmd_clock_nets(a):
+    """Names of the regular nets that the DEF marks USE CLOCK."""
+    d, tech = load(a.defin, a.lef)
+    found = []
+    for name in d.order_nets:
+        nm, conns, options, wiring = split_statement(tokens_of(d.text(d.nets[name])))
+        if ("USE", ["CLOCK"]) in [(k, list(v)) for k, v in options]:
+            found.append(name)
+    if not found:
+        fail("clock-nets: no net of %s is marked USE CLOCK" % a.defin)
+    with open(a.out, "w") as f:
+        f.writelines(n + "\n" for n in found)
+    note("clock-nets: %d clock nets; wrote %s" % (len(found), a.out))
 
 
 def cmd_restore(a):
@@ -908,6 +927,11 @@ def main():
     s.add_argument("--margin-um", type=float, default=0.3, help="widening of each violation area")
     s.add_argument("--cell-lef", action="append", required=True)
     s.add_argument("--layers", default="M1,M2")
+    s.add_argument("--keep", help="nets that are never named, one a line")
+    s.add_argument("--out", required=True)
+    s.add_argument("--lef", default=default_lef())
+    s = sub.add_parser("clock-nets")
+    s.add_argument("--def", dest="defin", required=True)
     s.add_argument("--out", required=True)
     s.add_argument("--lef", default=default_lef())
     s = sub.add_parser("restore")
@@ -917,7 +941,7 @@ def main():
     s.add_argument("--list", required=True)
     s.add_argument("--lef", default=default_lef())
     a = p.parse_args()
-    {"restore": cmd_restore, "blockers": cmd_blockers, "split": cmd_split, "splice": cmd_splice, "compare": cmd_compare, "strip": cmd_strip}[a.cmd](a)
+    {"restore": cmd_restore, "blockers": cmd_blockers, "clock-nets": cmd_clock_nets, "split": cmd_split, "splice": cmd_splice, "compare": cmd_compare, "strip": cmd_strip}[a.cmd](a)
 
 
 if __name__ == "__main__":

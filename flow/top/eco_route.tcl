@@ -84,12 +84,14 @@ if {$regular != [llength $listed_nets]} {
 # The held nets keep their non-default rules, so that their spacing counts for new wires.
 set ndr_file [expr {[info exists ::env(ECO_NDR)] ? $::env(ECO_NDR) : "$::env(ECO_DEF).ndr"}]
 set ndr_count 0
+set ndr_nets {}
 if {[file exists $ndr_file]} {
   set fh [open $ndr_file]
   foreach line [split [read $fh] "\n"] {
     if {[llength $line] != 2} {
       continue
     }
+    lappend ndr_nets $line
     lassign $line name rule_name
     set net [find_net $block $name]
     set rule [$block findNonDefaultRule $rule_name]
@@ -104,29 +106,35 @@ if {[file exists $ndr_file]} {
 puts "eco_route: [llength $listed_nets] listed nets to route, $held special nets held\
   ($ndr_count of them with a non-default rule)"
 
-# SPACING OF THE CLOCK TRUNKS
+# SPACING OF THE CLOCK TRUNKS AND TREE
 # The router keeps a special net's own spacing rule away from new wires only as the layer's
 # minimum: in the fourth layout new wires came closer than 64 nm to parts of 12 clock trunks.
-# Each wire of a held net with the trunk rule gets a routing obstruction of its own, grown by the
-# rule's spacing less the layer's, so that new wires keep the rule's spacing. The tree's own rule
-# (double spacing on every layer) gets none: its wires on M2 to M5 run over the cells, and halos
-# there walled off pins and left 6,713 violations in a trial.
-set halo_rules [expr {[info exists ::env(ECO_HALO_RULES)] ? $::env(ECO_HALO_RULES) : "clock_trunk"}]
+# Each wire of a held net with a rule named in ECO_HALO_RULES gets a routing obstruction of its
+# own, grown by the rule's spacing less the layer's, so that new wires keep the rule's spacing.
+# An entry RULE:LAYER takes only the wires on LAYER and above. The tree's own rule (double spacing
+# on every layer) gets none below M4: its wires on M2 and M3 run over the cells, and halos there
+# walled off pins and left 6,713 violations in a trial. On M4 and above it gets them: in layout 12
+# new wires beside the tree's upper nets took clknet_1_0_0__13509_ from 18.9 to 23.1 fF, a net that
+# the ECO did not change, and old flops' clocks came 6 to 11 ps later than in release 1.0.
+set halo_rules [expr {[info exists ::env(ECO_HALO_RULES)] ? $::env(ECO_HALO_RULES) : "clock_trunk CTS_NDR_0:M4"}]
+array set halo_from {}
+foreach entry $halo_rules {
+  lassign [split $entry :] rule_name lowest
+  set level 0
+  if {$lowest ne ""} {
+    set lowest_layer [[ord::get_db_tech] findLayer $lowest]
+    if {$lowest_layer eq "NULL"} {
+      eco_fail "ECO_HALO_RULES names the layer $lowest, which the technology does not have"
+    }
+    set level [$lowest_layer getRoutingLevel]
+  }
+  set halo_from($rule_name) $level
+}
 set halos 0
 set halo_nets 0
-set ndr_nets {}
-if {[file exists $ndr_file]} {
-  set fh [open $ndr_file]
-  foreach line [split [read $fh] "\n"] {
-    if {[llength $line] == 2} {
-      lappend ndr_nets $line
-    }
-  }
-  close $fh
-}
 foreach entry $ndr_nets {
   lassign $entry name rule_name
-  if {$rule_name ni $halo_rules} {
+  if {![info exists halo_from($rule_name)]} {
     continue
   }
   incr halo_nets
@@ -136,7 +144,7 @@ foreach entry $ndr_nets {
   foreach layer_rule [$rule getLayerRules] {
     set layer [$layer_rule getLayer]
     set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-    if {$extra > 0} {
+    if {$extra > 0 && [$layer getRoutingLevel] >= $halo_from($rule_name)} {
       set grow([$layer getName]) $extra
     }
   }
@@ -204,9 +212,8 @@ if {[file exists $::env(ECO_DRC)]} {
   }
   set kept {}
   set dropped 0
-  set entries [lrange [regexp -all -inline -line -indices {^\s*violation type} $report] 0 end]
   set starts {}
-  foreach range $entries {
+  foreach range [regexp -all -inline -line -indices {^\s*violation type} $report] {
     lappend starts [lindex $range 0]
   }
   lappend starts [string length $report]
