@@ -812,7 +812,9 @@ foreach inst $core_candidates {
   }
 }
 set scan_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set enable_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set scan_buffers {}
+set enable_buffers {}
 foreach group $groups {
   set link [lindex [nearest_to [mean_place $group] $links] 0]
   if {$link eq {}} {
@@ -825,6 +827,19 @@ foreach group $groups {
   set driver_inst [[$link_net getFirstOutput] getInst]
   set first [nearest $driver_inst $group]
   set index [llength $scan_buffers]
+  # The run's scan enable comes from a buffer of its own at the run's mean place, on the link's
+  # scan enable net. In layout 21 the runs' flops sat on the old scan enable nets, which repair
+  # may not change, and 34 of their SE pins were over the 320 ps slew limit at sign-off (up to
+  # 377.5 ps).
+  set enable_buffer [odb::dbInst_create $block $enable_master u_lead.eco_sebuf_$index]
+  set enable_net [odb::dbNet_create $block u_lead.eco_senet_$index]
+  [$enable_buffer findITerm A] connect $scan_enable
+  [$enable_buffer findITerm Y] connect $enable_net
+  lassign [lmap value [mean_place $group] {expr {round($value)}}] x y
+  $enable_buffer setLocation $x $y
+  $enable_buffer setPlacementStatus PLACED
+  set is_new($enable_buffer) 1
+  lappend enable_buffers $enable_buffer
   set buffer [odb::dbInst_create $block $scan_master u_lead.eco_scanbuf_$index]
   set previous_net [odb::dbNet_create $block u_lead.eco_scannet_$index]
   [$buffer findITerm A] connect $link_net
@@ -840,7 +855,7 @@ foreach group $groups {
     set next [nearest $here $remaining]
     set remaining [lsearch -all -inline -not -exact $remaining $next]
     [$next findITerm SI] connect $previous_net
-    [$next findITerm SE] connect $scan_enable
+    [$next findITerm SE] connect $enable_net
     set previous_net [[$next findITerm QN] getNet]
     set here $next
   }
@@ -848,7 +863,7 @@ foreach group $groups {
   $si connect $previous_net
 }
 set used_links [llength $scan_buffers]
-puts "eco_lead: new flops stitched into $used_links chain links"
+puts "eco_lead: new flops stitched into $used_links chain links, each run behind a scan enable buffer of its own"
 
 # REPAIR
 # Only the new cells and their nets may change: every start cell and net is held, the start
