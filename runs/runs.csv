@@ -48,3 +48,9 @@ top_lead_07,2026-12-24,0b93d64,top_lead,ECO layout 7 routed (flow extraction): b
 top_lead_11,2026-12-24,0b93d64,top_lead,ECO layout 11: estimate at placement +16.2 ps; router left 177 violations after six rounds,,,,,,177,,,eco_lead.rst
 top_lead_12,2026-12-24,0b93d64,top_lead,ECO layout 12 signed off (SIGNOFF FAIL: electrical on stale pending rows and goals; slack open): 1555 cells added; 0 moved; 2276 nets rerouted,-13.7,96.0,-26.2,-4.6,,0,9721,,eco_lead.rst
 top_lead_13,2026-12-24,0b93d64,top_lead,ECO layout 13 routed (flow extraction): less room and no padding,-39.7,69.9,-55.1,-9.3,,0,,,eco_lead.rst
+top_lead_16,2026-12-24,0b93d64,top_lead,ECO layout 16 routed (flow extraction): new cells placed by their local nets; long wires from a subband's count of written samples,-74.0,35.6,-683.6,2.1,,0,,,eco_lead.rst
+top_lead_17,2026-12-24,0b93d64,top_lead,ECO layout 17 routed (flow extraction): two sites of padding spread a count's cells,-168.4,-58.7,-1105.6,10.9,,0,,,eco_lead.rst
+top_lead_18,2026-12-24,0b93d64,top_lead,ECO layout 18 routed (flow extraction): written_at_hypothesis in the subband clusters,-41.3,68.4,-316.1,3.5,,0,,,eco_lead.rst
+top_lead_19,2026-12-24,0b93d64,top_lead,ECO layout 19 routed (flow extraction): old nets under 60 ps of slack held from routing,-48.4,61.2,-324.4,2.9,,0,,,eco_lead.rst
+top_lead_21,2026-12-24,0b93d64,top_lead,ECO layout 21 routed (flow extraction): new cells spread by the global placer; sign-off stopped by memory with slack passed and 34 SE pins over slew,10.3,102.5,0.0,5.8,,0,,,eco_lead.rst
+top_lead_22,2026-12-24,0b93d64,top_lead,ECO layout 22 signed off (SIGNOFF FAIL on stale pending rows and nets_rerouted 1549 > 1300): 1096 cells added; 0 moved; slack and electrical pass,18.6,,0,9.3,,0,9668,,eco_lead.rst

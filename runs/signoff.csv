@@ -28,16 +28,16 @@ top,synth_cells,35727
 top,timed_endpoints,84481
 top,wire_length_um,945984
 top_lead,bench_hypothesis_cycles,2223
-top_lead,cell_area_um2,9720.85
+top_lead,cell_area_um2,9668.06
 top_lead,core_area_um2,130316
 top_lead,die_area_um2,130316
 top_lead,excepted_endpoints,1152
 top_lead,exceptions,30
-top_lead,hold_slack_ns,-0.004594
+top_lead,hold_slack_ns,0.009323
 top_lead,max_delays_ns,0.8
 top_lead,period_ns,0.904224
-top_lead,power_mw,191.894
-top_lead,setup_slack_ns,-0.013657
+top_lead,power_mw,191.862
+top_lead,setup_slack_ns,0.018568
 top_lead,synth_cells,36527
 top_lead,timed_endpoints,86098
-top_lead,wire_length_um,973835
+top_lead,wire_length_um,958474

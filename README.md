@@ -29,73 +29,71 @@ unchanged, so make still builds release 1.0 first, and release 1.0 stays buildab
 `make signoff` now also builds top_lead and its hand-off package (`make handoff-lead`), signs it
 off and runs the own checks on its layout.
 
-**Release 1.1 is not signed off.** The figures below come from layout 12 of the ECO, which the
-scripts of commit 07921e6 make (run top_lead_12, `make signoff-top-lead SIGNOFF_FLAGS=--record` on
-the working build, not a clean-checkout `make signoff`). Its verdict:
+**Release 1.1 is not signed off**, on one goal of the project's own. The figures below come from
+layout 22 of the ECO, which the scripts of commit feaf08e make (run top_lead_22,
+`make signoff-top-lead SIGNOFF_FLAGS=--record` on the working build, not a clean-checkout
+`make signoff`). Its verdict:
 
-    SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: electrical, goals; open: slack; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL top_lead (not signed off): 28 passed; failed: slack, goals; not applicable: antenna, rebuilt, faults, record
 
-What passes: bench (all 23 runs, the 12 of release 1.0 as the design's bench and the 11 lead-in
-runs as a second one), coverage, mutants, gate simulation, equivalence of the ECO netlist with the
-patched copy's synthesis and with the patched RTL, the frozen table (ports, pins, pin order,
-outline, placement and clock tree, with the new flops and leaf buffers listed), LVS, DRC, routing,
-grid, IR drop and the clock checks. No pin is over the slew limit; electrical fails only on the
-pending rows of the earlier layout's slew misses, which `signoff/pending` no longer holds. What
-misses, each listed in `signoff/pending`:
+slack and goals failed on rows of `signoff/pending` from layout 12 that no longer fail (setup,
+hold, cells added), and goals on nets rerouted. With those rows taken out,
+`signoff run signoff/top_lead.toml --only slack,goals --out build/signoff/top_lead_pending` on
+the same layout passed slack (63 of 63 items); its goals could not be judged alone, since their
+figures come from the frozen check, which that run left out, so the goals stand as the whole run
+gave them: cells added 1,096 (at most 1,500) and cells moved 0 pass, nets rerouted misses.
 
-- setup in func_a at SS, -13.7 ps on 4 endpoints: the core reset synchroniser
-  `u_core_reset.sync_second` (an x1 flop with set and reset) drives a buffer for two new loads
-  beside it, and its path into `u_buf0.data_bank[1]` (release 1.0: +40.8 ps) misses.
-- hold at FF, -4.6 ps on 12 endpoints (every mode): an old scan link in `u_buf2`, whose leaves
-  hang on a clock net that the router took again as a held net in its way.
-- cells added 1,555 against at most 1,500, and nets rerouted 2,276 against at most 1,300, both
-  goals set from the plan and not moved.
-- insertion delay, flat at SS (own check): 596.1 ps in func_a and 596.8 ps in func_b against at
-  most 590 ps, at a new flop, since the new leaf buffers hang one buffer below old leaves.
-- flat timing (own check): setup in func_a at SS -26.7 ps (the same core reset path; the base
-  subtractor -21.6 ps) and hold at FF -5.7 ps in every mode, on old paths in `u_decision`,
-  `u_buf2` and `u_buf3`.
+What passes: setup (worst +18.6 ps over every mode and corner) and hold (worst +9.3 ps), electrical (no pin over
+the slew limit), bench (all 23 runs, the 12 of release 1.0 as the design's bench and the 11
+lead-in runs as a second one), coverage, mutants, gate simulation, equivalence of the ECO netlist
+with the patched copy's synthesis and with the patched RTL, the frozen table (ports, pins, pin
+order, outline, placement and clock tree, with the new flops and leaf buffers listed), LVS, DRC,
+routing, grid, IR drop, the clock checks and the rest. What misses, listed in `signoff/pending`:
+
+- nets rerouted 1,549 against at most 1,300: the 1,261 nets whose pins the ECO changed (1,030 of
+  them new) and 311 held nets that the router needed again. The goal was set from the plan before
+  the first run and is not moved; the new nets of this RTL patch in this library already take
+  most of it.
 
 The ECO (record *Release 1.1: the lead-in ECO on the routed top*, `runs/eco_lead.rst`, section
-The second round) adds 989 cells by script (231 registers, 699 cells of their cones, 37 copies of
-shared buffers, 6 buffers for new loads of old signals, 8 leaf buffers of the core tree and 8 scan
-buffers) and 566 repair cells, moves and removes no start cell, and routes 2,301 nets with every
-other net held. The new flops hang on leaf buffers of their own, copies of nearby leaf buffers on
-leaf nets that have the slack to carry them, and each subband's reach, start and base registers
-are placed together around the base subtractor. Nine layouts were made in that round; the record
-gives what each changed and found.
-Checks on layout 12: scan shift through all eight chains passes (5,671 shift cycles), the
+The third round) adds 1,096 cells (231 registers, 699 cells of their cones, 37 copies of shared
+buffers, 11 buffers for new loads of old signals, 9 leaf buffers of the core tree, 9 scan buffers
+and 9 scan enable buffers by script, 91 by repair), moves and removes no start cell, and routes
+1,572 nets with every other net held. The global placer spreads the new cells from their targets
+into the room made for them, with every start cell locked; each new leaf buffer stands beside the
+leaf buffer that it copies; clock nets and old nets with under 60 ps of release slack are held
+from the router. Nine layouts were made in that round; the record gives what each changed and
+found.
+Own checks on layout 22: scan shift through all eight chains passes (5,596 shift cycles), the
 four-state reset check passes at clk_sel 0 and 2, every chain keeps one run per clock with a
 lockup latch at each change, and no new wire comes closer than the trunk rule's 64 nm to a clock
-trunk (smallest gap 76 nm).
+trunk (smallest gap 72 nm). Flat timing passes in every mode, and so do the flat clock
+targets, the Gray buses' skew and the Vt mix (table).
 
 <img src="doc/images/eco_lead_region.png" height="420" alt="new cells and rerouted wires of the lead-in ECO">
 
-The region that the new cells span (74.2 to 136.3 um across, 145.4 to 422.4 um up), with only
-the new cells, the macros and the rerouted wires drawn, by `flow/top/eco_picture.tcl` from
-layout 12.
+The region that the new cells span (81.9 to 129.0 um across, 139.7 to 430.0 um up), with only the new cells, the macros and the rerouted
+wires drawn, by `flow/top/eco_picture.tcl` from layout 22.
 
-| target | specification | 1.1 (top_lead_12) | 1.0.1 (make_signoff_05) |
+| target | specification | 1.1 (top_lead_22) | 1.0.1 (make_signoff_05) |
 |---|---|---|---|
 | bench | every run passes | 23 of 23 (12 + 11 lead-in runs) | 12 of 12 |
-| top setup, SS, func_a / func_b / scan_shift | not negative | -13.7 / +96.0 / +131.2 ps | +21.2 / +103.0 / +131.2 ps |
-| top hold, FF | not negative | -4.6 ps (every mode, an old scan link) | +9.4 ps |
+| top setup, SS, worst of func_a / func_b / scan_shift | not negative | +18.6 ps | +21.2 ps |
+| top hold, FF | not negative | +9.3 ps | +9.4 ps |
 | slew | at most 0.32 ns | none over | none over |
 | equivalence (equiv, rtl) | proved | passes | passes |
 | frozen (ports, pins, pin order, outline, placement, clock tree) | unchanged | passes | not applicable |
-| cells added / moved | at most 1,500 / 0 | 1,555 / 0 | |
-| nets rerouted | at most 1,300 | 2,276 | |
-| flat timing, SS setup func_a / func_b / scan_shift, FF hold | not negative | -26.7 / +72.1 / +126.1 ps, hold -5.7 ps | +15.2 / +72.6 / +127.6 ps, +11.0 ps |
-| insertion, flat, SS, func_a / func_b / scan_shift | at most 590 ps | 596.1 / 596.8 / 550.6 ps, latest at a new flop | 535.1 / 536.4 / 542.0 ps |
-| lane-to-top skew and hold, flat func_a | 100 ps | 37.7 ps, hold 63.7 ps | 35.6 ps, 60.8 ps |
+| cells added / moved / removed | at most 1,500 / 0 / - | 1,096 / 0 / 0 | |
+| nets rerouted | at most 1,300 | 1,549 | |
+| flat timing, SS setup func_a / func_b / scan_shift, FF hold | not negative | +14.7 / +71.8 / +127.5 ps, hold +10.9 ps | +15.2 / +72.6 / +127.6 ps, +11.0 ps |
+| insertion, flat, SS, func_a / func_b / scan_shift | at most 590 ps | 557.0 / 557.5 / 542.3 ps | 535.1 / 536.4 / 542.0 ps |
+| lane-to-top skew and hold, flat func_a | 100 ps | 35.5 ps, hold 60.9 ps | 35.6 ps, 60.8 ps |
 | scan chains | every flop on a chain | 40,157 flops on 8 chains shift | 39,926 |
 | clock trunks, M6 and M7 | double spacing | nothing closer than 64 nm | none |
 
-Open in release 1.1 beyond the misses above: the hand-off package of 1.1 and the clock switch
-simulation were not run on layout 12, no clean-checkout `make signoff` has run with the ECO
-steps, and CI ran on a clean clone of 07921e6 only. The next round would let a new load read
-from a stronger net of the signal's tree than the core reset's x1 synchroniser, and hold the
-clock nets from the router as the supply nets are held (record, section The second round).
+Open in release 1.1 beyond the goal above: the hand-off package of 1.1 and the clock switch
+simulation were not run on layout 22, no clean-checkout `make signoff` has run with the ECO
+steps, and layout 22 was made and signed off in the working build.
 
 ## Release 1.0.1
 
@@ -221,13 +219,13 @@ insertion and skew, Gray buses, Vt mix, floorplan and chains, scan shift, four-s
 switch), and the analyses of the SRAM paths at 1.4 times typical, the clock trunks, the timing
 views against flat timing and the DRC draws. CI runs the function checks and both mutant draws,
 the flow through placement with its early sign-off and own checks, and the runs that show the own
-checks failing on damaged inputs. `signoff/pending` holds only rows of top_lead and of the own flat checks on its layout.
+checks failing on damaged inputs. `signoff/pending` holds only the row of top_lead's goal on nets rerouted.
 
 Open and noted:
 
-- Release 1.1 (the lead-in ECO, top_lead) is not signed off: setup, hold and the goals on cells
-  added and nets rerouted miss on run top_lead_12, and no clean-checkout `make signoff` with the
-  ECO steps has run (section Release 1.1, and the rows in `signoff/pending`). Release 1.0.1's
+- Release 1.1 (the lead-in ECO, top_lead) is not signed off: the goal on nets rerouted misses on
+  run top_lead_22 (1,549 against at most 1,300), and no clean-checkout `make signoff` with the
+  ECO steps has run (section Release 1.1, and the row in `signoff/pending`). Release 1.0.1's
   layout, which the ECO starts from, stays signed off.
 - DRC: every lane window and 799 of 1,334 of the top's windows have been checked
   (record *DRC window draws*). A draw of the top took 68 to 95 minutes at `-j 3` beside other
