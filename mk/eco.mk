@@ -131,7 +131,7 @@ $(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/t
 	      grep -o "net:[^ ]*" $(ECO_LEAD)/reports/7_routed_drc.rpt | sed 's/^net://' | sort -u \
 	        | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt | grep -v -x -F $(foreach net,$(ECO_SUPPLY_NETS),-e $(net)) \
 	        > $(ECO_LEAD)/blockers_$$round.txt; \
-	      echo "eco_route: round $$round: no other held net is near the violations left; the clock nets they name are routed again:" \
+	      echo "eco_route: round $$round: no other held net is near the violations left; the held clock and critical nets that they name are routed again:" \
 	        $$(cat $(ECO_LEAD)/blockers_$$round.txt) >> $(ECO_LEAD)/7_routed_$$round.log; \
 	    fi; \
 	  fi; \
