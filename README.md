@@ -93,7 +93,9 @@ wires drawn, by `flow/top/eco_picture.tcl` from layout 22.
 
 Open in release 1.1 beyond the goal above: the hand-off package of 1.1 and the clock switch
 simulation were not run on layout 22, no clean-checkout `make signoff` has run with the ECO
-steps, and layout 22 was made and signed off in the working build.
+steps, and layout 22 was made and signed off in the working build. CI ran on a clean clone of ff7fc8c
+(`PATH` alone, an empty `HOME`): 27 steps passed, 0 failed; the later commits change records,
+documents and a log message.
 
 ## Release 1.0.1
 
