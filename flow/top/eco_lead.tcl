@@ -400,18 +400,30 @@ puts "eco_lead: room $ECO_ROOM_UM um across and $ECO_ROOM_ROWS rows, $ECO_PAD_SI
 set removed_fillers {}
 set reach_x [expr {round($ECO_ROOM_UM * $dbu)}]
 set reach_y [expr {round($ECO_ROOM_ROWS * 0.27 * $dbu)}]
+# Whether a box reaches into the window of reach_x across and reach_y up or down around x y.
+proc in_window {box x y reach_x reach_y} {
+  return [expr {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x
+    && [$box yMax] > $y - $reach_y && [$box yMin] < $y + $reach_y}]
+}
+# The fillers that stay, for the room of the new leaf buffers below.
+set fillers_left {}
 foreach inst $old_insts {
   if {![string match FILLER* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
+  set taken 0
   foreach new $new_cells {
     lassign $target($new) x y
-    if {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x && [$box yMax] > $y - $reach_y && [$box yMin] < $y + $reach_y} {
+    if {[in_window $box $x $y $reach_x $reach_y]} {
       lappend removed_fillers [$inst getName]
       odb::dbInst_destroy $inst
+      set taken 1
       break
     }
+  }
+  if {!$taken} {
+    lappend fillers_left $inst
   }
 }
 set kept_insts {}
@@ -756,13 +768,11 @@ foreach group $groups {
   }
   lassign [$template getLocation] tx ty
   set cleared 0
-  foreach inst [$block getInsts] {
-    if {![string match FILLER* [[$inst getMaster] getName]]} {
+  foreach inst $fillers_left {
+    if {[info exists gone($inst)]} {
       continue
     }
-    set box [$inst getBBox]
-    if {[$box xMax] > $tx - $clock_reach_x && [$box xMin] < $tx + $clock_reach_x
-        && [$box yMax] > $ty - $clock_reach_y && [$box yMin] < $ty + $clock_reach_y} {
+    if {[in_window [$inst getBBox] $tx $ty $clock_reach_x $clock_reach_y]} {
       set gone($inst) 1
       lappend removed_fillers [$inst getName]
       odb::dbInst_destroy $inst
@@ -814,9 +824,9 @@ foreach inst $core_candidates {
 set scan_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set enable_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set scan_buffers {}
-set enable_buffers {}
 foreach group $groups {
-  set link [lindex [nearest_to [mean_place $group] $links] 0]
+  set centre [mean_place $group]
+  set link [lindex [nearest_to $centre $links] 0]
   if {$link eq {}} {
     error "eco_lead: no chain link left for a group of new flops"
   }
@@ -835,11 +845,10 @@ foreach group $groups {
   set enable_net [odb::dbNet_create $block u_lead.eco_senet_$index]
   [$enable_buffer findITerm A] connect $scan_enable
   [$enable_buffer findITerm Y] connect $enable_net
-  lassign [lmap value [mean_place $group] {expr {round($value)}}] x y
+  lassign [lmap value $centre {expr {round($value)}}] x y
   $enable_buffer setLocation $x $y
   $enable_buffer setPlacementStatus PLACED
   set is_new($enable_buffer) 1
-  lappend enable_buffers $enable_buffer
   set buffer [odb::dbInst_create $block $scan_master u_lead.eco_scanbuf_$index]
   set previous_net [odb::dbNet_create $block u_lead.eco_scannet_$index]
   [$buffer findITerm A] connect $link_net
