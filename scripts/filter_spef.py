@@ -9,12 +9,15 @@ timer then keeps its own figures for the dropped nets. The ECO's placement stage
 of the start's extraction over estimated wires, so that only the nets whose pins changed are
 estimated.
 
+The name map is read as the flat-timing SPEF joiner reads it (scripts/flat_spef.py).
+
 Exit 1 if the input has no *D_NET section, if a section does not end, or if no listed net was
 found (the list would then not match the file).
 """
 import argparse
-import re
 import sys
+
+from flat_spef import Spef
 
 
 def fail(msg):
@@ -38,20 +41,11 @@ def main():
             drop.add(plain(line.strip()))
     if not drop:
         fail("%s lists no net" % a.drop)
-    name_map = {}
-    in_map = False
+    name_map = Spef(a.spef).names
     in_net = skip = False
     total = dropped = 0
     with open(a.spef) as src, open(a.out, "w") as out:
         for line in src:
-            if line.startswith("*NAME_MAP"):
-                in_map = True
-            elif in_map:
-                m = re.match(r"^(\*\d+)\s+(\S+)", line)
-                if m:
-                    name_map[m.group(1)] = m.group(2)
-                elif line.strip():
-                    in_map = False
             if line.startswith("*D_NET"):
                 if in_net:
                     fail("a *D_NET section before line %r has no *END" % line.strip())
