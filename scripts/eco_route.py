@@ -21,7 +21,8 @@ clock trunks. This script takes them out of its reach instead:
           byte-identical. Exit 1 if anything outside the list differs.
   strip   DEF + list -> DEF with the listed nets' wiring removed (a test input).
   clock-nets  DEF -> the names of its regular nets marked USE CLOCK, which the ECO's routing
-          holds whatever violations name them, so that no clock arrival changes.
+          does not route again for a violation unless no other held net lies near it
+          (mk/eco.mk), so that clock arrivals stay as they are.
 
 Usage:
   eco_route.py split  --def IN.def --nets NETS.txt --out SCRATCH.def [--lef TECH.lef]
