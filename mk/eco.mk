@@ -94,6 +94,9 @@ $(ECO_LEAD)/7_restored.def: $(ECO_LEAD)/7_placed.odb scripts/eco_route.py
 # setup slack in release 1.0 (eco_lead_critical.txt, from the placement stage) are held as the
 # clock nets are: rerouted as blockers in layout 16, two of them came back with up to 3.6 fF more.
 ECO_SUPPLY_NETS := VDD VSS
+# The held nets that the router's violations name, less those given as grep patterns in $(1).
+eco_drc_nets = grep -o "net:[^ ]*" $(ECO_LEAD)/reports/7_routed_drc.rpt | sed 's/^net://' | sort -u \
+  | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt | grep -v -x -F $(1)
 ECO_CELL_LEFS := $(foreach vt,R L SL,--cell-lef $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 $(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/top/eco_route.tcl
 	@echo "routing of the changed nets of top_lead"
@@ -117,9 +120,7 @@ $(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/t
 	      --insts $(ECO_LEAD)/blocked_$$round.txt $(ECO_CELL_LEFS) --out $(ECO_LEAD)/blockers_$$round.txt \
 	      >> $(ECO_LEAD)/7_routed_$$round.log 2>&1 || { tail -n 20 $(ECO_LEAD)/7_routed_$$round.log; exit 1; }; \
 	  elif [ -s $(ECO_LEAD)/reports/7_routed_drc.rpt ]; then \
-	    grep -o "net:[^ ]*" $(ECO_LEAD)/reports/7_routed_drc.rpt | sed 's/^net://' | sort -u \
-	      | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt | grep -v -x -F -f $(ECO_LEAD)/held_always.txt \
-	      > $(ECO_LEAD)/blockers_$$round.txt; \
+	    $(call eco_drc_nets,-f $(ECO_LEAD)/held_always.txt) > $(ECO_LEAD)/blockers_$$round.txt; \
 	    if [ $$(( $$(wc -l < $(ECO_LEAD)/blockers_$$round.txt) * 10 )) -lt $$(grep -c "violation type" $(ECO_LEAD)/reports/7_routed_drc.rpt) ]; then \
 	      python3 scripts/eco_route.py blockers --def $(ECO_LEAD)/7_restored.def --nets $(ECO_LEAD)/route_nets.txt \
 	        --drc $(ECO_LEAD)/reports/7_routed_drc.rpt --layers M1,M2,M3 --keep $(ECO_LEAD)/held_always.txt $(ECO_CELL_LEFS) \
@@ -128,9 +129,7 @@ $(ECO_LEAD)/7_routed.def: $(ECO_LEAD)/7_restored.def scripts/eco_route.py flow/t
 	      sort -u $(ECO_LEAD)/blockers_$$round.txt $(ECO_LEAD)/blockers_area_$$round.txt -o $(ECO_LEAD)/blockers_$$round.txt; \
 	    fi; \
 	    if [ ! -s $(ECO_LEAD)/blockers_$$round.txt ]; then \
-	      grep -o "net:[^ ]*" $(ECO_LEAD)/reports/7_routed_drc.rpt | sed 's/^net://' | sort -u \
-	        | grep -v -x -F -f $(ECO_LEAD)/route_nets.txt | grep -v -x -F $(foreach net,$(ECO_SUPPLY_NETS),-e $(net)) \
-	        > $(ECO_LEAD)/blockers_$$round.txt; \
+	      $(call eco_drc_nets,$(foreach net,$(ECO_SUPPLY_NETS),-e $(net))) > $(ECO_LEAD)/blockers_$$round.txt; \
 	      echo "eco_route: round $$round: no other held net is near the violations left; the held clock and critical nets that they name are routed again:" \
 	        $$(cat $(ECO_LEAD)/blockers_$$round.txt) >> $(ECO_LEAD)/7_routed_$$round.log; \
 	    fi; \
