@@ -42,5 +42,10 @@ orphans = [cell.name for cell in streamed.each_cell() if cell.name != design and
 if orphans:
     sys.exit(f"stream: {len(orphans)} cells are placed nowhere, among them {', '.join(sorted(orphans)[:5])}")
 
-streamed.write(gds_file)
+# The library's dates are left out, so that streaming the same DEF again gives the same file:
+# a block's sign-off run is matched to the block's GDS by its content.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+streamed.write(gds_file, save_options)
 print(f"stream: {gds_file} with {streamed.cells()} cells")
