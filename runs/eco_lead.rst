@@ -436,3 +436,19 @@ whose pins it changes come to 1,261 before the router takes any held net again; 
 needed 311 held nets to reach new pins under held wiring or to clear violations among the new
 wires. Not run on layout 22: the hand-off package (``make handoff-lead``), the clock switch
 simulation, and a clean-checkout ``make signoff`` with the ECO steps.
+
+The release run's layout
+------------------------
+
+make_signoff_06 (record *Release sign-off with make signoff*, section Release 1.1) built the ECO
+from a clean clone of d658c48 on a new machine. Its scripts are those of layout 22 with four later
+commits that reorganise the placement and routing scripts (one window test for both filler
+removals, the SPEF filter's name map read by the flat SPEF reader, one make macro for the
+DRC-named held nets, a docstring), which were meant to leave the layout as it was. Layout 22's
+database stayed on the machine that made it, so the two were not compared byte for byte; every
+figure that both runs report is equal: 1,261 changed nets (1,030 new), five routing rounds, final: +8.5 / +102.6 / +112.5 ps at SS and +5.6 ps hold at FF, and at
+sign-off setup +18.6 ps, hold +9.3 ps, cells added 1,096, moved 0, removed 0, nets rerouted
+1,549, cell area 9,668.1 um2, wire length 9.5847e5 um (as recorded). The own checks on it gave layout 22's
+figures too (flat setup +14.7 / +71.8 / +127.5 ps, hold +10.9 ps, insertion 557.0 / 557.5 /
+542.3 ps), and the clock switch simulation, not run on layout 22, passed (0 of 11,518 samples
+lost).

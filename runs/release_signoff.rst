@@ -33,6 +33,11 @@ machine with other runs beside it.
    * - make_signoff_05
      - d5401fa
      - 9 of 9 steps passed, SIGNOFF PASS on both levels, every own check passed. 181 minutes beside other runs. The release run of 1.0.1
+   * - make_signoff_06
+     - d658c48
+     - 17 of 18 steps passed: SIGNOFF PASS on lane and top, SIGNOFF FAIL on top_lead (levels and
+       record failed, goals open on nets rerouted), every own check passed on both layouts. The
+       first run with the ECO steps. 121 minutes, alone on a new machine
 
 Faults found on the way
 -----------------------
@@ -178,3 +183,77 @@ run that passed on both levels.
    RESET CHECK PASS (6_eco netlists, clk_sel 0 and 2)
    top sign-off figures: setup +21.2 / +103.0 / +131.2 ps (func_a / func_b / scan_shift, SS), hold +9.4 ps (FF),
    drop 1.24% (VSS, 8.66 mV), power 191.36 mW; release 1.0 read scan_shift setup +113.3 ps with the old lane views
+
+
+Release 1.1
+-----------
+
+make_signoff_06 ran ``make signoff`` on a clean clone of d658c48, with ``build/`` a link to an
+empty folder under /var/cache, as one call, alone on a machine that had built nothing of the
+project before. It took 7,264 s. The clone did not stand beside the locked limits' folder, so
+the sign-off command's lock check was not applicable in it; ``signoff run --only lock`` on each
+of the three configurations at the same commit, from the project's own checkout, passed.
+
+.. code-block:: text
+
+   step final-lane: PASS (120 s)
+   step final-top: PASS (841 s)
+   step handoff: PASS (199 s)
+   step signoff-lane: PASS (568 s)
+   step signoff-top: PASS (1179 s)
+   step own-checks-routed: PASS (1058 s)
+   step scan-shift-routed: PASS (18 s)
+   step reset-check-routed: PASS (4 s)
+   step clock-switch-routed: PASS (43 s)
+   step final-top-lead: PASS (549 s)
+   step handoff-lead: PASS (229 s)
+   step signoff-top-lead: FAIL (1292 s)
+   step own-checks-eco: PASS (1037 s)
+   step scan-shift-eco: PASS (24 s)
+   step reset-check-eco: PASS (2 s)
+   step clock-switch-eco: PASS (40 s)
+   step clock-trunks-eco: PASS (49 s)
+   step check-floorplan-eco: PASS (11 s)
+   17 passed, 1 failed
+   SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: levels, record; open: goals; not applicable: lock, antenna, rebuilt, faults
+     FAIL  levels       fail bsd_lane: no run of its own has judged this GDS
+     OPEN  goals        fail nets_rerouted: 1549 (at most 1300) [open: the pending row]
+     FAIL  record       fail power_mw: 132.5, recorded as 191.86 (within 3.84)
+
+Own checks on the ECO's layout (the lines of make_signoff_06):
+
+.. code-block:: text
+
+   flat_timing: PASS func_a, setup SS 14.7 ps, hold SS 31.2 ps, setup FF 270.8 ps, hold FF 10.9 ps
+   flat_timing: PASS func_b, setup SS 71.8 ps, hold SS 31.2 ps, setup FF 327.7 ps, hold FF 10.9 ps
+   flat_timing: PASS scan_shift, setup SS 127.5 ps, hold SS 31.2 ps, setup FF 402.9 ps, hold FF 10.9 ps
+   check_clock_targets: PASS flat func_a, insertion 557.0 ps (FF 350.5 ps), lane skew 8.4 ps, lane-to-top skew 35.5 ps, lane-to-top hold 60.9 ps
+   check_clock_targets: PASS flat func_b, insertion 557.5 ps (FF 352.1 ps), lane skew 8.4 ps, lane-to-top skew 36.5 ps, lane-to-top hold 55.9 ps
+   check_clock_targets: PASS flat scan_shift, insertion 542.3 ps (FF 354.5 ps), lane skew 8.4 ps, lane-to-top skew 78.8 ps, lane-to-top hold 37.3 ps
+   check_gray_skew: PASS func_a, func_b and scan_shift, delay 343.3 ps, skew 44.6 ps
+   check_vt_mix: PASS, worst SLVT share 2.71%, limit 32%
+   SCAN SHIFT PASS: 8 chains, 5596 shift cycles
+   RESET CHECK PASS (7_lead netlists, clk_sel 0 and 2)
+   clock switch pass (0 of 11,518 samples lost, no mux pulse under 452.112 ps)
+   report_trunks: rule clock_trunk covers 4880.5 um on M6 M7, closer than its spacing on 0.0% of the length
+   check_floorplan: 66 pass, 0 FAIL (9797 of 9797 top scan flops on the chains)
+
+The base layout of this run gave release 1.0's figures (final: func_a +14.9, func_b +103.4,
+scan_shift +113.3 ps at SS, hold +10.9 ps at FF; flat func_a +15.2 ps, hold +11.0 ps), and the
+ECO stage gave layout 22's (1,261 nets changed, 1,030 of them new, five routing rounds, final:
++8.5 / +102.6 / +112.5 ps, hold +5.6 ps; sign-off setup +18.6 ps, hold +9.3 ps, cells added
+1,096, moved 0, nets rerouted 1,549). The ECO's hand-off package (``make handoff-lead``) and the
+clock switch simulation on the ECO's netlists ran here for the first time and passed.
+
+**Levels and record.** top_lead's levels check matches the lane's GDS to a sign-off run of the
+lane on the same file. The lane's sign-off ran as the fourth step. The ECO steps then asked for
+the lane's final files again: make ran the lane's final stage again (its DEF came out
+byte-identical) and streamed the lane's GDS again, and the new file differed from the judged one
+in the library's dates alone. levels then found no lane run for the lane's GDS, and the power
+check counted no lane power, so record failed power_mw (132.5 against 191.86 mW, which holds
+eight lanes of 7.42 mW). Release 1.0's runs had no step after the lane's sign-off that streamed
+the lane. The GDS is now written without dates (2b24bc2), so that the same DEF gives the same
+file. The make rule that runs the lane's final stage again at each call is not mended; with the
+DEF and now the GDS reproduced, it costs about 20 s.
