@@ -257,3 +257,21 @@ eight lanes of 7.42 mW). Release 1.0's runs had no step after the lane's sign-of
 the lane. The GDS is now written without dates (2b24bc2), so that the same DEF gives the same
 file. The make rule that runs the lane's final stage again at each call is not mended; with the
 DEF and now the GDS reproduced, it costs about 20 s.
+
+**The two sign-offs again.** On make_signoff_06's build, with 2b24bc2 checked out, ``make
+final-lane``, ``make final-top`` and ``make final-top-lead`` streamed the three GDS files again
+(the lane's final stage ran again as well, and its DEF came out byte-identical), and ``make
+signoff-lane``, ``make signoff-top-lead`` and ``make signoff-top`` ran in that order (564 s,
+1,211 s and 1,889 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN top_lead (not signed off): 29 passed; open: goals; not applicable: lock, antenna, rebuilt, faults
+     OPEN  goals        fail nets_rerouted: 1549 (at most 1300) [open: the pending row]
+   figures: ... power_mw=191.86 ... setup_slack_ns=0.018568 hold_slack_ns=0.009323
+   SIGNOFF PASS top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+levels and record pass, and the goal on nets rerouted is all that is left. The command exits 0
+on OPEN, so make counted the step as passed. This is not a whole ``make signoff``; none has run
+since 2b24bc2.

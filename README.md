@@ -29,21 +29,37 @@ unchanged, so make still builds release 1.0 first, and release 1.0 stays buildab
 `make signoff` now also builds top_lead and its hand-off package (`make handoff-lead`), signs it
 off and runs the own checks on its layout.
 
-**Release 1.1 is not signed off**, on one goal of the project's own. The figures below come from
-layout 22 of the ECO, which the scripts of commit feaf08e make (run top_lead_22,
-`make signoff-top-lead SIGNOFF_FLAGS=--record` on the working build, not a clean-checkout
-`make signoff`). Its verdict:
+**Release 1.1 is not signed off**, on one goal of the project's own. Its release run,
+make_signoff_06 (`make signoff` on a clean clone of d658c48, `build/` linked to an empty folder,
+one call, 121 minutes; record *Release sign-off with make signoff*, `runs/release_signoff.rst`,
+section Release 1.1), passed 17 of 18 steps:
 
-    SIGNOFF FAIL top_lead (not signed off): 28 passed; failed: slack, goals; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: levels, record; open: goals; not applicable: lock, antenna, rebuilt, faults
 
-slack and goals failed on rows of `signoff/pending` from layout 12 that no longer fail (setup,
-hold, cells added), and goals on nets rerouted. With those rows taken out,
-`signoff run signoff/top_lead.toml --only slack,goals --out build/signoff/top_lead_pending` on
-the same layout passed slack (63 of 63 items); its goals could not be judged alone, since their
-figures come from the frozen check, which that run left out, so the goals stand as the whole run
-gave them: cells added 1,096 (at most 1,500) and cells moved 0 pass, nets rerouted misses.
+The lock check was not applicable in that clone, which stood apart from the locked limits;
+`signoff run --only lock` on the three configurations at d658c48 passed. levels and record failed
+because a later step streamed the lane's GDS again after the lane's sign-off, and the new file
+differed in its dates alone: levels then found no lane run on it, and the power check counted no
+lane power (132.5 against the recorded 191.86 mW). The GDS is now written without dates
+(2b24bc2). On make_signoff_06's build, with that commit, `make final-lane`,
+`make final-top` and `make final-top-lead` streamed the three GDS files again, and
+`make signoff-lane`, `make signoff-top-lead` and `make signoff-top` ran those sign-offs again, in
+that order (not one whole `make signoff`):
 
-What passes: setup (worst +18.6 ps over every mode and corner) and hold (worst +9.3 ps), electrical (no pin over
+    SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN top_lead (not signed off): 29 passed; open: goals; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+levels and record now pass (power 191.86 mW, as recorded), and only the goal on nets rerouted is
+left. The command exits 0 on OPEN, so the step lists of make count such a step as passed; the
+verdict line decides.
+
+The ECO's layout in make_signoff_06 gave layout 22's figures (layout 22 was made and signed off
+as top_lead_22 on the working build with the scripts of feaf08e; the later script commits
+reorganise code and were meant to keep the layout, and the release run's figures are equal).
+What passes in both runs: setup (worst +18.6 ps over every mode and corner) and hold (worst +9.3 ps), electrical (no pin over
 the slew limit), bench (all 23 runs, the 12 of release 1.0 as the design's bench and the 11
 lead-in runs as a second one), coverage, mutants, gate simulation, equivalence of the ECO netlist
 with the patched copy's synthesis and with the patched RTL, the frozen table (ports, pins, pin
@@ -75,7 +91,7 @@ targets, the Gray buses' skew and the Vt mix (table).
 The region that the new cells span (81.9 to 129.0 um across, 139.7 to 430.0 um up), with only the new cells, the macros and the rerouted
 wires drawn, by `flow/top/eco_picture.tcl` from layout 22.
 
-| target | specification | 1.1 (top_lead_22) | 1.0.1 (make_signoff_05) |
+| target | specification | 1.1 (make_signoff_06; top_lead_22 gave the same) | 1.0.1 (make_signoff_05) |
 |---|---|---|---|
 | bench | every run passes | 23 of 23 (12 + 11 lead-in runs) | 12 of 12 |
 | top setup, SS, worst of func_a / func_b / scan_shift | not negative | +18.6 ps | +21.2 ps |
@@ -91,11 +107,13 @@ wires drawn, by `flow/top/eco_picture.tcl` from layout 22.
 | scan chains | every flop on a chain | 40,157 flops on 8 chains shift | 39,926 |
 | clock trunks, M6 and M7 | double spacing | nothing closer than 64 nm | none |
 
-Open in release 1.1 beyond the goal above: the hand-off package of 1.1 and the clock switch
-simulation were not run on layout 22, no clean-checkout `make signoff` has run with the ECO
-steps, and layout 22 was made and signed off in the working build. CI ran on a clean clone of ff7fc8c
-(`PATH` alone, an empty `HOME`): 27 steps passed, 0 failed; the later commits change records,
-documents and a log message.
+The hand-off package of 1.1 (`make handoff-lead`, in build/handoff_lead) and the clock switch
+simulation on the ECO's netlists passed in make_signoff_06 (0 of 11,518 samples lost). CI ran on a
+clean clone of ff7fc8c (`PATH` alone, an empty `HOME`): 27 steps passed, 0 failed. On a clean clone of b4f81a7
+(the same way, beside a sign-off run) 26 of 27 steps passed: mutants-top stopped with an error of
+the sign-off command's mutant runner (`the bench did not start: ... Text file busy`, a script of
+its own started while it was still being written), and the same step, run again alone in that
+clone, passed (2 of 2 items). The later commits change records and documents.
 
 ## Release 1.0.1
 
@@ -225,10 +243,17 @@ checks failing on damaged inputs. `signoff/pending` holds only the row of top_le
 
 Open and noted:
 
-- Release 1.1 (the lead-in ECO, top_lead) is not signed off: the goal on nets rerouted misses on
-  run top_lead_22 (1,549 against at most 1,300), and no clean-checkout `make signoff` with the
-  ECO steps has run (section Release 1.1, and the row in `signoff/pending`). Release 1.0.1's
-  layout, which the ECO starts from, stays signed off.
+- Release 1.1 (the lead-in ECO, top_lead) is not signed off: the goal on nets rerouted misses
+  (1,549 against at most 1,300, in top_lead_22 and in make_signoff_06), and make_signoff_06
+  failed top_lead's levels and record on a lane GDS streamed again after the lane's sign-off,
+  which 2b24bc2 mends (section Release 1.1, and the row in `signoff/pending`). No whole
+  `make signoff` has run since that commit. Release 1.0.1's layout, which the ECO starts from,
+  stays signed off.
+- make runs the lane's final stage again at each call that needs the lane's final files (about
+  20 s; the DEF comes out byte-identical). The rule was not mended.
+- The sign-off command's mutant runner at `-j 8` once failed to start a bench with `Text file
+  busy` (CI on b4f81a7, step mutants-top); run again, the step passed. It is the command's own
+  runner, and nothing of the project was changed for it.
 - DRC: every lane window and 799 of 1,334 of the top's windows have been checked
   (record *DRC window draws*). A draw of the top took 68 to 95 minutes at `-j 3` beside other
   runs, and each new draw adds fewer unchecked windows, since the draws share most of their
