@@ -111,8 +111,8 @@ The hand-off package of 1.1 (`make handoff-lead`, in build/handoff_lead) and the
 simulation on the ECO's netlists passed in make_signoff_06 (0 of 11,518 samples lost). CI ran on a
 clean clone of ff7fc8c (`PATH` alone, an empty `HOME`): 27 steps passed, 0 failed. On a clean clone of b4f81a7
 (the same way, beside a sign-off run) 26 of 27 steps passed: mutants-top stopped with an error of
-the sign-off command's mutant runner (`the bench did not start: ... Text file busy`, a script of
-its own started while it was still being written), and the same step, run again alone in that
+the sign-off command's mutant runner (`the bench did not start: ... Text file busy`; its cause was not
+looked into), and the same step, run again alone in that
 clone, passed (2 of 2 items). The later commits change records and documents.
 
 ## Release 1.0.1
@@ -249,6 +249,9 @@ Open and noted:
   which 2b24bc2 mends (section Release 1.1, and the row in `signoff/pending`). No whole
   `make signoff` has run since that commit. Release 1.0.1's layout, which the ECO starts from,
   stays signed off.
+- Only the lane's GDS is written without dates. The top's and top_lead's GDS files are merged
+  with the lane's by KLayout's converter, which writes the dates of the day, so they differ from
+  one build to the next in their header alone. No check matches them by content today.
 - make runs the lane's final stage again at each call that needs the lane's final files (about
   20 s; the DEF comes out byte-identical). The rule was not mended.
 - The sign-off command's mutant runner at `-j 8` once failed to start a bench with `Text file
