@@ -20,6 +20,8 @@ clock trunks. This script takes them out of its reach instead:
           differ outside the list, and whether everything outside the NETS statements is
           byte-identical. Exit 1 if anything outside the list differs.
   strip   DEF + list -> DEF with the listed nets' wiring removed (a test input).
+  occupied  DEF -> for each row, the stretches where regular nets' wiring on a layer (M2)
+          lies over the row's inner tracks, for the ECO's placement to keep new cells off.
   clock-nets  DEF -> the names of its regular nets marked USE CLOCK, which the ECO's routing
           does not route again for a violation unless no other held net lies near it
           (mk/eco.mk), so that clock arrivals stay as they are.
@@ -30,11 +32,13 @@ Usage:
   eco_route.py compare A.def B.def [--nets NETS.txt] [--lef TECH.lef] [--list FILE]
   eco_route.py strip  --def IN.def --nets NETS.txt --out OUT.def
   eco_route.py clock-nets --def IN.def --out NETS.txt
+  eco_route.py occupied --def IN.def --out STRETCHES.txt [--layer M2] [--spacing-um 0.018]
 
 Python 3, standard library only. The tech LEF gives the default widths and wire extensions
 (default: $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef).
 """
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -65,6 +69,7 @@ class Tech:
         self.order = {}      # layer -> index in the LEF (for via bottom/top)
         self.via_layers = {} # via name -> (bottom routing layer, top routing layer)
         self.ndr = {}        # rule -> {layer: (width, wireext or None)}
+        self.via_rects = {}  # via name -> {layer: [(x1, y1, x2, y2)]} (dbu), where the LEF or DEF draws them
         self._read_lef(lef_path, dbu)
 
     def _read_lef(self, path, dbu):
@@ -103,6 +108,9 @@ class Tech:
                     via = None
                 elif t[0] == "LAYER":
                     via_layers.append(t[1])
+                elif t[0] == "RECT" and via_layers:
+                    box = tuple(int(round(float(v) * dbu)) for v in t[1:5])
+                    self.via_rects.setdefault(via, {}).setdefault(via_layers[-1], []).append(box)
 
     def _set_via(self, name, layers):
         routing = [l for l in layers if l in self.width]
@@ -125,6 +133,10 @@ class Tech:
                     layers = t[i + 1:i + 4]
                 else:
                     layers = [t[i + 1] for i, x in enumerate(t) if x == "RECT" or x == "POLYGON"]
+                    for i, x in enumerate(t):
+                        if x == "RECT" and t[i + 2] == "(" and t[i + 6] == "(":
+                            box = (int(t[i + 3]), int(t[i + 4]), int(t[i + 7]), int(t[i + 8]))
+                            self.via_rects.setdefault(name, {}).setdefault(t[i + 1], []).append(box)
                 self._set_via(name, list(dict.fromkeys(layers)))
         m = re.search(r"\nNONDEFAULTRULES \d+ ;\n(.*?)\nEND NONDEFAULTRULES", text, re.S)
         if m:
@@ -856,6 +868,67 @@ def cmd_blockers(a):
     note("blockers: %d held nets lie over %d instances or violation areas on %s; wrote %s" % (len(found), len(boxes), a.layers, a.out))
 
 
+def cmd_occupied(a):
+    """Per row, the stretches where regular nets' wiring on a layer lies over the row's inner
+    tracks. A new cell under such wiring may find no way into its pins, or its own shapes on the
+    layer may touch the wire, and the router then has to route the held net again."""
+    d, tech = load(a.defin, a.lef)
+    text = d.data[:d.nets_hdr].decode()
+    rows = sorted({int(m.group(1)) for m in re.finditer(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)})
+    if len(rows) < 2:
+        fail("occupied: %s has fewer than two rows" % a.defin)
+    inner_lo = round(a.inner_um[0] * d.dbu)
+    inner_hi = round(a.inner_um[1] * d.dbu)
+    grow = round(a.spacing_um * d.dbu)
+    skip = set(read_list(a.skip)) if a.skip else set()
+    stretches = {}
+    shapes_read = 0
+    for name in d.order_nets:
+        if name in skip or name.replace("\\", "") in skip:
+            continue
+        nm, conns, options, wiring = split_statement(tokens_of(d.text(d.nets[name])))
+        if not wiring:
+            continue
+        ndr = next((v[0] for k, v in options if k == "NONDEFAULTRULE"), None)
+        for shape in regular_shapes(nm, wiring, ndr, tech):
+            if shape[0] == "R" and shape[1] == a.layer:
+                x1, y1, x2, y2 = shape[2:6]
+                boxes = [(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))]
+            elif shape[0] == "V" and a.layer in tech.via_layers.get(shape[1], ()):
+                rects = tech.via_rects.get(shape[1], {}).get(a.layer)
+                if not rects:
+                    fail("occupied: via %s has no shape on %s" % (shape[1], a.layer))
+                boxes = [(shape[2] + r[0], shape[3] + r[1], shape[2] + r[2], shape[3] + r[3]) for r in rects]
+            else:
+                continue
+            for bx1, by1, bx2, by2 in boxes:
+                shapes_read += 1
+                for i in range(bisect.bisect_left(rows, by1 - inner_hi), len(rows)):
+                    r = rows[i]
+                    if r + inner_lo > by2:
+                        break
+                    if by1 < r + inner_hi and by2 > r + inner_lo:
+                        stretches.setdefault(r, []).append((bx1 - grow, bx2 + grow))
+    if shapes_read == 0:
+        fail("occupied: no wiring on %s in %s" % (a.layer, a.defin))
+    count = 0
+    with open(a.out, "w") as f:
+        f.write("# row_y x1 x2 (dbu): %s wiring of regular nets over the inner tracks (%.3f to %.3f um of "
+                "each row), widened by %.3f um; from %s\n" % (a.layer, a.inner_um[0], a.inner_um[1], a.spacing_um, a.defin))
+        for r in sorted(stretches):
+            merged = []
+            for x1, x2 in sorted(stretches[r]):
+                if merged and x1 <= merged[-1][1]:
+                    merged[-1][1] = max(merged[-1][1], x2)
+                else:
+                    merged.append([x1, x2])
+            for x1, x2 in merged:
+                f.write("%d %d %d\n" % (r, x1, x2))
+                count += 1
+    note("occupied: %d stretches of %s wiring over the inner tracks of %d rows (%d shapes); wrote %s"
+         % (count, a.layer, len(stretches), shapes_read, a.out))
+
+
 def cmd_clock_nets(a):
     """Names of the regular nets that the DEF marks USE CLOCK."""
     d, tech = load(a.defin, a.lef)
@@ -935,6 +1008,15 @@ def main():
     s.add_argument("--def", dest="defin", required=True)
     s.add_argument("--out", required=True)
     s.add_argument("--lef", default=default_lef())
+    s = sub.add_parser("occupied")
+    s.add_argument("--def", dest="defin", required=True)
+    s.add_argument("--layer", default="M2")
+    s.add_argument("--inner-um", type=float, nargs=2, default=(0.027, 0.243),
+                   help="the part of each row, from its lower edge, whose tracks a cell's pins use")
+    s.add_argument("--spacing-um", type=float, default=0.018, help="widening of each wire along the row")
+    s.add_argument("--skip", help="nets left out, one a line")
+    s.add_argument("--out", required=True)
+    s.add_argument("--lef", default=default_lef())
     s = sub.add_parser("restore")
     s.add_argument("--def", dest="defin", required=True)
     s.add_argument("--start", required=True)
@@ -942,7 +1024,7 @@ def main():
     s.add_argument("--list", required=True)
     s.add_argument("--lef", default=default_lef())
     a = p.parse_args()
-    {"restore": cmd_restore, "blockers": cmd_blockers, "clock-nets": cmd_clock_nets, "split": cmd_split, "splice": cmd_splice, "compare": cmd_compare, "strip": cmd_strip}[a.cmd](a)
+    {"occupied": cmd_occupied, "restore": cmd_restore, "blockers": cmd_blockers, "clock-nets": cmd_clock_nets, "split": cmd_split, "splice": cmd_splice, "compare": cmd_compare, "strip": cmd_strip}[a.cmd](a)
 
 
 if __name__ == "__main__":
