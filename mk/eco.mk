@@ -57,14 +57,24 @@ $(ECO_LEAD)/eco_netlist.tcl: $(ECO_LEAD)/eco_netlist.inputs
 	  $(ECO_MOVES) --move-into 'u_decision\.sum_address(\[\d+\])+' --move-into 'u_decision\.sum_lap\[\d+\]' --scan-flop DFFHQN=SDFH --tcl $@ --summary $(ECO_LEAD)/eco_netlist.json
 
 ECO_CLUSTERS := eco/lead_clusters.txt
+# The stretches of each row whose inner M2 tracks carry the start's wiring; the new cells stay off
+# them, so that the router reaches their pins without moving held wires (flow/top/eco_lead.tcl,
+# section WIRED SITES). Each wire counts with one M2 spacing along the row.
+ECO_OCCUPIED := $(ECO_LEAD)/occupied_m2.txt
+$(ECO_OCCUPIED): build/top/final.def scripts/eco_route.py
+	@mkdir -p $(@D)
+	@python3 scripts/eco_route.py occupied --def $< --layer M2 --spacing-um 0.018 --out $@ > $(ECO_LEAD)/occupied.log 2>&1 \
+	  || { tail -n 20 $(ECO_LEAD)/occupied.log; exit 1; }
+	@grep -h "^eco_route" $(ECO_LEAD)/occupied.log
+
 $(ECO_LEAD)/placed.inputs: $(ECO_LEAD)/eco_netlist.tcl build/top/$(ECO_START).odb build/top/$(ECO_START).spef \
-  flow/top/eco_lead.tcl $(ECO_CLUSTERS) $(FLOW_TREE) $(TOP_LANE_LIBS) FORCE
+  $(ECO_OCCUPIED) flow/top/eco_lead.tcl $(ECO_CLUSTERS) $(FLOW_TREE) $(TOP_LANE_LIBS) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_LEAD)/7_placed.odb: $(ECO_LEAD)/placed.inputs
 	@echo "eco_lead of top"
 	@LEVEL=top RESULTS=$(ECO_LEAD) START_STAGE=$(ECO_START) ECO_SCRIPT=$(ECO_LEAD)/eco_netlist.tcl ECO_CLUSTERS=$(ECO_CLUSTERS) \
-	  LANE_VIEWS=$(TOP_LANE_VIEWS) $(LAYOUT) flow/top/eco_lead.tcl > $(ECO_LEAD)/7_placed.log 2>&1 \
+	  ECO_OCCUPIED=$(ECO_OCCUPIED) LANE_VIEWS=$(TOP_LANE_VIEWS) $(LAYOUT) flow/top/eco_lead.tcl > $(ECO_LEAD)/7_placed.log 2>&1 \
 	  || { tail -n 30 $(ECO_LEAD)/7_placed.log; exit 1; }
 	@grep -h "^eco_lead" $(ECO_LEAD)/7_placed.log
 

@@ -405,8 +405,53 @@ proc in_window {box x y reach_x reach_y} {
   return [expr {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x
     && [$box yMax] > $y - $reach_y && [$box yMin] < $y + $reach_y}]
 }
+# WIRED SITES
+# A new cell put under held wiring on M2 may find no way into its pins, and a new flop's own M2
+# shapes may touch the wire. In layout 22 the router could not reach the pins of 17 new cells (52
+# held nets were routed again to free them), and in its third round 59 of its 224 violations lay
+# between held M2 wires and new flops (that round's violations named 89 held nets, which were
+# routed again); 311 held nets were routed again in all, where the goal of at most 1,300 rerouted
+# nets left room for 39. ECO_OCCUPIED names a file of the stretches of each row whose inner M2
+# tracks carry the start's wiring (scripts/eco_route.py occupied); a filler in the room that
+# reaches into one stays, so that new cells go only where those tracks are free.
+array set occupied_rows {}
+if {[info exists ::env(ECO_OCCUPIED)] && $::env(ECO_OCCUPIED) ne ""} {
+  set fh [open $::env(ECO_OCCUPIED)]
+  set stretches 0
+  foreach line [split [read $fh] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 3 || ![string is integer -strict [lindex $line 0]]} {
+      error "eco_lead: $::env(ECO_OCCUPIED): unreadable line '$line'"
+    }
+    lassign $line row_y x1 x2
+    lappend occupied_rows($row_y) $x1 $x2
+    incr stretches
+  }
+  close $fh
+  if {$stretches == 0} {
+    error "eco_lead: $::env(ECO_OCCUPIED) holds no stretch"
+  }
+  puts "eco_lead: $stretches stretches of wired M2 tracks in [array size occupied_rows] rows ($::env(ECO_OCCUPIED))"
+}
+# Whether a box reaches into a wired stretch of its row.
+proc occupied {box} {
+  global occupied_rows
+  set row_y [$box yMin]
+  if {![info exists occupied_rows($row_y)]} {
+    return 0
+  }
+  foreach {x1 x2} $occupied_rows($row_y) {
+    if {$x1 < [$box xMax] && $x2 > [$box xMin]} {
+      return 1
+    }
+  }
+  return 0
+}
 # The fillers that stay, for the room of the new leaf buffers below.
 set fillers_left {}
+set fillers_wired 0
 foreach inst $old_insts {
   if {![string match FILLER* [[$inst getMaster] getName]]} {
     continue
@@ -416,6 +461,10 @@ foreach inst $old_insts {
   foreach new $new_cells {
     lassign $target($new) x y
     if {[in_window $box $x $y $reach_x $reach_y]} {
+      if {[occupied $box]} {
+        incr fillers_wired
+        break
+      }
       lappend removed_fillers [$inst getName]
       odb::dbInst_destroy $inst
       set taken 1
@@ -456,8 +505,12 @@ if {$ECO_PAD_SITES > 0} {
 # to 168.4 ps on new paths (a subband's count of written samples, and its comparison with the
 # round's lead). Placed so (layout 21), repair added 91 cells and the routed layout met setup
 # (+10.3 ps in func_a by the flow's extraction). ECO_GLOBAL_PLACE=0 leaves the step out.
+# With the wired sites kept (section WIRED SITES) the room is about two fifths smaller. At the
+# density of 0.9 used before, the legaliser then moved 125 new cells over 12 rows, and after
+# repair the router took 26 held nets again to reach cells that had gone onto wired sites
+# (layout 30); at 0.7 it moved 68 and took one (layout 31).
 if {![info exists ::env(ECO_GLOBAL_PLACE)] || $::env(ECO_GLOBAL_PLACE)} {
-  global_placement -incremental -density [expr {[info exists ::env(ECO_GLOBAL_DENSITY)] ? $::env(ECO_GLOBAL_DENSITY) : 0.9}]
+  global_placement -incremental -density [expr {[info exists ::env(ECO_GLOBAL_DENSITY)] ? $::env(ECO_GLOBAL_DENSITY) : 0.7}]
 }
 detailed_placement
 foreach inst $kept_insts {
@@ -478,6 +531,7 @@ foreach inst $new_cells {
   lassign $target($inst) tx ty
   set displacement [expr {max($displacement, abs($x - $tx) + abs($y - $ty))}]
 }
+puts "eco_lead: $fillers_wired fillers in the room kept, since they lie under wired M2 tracks"
 puts "eco_lead: [llength $removed_fillers] fillers taken out, largest move from a target [format %.2f [expr {double($displacement) / $dbu}]] um"
 
 # NEAREST LEAF NETS
@@ -676,10 +730,16 @@ proc mean_place {insts} {
   }
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
-set by_x [lsort -integer -index 1 [lmap flop $::eco_flops {list $flop [lindex [place_of $flop] 0]}]]
+# The first centres are spread along the longer side of the flops' spread. Spread along x on the
+# tall, narrow region of the new flops (about 36 by 280 um), k-means gave a group of 31 flops
+# 104 um tall, whose leaf net took 36 ps of wire to its farthest flop at SS.
+set all_xs [lmap flop $::eco_flops {lindex [place_of $flop] 0}]
+set all_ys [lmap flop $::eco_flops {lindex [place_of $flop] 1}]
+set long_axis [expr {[tcl::mathfunc::max {*}$all_xs] - [tcl::mathfunc::min {*}$all_xs] >= [tcl::mathfunc::max {*}$all_ys] - [tcl::mathfunc::min {*}$all_ys] ? 0 : 1}]
+set by_axis [lsort -integer -index 1 [lmap flop $::eco_flops {list $flop [lindex [place_of $flop] $long_axis]}]]
 set centres {}
 for {set g 0} {$g < $group_count} {incr g} {
-  set pick [lindex $by_x [expr {int(($g + 0.5) * $flop_count / $group_count)}] 0]
+  set pick [lindex $by_axis [expr {int(($g + 0.5) * $flop_count / $group_count)}] 0]
   lappend centres [place_of $pick]
 }
 for {set round 0} {$round < 30} {incr round} {
@@ -713,27 +773,41 @@ for {set round 0} {$round < 30} {incr round} {
     break
   }
 }
-# k-means leaves some groups far larger than a leaf: such a group is cut into strips along its
-# wider side, each no larger than the mean fanout.
+# k-means leaves some groups far larger than a leaf, in flops or in extent: such a group is cut
+# into strips along its wider side, each no larger than the mean fanout and no longer than
+# ECO_CLOCK_GROUP_UM.
+set group_reach [expr {([info exists ::env(ECO_CLOCK_GROUP_UM)] ? $::env(ECO_CLOCK_GROUP_UM) : 30) * $dbu}]
 set groups {}
 for {set g 0} {$g < $group_count} {incr g} {
   if {![info exists members($g)]} {
     continue
   }
   set size [llength $members($g)]
-  if {$size <= $mean_fanout} {
+  set xs [lmap flop $members($g) {lindex [place_of $flop] 0}]
+  set ys [lmap flop $members($g) {lindex [place_of $flop] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set extent [expr {max($width, $height)}]
+  if {$size <= $mean_fanout && $extent <= $group_reach} {
     lappend groups $members($g)
     continue
   }
-  set xs [lmap flop $members($g) {lindex [place_of $flop] 0}]
-  set ys [lmap flop $members($g) {lindex [place_of $flop] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set axis [expr {$width >= $height ? 0 : 1}]
   set ordered [lmap pair [lsort -integer -index 1 [lmap flop $members($g) {list $flop [lindex [place_of $flop] $axis]}]] {lindex $pair 0}]
-  set pieces [expr {int(ceil($size / $mean_fanout))}]
+  set pieces [expr {max(int(ceil($size / $mean_fanout)), int(ceil($extent / $group_reach)))}]
   for {set piece 0} {$piece < $pieces} {incr piece} {
     lappend groups [lrange $ordered [expr {$piece * $size / $pieces}] [expr {($piece + 1) * $size / $pieces - 1}]]
   }
 }
+set largest_extent 0
+foreach group $groups {
+  set xs [lmap flop $group {lindex [place_of $flop] 0}]
+  set ys [lmap flop $group {lindex [place_of $flop] 1}]
+  set largest_extent [expr {max($largest_extent, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+puts "eco_lead: [llength $groups] groups of new flops from $group_count k-means groups, the widest\
+  [format %.1f [expr {$largest_extent / double($dbu)}]] um across"
 # Each copy stands beside the leaf buffer that it copies, so that the old leaf net gains a pin and
 # next to no wire, and drives its new flops from there; each leaf buffer is copied once. In layout
 # 12 the copies stood at their groups' centres, three of them on one leaf net and up to 22 um from
@@ -772,7 +846,7 @@ foreach group $groups {
     if {[info exists gone($inst)]} {
       continue
     }
-    if {[in_window [$inst getBBox] $tx $ty $clock_reach_x $clock_reach_y]} {
+    if {[in_window [$inst getBBox] $tx $ty $clock_reach_x $clock_reach_y] && ![occupied [$inst getBBox]]} {
       set gone($inst) 1
       lappend removed_fillers [$inst getName]
       odb::dbInst_destroy $inst
@@ -944,7 +1018,93 @@ repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 10 -hold -hold_margin 15 {*}$repair_args
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
+# LEGALISATION AFTER REPAIR
+# The resized and new cells are legalised with every start cell locked. Where no free site is
+# near, the legaliser moves a cell far: in the trials of the wired-site rule a flop of subband 2
+# went 93 um from its cluster, and the long leaf net to it clocked its neighbours 35 to 44 ps late
+# at FF, which missed hold by up to 22.6 ps. A cell moved more than ECO_FAR_UM goes back, the
+# fillers beside its place are taken out (wired tracks or not), and the cells are legalised again;
+# the router then routes any held net that walls off its pins again.
+set before_legal {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} {
+    lappend before_legal $inst [$inst getLocation]
+  }
+}
 detailed_placement
+set far_reach [expr {round(([info exists ::env(ECO_FAR_UM)] ? $::env(ECO_FAR_UM) : 10) * $dbu)}]
+set far {}
+foreach {inst place} $before_legal {
+  lassign $place x0 y0
+  lassign [$inst getLocation] x y
+  if {abs($x - $x0) + abs($y - $y0) > $far_reach} {
+    lappend far $inst $place
+  }
+}
+if {[llength $far]} {
+  # The windows by row: the cell's own row and one row up and down, its width and 2 um more on
+  # either side.
+  array unset far_windows
+  array unset held_again
+  foreach {inst place} $far {
+    lassign $place x0 y0
+    $inst setLocation $x0 $y0
+    set box [$inst getBBox]
+    set reach_x [expr {[$box getDX] + round(2 * $dbu)}]
+    foreach row_y [list [expr {$y0 - [$box getDY]}] $y0 [expr {$y0 + [$box getDY]}]] {
+      lappend far_windows($row_y) [expr {$x0 - $reach_x}] [expr {$x0 + $reach_x}]
+    }
+  }
+  set cleared 0
+  foreach filler $kept_insts {
+    if {[info exists gone($filler)]} {
+      continue
+    }
+    set fbox [$filler getBBox]
+    set row_y [$fbox yMin]
+    if {![info exists far_windows($row_y)] || ![string match FILLER* [[$filler getMaster] getName]]} {
+      continue
+    }
+    foreach {x1 x2} $far_windows($row_y) {
+      if {[$fbox xMax] > $x1 && [$fbox xMin] < $x2} {
+        set gone($filler) 1
+        lappend removed_fillers [$filler getName]
+        $filler setDoNotTouch 0
+        # Repair holds every start net; the filler's supply nets let go of it for a moment.
+        foreach iterm [$filler getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net isDoNotTouch]} {
+            set held_again([$net getName]) $net
+            $net setDoNotTouch 0
+          }
+        }
+        odb::dbInst_destroy $filler
+        incr cleared
+        break
+      }
+    }
+  }
+  foreach {name net} [array get held_again] {
+    $net setDoNotTouch 1
+  }
+  set kept {}
+  foreach inst $kept_insts {
+    if {![info exists gone($inst)]} {
+      lappend kept $inst
+    }
+  }
+  set kept_insts $kept
+  detailed_placement
+  set still 0
+  foreach {inst place} $far {
+    lassign $place x0 y0
+    lassign [$inst getLocation] x y
+    set still [expr {max($still, abs($x - $x0) + abs($y - $y0))}]
+  }
+  puts "eco_lead: [expr {[llength $far] / 2}] cells moved over [format %.1f [expr {$far_reach / double($dbu)}]] um\
+    in legalisation after repair; $cleared fillers beside them taken out, and legalised again they\
+    moved at most [format %.1f [expr {$still / double($dbu)}]] um"
+}
 foreach inst $kept_insts {
   $inst setDoNotTouch 0
   $inst setPlacementStatus $status_before($inst)
