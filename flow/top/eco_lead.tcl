@@ -774,9 +774,11 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 # k-means leaves some groups far larger than a leaf, in flops or in extent: such a group is cut
-# into strips along its wider side, each no larger than the mean fanout and no longer than
-# ECO_CLOCK_GROUP_UM.
+# into strips along its wider side, each of at most ECO_CLOCK_GROUP_FLOPS flops (and no more than
+# the mean fanout) and no longer than ECO_CLOCK_GROUP_UM. With the mean fanout (45.4) as the only
+# bound, a leaf net of 38 flops in layout 31 had 72.5 ps of clock slew at TT, against at most 60.
 set group_reach [expr {([info exists ::env(ECO_CLOCK_GROUP_UM)] ? $::env(ECO_CLOCK_GROUP_UM) : 30) * $dbu}]
+set group_flops [expr {min($mean_fanout, [info exists ::env(ECO_CLOCK_GROUP_FLOPS)] ? $::env(ECO_CLOCK_GROUP_FLOPS) : 32)}]
 set groups {}
 for {set g 0} {$g < $group_count} {incr g} {
   if {![info exists members($g)]} {
@@ -788,13 +790,13 @@ for {set g 0} {$g < $group_count} {incr g} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set extent [expr {max($width, $height)}]
-  if {$size <= $mean_fanout && $extent <= $group_reach} {
+  if {$size <= $group_flops && $extent <= $group_reach} {
     lappend groups $members($g)
     continue
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set ordered [lmap pair [lsort -integer -index 1 [lmap flop $members($g) {list $flop [lindex [place_of $flop] $axis]}]] {lindex $pair 0}]
-  set pieces [expr {max(int(ceil($size / $mean_fanout)), int(ceil($extent / $group_reach)))}]
+  set pieces [expr {max(int(ceil(double($size) / $group_flops)), int(ceil(double($extent) / $group_reach)))}]
   for {set piece 0} {$piece < $pieces} {incr piece} {
     lappend groups [lrange $ordered [expr {$piece * $size / $pieces}] [expr {($piece + 1) * $size / $pieces - 1}]]
   }
