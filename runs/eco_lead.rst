@@ -8,9 +8,10 @@ synthesis gives the new registers' cones. Four layouts were made in a first roun
 signed off whole (top_lead_01); its faults decided the changes that the fourth carries, and the
 fourth was signed off whole as top_lead_04. A second round (section The second round) made
 layouts 5 to 13; layout 12 was signed off whole as top_lead_12. A third round (section The third
-round) made layouts 14 to 22; layout 22, which the committed scripts make, was signed off whole as
-top_lead_22. The sections up to The fourth layout describe the scripts as they were in the first
-round.
+round) made layouts 14 to 22; layout 22 was signed off whole as top_lead_22. A fourth round
+(section The fourth round) made layouts 23 to 32; layout 32, which the committed scripts make,
+was signed off whole as top_lead_32. The sections up to The fourth layout describe the scripts as
+they were in the first round.
 
 How the ECO works
 -----------------
@@ -452,3 +453,112 @@ sign-off setup +18.6 ps, hold +9.3 ps, cells added 1,096, moved 0, removed 0, ne
 figures too (flat setup +14.7 / +71.8 / +127.5 ps, hold +10.9 ps, insertion 557.0 / 557.5 /
 542.3 ps), and the clock switch simulation, not run on layout 22, passed (0 of 11,518 samples
 lost).
+
+The fourth round (layouts 23 to 32)
+------------------------------------
+
+Layout 22 missed only the goal on nets rerouted: 1,549 against at most 1,300. Its changed nets
+came to 1,261, so the goal left room for 39 held nets routed again, and the router took 311.
+Routing layout 22's placement again in a scratch folder (each round takes seconds) gave the same
+311, and neither the router's option to place wires off the tracks nor a time limit changed that.
+The violation reports of its rounds showed where they came from: 17 new cells whose pins the
+router could not reach under held M2 wires (52 held nets routed again to free them, rounds 1 and
+2), then 224 violations in round 3, 59 of them between held M2 wires and new flops, whose own M2
+shapes lie on four of a row's six inner tracks (89 held nets named), and 53 in round 4, nearly all
+between new nets in the crowded spots that followed (168 held nets near them). Of the 1,096 new
+cells of layout 22, 74 had held M2 wiring over their own M2 shapes and 539 more had it over their
+inner tracks; in the room around the targets, two thirds of the free sites had none.
+
+The placement stage now keeps the new cells off such sites: ``eco_route.py occupied`` lists, for
+each row of release 1.0's routed top, the stretches where M2 wires or via pads of regular nets lie
+over the row's inner tracks (widened by one M2 spacing), and a filler in the room that reaches
+into one stays (46,123 of the 110,341 fillers in the room). Every layout below was made from the
+release build by the placement, routing and final stages, in a working folder outside make
+(``ECO_*`` settings as given), and judged by the flow's own extraction (``final:``); the nets
+rerouted are counted by comparing each net's wiring with release 1.0's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - layout
+     - what changed
+     - result
+   * - 23
+     - wired stretches widened by 0.036 um
+     - 1,274 changed nets, routed in one round with no held net again (1,274 rerouted); func_a
+       -119.1 ps (a subband's written-sample count, whose cells now stood farther apart),
+       func_b -9.4 ps, hold -14.0 ps
+   * - 24
+     - widened by 0.018 um
+     - 1,291 changed nets, one round, none held again; func_a -16.8 ps on the base subtractor
+       of subband 2, whose start flop hung 36.4 ps of wire down a leaf net of 31 flops 104 um
+       tall; hold +10.9 ps
+   * - 25
+     - as 24; the first k-means centres spread along the longer side of the flops' spread, and a
+       group wider than 30 um cut into strips
+     - 9 groups; 1,275 changed nets, one round, none held again; func_a -5.0 ps (a written-sample
+       count across two leaf nets), hold -4.4 ps: a flop of subband 2 moved 92.6 um in the
+       legalisation after repair, and its leaf net clocked its neighbours 36.7 ps late at FF
+   * - 26
+     - as 25 with the stretches of 23
+     - 28 held nets again (1,305 rerouted); func_a -42.5 ps, hold -5.1 ps
+   * - 27, 28, 29
+     - as 25 with the global placer's density at 0.7, 0.8 and 0.6 (0.9 before)
+     - routed in one round with no held net again: 1,267, 1,316 and 1,261 rerouted; func_a
+       +13.1, +10.3 and +12.2 ps; hold -10.1, -6.2 and -22.6 ps, each from a flop of subband 2
+       that the legalisation after repair moved 92.5 to 93.3 um
+   * - 30
+     - as 25; a cell that the legalisation after repair moves more than 10 um goes back, the
+       fillers beside it are taken out (wired or not), and the cells are legalised again
+     - six cells went back (at most 0.7 um off afterwards); 26 held nets again (1,301 rerouted);
+       +10.1 / +102.5 / +112.4 ps, hold +10.9 ps
+   * - 31
+     - as 30 with the density at 0.7
+     - six cells went back (0.9 um); 1,267 changed nets, one held net again in a second round
+       (1,268 rerouted); +13.6 / +102.6 / +112.5 ps, hold +8.5 ps. Signed off whole as
+       top_lead_31, below
+   * - 32
+     - as 31, with at most 32 flops on a leaf buffer, and the strips of a group counted in
+       floating point (an integer division had kept groups of up to twice the 30 um bound whole)
+     - 10 groups of 19 to 28 flops; four cells went back (0.8 um); 1,271 changed nets (1,033
+       new), one held net again in a second round (1,272 rerouted); +12.4 / +101.9 / +111.8 ps,
+       hold +10.9 ps. Signed off whole as top_lead_32, below. A bound of 28 flops gave the same
+       layout
+
+``eco_route.py occupied`` was seen to fail on a DEF without wiring (the top's placed DEF), and the
+placement stage on a stretch file with a line it cannot read.
+
+Sign-off of layouts 31 and 32
+-----------------------------
+
+``signoff run signoff/top_lead.toml`` on the working build, with the layout in build/top_lead and
+the release build's lane, top and patched copy beside it. Both runs still read the
+``signoff/pending`` row of the goal on nets rerouted (4cc4de9 takes it out). top_lead_31:
+
+.. code-block:: text
+
+   FAIL  clocks       18 of 21 items passed
+           fail slew/func_a/TT: 72.51 ps (at most 60), u_lead.reach[3][4]$_DFFE_PP_/CLK; 30 of 9943 pins over
+           (the same in func_b and scan_shift)
+   FAIL  goals        5 of 6 items passed
+           fail pending/nets_rerouted: nothing fails under the pending row top_lead:goals:nets_rerouted: remove the row
+   SIGNOFF FAIL top_lead (not signed off): 29 passed; failed: clocks, goals; not applicable: antenna, rebuilt, faults
+
+The 30 pins over the clock slew limit are all on one new leaf net, of 38 flops and 72 um of wire
+(22 um of it on M2); the other six new leaf nets stay under 49 ps. Figures: nets rerouted 1,267,
+cells added 1,110, moved 0, removed 0, setup +18.5 ps, hold +9.4 ps. top_lead_32:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench, crossings, design, coverage, frozen, equiv, rtl, placement,
+         gatesim, parasitics, electrical, slack, corners, grid, lvs, power, clocks, exceptions, sdc,
+         constrained, mutants, macros, ir, routing, drc, levels, record
+   FAIL  goals        5 of 6 items passed
+           fail pending/nets_rerouted: nothing fails under the pending row top_lead:goals:nets_rerouted: remove the row
+   SIGNOFF FAIL top_lead (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+Figures of top_lead_32: nets rerouted 1,271 (at most 1,300), cells added 1,104 (at most 1,500),
+moved 0, removed 0, setup +19.2 ps, hold +9.4 ps, worst clock slew 37.9 ps, cell area
+9,669.2 um2, wire length 9.5734e5 um, power 191.86 mW, static drop 1.24%. Every goal passes; only
+the stale row failed.
