@@ -407,14 +407,13 @@ layout results for run top_lead_04 (record *Release 1.1: the lead-in ECO on the 
        wiring is spliced in. The trunk report and the skew and insertion checks run again.
      - ``clock-trunks-eco``, ``own-checks-eco`` (check-clock-targets), the frozen check of
        top_lead, run eco_route_01
-     - trunk rule and clocks fixed, goal still missed. The router keeps a held net's own spacing
+     - fixed. The router keeps a held net's own spacing
        rule only as the layer's minimum, so each wire of a held trunk gets a routing obstruction
        grown by the rule's spacing less the layer's, and the clock tree's upper nets the same on
        M4 and above (``flow/top/eco_route.tcl``). Clock nets and old nets with under 60 ps of
        release slack are routed again only to reach a new cell's pins or where no other held net
-       is near a violation (two clock leaves in layout 22; eight clock nets in layout 12). On
-       layout 22 (top_lead_22) the trunk report finds no new wire closer than 64 nm on M6 and M7
-       (smallest gap 72 nm), the frozen check passes, and setup and hold pass at sign-off. The
-       router still needed 311 held nets again besides the 1,261 changed ones, so 1,549 nets
-       were rerouted against the goal of 1,300 (top_lead_12: 2,276). Flat insertion passes: 557.0 / 557.5 / 542.3 ps in
-       func_a / func_b / scan_shift (layout 12: 596.1 and 596.8 ps in func_a and func_b)
+       is near a violation. Layout 22 still needed 311 held nets again (1,549 rerouted against
+       the goal of 1,300), mostly where new cells stood under held M2 wires; new cells now go only
+       onto sites whose inner M2 tracks carry no held wiring (``scripts/eco_route.py occupied``),
+       and layout 32 routes with one held net again: 1,271 nets rerouted at sign-off
+       (top_lead_32, and make_signoff_07). The trunk report finds no new wire closer than 64 nm on M6 and M7, the frozen check passes, and flat insertion is 552.2 / 552.8 / 542.2 ps in func_a / func_b / scan_shift (make_signoff_07).

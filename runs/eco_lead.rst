@@ -562,3 +562,10 @@ Figures of top_lead_32: nets rerouted 1,271 (at most 1,300), cells added 1,104 (
 moved 0, removed 0, setup +19.2 ps, hold +9.4 ps, worst clock slew 37.9 ps, cell area
 9,669.2 um2, wire length 9.5734e5 um, power 191.86 mW, static drop 1.24%. Every goal passes; only
 the stale row failed.
+
+The release run of 1.1 (make_signoff_07, record *Release sign-off with make signoff*, on a clean
+clone of 4cc4de9) made layout 32 again, byte for byte in its final DEF and netlist, and signed it
+off: ``SIGNOFF PASS top_lead: 31 passed; not applicable: antenna, rebuilt, faults``, with nets
+rerouted 1,271, cells added 1,104, moved 0, removed 0, setup +19.2 ps and hold +9.4 ps. Every own
+check on it passed (flat setup +15.2 / +71.1 / +127.6 ps, hold +10.9 ps, insertion 552.2 / 552.8 /
+542.2 ps, 40,157 flops on 8 chains shift, the clock switch loses none of 11,518 samples).

@@ -1,7 +1,7 @@
 Release sign-off with make signoff
 ==================================
 
-Releases 1.0 and 1.0.1 are each signed off by one ``make signoff`` call on a clean checkout with
+Releases 1.0, 1.0.1 and 1.1 are each signed off by one ``make signoff`` call on a clean checkout with
 an empty build folder. The call builds both levels from synthesis to GDS, writes the hand-off package, runs the
 sign-off command on each level and then the own checks on the routed layouts. We ran it four
 times on the way to the release. The runs below name their commit. Wall times are those of the
@@ -38,6 +38,10 @@ machine with other runs beside it.
      - 17 of 18 steps passed: SIGNOFF PASS on lane and top, SIGNOFF FAIL on top_lead (levels and
        record failed, goals open on nets rerouted), every own check passed on both layouts. The
        first run with the ECO steps. 121 minutes, alone on a new machine
+   * - make_signoff_07
+     - 4cc4de9
+     - 18 of 18 steps passed, SIGNOFF PASS on lane, top and top_lead, every own check passed on
+       both layouts. The release run of 1.1. 137 minutes, alone
 
 Faults found on the way
 -----------------------
@@ -275,3 +279,64 @@ signoff-lane``, ``make signoff-top-lead`` and ``make signoff-top`` ran in that o
 levels and record pass, and the goal on nets rerouted is all that is left. The command exits 0
 on OPEN, so make counted the step as passed. This is not a whole ``make signoff``; none has run
 since 2b24bc2.
+
+make_signoff_07: the release run of 1.1
+---------------------------------------
+
+make_signoff_07 ran ``make signoff`` on a clean clone of 4cc4de9 that stood beside the locked
+limits (so the lock check applied), with ``build/`` a link to an empty folder under /var/cache,
+as one call, alone on the machine. It took 8,246 s.
+
+.. code-block:: text
+
+   step final-lane: PASS (127 s)
+   step final-top: PASS (1116 s)
+   step handoff: PASS (267 s)
+   step signoff-lane: PASS (674 s)
+   step signoff-top: PASS (1522 s)
+   step own-checks-routed: PASS (1149 s)
+   step scan-shift-routed: PASS (26 s)
+   step reset-check-routed: PASS (4 s)
+   step clock-switch-routed: PASS (48 s)
+   step final-top-lead: PASS (439 s)
+   step handoff-lead: PASS (223 s)
+   step signoff-top-lead: PASS (1461 s)
+   step own-checks-eco: PASS (1075 s)
+   step scan-shift-eco: PASS (13 s)
+   step reset-check-eco: PASS (2 s)
+   step clock-switch-eco: PASS (35 s)
+   step clock-trunks-eco: PASS (54 s)
+   step check-floorplan-eco: PASS (11 s)
+   18 passed, 0 failed
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS top_lead: 31 passed; not applicable: antenna, rebuilt, faults
+   figures (top_lead): cell_area_um2=9669.2 wire_length_um=9.5734e+05 power_mw=191.86
+     setup_slack_ns=0.019169 hold_slack_ns=0.009372 cells_added=1104 cells_moved=0
+     cells_removed=0 nets_rerouted=1271 clock_slew_ps=37.9
+
+Own checks on the ECO's layout (lines of the step logs):
+
+.. code-block:: text
+
+   flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 31.2 ps, setup FF 270.8 ps, hold FF 10.9 ps
+   flat_timing: PASS func_b, setup SS 71.1 ps, hold SS 31.2 ps, setup FF 327.8 ps, hold FF 10.9 ps
+   flat_timing: PASS scan_shift, setup SS 127.6 ps, hold SS 31.2 ps, setup FF 403.7 ps, hold FF 10.9 ps
+   check_clock_targets: PASS flat func_a, insertion 552.2 ps (FF 350.4 ps), lane skew 8.4 ps, lane-to-top skew 35.5 ps, lane-to-top hold 60.9 ps
+   check_clock_targets: PASS flat func_b, insertion 552.8 ps (FF 352.1 ps), lane skew 8.4 ps, lane-to-top skew 36.5 ps, lane-to-top hold 55.9 ps
+   check_clock_targets: PASS flat scan_shift, insertion 542.2 ps (FF 354.4 ps), lane skew 8.4 ps, lane-to-top skew 78.7 ps, lane-to-top hold 37.4 ps
+   check_gray_skew: PASS func_a, func_b and scan_shift, delay 343.3 ps, skew 44.6 ps
+   check_vt_mix: PASS, worst SLVT share 2.71%, limit 32%
+   SCAN SHIFT PASS: 8 chains, 5632 shift cycles (40157 scan flops)
+   RESET CHECK PASS (7_lead netlists, clk_sel 0 and 2)
+   clock switch pass (0 of 11,518 samples lost)
+   report_trunks: rule clock_trunk covers 4880.5 um on M6 M7, closer than its spacing on 0.0% of the length
+   FLOORPLAN PASS (9797 of 9797 top scan flops on the chains)
+
+The ECO stage made layout 32 of the fourth ECO round (record *Release 1.1: the lead-in ECO on
+the routed top*, section The fourth round): 1,271 changed nets (1,033 new), two routing rounds
+with one held net routed again, final: +12.4 / +101.9 / +111.8 ps at SS and +10.9 ps hold at FF.
+Its final DEF and netlist are byte-identical to those of layout 32 on the working build. The
+lane's sign-off now reads 28 passed and the top's 30, where make_signoff_06 read 27 and 29: the
+lock check applies in this clone.
+

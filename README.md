@@ -29,91 +29,84 @@ unchanged, so make still builds release 1.0 first, and release 1.0 stays buildab
 `make signoff` now also builds top_lead and its hand-off package (`make handoff-lead`), signs it
 off and runs the own checks on its layout.
 
-**Release 1.1 is not signed off**, on one goal of the project's own. Its release run,
-make_signoff_06 (`make signoff` on a clean clone of d658c48, `build/` linked to an empty folder,
-one call, 121 minutes; record *Release sign-off with make signoff*, `runs/release_signoff.rst`,
-section Release 1.1), passed 17 of 18 steps:
+**Release 1.1 is commit 4cc4de9.** Its release run, make_signoff_07 (`make signoff` on a clean
+clone of 4cc4de9 beside the locked limits, `build/` linked to an empty folder, one call,
+137 minutes; record *Release sign-off with make signoff*, `runs/release_signoff.rst`, section
+Release 1.1), passed all 18 steps:
 
-    SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-    SIGNOFF FAIL top_lead (not signed off): 27 passed; failed: levels, record; open: goals; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS top_lead: 31 passed; not applicable: antenna, rebuilt, faults
 
-The lock check was not applicable in that clone, which stood apart from the locked limits;
-`signoff run --only lock` on the three configurations at d658c48 passed. levels and record failed
-because a later step streamed the lane's GDS again after the lane's sign-off, and the new file
-differed in its dates alone: levels then found no lane run on it, and the power check counted no
-lane power (132.5 against the recorded 191.86 mW). The GDS is now written without dates
-(2b24bc2). On make_signoff_06's build, with that commit, `make final-lane`,
-`make final-top` and `make final-top-lead` streamed the three GDS files again, and
-`make signoff-lane`, `make signoff-top-lead` and `make signoff-top` ran those sign-offs again, in
-that order (not one whole `make signoff`):
+The ECO's layout in make_signoff_07 is layout 32 of the fourth ECO round (record *Release 1.1:
+the lead-in ECO on the routed top*, `runs/eco_lead.rst`, section The fourth round), made and
+signed off as top_lead_32 on the working build with the same scripts; the release run's final DEF and netlist of top_lead are byte-identical to layout 32's. What passes:
+setup (worst +19.2 ps over every mode and corner) and hold (worst +9.4 ps), electrical and the
+clock checks (worst clock slew 37.9 ps, at most 60), bench (all 23 runs, the 12 of release 1.0
+as the design's bench and the 11 lead-in runs as a second one), coverage, mutants, gate
+simulation, equivalence of the ECO netlist with the patched copy's synthesis and with the patched
+RTL, the frozen table (ports, pins, pin order, outline, placement and clock tree, with the new
+flops and leaf buffers listed), LVS, DRC, routing, grid, IR drop, levels, record and the rest, and
+the goals: cells added 1,104 (at most 1,500), moved 0, and nets rerouted 1,271 (at most 1,300).
+`signoff/pending` had no row left and has been taken out (4cc4de9).
 
-    SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF OPEN top_lead (not signed off): 29 passed; open: goals; not applicable: lock, antenna, rebuilt, faults
-    SIGNOFF PASS top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+The ECO adds 1,104 cells (231 registers, the cells of their cones, copies of shared buffers, 11
+buffers for new loads of old signals, 10 leaf buffers of the core tree, 10 scan buffers and 10
+scan enable buffers by script, and repair's), moves and removes no start cell, and routes the
+1,271 nets whose wiring changed with every other net held. What the fourth round changed, from
+layout 22 (which rerouted 1,549 nets, 311 of them held nets that the router needed again):
 
-levels and record now pass (power 191.86 mW, as recorded), and only the goal on nets rerouted is
-left. The command exits 0 on OPEN, so the step lists of make count such a step as passed; the
-verdict line decides.
+- The new cells go only onto sites whose inner M2 tracks carry no held wiring
+  (`scripts/eco_route.py occupied` lists the wired stretches of each row of release 1.0's top;
+  the fillers over them stay). The router then reaches every new pin without moving a held wire:
+  one held net was routed again, against 311.
+- The global placer's density in the smaller room is 0.7, a cell that the legaliser moves more
+  than 10 um after repair goes back with room made beside it, and each new leaf buffer drives at
+  most 32 flops in a group no wider than 30 um, which keeps the new leaf nets' clock slew and
+  skew within bounds (records of layouts 23 to 31 give what each step mended).
 
-The ECO's layout in make_signoff_06 gave layout 22's figures (layout 22 was made and signed off
-as top_lead_22 on the working build with the scripts of feaf08e; the later script commits
-reorganise code and were meant to keep the layout, and the release run's figures are equal).
-What passes in both runs: setup (worst +18.6 ps over every mode and corner) and hold (worst +9.3 ps), electrical (no pin over
-the slew limit), bench (all 23 runs, the 12 of release 1.0 as the design's bench and the 11
-lead-in runs as a second one), coverage, mutants, gate simulation, equivalence of the ECO netlist
-with the patched copy's synthesis and with the patched RTL, the frozen table (ports, pins, pin
-order, outline, placement and clock tree, with the new flops and leaf buffers listed), LVS, DRC,
-routing, grid, IR drop, the clock checks and the rest. What misses, listed in `signoff/pending`:
-
-- nets rerouted 1,549 against at most 1,300: the 1,261 nets whose pins the ECO changed (1,030 of
-  them new) and 311 held nets that the router needed again. The goal was set from the plan before
-  the first run and is not moved; the new nets of this RTL patch in this library already take
-  most of it.
-
-The ECO (record *Release 1.1: the lead-in ECO on the routed top*, `runs/eco_lead.rst`, section
-The third round) adds 1,096 cells (231 registers, 699 cells of their cones, 37 copies of shared
-buffers, 11 buffers for new loads of old signals, 9 leaf buffers of the core tree, 9 scan buffers
-and 9 scan enable buffers by script, 91 by repair), moves and removes no start cell, and routes
-1,572 nets with every other net held. The global placer spreads the new cells from their targets
-into the room made for them, with every start cell locked; each new leaf buffer stands beside the
-leaf buffer that it copies; clock nets and old nets with under 60 ps of release slack are held
-from the router. Nine layouts were made in that round; the record gives what each changed and
-found.
-Own checks on layout 22: scan shift through all eight chains passes (5,596 shift cycles), the
-four-state reset check passes at clk_sel 0 and 2, every chain keeps one run per clock with a
-lockup latch at each change, and no new wire comes closer than the trunk rule's 64 nm to a clock
-trunk (smallest gap 72 nm). Flat timing passes in every mode, and so do the flat clock
-targets, the Gray buses' skew and the Vt mix (table).
+Own checks on the ECO's layout in make_signoff_07: flat timing passes in every mode (setup at SS +15.2 / +71.1 / +127.6 ps in
+func_a / func_b / scan_shift, hold at FF +10.9 ps), and so do the flat clock targets (insertion
+552.2 / 552.8 / 542.2 ps), the Gray buses' skew and the Vt mix; scan shift through all eight chains
+passes (40,157 flops, 5,632 shift cycles), the four-state reset check passes at clk_sel 0 and 2,
+every chain keeps one run per clock with a lockup latch at each change (9,797 top scan flops on
+chains), no new wire comes closer than the trunk rule's 64 nm to a clock trunk, and the clock
+switch simulation loses none of 11,518 samples.
 
 <img src="doc/images/eco_lead_region.png" height="420" alt="new cells and rerouted wires of the lead-in ECO">
 
-The region that the new cells span (81.9 to 129.0 um across, 139.7 to 430.0 um up), with only the new cells, the macros and the rerouted
-wires drawn, by `flow/top/eco_picture.tcl` from layout 22.
+The region that the new cells span (73.3 to 126.6 um across, 140.3 to 427.6 um up), with only the new cells, the macros and the
+rerouted wires drawn, by `flow/top/eco_picture.tcl` from layout 32.
 
-| target | specification | 1.1 (make_signoff_06; top_lead_22 gave the same) | 1.0.1 (make_signoff_05) |
+| target | specification | 1.1 (make_signoff_07; top_lead_32 gave the same) | 1.0.1 (make_signoff_05) |
 |---|---|---|---|
 | bench | every run passes | 23 of 23 (12 + 11 lead-in runs) | 12 of 12 |
-| top setup, SS, worst of func_a / func_b / scan_shift | not negative | +18.6 ps | +21.2 ps |
-| top hold, FF | not negative | +9.3 ps | +9.4 ps |
+| top setup, SS, worst of func_a / func_b / scan_shift | not negative | +19.2 ps | +21.2 ps |
+| top hold, FF | not negative | +9.4 ps | +9.4 ps |
 | slew | at most 0.32 ns | none over | none over |
+| clock slew | at most 60 ps | 37.9 ps | |
 | equivalence (equiv, rtl) | proved | passes | passes |
 | frozen (ports, pins, pin order, outline, placement, clock tree) | unchanged | passes | not applicable |
-| cells added / moved / removed | at most 1,500 / 0 / - | 1,096 / 0 / 0 | |
-| nets rerouted | at most 1,300 | 1,549 | |
-| flat timing, SS setup func_a / func_b / scan_shift, FF hold | not negative | +14.7 / +71.8 / +127.5 ps, hold +10.9 ps | +15.2 / +72.6 / +127.6 ps, +11.0 ps |
-| insertion, flat, SS, func_a / func_b / scan_shift | at most 590 ps | 557.0 / 557.5 / 542.3 ps | 535.1 / 536.4 / 542.0 ps |
+| cells added / moved / removed | at most 1,500 / 0 / - | 1,104 / 0 / 0 | |
+| nets rerouted | at most 1,300 | 1,271 | |
+| flat timing, SS setup func_a / func_b / scan_shift, FF hold | not negative | +15.2 / +71.1 / +127.6 ps, hold +10.9 ps | +15.2 / +72.6 / +127.6 ps, +11.0 ps |
+| insertion, flat, SS, func_a / func_b / scan_shift | at most 590 ps | 552.2 / 552.8 / 542.2 ps | 535.1 / 536.4 / 542.0 ps |
 | lane-to-top skew and hold, flat func_a | 100 ps | 35.5 ps, hold 60.9 ps | 35.6 ps, 60.8 ps |
 | scan chains | every flop on a chain | 40,157 flops on 8 chains shift | 39,926 |
 | clock trunks, M6 and M7 | double spacing | nothing closer than 64 nm | none |
 
 The hand-off package of 1.1 (`make handoff-lead`, in build/handoff_lead) and the clock switch
-simulation on the ECO's netlists passed in make_signoff_06 (0 of 11,518 samples lost). CI ran on a
-clean clone of ff7fc8c (`PATH` alone, an empty `HOME`): 27 steps passed, 0 failed. On a clean clone of b4f81a7
-(the same way, beside a sign-off run) 26 of 27 steps passed: mutants-top stopped with an error of
-the sign-off command's mutant runner (`the bench did not start: ... Text file busy`; its cause was not
-looked into), and the same step, run again alone in that
-clone, passed (2 of 2 items). The later commits change records and documents.
+simulation on the ECO's netlists passed in make_signoff_07 (0 of 11,518 samples lost). Release 1.1's earlier
+release run, make_signoff_06 (clean clone of d658c48, layout 22), passed lane and top and failed
+top_lead on levels and record, from a lane GDS streamed again after the lane's sign-off (mended by
+2b24bc2), with the goal on nets rerouted open (1,549). CI ran on a clean clone of ff7fc8c
+(`PATH` alone, an empty `HOME`): 27 steps passed, 0 failed. On a clean clone of b4f81a7 (the same
+way, beside a sign-off run) 26 of 27 steps passed: mutants-top stopped with an error of the
+sign-off command's mutant runner (`the bench did not start: ... Text file busy`; its cause was not
+looked into), and the same step, run again alone in that clone, passed (2 of 2 items). CI was not
+run on the commits of release 1.1's fourth ECO round by us; they change the ECO's placement
+script, its make rule and a routing helper, which CI runs only as copied files of the patched
+copy.
 
 ## Release 1.0.1
 
@@ -239,16 +232,11 @@ insertion and skew, Gray buses, Vt mix, floorplan and chains, scan shift, four-s
 switch), and the analyses of the SRAM paths at 1.4 times typical, the clock trunks, the timing
 views against flat timing and the DRC draws. CI runs the function checks and both mutant draws,
 the flow through placement with its early sign-off and own checks, and the runs that show the own
-checks failing on damaged inputs. `signoff/pending` holds only the row of top_lead's goal on nets rerouted.
+checks failing on damaged inputs. Release 1.1's lead-in ECO is signed off (top_lead, make_signoff_07),
+and `signoff/pending` has no row left and has been taken out.
 
 Open and noted:
 
-- Release 1.1 (the lead-in ECO, top_lead) is not signed off: the goal on nets rerouted misses
-  (1,549 against at most 1,300, in top_lead_22 and in make_signoff_06), and make_signoff_06
-  failed top_lead's levels and record on a lane GDS streamed again after the lane's sign-off,
-  which 2b24bc2 mends (section Release 1.1, and the row in `signoff/pending`). No whole
-  `make signoff` has run since that commit. Release 1.0.1's layout, which the ECO starts from,
-  stays signed off.
 - Only the lane's GDS is written without dates. The top's and top_lead's GDS files are merged
   with the lane's by KLayout's converter, which writes the dates of the day, so they differ from
   one build to the next in their header alone. No check matches them by content today.
