@@ -103,10 +103,10 @@ top_lead on levels and record, from a lane GDS streamed again after the lane's s
 (`PATH` alone, an empty `HOME`): 27 steps passed, 0 failed. On a clean clone of b4f81a7 (the same
 way, beside a sign-off run) 26 of 27 steps passed: mutants-top stopped with an error of the
 sign-off command's mutant runner (`the bench did not start: ... Text file busy`; its cause was not
-looked into), and the same step, run again alone in that clone, passed (2 of 2 items). CI was not
-run on the commits of release 1.1's fourth ECO round by us; they change the ECO's placement
-script, its make rule and a routing helper, which CI runs only as copied files of the patched
-copy.
+looked into), and the same step, run again alone in that clone, passed (2 of 2 items). CI has not
+run on the commits of release 1.1's fourth ECO round (95336a7 to 4cc4de9); they change the ECO's
+placement script, its make rule, a routing helper and the pending list, which CI uses only as
+copied files of the patched copy.
 
 ## Release 1.0.1
 
