@@ -730,12 +730,18 @@ proc mean_place {insts} {
   }
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
+# The width and height of the box around some cells' places.
+proc spread {insts} {
+  set xs [lmap inst $insts {lindex [place_of $inst] 0}]
+  set ys [lmap inst $insts {lindex [place_of $inst] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
 # The first centres are spread along the longer side of the flops' spread. Spread along x on the
 # tall, narrow region of the new flops (about 36 by 280 um), k-means gave a group of 31 flops
 # 104 um tall, whose leaf net took 36 ps of wire to its farthest flop at SS.
-set all_xs [lmap flop $::eco_flops {lindex [place_of $flop] 0}]
-set all_ys [lmap flop $::eco_flops {lindex [place_of $flop] 1}]
-set long_axis [expr {[tcl::mathfunc::max {*}$all_xs] - [tcl::mathfunc::min {*}$all_xs] >= [tcl::mathfunc::max {*}$all_ys] - [tcl::mathfunc::min {*}$all_ys] ? 0 : 1}]
+lassign [spread $::eco_flops] all_width all_height
+set long_axis [expr {$all_width >= $all_height ? 0 : 1}]
 set by_axis [lsort -integer -index 1 [lmap flop $::eco_flops {list $flop [lindex [place_of $flop] $long_axis]}]]
 set centres {}
 for {set g 0} {$g < $group_count} {incr g} {
@@ -785,10 +791,7 @@ for {set g 0} {$g < $group_count} {incr g} {
     continue
   }
   set size [llength $members($g)]
-  set xs [lmap flop $members($g) {lindex [place_of $flop] 0}]
-  set ys [lmap flop $members($g) {lindex [place_of $flop] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  lassign [spread $members($g)] width height
   set extent [expr {max($width, $height)}]
   if {$size <= $group_flops && $extent <= $group_reach} {
     lappend groups $members($g)
@@ -803,10 +806,8 @@ for {set g 0} {$g < $group_count} {incr g} {
 }
 set largest_extent 0
 foreach group $groups {
-  set xs [lmap flop $group {lindex [place_of $flop] 0}]
-  set ys [lmap flop $group {lindex [place_of $flop] 1}]
-  set largest_extent [expr {max($largest_extent, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  lassign [spread $group] width height
+  set largest_extent [expr {max($largest_extent, $width, $height)}]
 }
 puts "eco_lead: [llength $groups] groups of new flops from $group_count k-means groups, the widest\
   [format %.1f [expr {$largest_extent / double($dbu)}]] um across"
