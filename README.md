@@ -58,8 +58,8 @@ layout 22 (which rerouted 1,549 nets, 311 of them held nets that the router need
 
 - The new cells go only onto sites whose inner M2 tracks carry no held wiring
   (`scripts/eco_route.py occupied` lists the wired stretches of each row of release 1.0's top;
-  the fillers over them stay). The router then reaches every new pin without moving a held wire:
-  one held net was routed again, against 311.
+  the fillers over them stay). The router then reaches every new pin, and one held net, which a
+  violation in its first round named, was routed again, against 311.
 - The global placer's density in the smaller room is 0.7, a cell that the legaliser moves more
   than 10 um after repair goes back with room made beside it, and each new leaf buffer drives at
   most 32 flops in a group no wider than 30 um, which keeps the new leaf nets' clock slew and
@@ -242,6 +242,10 @@ Open and noted:
   one build to the next in their header alone. No check matches them by content today.
 - make runs the lane's final stage again at each call that needs the lane's final files (about
   20 s; the DEF comes out byte-identical). The rule was not mended.
+- From a reading of the ECO scripts, not mended: the buffers for new loads of old signals are
+  placed by the new cells' targets before the global placer moves those cells (up to 164.6 um in
+  layout 22); a rule named in ECO_HALO_RULES that the database lacks gives no error; parasitics
+  are estimated twice after repair. The figures above come from the scripts as they are.
 - The sign-off command's mutant runner at `-j 8` once failed to start a bench with `Text file
   busy` (CI on b4f81a7, step mutants-top); run again, the step passed. It is the command's own
   runner, and nothing of the project was changed for it.
