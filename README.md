@@ -104,9 +104,11 @@ top_lead on levels and record, from a lane GDS streamed again after the lane's s
 way, beside a sign-off run) 26 of 27 steps passed: mutants-top stopped with an error of the
 sign-off command's mutant runner (`the bench did not start: ... Text file busy`; its cause was not
 looked into), and the same step, run again alone in that clone, passed (2 of 2 items). CI has not
-run on the commits of release 1.1's fourth ECO round (95336a7 to 4cc4de9); they change the ECO's
-placement script, its make rule, a routing helper and the pending list, which CI uses only as
-copied files of the patched copy.
+run on the commits from 95336a7 on; they change the ECO's placement script, its make rule, a
+routing helper, the pending list and records, and CI uses the scripts only as copied files of the
+patched copy. 8be3250, after the release commit, only gathers a repeated computation of the
+placement script into one proc; the placement stage run again with it wrote layout 32's placed
+DEF byte for byte.
 
 ## Release 1.0.1
 
