@@ -28,7 +28,6 @@ include mk/model.mk
 include mk/own_checks.mk
 include mk/clock_switch.mk
 include mk/analyses.mk
-include mk/eco.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 
@@ -53,16 +52,14 @@ early-top: build/top/3_place.def
 	$(SIGNOFF) run signoff/top.toml -D lane_views=build/lane --early build/top/3_place.def --out build/signoff/top_early
 
 # Every level is built to GDS with its hand-off views, the command judges each level, and the
-# own scripts run on the routed layouts. Release 1.1's ECO is then applied to the routed top,
-# signed off as top_lead, and the own scripts run again on its layout. Each step runs even when one before it failed, and the
+# own scripts run on the routed layouts. Each step runs even when one before it failed, and the
 # target fails if any did.
 SIGNOFF_STEPS := final-lane final-top handoff signoff-lane signoff-top own-checks-routed scan-shift-routed \
-	reset-check-routed clock-switch-routed final-top-lead handoff-lead signoff-top-lead own-checks-eco scan-shift-eco \
-	reset-check-eco clock-switch-eco clock-trunks-eco check-floorplan-eco
+	reset-check-routed clock-switch-routed clock-trunks check-floorplan-routed
 signoff:
 	@STEP_LOG_DIR=build/signoff_steps scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-.PHONY: signoff-lane signoff-top scan-shift-routed reset-check-routed clock-switch-routed
+.PHONY: signoff-lane signoff-top scan-shift-routed reset-check-routed clock-switch-routed check-floorplan-routed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=
 signoff-lane signoff-top: signoff-%:
@@ -78,6 +75,11 @@ clock-switch-routed: build/clock_switch/netlists/top/$(ROUTED_STAGE_top).v \
   build/clock_switch/netlists/lane/$(ROUTED_STAGE_lane).v
 	$(MAKE) --no-print-directory clock-switch CLOCK_SWITCH_NAME=routed CLOCK_SWITCH_TOP=$(word 1,$^) \
 	  CLOCK_SWITCH_LANE=$(word 2,$^)
+
+# The floorplan and chain check on the routed top: every chain keeps one run per clock with a
+# lockup latch at each change, and every scan flop is on a chain.
+check-floorplan-routed: build/top/final.def
+	python3 scripts/check_floorplan.py top --def $<
 
 # OWN CHECKS SEEN TO FAIL
 # Each own check is run once on a damaged input and must fail there.
@@ -104,7 +106,7 @@ own-checks-fail: build/lane/3_place.def build/top/3_place.def
 CI_STEPS := lock function-top function-lane bench mutants-top mutants-lane synth-lane synth-top equivalence-lane \
 	place-lane check-floorplan-lane early-lane place-top check-floorplan-top early-top \
 	check-vt-mix-placed check-gray-skew reset-check scan-shift reset-check-stitched own-checks-fail reset-check-fail \
-	scan-shift-fail eco-bench function-top-lead mutants-top-lead eco-equivalence
+	scan-shift-fail equivalence-top
 
 .PHONY: ci
 ci:

@@ -17,6 +17,7 @@
     "rtl/bsd_regfile_64x64.sv",
     "rtl/bsd_replay_engine.sv",
     "rtl/bsd_replay_fifo.sv",
+    "rtl/bsd_replay_lead.sv",
     "rtl/bsd_replica_ctrl.sv",
     "rtl/bsd_reset_sync.sv",
     "rtl/bsd_reset_sync_foreign.sv",
@@ -95,7 +96,18 @@
       "+test=threshold",
       "+test=second_burst",
       "+test=one_lane",
-      "+test=clock_switch"
+      "+test=clock_switch",
+      "+test=lead_one",
+      "+test=lead_max",
+      "+test=lead_wrap",
+      "+test=lead_lapped",
+      "+test=lead_change",
+      "+test=lead_reset_core",
+      "+test=lead_reset_fe",
+      "+test=lead_ready_in",
+      "+test=lead_ready_past",
+      "+test=workload_lead",
+      "+test=workload_lead_b"
     ]
   },
   "spec": "doc/specification.rst",

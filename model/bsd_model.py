@@ -17,12 +17,14 @@ USEFUL = 1024
 SEGMENT = 64
 BUFFER_SAMPLES = 1536
 HYPOTHESIS_SPAN = USEFUL + OFFSETS  # samples S .. S+1087 must be written
+LEAD_MAX = 127  # also where the sample count saturates
 
 OP_TIMING = 1
 OP_ALLOWED = 2
 OP_THRESHOLD = 3
 OP_REPLICA = 4
 OP_STOP = 5
+OP_LEAD = 6
 
 KIND_END = 0
 KIND_SAMPLE = 1
@@ -69,6 +71,7 @@ REPLAY_IN_FLIGHT = 72
 # lower bound above.
 FIRST_BEAT_MIN_NS = HYPOTHESIS_MIN_NS
 FIRST_BEAT_MAX_NS = 2300 * 0.904224
+FIRST_BEAT_MAX_B_NS = 2300 * 1.017252
 # The replay opens before its first beat, so within 2,300 cycles of the last
 # trigger at the slower core clock, unless a clock switch falls in between.
 REPLAY_OPEN_MAX_NS = 2300 * 1.017252
@@ -141,6 +144,11 @@ def config_replica(word, symbol, parity, data):
 
 def config_stop():
     return OP_STOP << 124
+
+
+def config_lead(lead, ignored=0):
+    """`ignored` fills the bits that the packet does not use."""
+    return OP_LEAD << 124 | (ignored & ((1 << 124) - 1) & ~0x7F) | (lead & 0x7F)
 
 
 def replica_words(signs_i, signs_q):
@@ -404,7 +412,8 @@ class Pages:
 # THE MODEL
 
 class Model:
-    def __init__(self):
+    def __init__(self, clk_b=False):
+        self.first_beat_max_ns = FIRST_BEAT_MAX_B_NS if clk_b else FIRST_BEAT_MAX_NS
         self.packets = []
         self.notes = []
         self.core_reset()
@@ -423,6 +432,8 @@ class Model:
         self.threshold = THRESHOLD_RESET
         self.step_ratio = STEP_RATIO_RESET
         self.config_error = False
+        self.lead = 0
+        self.lead_ns = float("-inf")
         self.round = None
         self.replay = None
         self.new_epoch()
@@ -475,6 +486,19 @@ class Model:
             self.replica(entry)
         elif opcode == OP_STOP:
             self.stop(entry)
+        elif opcode == OP_LEAD:
+            self.set_lead(entry)
+
+    def set_lead(self, entry):
+        round_state = self.round
+        if round_state is not None and (
+                round_state["opened_ns"] is None
+                or entry.time_ns - round_state["opened_ns"] < RACE_NS):
+            raise ModelError("LEAD beat at %.0f ns races the arm that opens the round"
+                             % entry.time_ns)
+        self.lead = entry.data & 0x7F
+        self.lead_ns = entry.time_ns
+        self.log("%.0f ns: lead %d" % (entry.time_ns, self.lead))
 
     def check_boundaries(self, time_ns, what, symbol_only=True):
         for subband, boundary in self.last_boundary.items():
@@ -573,7 +597,7 @@ class Model:
 
     # rounds and hypotheses
 
-    def arm(self, subband, symbol, parity, start, entry_index, time_ns):
+    def arm(self, subband, symbol, parity, start, position, entry_index, time_ns):
         reason = None
         pages = self.pages[subband]
         if self.replay is not None:
@@ -593,13 +617,24 @@ class Model:
                      % (time_ns, subband, symbol, reason))
             return
         if self.round is None:
+            if time_ns - self.lead_ns < RACE_NS:
+                raise ModelError("arm at %.0f ns races the LEAD beat at %.0f ns"
+                                 % (time_ns, self.lead_ns))
+            # The arm leaves the lane only once its word is written, so the
+            # round opens with the next sample when the arming one is half 0.
+            opened = time_ns if position % 2 else None
             self.round = {"symbol": symbol, "members": {}, "trigger_time": 0.0,
-                          "trigger_entry": None}
-            self.log("%.0f ns: round for symbol %d opens" % (time_ns, symbol))
+                          "trigger_entry": None, "lead": self.lead,
+                          "opener": subband, "opened_ns": opened}
+            self.log("%.0f ns: round for symbol %d opens" % (time_ns, symbol)
+                     + (" with lead %d" % self.lead if self.lead else ""))
         page = pages.mapped(symbol)
         lanes = (self.detectors[2 * subband], self.detectors[2 * subband + 1])
         self.round["members"][subband] = {
             "start": start,
+            # Sample indices restart at every core and fe reset, so S is also the
+            # number of samples written ahead of it since then.
+            "lead_in": min(self.round["lead"], start, LEAD_MAX),
             "page": page,
             "signs": replica_signs(pages.words[page]),
             "thresholds": [lane.pending_threshold for lane in lanes],
@@ -660,7 +695,9 @@ class Model:
             "in_use": mask,
             "members": round_state["members"],
             "rewind": {s: round_state["members"][s]["start"]
-                       + round_state["members"][s]["peak_offset"] for s in in_use},
+                       + round_state["members"][s]["peak_offset"]
+                       - round_state["members"][s]["lead_in"] for s in in_use},
+            "lead": round_state["lead"],
             "samples": {s: self.samples[s] for s in in_use},
             "member_samples": {s: self.samples[s] for s in round_state["members"]},
             "trigger_entry": round_state["trigger_entry"],
@@ -678,6 +715,9 @@ class Model:
         self.replay = packet
         self.log("%.0f ns: declared symbol %d, subbands in use %s, rewind %s"
                  % (window["hi"], packet["symbol"], in_use, packet["rewind"]))
+        if packet["lead"]:
+            self.log("%.0f ns: lead %d, lead-in %s" % (window["hi"], packet["lead"], {
+                s: round_state["members"][s]["lead_in"] for s in in_use}))
         lapped = self.rewind_lapped(packet)
         if lapped:
             self.log("%.0f ns: rewind word of subband %s lapped before the replay opens"
@@ -747,7 +787,7 @@ class Model:
         if "after_first" in low:
             trigger = self.replay["trigger_time"]
             low_min = trigger + FIRST_BEAT_MIN_NS + low["after_first"]
-            low_max = trigger + FIRST_BEAT_MAX_NS + low["after_first"]
+            low_max = trigger + self.first_beat_max_ns + low["after_first"]
             self.ready_low = None
         else:
             low_min = low_max = low["to"]
@@ -818,9 +858,12 @@ class Model:
             start = position - tags["position"]
             self.log("%.0f ns: subband %d lanes %s arm for symbol %d"
                      % (time_ns, subband, arms, symbol))
-            self.arm(subband, symbol, tags["parity"], start, index, time_ns)
+            self.arm(subband, symbol, tags["parity"], start, position, index, time_ns)
         if tags is not None:
             self.try_takeover(subband, time_ns)
+        if (self.round is not None and self.round["opened_ns"] is None
+                and self.round["opener"] == subband and not arms):
+            self.round["opened_ns"] = time_ns
         if self.round is not None and subband in self.round["members"]:
             member = self.round["members"][subband]
             if not member["done"] and position == member["start"] + HYPOTHESIS_SPAN - 1:
@@ -955,7 +998,7 @@ class Model:
         return result
 
 
-def simulate(entries):
-    model = Model()
+def simulate(entries, clk_b=False):
+    model = Model(clk_b)
     model.run(entries)
     return model

@@ -34,6 +34,7 @@ module bsd_config (
   output logic [15:0]  threshold,
   output logic [7:0]   step_ratio,
   output logic         stop,
+  output logic [6:0]   lead,
   input  logic [3:0]   replica_error,
   output logic         config_error
 );
@@ -43,6 +44,7 @@ module bsd_config (
   localparam logic [3:0]  OP_THRESHOLD = 4'd3;
   localparam logic [3:0]  OP_REPLICA   = 4'd4;
   localparam logic [3:0]  OP_STOP      = 4'd5;
+  localparam logic [3:0]  OP_LEAD      = 4'd6;
   localparam logic [3:0]  LAST_SYMBOL  = 4'd13;
   localparam logic [7:0]  LAST_COUNT_LONG  = 8'd138;   // symbol 0 blocks are 139 samples
   localparam logic [7:0]  LAST_COUNT_SHORT = 8'd136;   // other symbols have 137-sample blocks
@@ -85,6 +87,7 @@ module bsd_config (
   logic       is_threshold;
   logic       is_replica;
   logic       is_stop;
+  logic       is_lead;
 
   assign opcode = beat_data[127:124];
   assign is_sample = beat_valid & ~beat_config & ~stall;
@@ -93,6 +96,7 @@ module bsd_config (
   assign is_threshold = beat_valid & beat_config & (opcode == OP_THRESHOLD);
   assign is_replica = beat_valid & beat_config & (opcode == OP_REPLICA);
   assign is_stop = beat_valid & beat_config & (opcode == OP_STOP);
+  assign is_lead = beat_valid & beat_config & (opcode == OP_LEAD);
 
   // ALLOWED START SYMBOLS
   logic [13:0] allowed_mask;
@@ -126,6 +130,15 @@ module bsd_config (
     end else if (is_threshold) begin
       threshold <= beat_data[15:0];
       step_ratio <= beat_data[23:16];
+    end
+  end
+
+  // REPLAY LEAD-IN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead <= 7'd0;
+    end else if (is_lead) begin
+      lead <= beat_data[6:0];
     end
   end
 

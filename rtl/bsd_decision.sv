@@ -28,6 +28,7 @@ module bsd_decision (
   output logic [3:0]   rewind_lap,
   output logic [3:0]   hypothesis_busy,
   output logic [3:0]   round_symbol,
+  output logic         round_open,
   output logic         declare,
   output logic [3:0]   declare_symbol,
   output logic [3:0]   declare_in_use
@@ -180,7 +181,6 @@ module bsd_decision (
   end
 
   // ARM ACCEPTANCE
-  logic       round_open;
   logic       replay_open;
   logic [3:0] candidate;
   logic [3:0] accept;

@@ -203,6 +203,7 @@ module bsd_top (
   logic [11:0]  config_slot_block;
   logic [15:0]  config_threshold;
   logic [7:0]   config_step_ratio;
+  logic [6:0]   lead;
 
   // Copies one register stage nearer the rows
   logic [3:0]   sample_valid;
@@ -254,6 +255,7 @@ module bsd_top (
     .threshold           (config_threshold),
     .step_ratio          (config_step_ratio),
     .stop                (stop),
+    .lead                (lead),
     .replica_error       (replica_error),
     .config_error        (config_error)
   );
@@ -1064,6 +1066,26 @@ module bsd_top (
     .hyp_last       (lane_hyp_last[7])
   );
 
+  // REPLAY LEAD-IN
+  logic        round_open;
+  logic [43:0] base_start;
+  logic [3:0]  base_lap;
+
+  bsd_replay_lead u_lead (
+    .clk                 (clk_core),
+    .rst_n               (core_reset_n),
+    .fe_rst_n            (fe_reset_core_n),
+    .lead                (lead),
+    .sample_valid        (sample_valid),
+    .sample_symbol_start (sample_symbol_start),
+    .round_open          (round_open),
+    .schedule            (schedule),
+    .hypothesis_start    (hypothesis_start),
+    .hypothesis_lap      (hypothesis_lap),
+    .base_start          (base_start),
+    .base_lap            (base_lap)
+  );
+
   // DECISION
   logic       declare;
   logic [3:0] declare_symbol;
@@ -1084,8 +1106,8 @@ module bsd_top (
     .symbol_allowed   (symbol_allowed),
     .symbol_index     (symbol_index),
     .symbol_parity    (symbol_parity),
-    .hypothesis_start (hypothesis_start),
-    .hypothesis_lap   (hypothesis_lap),
+    .hypothesis_start (base_start),
+    .hypothesis_lap   (base_lap),
     .mapped           (mapped),
     .mapped_parity    (mapped_parity),
     .replay_closed    (replay_closed),
@@ -1095,6 +1117,7 @@ module bsd_top (
     .rewind_lap       (rewind_lap),
     .hypothesis_busy  (hypothesis_busy),
     .round_symbol     (round_symbol),
+    .round_open       (round_open),
     .declare          (declare),
     .declare_symbol   (declare_symbol),
     .declare_in_use   (declare_in_use)
