@@ -95,4 +95,4 @@ reason = "an input's enable request waits until the other inputs' gates are clos
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-reason = "the core reset clears the mux flops, which feed each other's requests and so form no plain chain; at its release the select is clk_a and every mux flop's input equals its reset value, so no flop changes on the release"
+reason = "the core reset clears the mux flops, which feed each other's requests and so form no plain chain. At its release the select is clk_a and both other running flags are 0, so request_a is 1 and mux_sync_a[0] takes a 1 at the first clk_a edge, which the release may reach inside its recovery window. That flop is the first stage of a two-flop synchronizer, and every other mux flop keeps its reset value, so a late release only starts clk_a one clk_a cycle later. The top holds the lane in rst_n until the acknowledges of all nine muxes agree, so muxes that open clk_a in different cycles are harmless."

@@ -134,7 +134,7 @@ reason = "the core reset is taken by a reset synchronizer in every domain that i
 scheme = "other"
 from = ["rst_core_n"]
 to = ["u_clock_ctrl.mux_select", "u_clock_mux.mux_sync_a", "u_clock_mux.mux_sync_a_running", "u_clock_mux.mux_sync_b", "u_clock_mux.mux_sync_b_running", "u_clock_mux.mux_sync_scan", "u_clock_mux.mux_sync_scan_running", "u_lane*.rst_core_n"]
-reason = "the core reset clears the clock select register and every mux's flops directly, so that no mux waits for a stopped clock; at its release the select is clk_a and every mux flop's input equals its reset value, so no flop changes on the release"
+reason = "the core reset clears the clock select register and every mux's flops directly, so that no mux waits for a stopped clock. At its release the select is clk_a and both other running flags are 0, so request_a is 1 and mux_sync_a[0] takes a 1 at the first clk_a edge, which the release may reach inside its recovery window. That flop is the first stage of a two-flop synchronizer, and every other mux flop keeps its reset value, so a late release only starts clk_a one clk_a cycle later, and the nine muxes may open clk_a in different cycles. The lanes stay in rst_n until all nine acknowledges agree, and the select register does not load before the core clock runs and rst_n is released."
 
 # BUMP FEED POINTS
 # Written by scripts/bump_sources.py. Each rail has bumps on a 50 um grid, in rows that
