@@ -470,8 +470,8 @@ and every output with a 4 fF load.
      - all
 
 The demodulator must accept the replay as the interface specification states (section
-Demodulator acceptance). rp_tready may be held low for 12 us from the first beat of a replay
-without an overrun, and on average the demodulator must take 30.72 M beats/s for each subband in
+Demodulator acceptance). rp_tready may be held low for 12.0 us less lead x 32.55 ns (7.86 us at
+lead 127) from the first beat of a replay without an overrun, and on average the demodulator must take 30.72 M beats/s for each subband in
 use.
 
 Power grid

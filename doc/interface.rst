@@ -143,6 +143,8 @@ Ingress stream
 
 A beat transfers on a rising edge of clk_fe at which in_valid and in_ready are both 1. A sample beat
 (in_config 0) carries one sample-time of subband in_subband. Samples are 16-bit two's complement.
+Beats may come in any clk_fe cycle. The figures of Hypothesis timing and Demodulator acceptance
+assume each subband's samples evenly spaced at 30.72 M sample-times/s.
 
 .. list-table:: Sample-time, 128 bits
    :header-rows: 1
@@ -191,7 +193,8 @@ unlisted bits are ignored.
    * - 5
      - STOP
      - none
-     - ends an open replay. Ignored when no replay is open
+     - ends an open replay. Ignored when no replay is open. No sample beat that follows the STOP on
+       the stream is replayed
    * - 6
      - LEAD (release 1.1)
      - lead [6:0] (0 to 127 sample-times), for all subbands
@@ -285,7 +288,9 @@ Power-step detector
 
 Each lane works on the live words of its subband that carry valid slot timing. A live word without
 valid timing, a cancel and a reset clear the block state, and samples before the next block start
-are not counted. A block is complete when the next block start arrives.
+are not counted. A block is complete when the next block start arrives. A block start at half 0 of
+a word whose half 1 starts a symbol (a TIMING beat between them) is not counted, so its sample
+belongs to the block before, or is not counted if that block was not.
 
 For each block, with the arithmetic shift >>> and exact integers::
 
@@ -376,9 +381,9 @@ subband is FILLING or PENDING at a time, and at most one is mapped to each symbo
   order with the same symbol and parity. Word 31 makes the page PENDING.
 - Window. With valid slot timing, a page for symbol k is accepted only if its parity is that of the
   slot in which the boundary of symbol k next occurs: the current slot when the slot timer's current
-  symbol is below k, the next slot otherwise. The window is checked at word 0, against the timing of
-  the subband's last sample beat before it on the stream. Without valid slot timing any parity is
-  accepted.
+  symbol is below k, the next slot otherwise. The window is checked at word 0 against the slot
+  timer, whose current symbol and parity are those of the subband's next sample beat (after a
+  TIMING beat, those that it sets). Without valid slot timing any parity is accepted.
 - Drops. A word 0 with no FREE page, with a page PENDING, with a symbol above 13 or with a parity
   outside the window is dropped. A word that does not continue the FILLING page in order, symbol
   and parity is dropped, and so is a word 0 while a page is FILLING. Either drop during a fill also
@@ -386,8 +391,8 @@ subband is FILLING or PENDING at a time, and at most one is mapped to each symbo
   sets the sticky configuration-error flag, which rides in rp_tuser[13].
 - Takeover. A PENDING page for (k, p) becomes MAPPED(k), and the page mapped to k before becomes FREE,
   as soon as no hypothesis for symbol k holds a page in the subband and one of these holds: slot
-  timing is invalid, the current slot has parity p and its symbol is below k, the current symbol is
-  above k, or the current symbol is k and its block 2 has started. So the next slot's page for
+  timing is invalid, the slot timer's parity is p and its symbol is below k, its symbol is above k,
+  or its symbol is k and its block is 2 or later. So the next slot's page for
   symbol k takes over from block 2 of the current slot's symbol k, after any arm for it has reached
   the top.
 - A hypothesis holds the page mapped to its symbol from the cycle after its arm is accepted until
@@ -396,7 +401,9 @@ subband is FILLING or PENDING at a time, and at most one is mapped to each symbo
 
 The source can write the coming slot's page for symbol k any time after the boundary of the current
 slot's symbol k, and at most one page per subband at a time. The page waits as PENDING until it can
-take over.
+take over. A pending page for k waits until block 2 of symbol k, or, while a hypothesis for k holds
+the mapped page, until its rewind load, up to 100 samples into symbol k + 1. The source writes the
+next page of that subband only after that.
 
 Replay port
 -----------
@@ -437,8 +444,8 @@ Start and follow
 - After a declaration, each subband in use is replayed from its rewind address, one sample-time per
   beat, strictly in order, with no gap and no repeat. The engine writes at most one beat per core
   cycle into the replay FIFO.
-- The interleaving of the subbands is free, and each beat carries its subband. The first beat written
-  has rp_tuser[10] = 1, and no other beat has.
+- The interleaving of the subbands is free, and each beat carries its subband. The first sample beat
+  written has rp_tuser[10] = 1, and no other beat has.
 - The replay never passes the write pointer. Once it has caught up, it follows live samples, and a
   sample-time is replayed only after its word has been written.
 
@@ -672,7 +679,8 @@ FIFOs full and empty
 - Replay FIFO, 66 beats (64 entries, a skid register and the output register). The replay engine
   requests a word only while the free entries cover every beat already requested and the two of the
   new word, so its sample beats never wait. When the FIFO is empty, rp_tvalid is 0. A beat written
-  into an empty FIFO appears on rp_tvalid 5 or 6 clk_dm edges after the core writes it.
+  into an empty FIFO appears on rp_tvalid 5 or 6 clk_dm edges after the core writes it. With
+  rp_tready held low it fills to 64 to 66 beats, since the engine requests whole words.
 - After a reset, the read side of each FIFO stays empty until it has seen the write side's reset go
   on and off again, and the replay FIFO's read side also until an open packet has been closed.
 
@@ -720,7 +728,8 @@ sent.
    * - replay
      - closed
      - ended with the abort end beat
-     - ended without an end beat, arming resumes
+     - ended without an end beat, arming resumes. A replay declared while the core sees rst_dm_n
+       asserted is dropped without a beat, and arming resumes
    * - core clock
      - every mux back to clk_a at once. After the release a clk_sel other than 0 starts a switch.
        The lanes' rst_n is released once the nine acks agree, before that switch
@@ -784,6 +793,8 @@ Where requests meet
      - the word and the filling page are dropped, the page is freed and the error flag is set
    * - THRESHOLD during a hypothesis
      - used from the next hypothesis
+   * - THRESHOLD within three sample beats of the subband after an allowed symbol start's sample 0
+     - taken at that symbol start or at the next, free
    * - LEAD during an open round (so during any hypothesis) or during a replay
      - used from the next round
    * - LEAD and the arm that opens a round in one cycle
@@ -794,6 +805,8 @@ Where requests meet
      - later live words only, hypotheses keep their S
    * - STOP with no replay open
      - ignored
+   * - a declaration while the core sees rst_dm_n asserted
+     - the replay is dropped without a beat, and arming resumes
    * - STOP, overrun and abort in one cycle
      - abort, then overrun, then STOP
    * - beats of several subbands in one replay
