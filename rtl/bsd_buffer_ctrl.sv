@@ -452,8 +452,14 @@ module bsd_buffer_ctrl (
   logic       command_replay;
   logic       command_skip;
   logic       any_grant;
+  logic       live_command;
+  logic       correlator_command;
 
+  // A fe reset turns the word into a cancel, so nothing that belongs to a live or
+  // correlator word goes with it.
   assign any_grant = grant_write | grant_replay | grant_live | grant_correlator;
+  assign live_command = grant_live & fe_rst_n;
+  assign correlator_command = grant_correlator & fe_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -466,12 +472,12 @@ module bsd_buffer_ctrl (
       command_enable <= {3{any_grant}} & (3'b001 << access_word[9:8]);
       command_write <= grant_write;
       command_replay <= grant_replay;
-      replica_read <= grant_correlator & needs_replica;
+      replica_read <= correlator_command & needs_replica;
       if (!fe_rst_n) begin
         command_kind <= KIND_CANCEL;
-      end else if (grant_live) begin
+      end else if (live_command) begin
         command_kind <= KIND_LIVE;
-      end else if (grant_correlator) begin
+      end else if (correlator_command) begin
         command_kind <= KIND_CORRELATOR;
       end else begin
         command_kind <= KIND_NONE;
@@ -481,11 +487,11 @@ module bsd_buffer_ctrl (
 
   always_ff @(posedge clk) begin
     command_row <= access_word[7:0];
-    command_tags <= grant_live ? live_tags[live_head] : 5'd0;
-    command_first <= grant_correlator & (pass_count == 10'd0);
-    command_last <= grant_correlator & at_last_word;
-    command_phase <= grant_correlator & pass_phase;
-    command_index <= grant_correlator ? pass_index : 2'd0;
+    command_tags <= live_command ? live_tags[live_head] : 5'd0;
+    command_first <= correlator_command & (pass_count == 10'd0);
+    command_last <= correlator_command & at_last_word;
+    command_phase <= correlator_command & pass_phase;
+    command_index <= correlator_command ? pass_index : 2'd0;
     command_skip <= grant_replay & replay_first & rewind_half;
     replica_word <= pass_count[8:4];
   end
@@ -586,6 +592,7 @@ module bsd_buffer_ctrl (
   replay_requests_bounded : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) replay_request |-> (replay_pending != 2'd3) && replay_active);
   symbol_in_open_word : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) sample_valid |-> (write_pointer[9:0] == assembly_word));
   replica_port_free : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) (grant_correlator && needs_replica) |-> !replica_busy);
+  replica_with_correlator : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) rep_valid |-> rd_kind == KIND_CORRELATOR);
 `endif
 
 endmodule
