@@ -2,6 +2,7 @@
 module bsd_ingress_fifo (
   input  logic         clk_fe,
   input  logic         fe_rst_n,
+  input  logic         port_rst_n,           // asserted at once, gates in_ready only
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
@@ -29,6 +30,7 @@ module bsd_ingress_fifo (
   logic [POINTER_WIDTH-1:0] write_gray_next;
   logic [POINTER_WIDTH-1:0] read_gray_synced;
   logic full;
+  logic write_ready;
   logic write_accept;
 
   logic [POINTER_WIDTH-1:0] read_binary;
@@ -53,8 +55,13 @@ module bsd_ingress_fifo (
     .q   (read_gray_synced)
   );
 
-  assign in_ready = !full && fe_rst_n;
-  assign write_accept = in_valid && in_ready;
+  // A core reset closes the port at once, while this side's logic sees it only
+  // through the retimed reset two or three edges later. Beats written in those
+  // edges were not handed over at the port and are flushed by that reset, and
+  // the write pointer stays clear of the asynchronous term.
+  assign write_ready = !full && fe_rst_n;
+  assign write_accept = in_valid && write_ready;
+  assign in_ready = write_ready && port_rst_n;
   assign write_binary_next = write_binary + POINTER_WIDTH'(write_accept);
   assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
 

@@ -2,7 +2,8 @@
 module bsd_reset_sync_foreign (
   input  logic clk,
   input  logic rst_n_async,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_n_captured      // asserted at once, for port gates only
 );
 
   logic captured_n;
@@ -22,5 +23,6 @@ module bsd_reset_sync_foreign (
   end
 
   assign rst_n = sync_retime[1];
+  assign rst_n_captured = captured_n;
 
 endmodule

@@ -73,6 +73,7 @@ module bsd_top (
   logic dm_reset_core_n;                        // dm reset seen in the core domain
   logic fe_reset_n;                             // fe domain, own
   logic core_reset_fe_n;                        // core reset seen in the fe domain
+  logic core_reset_fe_port_n;                   // the same, asserted at once, for in_ready
   logic dm_reset_n;                             // dm domain, own
   logic core_reset_dm_n;                        // core reset seen in the dm domain
   logic lane_reset_n;
@@ -85,15 +86,17 @@ module bsd_top (
   );
 
   bsd_reset_sync_foreign u_fe_reset_core (
-    .clk         (clk_core),
-    .rst_n_async (rst_fe_n),
-    .rst_n       (fe_reset_core_n)
+    .clk            (clk_core),
+    .rst_n_async    (rst_fe_n),
+    .rst_n          (fe_reset_core_n),
+    .rst_n_captured ()
   );
 
   bsd_reset_sync_foreign u_dm_reset_core (
-    .clk         (clk_core),
-    .rst_n_async (rst_dm_n),
-    .rst_n       (dm_reset_core_n)
+    .clk            (clk_core),
+    .rst_n_async    (rst_dm_n),
+    .rst_n          (dm_reset_core_n),
+    .rst_n_captured ()
   );
 
   bsd_reset_sync u_fe_reset (
@@ -103,9 +106,10 @@ module bsd_top (
   );
 
   bsd_reset_sync_foreign u_core_reset_fe (
-    .clk         (clk_fe_test),
-    .rst_n_async (rst_core_n),
-    .rst_n       (core_reset_fe_n)
+    .clk            (clk_fe_test),
+    .rst_n_async    (rst_core_n),
+    .rst_n          (core_reset_fe_n),
+    .rst_n_captured (core_reset_fe_port_n)
   );
 
   bsd_reset_sync u_dm_reset (
@@ -115,9 +119,10 @@ module bsd_top (
   );
 
   bsd_reset_sync_foreign u_core_reset_dm (
-    .clk         (clk_dm_test),
-    .rst_n_async (rst_core_n),
-    .rst_n       (core_reset_dm_n)
+    .clk            (clk_dm_test),
+    .rst_n_async    (rst_core_n),
+    .rst_n          (core_reset_dm_n),
+    .rst_n_captured ()
   );
 
   // CLOCK SWITCH CONTROL
@@ -166,6 +171,7 @@ module bsd_top (
   bsd_ingress_fifo u_ingress_fifo (
     .clk_fe     (clk_fe_test),
     .fe_rst_n   (fe_reset_n & core_reset_fe_n),
+    .port_rst_n (core_reset_fe_port_n),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
     .in_data    (in_data),
