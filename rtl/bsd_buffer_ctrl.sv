@@ -3,6 +3,7 @@ module bsd_buffer_ctrl (
   input  logic         clk,
   input  logic         rst_n,                // core reset
   input  logic         fe_rst_n,             // fe reset seen in the core domain
+  input  logic         switching,            // clock switch under way, correlator reads pause
   input  logic         hold,
 
   input  logic         sample_valid,
@@ -220,7 +221,7 @@ module bsd_buffer_ctrl (
   assign replay_wanted = replay_active & ~replay_overrun & (replay_request | (replay_pending != 2'd0)) & (replay_pointer != write_pointer);
   assign live_wanted = (live_count != 3'd0) & ~hold;
   assign needs_replica = (pass_count[3:0] == 4'd0) & (pass_count < REPLICA_WORDS_END);
-  assign correlator_wanted = pass_active & ~(needs_replica & replica_busy);
+  assign correlator_wanted = pass_active & ~switching & ~(needs_replica & replica_busy);
   assign at_last_word = pass_count == pass_last;
 
   assign grant_write = write_request;
@@ -550,9 +551,11 @@ module bsd_buffer_ctrl (
   end
 
   // QUIET TRACKING
-  // Quiet means no lane can still answer a read: no pass is running, its results have
-  // left, and an arm from the last live word has reached the top. The clock controller
-  // samples it before it raises hold, so a live word only keeps the subband busy briefly.
+  // Quiet means no lane can still answer a read: no pass can read, the results of the
+  // last correlator word have left, and an arm from the last live word has reached the
+  // top. A pass paused by a switch counts as quiet once its words have drained, and it
+  // goes on after the switch with the lanes' state kept. The clock controller samples
+  // quiet before it raises hold, so a live word only keeps the subband busy briefly.
   logic [5:0] quiet_count;
   logic [5:0] quiet_count_next;
   logic       pass_active_next;
@@ -577,7 +580,7 @@ module bsd_buffer_ctrl (
       quiet <= 1'b0;
     end else begin
       quiet_count <= quiet_count_next;
-      quiet <= ~(pass_active_next & fe_rst_n) & (quiet_count_next == 6'd0);
+      quiet <= ~(pass_active_next & fe_rst_n & ~switching) & (quiet_count_next == 6'd0);
     end
   end
 

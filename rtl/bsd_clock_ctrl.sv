@@ -5,6 +5,7 @@ module bsd_clock_ctrl (
   input  logic [1:0]  clk_sel_port,
   input  logic        test_mode,
   input  logic        passes_idle,
+  output logic        switching,
   output logic        hold,
   output logic [1:0]  mux_sel,
   input  logic        rst_core_n,
@@ -87,11 +88,13 @@ module bsd_clock_ctrl (
   assign acks_agree = acks_match && acks_match_previous;
 
   // SWITCH SEQUENCE
-  // hold is raised only once no pass runs. A pass that started in the same
-  // cycle shows up in CHECK_IDLE, where hold is dropped again so that the
-  // pass can finish. After a core reset the muxes report no input until each
-  // has opened clk_a, and a switch waits for that, since mux_sel may change
-  // only while every clk_ack shows it.
+  // Correlator reads pause from the request until hold is released, so every
+  // subband falls quiet within a result drain and a few live reads, however
+  // the passes of different subbands overlap. hold is raised only once every
+  // subband is quiet. A live read in that same cycle shows up in CHECK_IDLE,
+  // where hold is dropped again. After a core reset the muxes report no input
+  // until each has opened clk_a, and a switch waits for that, since mux_sel
+  // may change only while every clk_ack shows it.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       state <= STEADY;
@@ -130,6 +133,7 @@ module bsd_clock_ctrl (
     end
   end
 
+  assign switching = state != STEADY;
   assign hold = (state == CHECK_IDLE) || (state == WAIT_ACKS);
 
   // SELECT REGISTER

@@ -37,6 +37,7 @@ module bsd_top (
   logic [1:0] mux_sel;
   logic [1:0] top_ack;
   logic [15:0] lane_ack;
+  logic       switching;
   logic       hold;
   logic       acks_agree;
   logic       passes_idle;
@@ -134,6 +135,7 @@ module bsd_top (
     .clk_sel_port (clk_sel),
     .test_mode    (test_mode),
     .passes_idle  (passes_idle),
+    .switching    (switching),
     .hold         (hold),
     .mux_sel      (mux_sel),
     .rst_core_n   (rst_core_n),
@@ -360,6 +362,7 @@ module bsd_top (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .fe_rst_n            (fe_reset_core_n),
+    .switching           (switching),
     .hold                (hold),
     .sample_valid        (sample_valid[0]),
     .sample_data         (sample_data),
@@ -468,6 +471,7 @@ module bsd_top (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .fe_rst_n            (fe_reset_core_n),
+    .switching           (switching),
     .hold                (hold),
     .sample_valid        (sample_valid[1]),
     .sample_data         (sample_data),
@@ -576,6 +580,7 @@ module bsd_top (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .fe_rst_n            (fe_reset_core_n),
+    .switching           (switching),
     .hold                (hold),
     .sample_valid        (sample_valid[2]),
     .sample_data         (sample_data),
@@ -684,6 +689,7 @@ module bsd_top (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .fe_rst_n            (fe_reset_core_n),
+    .switching           (switching),
     .hold                (hold),
     .sample_valid        (sample_valid[3]),
     .sample_data         (sample_data),
