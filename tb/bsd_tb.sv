@@ -34,9 +34,8 @@ module bsd_tb;
 
   localparam int FIGURE_LIMIT = 2300;
 
-  // in_ready after a reset, in clk_fe edges counted from the reset's edge: 0 from
-  // the fall edge on, 1 again exactly at the rise edge
-  localparam int CORE_RESET_FALL_EDGES = 3;
+  // in_ready after a reset, in clk_fe edges counted from the reset's rise: 1 again
+  // exactly at this edge
   localparam int CORE_RESET_RISE_EDGES = 5;
   localparam int FE_RESET_RISE_EDGES = 3;
 
@@ -224,23 +223,24 @@ module bsd_tb;
   end
   always @(posedge rst_dm_n) dm_edges_after_dm_rise = 0;
 
-  // Core reset at the ingress port. The reset reaches the port gate through a
-  // synchronous synchronizer, so in_ready may stay high for a few edges after
-  // rst_core_n falls; beats taken then are lost with the flushed FIFO.
+  // Core reset at the ingress port. The stream goes on from the first clk_fe edge
+  // after rst_core_n falls, so a beat is offered at every edge until the port
+  // has recovered. Whether in_ready falls at once or a little later, each beat
+  // handshaked after the fall must take effect, and the cases make each of the
+  // first four change the replay.
   int core_fall_edges = 99;                      // clk_fe edges since rst_core_n fell
   int core_rise_edges = 99;                      // since it rose
-  bit core_gate_open_wait = 1'b0;                // waiting for in_ready to fall
-  bit core_gate_closed = 1'b0;                   // in_ready low, waiting for it to rise
+  bit core_gate_watch = 1'b0;                    // from the fall until in_ready recovers
+  bit core_gate_fell = 1'b0;
   int core_gate_fall_edge;
-  int core_gate_rise_edge;
-  int beats_after_core_fall = 0;
+  int beats_after_core_fall = 0;                 // handshaked before in_ready fell
 
   always @(negedge rst_core_n) begin
     core_fall_edges = 0;
     core_rise_edges = 99;
     if (checks_armed) begin
-      core_gate_open_wait = 1'b1;
-      core_gate_closed = 1'b0;
+      core_gate_watch = 1'b1;
+      core_gate_fell = 1'b0;
       beats_after_core_fall = 0;
     end
   end
@@ -263,40 +263,38 @@ module bsd_tb;
         mismatch($sformatf("in_ready high at clk_fe edge %0d after rst_fe_n rose, before edge %0d",
                            fe_edges_after_fe_rise, FE_RESET_RISE_EDGES));
       if (in_ready !== 1'b1 && fe_edges_after_fe_rise == FE_RESET_RISE_EDGES && rst_fe_n === 1'b1
-          && rst_core_n === 1'b1 && core_rise_edges >= CORE_RESET_RISE_EDGES
-          && !core_gate_open_wait && !core_gate_closed)
+          && rst_core_n === 1'b1 && core_rise_edges >= CORE_RESET_RISE_EDGES && !core_gate_watch)
         mismatch($sformatf("in_ready still low at clk_fe edge %0d after rst_fe_n rose",
                            FE_RESET_RISE_EDGES));
 
-      if (core_gate_open_wait) begin
-        if (in_ready === 1'b0) begin
-          core_gate_open_wait = 1'b0;
-          core_gate_closed = 1'b1;
-          core_gate_fall_edge = core_fall_edges;
-        end else begin
-          if (in_valid === 1'b1)
+      if (core_gate_watch) begin
+        if (!core_gate_fell) begin
+          if (in_ready === 1'b0) begin
+            core_gate_fell = 1'b1;
+            core_gate_fall_edge = core_fall_edges;
+          end else if (in_valid === 1'b1) begin
             beats_after_core_fall++;
-          if (core_fall_edges >= CORE_RESET_FALL_EDGES)
-            mismatch($sformatf("in_ready still high at clk_fe edge %0d after rst_core_n fell",
-                               core_fall_edges));
+          end
         end
-      end else if (core_gate_closed) begin
-        if (in_ready === 1'b1) begin
-          core_gate_closed = 1'b0;
-          core_gate_rise_edge = core_rise_edges;
+        if (core_gate_fell && in_ready === 1'b1) begin
+          core_gate_watch = 1'b0;
           if (rst_core_n !== 1'b1)
             mismatch("in_ready rises while rst_core_n is low");
           else if (core_rise_edges < CORE_RESET_RISE_EDGES)
             mismatch($sformatf("in_ready rises at clk_fe edge %0d after rst_core_n rose, before edge %0d",
                                core_rise_edges, CORE_RESET_RISE_EDGES));
           else
-            $display("%0t: in_ready fell at clk_fe edge %0d after rst_core_n fell and rose at edge %0d after it rose; %0d beats taken in between",
-                     $realtime, core_gate_fall_edge, core_gate_rise_edge, beats_after_core_fall);
+            $display("%0t: in_ready fell at clk_fe edge %0d after rst_core_n fell and rose at edge %0d after it rose; %0d beats handshaked after the fall, before it fell",
+                     $realtime, core_gate_fall_edge, core_rise_edges, beats_after_core_fall);
         end else if (rst_core_n === 1'b1 && core_rise_edges >= CORE_RESET_RISE_EDGES
                      && rst_fe_n === 1'b1 && fe_edges_after_fe_rise >= FE_RESET_RISE_EDGES) begin
-          mismatch($sformatf("in_ready still low at clk_fe edge %0d after rst_core_n rose",
-                             core_rise_edges));
-          core_gate_closed = 1'b0;
+          core_gate_watch = 1'b0;
+          if (core_gate_fell)
+            mismatch($sformatf("in_ready still low at clk_fe edge %0d after rst_core_n rose",
+                               core_rise_edges));
+          else
+            $display("%0t: in_ready stayed high through the core reset; %0d beats handshaked after the fall",
+                     $realtime, beats_after_core_fall);
         end
       end
     end
@@ -307,7 +305,7 @@ module bsd_tb;
 
   always @(posedge clk_fe)
     if (checks_armed && in_valid && in_ready === 1'b0 && rst_fe_n && rst_core_n
-        && fe_edges_after_fe_rise > 4 && !core_gate_open_wait && !core_gate_closed)
+        && fe_edges_after_fe_rise > 4 && !core_gate_watch)
       ingress_stalls++;
 
   always @(posedge clk_dm) begin
@@ -581,27 +579,6 @@ module bsd_tb;
     in_data = data;
   endtask
 
-  // Beats offered back to back from the fall of rst_core_n until in_ready falls.
-  // Each is a replica word out of order, which sets the configuration-error flag
-  // if it survives the reset, so every one of them must be discarded. The next
-  // stream entry is then offered without a gap, so it is taken in the first
-  // cycle in which the port accepts again.
-  task automatic offer_until_core_gate();
-    logic [127:0] junk;
-    for (int beat = 0; beat < 8; beat++) begin
-      junk = '0;
-      junk[127:124] = 4'd4;
-      junk[80] = 1'b1;
-      junk[75:72] = 4'd4;
-      junk[68:64] = 5'd7;
-      junk[63:0] = {32'hC0DE_0000 + beat, 32'h5A5A_A5A5};
-      offer_beat(1'b1, 2'd0, junk);
-      next_fe_cycle();
-      if (!ingress_handshake)
-        return;
-    end
-  endtask
-
   task automatic wait_counts(input logic [127:0] data);
     int target_packet;
     bit reached;
@@ -670,8 +647,6 @@ module bsd_tb;
                 pulse_reset(code, int'(entry[63:32]), int'(entry[95:64]));
               join_none
               wait (rst_core_n === 1'b0);
-              offer_until_core_gate();
-              report_next_handshake = 1'b1;
             end
             EVENT_RESET_DM: begin
               fork

@@ -18,6 +18,9 @@ ACTIVE_BINS = 306  # each side of the centre, 612 subcarriers in all
 MAX_PACKETS = 8
 META_PACKET_BASE = 8
 META_PACKET_WORDS = 16
+# Beats after each core reset that go back to back and must each change the
+# replay, so that none of them can be lost unseen.
+CORE_RESET_BEATS = 4
 
 # SIGNALS
 
@@ -281,6 +284,13 @@ class Case:
                 entry.gap = 0 if fast or windowed else self.gap(rng)
             if entry.kind == bm.KIND_CONFIG and entry.opcode() == bm.OP_STOP:
                 entry.gap = max(entry.gap, 8)
+        tight = 0
+        for entry in entries:
+            if entry.kind == bm.KIND_EVENT and entry.code == bm.EVENT_RESET_CORE:
+                tight = CORE_RESET_BEATS
+            elif entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG) and tight:
+                entry.gap = 0
+                tight -= 1
         self.entries = entries
         return entries
 
@@ -319,6 +329,7 @@ def write_case(case, model, directory):
                              % (case.name, len(expected), len(case.expect)))
     for check in case.checks:
         check(model)
+    check_core_reset_beats(case, expected)
     if len(expected) > MAX_PACKETS:
         raise AssertionError("too many packets")
 
@@ -386,6 +397,34 @@ def write_case(case, model, directory):
         handle.write("\nmodel log:\n")
         for line in model.notes:
             handle.write("  %s\n" % line)
+
+
+def outcome(expected):
+    return [(p["symbol"], p["in_use"], p["end"], p["error_first"], p["error_end"],
+             sorted(p["rewind"].items()), sorted((s, len(v)) for s, v in p["streams"].items()))
+            for p in expected]
+
+
+def check_core_reset_beats(case, expected):
+    """Each of the first beats after a core reset must change the replay if it were lost."""
+    want = outcome(expected)
+    for reset, entry in enumerate(case.entries):
+        if entry.kind != bm.KIND_EVENT or entry.code != bm.EVENT_RESET_CORE:
+            continue
+        beats = [i for i in range(reset + 1, len(case.entries))
+                 if case.entries[i].kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG)][:CORE_RESET_BEATS]
+        for lost in beats:
+            entries = copied(case.entries[:lost] + case.entries[lost + 1:])
+            model = bm.Model(case.clk_sel == 1)
+            # A refused stream waits for a replay that the testbench never sees.
+            try:
+                model.run(entries)
+            except bm.ModelError:
+                continue
+            if outcome(model.expected()) == want:
+                fail("%s: losing beat %d after the core reset at entry %d changes no replay (%s)"
+                     % (case.name, beats.index(lost) + 1, reset,
+                        case.entries[lost].note or "sample"))
 
 
 # CASES
@@ -652,18 +691,16 @@ held low for 400 ns, and 16 samples later rst_core_n pulses low for 3 ns while
 the ingress and the replay are busy.  The stream pauses for 5.7 us after
 the hypothesis's last sample, so that the replay is open before symbol 3
 starts.  Symbol 3 is allowed and starts 40 samples before the reset, so the
-lanes are waiting for the end of its block 0 when it falls.  From the fall
-of rst_core_n the testbench offers beats back to back until in_ready falls,
-which must happen within 3 clk_fe edges; each of those beats is a replica
-word out of order, which would set the configuration-error flag of the
-second packet had it survived.  in_ready must rise within 5 clk_fe edges of
-the release.  The beat waiting on the replay port must be held and accepted
-unchanged, no other sample beat of the packet may follow it, and the packet
-must close with one abort end beat.  The next stream beat (the ALLOWED beat that the reset
-cleared) is offered without a gap, so it is taken in the first cycle in which
-in_ready is high again.  It is followed by the rest of the configuration, a
-page for symbol 3 of a slot of parity 1, and a TIMING beat for that symbol, so
-the first block start after the reset is an allowed symbol start with a
+lanes are waiting for the end of its block 0 when it falls.  From the first
+clk_fe edge after the fall the stream sends the configuration again, back to
+back: the ALLOWED beat that the reset cleared, a page for symbol 3 of a slot
+of parity 1, THRESHOLD and a TIMING beat for that symbol.  Every beat
+handshaked after the fall must take effect, and losing any of the first four
+would leave out the second packet or set its configuration-error flag.
+in_ready must rise within 5 clk_fe edges of the release.  The beat waiting on
+the replay port must be held and accepted unchanged, no other sample beat of
+the packet may follow it, and the packet must close with one abort end beat.
+The first block start after the reset is an allowed symbol start with a
 mapped page.  No lane may arm there, because the block before it was never
 counted.  A second burst at symbol 4 is declared.  The stream before each
 hypothesis's last needed sample runs at one beat a clk_fe cycle, away from the
@@ -690,9 +727,9 @@ reset.""")
     event(plan, ready_at, bm.EVENT_READY_LOW, order=7, duration_ns=400)
     event(plan, reset_at, bm.EVENT_RESET_CORE, order=8, width_ps=3000, phase_ps=1700)
     post_reset(plan, reset_at, bm.config_allowed(mask(3, 4)), "ALLOWED", 10)
+    plan.page(reset_at, 3, 1, quiet.words, "page symbol 3 parity 1", order=11)
     post_reset(plan, reset_at, bm.config_threshold(THRESHOLD_NORMAL, RATIO_NORMAL),
-               "THRESHOLD", 11)
-    plan.page(reset_at, 3, 1, quiet.words, "page symbol 3 parity 1", order=12)
+               "THRESHOLD", 12)
     plan.timings.append((reset_at, 3, 1))
     post_reset(plan, reset_at, bm.config_timing(3, 1), "TIMING symbol 3 parity 1", 13)
     plan.page(reset_at + 20, 4, 1, second.words, "page symbol 4 parity 1")
@@ -1436,16 +1473,14 @@ def short_block_round(plan, reset_at, replica, note_lead=None):
 
 
 def post_reset_config(case, plan, reset_at, allowed, pages, first_lead=None):
-    order = 10
     if first_lead is not None:
-        lead_beat(plan, reset_at, first_lead, "LEAD, first beat after the reset", order=order,
+        lead_beat(plan, reset_at, first_lead, "LEAD, first beat after the reset", order=10,
                   subband=2)
-        order += 1
-    post_reset(plan, reset_at, bm.config_allowed(allowed), "ALLOWED", order)
-    post_reset(plan, reset_at, bm.config_threshold(THRESHOLD_NORMAL, RATIO_NORMAL),
-               "THRESHOLD", order + 1)
+    post_reset(plan, reset_at, bm.config_allowed(allowed), "ALLOWED", 11)
     for symbol, replica in pages:
-        plan.page(reset_at, symbol, 0, replica.words, "page symbol %d" % symbol, order=order + 2)
+        plan.page(reset_at, symbol, 0, replica.words, "page symbol %d" % symbol, order=11.5)
+    post_reset(plan, reset_at, bm.config_threshold(THRESHOLD_NORMAL, RATIO_NORMAL),
+               "THRESHOLD", 12)
 
 
 def case_lead_reset_core():
@@ -1455,9 +1490,9 @@ clears it: the configuration is written again without a LEAD packet, a
 TIMING beat for symbol 0 is followed by 20 samples and a TIMING beat for
 symbol 1, and subband 0 arms there on the 20-sample block, with its burst
 at offset 0.  The replay starts at the symbol start, sample 20 after the
-reset.  A second core reset follows, and a LEAD packet of 127 is the beat
-offered as in_ready rises, so it is taken in the first cycle after the
-reset.  The same short-block sequence then gives a replay that starts with
+reset.  A second core reset follows, and a LEAD packet of 127 is the first
+beat offered after the fall, at the first clk_fe edge, so it must take effect
+whether in_ready takes it then or later.  The same short-block sequence then gives a replay that starts with
 the first sample written since the reset, and a burst at symbol 3 with its
 offset at 30 replays with the whole lead of 127.""")
     common_head(case, mask(1, 3))
