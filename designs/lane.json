@@ -93,7 +93,8 @@
       "+test=lead_ready_in",
       "+test=lead_ready_past",
       "+test=workload_lead",
-      "+test=workload_lead_b"
+      "+test=workload_lead_b",
+      "+test=reset_core_ingress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,8 @@ BENCH_DIR := build/bench
 BENCH_RUNS := workload func_b reset_core reset_fe reset_dm replica_window overrun \
 	two_subbands threshold second_burst one_lane clock_switch \
 	lead_one lead_max lead_wrap lead_lapped lead_change lead_reset_core lead_reset_fe \
-	lead_ready_in lead_ready_past workload_lead workload_lead_b
+	lead_ready_in lead_ready_past workload_lead workload_lead_b \
+	reset_core_ingress
 BENCH_PERIOD ?= 0.9042245
 BENCH_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow

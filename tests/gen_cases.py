@@ -1596,6 +1596,72 @@ catches up and ends with a STOP."""
     return case
 
 
+# RESETS AND SWITCHES DURING DETECTION
+
+
+def case_reset_core_ingress():
+    case = Case("reset_core_ingress", seed=2121, pace=1.0, text="""
+Ingress beats at a core reset, in func_a.  The stream is idle when
+rst_core_n pulses low, once for each pulse below, and from the first clk_fe
+edge after the fall the channelizer offers, one beat a cycle, ALLOWED
+(symbol 3), LEAD, THRESHOLD and the 32 REPLICA words of symbol 3 for each
+subband.  TIMING (symbol 2, parity 0) follows on every subband, and all four
+carry a burst at symbol 3.  Whether in_ready takes the first beats or holds
+them off, each beat handshaked must take effect: without the ALLOWED beat
+nothing arms, without the THRESHOLD beat's step ratio of 2.0 the weak bursts
+do not arm, without the LEAD beat the replay starts at another sample, and
+without a REPLICA word its page is dropped.  Every round is declared on all
+four subbands and replayed with its own lead, then stopped before the next
+pulse.""")
+    pulses = [(3000, 300, 40), (3000, 1700, 77), (3000, 3300, 101), (5000, 900, 127),
+              (5000, 2600, 15)]
+    ratio = 0x20
+    length = 1096 + bm.HYPOTHESIS_SPAN + 420
+    offsets = [[5, 38, 61, 22], [17, 2, 44, 33], [60, 29, 9, 50], [0, 47, 26, 13],
+               [41, 11, 58, 36]]
+    replicas = [Dmrs(4000 + s, 3, full_band=True) for s in range(4)]
+
+    def build(threshold):
+        case.plans = {}
+        for s in range(4):
+            case.subband(s, length * len(pulses))
+        sb0 = case.plans[0]
+        for round_index, (width, phase, lead) in enumerate(pulses):
+            base = round_index * length
+            sb0.anchor(base, bm.Entry(bm.KIND_IDLE, data=40, args={"cycles": 40}), order=6)
+            event(sb0, base, bm.EVENT_RESET_CORE, order=8, width_ps=width, phase_ps=phase)
+            post_reset(sb0, base, bm.config_allowed(mask(3)), "ALLOWED", 10)
+            lead_beat(sb0, base, lead, "LEAD", order=11, subband=0)
+            post_reset(sb0, base, bm.config_threshold(threshold, ratio), "THRESHOLD", 12)
+            for s in range(4):
+                for word, value in enumerate(replicas[s].words):
+                    sb0.foreign(base, s, bm.config_replica(word, 3, 0, value),
+                                "page subband %d" % s if word == 0 else "", order=13)
+            for s in range(4):
+                plan = case.plans[s]
+                plan.timing(base, 2, 0, order=14)
+                start = plan.symbol_start(3)
+                plan.burst(start + offsets[round_index][s], base + length, 3, replicas[s], 3.5,
+                           seed=4100 + 10 * round_index + s)
+            stop_after_wait(case.plans[3], base + length - 2, round_index)
+        case.build()
+        return bm.simulate(case.entries)
+
+    threshold = 0x0100
+    model = build(threshold)
+    case.prebuilt = True
+    case.text += "\nThe threshold is 0x%04x with a step ratio of 0x%02x.\n" % (threshold, ratio)
+    case.expect = [dict(symbol=3, in_use=0xF, end=bm.END_STOP, error_first=0, error_end=0)
+                   for _ in pulses]
+    for round_index, (_, _, lead) in enumerate(pulses):
+        require_rewinds(case, round_index, {s: 1096 + offsets[round_index][s] - lead
+                                            for s in range(4)})
+    case.checks.append(lambda m: require(
+        all(not arms_with_ratio(case, bm.STEP_RATIO_RESET, s) for s in range(4)),
+        "every subband should need the step ratio of the THRESHOLD beat"))
+    return case
+
+
 CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_dm,
          case_replica_window, case_overrun, case_two_subbands, case_threshold,
          case_second_burst, case_one_lane, case_clock_switch,
@@ -1604,7 +1670,8 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_lead_ready("lead_ready_in", 7800, overrun=False),
          lambda: case_lead_ready("lead_ready_past", 12000, overrun=True),
          lambda: case_workload("workload_lead", lead=77),
-         lambda: case_workload("workload_lead_b", lead=127, clk_sel=1)]
+         lambda: case_workload("workload_lead_b", lead=127, clk_sel=1),
+         case_reset_core_ingress]
 
 
 def main():
