@@ -108,7 +108,9 @@
       "+test=lead_ready_past",
       "+test=workload_lead",
       "+test=workload_lead_b",
-      "+test=reset_core_ingress"
+      "+test=reset_core_ingress",
+      "+test=clock_switch_staggered_two",
+      "+test=clock_switch_staggered_four"
     ]
   },
   "spec": "doc/specification.rst",

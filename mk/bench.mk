@@ -6,7 +6,7 @@ BENCH_RUNS := workload func_b reset_core reset_fe reset_dm replica_window overru
 	two_subbands threshold second_burst one_lane clock_switch \
 	lead_one lead_max lead_wrap lead_lapped lead_change lead_reset_core lead_reset_fe \
 	lead_ready_in lead_ready_past workload_lead workload_lead_b \
-	reset_core_ingress
+	reset_core_ingress clock_switch_staggered_two clock_switch_staggered_four
 BENCH_PERIOD ?= 0.9042245
 BENCH_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,7 +14,7 @@ BENCH_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
 BENCH_RTL ?= $(wildcard rtl/*.sv) $(wildcard tb/models/*.sv)
 BENCH_TB := $(wildcard tb/*.sv)
 BENCH_SIM := $(BENCH_DIR)/bsd_tb
-BENCH_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module bsd_tb -Irtl \
+BENCH_FLAGS := --binary --timing --assert +define+BENCH_PROBES -Wno-fatal -Wno-lint -Wno-style --top-module bsd_tb -Irtl \
 	--build-jobs $(BENCH_JOBS)
 
 .PHONY: bench cases bench-build $(addprefix bench-,$(BENCH_RUNS))

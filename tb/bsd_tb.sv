@@ -25,6 +25,8 @@ module bsd_tb;
   localparam logic [7:0] EVENT_CLK_B_STOP = 8'd8;
   localparam logic [7:0] EVENT_READY_LOW_FIRST = 8'd9;
   localparam logic [7:0] EVENT_TEST_MODE = 8'd10;
+  localparam logic [7:0] EVENT_CLOCK_STOP = 8'd11;
+  localparam logic [7:0] EVENT_CLOCK_START = 8'd12;
 
   localparam int END_STOP = 0;
   localparam int END_OVERRUN = 1;
@@ -57,20 +59,28 @@ module bsd_tb;
   logic clk_dm = 1'b0;
   logic clk_scan = 1'b0;
 
+  // Either core clock can be stopped low, the way a switch leaves it
+  bit clk_a_stopped = 1'b0;
+  bit clk_b_stopped = 1'b0;
+
   initial begin
     if ($value$plusargs("period_ns=%f", period_a))
       $display("clk_a period %0.6f ns", period_a);
-    forever #(period_a / 2.0) clk_a = ~clk_a;
+    forever begin
+      #(period_a / 2.0);
+      if (clk_a || !clk_a_stopped)
+        clk_a = ~clk_a;
+    end
   end
 
-  // clk_b can be held stopped to starve a switch to it
+  // clk_b can also be held stopped for a while to starve a switch to it
   realtime clk_b_stopped_until = 0.0;
 
   initial begin
     #0.313;
     forever begin
       #(PERIOD_B / 2.0);
-      if (clk_b || $realtime >= clk_b_stopped_until)
+      if (clk_b || ($realtime >= clk_b_stopped_until && !clk_b_stopped))
         clk_b = ~clk_b;
     end
   end
@@ -319,6 +329,65 @@ module bsd_tb;
     end
   end
 
+`ifdef BENCH_PROBES
+  // SWITCH TIME
+  // No port shows the end of a switch, so make bench reads the controller's
+  // select, hold and the nine acknowledges. The sign-off build leaves this out
+  // and relies on the cases that stop the old clock 3 us after the change.
+  localparam real SWITCH_LIMIT_NS = 3000.0;
+
+  bit switch_open = 1'b0;
+  bit switch_queued = 1'b0;
+  realtime switch_start;
+  logic [1:0] switch_target;
+  logic [1:0] switch_queued_target;
+
+  function automatic logic [1:0] requested_clock(input logic [1:0] select);
+    return (select == 2'd2 && !test_mode) ? 2'd0 : select;
+  endfunction
+
+  always @(clk_sel) begin
+    if (checks_armed && clk_sel != 2'd3) begin
+      if (switch_open) begin
+        switch_queued = 1'b1;
+        switch_queued_target = requested_clock(clk_sel);
+      end else if (requested_clock(clk_sel) != dut.mux_sel) begin
+        switch_open = 1'b1;
+        switch_start = $realtime;
+        switch_target = requested_clock(clk_sel);
+      end
+    end
+  end
+
+  // A core reset returns every mux to clk_a and starts any switch anew.
+  always @(negedge rst_core_n) begin
+    switch_open = 1'b0;
+    switch_queued = 1'b0;
+  end
+
+  always @(posedge clk_fe) begin
+    if (switch_open) begin
+      if (dut.mux_sel == switch_target && dut.top_ack == switch_target
+          && dut.lane_ack == {8{switch_target}} && !dut.hold) begin
+        switch_open = 1'b0;
+        $display("%0t: switch to clock %0d complete %0.3f us after clk_sel changed", $realtime,
+                 switch_target, ($realtime - switch_start) / 1000.0);
+        if (switch_queued && switch_queued_target != switch_target) begin
+          switch_open = 1'b1;
+          switch_start = $realtime;
+          switch_target = switch_queued_target;
+        end
+        switch_queued = 1'b0;
+      end else if ($realtime - switch_start > SWITCH_LIMIT_NS) begin
+        switch_open = 1'b0;
+        mismatch($sformatf("switch to clock %0d not complete %0.0f ns after clk_sel changed (mux_sel %0d, hold %b, acks %b %h)",
+                           switch_target, SWITCH_LIMIT_NS, dut.mux_sel, dut.hold, dut.top_ack,
+                           dut.lane_ack));
+      end
+    end
+  end
+`endif
+
   // REPLAY SINK
   int ready_percent = 100;
   realtime ready_low_until = 0.0;
@@ -551,6 +620,15 @@ module bsd_tb;
     endcase
   endtask
 
+  task automatic stop_clock(input logic clock_b, input real delay_ns);
+    #(delay_ns);
+    if (clock_b)
+      clk_b_stopped = 1'b1;
+    else
+      clk_a_stopped = 1'b1;
+    $display("%0t: %s stopped", $realtime, clock_b ? "clk_b" : "clk_a");
+  endtask
+
   // The driver changes the ingress inputs a little after a clk_fe edge and reads
   // the handshake that this block saw at the edge. A process resumed by the
   // edge itself may update the inputs before the design samples them.
@@ -671,6 +749,18 @@ module bsd_tb;
             EVENT_TEST_MODE: begin
               test_mode = entry[32];
               $display("%0t: test_mode %0d", $realtime, test_mode);
+            end
+            EVENT_CLOCK_STOP: begin
+              fork
+                stop_clock(entry[32], real'(entry[95:64]));
+              join_none
+            end
+            EVENT_CLOCK_START: begin
+              if (entry[32])
+                clk_b_stopped = 1'b0;
+              else
+                clk_a_stopped = 1'b0;
+              $display("%0t: %s started", $realtime, entry[32] ? "clk_b" : "clk_a");
             end
             default: finish_fail($sformatf("unknown event %0d in entry %0d", code, i));
           endcase

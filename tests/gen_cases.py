@@ -21,6 +21,8 @@ META_PACKET_WORDS = 16
 # Beats after each core reset that go back to back and must each change the
 # replay, so that none of them can be lost unseen.
 CORE_RESET_BEATS = 4
+EVENT_CLOCK_STOP = 11
+EVENT_CLOCK_START = 12
 
 # SIGNALS
 
@@ -312,6 +314,37 @@ def event(plan, index, code, order=8, **args):
     entry = bm.Entry(bm.KIND_EVENT, code=code, args=args)
     plan.anchor(index, entry, order=order)
     return entry
+
+
+class ClockEvent(bm.Entry):
+    """Stops a core clock after a delay, or starts it again. The model ignores it."""
+
+    __slots__ = ()
+
+    def word(self):
+        data = self.code | (self.args["clock"] & 1) << 32
+        data |= (self.args.get("delay_ns", 0) & 0xFFFFFFFF) << 64
+        return bm.KIND_EVENT << 140 | data
+
+
+def clock_event(code, clock, delay_ns=0):
+    return ClockEvent(bm.KIND_EVENT, code=code, args={"clock": clock, "delay_ns": delay_ns})
+
+
+def insert_after_sample(case, subband, index, new_entries):
+    """Put entries straight after the handshake of a sample, ahead of its idle cycles."""
+    count = -1
+    for position, entry in enumerate(case.entries):
+        if entry.kind == bm.KIND_SAMPLE and entry.subband == subband:
+            count += 1
+            if count == index:
+                idle = []
+                if entry.gap:
+                    idle = [bm.Entry(bm.KIND_IDLE, data=entry.gap, args={"cycles": entry.gap})]
+                    entry.gap = 0
+                case.entries[position + 1:position + 1] = list(new_entries) + idle
+                return
+    fail("subband %d has no sample %d" % (subband, index))
 
 
 # OUTPUT
@@ -1662,6 +1695,55 @@ pulse.""")
     return case
 
 
+def case_clock_switch_staggered(name, subbands):
+    case = Case(name, seed=2200 + subbands, pace=8.0 / subbands, text="""
+A clock switch while the hypotheses of staggered subbands run, in func_a.
+ALLOWED is symbol 3, THRESHOLD is 2.0 and 4.0, and every subband has a page
+for symbol 3.  Subbands 0 to %d get their TIMING beats (symbol 2) 55 samples
+apart, so their symbol 3 starts lie 55 samples apart too, and each carries
+a burst at symbol 3.  clk_b is stopped at first and started before the
+switch.  Right after the handshake of subband 0's sample S + 1,090, while
+its first pass runs, clk_sel moves from 0 to 1, and clk_a stops 3 us later
+for the rest of the run.  The switch must be complete by then, or the core
+has no clock.  The replay of every subband must then come complete and in
+order on clk_b.  From subband 0's sample S + 1,000 until the last subband's
+hypothesis has all its samples, the subbands stream at exactly 30.72 M
+sample-times/s each, and at one beat a clk_fe cycle elsewhere.""" % (subbands - 1))
+    case.steady = True
+    stagger = 55
+    offsets = [12, 45, 3, 30]
+    case.head.append(bm.Entry(bm.KIND_CONFIG,
+                              data=bm.config_threshold(bm.THRESHOLD_RESET, bm.STEP_RATIO_RESET)))
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_allowed(mask(3))))
+    case.head.append(clock_event(EVENT_CLOCK_STOP, 1))
+    replicas = [Dmrs(4200 + s, 3) for s in range(4)]
+    for s in range(4):
+        head_page(case, s, 3, 0, replicas[s])
+    last_start = 1096 + stagger * (subbands - 1)
+
+    # A tail of about 6 us at one beat a cycle lets every hypothesis end before the STOP
+    count = last_start + bm.HYPOTHESIS_SPAN + int(6000.0 / (bm.FE_PERIOD_NS * subbands))
+    for s in range(subbands):
+        plan = case.subband(s, count)
+        plan.timing(stagger * s, 2, 0)
+        start = plan.symbol_start(3)
+        plan.burst(start + offsets[s], count, 3, replicas[s], 12.0, seed=4210 + s)
+    sb0 = case.plans[0]
+    sb0.anchor(900, clock_event(EVENT_CLOCK_START, 1))
+    stop_after_wait(case.plans[subbands - 1], count - 2, 0)
+    case.fast_windows = [(0, 0, 1096 + 1000),
+                         (0, last_start + bm.HYPOTHESIS_SPAN + 20, count)]
+    case.build()
+    insert_after_sample(case, 0, 1096 + 1090, [
+        bm.Entry(bm.KIND_EVENT, code=bm.EVENT_CLK_SEL, args={"select": 1}),
+        clock_event(EVENT_CLOCK_STOP, 0, delay_ns=3000)])
+    case.prebuilt = True
+    case.expect = [dict(symbol=3, in_use=(1 << subbands) - 1, end=bm.END_STOP, error_first=0,
+                        error_end=0)]
+    require_rewinds(case, 0, {s: 1096 + stagger * s + offsets[s] for s in range(subbands)})
+    return case
+
+
 CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_dm,
          case_replica_window, case_overrun, case_two_subbands, case_threshold,
          case_second_burst, case_one_lane, case_clock_switch,
@@ -1671,7 +1753,9 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_lead_ready("lead_ready_past", 12000, overrun=True),
          lambda: case_workload("workload_lead", lead=77),
          lambda: case_workload("workload_lead_b", lead=127, clk_sel=1),
-         case_reset_core_ingress]
+         case_reset_core_ingress,
+         lambda: case_clock_switch_staggered("clock_switch_staggered_two", 2),
+         lambda: case_clock_switch_staggered("clock_switch_staggered_four", 4)]
 
 
 def main():
