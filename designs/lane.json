@@ -96,7 +96,9 @@
       "+test=workload_lead_b",
       "+test=reset_core_ingress",
       "+test=clock_switch_staggered_two",
-      "+test=clock_switch_staggered_four"
+      "+test=clock_switch_staggered_four",
+      "+test=reset_fe_passes_early",
+      "+test=reset_fe_passes_late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,8 @@ BENCH_RUNS := workload func_b reset_core reset_fe reset_dm replica_window overru
 	two_subbands threshold second_burst one_lane clock_switch \
 	lead_one lead_max lead_wrap lead_lapped lead_change lead_reset_core lead_reset_fe \
 	lead_ready_in lead_ready_past workload_lead workload_lead_b \
-	reset_core_ingress clock_switch_staggered_two clock_switch_staggered_four
+	reset_core_ingress clock_switch_staggered_two clock_switch_staggered_four \
+	reset_fe_passes_early reset_fe_passes_late
 BENCH_PERIOD ?= 0.9042245
 BENCH_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -45,6 +46,7 @@ BENCH_RUN_ONE = run() { \
 		printf '%-16s FAIL %6.1f s\n' $$1 $$seconds; \
 		first=$$(grep -m 1 'MISMATCH' $(BENCH_DIR)/$$1.log); \
 		[ -n "$$first" ] || first=$$(grep -m 1 -B 1 'BENCH FAIL' $(BENCH_DIR)/$$1.log | head -1); \
+		[ -n "$$first" ] || first=$$(grep -m 1 'Assertion failed' $(BENCH_DIR)/$$1.log); \
 		[ -n "$$first" ] || first="last line: $$verdict"; \
 		echo "$$first"; \
 		return 1; \

@@ -3,8 +3,8 @@
 module bsd_tb;
 
   // CASE FILE FORMAT
-  localparam int MAX_ENTRIES = 131072;
-  localparam int MAX_SAMPLES = 32768;
+  localparam int MAX_ENTRIES = 262144;
+  localparam int MAX_SAMPLES = 65536;
   localparam int META_WORDS = 136;
   localparam int PACKET_BASE = 8;
   localparam int PACKET_WORDS = 16;

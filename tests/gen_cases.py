@@ -1744,6 +1744,58 @@ sample-times/s each, and at one beat a clk_fe cycle elsewhere.""" % (subbands - 
     return case
 
 
+FE_RESET_FIRST_CYCLE = 1800
+
+
+def case_reset_fe_passes(name, first, count):
+    case = Case(name, seed=2300 + first, pace=1.0, text="""
+fe resets inside the correlator passes, in func_a.  Each round times all
+four subbands to symbol 2 and bursts at symbol 3, and rst_fe_n pulses low
+(3, 4 or 5 ns) a set number of core cycles after the handshake of the last
+sample that the hypotheses need, while the passes run: %d to %d cycles, one
+more in each round.  The reset cancels every hypothesis, so nothing is
+declared, and no lane may see a replica word with the cancel.  The subbands
+are then timed again, and a second burst at symbol 3 must be declared on
+all four and replayed, which shows that detection after each cancel stays
+correct.  The stream runs at one beat a clk_fe cycle and idles while the
+reset waits.""" % (first, first + count - 1))
+    common_head(case, mask(3))
+    replicas = [Dmrs(4300 + s, 3) for s in range(4)]
+    for s in range(4):
+        head_page(case, s, 3, 0, replicas[s])
+    tail = 340
+    length = 2 * (1096 + bm.HYPOTHESIS_SPAN) + tail
+    for s in range(4):
+        case.subband(s, count * length)
+    sb0 = case.plans[0]
+    for round_index in range(count):
+        base = round_index * length
+        again = base + 1096 + bm.HYPOTHESIS_SPAN
+        cycles = first + round_index
+        width = 3000 + 1000 * (round_index % 3)
+        for s, plan in case.plans.items():
+            plan.timing(base, 2, 0)
+            start = plan.symbol_start(3)
+            plan.burst(start + (7 + 13 * s + round_index) % 64, again, 3, replicas[s], 12.0,
+                       seed=4400 + 10 * round_index + s)
+        phase = int(round(cycles * 904.224))
+        event(sb0, again, bm.EVENT_RESET_FE, order=6, width_ps=width, phase_ps=phase)
+        idle = int(phase / 1000.0 / bm.FE_PERIOD_NS) + 20
+        sb0.anchor(again, bm.Entry(bm.KIND_IDLE, data=idle, args={"cycles": idle}), order=7)
+        for s, plan in case.plans.items():
+            plan.timing(again, 2, 0, order=10)
+            start = plan.symbol_start(3)
+            plan.burst(start + (50 + 5 * s - round_index) % 64, base + length, 3, replicas[s],
+                       12.0, seed=4500 + 10 * round_index + s)
+        stop_after_wait(case.plans[3], base + length - 2, round_index)
+    case.expect = [dict(symbol=3, in_use=0xF, end=bm.END_STOP, error_first=0, error_end=0)
+                   for _ in range(count)]
+    case.checks.append(lambda m: require(
+        sum("joins" in line for line in m.notes) == 8 * count,
+        "every subband should join both rounds of each pair"))
+    return case
+
+
 CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_dm,
          case_replica_window, case_overrun, case_two_subbands, case_threshold,
          case_second_burst, case_one_lane, case_clock_switch,
@@ -1755,7 +1807,9 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_workload("workload_lead_b", lead=127, clk_sel=1),
          case_reset_core_ingress,
          lambda: case_clock_switch_staggered("clock_switch_staggered_two", 2),
-         lambda: case_clock_switch_staggered("clock_switch_staggered_four", 4)]
+         lambda: case_clock_switch_staggered("clock_switch_staggered_four", 4),
+         lambda: case_reset_fe_passes("reset_fe_passes_early", FE_RESET_FIRST_CYCLE, 8),
+         lambda: case_reset_fe_passes("reset_fe_passes_late", FE_RESET_FIRST_CYCLE + 8, 8)]
 
 
 def main():
