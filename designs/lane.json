@@ -82,23 +82,7 @@
       "+test=threshold",
       "+test=second_burst",
       "+test=one_lane",
-      "+test=clock_switch",
-      "+test=lead_one",
-      "+test=lead_max",
-      "+test=lead_wrap",
-      "+test=lead_lapped",
-      "+test=lead_change",
-      "+test=lead_reset_core",
-      "+test=lead_reset_fe",
-      "+test=lead_ready_in",
-      "+test=lead_ready_past",
-      "+test=workload_lead",
-      "+test=workload_lead_b",
-      "+test=reset_core_ingress",
-      "+test=clock_switch_staggered_two",
-      "+test=clock_switch_staggered_four",
-      "+test=reset_fe_passes_early",
-      "+test=reset_fe_passes_late"
+      "+test=clock_switch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,6 +64,38 @@ lef = "build/lane/bsd_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "$lane_views/bsd_lane_SS.lib", typical = "$lane_views/bsd_lane_TT.lib", fast = "$lane_views/bsd_lane_FF.lib" }
 
+# FURTHER BENCHES
+# The design's bench holds twelve runs. The same testbench runs the lead-in cases, and the cases
+# of a configuration sent right after a core reset, clock switches with staggered subbands and fe
+# resets inside the passes, as two more benches.
+[[extra_bench]]
+top = "bsd_tb"
+files = ["tb/bsd_tb.sv"]
+plusargs = [
+  "+test=lead_one",
+  "+test=lead_max",
+  "+test=lead_wrap",
+  "+test=lead_lapped",
+  "+test=lead_change",
+  "+test=lead_reset_core",
+  "+test=lead_reset_fe",
+  "+test=lead_ready_in",
+  "+test=lead_ready_past",
+  "+test=workload_lead",
+  "+test=workload_lead_b",
+]
+
+[[extra_bench]]
+top = "bsd_tb"
+files = ["tb/bsd_tb.sv"]
+plusargs = [
+  "+test=reset_core_ingress",
+  "+test=clock_switch_staggered_two",
+  "+test=clock_switch_staggered_four",
+  "+test=reset_fe_passes_early",
+  "+test=reset_fe_passes_late",
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, "bsd_lane/scan_in" = 0 }
