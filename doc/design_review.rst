@@ -9,7 +9,7 @@ found S1 to S6. Every fix below is in the specification and the interface specif
 Bench runs are named by their testbench run name, and physical checks by their make target. The
 status column says whether the covering test has run and what it gave. Bench results are for the RTL
 of commit c66acf9 with the bench and cases of commit 13fc520, where all twelve runs pass, both in
-sign-off's bench check and in ``make bench``. Only ``make bench`` builds with the RTL assertions on.
+sign-off's bench check and in ``make bench``. Both builds stop on a failed RTL assertion.
 The second review's cases (S1 to S6) open their status with one of fixed, already handled, not
 built yet or still open.
 
@@ -54,7 +54,7 @@ built yet or still open.
        declaration follows when all have finished.
      - RTL assertion on every hypothesis in workload and func_b
      - assertion ``rewind_in_time`` in bsd_top holds in every run of ``make bench``, func_a and
-       func_b included. Sign-off's bench build leaves assertions out
+       func_b included
    * - R4
      - Replay had no overrun rule. With rp_tready held low long after a declaration, the writer
        overwrote unread words and the 768-word pointers let the replay go on one lap (1,536 samples)
@@ -77,8 +77,9 @@ built yet or still open.
        each reset that affects it. Each FIFO side is reset by both sides' resets, and in_ready is
        gated by them.
      - reset_core, reset_fe, reset_dm, each in mid-traffic, with 3 ns pulses and a transfer in the
-       first cycle after
-     - all three pass
+       first cycle after, reset_core_ingress
+     - all four pass. in_ready falls at once with rst_core_n (F1) and with rst_fe_n, and rp_tvalid
+       falls at once with rst_dm_n
    * - R6
      - The clock-select register was reset only by the clock it selected. Powered up naming clk_scan
        with clk_scan stopped, all nine muxes stayed dead. A lane's rst_n could also be released on
@@ -176,8 +177,9 @@ built yet or still open.
      - A foreign reset passes an asynchronous-capture synchronizer and two plain flops. Only that
        synchronous output drives running logic and port gates.
      - reset_core, reset_fe, reset_dm with 3 ns pulses, sign-off crossing check
-     - fixed. in_ready changes only after a clk_fe edge. The three reset runs pass, and sign-off's
-       crossing check passes at both levels (make_signoff_04)
+     - fixed for running logic, which sees a foreign reset only through the synchronous output. The
+       in_ready port alone is also gated by the capture flop, so it falls at once with rst_core_n
+       and rises only just after a clk_fe edge (F1). The reset runs pass
    * - S2
      - A step seen by one lane only (antennas 2 and 3 shadowed) armed a hypothesis for which the
        other lane had latched no threshold and noise, so the pair sum mixed a valid margin with an
@@ -264,6 +266,49 @@ These points of the built RTL fell short of the fixes above, or depart from a mo
        limits.
      - still open. Within the sign-off size check. The specification's Units and sizes give the
        figures and the cause
+
+Findings in release 1.1's RTL
+-----------------------------
+
+These faults of release 1.1's RTL were found after its release. Each has a bench run that fails on
+that RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 15 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - in_ready stayed 1 at the first two clk_fe edges after rst_core_n fell, and the fe side's
+       reset at the third edge flushed the beats taken there. The configuration that the modem sends
+       right after a core reset lost its first beats (ALLOWED), so nothing armed.
+     - serious
+     - in_ready is also gated by the capture flop of the core reset's synchronizer in the clk_fe
+       domain, so it falls at once and no beat is taken until the block can keep it. The FIFO's
+       write side keeps the synchronous reset alone
+     - reset_core_ingress, reset_core, lead_reset_core
+     - fixed
+   * - F2
+     - The clock controller waited until every subband was quiet while passes of other subbands could
+       still start, so with subbands 55 samples apart their hypotheses chained and a switch took 3.9
+       us (two subbands) or 7.4 us (four). With the old clock stopped after 3 us the core hung.
+     - serious
+     - From the request until hold is released no correlator read is issued. A running pass pauses
+       and goes on after the switch, with its threshold and noise pair kept
+     - clock_switch_staggered_two, clock_switch_staggered_four, clock_switch
+     - fixed. Both switches end within 0.1 us (``make bench``)
+   * - F3
+     - A fe reset turned a granted correlator word into a cancel but still sent its replica word, so
+       rep_valid reached the lanes with a cancel and the lanes' ``a_replica_kind`` failed.
+     - minor
+     - A word's replica read and its pass and tag fields are gated by the fe reset as its kind is
+     - reset_fe_passes_early, reset_fe_passes_late
+     - fixed. No assertion fails in 16 fe resets one core cycle apart inside the last pass
 
 Findings in release 1.0's views and own checks
 ----------------------------------------------

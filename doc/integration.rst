@@ -314,8 +314,8 @@ Clock switching
 ---------------
 
 The modem picks clk_a or clk_b per RF channel and moves the core with clk_sel. The clock
-controller synchronizes clk_sel, waits until no correlator pass runs, stops the ingress pops and
-live reads, drives the new select to the nine muxes at once and releases hold when all nine
+controller synchronizes clk_sel, pauses the correlator passes, waits until every subband is
+quiet, stops the ingress pops and live reads, drives the new select to the nine muxes at once and releases hold when all nine
 acknowledge it (the specification, Switch sequence). The block has no status output for the
 switch, so the modem keeps to fixed times:
 
@@ -331,8 +331,8 @@ switch, so the modem keeps to fixed times:
    * - part of a switch
      - time
      - source
-   * - wait until no pass runs
-     - at most one hypothesis, 2.34 us at clk_b
+   * - wait until every subband is quiet
+     - about 120 core cycles (0.13 us at clk_b)
      - specification, Switch sequence
    * - hold between clk_a and clk_b
      - about 40 core cycles (36 ns)

@@ -700,9 +700,9 @@ sent.
      - rst_fe_n alone
      - rst_dm_n alone
    * - in_ready
-     - changes only just after a clk_fe edge. It is 0 at the third edge after rst_core_n falls and
-       later, and 1 again at the fifth edge after the release. A beat accepted before it falls (at
-       the first or second edge) is discarded
+     - falls as soon as rst_core_n is asserted, so no beat is taken at a clk_fe edge from then on.
+       It rises only just after a clk_fe edge, at the fifth edge after the release. A beat offered
+       meanwhile is not taken and is offered again
      - falls at once, 1 again at the third clk_fe edge after the release
      - unaffected
    * - ingress FIFO
@@ -755,9 +755,9 @@ ports:
 - Beats on the replay port keep their order. rp_tvalid may drop between beats while the core clock
   stops, as AXI4-Stream allows.
 - No sample-time is lost or duplicated, in the buffer or in a replay.
-- Under hold the core takes no beat from the ingress FIFO and issues no live read, and a pass that
-  would start waits, about 40 cycles at most. A running pass, buffer writes and replay reads go on,
-  and arms are still taken.
+- From the clk_sel change until hold is released no correlator read is issued, so a running pass
+  pauses and goes on after the switch. Under hold the core also takes no beat from the ingress FIFO
+  and issues no live read. Buffer writes and replay reads go on, and arms are still taken.
 - A further change of clk_sel during a switch is taken after the switch completes.
 
 Where requests meet

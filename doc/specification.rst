@@ -361,13 +361,15 @@ top's mux output and drives one select (mux_sel) to all nine muxes.
 #. clk_sel passes a two-flop synchronizer, and a value counts once two samples in a row agree,
    because the two bits may be caught on different edges. A value other than 3 that differs from
    the current select starts a switch. Value 2 counts as 0 while test_mode is 0.
-#. The controller waits until every subband is quiet (passes_idle). A subband is quiet when no pass
-   runs, 63 cycles have passed since its last correlator word (the last margin has then reached the
-   top), and 12 cycles since its last live read (the time from a live read to an arm at the top's
-   register). Passes, writes, live reads and replay go on meanwhile.
+#. From then until hold is released, the buffer controllers issue no correlator read (switching),
+   so a running pass pauses between two words. The controller waits until every subband is quiet
+   (passes_idle). A subband is quiet when no pass can read, 63 cycles have passed since its last
+   correlator word (the last margin has then reached the top), and 12 cycles since its last live
+   read (the time from a live read to an arm at the top's register). Writes, live reads, arms and
+   replay go on meanwhile.
 #. The controller raises hold. If every subband is still quiet in that cycle, it loads the new
-   select into mux_sel at the end of it. If a pass started in the cycle before hold, hold is dropped
-   and the controller waits as before.
+   select into mux_sel at the end of it. If a live read in the cycle before hold made a subband
+   busy, hold is dropped and the controller waits as before.
 #. It waits until the nine clk_ack values, synchronized into the core clock, have equalled mux_sel
    in two consecutive samples. A change from 0 to 3 moves both ack bits and can be sampled half-way,
    so one matching sample is not enough.
@@ -379,17 +381,21 @@ top's mux output and drives one select (mux_sel) to all nine muxes.
 
    * - stopped
      - continues
-   * - ingress FIFO pops, live reads, the start of a pass
-     - a running pass, buffer writes of samples already popped, replay reads and replay FIFO writes
+   * - ingress FIFO pops, live reads, the start of a pass, correlator reads (from the request on)
+     - buffer writes of samples already popped, replay reads and replay FIFO writes
 
 mux_sel changes only in that one step, so a clk_sel change during a switch is taken after the
 switch completes. The ingress FIFO absorbs the stream while pops stop. It holds 17 beats (16 entries
 and the output register), 138 ns of stream, against about 40 core cycles (36 ns) of hold between
-clk_a and clk_b and about 100 ns into or out of clk_scan. Live words come about every 18 cycles on
-average, so quiet moments occur between them, and the wait for quiet is at most one hypothesis. A
-switch therefore ends within 3 us of a clk_sel change. A hypothesis whose start falls inside hold is
-delayed by the rest of it, far less than the 288 cycles to the next symbol start, so its threshold
-and noise pair are not overwritten.
+clk_a and clk_b and about 100 ns into or out of clk_scan. Since no correlator read is issued
+during the wait, every subband is quiet 64 cycles after the request, plus 13 cycles for each live
+read in between. Live words come about every 18 cycles on average over the four subbands, so the
+select is loaded about 120 cycles after the request, and a switch ends within 3 us of a clk_sel
+change with a wide margin, however the passes of different subbands overlap. A pass that runs or
+falls due during a switch pauses and goes on after it, with the lanes' state kept, since the lanes
+take correlator words as they come. A hypothesis is so delayed by at most the switch, far less
+than the 256 cycles at clk_b (288 at clk_a) to the next symbol start, so its threshold and noise
+pair are not overwritten.
 
 Entering and leaving scan_shift go through the same sequence. test_mode may change only while
 clk_sel does not name clk_scan, and clk_b or clk_scan may stop only after a switch away from it has
@@ -406,7 +412,9 @@ rst_core_n, rst_fe_n and rst_dm_n are asynchronous and active low. Each domain h
 synchronizer (``bsd_reset_sync``, asynchronous assertion and synchronous release) for its own reset,
 and a foreign synchronizer (``bsd_reset_sync_foreign``, the same followed by two plain flops) for
 each other reset that affects it. Only the fully synchronous output of a foreign synchronizer drives
-running logic and port gates. The synchronizers are non-scan.
+running logic. The one exception is in_ready, which is also gated by the capture flop of the core
+reset's synchronizer in the clk_fe domain, so it falls as soon as rst_core_n is asserted and rises
+only after a clk_fe edge. The synchronizers are non-scan.
 
 .. list-table::
    :header-rows: 1
@@ -845,8 +853,9 @@ model notes, which also list where the RTL departs from a model's rule.
 Testbench runs
 ~~~~~~~~~~~~~~
 
-The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``, and ``make bench`` runs all twelve. Each
-case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
+The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``. The design's bench is the first twelve
+runs below. Sign-off runs the lead-in runs and the last five as two further benches of the same
+testbench, and ``make bench`` runs all 28. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
 testbench reads the stream, the expected samples and the packet checks. The generator also checks
 each case against what-if runs of the model, for example that a replica with its first half
 replaced by its second would leave the subband out of use.
@@ -873,10 +882,10 @@ replaced by its second would leave the subband out of use.
        written for parity 0 before the timing is valid and keeps that parity, so a burst at symbol 3
        of a parity-1 slot arms the lanes and must be ignored
    * - reset_core
-     - a 3 ns core reset in mid-traffic in func_b with a replay beat waiting. in_ready bounds, the
-       waiting beat held and taken unchanged, one abort end beat, beats taken after the fall
-       discarded, the next beat taken in the first cycle in which in_ready is high again, and a
-       second burst after the configuration is sent again. The reset falls in block 0 of an allowed
+     - a 3 ns core reset in mid-traffic in func_b with a replay beat waiting. The waiting beat held
+       and taken unchanged, one abort end beat, and the configuration sent again from the first
+       clk_fe edge after the fall, so a second burst is replayed only if no beat handshaked after
+       the fall is lost. in_ready must not rise before the fifth clk_fe edge after the release. The reset falls in block 0 of an allowed
        symbol, and the first block start after it is an allowed symbol start with a mapped page,
        where no lane may arm
    * - reset_fe
@@ -931,6 +940,26 @@ replaced by its second would leave the subband out of use.
        return with clk_sel 2 and test_mode 0 (taken as clk_a) during the replay, a switch to clk_b
        held stopped for 1.5 us that fills the ingress FIFO, and back to clk_a. Every sample exactly
        once, in order
+   * - lead_one, lead_max, lead_wrap, lead_lapped, lead_change, lead_reset_core, lead_reset_fe,
+       lead_ready_in, lead_ready_past, workload_lead, workload_lead_b
+     - the replay lead-in: lead 1 and 127, across the buffer's wrap, a lead-in lapped before the
+       replay opens, LEAD during a round and a replay, core and fe resets, rp_tready held low from
+       the first beat at lead 127 inside and past its bound, and the workload in func_a and func_b
+       with a lead. Each case file opens with what it drives
+   * - reset_core_ingress
+     - five core resets with the stream idle (3 ns pulses at three phases of clk_fe, 5 ns at two).
+       From the first clk_fe edge after each fall the stream offers ALLOWED, LEAD, THRESHOLD and
+       the replica pages, then TIMING and bursts at symbol 3 on all four subbands. Each beat
+       changes the result, so every subband must be replayed with that round's lead
+   * - clock_switch_staggered_two, clock_switch_staggered_four
+     - two or four subbands timed 55 samples apart, bursts at symbol 3, clk_sel from 0 to 1 right
+       after subband 0's sample S + 1,090 while passes run, and clk_a stopped for good 3 us later.
+       The replay must arrive complete on clk_b. ``make bench`` also fails any switch that takes
+       over 3 us
+   * - reset_fe_passes_early, reset_fe_passes_late
+     - eight rounds each, rst_fe_n pulsed for 3 to 5 ns at 1,800 to 1,815 core cycles after the
+       last needed sample, inside the last pass, one core cycle apart. No assertion may fail, and
+       after each cancel a second burst must be found and replayed on all four subbands
 
 All twelve runs pass on the RTL of commit ac9f757, in sign-off's bench check and in ``make bench``,
 and take about 35 s together in sign-off's build. The workload's figure is given in Hypothesis
@@ -954,8 +983,8 @@ Assertions in the RTL check the rewind loop on every hypothesis (``rewind_in_tim
 ``rewind_from_last``), the lane pair's alignment (``lanes_aligned``), the live queue bound, the
 spacing of samples of one subband, the replay engine's word hand-over and that no sample beat waits
 for the replay FIFO, and in the lane the arm latency, the result order and latency, and the pass
-length. ``make bench`` builds with them on. Sign-off's own bench build leaves them out, so they are
-checked only in ``make bench``, which CI runs.
+length. ``make bench`` builds with them on, and sign-off's bench build stops on them too (it stopped
+on the lanes' ``a_replica_kind`` before the fe reset mend).
 
 Mutants
 ~~~~~~~
