@@ -7,9 +7,11 @@ so the chip places and connects a single block. The channelizer's stream enters 
 the replay stream to the demodulator leaves on the east edge, and every clock, reset, static and
 scan pin is on the south edge, with the PLL clocks at its centre.
 
-Release 1.0 is signed off by run make_signoff_04, one ``make signoff`` on a clean checkout of
-commit cff88ee. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
-same layouts. Every figure below names its run. The port behaviour is in the interface
+Release 1.2 is signed off by run make_signoff_08, one ``make signoff`` on a clean checkout of
+commit 3b2edf9. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
+same layouts. Every figure below names its run. Figures of make_signoff_04 (release 1.0) are of
+parts that release 1.2 did not change: the pins, which the floorplan script places, the lane,
+and the layers over the lanes. The port behaviour is in the interface
 specification, and the floorplan, clocking and budgets are in the specification.
 
 Pins
@@ -170,12 +172,12 @@ simulation drove clocks with an exact 50% duty cycle. A clk_a or clk_b high phas
 half the clk_a period (452.112 ps) at the pin reaches the mux output as it is.
 
 Insertion delay and skew are measured on the flat design, the top with its eight lanes linked in
-and one joined extraction, by the own checks of make_signoff_05 (``make own-checks-routed``, method in
+and one joined extraction, by the own checks of make_signoff_08 (``make own-checks-routed``, method in
 *Hearthstone-BSD own timing and Vt checks*, section Insertion delay and skew). The sinks are the
 flops behind the muxes; the SRAMs' clock arrivals are given apart. In scan_shift clk_scan runs
 through the same muxes and tree, and is held to the same figures.
 
-.. list-table:: Clock targets, own checks of make_signoff_05 (ps)
+.. list-table:: Clock targets, own checks of make_signoff_08 (ps)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -185,19 +187,19 @@ through the same muxes and tree, and is held to the same figures.
      - scan_shift (clk_scan)
      - limit
    * - insertion, clock pin through the mux to the latest flop, SS late
-     - 535.1
-     - 536.4
-     - 542.0
+     - 532.4
+     - 531.2
+     - 537.7
      - 590
    * - latest flop arrival, FF
-     - 350.2
-     - 352.0
-     - 354.3
+     - 347.8
+     - 348.3
+     - 350.9
      - none
    * - SRAM clock arrivals, SS, earliest to latest
-     - 442.8 to 534.0 (16)
-     - 444.1 to 534.8 (16)
-     - 405.7 to 531.7 (18)
+     - 443.1 to 538.1 (16)
+     - 442.3 to 536.5 (16)
+     - 423.1 to 515.9 (18)
      - none
    * - the lane alone, from its clock pin
      - 231.1
@@ -210,26 +212,22 @@ through the same muxes and tree, and is held to the same figures.
      - 8.4
      - 80
    * - skew on lane-to-top paths, over 2,168 lane pins
-     - 35.6
-     - 36.6
-     - 78.9
+     - 29.3
+     - 29.5
+     - 55.7
      - 100
    * - hold on lane-to-top paths, FF
-     - 60.8
-     - 55.8
-     - 37.3
+     - 58.9
+     - 60.5
+     - 45.6
      - at least 0
 
-Release 1.0's figures (make_signoff_04) lacked the top's wire on the nets across the lane pins and
-counted the replica SRAM u_rep1 as the latest sink: 534.0 and 534.8 ps of insertion, 26.2 and
-27.0 ps of lane-to-top skew and 62.0 and 57.1 ps of hold in func_a and func_b.
-
 The port budgets count from the mean clock arrival at the top's own registers. The top's sign-off
-in make_signoff_04 measured that mean for each clock, and how far the farthest port register lies
+in make_signoff_08 measured that mean for each clock, and how far the farthest port register lies
 from it. A chip register at the far end of a stream should be clocked when the clock has reached
 the macro's pin and this mean has passed.
 
-.. list-table:: Mean clock arrival, top sign-off of make_signoff_04
+.. list-table:: Mean clock arrival, top sign-off of make_signoff_08
    :header-rows: 1
    :widths: 22 34 44
 
@@ -237,20 +235,20 @@ the macro's pin and this mean has passed.
      - mean arrival, SS / TT / FF
      - farthest port register from the mean, SS
    * - clk_a (func_a)
-     - 472.7 / 361.1 / 297.4 ps
+     - 477.4 / 364.3 / 300.3 ps
      - no port on clk_a
    * - clk_b (func_b)
-     - 474.0 / 362.3 / 298.6 ps
+     - 475.2 / 363.1 / 299.6 ps
      - no port on clk_b
    * - clk_fe (func_a, func_b)
-     - 318.3 / 232.5 / 184.1 ps
-     - 3.8 ps over 2,109 registers
+     - 354.7 / 261.2 / 208.1 ps
+     - 5.9 ps over 2,110 registers
    * - clk_dm (func_a, func_b)
-     - 227.8 / 168.5 / 135.2 ps
-     - 6.8 ps over 321 registers
+     - 211.2 / 153.9 / 121.7 ps
+     - 3.5 ps over 321 registers
    * - clk_scan (scan_shift)
-     - 437.4 / 334.8 / 277.1 ps
-     - 44.8 ps over 9,569 registers
+     - 456.4 / 348.5 / 287.9 ps
+     - 16.9 ps over 9,801 registers
 
 Modes and static pins
 ---------------------
@@ -353,7 +351,7 @@ clock starts. The ingress and replay ports keep running through a switch, and a 
 delayed by the hold at most.
 
 The switching results are given in *Clock switch netlist simulation* (sections Sequence and
-Results). On the routed netlists of make_signoff_04 (its clock-switch-routed step) no mux output
+Results). On the routed netlists of make_signoff_08 (its clock-switch-routed step) no mux output
 pulse was shorter than 452.112 ps at any of the nine muxes, core resets included, and none of
 11,518 replayed samples was lost or duplicated across the functional switches. A change of clk_sel
 during a switch, and a switch straight between clk_scan and the other functional clock, were not
@@ -374,9 +372,9 @@ still 2 moves every mux to clk_a without the controller's hold and can enable tw
 at once. rst_core_n must not fall while clk_scan is high, because a 5 ns clk_scan phase can outlast
 a short reset. That case was not simulated.
 
-The scan shift simulation on the routed netlists of make_signoff_04 (its scan-shift-routed step)
+The scan shift simulation on the routed netlists of make_signoff_08 (its scan-shift-routed step)
 found all nine muxes on clk_scan 41 clk_a cycles after the change of clk_sel. It shifted eight
-chains of 4,989 to 4,992 flops, and chains 1, 2, 6 and 7 invert (method in *Hearthstone-BSD own
+chains of 5,019 to 5,021 flops, and chains 0, 1, 4, 6 and 7 invert (method in *Hearthstone-BSD own
 checks*, section Scan shift simulation). A full load takes about 50 us at 100 MHz.
 
 Resets
@@ -422,7 +420,7 @@ them into every domain that it affects, so the chip needs no sequencing beyond t
 The exact cycles at the ports are given in the interface specification (section Resets). Every
 reset alone in mid-traffic with a 3 ns pulse, followed by a transfer in the first cycle that
 allows one, is covered by the bench runs reset_core, reset_fe and reset_dm. They pass on the RTL
-and on the final netlists in make_signoff_04's sign-off of both levels.
+and on the final netlists in make_signoff_08's sign-off of both levels.
 
 Port timing
 -----------
@@ -522,14 +520,14 @@ The top's sign-off feeds the grid at bump points, not along the whole strap. Eac
 bumps on a 50 um grid, in rows at y = 25 + 50k um that both rails share, with VDD bumps at
 x = 25 + 50k um and VSS bumps at x = 50k um. Each bump is taken as a 16 um pad that feeds the M9
 straps of its rail passing under it, at three points 7 um apart (scripts/bump_sources.py writes
-them into the sign-off configuration). In make_signoff_04 that gave 462 feed points on VDD and
+them into the sign-off configuration). In make_signoff_08 that gave 462 feed points on VDD and
 594 on VSS. The chip's bumps must be at least this dense over the macro. The worst points lie in
 the south-east corner, at the replay register files, about 21 um (VDD) and 25 um (VSS) from the
 nearest bump of their rail, and the chip's bumps must be no farther from them. A sparser bump
 map needs a new drop analysis.
 
-The analyses ran at 0.7 V with the power of the workload at the typical corner, 191.36 mW for the
-whole macro with each lane at 7.42 mW (make_signoff_04). The SRAM share of that power is an
+The analyses ran at 0.7 V with the power of the workload at the typical corner, 191.78 mW for the
+whole macro with each lane at 7.42 mW (make_signoff_08). The SRAM share of that power is an
 estimate (see SRAM views).
 
 .. list-table::
@@ -545,17 +543,17 @@ estimate (see SRAM views).
      - 0.7%
      - 0.169% (1.18 mV)
      - 0.151% (1.06 mV)
-     - make_signoff_04
+     - make_signoff_08
    * - top, fed at the bumps, with its lanes and macros as loads
      - 1.8%
      - 0.951% (6.66 mV)
-     - 1.236% (8.65 mV)
-     - make_signoff_04
+     - 1.237% (8.66 mV)
+     - make_signoff_08
    * - worst of both added
      - 2.5%
      - 1.120% (7.84 mV)
-     - 1.388% (9.71 mV)
-     - make_signoff_04
+     - 1.388% (9.72 mV)
+     - make_signoff_08
 
 The specification's split hands the whole 2.5% to the two levels, so it leaves no drop for the
 chip between its bumps and the macro's M9 straps. The sum of the two worst drops overstates the
@@ -568,8 +566,9 @@ Keep-outs and routing
 
 The macro uses every metal layer of the kit. Its signals route on M2 to M7, and over the lanes on
 M6 and M7 only. Its grid covers M1, M2 and M5 to M9, and it carries no signal on M8 or M9. The
-top's sign-off in make_signoff_04 found no signal net above M7 (routing), and we read the layers
-over the lanes from the final DEF of the same run. Its own cells, taps and rails reach the outline
+top's sign-off in make_signoff_08 found no signal net above M7 (routing). We read the layers
+over the lanes from the final DEF of make_signoff_04, and the top's routing scripts have not
+changed since. Its own cells, taps and rails reach the outline
 on every side. We therefore ask the following of the chip.
 
 - The chip routes no signal over the macro on any layer. It reaches the macro only at the edge
@@ -601,13 +600,12 @@ The kit gives the three SRAM macros a typical Liberty view only (218 ps clock to
 SRAM read path at 1.4 times typical
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification budgets the macros' access at SS as 1.4 times typical. Run sram_derate_02
-timed the layout of 5e0f2bd flat at SS with the macros' late delay at 1.1, as sign-off does, and
-at 1.4 (``make sram-derate``, record *SRAM read path under a 1.4 macro derate*). No layout script
-changed between 5e0f2bd and cff88ee, so this is the layout of release 1.0. No macro path is
-negative at 1.4, and the worst keeps 25.4 ps. These are estimates on the typical-only views.
+The specification budgets the macros' access at SS as 1.4 times typical. Run sram_derate_03
+timed release 1.2's layout flat at SS with the macros' late delay at 1.1, as sign-off does, and
+at 1.4 (``make sram-derate``, record *SRAM read path under a 1.4 macro derate*). No macro path is
+negative at 1.4, and the worst keeps 29.1 ps. These are estimates on the typical-only views.
 
-.. list-table:: Worst setup slack at SS, sram_derate_02 (ps)
+.. list-table:: Worst setup slack at SS, sram_derate_03 (ps)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -616,25 +614,25 @@ negative at 1.4, and the worst keeps 25.4 ps. These are estimates on the typical
      - func_a at 1.4
      - func_b at 1.4
    * - bank reads into the lanes
-     - 90.8
-     - 25.4
-     - 136.1
+     - 94.5
+     - 29.1
+     - 139.1
    * - bank reads into the top
-     - 201.0
-     - 135.6
-     - 245.2
+     - 218.0
+     - 152.6
+     - 262.2
    * - replica reads into the lanes
-     - 115.1
-     - 49.7
-     - 160.4
+     - 114.6
+     - 49.2
+     - 161.2
    * - replay reads (clk_dm)
-     - 699.2
-     - 633.8
-     - 633.8
+     - 728.1
+     - 662.7
+     - 662.7
    * - addresses, enables and write data into every macro
-     - 140.9
-     - 140.9
-     - 171.2
+     - 94.4
+     - 94.4
+     - 204.1
 
 Hand-off package
 ----------------
@@ -694,12 +692,11 @@ lane or top and DESIGN is ``bsd_lane`` or ``bsd_top``.
      - timing view of the top in scan_shift at each corner, which times the tester's ports
      - as for func_a
 
-The sizes below are those of the package that make_signoff_05's hand-off step wrote (release
-1.0.1), without its logs. Against release 1.0 (make_signoff_04) only the Liberty views differ: the
-lane's, which now give clk_scan its tree, and the top's, written with them (func_a SS 759,136 bytes
-against 759,138, scan_shift SS 762,702 against 762,039). Every other file has the size it had. The three SPEF files of a level are the same extraction, and they are equal byte for byte.
+The sizes below are those of the package that make_signoff_08's hand-off step wrote (release
+1.2), without its logs. The lane's files have the sizes they had in release 1.0.1. The three SPEF
+files of a level are the same extraction, and they are equal byte for byte.
 
-.. list-table:: File sizes in bytes, hand-off step of make_signoff_05
+.. list-table:: File sizes in bytes, hand-off step of make_signoff_08
    :header-rows: 1
    :widths: 52 24 24
 
@@ -708,25 +705,25 @@ against 759,138, scan_shift SS 762,702 against 762,039). Every other file has th
      - top
    * - DESIGN.gds
      - 37,145,424
-     - 190,350,582
+     - 195,462,232
    * - DESIGN.lef
      - 128,250
      - 105,694
    * - DESIGN.v
      - 3,210,084
-     - 7,875,054
+     - 8,323,563
    * - DESIGN_physical.v
      - 6,882,807
-     - 42,840,397
+     - 42,789,633
    * - DESIGN_SS.spef, DESIGN_TT.spef, DESIGN_FF.spef, each
      - 41,097,826
-     - 137,210,135
+     - 145,469,823
    * - DESIGN_func_a.sdc
      - 142,374
-     - 564,940
+     - 564,324
    * - DESIGN_func_b.sdc
      - 142,374
-     - 564,940
+     - 564,324
    * - DESIGN_scan_shift.sdc
      - 145,621
      - 142,214
@@ -735,34 +732,34 @@ against 759,138, scan_shift SS 762,702 against 762,039). Every other file has th
      - none
    * - bsd_top_func_a_SS.lib, bsd_top_func_a_TT.lib, bsd_top_func_a_FF.lib
      - none
-     - 759,136, 761,813, 752,884
+     - 754,793, 763,517, 756,902
    * - bsd_top_func_b_SS.lib, bsd_top_func_b_TT.lib, bsd_top_func_b_FF.lib
      - none
-     - 759,139, 761,777, 752,902
+     - 754,785, 763,517, 756,900
    * - bsd_top_scan_shift_SS.lib, bsd_top_scan_shift_TT.lib, bsd_top_scan_shift_FF.lib
      - none
-     - 762,702, 764,304, 750,755
+     - 765,883, 770,446, 751,032
 
 The top has a shift view, because the functional views have no arcs for clk_scan, scan_en and
 scan_out, so a chip timing shift with them would leave the tester's ports untimed. In release 1.0
 the lane views carried clk_scan ideal inside the lane, so the shift view gave scan_out 173.5 ps
-early at SS (views_02). Release 1.0.1's lane views propagate clk_scan through the lane's tree, and
-the top's views are written with them. The layout is that of release 1.0: its tree and ECO were
-made with the older lane views, and the top's sign-off of 1.0.1 judges that layout with the new
-ones.
+early at SS (views_02). Since release 1.0.1 the lane views propagate clk_scan through the lane's
+tree, and the top's views are written with them. The layout flow keeps release 1.0's lane views,
+so the top's tree and ECO stage are made with the older views, and its sign-off judges the layout
+with the new ones.
 
 Timing view against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We read the SS and FF views of every mode in the package against flat timing of the release
 layout, the top's netlist with its eight routed lanes, both with the package's extraction of the
-top (run views_03, *Timing views against flat timing*). The flat side reads one joined SPEF of the
+top (run views_04 on release 1.2's layout, *Timing views against flat timing*). The flat side reads one joined SPEF of the
 flat design and carries the 4 fF output load in its parasitics, as a chip reads the view at its
 load plus the pin's capacitance. The table gives the difference of each port group, the view's
 figure less the flat one, which is the error that the chip's timing carries when it reads the
 views. TT and derated timing were not compared.
 
-.. list-table:: Difference, view less flat, views_03 (ps)
+.. list-table:: Difference, view less flat, views_04 (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 24
 
@@ -773,64 +770,64 @@ views. TT and derated timing were not compared.
      - scan_shift at FF
      - the view is
    * - stream inputs, setup and hold
-     - -0.2 to +0.6
-     - -0.2 to +0.3
-     - -0.1 to +0.8
-     - -0.2 to +0.3
-     - within 1 ps either way
+     - -0.3 to +12.9
+     - -0.3 to +9.2
+     - -0.2 to +13.0
+     - -0.1 to +9.2
+     - at most 0.3 ps optimistic, rp_tready up to 13 ps pessimistic
    * - stream outputs, latest
-     - -0.2 to +1.1
+     - -0.2 to +0.9
      - 0.0 to +0.4
-     - +0.3 to +1.4
-     - +0.2 to +0.5
-     - within 1.4 ps
+     - +0.2 to +1.2
+     - +0.1 to +0.3
+     - within 1.2 ps
    * - stream outputs, earliest
-     - -0.6 to +0.1
-     - -0.4 to +0.1
-     - -1.0 to +0.1
-     - -0.5 to 0.0
+     - -0.3 to +0.1
+     - -0.2 to +0.1
+     - -0.8 to -0.2
+     - -0.6 to 0.0
      - at most 0.1 ps later
    * - minimum period of the mode's core clock
-     - -5.0
-     - +0.4
+     - -14.3
+     - 0.0
      - no core clock
      - no core clock
      - optimistic at SS
    * - minimum period of the idle core clock
-     - +5.7, +5.8
-     - +2.6, +2.7
-     - +5.7, +5.8
-     - +2.6, +2.7
+     - +4.9 to +6.1
+     - +2.3 to +2.9
+     - +4.9 to +6.1
+     - +2.3 to +2.9
      - pessimistic
    * - insertion of the mode's core clock
-     - -0.2 to 0.0
+     - -0.5 to 0.0
      - 0.0
      - no core clock
      - no core clock
-     - the same
+     - within 0.5 ps
    * - latest insertion of the idle core clock
-     - +280.6, +281.3
-     - +187.9, +189.1
-     - +280.6, +281.3
-     - +187.9, +189.1
+     - +299.6 to +300.9
+     - +200.0 to +200.1
+     - +299.6 to +300.9
+     - +200.0 to +200.1
      - read by no check
    * - clk_fe and clk_dm, insertion and minimum period
-     - -0.1 to +0.3
-     - 0.0 to +0.1
+     - -0.3 to +0.3
+     - -0.1 to +0.4
      - not in shift
      - not in shift
-     - within 0.3 ps
+     - within 0.4 ps
    * - scan_in and scan_en, setup and hold
      - static
      - static
-     - -0.1 to +0.3
-     - 0.0 to +0.1
-     - within 0.3 ps
+     - -0.2 to +0.1
+     - -0.1 to +0.1
+     - within 0.2 ps
    * - scan_out, latest and earliest
      - static
      - static
-     - +1.7, -0.5
-     - +0.9, -0.2
+     - +1.8, -0.4
+     - +0.8, -0.2
      - pessimistic
    * - clk_scan insertion
      - static
@@ -841,13 +838,13 @@ views. TT and derated timing were not compared.
    * - clk_scan minimum period
      - static
      - static
-     - +120.5
-     - +286.4
+     - +80.8
+     - +354.4
      - pessimistic
 
-The margins that integration adds, measured in views_03:
+The margins that integration adds, measured in views_04:
 
-.. list-table:: Margins to add to the views, views_03
+.. list-table:: Margins to add to the views, views_04
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -856,11 +853,11 @@ The margins that integration adds, measured in views_03:
      - setup, FF
      - hold, SS and FF
    * - func_a
-     - the block's minimum period on clk_a is 845.5 ps, 5.0 ps over the view's 840.5 ps
-     - none (the view is 0.4 ps larger)
+     - the block's minimum period on clk_a is 845.5 ps, 14.3 ps over the view's 831.3 ps
+     - none (the view's equals flat timing)
      - none: no port's earliest figure is later than flat timing by more than 0.1 ps
    * - func_b
-     - the block's minimum period on clk_b is 848.9 ps, 5.0 ps over the view's 843.9 ps
+     - the block's minimum period on clk_b is 848.9 ps, 14.3 ps over the view's 834.6 ps
      - none
      - none, as for func_a
    * - scan_shift
@@ -878,19 +875,20 @@ Open points
 -----------
 
 - Sign-off runs the DRC deck on a draw of windows. All 78 of the lane's windows have been checked,
-  in 16 runs of the check that held 14 different draws. In the top, 799 of the 1,334
-  windows have been checked in 11 draws, which the record *DRC window draws* lists.
-  Markers in rules that stock blocks break too were not judged.
+  in 16 runs of the check that held 14 different draws. Release 1.2's top has been checked in
+  267 of its 1,334 windows, the draw of make_signoff_08. The 799 windows of the record *DRC window
+  draws* were checked on release 1.0's layout. Markers in rules that stock blocks break too were
+  not judged.
 - The SRAM views are typical only, so every figure through an SRAM is an estimate. The read path
-  passes at 1.4 times typical, and its worst path keeps 25.4 ps (sram_derate_02, on release 1.0's
-  flat link, not run again on the joined parasitics).
-- The top's views take the core clock's minimum period from the top's registers, 5.0 ps under the
-  block's at SS (views_03); see Timing view against flat timing for the margin.
-- The top's layout was closed with lane views that left clk_scan ideal inside the lanes. Release
-  1.0.1 signs the same layout off with the corrected views.
+  passes at 1.4 times typical, and its worst path keeps 29.1 ps (sram_derate_03, release 1.2's
+  layout on the joined flat parasitics).
+- The top's views take the core clock's minimum period from the top's registers, 14.3 ps under
+  the block's at SS (views_04); see Timing view against flat timing for the margin.
+- The top's layout is closed with lane views that leave clk_scan ideal inside the lanes, and
+  signed off with the corrected views.
 - Flat timing gives 15.2 ps of setup at SS in func_a, where the top's sign-off with the lane views
-  gives 21.2 ps, and 11.0 ps of hold at FF in every mode, against 9.4 ps in the
-  top's sign-off (own checks and sign-off of make_signoff_05).
+  gives 18.3 ps, and 11.1 ps of hold at FF in every mode, against 11.3 ps in the top's sign-off
+  (own checks and sign-off of make_signoff_08).
 - in_data[113] to in_data[127] and rp_tdata[99] to rp_tdata[127] are out of bit order and one M4
   track (0.048 um) from their neighbours (see Pins).
 - The configuration-error flag is cleared only by rst_core_n, since no packet clears it.

@@ -497,8 +497,9 @@ exclusive behind the muxes, and each mode times only the selected one beyond the
 RTL freeze
 ----------
 
-The RTL is frozen at commit ac9f757. Later RTL changes need a reason from a report, a review or a
-failing test. The outlines at freeze, which join the locked limits, are:
+The RTL was frozen at commit ac9f757. Later RTL changes need a reason from a report, a review or a
+failing test. Release 1.2's RTL (commit 85385d9) adds the replay lead-in and the mends of the
+design review's F1 to F3. The outlines at freeze, which join the locked limits, are:
 
 .. list-table::
    :header-rows: 1
@@ -514,8 +515,8 @@ failing test. The outlines at freeze, which join the locked limits, are:
      - 228.528 x 570.24 um
      - four rows of two lanes around the SRAM spine, replay register files in the south band
 
-Both levels reached SIGNOFF PASS on these outlines, on the layouts of bd6ef57 and again on those
-of release 1.0 (make_signoff_04).
+Both levels reached SIGNOFF PASS on these outlines, on the layouts of bd6ef57, of release 1.0
+(make_signoff_04) and of release 1.2 (make_signoff_08).
 
 Floorplan
 ---------
@@ -961,9 +962,10 @@ replaced by its second would leave the subband out of use.
        last needed sample, inside the last pass, one core cycle apart. No assertion may fail, and
        after each cancel a second burst must be found and replayed on all four subbands
 
-All twelve runs pass on the RTL of commit ac9f757, in sign-off's bench check and in ``make bench``,
-and take about 35 s together in sign-off's build. The workload's figure is given in Hypothesis
-timing. Sign-off measured the coverage of both levels:
+All 28 runs pass on the RTL of commit 85385d9 in ``make bench``. In make_signoff_08 the twelve
+runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
+coverage and mutant checks ran all 28, which passed there too. The workload's figure is given in
+Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
 
 .. list-table::
    :header-rows: 1
@@ -976,8 +978,8 @@ timing. Sign-off measured the coverage of both levels:
      - 99.2% (352 of 355)
      - 97.0% (164 of 169)
    * - top
-     - 99.3% (1,208 of 1,217)
-     - 98.1% (510 of 520)
+     - 99.3% (1,261 of 1,270)
+     - 98.5% (538 of 546)
 
 Assertions in the RTL check the rewind loop on every hypothesis (``rewind_in_time``,
 ``rewind_from_last``), the lane pair's alignment (``lanes_aligned``), the live queue bound, the
@@ -1033,7 +1035,7 @@ Four lane survivors change nothing that the interface specification lets the por
      - hyp_last can then show for one cycle after the reset without hyp_valid, and the decision
        unit reads hyp_last only together with hyp_valid
 
-Six survivors of the top's draw change nothing that this specification or the interface
+Five survivors of the top's draw (make_signoff_08) change nothing that this specification or the interface
 specification lets the ports show:
 
 .. list-table::
@@ -1053,9 +1055,6 @@ specification lets the ports show:
    * - timing-valid tag stuck at 1 (lane 7)
      - timing becomes invalid only through a core or fe reset, which already clear the detector's
        block state, and an untimed word carries no block start, so nothing it adds is counted
-   * - slot timer block count not cleared by a core reset
-     - the count is used only while slot timing is valid, and the TIMING beat that makes it valid
-       loads it
    * - result stream switched on by reset or cancel (lane 1)
      - the decision unit takes margins only while the subband's hypothesis runs, and a reset or
        cancel ends that hypothesis
@@ -1063,10 +1062,10 @@ specification lets the ports show:
      - the subband counts as quiet 4 cycles early after a reset, which moves the first clock
        switch after it by up to 4 cycles. The switch time is given only as an upper bound
 
-The other three survivors of the top's draw are not caught by any run, and no reason has been shown
+The other four survivors of the top's draw are not caught by any run, and no reason has been shown
 why they would be invisible: bit 19 of a west margin stuck at 1 in the pair sum, one energy bit of
-lane 6's power-step detector, and the pass setup condition of subband 0 inverted for its pass
-index. The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
+lane 6's power-step detector, the pass setup condition of subband 0 inverted for its pass index,
+and the correlator word condition of lane 5's even imaginary negate register inverted. The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
 
 Own scripts
 ~~~~~~~~~~~

@@ -54,3 +54,5 @@ top_lead_18,2026-12-24,0b93d64,top_lead,ECO layout 18 routed (flow extraction): 
 top_lead_19,2026-12-24,0b93d64,top_lead,ECO layout 19 routed (flow extraction): old nets under 60 ps of slack held from routing,-48.4,61.2,-324.4,2.9,,0,,,eco_lead.rst
 top_lead_21,2026-12-24,0b93d64,top_lead,ECO layout 21 routed (flow extraction): new cells spread by the global placer; sign-off stopped by memory with slack passed and 34 SE pins over slew,10.3,102.5,0.0,5.8,,0,,,eco_lead.rst
 top_lead_22,2026-12-24,0b93d64,top_lead,ECO layout 22 signed off (SIGNOFF FAIL on stale pending rows and nets_rerouted 1549 > 1300): 1096 cells added; 0 moved; slack and electrical pass,18.6,,0,9.3,,0,9668,,eco_lead.rst
+top_12_a,2026-12-25,1f3bfa8,top,final (flow extraction): the lead-in in the sources before the RTL mends,30.9,75.5,0,10.3,,,,,release_1_2.rst
+top_12_b,2026-12-25,85385d9,top,final (flow extraction): the three RTL mends; the layout of release 1.2,18.7,59.8,0,11.8,0,0,,77,release_1_2.rst

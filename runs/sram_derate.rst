@@ -325,3 +325,69 @@ Not run
   605 ps input delay, so its figures do not depend on the macro derate.
 - scan_shift, and every path that touches no macro. Those are left to flat timing and sign-off.
 - We did not count how many other mux cells of bits 255:128 were placed in the A-B channel.
+
+sram_derate_03 (release 1.2)
+----------------------------
+
+``make sram-derate`` ran again on the working build of release 1.2's layout, whose final DEF and
+netlists are the same files as those of make_signoff_08. The script now runs in OpenSTA on the
+joined flat parasitics (``flat.spef``), as the flat own checks do. Worst setup at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - group
+     - func_a, 1.1
+     - func_a, 1.4
+     - func_b, 1.1
+     - func_b, 1.4
+   * - bank reads into the lanes
+     - +94.5
+     - +29.1
+     - +204.5
+     - +139.1
+   * - bank reads into the top
+     - +218.0
+     - +152.6
+     - +327.6
+     - +262.2
+   * - replica reads
+     - +114.6
+     - +49.2
+     - +226.6
+     - +161.2
+   * - replay reads
+     - +728.1
+     - +662.7
+     - +728.1
+     - +662.7
+   * - bank address and enables
+     - +213.7
+     - +213.7
+     - +323.4
+     - +323.4
+   * - bank write data
+     - +129.3
+     - +129.3
+     - +238.9
+     - +238.9
+   * - replica address, enables and write data
+     - +232.8
+     - +232.8
+     - +342.5
+     - +342.5
+   * - replay read address and enable
+     - +236.8
+     - +236.8
+     - +236.8
+     - +236.8
+   * - replay writes
+     - +94.4
+     - +94.4
+     - +204.1
+     - +204.1
+
+Every group passes at 1.4. The worst is a bank read into a lane in func_a, +29.1 ps (+25.4 ps in
+sram_derate_02 on release 1.0's layout and flat link). The check was not run on a damaged input
+again.

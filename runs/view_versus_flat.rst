@@ -616,3 +616,20 @@ Not run
   rest on it are marked as views_01's.
 - The lane views with clk_scan propagated were not written, so the size of the shift errors
   without that cause is not known.
+
+views_04 (release 1.2)
+----------------------
+
+``make handoff`` and ``make compare-views`` ran on the working build of release 1.2's layout,
+whose final DEF and netlists are the same files as those of make_signoff_08.
+
+.. code-block:: text
+
+   compare_views: PASS, 198 figures, largest difference +354.4 ps (scan_shift FF clk_scan min_period)
+
+No port figure is optimistic by more than 0.3 ps. rp_tready's setup and hold read up
+to 3.2 and 12.9 ps larger in the view than flat, which is pessimistic. The core clock's minimum
+period is 14.3 ps short in the view at SS (clk_a 831.3 against 845.5 ps, clk_b 834.6 against
+848.9 ps), since the worst path lies inside a lane (u_power_step.square_a[92] to
+energy_accumulator[26]), as in views_03 (5.0 ps there). The integration notes give the table and
+the margins. The mode comparison and the check on a damaged view were not run again.
