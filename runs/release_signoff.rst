@@ -1,7 +1,7 @@
 Release sign-off with make signoff
 ==================================
 
-Releases 1.0, 1.0.1 and 1.1 are each signed off by one ``make signoff`` call on a clean checkout with
+Releases 1.0, 1.0.1, 1.1 and 1.2 are each signed off by one ``make signoff`` call on a clean checkout with
 an empty build folder. The call builds both levels from synthesis to GDS, writes the hand-off package, runs the
 sign-off command on each level and then the own checks on the routed layouts. We ran it four
 times on the way to the release. The runs below name their commit. Wall times are those of the
@@ -42,6 +42,11 @@ machine with other runs beside it.
      - 4cc4de9
      - 18 of 18 steps passed, SIGNOFF PASS on lane, top and top_lead, every own check passed on
        both layouts. The release run of 1.1. 137 minutes, alone
+   * - make_signoff_08
+     - 3b2edf9
+     - 11 of 11 steps passed, SIGNOFF PASS on lane and top, every own check passed. The release
+       run of 1.2, the first with the lead-in in the sources and the top laid out anew. 83 minutes,
+       beside a CI run for its first 28 minutes
 
 Faults found on the way
 -----------------------
@@ -339,4 +344,59 @@ with one held net routed again, final: +12.4 / +101.9 / +111.8 ps at SS and +10.
 Its final DEF and netlist are byte-identical to those of layout 32 on the working build. The
 lane's sign-off now reads 28 passed and the top's 30, where make_signoff_06 read 27 and 29: the
 lock check applies in this clone.
+
+make_signoff_08: the release run of 1.2
+---------------------------------------
+
+make_signoff_08 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 3b2edf9 that stood
+beside the locked limits, with ``build/`` a link to an empty folder under /var/cache, as one call.
+It took 4,993 s. The flag renewed the lane's and the top's rows of ``runs/signoff.csv``, since the
+top's layout is new. The top's final DEF and netlist are byte-identical to those of top_12_b on
+the working build (record *Release 1.2: three RTL faults and a new layout of the top*).
+
+.. code-block:: text
+
+   step final-lane: PASS (132 s)
+   step final-top: PASS (950 s)
+   step handoff: PASS (219 s)
+   step signoff-lane: PASS (778 s)
+   step signoff-top: PASS (1561 s)
+   step own-checks-routed: PASS (1202 s)
+   step scan-shift-routed: PASS (24 s)
+   step reset-check-routed: PASS (3 s)
+   step clock-switch-routed: PASS (45 s)
+   step clock-trunks: PASS (62 s)
+   step check-floorplan-routed: PASS (17 s)
+   11 passed, 0 failed
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures (top): synth_cells=36569 cell_area_um2=9906.8 wire_length_um=1.0292e+06 power_mw=191.78
+     setup_slack_ns=0.018343 hold_slack_ns=0.011298 timed_endpoints=86098
+
+Own checks (lines of the step logs):
+
+.. code-block:: text
+
+   flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 31.2 ps, setup FF 270.8 ps, hold FF 11.1 ps
+   flat_timing: PASS func_b, setup SS 49.4 ps, hold SS 31.2 ps, setup FF 322.2 ps, hold FF 11.1 ps
+   flat_timing: PASS scan_shift, setup SS 83.6 ps, hold SS 31.2 ps, setup FF 439.4 ps, hold FF 11.1 ps
+   check_clock_targets: PASS flat func_a, insertion 532.4 ps (FF 347.8 ps), lane skew 8.4 ps, lane-to-top skew 29.3 ps, lane-to-top hold 58.9 ps
+   check_clock_targets: PASS flat func_b, insertion 531.2 ps (FF 348.3 ps), lane skew 8.4 ps, lane-to-top skew 29.5 ps, lane-to-top hold 60.5 ps
+   check_clock_targets: PASS flat scan_shift, insertion 537.7 ps (FF 350.9 ps), lane skew 8.4 ps, lane-to-top skew 55.7 ps, lane-to-top hold 45.6 ps
+   check_gray_skew: PASS func_a, delay 333.4 ps, skew 29.8 ps (func_b and scan_shift the same)
+   check_vt_mix: PASS, worst SLVT share 2.71%, limit 32%
+   scan_chains: all 40157 scan flops on 8 chains (9797 in the top, 3795 in each of 8 lanes)
+   SCAN SHIFT PASS: 8 chains, 5533 shift cycles
+   reset check, 6_eco netlists, clk_sel 0: RESET CHECK PASS: control outputs known from clk_a cycle 0 after release (limit 48), 2049 mux output samples on clk_a
+   reset check, 6_eco netlists, clk_sel 2: RESET CHECK PASS: control outputs known from clk_a cycle 0 after release (limit 48), 2049 mux output samples on clk_a
+   RESULT subband 0 samples_checked 5815 lost 0 duplicated 0 corrupted 0
+   RESULT subband 1 samples_checked 5703 lost 0 duplicated 0 corrupted 0
+   report_trunks: rule clock_trunk (32 nm wide, 64 nm apart) covers 4809.3 um on M6 M7, under the rule 4807.4 um (100.0%), closer than its spacing on 0.0% of the length
+   pass  9797 of 9797 scan flops on the chains
+   FLOORPLAN PASS
+
+The sign-off's bench check ran the twelve runs of the design's bench. The eleven lead-in runs and
+the five runs of release 1.2's faults ran as the two further benches in its coverage and mutant
+checks, and every one passed in the coverage build. The crossing check passed with the rst_core_n
+waiver's new reason. The DRC deck ran on 267 of the top's 1,334 windows (its default draw).
 

@@ -56,3 +56,4 @@ top_lead_21,2026-12-24,0b93d64,top_lead,ECO layout 21 routed (flow extraction): 
 top_lead_22,2026-12-24,0b93d64,top_lead,ECO layout 22 signed off (SIGNOFF FAIL on stale pending rows and nets_rerouted 1549 > 1300): 1096 cells added; 0 moved; slack and electrical pass,18.6,,0,9.3,,0,9668,,eco_lead.rst
 top_12_a,2026-12-25,1f3bfa8,top,final (flow extraction): the lead-in in the sources before the RTL mends,30.9,75.5,0,10.3,,,,,release_1_2.rst
 top_12_b,2026-12-25,85385d9,top,final (flow extraction): the three RTL mends; the layout of release 1.2,18.7,59.8,0,11.8,0,0,,77,release_1_2.rst
+make_signoff_08,2026-12-25,3b2edf9,both,release run of 1.2: SIGNOFF PASS lane and top; every own check passes,18.3,67.3,0,11.3,0,0,9907,77.4,release_signoff.rst
