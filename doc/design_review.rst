@@ -271,7 +271,8 @@ Findings in release 1.1's RTL
 -----------------------------
 
 These faults of release 1.1's RTL were found after its release. Each has a bench run that fails on
-that RTL and passes on the mended one.
+that RTL and passes on the mended one (``make bench`` on the RTL of 85385d9), and the runs pass in
+the coverage build of make_signoff_08 too.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +293,8 @@ that RTL and passes on the mended one.
        domain, so it falls at once and no beat is taken until the block can keep it. The FIFO's
        write side keeps the synchronous reset alone
      - reset_core_ingress, reset_core, lead_reset_core
-     - fixed
+     - fixed. All three pass, with 3 ns and 5 ns pulses at five phases of clk_fe in
+       reset_core_ingress
    * - F2
      - The clock controller waited until every subband was quiet while passes of other subbands could
        still start, so with subbands 55 samples apart their hypotheses chained and a switch took 3.9
