@@ -131,7 +131,9 @@ Open and noted:
   inside the design. Sign-off's build cannot reach inside the design, so there a late switch shows
   only through a hung core. The staggered-subband runs switch from clk_a to clk_b only, and the fe
   reset runs cover 16 points (1,800 to 1,815 core cycles after the last needed sample), not the
-  whole span of the passes.
+  whole span of the passes. The bench sees a beat lost after a core reset only through the
+  replay: its cases make each of the first four beats after the fall change the replay, and later
+  beats are not shown to matter one by one.
 - The top's GDS is merged with the lane's by KLayout's converter, which writes the dates of the
   day, so it differs from one build to the next in its header alone. Only the lane's GDS is
   written without dates.
