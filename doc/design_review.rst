@@ -312,6 +312,66 @@ the coverage build of make_signoff_08 too.
      - reset_fe_passes_early, reset_fe_passes_late
      - fixed. No assertion fails in 16 fe resets one core cycle apart inside the last pass
 
+Review of the release 1.2 switch change
+---------------------------------------
+
+The mend of F2 changes the switch sequence, so it was reviewed in the same way by a reader who had
+no part in it, with the requirements and the specification, interface specification and
+integration notes of release 1.2 (not the RTL). The reader found no serious fault. The minor ones
+are documents that had kept release 1.1's figures, and each is fixed there. The worked cases that
+hold include the wait for quiet (about 110 cycles at most), the 17-beat ingress FIFO against the
+hold, a switch between the passes of one hypothesis or while it waits for unwritten words, core
+and fe resets during a paused pass, switches into and out of clk_scan, and the demodulator
+acceptance with one switch (12.14 us against 12.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+   * - G1
+     - The integration notes still said a switch delays a hypothesis by the hold at most, while a
+       paused pass loses the wait for quiet as well.
+     - minor
+     - the notes give the switch's length, up to about 160 core cycles
+     - fixed in the integration notes
+   * - G2
+     - A switch during a hypothesis now adds its whole length, so a worst-case hypothesis (2,279
+       cycles at clk_a) passes 2,300 cycles when a switch falls inside it.
+     - minor
+     - the specification and the interface specification state that the 2,300-cycle figure holds
+       for a hypothesis without a switch, and that the acceptance bounds still hold with one
+     - stated, not changed
+   * - G3
+     - A round that a subband joins about 377 samples late at clk_b, with a switch inside it, laps
+       the first subband's rewind word before the replay opens, inside the spacing that the
+       interface specification called safe.
+     - minor
+     - the interface specification lowers the late-join limits by the switch, up to 5 sample
+       periods
+     - fixed in the interface specification
+   * - G4
+     - clk_sel changed again during a switch starts a second switch right after it. Two or three in
+       a row can hold a paused pass past the next symbol start, which then replaces its threshold
+       and noise pair.
+     - minor
+     - the specification states the case. The integration notes already require clk_sel to stay
+       stable for 3 us
+     - stated, not changed
+   * - G5
+     - The interface specification still opened as release 1.1, and counted the pause from the
+       port's clk_sel change rather than from the synchronized value, 3 to 5 cycles later.
+     - minor
+     - both sentences corrected
+     - fixed in the interface specification
+
+Open, not shown to fail: a fe reset's cancel words reach the lanes during the hold as before, and
+the plan does not give how long a cancel lasts against a lane whose mux has not yet moved.
+
 Findings in release 1.0's views and own checks
 ----------------------------------------------
 

@@ -348,7 +348,7 @@ switch, so the modem keeps to fixed times:
 The ingress FIFO absorbs the stream while the pops stop. It holds 17 beats, 138 ns of stream. If
 the target clock does not run, the core has no clock, the FIFO fills and in_ready falls until the
 clock starts. The ingress and replay ports keep running through a switch, and a hypothesis is
-delayed by the hold at most.
+delayed by the switch at most, up to about 160 core cycles.
 
 The switching results are given in *Clock switch netlist simulation* (sections Sequence and
 Results). On the routed netlists of make_signoff_08 (its clock-switch-routed step) no mux output

@@ -5,9 +5,10 @@ This is what is seen at the ports of ``bsd_top`` and ``bsd_lane``, and the exact
 detector and correlator. The testbench and the reference model are written from it. All cycle counts
 are core cycles unless a clock is named. Numbers are decimal unless written in hexadecimal (0x).
 
-This is release 1.1. It adds a replay lead-in, set by the LEAD configuration packet (opcode 6,
-which release 1.0 ignored). With lead 0, the value after a core reset, the ports behave beat for
-beat as in release 1.0.
+This is release 1.2. Release 1.1 added a replay lead-in, set by the LEAD configuration packet
+(opcode 6, which release 1.0 ignored). Release 1.2 changes in_ready at a core reset and the clock
+switch (sections Resets and Clock switch). With lead 0, the value after a core reset, the ports
+otherwise behave beat for beat as in release 1.0.
 
 Ports of bsd_top
 ----------------
@@ -510,7 +511,9 @@ In a round that a subband joins late, the declaration waits for the last subband
 that subband's symbol start arrives d sample periods after the first subband's, the first subband's
 margin at the declaration is d smaller. Its rewind word is lapped before the replay opens once d
 exceeds 386 + o_peak - m at clk_a or 378 + o_peak - m at clk_b. That is about 380 samples without
-lead-in and about 255 at lead 127 (259 at clk_a, 251 at clk_b), at peak offset 0.
+lead-in and about 255 at lead 127 (259 at clk_a, 251 at clk_b), at peak offset 0. A clock switch
+during the round delays the declaration by the switch, up to about 160 core cycles (5 sample
+periods), and lowers these limits by as much.
 
 In normal operation the overrun rule can therefore fire only when the demodulator holds rp_tready
 low for longer than the acceptance below allows, or when subbands whose symbol starts lie more than
@@ -570,7 +573,8 @@ The writer of a subband advances 30.72 M sample-times/s whatever the demodulator
 therefore comes when the samples written since a subband's next unread sample reach the 1,536 of the
 buffer. We derive the bounds from the sample S + 1,087 whose handshake starts the hypothesis clock,
 with the first beat at most 2,300 core cycles later (2.08 us at clk_a, 2.34 us at clk_b) and at
-least about 2,100. The lead-in m of release 1.1 shortens each hold-low bound by m sample periods
+least about 2,100. A clock switch during the hypothesis adds its length, up to about 160 cycles
+(0.16 us), which the bounds below still cover. The lead-in m of release 1.1 shortens each hold-low bound by m sample periods
 of 32.55 ns. Since m is at most lead, the bound that promises no overrun is stated with lead.
 
 - The earliest overrun, with peak offset 0 and nothing read, is due when sample S - m + 1,536
@@ -755,8 +759,9 @@ ports:
 - Beats on the replay port keep their order. rp_tvalid may drop between beats while the core clock
   stops, as AXI4-Stream allows.
 - No sample-time is lost or duplicated, in the buffer or in a replay.
-- From the clk_sel change until hold is released no correlator read is issued, so a running pass
-  pauses and goes on after the switch. Under hold the core also takes no beat from the ingress FIFO
+- From the request (the clk_sel value counted after its synchronizer, 3 to 5 cycles after the port
+  changes) until hold is released no correlator read is issued, so a running pass pauses and goes
+  on after the switch. Under hold the core also takes no beat from the ingress FIFO
   and issues no live read. Buffer writes and replay reads go on, and arms are still taken.
 - A further change of clk_sel during a switch is taken after the switch completes.
 

@@ -395,7 +395,10 @@ change with a wide margin, however the passes of different subbands overlap. A p
 falls due during a switch pauses and goes on after it, with the lanes' state kept, since the lanes
 take correlator words as they come. A hypothesis is so delayed by at most the switch, far less
 than the 256 cycles at clk_b (288 at clk_a) to the next symbol start, so its threshold and noise
-pair are not overwritten.
+pair are not overwritten, while clk_sel stays stable as the integration notes require. A clk_sel
+change during a switch starts another right after it, and a pass paused through two or three
+switches in a row can outlast the next symbol start and take that symbol's pair. The 2,300-cycle
+figure of Hypothesis timing holds for a hypothesis without a switch. A switch adds its length.
 
 Entering and leaving scan_shift go through the same sequence. test_mode may change only while
 clk_sel does not name clk_scan, and clk_b or clk_scan may stop only after a switch away from it has

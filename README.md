@@ -120,10 +120,12 @@ clone of 3b2edf9 passed `.ci/run` (24 of 24 steps, 1,706 s, `PATH` alone and an 
 
 Open and noted:
 
-- The switch mend pauses running correlator passes, which changes the plan's Switch sequence. It
-  has not been reviewed by readers who had no part in it. The Murphi clock switch model was run
-  again unchanged and passes, but it has no state for the pause (record *Release 1.2: three RTL
-  faults and a new layout of the top*).
+- The switch mend pauses running correlator passes, which changes the plan's Switch sequence. A
+  review of the change by a reader who had no part in it found five minor faults in the documents
+  (design review, G1 to G5), now mended. Two stand as stated limits: a hypothesis with a switch
+  inside it is longer than 2,300 cycles by the switch (up to about 160 cycles), and clk_sel changed
+  again during a switch can hold a paused pass past the next symbol start. The Murphi clock switch
+  model was run again unchanged and passes, but it has no state for the pause.
 - in_ready now falls asynchronously when rst_core_n is asserted. A channelizer that is not reset
   with it can sample that fall inside its setup or hold window; the interface specification
   (section Resets) states the behaviour, and the integration must allow for it.
