@@ -94,6 +94,7 @@ plusargs = [
   "+test=clock_switch_staggered_four",
   "+test=reset_fe_passes_early",
   "+test=reset_fe_passes_late",
+  "+test=imaginary_peak",
 ]
 
 # SCAN

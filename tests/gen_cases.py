@@ -139,10 +139,10 @@ class SubbandPlan:
                         "%s word %d" % (note, word) if word == 0 else "", order=order)
 
     def burst(self, start, end, first_symbol, dmrs, snr_db, gains=None,
-              seed=0):
+              seed=0, turns=None):
         self.bursts.append(dict(start=start, end=end, symbol=first_symbol,
                                 dmrs=dmrs, snr_db=snr_db,
-                                gains=gains or [1.0] * bm.ANTENNAS, seed=seed))
+                                gains=gains or [1.0] * bm.ANTENNAS, seed=seed, turns=turns))
 
     def samples(self, rng):
         noise = rng.normal(0.0, NOISE_SIGMA, (self.count, bm.ANTENNAS, 2))
@@ -171,7 +171,8 @@ class SubbandPlan:
             signal = np.concatenate(parts)[:burst["end"] - burst["start"]]
             amplitude = NOISE_SIGMA * np.sqrt(2.0) * 10 ** (burst["snr_db"] / 20.0)
             for antenna in range(bm.ANTENNAS):
-                phase = np.exp(2j * np.pi * burst_rng.random())
+                turn = burst_rng.random() if burst["turns"] is None else burst["turns"][antenna]
+                phase = np.exp(2j * np.pi * turn)
                 gain = burst["gains"][antenna] * amplitude * phase
                 stop = min(burst["end"], self.count)
                 wave[burst["start"]:stop, antenna] += gain * signal[:stop - burst["start"]]
@@ -1796,6 +1797,61 @@ reset waits.""" % (first, first + count - 1))
     return case
 
 
+IMAGINARY_PEAK_OFFSET = 32
+
+
+def real_parts_only(samples, start, signs, antennas, offset):
+    """S_o of one lane at one offset with every C_im left out."""
+    window = samples[start + offset:start + offset + bm.USEFUL]
+    total = 0
+    for antenna in antennas:
+        real = window[:, antenna, 0] * signs[:, 0] + window[:, antenna, 1] * signs[:, 1]
+        total += int(np.abs(real.reshape(-1, bm.SEGMENT).sum(axis=1)).sum())
+    return total
+
+
+def peak_without_imaginary(model, packet, subband, signs, offset):
+    """Peak offset of the pair had the east lane lost the C_im terms of `offset`."""
+    member = model.packets[packet]["members"][subband]
+    samples = np.array(member_samples(model, packet, subband), dtype=np.int64)
+    west, east = (np.array(sums) for sums in member["sums"])
+    east[offset] = real_parts_only(samples, member["start"], signs, (2, 3), offset)
+    pair = (np.array(bm.lane_margins(west, member["thresholds"][0], member["noises"][0]))
+            + np.array(bm.lane_margins(east, member["thresholds"][1], member["noises"][1])))
+    return int(pair.argmax()), int(pair.max())
+
+
+def case_imaginary_peak():
+    case = Case("imaginary_peak", seed=2400, pace=2.0, text="""
+A peak carried by the imaginary parts alone, in func_a.  Subband 2 is timed
+to symbol 2 and bursts at symbol 3 on antennas 2 and 3 only, so its east
+lane alone arms and carries the peak.  The burst's carrier is turned a
+quarter turn on both antennas, so at the peak offset every C_re is noise and
+the correlation lies in the C_im sums.  The peak is at offset %d, the first
+offset of pass 2.  Were the east lane to lose the C_im terms of that offset,
+the peak would move to a neighbouring offset and the replay would start
+elsewhere.  The stream before the hypothesis's last needed sample runs at
+one beat a clk_fe cycle.""" % IMAGINARY_PEAK_OFFSET)
+    common_head(case, mask(3))
+    replica = Dmrs(2410, 3, full_band=True)
+    head_page(case, 2, 3, 0, replica)
+    plan = case.subband(2, 2900)
+    plan.timing(0, 2, 0)
+    start = plan.symbol_start(3)
+    plan.burst(start + IMAGINARY_PEAK_OFFSET, plan.count, 3, replica, 12.0, gains=EAST,
+               seed=2420, turns=[0.0, 0.0, 0.25, 0.25])
+    stop_after_wait(plan, plan.count - 20, 0)
+    case.fast_windows = [(2, 0, start + bm.HYPOTHESIS_SPAN - 8)]
+    case.expect = [dict(symbol=3, in_use=0x4, end=bm.END_STOP, error_first=0, error_end=0)]
+    case.checks.append(lambda m: require(lanes_armed(m, 2) == {"[1]"}, "subband 2 east only"))
+    case.checks.append(lambda m: require(
+        m.packets[0]["rewind"][2] == start + IMAGINARY_PEAK_OFFSET, "subband 2 peak offset"))
+    case.checks.append(lambda m: require(
+        peak_without_imaginary(m, 0, 2, replica.signs, IMAGINARY_PEAK_OFFSET)[0]
+        != IMAGINARY_PEAK_OFFSET, "the peak should rest on the east lane's C_im sums"))
+    return case
+
+
 CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_dm,
          case_replica_window, case_overrun, case_two_subbands, case_threshold,
          case_second_burst, case_one_lane, case_clock_switch,
@@ -1809,7 +1865,8 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_clock_switch_staggered("clock_switch_staggered_two", 2),
          lambda: case_clock_switch_staggered("clock_switch_staggered_four", 4),
          lambda: case_reset_fe_passes("reset_fe_passes_early", FE_RESET_FIRST_CYCLE, 8),
-         lambda: case_reset_fe_passes("reset_fe_passes_late", FE_RESET_FIRST_CYCLE + 8, 8)]
+         lambda: case_reset_fe_passes("reset_fe_passes_late", FE_RESET_FIRST_CYCLE + 8, 8),
+         case_imaginary_peak]
 
 
 def main():
