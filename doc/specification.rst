@@ -858,8 +858,8 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``. The design's bench is the first twelve
-runs below. Sign-off runs the lead-in runs and the last five as two further benches of the same
-testbench, and ``make bench`` runs all 28. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
+runs below. Sign-off runs the lead-in runs and the last six as two further benches of the same
+testbench, and ``make bench`` runs all 29. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
 testbench reads the stream, the expected samples and the packet checks. The generator also checks
 each case against what-if runs of the model, for example that a replica with its first half
 replaced by its second would leave the subband out of use.
@@ -964,10 +964,15 @@ replaced by its second would leave the subband out of use.
      - eight rounds each, rst_fe_n pulsed for 3 to 5 ns at 1,800 to 1,815 core cycles after the
        last needed sample, inside the last pass, one core cycle apart. No assertion may fail, and
        after each cancel a second burst must be found and replayed on all four subbands
+   * - imaginary_peak
+     - subband 2 bursts at symbol 3 on antennas 2 and 3 only, its carrier a quarter turn from the
+       replica's, so the peak at offset 32 (the first offset of pass 2) rests on the east lane's
+       C_im sums alone. The generator checks that the peak would move to a neighbouring offset
+       without them, and the replay must start at offset 32
 
-All 28 runs pass on the RTL of commit 85385d9 in ``make bench``. In make_signoff_08 the twelve
+All 29 runs pass on the RTL of commit 85385d9 in ``make bench``. In make_signoff_08 the twelve
 runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
-coverage and mutant checks ran all 28, which passed there too. The workload's figure is given in
+coverage and mutant checks ran the 28 runs of that time, which passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
 
 .. list-table::
@@ -1065,10 +1070,19 @@ specification lets the ports show:
      - the subband counts as quiet 4 cycles early after a reset, which moves the first clock
        switch after it by up to 4 cycles. The switch time is given only as an upper bound
 
-The other four survivors of the top's draw are not caught by any run, and no reason has been shown
+The other three survivors of the top's draw are not caught by any run, and no reason has been shown
 why they would be invisible: bit 19 of a west margin stuck at 1 in the pair sum, one energy bit of
-lane 6's power-step detector, the pass setup condition of subband 0 inverted for its pass index,
-and the correlator word condition of lane 5's even imaginary negate register inverted. The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
+lane 6's power-step detector, and the pass setup condition of subband 0 inverted for its pass index.
+The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
+
+The correlator word condition of lane 5's even imaginary negate register, inverted, survived
+make_signoff_08. The imaginary_peak run catches it on a rebuild of that check's mutated bench,
+where the replay of subband 2 starts at offset 33, and sign-off has not run it yet. The register
+then loads only in cycles without a correlator word, so within a run of back-to-back words the
+imaginary signs of offsets 0, 16, 32 and 48 stay those of the run's first word. Of the earlier runs
+only lead_max and lead_wrap put a subband 2 peak on one of those offsets (offset 0), and there the
+west lane's sum and the east lane's C_re terms keep it at offset 0 even without the east lane's
+C_im terms.
 
 Own scripts
 ~~~~~~~~~~~
