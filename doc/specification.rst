@@ -1002,7 +1002,9 @@ Mutants
 Sign-off draws the mutants of each level from that level's RTL and runs them in the top testbench.
 The lane's are drawn in ``bsd_lane`` and its units, and because every lane instance shares the
 module, a lane mutant is present in all eight lanes of a run. The bars are 26 of 30 mutants (85%)
-and 14 of 20 in control logic (70%).
+and 14 of 20 in control logic (70%). The lane's figures are make_signoff_08's, the top's those of
+the later run top_mutants_97 (``--only mutants,coverage`` on the RTL of 85385d9 with the
+imaginary_peak run added), which differs from make_signoff_08 (15 of 20) in that one mutant.
 
 .. list-table::
    :header-rows: 1
@@ -1016,7 +1018,7 @@ and 14 of 20 in control logic (70%).
      - 17 of 20
    * - top
      - 26 of 30
-     - 15 of 20
+     - 16 of 20
 
 Four lane survivors change nothing that the interface specification lets the ports show:
 
@@ -1043,7 +1045,7 @@ Four lane survivors change nothing that the interface specification lets the por
      - hyp_last can then show for one cycle after the reset without hyp_valid, and the decision
        unit reads hyp_last only together with hyp_valid
 
-Five survivors of the top's draw (make_signoff_08) change nothing that this specification or the interface
+Five survivors of the top's draw (top_mutants_97) change nothing that this specification or the interface
 specification lets the ports show:
 
 .. list-table::
@@ -1076,8 +1078,8 @@ lane 6's power-step detector, and the pass setup condition of subband 0 inverted
 The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
 
 The correlator word condition of lane 5's even imaginary negate register, inverted, survived
-make_signoff_08. The imaginary_peak run catches it on a rebuild of that check's mutated bench,
-where the replay of subband 2 starts at offset 33, and sign-off has not run it yet. The register
+make_signoff_08. The imaginary_peak run, added after it, catches it in sign-off's mutant check
+(top_mutants_97), where the replay of subband 2 starts at offset 33. The register
 then loads only in cycles without a correlator word, so within a run of back-to-back words the
 imaginary signs of offsets 0, 16, 32 and 48 stay those of the run's first word. Of the earlier runs
 only lead_max and lead_wrap put a subband 2 peak on one of those offsets (offset 0), and there the

@@ -86,6 +86,23 @@ u_buf2.data_bank[0]) and -33.5 ps on top_12_b. A placement of 4cc4de9's top, mad
 comparison, read -327.3 ps. The clock tree stage takes the buffers off the bank selects and
 repairs: func_a read +19.9 ps after it on top_12_a and +3.9 ps on top_12_b.
 
+Mutants
+-------
+
+make_signoff_08's mutant check of the top left lane 5's even imaginary negate register, loaded on
+the inverted correlator word condition, as a new survivor (15 of 20 in the control draw). The
+register then keeps the first word's imaginary signs of offsets 0, 16, 32 and 48 through a run of
+back-to-back words, and no earlier case put a subband 2 peak on the east lane's imaginary sums. The
+imaginary_peak run (01713a7) does, and the check run again with it caught the mutant:
+
+.. code-block:: text
+
+   top_mutants_97  signoff run signoff/top.toml -j 8 --only mutants,coverage (working build)
+   all 86.667 % (at least 85), 26 of 30 caught
+   control 80 % (at least 70), 16 of 20 caught
+   97,control,caught,bsd_tb.test=imaginary_peak,"rtl/bsd_correlator.sv:215: u_lane5.u_correlator.correlator_word inverted ..."
+   lines 99.291 %, branches 98.535 % (as in make_signoff_08)
+
 Models and analyses
 -------------------
 

@@ -59,7 +59,11 @@ empty folder, one call, 83 minutes; record *Release sign-off with make signoff*,
     11 passed, 0 failed
 
 The top's final DEF and netlist in that run are byte-identical to those of the working build's
-layout top_12_b. The commits after 3b2edf9 change records, documents and `tools/README.rst` only.
+layout top_12_b. The commits after 3b2edf9 change records, documents and `tools/README.rst`, and
+add the bench run imaginary_peak (01713a7), which catches a survivor of the top's mutant draw; no
+RTL, constraint or layout script changed after it. Sign-off's mutant and coverage checks ran again
+with it (top_mutants_97, on the working build): mutants pass with 26 of 30 and 16 of 20, and
+coverage is unchanged.
 
 ## Targets and measured results
 
@@ -69,11 +73,11 @@ records are in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | hypothesis time, 64-offset window | at most 2,300 core cycles | 2,223 (ingress to first replay beat, an upper bound) | bench workload |
-| bench | every run passes | the design's 12 runs on RTL and netlists (gate simulation 24 of 24 at each level); the 11 lead-in runs and the 5 runs of release 1.2's faults pass in sign-off's coverage build; `make bench` 28 of 28 | |
+| bench | every run passes | the design's 12 runs on RTL and netlists (gate simulation 24 of 24 at each level); the 11 lead-in runs and the 5 runs of release 1.2's faults pass in sign-off's coverage build; `make bench` 29 of 29 with the later imaginary_peak run, which passes in the coverage build of top_mutants_97 | |
 | switch time with staggered subbands | within 3 us | 0.081 us (two subbands), 0.089 us (four) | make bench (RTL and bench of 3b2edf9) |
 | coverage | 90% lines and branches | lane 99.15% / 97.04%, top 99.29% / 98.53% | |
 | mutants, lane draw | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | |
-| mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | |
+| mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (make_signoff_08: 15 of 20; the imaginary_peak run added after it catches the survivor) | top_mutants_97 |
 | lane setup, SS, func_a / func_b / scan_shift | not negative | +22.7 / +132.3 / +537.5 ps | |
 | lane hold, FF, every mode (8 ps uncertainty) | not negative | +10.9 ps | |
 | top setup, SS, func_a / func_b / scan_shift | not negative | +18.3 / +67.3 / +85.8 ps (1.0.1: +21.2 / +103.0 / +131.2) | |
@@ -164,8 +168,8 @@ Open and noted:
 - The top has 36,557 cells of its own against a planned 14,000. The locked figure is 28,000, and
   sign-off's size check passes at 1.5 times that.
 - Mutant survivors within the bars: 1 of 30 and 3 of 20 in the lane draw, which the specification
-  lists with the reason that no port shows them, and 4 of 30 and 5 of 20 in the top draw, of which
-  the specification explains five and lists four as not caught.
+  lists with the reason that no port shows them, and 4 of 30 and 4 of 20 in the top draw
+  (top_mutants_97), of which the specification explains five and lists three as not caught.
 - The hand-off package is rebuilt, not committed, so sign-off's rebuilt check has nothing to
   compare.
 - OpenROAD's timer gives an annotated output port the larger of its wire and its set_load, not
