@@ -119,7 +119,8 @@ shift, four-state reset, clock switch, clock trunks), and the analyses of the SR
 times typical and the timing views against flat timing. CI runs the function checks and both
 mutant draws, the flow through placement with its early sign-off and own checks, equivalence of
 the top's synthesis, and the runs that show the own checks failing on damaged inputs. A clean
-clone of 3b2edf9 passed `.ci/run` (24 of 24 steps, 1,706 s, `PATH` alone and an empty `HOME`).
+clone of 7acca63 passed `.ci/run` (24 of 24 steps, 1,780 s, `PATH` alone and an empty `HOME`), as
+did one of 3b2edf9 (1,706 s).
 `signoff/pending` has no row.
 
 Open and noted:
