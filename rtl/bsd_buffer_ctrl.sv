@@ -62,6 +62,7 @@ module bsd_buffer_ctrl (
   output logic         replay_skip,
   output logic         replay_overrun,
 
+  output logic         results_quiet,
   output logic         quiet
 );
 
@@ -77,7 +78,7 @@ module bsd_buffer_ctrl (
   localparam logic [9:0]  LAST_BUFFER_WORD = 10'd767;
   localparam logic [9:0]  REPLICA_WORDS_END = 10'd512;
   localparam logic [5:0]  RESULT_CYCLES = 6'd63;       // last correlator word to the last result
-  localparam logic [5:0]  ARM_CYCLES = 6'd12;          // live word to the arm at the top's register
+  localparam logic [3:0]  ARM_CYCLES = 4'd12;          // live word to the arm at the top's register
 
   function automatic logic [9:0] next_word(input logic [9:0] word);
     next_word = (word == LAST_BUFFER_WORD) ? 10'd0 : word + 10'd1;
@@ -216,10 +217,19 @@ module bsd_buffer_ctrl (
   logic       needs_replica;
   logic       at_last_word;
   logic       setup_pass;
+  logic       first_word_owed;
+  logic       live_allowed_start;
   logic [9:0] access_word;
 
+  // A live word that starts an allowed symbol makes the lanes form that symbol's threshold
+  // product, and a hypothesis takes the product at its first correlator word. Such a live
+  // word waits while the first word of a hypothesis is owed, so a first word held back by a
+  // switch or by traffic still takes its own symbol's product.
+  assign first_word_owed = (pass_pending & (next_index == 2'd0)) | (pass_active & (pass_index == 2'd0) & (pass_count == 10'd0));
+  assign live_allowed_start = live_tags[live_head][1] & live_tags[live_head][0];
+
   assign replay_wanted = replay_active & ~replay_overrun & (replay_request | (replay_pending != 2'd0)) & (replay_pointer != write_pointer);
-  assign live_wanted = (live_count != 3'd0) & ~hold;
+  assign live_wanted = (live_count != 3'd0) & ~hold & ~(first_word_owed & live_allowed_start);
   assign needs_replica = (pass_count[3:0] == 4'd0) & (pass_count < REPLICA_WORDS_END);
   assign correlator_wanted = pass_active & ~switching & ~(needs_replica & replica_busy);
   assign at_last_word = pass_count == pass_last;
@@ -551,36 +561,48 @@ module bsd_buffer_ctrl (
   end
 
   // QUIET TRACKING
-  // Quiet means no lane can still answer a read: no pass can read, the results of the
-  // last correlator word have left, and an arm from the last live word has reached the
-  // top. A pass paused by a switch counts as quiet once its words have drained, and it
-  // goes on after the switch with the lanes' state kept. The clock controller samples
-  // quiet before it raises hold, so a live word only keeps the subband busy briefly.
-  logic [5:0] quiet_count;
-  logic [5:0] quiet_count_next;
+  // Results are quiet when no pass can read and the results of the last correlator word have
+  // left. The subband is quiet when, in addition, an arm from the last live word has reached
+  // the top. A pass paused by a switch counts as quiet once its words have drained, and it
+  // goes on after the switch with the lanes' state kept.
+  logic [5:0] result_count;
+  logic [5:0] result_count_next;
+  logic [3:0] arm_count;
+  logic [3:0] arm_count_next;
   logic       pass_active_next;
+  logic       pass_can_read;
 
   assign pass_active_next = setup_pass | (pass_active & ~(grant_correlator & at_last_word));
+  assign pass_can_read = pass_active_next & fe_rst_n & ~switching;
 
   always_comb begin
     if (grant_correlator || !fe_rst_n) begin
-      quiet_count_next = RESULT_CYCLES;
-    end else if (grant_live && quiet_count <= ARM_CYCLES) begin
-      quiet_count_next = ARM_CYCLES;
-    end else if (quiet_count != 6'd0) begin
-      quiet_count_next = quiet_count - 6'd1;
+      result_count_next = RESULT_CYCLES;
+    end else if (result_count != 6'd0) begin
+      result_count_next = result_count - 6'd1;
     end else begin
-      quiet_count_next = 6'd0;
+      result_count_next = 6'd0;
+    end
+    if (grant_live) begin
+      arm_count_next = ARM_CYCLES;
+    end else if (arm_count != 4'd0) begin
+      arm_count_next = arm_count - 4'd1;
+    end else begin
+      arm_count_next = 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiet_count <= RESULT_CYCLES;
+      result_count <= RESULT_CYCLES;
+      arm_count <= 4'd0;
+      results_quiet <= 1'b0;
       quiet <= 1'b0;
     end else begin
-      quiet_count <= quiet_count_next;
-      quiet <= ~(pass_active_next & fe_rst_n & ~switching) & (quiet_count_next == 6'd0);
+      result_count <= result_count_next;
+      arm_count <= arm_count_next;
+      results_quiet <= ~pass_can_read & (result_count_next == 6'd0);
+      quiet <= ~pass_can_read & (result_count_next == 6'd0) & (arm_count_next == 4'd0);
     end
   end
 

@@ -4,6 +4,7 @@ module bsd_clock_ctrl (
   input  logic        rst_n,
   input  logic [1:0]  clk_sel_port,
   input  logic        test_mode,
+  input  logic        results_idle,
   input  logic        passes_idle,
   output logic        switching,
   output logic        hold,
@@ -20,8 +21,8 @@ module bsd_clock_ctrl (
 
   typedef enum logic [1:0] {
     STEADY,
-    WAIT_IDLE,
-    CHECK_IDLE,
+    WAIT_RESULTS,
+    WAIT_ARMS,
     WAIT_ACKS
   } state_t;
 
@@ -88,13 +89,13 @@ module bsd_clock_ctrl (
   assign acks_agree = acks_match && acks_match_previous;
 
   // SWITCH SEQUENCE
-  // Correlator reads pause from the request until hold is released, so every
-  // subband falls quiet within a result drain and a few live reads, however
-  // the passes of different subbands overlap. hold is raised only once every
-  // subband is quiet. A live read in that same cycle shows up in CHECK_IDLE,
-  // where hold is dropped again. After a core reset the muxes report no input
-  // until each has opened clk_a, and a switch waits for that, since mux_sel
-  // may change only while every clk_ack shows it.
+  // Correlator reads pause from the request, so the results of every subband
+  // drain within a result time whatever the stream does. Hold then stops the
+  // live reads, and the arms of those already read reach the top within the
+  // arm time. Neither wait depends on the beats that keep arriving. After a
+  // core reset the muxes report no input until each has opened clk_a, and a
+  // switch waits for that, since mux_sel may change only while every clk_ack
+  // shows it.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       state <= STEADY;
@@ -102,23 +103,21 @@ module bsd_clock_ctrl (
       case (state)
         STEADY: begin
           if (switch_wanted && acks_agree) begin
-            state <= WAIT_IDLE;
+            state <= WAIT_RESULTS;
           end
         end
-        WAIT_IDLE: begin
+        WAIT_RESULTS: begin
           if (!switch_wanted) begin
             state <= STEADY;
-          end else if (passes_idle) begin
-            state <= CHECK_IDLE;
+          end else if (results_idle) begin
+            state <= WAIT_ARMS;
           end
         end
-        CHECK_IDLE: begin
+        WAIT_ARMS: begin
           if (!switch_wanted) begin
             state <= STEADY;
           end else if (passes_idle) begin
             state <= WAIT_ACKS;
-          end else begin
-            state <= WAIT_IDLE;
           end
         end
         WAIT_ACKS: begin
@@ -134,7 +133,7 @@ module bsd_clock_ctrl (
   end
 
   assign switching = state != STEADY;
-  assign hold = (state == CHECK_IDLE) || (state == WAIT_ACKS);
+  assign hold = (state == WAIT_ARMS) || (state == WAIT_ACKS);
 
   // SELECT REGISTER
   // The load waits for the synchronized reset. The core clock stops during a
@@ -142,7 +141,7 @@ module bsd_clock_ctrl (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       mux_select <= SELECT_A;
-    end else if (rst_n && state == CHECK_IDLE && passes_idle && switch_wanted) begin
+    end else if (rst_n && state == WAIT_ARMS && passes_idle && switch_wanted) begin
       mux_select <= select_requested;
     end
   end

@@ -40,7 +40,9 @@ module bsd_top (
   logic       switching;
   logic       hold;
   logic       acks_agree;
+  logic       results_idle;
   logic       passes_idle;
+  logic [3:0] results_quiet;
   logic [3:0] quiet;
 
   bsd_clock_mux u_clock_mux (
@@ -127,6 +129,7 @@ module bsd_top (
   );
 
   // CLOCK SWITCH CONTROL
+  assign results_idle = &results_quiet;
   assign passes_idle = &quiet;
 
   bsd_clock_ctrl u_clock_ctrl (
@@ -134,6 +137,7 @@ module bsd_top (
     .rst_n        (core_reset_n),
     .clk_sel_port (clk_sel),
     .test_mode    (test_mode),
+    .results_idle (results_idle),
     .passes_idle  (passes_idle),
     .switching    (switching),
     .hold         (hold),
@@ -413,6 +417,7 @@ module bsd_top (
     .replay_data         (replay_data[255:0]),
     .replay_skip         (replay_skip[0]),
     .replay_overrun      (replay_overrun[0]),
+    .results_quiet       (results_quiet[0]),
     .quiet               (quiet[0])
   );
 
@@ -522,6 +527,7 @@ module bsd_top (
     .replay_data         (replay_data[511:256]),
     .replay_skip         (replay_skip[1]),
     .replay_overrun      (replay_overrun[1]),
+    .results_quiet       (results_quiet[1]),
     .quiet               (quiet[1])
   );
 
@@ -631,6 +637,7 @@ module bsd_top (
     .replay_data         (replay_data[767:512]),
     .replay_skip         (replay_skip[2]),
     .replay_overrun      (replay_overrun[2]),
+    .results_quiet       (results_quiet[2]),
     .quiet               (quiet[2])
   );
 
@@ -740,6 +747,7 @@ module bsd_top (
     .replay_data         (replay_data[1023:768]),
     .replay_skip         (replay_skip[3]),
     .replay_overrun      (replay_overrun[3]),
+    .results_quiet       (results_quiet[3]),
     .quiet               (quiet[3])
   );
 
