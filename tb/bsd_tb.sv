@@ -45,6 +45,7 @@ module bsd_tb;
   localparam int FLAG_STALLS = 1;
   localparam int FLAG_CORE_RESET_WAIT = 2;
   localparam int FLAG_FIRST_BEAT = 3;
+  localparam int FLAG_READY_HIGH = 4;
 
   // CLOCKS
   real period_a = 0.904224;
@@ -317,6 +318,13 @@ module bsd_tb;
     if (checks_armed && in_valid && in_ready === 1'b0 && rst_fe_n && rst_core_n
         && fe_edges_after_fe_rise > 4 && !core_gate_watch)
       ingress_stalls++;
+
+  // in_ready high throughout, for the cases that ask for it
+  always @(posedge clk_fe)
+    if (checks_armed && meta[6][FLAG_READY_HIGH] && in_ready !== 1'b1 && rst_fe_n && rst_core_n
+        && fe_edges_after_fe_rise > 4 && core_rise_edges > CORE_RESET_RISE_EDGES
+        && !core_gate_watch)
+      mismatch("in_ready low outside a reset, and the case needs it high throughout");
 
   always @(posedge clk_dm) begin
     if (dm_edges_after_dm_rise < 99)

@@ -208,6 +208,7 @@ class Case:
         self.first_beat_bound = False
         self.steady = False  # every beat exactly `pace` cycles, no jitter
         self.core_reset_wait = False
+        self.ready_throughout = False  # in_ready must stay 1 outside resets
 
     def subband(self, subband, samples, begin_after=None):
         plan = SubbandPlan(self, subband, samples, begin_after)
@@ -395,7 +396,8 @@ def write_case(case, model, directory):
     meta[4] = case.clk_sel
     meta[5] = int(end_ns * 2.0 / 1000.0) + 200
     meta[6] = ((1 if case.figure else 0) | (2 if case.expect_stalls else 0)
-               | (4 if case.core_reset_wait else 0) | (8 if case.first_beat_bound else 0))
+               | (4 if case.core_reset_wait else 0) | (8 if case.first_beat_bound else 0)
+               | (16 if case.ready_throughout else 0))
 
     stem = os.path.join(directory, case.name)
     with open(stem + ".in.hex", "w") as handle:
