@@ -858,8 +858,8 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``. The design's bench is the first twelve
-runs below. Sign-off runs the lead-in runs and the last six as two further benches of the same
-testbench, and ``make bench`` runs all 29. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
+runs below. Sign-off runs the lead-in runs and the last seven as two further benches of the same
+testbench, and ``make bench`` runs all 30. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
 testbench reads the stream, the expected samples and the packet checks. The generator also checks
 each case against what-if runs of the model, for example that a replica with its first half
 replaced by its second would leave the subband out of use.
@@ -969,8 +969,15 @@ replaced by its second would leave the subband out of use.
        replica's, so the peak at offset 32 (the first offset of pass 2) rests on the east lane's
        C_im sums alone. The generator checks that the peak would move to a neighbouring offset
        without them, and the replay must start at offset 32
+   * - clock_switch_held_beats
+     - all four subbands timed to symbol 0, each at exactly 30.72 M sample-times/s. Samples 300 to
+       515 of every subband are held back by 864 clk_fe cycles and then sent at one beat a cycle, a
+       word of each subband in turn, so some subband completes a word every second clk_fe cycle for
+       3.5 us. 20 cycles into that run clk_sel moves from 0 to 1, and clk_a stops for good 3 us
+       later. in_ready must stay 1 throughout, and bursts at symbol 3 on all four subbands must be
+       replayed complete on clk_b
 
-All 29 runs pass on the RTL of commit 85385d9 in ``make bench``. In make_signoff_08 the twelve
+The first 29 runs pass on the RTL of commit 85385d9 in ``make bench``, and the last one fails there. In make_signoff_08 the twelve
 runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
 coverage and mutant checks ran the 28 runs of that time, which passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:

@@ -66,8 +66,8 @@ lib = { slow = "$lane_views/bsd_lane_SS.lib", typical = "$lane_views/bsd_lane_TT
 
 # FURTHER BENCHES
 # The design's bench holds twelve runs. The same testbench runs the lead-in cases, and the cases
-# of a configuration sent right after a core reset, clock switches with staggered subbands and fe
-# resets inside the passes, as two more benches.
+# of a configuration sent right after a core reset, clock switches while passes run or beats come
+# back to back, and fe resets inside the passes, as two more benches.
 [[extra_bench]]
 top = "bsd_tb"
 files = ["tb/bsd_tb.sv"]
@@ -95,6 +95,7 @@ plusargs = [
   "+test=reset_fe_passes_early",
   "+test=reset_fe_passes_late",
   "+test=imaginary_peak",
+  "+test=clock_switch_held_beats",
 ]
 
 # SCAN

@@ -349,6 +349,93 @@ def insert_after_sample(case, subband, index, new_entries):
     fail("subband %d has no sample %d" % (subband, index))
 
 
+def entry_cycles(entries):
+    """clk_fe cycle at which the driver reaches each entry, with in_ready held high and
+    waits for the replay taking no time."""
+    cycles = []
+    now = 0
+    for entry in entries:
+        if entry.kind == bm.KIND_EVENT and entry.code in (bm.EVENT_RESET_FE, bm.EVENT_RESET_CORE):
+            fail("a stream with core or fe resets has no fixed schedule")
+        cycles.append(now)
+        if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG):
+            now += 1 + entry.gap
+        elif entry.kind == bm.KIND_IDLE:
+            now += entry.args["cycles"]
+    return cycles
+
+
+def run_beat(subbands, first, position):
+    """Subband and sample index of beat `position` of a held run."""
+    word, rest = divmod(position, 2 * len(subbands))
+    return subbands[rest // 2], first + 2 * word + rest % 2
+
+
+def hold_back(case, subbands, first, end, delay):
+    """Hold samples first to end - 1 of the subbands back by `delay` clk_fe cycles and then
+    send them at one beat a cycle, the two samples of a word of each subband in turn.
+
+    Every other beat keeps its cycle, and one that falls inside the run waits for its end,
+    in stream order. Returns the run's first cycle."""
+    require((end - first) % 2 == 0, "a held run is made of whole words")
+    body = list(case.entries)
+    end_entry = body.pop()
+    require(end_entry.kind == bm.KIND_END, "the stream ends with its end entry")
+    cycles = entry_cycles(body)
+    counts = {s: -1 for s in case.plans}
+    held = {}
+    rest = []
+    for entry, cycle in zip(body, cycles):
+        if entry.kind == bm.KIND_IDLE:
+            continue
+        if entry.kind == bm.KIND_SAMPLE:
+            counts[entry.subband] += 1
+            if entry.subband in subbands and first <= counts[entry.subband] < end:
+                held[(entry.subband, counts[entry.subband])] = (entry, cycle)
+                continue
+        rest.append((entry, cycle))
+    require(len(held) == len(subbands) * (end - first), "every held sample is in the stream")
+    start = min(cycle for _, cycle in held.values()) + delay
+    timeline = []
+    taken = set()
+    for position in range(len(held)):
+        entry, cycle = held[run_beat(subbands, first, position)]
+        require(start + position >= cycle, "a held beat would come before its time")
+        timeline.append((start + position, 1, entry))
+        taken.add(start + position)
+    floor = 0
+    for entry, cycle in rest:
+        when = max(cycle, floor)
+        if entry.kind == bm.KIND_EVENT:
+            timeline.append((when, 0, entry))
+            floor = when
+            continue
+        while when in taken:
+            when += 1
+        timeline.append((when, 1, entry))
+        floor = when + 1
+
+    # Serialize: idle cycles go into the gap of the beat before, or into an idle entry
+    entries = []
+    now = 0
+    for when, _, entry in sorted(timeline, key=lambda item: (item[0], item[1])):
+        if when > now:
+            last = entries[-1] if entries else None
+            if (last is not None and last.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG)
+                    and when - now <= 0x3FF):
+                last.gap = when - now
+            else:
+                entries.append(bm.Entry(bm.KIND_IDLE, data=when - now,
+                                        args={"cycles": when - now}))
+            now = when
+        entries.append(entry)
+        if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG):
+            entry.gap = 0
+            now = when + 1
+    case.entries = entries + [end_entry]
+    return start
+
+
 # OUTPUT
 
 
@@ -1747,6 +1834,55 @@ sample-times/s each, and at one beat a clk_fe cycle elsewhere.""" % (subbands - 
     return case
 
 
+def case_clock_switch_held_beats():
+    case = Case("clock_switch_held_beats", seed=2500, pace=2.0, text="""
+A clock switch during a run of back-to-back beats, in func_a with clk_b
+running.  ALLOWED is symbol 3, every subband has a page for symbol 3 and is
+timed to symbol 0 (parity 0), and the subbands stream at exactly 30.72 M
+sample-times/s each, subband s in clk_fe cycles 2s + 8n.  Samples 300 to 515
+of every subband are held back by 864 clk_fe cycles and then sent at one
+beat a cycle, the two samples of a word of subband 0, then of subbands 1, 2
+and 3, and so on, so a word of some subband is complete every second clk_fe
+cycle for 864 cycles.  No beat comes before its evenly spaced time.  20
+cycles into that run clk_sel moves from 0 to 1, and clk_a stops 3 us later
+for the rest of the run.  The switch must be complete by then and in_ready
+must stay 1 throughout.  Every subband then bursts at symbol 3, and the
+replay of all four must come complete and in order on clk_b.""")
+    case.steady = True
+    case.ready_throughout = True
+    first, end, delay = 300, 516, 864
+    switch_position = 20
+    offsets = [9, 40, 27, 55]
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_allowed(mask(3))))
+    replicas = [Dmrs(4600 + s, 3) for s in range(4)]
+    for s in range(4):
+        head_page(case, s, 3, 0, replicas[s])
+    tail = 220
+    count = bm.symbol_length(0) + 2 * bm.symbol_length(1) + bm.HYPOTHESIS_SPAN + tail
+    for s in range(4):
+        plan = case.subband(s, count)
+        plan.timing(0, 0, 0)
+        start = plan.symbol_start(3)
+        plan.burst(start + offsets[s], count, 3, replicas[s], 12.0, seed=4610 + s)
+    stop_after_wait(case.plans[3], count - 2, 0)
+    case.build()
+    subbands = [0, 1, 2, 3]
+    run_start = hold_back(case, subbands, first, end, delay)
+    subband, index = run_beat(subbands, first, switch_position - 1)
+    insert_after_sample(case, subband, index, [
+        bm.Entry(bm.KIND_EVENT, code=bm.EVENT_CLK_SEL, args={"select": 1}),
+        clock_event(EVENT_CLOCK_STOP, 0, delay_ns=3000)])
+    cycles = entry_cycles(case.entries)
+    run_length = len(subbands) * (end - first)
+    run = [cycle - run_start for entry, cycle in zip(case.entries, cycles)
+           if entry.kind == bm.KIND_SAMPLE and run_start <= cycle < run_start + run_length]
+    require(run == list(range(run_length)), "the held samples should go at one beat a clk_fe cycle")
+    case.prebuilt = True
+    case.expect = [dict(symbol=3, in_use=0xF, end=bm.END_STOP, error_first=0, error_end=0)]
+    require_rewinds(case, 0, {s: case.plans[s].symbol_start(3) + offsets[s] for s in range(4)})
+    return case
+
+
 FE_RESET_FIRST_CYCLE = 1800
 
 
@@ -1868,7 +2004,7 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_clock_switch_staggered("clock_switch_staggered_four", 4),
          lambda: case_reset_fe_passes("reset_fe_passes_early", FE_RESET_FIRST_CYCLE, 8),
          lambda: case_reset_fe_passes("reset_fe_passes_late", FE_RESET_FIRST_CYCLE + 8, 8),
-         case_imaginary_peak]
+         case_imaginary_peak, case_clock_switch_held_beats]
 
 
 def main():
