@@ -858,8 +858,8 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``. The design's bench is the first twelve
-runs below. Sign-off runs the lead-in runs and the last seven as two further benches of the same
-testbench, and ``make bench`` runs all 30. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
+runs below. Sign-off runs the lead-in runs and the last nine as two further benches of the same
+testbench, and ``make bench`` runs all 32. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
 testbench reads the stream, the expected samples and the packet checks. The generator also checks
 each case against what-if runs of the model, for example that a replica with its first half
 replaced by its second would leave the subband out of use.
@@ -976,8 +976,16 @@ replaced by its second would leave the subband out of use.
        3.5 us. 20 cycles into that run clk_sel moves from 0 to 1, and clk_a stops for good 3 us
        later. in_ready must stay 1 throughout, and bursts at symbol 3 on all four subbands must be
        replayed complete on clk_b
+   * - clock_switch_first_word_four, clock_switch_first_word_two
+     - subband 0 bursts at allowed symbol 5 over noise of +-80, and block 7 of that symbol is noise
+       of +-30,000, so the pair of allowed symbol 6 would leave subband 0 out of use, which the
+       generator checks. clk_sel moves from 0 to 1 just before sample S + 1,087, while held-back
+       samples sent at one beat a clk_fe cycle bring S + 1,096, the start of symbol 6, soon after
+       it. The first run holds back S + 1,080 to S + 1,119 of all four subbands. The second holds
+       back only subband 0's S + 1,084 to S + 1,099 while subband 1, which also bursts, runs its
+       passes. Subband 0, and subband 1 in the second run, must be replayed as without the switch
 
-The first 29 runs pass on the RTL of commit 85385d9 in ``make bench``, and the last one fails there. In make_signoff_08 the twelve
+The first 29 runs pass on the RTL of commit 85385d9 in ``make bench``, and the last three fail there. In make_signoff_08 the twelve
 runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
 coverage and mutant checks ran the 28 runs of that time, which passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:

@@ -7,7 +7,8 @@ BENCH_RUNS := workload func_b reset_core reset_fe reset_dm replica_window overru
 	lead_one lead_max lead_wrap lead_lapped lead_change lead_reset_core lead_reset_fe \
 	lead_ready_in lead_ready_past workload_lead workload_lead_b \
 	reset_core_ingress clock_switch_staggered_two clock_switch_staggered_four \
-	reset_fe_passes_early reset_fe_passes_late imaginary_peak clock_switch_held_beats
+	reset_fe_passes_early reset_fe_passes_late imaginary_peak \
+	clock_switch_held_beats clock_switch_first_word_four clock_switch_first_word_two
 BENCH_PERIOD ?= 0.9042245
 BENCH_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow

@@ -96,6 +96,8 @@ plusargs = [
   "+test=reset_fe_passes_late",
   "+test=imaginary_peak",
   "+test=clock_switch_held_beats",
+  "+test=clock_switch_first_word_four",
+  "+test=clock_switch_first_word_two",
 ]
 
 # SCAN

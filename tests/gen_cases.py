@@ -101,6 +101,7 @@ class SubbandPlan:
         self.loud = []  # (first, end, factor, antennas): noise scaled up
         self.spikes = []  # (sample index, antennas): full-scale sample
         self.held = []  # (first, end, values (4, 2)): exact samples, no noise
+        self.uniform = []  # (first, end, amplitude): uniform noise in place of the normal
 
     def anchor(self, index, entry, order=0):
         entry.subband = self.subband if entry.kind != bm.KIND_EVENT else 0
@@ -147,6 +148,10 @@ class SubbandPlan:
     def samples(self, rng):
         noise = rng.normal(0.0, NOISE_SIGMA, (self.count, bm.ANTENNAS, 2))
         wave = noise[..., 0] + 1j * noise[..., 1]
+        for first, end, amplitude in self.uniform:
+            shape = (end - first, bm.ANTENNAS)
+            wave[first:end] = (rng.integers(-amplitude, amplitude + 1, shape)
+                               + 1j * rng.integers(-amplitude, amplitude + 1, shape))
         for first, end, factor, antennas in self.loud:
             for antenna in antennas:
                 wave[first:end, antenna] *= factor
@@ -1883,6 +1888,122 @@ replay of all four must come complete and in order on clk_b.""")
     return case
 
 
+def block_noise(model, subband, first, end, antennas):
+    """N of a block over the given antennas, from the samples that the model holds."""
+    block = np.array(model.samples[subband][first:end], dtype=np.int64)
+    return int(np.abs(block[:, list(antennas), :]).sum())
+
+
+def pair_peak(model, packet, subband, noises):
+    """Largest pair margin of a member with other noise levels in its lanes."""
+    member = model.packets[packet]["members"][subband]
+    pair = None
+    for lane in range(2):
+        margins = np.array(bm.lane_margins(member["sums"][lane], member["thresholds"][lane],
+                                           noises[lane]))
+        pair = margins if pair is None else pair + margins
+    return int(pair.max())
+
+
+def case_clock_switch_first_word(name, held_subbands):
+    four = len(held_subbands) == 4
+    symbol = 5
+    case = Case(name, seed=2600 + len(held_subbands), pace=2.0, text="""
+A clock switch that falls due with the first correlator word of a hypothesis,
+in func_a with both core clocks running.  ALLOWED is symbols %d and %d with
+the reset THRESHOLD (2.0 and 4.0), and every subband has pages for both.
+The subbands stream at exactly 30.72 M sample-times/s each, with uniform
+noise of +-80.  Subband 0 is timed to symbol %d and bursts at symbol %d (S),
+and block 7 of that symbol (samples S + 959 to S + 1,095) is uniform noise
+of +-30,000, so the noise level before symbol %d is far above the one before
+symbol %d.  With that symbol's threshold product subband 0 has no margin
+above 0.
+""" % (symbol, symbol + 1, symbol - 1, symbol, symbol + 1, symbol) + ("""
+Every subband is timed alike, and samples S + 1,080 to S + 1,119 of every
+subband are held back by 160 clk_fe cycles and then sent at one beat a cycle,
+the two samples of a word of each subband in turn.  14 cycles into that run,
+before subband 0's sample S + 1,087, clk_sel moves from 0 to 1, and the run
+goes on past sample S + 1,096, the start of symbol %d.""" % (symbol + 1) if four else """
+Subband 1 is timed 30 samples ahead of subband 0 and bursts at symbol %d
+too, so its passes run at the switch.  Subbands 2 and 3 carry noise alone.
+Only subband 0's samples S + 1,084 to S + 1,099 are held back by 112 clk_fe
+cycles and then sent at one beat a cycle, the beats of the other subbands
+in those cycles waiting for the end of the run.  So S + 1,096, the start of
+symbol %d, comes 9 cycles after S + 1,087, and clk_sel moves from 0 to 1
+one cycle before S + 1,087.""" % (symbol, symbol + 1)) + """
+No beat comes before its evenly spaced time.  The replay must come as without
+the switch.""")
+    case.steady = True
+    offsets = {0: 21, 1: 44}
+    bursts = [0, 1] if not four else [0]
+    timed = {s: 0 for s in range(4)} if four else {0: 30, 1: 0}
+    case.head.append(bm.Entry(bm.KIND_CONFIG,
+                              data=bm.config_threshold(bm.THRESHOLD_RESET, bm.STEP_RATIO_RESET)))
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_allowed(mask(symbol, symbol + 1))))
+    replicas = {(s, k): Dmrs(4700 + 10 * s + k, k) for s in range(4) for k in (symbol, symbol + 1)}
+    for s in range(4):
+        for k in (symbol, symbol + 1):
+            head_page(case, s, k, 0, replicas[(s, k)])
+    tail = 220
+    block = bm.symbol_length(symbol) // 8
+    count = max(timed.values()) + bm.symbol_length(symbol - 1) + bm.HYPOTHESIS_SPAN + tail
+    starts = {}
+    for s in range(4):
+        plan = case.subband(s, count)
+        plan.uniform.append((0, count, 80))
+        if s in timed:
+            plan.timing(timed[s], symbol - 1, 0)
+            starts[s] = plan.symbol_start(symbol)
+        if s in bursts:
+            plan.burst(starts[s] + offsets[s], count, symbol, replicas[(s, symbol)], 12.0,
+                       seed=4720 + s)
+    start = starts[0]
+    case.plans[0].uniform.append((start + 7 * block, start + 8 * block, 30000))
+    stop_after_wait(case.plans[3], count - 2, 0)
+    case.build()
+
+    if four:
+        first, end, delay, switch_position = start + 1080, start + 1120, 160, 14
+    else:
+        first, end, delay, switch_position = start + 1084, start + 1100, 112, 3
+    run_start = hold_back(case, held_subbands, first, end, delay)
+    subband, index = run_beat(held_subbands, first, switch_position - 1)
+    insert_after_sample(case, subband, index, [
+        bm.Entry(bm.KIND_EVENT, code=bm.EVENT_CLK_SEL, args={"select": 1})])
+    cycles = entry_cycles(case.entries)
+    handshakes = {}
+    counts = {s: -1 for s in range(4)}
+    for entry, cycle in zip(case.entries, cycles):
+        if entry.kind == bm.KIND_SAMPLE:
+            counts[entry.subband] += 1
+            handshakes[(entry.subband, counts[entry.subband])] = cycle
+    if four:
+        last_held = run_start + len(held_subbands) * (end - first) - 1
+        require(handshakes[(0, start + 1096)] < last_held, "S + 1,096 should come inside the run")
+    else:
+        require(handshakes[(0, start + 1096)] - handshakes[(0, start + 1087)] == 9,
+                "S + 1,096 should come 9 clk_fe cycles after S + 1,087")
+    case.prebuilt = True
+    in_use = sum(1 << s for s in bursts)
+    case.expect = [dict(symbol=symbol, in_use=in_use, end=bm.END_STOP, error_first=0,
+                        error_end=0)]
+    require_rewinds(case, 0, {s: starts[s] + offsets[s] for s in bursts})
+
+    def noise_steps(model):
+        for lane, antennas in enumerate(((0, 1), (2, 3))):
+            before = model.packets[0]["members"][0]["noises"][lane]
+            after = block_noise(model, 0, start + 7 * block, start + 8 * block, antennas)
+            require(after > 100 * before, "lane %d: the noise before symbol %d (%d) should be"
+                    " far above the one before symbol %d (%d)"
+                    % (lane, symbol + 1, after, symbol, before))
+        later = [block_noise(model, 0, start + 7 * block, start + 8 * block, antennas)
+                 for antennas in ((0, 1), (2, 3))]
+        require(pair_peak(model, 0, 0, later) <= 0,
+                "subband 0 should have no margin with the product of symbol %d" % (symbol + 1))
+    case.checks.append(noise_steps)
+    return case
+
+
 FE_RESET_FIRST_CYCLE = 1800
 
 
@@ -2004,7 +2125,9 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_clock_switch_staggered("clock_switch_staggered_four", 4),
          lambda: case_reset_fe_passes("reset_fe_passes_early", FE_RESET_FIRST_CYCLE, 8),
          lambda: case_reset_fe_passes("reset_fe_passes_late", FE_RESET_FIRST_CYCLE + 8, 8),
-         case_imaginary_peak, case_clock_switch_held_beats]
+         case_imaginary_peak, case_clock_switch_held_beats,
+         lambda: case_clock_switch_first_word("clock_switch_first_word_four", [0, 1, 2, 3]),
+         lambda: case_clock_switch_first_word("clock_switch_first_word_two", [0])]
 
 
 def main():
