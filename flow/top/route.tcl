@@ -34,6 +34,10 @@ report_slack route
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
+# Settings of the tool's own for this repair come from a hook (ROUTE_REPAIR_TCL).
+if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
+  source $::env(ROUTE_REPAIR_TCL)
+}
 repair_timing -setup -hold -hold_margin 10
 detailed_placement
 check_placement
