@@ -106,6 +106,10 @@ build/%/5_route.odb: build/%/route.inputs
 	$(call run_layout,$*,route,5_route)
 	@grep -h "^route:" build/$*/5_route.log
 
+# The top's route stage sources a hook ahead of its repair at global route.
+build/top/route.inputs: tools/route_repair.tcl
+build/top/5_route.odb: export ROUTE_REPAIR_TCL := tools/route_repair.tcl
+
 build/%/final.inputs: build/%/5_route.odb flow/%/final.tcl $(FLOW_TREE) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
