@@ -319,7 +319,8 @@ The mend of F2 changes the switch sequence, so it was reviewed in the same way b
 no part in it, with the requirements and the specification, interface specification and
 integration notes of release 1.2 (not the RTL). The reader found no serious fault. The minor ones
 are documents that had kept release 1.1's figures, and each is fixed there. The worked cases that
-hold include the wait for quiet (about 110 cycles at most), the 17-beat ingress FIFO against the
+held for release 1.2's sequence include the wait for quiet (about 110 cycles at most with evenly
+spaced beats, see H1), the 17-beat ingress FIFO against the
 hold, a switch between the passes of one hypothesis or while it waits for unwritten words, core
 and fe resets during a paused pass, switches into and out of clk_scan, and the demodulator
 acceptance with one switch (12.14 us against 12.0).
@@ -337,7 +338,7 @@ acceptance with one switch (12.14 us against 12.0).
      - The integration notes still said a switch delays a hypothesis by the hold at most, while a
        paused pass loses the wait for quiet as well.
      - minor
-     - the notes give the switch's length, up to about 160 core cycles
+     - the notes give the switch's length
      - fixed in the integration notes
    * - G2
      - A switch during a hypothesis now adds its whole length, so a worst-case hypothesis (2,279
@@ -361,7 +362,7 @@ acceptance with one switch (12.14 us against 12.0).
      - minor
      - the specification states the case. The integration notes already require clk_sel to stay
        stable for 3 us
-     - stated, not changed
+     - fixed by the mend of H2: the paused pass keeps its own pair
    * - G5
      - The interface specification still opened as release 1.1, and counted the pause from the
        port's clk_sel change rather than from the synchronized value, 3 to 5 cycles later.
@@ -371,6 +372,46 @@ acceptance with one switch (12.14 us against 12.0).
 
 Open, not shown to fail: a fe reset's cancel words reach the lanes during the hold as before, and
 the plan does not give how long a cancel lasts against a lane whose mux has not yet moved.
+
+Findings in release 1.2's switch
+--------------------------------
+
+These faults of release 1.2's clock switch come with legal streams, whose beats come at or after
+their evenly spaced time and keep every subband at 30.72 M sample-times/s on average. Each has a
+bench run that fails on release 1.2's RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 15 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - The controller waited for every subband to be quiet, and each live read kept its subband
+       busy for 12 cycles. Held-back samples sent at one beat per clk_fe cycle give a live read
+       every 9 core cycles, so the switch did not end while they lasted, and the core hung when
+       clk_a stopped 3 us after clk_sel.
+     - serious
+     - The controller waits for the correlator results alone, then raises hold, which stops live
+       reads, and waits 12 cycles for their arms. Neither wait depends on the stream
+     - clock_switch_held_beats
+     - fixed. The switch ends 0.024 us after clk_sel, and in_ready stays 1 (``make bench``)
+   * - H2
+     - A hypothesis copies the threshold and noise pair at its first correlator word, and the
+       live word of the next allowed symbol start replaces the pending pair. A first word held
+       back by a switch while live reads went on took symbol k + 1's pair, and subband 0 missed
+       its burst.
+     - serious
+     - The live word of an allowed symbol start waits while the subband owes the first word of a
+       hypothesis, whatever delays that word
+     - clock_switch_first_word_two, clock_switch_first_word_four
+     - fixed. Both subbands are replayed as without the switch. On the mended RTL only
+       clock_switch_first_word_two still delays a first word past the next symbol start, since
+       clock_switch_first_word_four's switch now ends before sample S + 1,087 arrives
 
 Findings in release 1.0's views and own checks
 ----------------------------------------------

@@ -312,9 +312,10 @@ Clock switching
 ---------------
 
 The modem picks clk_a or clk_b per RF channel and moves the core with clk_sel. The clock
-controller synchronizes clk_sel, pauses the correlator passes, waits until every subband is
-quiet, stops the ingress pops and live reads, drives the new select to the nine muxes at once and releases hold when all nine
-acknowledge it (the specification, Switch sequence). The block has no status output for the
+controller synchronizes clk_sel, pauses the correlator passes until their results have drained,
+stops the ingress pops and live reads until their arms have reached the top, drives the new
+select to the nine muxes at once and releases hold when all nine acknowledge it (the
+specification, Switch sequence). No wait depends on the stream. The block has no status output for the
 switch, so the modem keeps to fixed times:
 
 #. Make sure the target clock runs.
@@ -329,17 +330,17 @@ switch, so the modem keeps to fixed times:
    * - part of a switch
      - time
      - source
-   * - wait until every subband is quiet
-     - about 120 core cycles (0.13 us at clk_b)
+   * - wait for the correlator results, then under hold for the arms
+     - at most about 80 core cycles (0.08 us at clk_b)
      - specification, Switch sequence
-   * - hold between clk_a and clk_b
+   * - hold between clk_a and clk_b, after the select is loaded
      - about 40 core cycles (36 ns)
      - specification, Switch sequence
    * - hold into or out of clk_scan
      - about 100 ns
      - specification, Switch sequence
    * - whole switch after a clk_sel change
-     - within 3 us
+     - at most about 130 core cycles (0.13 us at clk_b), within 3 us
      - specification, Switch sequence
    * - switch through a core reset, to the eighth whole pulse of the new clock
      - 94.8 to 99.9 ns
@@ -348,7 +349,8 @@ switch, so the modem keeps to fixed times:
 The ingress FIFO absorbs the stream while the pops stop. It holds 17 beats, 138 ns of stream. If
 the target clock does not run, the core has no clock, the FIFO fills and in_ready falls until the
 clock starts. The ingress and replay ports keep running through a switch, and a hypothesis is
-delayed by the switch at most, up to about 160 core cycles.
+delayed by the switch at most, up to about 125 core cycles. It keeps the threshold and noise pair
+of its own symbol however long it is delayed.
 
 The switching results are given in *Clock switch netlist simulation* (sections Sequence and
 Results). On the routed netlists of make_signoff_08 (its clock-switch-routed step) no mux output

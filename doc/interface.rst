@@ -309,7 +309,9 @@ E_k fits 32 bits unsigned and N 26 bits.
   no arm when the block before was not complete. The arm leaves the lane within 8 cycles of the live
   word in which block 1 starts.
 - The first correlator word of pass 0 copies the pending pair into the active pair, which the whole
-  hypothesis uses.
+  hypothesis uses. The buffer controller reads the live word of the next allowed symbol start only
+  after that first word, however late a clock switch or the stream makes it, so the active pair is
+  always that of the hypothesis's own symbol.
 
 Both lanes of a subband see the same words and tags, so both always hold a pending pair, and either
 lane's arm starts the hypothesis in both.
@@ -512,7 +514,7 @@ that subband's symbol start arrives d sample periods after the first subband's, 
 margin at the declaration is d smaller. Its rewind word is lapped before the replay opens once d
 exceeds 386 + o_peak - m at clk_a or 378 + o_peak - m at clk_b. That is about 380 samples without
 lead-in and about 255 at lead 127 (259 at clk_a, 251 at clk_b), at peak offset 0. A clock switch
-during the round delays the declaration by the switch, up to about 160 core cycles (5 sample
+during the round delays the declaration by the switch, up to about 130 core cycles (4 sample
 periods), and lowers these limits by as much.
 
 In normal operation the overrun rule can therefore fire only when the demodulator holds rp_tready
@@ -573,8 +575,8 @@ The writer of a subband advances 30.72 M sample-times/s whatever the demodulator
 therefore comes when the samples written since a subband's next unread sample reach the 1,536 of the
 buffer. We derive the bounds from the sample S + 1,087 whose handshake starts the hypothesis clock,
 with the first beat at most 2,300 core cycles later (2.08 us at clk_a, 2.34 us at clk_b) and at
-least about 2,100. A clock switch during the hypothesis adds its length, up to about 160 cycles
-(0.16 us), which the bounds below still cover. The lead-in m of release 1.1 shortens each hold-low bound by m sample periods
+least about 2,100. A clock switch during the hypothesis adds its length, up to about 130 cycles
+(0.13 us), which the bounds below still cover. The lead-in m of release 1.1 shortens each hold-low bound by m sample periods
 of 32.55 ns. Since m is at most lead, the bound that promises no overrun is stated with lead.
 
 - The earliest overrun, with peak offset 0 and nothing read, is due when sample S - m + 1,536
@@ -657,7 +659,9 @@ access, with this priority:
    * - 3
      - live read
      - each written word exactly once, in order, from a 4-deep queue of written addresses and their
-       tags. It may be delayed, and waits during a clock-switch hold, but is never dropped
+       tags. It may be delayed, and waits during a clock-switch hold, but is never dropped. A
+       word that starts an allowed symbol also waits while the subband owes the first correlator
+       word of a hypothesis (see Power-step detector)
    * - 4
      - correlator read
      - the next word of the running pass. A word that carries a replica word (pass word 16m) waits

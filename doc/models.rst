@@ -52,7 +52,7 @@ The model checks ownership, data, order and progress:
 - the live queue never overflows, and replay word data always finds room in the staging,
 - from every state the replay can close with arming resumed, the live queue empty and the page slot free.
 
-The model leaves out the clock-switch hold. One run with it took 226 s for 6,187,500 states without error, too close to the limit. A hold cycle stops every access and FIFO write, which the model already covers as cycles without requests and with a full FIFO. It also leaves out the bank select and read mux, live-word tags, the 8-sample shift between passes, thresholds, the eight-cycle rewind timing, other subbands and rounds, the configuration-error flag and a core reset. One allowed start symbol with two pages of one word each stands for seven symbols and eight pages. The writer is kept from lapping a running hypothesis's symbol start. At full size a hypothesis ends about 170 words before the writer reaches it, and the model cannot count that many cycles.
+The model leaves out the clock-switch hold. One run with it took 226 s for 6,187,500 states without error, too close to the limit. A hold cycle stops every access and FIFO write, which the model already covers as cycles without requests and with a full FIFO. It grants a waiting live read in every cycle without a write or replay read, so the wait of an allowed symbol start's live word for an owed first correlator word (the specification, Switch sequence) is not in the model. It also leaves out the bank select and read mux, live-word tags, the 8-sample shift between passes, thresholds, the eight-cycle rewind timing, other subbands and rounds, the configuration-error flag and a core reset. One allowed start symbol with two pages of one word each stands for seven symbols and eight pages. The writer is kept from lapping a running hypothesis's symbol start. At full size a hypothesis ends about 170 words before the writer reaches it, and the model cannot count that many cycles.
 
 Decisions
 ---------
@@ -61,7 +61,7 @@ The models fixed these rules:
 
 - ``clk_ack`` tells apart "no input enabled" from every input. The model keeps it one-hot on the mux's enable flops, all zero while no input is enabled. The RTL encodes the same four states in two bits (0 clk_a, 1 clk_b, 2 clk_scan, 3 none), so "none" never reads as clk_a. The controller takes a switch as complete when every synchronized ``clk_ack`` equals the select.
 - The ``clk_ack`` synchronizers in the top are non-scan flops reset asynchronously to ``clk_a`` by ``rst_core_n``.
-- The controller latches the new select when it raises hold and changes the mux select only after every ``clk_ack`` agrees. A ``clk_sel`` change during a switch is taken after that switch ends. In the RTL the select register itself is the latch: it is loaded in the cycle after hold rises, if every subband is still quiet, and stays until the acks agree.
+- The controller latches the new select when it raises hold and changes the mux select only after every ``clk_ack`` agrees. A ``clk_sel`` change during a switch is taken after that switch ends. In the RTL the select register itself is the latch: it is loaded under hold once every subband is quiet, and stays until the acks agree.
 - ``rst_n`` is released once every ``clk_ack`` agrees after a core reset, and stays released through later switches. The release may fall on the cycle in which a switch begins, since the lanes still capture it on the launching clock.
 - ``test_mode`` changes only while ``clk_sel`` does not name ``clk_scan`` and no mux passes or requests it.
 - ``clk_b`` or ``clk_scan`` may stop only after ``clk_sel`` names another clock and that switch has completed.

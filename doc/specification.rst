@@ -362,14 +362,13 @@ top's mux output and drives one select (mux_sel) to all nine muxes.
    because the two bits may be caught on different edges. A value other than 3 that differs from
    the current select starts a switch. Value 2 counts as 0 while test_mode is 0.
 #. From then until hold is released, the buffer controllers issue no correlator read (switching),
-   so a running pass pauses between two words. The controller waits until every subband is quiet
-   (passes_idle). A subband is quiet when no pass can read, 63 cycles have passed since its last
-   correlator word (the last margin has then reached the top), and 12 cycles since its last live
-   read (the time from a live read to an arm at the top's register). Writes, live reads, arms and
-   replay go on meanwhile.
-#. The controller raises hold. If every subband is still quiet in that cycle, it loads the new
-   select into mux_sel at the end of it. If a live read in the cycle before hold made a subband
-   busy, hold is dropped and the controller waits as before.
+   so a running pass pauses between two words. The controller waits until the results of every
+   subband are quiet (results_idle): no pass can read, and 63 cycles have passed since the
+   subband's last correlator word, so its last margin has reached the top. Writes, live reads,
+   arms and replay go on meanwhile, and they do not prolong this wait.
+#. The controller raises hold, which stops live reads, and waits until every subband is quiet
+   (passes_idle): 12 cycles have also passed since its last live read, the time from a live read to
+   an arm at the top's register. It then loads the new select into mux_sel.
 #. It waits until the nine clk_ack values, synchronized into the core clock, have equalled mux_sel
    in two consecutive samples. A change from 0 to 3 moves both ack bits and can be sampled half-way,
    so one matching sample is not enough.
@@ -385,20 +384,25 @@ top's mux output and drives one select (mux_sel) to all nine muxes.
      - buffer writes of samples already popped, replay reads and replay FIFO writes
 
 mux_sel changes only in that one step, so a clk_sel change during a switch is taken after the
-switch completes. The ingress FIFO absorbs the stream while pops stop. It holds 17 beats (16 entries
-and the output register), 138 ns of stream, against about 40 core cycles (36 ns) of hold between
-clk_a and clk_b and about 100 ns into or out of clk_scan. Since no correlator read is issued
-during the wait, every subband is quiet 64 cycles after the request, plus 13 cycles for each live
-read in between. Live words come about every 18 cycles on average over the four subbands, so the
-select is loaded about 120 cycles after the request, and a switch ends within 3 us of a clk_sel
-change with a wide margin, however the passes of different subbands overlap. A pass that runs or
-falls due during a switch pauses and goes on after it, with the lanes' state kept, since the lanes
-take correlator words as they come. A hypothesis is so delayed by at most the switch, far less
-than the 256 cycles at clk_b (288 at clk_a) to the next symbol start, so its threshold and noise
-pair are not overwritten, while clk_sel stays stable as the integration notes require. A clk_sel
-change during a switch starts another right after it, and a pass paused through two or three
-switches in a row can outlast the next symbol start and take that symbol's pair. The 2,300-cycle
-figure of Hypothesis timing holds for a hypothesis without a switch. A switch adds its length.
+switch completes. Neither wait depends on the stream: no correlator word is read from the request
+on, and no live word under hold. The results are quiet at most 64 cycles after the request and
+every subband at most 13 cycles after hold rises, so the select is loaded at most about 80 cycles
+after the request. Hold then lasts about 40 more core cycles (36 ns) between clk_a and clk_b and
+about 100 ns into or out of clk_scan, and a switch ends within about 125 core cycles of the request, far inside
+the 3 us that the integration notes allow. A fe reset reloads the 63 cycles while rst_fe_n is low,
+so a switch waits for a fe reset to end. The ingress FIFO absorbs the stream while pops stop. It
+holds 17 beats (16 entries and the output register), 138 ns of stream.
+
+A pass that runs or falls due during a switch pauses and goes on after it, with the lanes' state
+kept, since the lanes take correlator words as they come. A hypothesis copies the lanes' pending
+threshold and noise pair at its first correlator word (the first word of pass 0), and the live
+word of the next allowed symbol start replaces the pending pair. That live word therefore waits in the live queue while a
+first word is owed: from the write of the word that holds sample S + 1,087 until the first word is
+read. A first word delayed by a switch, by several switches in a row or by a stream that catches
+up after a gap so takes the pair of its own symbol. The queue then holds the subband's later words
+and, with two of them waiting, the ingress pops stop until the first word is read, which is at
+most the length of the switches that delay it. The 2,300-cycle figure of Hypothesis timing holds for a hypothesis without a
+switch. A switch adds its length.
 
 Entering and leaving scan_shift go through the same sequence. test_mode may change only while
 clk_sel does not name clk_scan, and clk_b or clk_scan may stop only after a switch away from it has
@@ -985,7 +989,8 @@ replaced by its second would leave the subband out of use.
        back only subband 0's S + 1,084 to S + 1,099 while subband 1, which also bursts, runs its
        passes. Subband 0, and subband 1 in the second run, must be replayed as without the switch
 
-The first 29 runs pass on the RTL of commit 85385d9 in ``make bench``, and the last three fail there. In make_signoff_08 the twelve
+All 32 runs pass on the RTL of commit 524a458 in ``make bench``. The last three fail on release
+1.2's RTL (commit 85385d9), where the first 29 pass. In make_signoff_08 the twelve
 runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
 coverage and mutant checks ran the 28 runs of that time, which passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
