@@ -13,6 +13,18 @@ read_spef $results/5_route.spef
 source $project/flow/common/tree_constraints.tcl
 report_slack eco
 
+# SRAM BUDGET
+# The plan budgets the SRAMs' access at SS as 1.4 times typical, where the constraints carry 1.1
+# for their typical-only views, so setup is repaired with the plan's late derate on them. The
+# constraints are read again with their own derate once the changed nets are routed.
+set srams [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeregfile_64x64}]
+foreach mode $modes {
+  set_mode $mode
+  set_timing_derate -late -cell_delay 1.40 $srams
+}
+set_mode [lindex $modes 0]
+report_slack eco_sram_budget
+
 # SETUP AND HOLD REPAIR
 # Setup misses left after routing are repaired on the extracted wires to a
 # margin of 10 ps, since sign-off's extraction has differed from the flow's
