@@ -352,8 +352,8 @@ acceptance with one switch (12.14 us against 12.0).
        the first subband's rewind word before the replay opens, inside the spacing that the
        interface specification called safe.
      - minor
-     - the interface specification lowers the late-join limits by the switch, up to 5 sample
-       periods
+     - the interface specification lowers the late-join limits by the switch (4 sample periods
+       since H1's mend)
      - fixed in the interface specification
    * - G4
      - clk_sel changed again during a switch starts a second switch right after it. Two or three in
@@ -412,6 +412,79 @@ bench run that fails on release 1.2's RTL and passes on the mended one.
      - fixed. Both subbands are replayed as without the switch. On the mended RTL only
        clock_switch_first_word_two still delays a first word past the next symbol start, since
        clock_switch_first_word_four's switch now ends before sample S + 1,087 arrives
+
+Review of the release 1.3 switch change
+---------------------------------------
+
+The mends of H1 and H2 were reviewed by a reader who had no part in them, with the RTL in hand,
+against the specification's Switch sequence, the interface specification and the integration
+notes. The reader ran the 32 bench runs, the three new runs on release 1.2's RTL, the RTL with the
+live word's wait taken out, and directed simulations of a fe reset and of clk_sel changes during a
+switch. The bounds of the two waits, the arm latency (7 cycles against the 12 allowed), the owed
+condition, the live queue's depth and the absence of a deadlock were found as stated. The
+Murphi models, the netlists and sign-off were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+   * - J1
+     - A switch waits while rst_fe_n is asserted, because every cycle then sends a cancel word to
+       the lanes. The integration notes' way into test asserted rst_fe_n before clk_sel 2, so the
+       muxes never reached clk_scan, and a functional switch with rst_fe_n held over it could leave
+       the core on a stopped clock. The behaviour dates from release 1.2.
+     - serious
+     - the integration notes release rst_fe_n before clk_sel changes in test entry and exit, and
+       count the 3 us of a switch from the release of rst_fe_n. A bounded wait in the RTL (cancel
+       words that start or end only outside hold) was not made
+     - stated in the integration notes and the interface specification, RTL not changed
+   * - J2
+     - A TIMING beat that places an allowed symbol start between the arm and the sample S + 1,087
+       makes the lanes latch that start's pair, which the hypothesis then copies at its first word
+       (a generated case: 6,316,276 against 43,178, nothing declared, while the reference model,
+       which takes the pair at the arm, declares subband 0). The owed wait starts at S + 1,087 and
+       does not cover it. The lane RTL that does this is unchanged since release 1.0.
+     - serious
+     - the interface specification states the case. A mend (the pair latched when the hypothesis
+       is scheduled, or the allowed tag cleared on such live words) and a bench run were not made
+     - open
+   * - J3
+     - A clk_sel change before the new select is loaded returns the controller to its steady
+       state and starts a new switch, where the documents said it was taken after the switch.
+     - minor
+     - the specification and the interface specification describe it
+     - fixed in the documents
+   * - J4
+     - The Murphi models' notes said a hold stops every access. Writes and replay reads go on,
+       and the model never holds a live read back.
+     - minor
+     - the notes say what the model leaves out and that ``live_queue_bound`` checks the queue
+     - fixed in the notes
+   * - J5
+     - The hold of about 40 cycles after the load was neither derived nor measured (7 cycles in
+       RTL simulation), and the bound of 125 cycles did not hold out of clk_scan.
+     - minor
+     - the specification and the integration notes give the load at 77 cycles, about 10 cycles of
+       change-over, and up to about 0.9 us out of clk_scan
+     - fixed in the documents
+   * - J6
+     - The interface specification opened as release 1.2, and the integration notes cited the
+       switching results of the old controller.
+     - minor
+     - the opening names release 1.3, and the notes cite make_signoff_09
+     - fixed in the documents
+   * - J7
+     - Small wording points: a correlator read can be granted in the cycle of the request, a fe
+       reset does drop the live queue, and a stream that catches up alone does not delay a first
+       word past the next symbol start.
+     - minor
+     - each sentence corrected
+     - fixed in the documents
 
 Findings in release 1.0's views and own checks
 ----------------------------------------------

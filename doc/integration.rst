@@ -315,12 +315,14 @@ The modem picks clk_a or clk_b per RF channel and moves the core with clk_sel. T
 controller synchronizes clk_sel, pauses the correlator passes until their results have drained,
 stops the ingress pops and live reads until their arms have reached the top, drives the new
 select to the nine muxes at once and releases hold when all nine acknowledge it (the
-specification, Switch sequence). No wait depends on the stream. The block has no status output for the
-switch, so the modem keeps to fixed times:
+specification, Switch sequence). No wait depends on the stream, but the switch waits while
+rst_fe_n is asserted, since the core then sends cancel words to the lanes. The block has no status
+output for the switch, so the modem keeps to fixed times:
 
 #. Make sure the target clock runs.
 #. Set clk_sel (0 clk_a, 1 clk_b).
-#. Keep clk_sel stable and both clocks running for at least 3 us.
+#. Keep clk_sel stable, both clocks running and rst_fe_n released for at least 3 us. If rst_fe_n
+   is asserted in that time, the 3 us count from its release.
 #. The clock that was left may then stop.
 
 .. list-table::
@@ -330,17 +332,17 @@ switch, so the modem keeps to fixed times:
    * - part of a switch
      - time
      - source
-   * - wait for the correlator results, then under hold for the arms
-     - at most about 80 core cycles (0.08 us at clk_b)
+   * - wait for the correlator results, then under hold for the arms, to the select's load
+     - at most 77 core cycles after the request
      - specification, Switch sequence
-   * - hold between clk_a and clk_b, after the select is loaded
-     - about 40 core cycles (36 ns)
+   * - mux change-over and acks between clk_a and clk_b, after the load
+     - about 10 core cycles (7 in RTL simulation)
      - specification, Switch sequence
-   * - hold into or out of clk_scan
-     - about 100 ns
+   * - whole switch between clk_a and clk_b after a clk_sel change
+     - about 95 core cycles, stated as at most 130 (0.13 us at clk_b), within 3 us
      - specification, Switch sequence
-   * - whole switch after a clk_sel change
-     - at most about 130 core cycles (0.13 us at clk_b), within 3 us
+   * - switch out of clk_scan
+     - up to about 0.9 us (the waits count clk_scan cycles)
      - specification, Switch sequence
    * - switch through a core reset, to the eighth whole pulse of the new clock
      - 94.8 to 99.9 ns
@@ -350,10 +352,11 @@ The ingress FIFO absorbs the stream while the pops stop. It holds 17 beats, 138 
 the target clock does not run, the core has no clock, the FIFO fills and in_ready falls until the
 clock starts. The ingress and replay ports keep running through a switch, and a hypothesis is
 delayed by the switch at most, up to about 125 core cycles. It keeps the threshold and noise pair
-of its own symbol however long it is delayed.
+of its own symbol however long it is delayed, unless a TIMING beat places an allowed symbol start
+ahead of its sample S + 1,087 (interface specification, Rounds and declaration).
 
 The switching results are given in *Clock switch netlist simulation* (sections Sequence and
-Results). On the routed netlists of make_signoff_08 (its clock-switch-routed step) no mux output
+Results). On the routed netlists of make_signoff_09 (its clock-switch-routed step) no mux output
 pulse was shorter than 452.112 ps at any of the nine muxes, core resets included, and none of
 11,518 replayed samples was lost or duplicated across the functional switches. A change of clk_sel
 during a switch, and a switch straight between clk_scan and the other functional clock, were not
@@ -364,10 +367,12 @@ Entering and leaving test
 
 #. Stop the stream traffic and assert rst_fe_n and rst_dm_n, because test_mode hands the clk_fe
    and clk_dm domains to clk_scan through plain test muxes.
-#. Set test_mode to 1, start clk_scan, then set clk_sel to 2 and wait 3 us.
+#. Set test_mode to 1 and start clk_scan, then release rst_fe_n and rst_dm_n, since a switch waits
+   while rst_fe_n is asserted. Set clk_sel to 2 and wait 3 us.
 #. Shift with scan_en, scan_in[7:0] and scan_out[7:0] on clk_scan.
-#. To leave, set clk_sel to 0 or 1 while test_mode is still 1 and wait 3 us. Then set test_mode
-   to 0, release rst_fe_n and rst_dm_n, and assert rst_core_n to clear the core.
+#. To leave, set clk_sel to 0 or 1 while test_mode is still 1 and rst_fe_n is released, and wait
+   3 us. Then assert rst_fe_n and rst_dm_n, set test_mode to 0, release both, and assert
+   rst_core_n to clear the core.
 
 test_mode may change only while clk_sel does not name clk_scan. Lowering test_mode while clk_sel is
 still 2 moves every mux to clk_a without the controller's hold and can enable two inputs of a mux
@@ -377,7 +382,9 @@ a short reset. That case was not simulated.
 The scan shift simulation on the routed netlists of make_signoff_08 (its scan-shift-routed step)
 found all nine muxes on clk_scan 41 clk_a cycles after the change of clk_sel. It shifted eight
 chains of 5,019 to 5,021 flops, and chains 0, 1, 4, 6 and 7 invert (method in *Hearthstone-BSD own
-checks*, section Scan shift simulation). A full load takes about 50 us at 100 MHz.
+checks*, section Scan shift simulation). A full load takes about 50 us at 100 MHz. That
+simulation keeps rst_fe_n and rst_dm_n released while test_mode rises, so it does not run steps 1
+and 2 as written.
 
 Resets
 ------
@@ -388,7 +395,8 @@ them into every domain that it affects, so the chip needs no sequencing beyond t
 - Every reset pulse is at least 3 ns long.
 - At power-up, hold rst_core_n asserted with clk_a running. clk_sel may have any value, and clk_b
   and clk_scan may be stopped.
-- The three resets may be released in any order, and each may be asserted alone at any time.
+- The three resets may be released in any order, and each may be asserted alone at any time. A
+  clock switch waits while rst_fe_n is asserted (see Clock switching).
 - After rst_core_n the modem sends, for each subband, a TIMING packet, the ALLOWED mask, THRESHOLD
   if the defaults (T = 2.0, R = 4.0) do not suit, and a replica page for each allowed start
   symbol. Nothing arms before that. A page written before TIMING is taken with any parity and then
@@ -755,13 +763,13 @@ Timing view against flat timing
 
 We read the SS and FF views of every mode in the package against flat timing of the release
 layout, the top's netlist with its eight routed lanes, both with the package's extraction of the
-top (run views_04 on release 1.2's layout, *Timing views against flat timing*). The flat side reads one joined SPEF of the
+top (run views_05 on release 1.3's layout, *Timing views against flat timing*). The flat side reads one joined SPEF of the
 flat design and carries the 4 fF output load in its parasitics, as a chip reads the view at its
 load plus the pin's capacitance. The table gives the difference of each port group, the view's
 figure less the flat one, which is the error that the chip's timing carries when it reads the
 views. TT and derated timing were not compared.
 
-.. list-table:: Difference, view less flat, views_04 (ps)
+.. list-table:: Difference, view less flat, views_05 (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 24
 
@@ -772,50 +780,50 @@ views. TT and derated timing were not compared.
      - scan_shift at FF
      - the view is
    * - stream inputs, setup and hold
-     - -0.3 to +12.9
-     - -0.3 to +9.2
-     - -0.2 to +13.0
-     - -0.1 to +9.2
-     - at most 0.3 ps optimistic, rp_tready up to 13 ps pessimistic
+     - -0.6 to +6.3
+     - -0.3 to +2.9
+     - -0.3 to +6.4
+     - -0.1 to +2.9
+     - at most 0.6 ps optimistic, rp_tready up to 6.4 ps pessimistic
    * - stream outputs, latest
-     - -0.2 to +0.9
-     - 0.0 to +0.4
-     - +0.2 to +1.2
-     - +0.1 to +0.3
-     - within 1.2 ps
+     - -0.3 to +0.9
+     - +0.1 to +0.5
+     - +0.2 to +1.3
+     - +0.2 to +0.5
+     - within 1.3 ps
    * - stream outputs, earliest
-     - -0.3 to +0.1
-     - -0.2 to +0.1
-     - -0.8 to -0.2
+     - -0.4 to +0.2
+     - -0.2 to +0.2
+     - -0.5 to +0.1
      - -0.6 to 0.0
-     - at most 0.1 ps later
+     - at most 0.2 ps later
    * - minimum period of the mode's core clock
-     - -14.3
-     - 0.0
+     - -7.2
+     - +0.3
      - no core clock
      - no core clock
      - optimistic at SS
    * - minimum period of the idle core clock
-     - +4.9 to +6.1
-     - +2.3 to +2.9
-     - +4.9 to +6.1
-     - +2.3 to +2.9
+     - +4.7 to +6.3
+     - +2.3 to +3.0
+     - +4.7 to +6.3
+     - +2.3 to +3.0
      - pessimistic
    * - insertion of the mode's core clock
-     - -0.5 to 0.0
+     - 0.0 to +0.1
      - 0.0
      - no core clock
      - no core clock
-     - within 0.5 ps
+     - within 0.1 ps
    * - latest insertion of the idle core clock
-     - +299.6 to +300.9
-     - +200.0 to +200.1
-     - +299.6 to +300.9
-     - +200.0 to +200.1
+     - +262.4 to +263.1
+     - +178.8 to +178.9
+     - +262.4 to +263.1
+     - +178.8 to +178.9
      - read by no check
    * - clk_fe and clk_dm, insertion and minimum period
-     - -0.3 to +0.3
-     - -0.1 to +0.4
+     - -0.2 to +0.4
+     - -0.1 to +0.2
      - not in shift
      - not in shift
      - within 0.4 ps
@@ -823,30 +831,30 @@ views. TT and derated timing were not compared.
      - static
      - static
      - -0.2 to +0.1
-     - -0.1 to +0.1
+     - -0.2 to +0.2
      - within 0.2 ps
    * - scan_out, latest and earliest
      - static
      - static
-     - +1.8, -0.4
-     - +0.8, -0.2
+     - +2.0, -0.4
+     - +1.0, -0.1
      - pessimistic
    * - clk_scan insertion
      - static
      - static
-     - -0.1, 0.0
      - 0.0
+     - 0.0 to +0.1
      - the same
    * - clk_scan minimum period
      - static
      - static
-     - +80.8
-     - +354.4
+     - +180.1
+     - +393.6
      - pessimistic
 
-The margins that integration adds, measured in views_04:
+The margins that integration adds, measured in views_05:
 
-.. list-table:: Margins to add to the views, views_04
+.. list-table:: Margins to add to the views, views_05
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -855,11 +863,13 @@ The margins that integration adds, measured in views_04:
      - setup, FF
      - hold, SS and FF
    * - func_a
-     - the block's minimum period on clk_a is 845.5 ps, 14.3 ps over the view's 831.3 ps
-     - none (the view's equals flat timing)
-     - none: no port's earliest figure is later than flat timing by more than 0.1 ps
+     - the block's minimum period on clk_a is 845.5 ps, 7.2 ps over the view's 838.3 ps, and
+       in_config's setup is 0.6 ps short
+     - none (the view's is 0.3 ps over flat timing)
+     - none: no port's earliest figure is later than flat timing by more than 0.2 ps
    * - func_b
-     - the block's minimum period on clk_b is 848.9 ps, 14.3 ps over the view's 834.6 ps
+     - the block's minimum period on clk_b is 848.9 ps, 7.2 ps over the view's 841.7 ps, and
+       in_config's setup is 0.6 ps short
      - none
      - none, as for func_a
    * - scan_shift
@@ -884,8 +894,8 @@ Open points
 - The SRAM views are typical only, so every figure through an SRAM is an estimate. The read path
   passes at 1.4 times typical, and its worst path keeps 29.1 ps (sram_derate_03, release 1.2's
   layout on the joined flat parasitics).
-- The top's views take the core clock's minimum period from the top's registers, 14.3 ps under
-  the block's at SS (views_04); see Timing view against flat timing for the margin.
+- The top's views take the core clock's minimum period from the top's registers, 7.2 ps under
+  the block's at SS (views_05); see Timing view against flat timing for the margin.
 - The top's layout is closed with lane views that leave clk_scan ideal inside the lanes, and
   signed off with the corrected views.
 - Flat timing gives 15.2 ps of setup at SS in func_a, where the top's sign-off with the lane views

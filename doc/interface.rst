@@ -5,9 +5,11 @@ This is what is seen at the ports of ``bsd_top`` and ``bsd_lane``, and the exact
 detector and correlator. The testbench and the reference model are written from it. All cycle counts
 are core cycles unless a clock is named. Numbers are decimal unless written in hexadecimal (0x).
 
-This is release 1.2. Release 1.1 added a replay lead-in, set by the LEAD configuration packet
-(opcode 6, which release 1.0 ignored). Release 1.2 changes in_ready at a core reset and the clock
-switch (sections Resets and Clock switch). With lead 0, the value after a core reset, the ports
+This is release 1.3. Release 1.1 added a replay lead-in, set by the LEAD configuration packet
+(opcode 6, which release 1.0 ignored). Release 1.2 changed in_ready at a core reset and the clock
+switch, and release 1.3 bounds the switch and holds back the live word of an allowed symbol start
+while a hypothesis owes its first correlator word (sections Resets, Power-step detector and Clock
+switch). With lead 0, the value after a core reset, the ports
 otherwise behave beat for beat as in release 1.0.
 
 Ports of bsd_top
@@ -309,9 +311,10 @@ E_k fits 32 bits unsigned and N 26 bits.
   no arm when the block before was not complete. The arm leaves the lane within 8 cycles of the live
   word in which block 1 starts.
 - The first correlator word of pass 0 copies the pending pair into the active pair, which the whole
-  hypothesis uses. The buffer controller reads the live word of the next allowed symbol start only
-  after that first word, however late a clock switch or the stream makes it, so the active pair is
-  always that of the hypothesis's own symbol.
+  hypothesis uses. The buffer controller reads the live word of an allowed symbol start that is
+  written after the word holding sample S + 1,087 only once that first word has been read, however
+  long a clock switch delays it, so the next symbol start cannot replace the pair. A TIMING beat
+  that places an allowed symbol start before S + 1,087 still does (see Rounds and declaration).
 
 Both lanes of a subband see the same words and tags, so both always hold a pending pair, and either
 lane's arm starts the hypothesis in both.
@@ -371,7 +374,9 @@ Rounds and declaration
 - From the declaration until the replay's end beat is written into the replay FIFO, every arm is
   ignored on every subband (see Where requests meet).
 - A TIMING beat during an open round changes the tags of later live words only. A running or armed
-  hypothesis keeps its S.
+  hypothesis keeps its S. If those tags put an allowed symbol start ahead of the sample S + 1,087
+  of an armed hypothesis, the lanes latch that start's pair and the hypothesis copies it at its
+  first correlator word (see Power-step detector).
 
 Replica pages
 -------------
@@ -659,7 +664,8 @@ access, with this priority:
    * - 3
      - live read
      - each written word exactly once, in order, from a 4-deep queue of written addresses and their
-       tags. It may be delayed, and waits during a clock-switch hold, but is never dropped. A
+       tags. It may be delayed, and waits during a clock-switch hold. Only a fe reset drops the
+       queue. A
        word that starts an allowed symbol also waits while the subband owes the first correlator
        word of a hypothesis (see Power-step detector)
    * - 4
@@ -755,7 +761,9 @@ core reset nothing arms until TIMING, ALLOWED and the replica pages are written 
 Clock switch
 ------------
 
-A change of clk_sel runs the switch sequence of the specification and completes within 3 us. At the
+A change of clk_sel runs the switch sequence of the specification and completes within 3 us, or
+within 3 us of the release of rst_fe_n if that reset is asserted during the switch: while rst_fe_n
+is asserted the buffer controllers send cancel words, and the switch waits for them to end. At the
 ports:
 
 - in_ready stays 1 unless the ingress FIFO fills, which it does not at the stated stream rate while
@@ -763,11 +771,13 @@ ports:
 - Beats on the replay port keep their order. rp_tvalid may drop between beats while the core clock
   stops, as AXI4-Stream allows.
 - No sample-time is lost or duplicated, in the buffer or in a replay.
-- From the request (the clk_sel value counted after its synchronizer, 3 to 5 cycles after the port
-  changes) until hold is released no correlator read is issued, so a running pass pauses and goes
+- From the cycle after the request (the clk_sel value counted after its synchronizer, 3 to 5
+  cycles after the port changes) until hold is released no correlator read is issued, so a running pass pauses and goes
   on after the switch. Under hold the core also takes no beat from the ingress FIFO
   and issues no live read. Buffer writes and replay reads go on, and arms are still taken.
-- A further change of clk_sel during a switch is taken after the switch completes.
+- A further change of clk_sel before the new select is loaded starts the switch again toward the
+  new value, or ends it if the value names the current clock. A change after the load is taken
+  once the switch completes.
 
 Where requests meet
 -------------------
@@ -811,7 +821,8 @@ Where requests meet
    * - ALLOWED during a symbol
      - used from the next symbol boundary
    * - TIMING during an open round
-     - later live words only, hypotheses keep their S
+     - later live words only, hypotheses keep their S but can take the pair of an allowed symbol
+       start that the new tags place before S + 1,087
    * - STOP with no replay open
      - ignored
    * - a declaration while the core sees rst_dm_n asserted
@@ -832,7 +843,8 @@ Where requests meet
    * - rst_dm_n with any other reset
      - no end beat
    * - clk_sel change during a switch
-     - taken after the switch
+     - before the new select is loaded, the switch starts again toward the new value (none if it
+       names the current clock); after it, taken once the switch completes
 
 Ports of bsd_lane
 -----------------

@@ -52,7 +52,7 @@ The model checks ownership, data, order and progress:
 - the live queue never overflows, and replay word data always finds room in the staging,
 - from every state the replay can close with arming resumed, the live queue empty and the page slot free.
 
-The model leaves out the clock-switch hold. One run with it took 226 s for 6,187,500 states without error, too close to the limit. A hold cycle stops every access and FIFO write, which the model already covers as cycles without requests and with a full FIFO. It grants a waiting live read in every cycle without a write or replay read, so the wait of an allowed symbol start's live word for an owed first correlator word (the specification, Switch sequence) is not in the model. It also leaves out the bank select and read mux, live-word tags, the 8-sample shift between passes, thresholds, the eight-cycle rewind timing, other subbands and rounds, the configuration-error flag and a core reset. One allowed start symbol with two pages of one word each stands for seven symbols and eight pages. The writer is kept from lapping a running hypothesis's symbol start. At full size a hypothesis ends about 170 words before the writer reaches it, and the model cannot count that many cycles.
+The model leaves out the clock-switch hold. One run with it took 226 s for 6,187,500 states without error, too close to the limit. A hold cycle stops ingress pops, live and correlator reads and the start of a pass, while writes of popped samples and replay reads go on. It grants a waiting live read in every cycle without a write or replay read, so neither a hold nor the wait of an allowed symbol start's live word for an owed first correlator word (the specification, Switch sequence) is in the model. The live queue's depth in those cycles is checked by the assertion ``live_queue_bound`` in every bench run instead. It also leaves out the bank select and read mux, live-word tags, the 8-sample shift between passes, thresholds, the eight-cycle rewind timing, other subbands and rounds, the configuration-error flag and a core reset. One allowed start symbol with two pages of one word each stands for seven symbols and eight pages. The writer is kept from lapping a running hypothesis's symbol start. At full size a hypothesis ends about 170 words before the writer reaches it, and the model cannot count that many cycles.
 
 Decisions
 ---------

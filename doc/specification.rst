@@ -383,14 +383,18 @@ top's mux output and drives one select (mux_sel) to all nine muxes.
    * - ingress FIFO pops, live reads, the start of a pass, correlator reads (from the request on)
      - buffer writes of samples already popped, replay reads and replay FIFO writes
 
-mux_sel changes only in that one step, so a clk_sel change during a switch is taken after the
-switch completes. Neither wait depends on the stream: no correlator word is read from the request
-on, and no live word under hold. The results are quiet at most 64 cycles after the request and
-every subband at most 13 cycles after hold rises, so the select is loaded at most about 80 cycles
-after the request. Hold then lasts about 40 more core cycles (36 ns) between clk_a and clk_b and
-about 100 ns into or out of clk_scan, and a switch ends within about 125 core cycles of the request, far inside
-the 3 us that the integration notes allow. A fe reset reloads the 63 cycles while rst_fe_n is low,
-so a switch waits for a fe reset to end. The ingress FIFO absorbs the stream while pops stop. It
+mux_sel changes only in that one step. A clk_sel change before it returns the controller to its
+steady state, and a new switch starts toward the new value (none if it names the current clock).
+A change after the load is taken once the switch completes. Neither wait depends on the stream: no
+correlator word is read from the cycle after the request on, and no live word under hold. The
+results are quiet at most 64 cycles after the request and every subband at most 13 cycles after
+hold rises, so the select is loaded at most 77 cycles after the request. Between clk_a and clk_b
+the muxes then change over and the acks agree within about 10 cycles (7 in RTL simulation), so a
+switch ends within about 90 core cycles of the request. We state 125 cycles, far inside the 3 us
+that the integration notes allow. Out of clk_scan the waits count clk_scan cycles of 10 ns, so that
+switch takes up to about 0.9 us. A fe reset reloads the 63 cycles while rst_fe_n is low, because
+every cycle then sends a cancel word to the lanes, so a switch waits until 64 cycles after a fe
+reset ends. The ingress FIFO absorbs the stream while pops stop. It
 holds 17 beats (16 entries and the output register), 138 ns of stream.
 
 A pass that runs or falls due during a switch pauses and goes on after it, with the lanes' state
@@ -398,11 +402,13 @@ kept, since the lanes take correlator words as they come. A hypothesis copies th
 threshold and noise pair at its first correlator word (the first word of pass 0), and the live
 word of the next allowed symbol start replaces the pending pair. That live word therefore waits in the live queue while a
 first word is owed: from the write of the word that holds sample S + 1,087 until the first word is
-read. A first word delayed by a switch, by several switches in a row or by a stream that catches
-up after a gap so takes the pair of its own symbol. The queue then holds the subband's later words
+read. A first word delayed by a switch or by several switches in a row so takes the pair of its own
+symbol. The queue then holds the subband's later words
 and, with two of them waiting, the ingress pops stop until the first word is read, which is at
-most the length of the switches that delay it. The 2,300-cycle figure of Hypothesis timing holds for a hypothesis without a
-switch. A switch adds its length.
+most the length of the switches that delay it. A TIMING beat that places an allowed symbol start
+before S + 1,087 is not covered (the interface specification, Rounds and declaration). The
+2,300-cycle figure of Hypothesis timing holds for a hypothesis without a switch. A switch adds its
+length.
 
 Entering and leaving scan_shift go through the same sequence. test_mode may change only while
 clk_sel does not name clk_scan, and clk_b or clk_scan may stop only after a switch away from it has
