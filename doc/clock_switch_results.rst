@@ -130,6 +130,16 @@ the change.
 All 44 switches completed and the run ended with ``CLOCK SWITCH PASS``. The 18 switches through a
 core reset took 94.8 to 99.9 ns, counted to the eighth whole pulse of the new clock.
 
+Release 1.3's controller, which waits for the results and then under hold for the arms, ran the
+same bench on netlists synthesized from commit c444f81 (build/top/synth.v eec4174813e8e2f4,
+build/lane/synth.v eb99d827a7b4eea9) and on the routed netlists of make_signoff_09 (its
+clock-switch-routed step). Both gave the same figures: all 44 switches completed, counted to the
+eighth whole pulse of the new clock in 17.0 to 112.0 ns, and the 18 through a core reset in 94.8
+to 99.0 ns; no phase outside a core reset was shorter than
+452.112 ps, and none overlapping one shorter than 508.626 ps, at any of the nine muxes (97,682
+whole clk_a, 37,209 clk_b and 339 clk_scan pulses at each); and none of the 5,814 and 5,702
+samples of subbands 0 and 1 was lost, duplicated or corrupted.
+
 Core reset
 ----------
 

@@ -7,10 +7,10 @@ so the chip places and connects a single block. The channelizer's stream enters 
 the replay stream to the demodulator leaves on the east edge, and every clock, reset, static and
 scan pin is on the south edge, with the PLL clocks at its centre.
 
-Release 1.2 is signed off by run make_signoff_08, one ``make signoff`` on a clean checkout of
-commit 3b2edf9. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
+Release 1.3 is signed off by run make_signoff_09, one ``make signoff`` on a clean checkout of
+commit c444f81. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
 same layouts. Every figure below names its run. Figures of make_signoff_04 (release 1.0) are of
-parts that release 1.2 did not change: the pins, which the floorplan script places, the lane,
+parts that releases 1.2 and 1.3 did not change: the pins, which the floorplan script places, the lane,
 and the layers over the lanes. The port behaviour is in the interface
 specification, and the floorplan, clocking and budgets are in the specification.
 
@@ -172,12 +172,12 @@ simulation drove clocks with an exact 50% duty cycle. A clk_a or clk_b high phas
 half the clk_a period (452.112 ps) at the pin reaches the mux output as it is.
 
 Insertion delay and skew are measured on the flat design, the top with its eight lanes linked in
-and one joined extraction, by the own checks of make_signoff_08 (``make own-checks-routed``, method in
+and one joined extraction, by the own checks of make_signoff_09 (``make own-checks-routed``, method in
 *Hearthstone-BSD own timing and Vt checks*, section Insertion delay and skew). The sinks are the
 flops behind the muxes; the SRAMs' clock arrivals are given apart. In scan_shift clk_scan runs
 through the same muxes and tree, and is held to the same figures.
 
-.. list-table:: Clock targets, own checks of make_signoff_08 (ps)
+.. list-table:: Clock targets, own checks of make_signoff_09 (ps)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -187,19 +187,19 @@ through the same muxes and tree, and is held to the same figures.
      - scan_shift (clk_scan)
      - limit
    * - insertion, clock pin through the mux to the latest flop, SS late
-     - 532.4
-     - 531.2
-     - 537.7
+     - 540.7
+     - 539.1
+     - 534.4
      - 590
    * - latest flop arrival, FF
-     - 347.8
-     - 348.3
-     - 350.9
+     - 348.9
+     - 349.2
+     - 347.6
      - none
    * - SRAM clock arrivals, SS, earliest to latest
-     - 443.1 to 538.1 (16)
-     - 442.3 to 536.5 (16)
-     - 423.1 to 515.9 (18)
+     - 443.0 to 543.3 (16)
+     - 442.2 to 541.7 (16)
+     - 387.5 to 512.4 (18)
      - none
    * - the lane alone, from its clock pin
      - 231.1
@@ -212,22 +212,22 @@ through the same muxes and tree, and is held to the same figures.
      - 8.4
      - 80
    * - skew on lane-to-top paths, over 2,168 lane pins
-     - 29.3
-     - 29.5
-     - 55.7
+     - 39.0
+     - 39.9
+     - 83.7
      - 100
    * - hold on lane-to-top paths, FF
-     - 58.9
-     - 60.5
-     - 45.6
+     - 61.5
+     - 61.7
+     - 31.1
      - at least 0
 
 The port budgets count from the mean clock arrival at the top's own registers. The top's sign-off
-in make_signoff_08 measured that mean for each clock, and how far the farthest port register lies
+in make_signoff_09 measured that mean for each clock, and how far the farthest port register lies
 from it. A chip register at the far end of a stream should be clocked when the clock has reached
 the macro's pin and this mean has passed.
 
-.. list-table:: Mean clock arrival, top sign-off of make_signoff_08
+.. list-table:: Mean clock arrival, top sign-off of make_signoff_09
    :header-rows: 1
    :widths: 22 34 44
 
@@ -235,20 +235,20 @@ the macro's pin and this mean has passed.
      - mean arrival, SS / TT / FF
      - farthest port register from the mean, SS
    * - clk_a (func_a)
-     - 477.4 / 364.3 / 300.3 ps
+     - 480.4 / 362.9 / 295.7 ps
      - no port on clk_a
    * - clk_b (func_b)
-     - 475.2 / 363.1 / 299.6 ps
+     - 479.6 / 362.5 / 295.4 ps
      - no port on clk_b
    * - clk_fe (func_a, func_b)
-     - 354.7 / 261.2 / 208.1 ps
-     - 5.9 ps over 2,110 registers
+     - 343.7 / 254.5 / 203.9 ps
+     - 10.8 ps over 2,110 registers
    * - clk_dm (func_a, func_b)
-     - 211.2 / 153.9 / 121.7 ps
-     - 3.5 ps over 321 registers
+     - 219.6 / 161.7 / 129.2 ps
+     - 5.6 ps over 321 registers
    * - clk_scan (scan_shift)
-     - 456.4 / 348.5 / 287.9 ps
-     - 16.9 ps over 9,801 registers
+     - 423.3 / 322.0 / 264.7 ps
+     - 48.6 ps over 9,821 registers
 
 Modes and static pins
 ---------------------
@@ -345,8 +345,8 @@ output for the switch, so the modem keeps to fixed times:
      - up to about 0.9 us (the waits count clk_scan cycles)
      - specification, Switch sequence
    * - switch through a core reset, to the eighth whole pulse of the new clock
-     - 94.8 to 99.9 ns
-     - *Clock switch netlist simulation*, Results (synthesized netlists)
+     - 94.8 to 99.0 ns
+     - *Clock switch netlist simulation*, Results (release 1.3's netlists)
 
 The ingress FIFO absorbs the stream while the pops stop. It holds 17 beats, 138 ns of stream. If
 the target clock does not run, the core has no clock, the FIFO fills and in_ready falls until the
@@ -379,9 +379,9 @@ still 2 moves every mux to clk_a without the controller's hold and can enable tw
 at once. rst_core_n must not fall while clk_scan is high, because a 5 ns clk_scan phase can outlast
 a short reset. That case was not simulated.
 
-The scan shift simulation on the routed netlists of make_signoff_08 (its scan-shift-routed step)
+The scan shift simulation on the routed netlists of make_signoff_09 (its scan-shift-routed step)
 found all nine muxes on clk_scan 41 clk_a cycles after the change of clk_sel. It shifted eight
-chains of 5,019 to 5,021 flops, and chains 0, 1, 4, 6 and 7 invert (method in *Hearthstone-BSD own
+chains of 5,021 to 5,024 flops, and chains 0, 3, 4, 5 and 6 invert (method in *Hearthstone-BSD own
 checks*, section Scan shift simulation). A full load takes about 50 us at 100 MHz. That
 simulation keeps rst_fe_n and rst_dm_n released while test_mode rises, so it does not run steps 1
 and 2 as written.
@@ -430,7 +430,7 @@ them into every domain that it affects, so the chip needs no sequencing beyond t
 The exact cycles at the ports are given in the interface specification (section Resets). Every
 reset alone in mid-traffic with a 3 ns pulse, followed by a transfer in the first cycle that
 allows one, is covered by the bench runs reset_core, reset_fe and reset_dm. They pass on the RTL
-and on the final netlists in make_signoff_08's sign-off of both levels.
+and on the final netlists in make_signoff_09's sign-off of both levels.
 
 Port timing
 -----------
@@ -530,14 +530,15 @@ The top's sign-off feeds the grid at bump points, not along the whole strap. Eac
 bumps on a 50 um grid, in rows at y = 25 + 50k um that both rails share, with VDD bumps at
 x = 25 + 50k um and VSS bumps at x = 50k um. Each bump is taken as a 16 um pad that feeds the M9
 straps of its rail passing under it, at three points 7 um apart (scripts/bump_sources.py writes
-them into the sign-off configuration). In make_signoff_08 that gave 462 feed points on VDD and
-594 on VSS. The chip's bumps must be at least this dense over the macro. The worst points lie in
-the south-east corner, at the replay register files, about 21 um (VDD) and 25 um (VSS) from the
-nearest bump of their rail, and the chip's bumps must be no farther from them. A sparser bump
+them into the sign-off configuration). In make_signoff_09 that gave 462 feed points on VDD and
+594 on VSS. The chip's bumps must be at least this dense over the macro. The worst VSS point lies
+in the south-east corner, at the replay register files, about 25 um from the nearest VSS bump, and
+the worst VDD point at a clock buffer near (150.3, 292.4) um, about 30 um from the nearest VDD
+bump. The chip's bumps must be no farther from them. A sparser bump
 map needs a new drop analysis.
 
-The analyses ran at 0.7 V with the power of the workload at the typical corner, 191.78 mW for the
-whole macro with each lane at 7.42 mW (make_signoff_08). The SRAM share of that power is an
+The analyses ran at 0.7 V with the power of the workload at the typical corner, 191.52 mW for the
+whole macro with each lane at 7.42 mW (make_signoff_09). The SRAM share of that power is an
 estimate (see SRAM views).
 
 .. list-table::
@@ -553,17 +554,17 @@ estimate (see SRAM views).
      - 0.7%
      - 0.169% (1.18 mV)
      - 0.151% (1.06 mV)
-     - make_signoff_08
+     - make_signoff_09
    * - top, fed at the bumps, with its lanes and macros as loads
      - 1.8%
-     - 0.951% (6.66 mV)
-     - 1.237% (8.66 mV)
-     - make_signoff_08
+     - 1.033% (7.23 mV)
+     - 1.236% (8.65 mV)
+     - make_signoff_09
    * - worst of both added
      - 2.5%
-     - 1.120% (7.84 mV)
-     - 1.388% (9.72 mV)
-     - make_signoff_08
+     - 1.202% (8.41 mV)
+     - 1.387% (9.71 mV)
+     - make_signoff_09
 
 The specification's split hands the whole 2.5% to the two levels, so it leaves no drop for the
 chip between its bumps and the macro's M9 straps. The sum of the two worst drops overstates the
@@ -576,7 +577,7 @@ Keep-outs and routing
 
 The macro uses every metal layer of the kit. Its signals route on M2 to M7, and over the lanes on
 M6 and M7 only. Its grid covers M1, M2 and M5 to M9, and it carries no signal on M8 or M9. The
-top's sign-off in make_signoff_08 found no signal net above M7 (routing). We read the layers
+top's sign-off in make_signoff_09 found no signal net above M7 (routing). We read the layers
 over the lanes from the final DEF of make_signoff_04, and the top's routing scripts have not
 changed since. Its own cells, taps and rails reach the outline
 on every side. We therefore ask the following of the chip.
@@ -610,12 +611,13 @@ The kit gives the three SRAM macros a typical Liberty view only (218 ps clock to
 SRAM read path at 1.4 times typical
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification budgets the macros' access at SS as 1.4 times typical. Run sram_derate_03
-timed release 1.2's layout flat at SS with the macros' late delay at 1.1, as sign-off does, and
-at 1.4 (``make sram-derate``, record *SRAM read path under a 1.4 macro derate*). No macro path is
-negative at 1.4, and the worst keeps 29.1 ps. These are estimates on the typical-only views.
+The specification budgets the macros' access at SS as 1.4 times typical. Run sram_derate_04
+timed release 1.3's layout flat at SS with the macros' late delay at 1.1, as sign-off does, and
+at 1.4 (``make sram-derate``, record *SRAM read path under a 1.4 macro derate*). The top's ECO
+stage repairs setup with the macros at 1.4. No macro path is negative at 1.4, and the worst keeps
+6.0 ps. These are estimates on the typical-only views.
 
-.. list-table:: Worst setup slack at SS, sram_derate_03 (ps)
+.. list-table:: Worst setup slack at SS, sram_derate_04 (ps)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -624,25 +626,25 @@ negative at 1.4, and the worst keeps 29.1 ps. These are estimates on the typical
      - func_a at 1.4
      - func_b at 1.4
    * - bank reads into the lanes
-     - 94.5
-     - 29.1
-     - 139.1
+     - 71.4
+     - 6.0
+     - 115.1
    * - bank reads into the top
-     - 218.0
-     - 152.6
-     - 262.2
+     - 205.6
+     - 140.2
+     - 249.9
    * - replica reads into the lanes
-     - 114.6
-     - 49.2
-     - 161.2
+     - 114.0
+     - 48.6
+     - 158.7
    * - replay reads (clk_dm)
-     - 728.1
-     - 662.7
-     - 662.7
+     - 703.2
+     - 637.8
+     - 637.8
    * - addresses, enables and write data into every macro
-     - 94.4
-     - 94.4
-     - 204.1
+     - 89.8
+     - 89.8
+     - 95.1
 
 Hand-off package
 ----------------
@@ -702,11 +704,11 @@ lane or top and DESIGN is ``bsd_lane`` or ``bsd_top``.
      - timing view of the top in scan_shift at each corner, which times the tester's ports
      - as for func_a
 
-The sizes below are those of the package that make_signoff_08's hand-off step wrote (release
-1.2), without its logs. The lane's files have the sizes they had in release 1.0.1. The three SPEF
+The sizes below are those of the package that make_signoff_09's hand-off step wrote (release
+1.3), without its logs. The lane's files have the sizes they had in release 1.0.1. The three SPEF
 files of a level are the same extraction, and they are equal byte for byte.
 
-.. list-table:: File sizes in bytes, hand-off step of make_signoff_08
+.. list-table:: File sizes in bytes, hand-off step of make_signoff_09
    :header-rows: 1
    :widths: 52 24 24
 
@@ -715,40 +717,40 @@ files of a level are the same extraction, and they are equal byte for byte.
      - top
    * - DESIGN.gds
      - 37,145,424
-     - 195,462,232
+     - 189,850,908
    * - DESIGN.lef
      - 128,250
      - 105,694
    * - DESIGN.v
      - 3,210,084
-     - 8,323,563
+     - 8,039,906
    * - DESIGN_physical.v
      - 6,882,807
-     - 42,789,633
+     - 42,654,798
    * - DESIGN_SS.spef, DESIGN_TT.spef, DESIGN_FF.spef, each
      - 41,097,826
-     - 145,469,823
+     - 136,073,888
    * - DESIGN_func_a.sdc
      - 142,374
-     - 564,324
+     - 565,206
    * - DESIGN_func_b.sdc
      - 142,374
-     - 564,324
+     - 565,206
    * - DESIGN_scan_shift.sdc
      - 145,621
-     - 142,214
+     - 142,808
    * - bsd_lane_SS.lib, bsd_lane_TT.lib, bsd_lane_FF.lib
      - 1,954,421, 1,990,982, 1,994,844
      - none
    * - bsd_top_func_a_SS.lib, bsd_top_func_a_TT.lib, bsd_top_func_a_FF.lib
      - none
-     - 754,793, 763,517, 756,902
+     - 760,932, 763,829, 755,593
    * - bsd_top_func_b_SS.lib, bsd_top_func_b_TT.lib, bsd_top_func_b_FF.lib
      - none
-     - 754,785, 763,517, 756,900
+     - 760,947, 763,813, 755,579
    * - bsd_top_scan_shift_SS.lib, bsd_top_scan_shift_TT.lib, bsd_top_scan_shift_FF.lib
      - none
-     - 765,883, 770,446, 751,032
+     - 766,649, 765,946, 749,130
 
 The top has a shift view, because the functional views have no arcs for clk_scan, scan_en and
 scan_out, so a chip timing shift with them would leave the tester's ports untimed. In release 1.0
@@ -887,20 +889,20 @@ Open points
 -----------
 
 - Sign-off runs the DRC deck on a draw of windows. All 78 of the lane's windows have been checked,
-  in 16 runs of the check that held 14 different draws. Release 1.2's top has been checked in
-  267 of its 1,334 windows, the draw of make_signoff_08. The 799 windows of the record *DRC window
+  in 16 runs of the check that held 14 different draws. Release 1.3's top has been checked in
+  267 of its 1,334 windows, the draw of make_signoff_09. The 799 windows of the record *DRC window
   draws* were checked on release 1.0's layout. Markers in rules that stock blocks break too were
   not judged.
 - The SRAM views are typical only, so every figure through an SRAM is an estimate. The read path
-  passes at 1.4 times typical, and its worst path keeps 29.1 ps (sram_derate_03, release 1.2's
+  passes at 1.4 times typical, and its worst path keeps 6.0 ps (sram_derate_04, release 1.3's
   layout on the joined flat parasitics).
 - The top's views take the core clock's minimum period from the top's registers, 7.2 ps under
   the block's at SS (views_05); see Timing view against flat timing for the margin.
 - The top's layout is closed with lane views that leave clk_scan ideal inside the lanes, and
   signed off with the corrected views.
 - Flat timing gives 15.2 ps of setup at SS in func_a, where the top's sign-off with the lane views
-  gives 18.3 ps, and 11.1 ps of hold at FF in every mode, against 11.3 ps in the top's sign-off
-  (own checks and sign-off of make_signoff_08).
+  gives 20.1 ps, and 9.3 ps of hold at FF in every mode, against 8.0 ps in the top's sign-off
+  (own checks and sign-off of make_signoff_09).
 - in_data[113] to in_data[127] and rp_tdata[99] to rp_tdata[127] are out of bit order and one M4
   track (0.048 um) from their neighbours (see Pins).
 - The configuration-error flag is cleared only by rst_core_n, since no packet clears it.

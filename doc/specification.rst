@@ -529,7 +529,7 @@ design review's F1 to F3. The outlines at freeze, which join the locked limits, 
      - four rows of two lanes around the SRAM spine, replay register files in the south band
 
 Both levels reached SIGNOFF PASS on these outlines, on the layouts of bd6ef57, of release 1.0
-(make_signoff_04) and of release 1.2 (make_signoff_08).
+(make_signoff_04), of release 1.2 (make_signoff_08) and of release 1.3 (make_signoff_09).
 
 Floorplan
 ---------
@@ -996,9 +996,9 @@ replaced by its second would leave the subband out of use.
        passes. Subband 0, and subband 1 in the second run, must be replayed as without the switch
 
 All 32 runs pass on the RTL of commit 524a458 in ``make bench``. The last three fail on release
-1.2's RTL (commit 85385d9), where the first 29 pass. In make_signoff_08 the twelve
+1.2's RTL (commit 85385d9), where the first 29 pass. In make_signoff_09 the twelve
 runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
-coverage and mutant checks ran the 28 runs of that time, which passed there too. The workload's figure is given in
+coverage and mutant checks ran all 32 runs, which passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
 
 .. list-table::
@@ -1012,8 +1012,8 @@ Hypothesis timing. Sign-off measured the coverage of both levels over all its ru
      - 99.2% (352 of 355)
      - 97.0% (164 of 169)
    * - top
-     - 99.3% (1,261 of 1,270)
-     - 98.5% (538 of 546)
+     - 99.3% (1,267 of 1,276)
+     - 98.5% (540 of 548)
 
 Assertions in the RTL check the rewind loop on every hypothesis (``rewind_in_time``,
 ``rewind_from_last``), the lane pair's alignment (``lanes_aligned``), the live queue bound, the
@@ -1028,9 +1028,9 @@ Mutants
 Sign-off draws the mutants of each level from that level's RTL and runs them in the top testbench.
 The lane's are drawn in ``bsd_lane`` and its units, and because every lane instance shares the
 module, a lane mutant is present in all eight lanes of a run. The bars are 26 of 30 mutants (85%)
-and 14 of 20 in control logic (70%). The lane's figures are make_signoff_08's, the top's those of
-the later run top_mutants_97 (``--only mutants,coverage`` on the RTL of 85385d9 with the
-imaginary_peak run added), which differs from make_signoff_08 (15 of 20) in that one mutant.
+and 14 of 20 in control logic (70%). The figures of both levels are make_signoff_09's. The top's
+draw changed with the RTL of the switch mend in one mutant only: the arm count's condition below
+took the place of the quiet count's reset value.
 
 .. list-table::
    :header-rows: 1
@@ -1094,9 +1094,12 @@ specification lets the ports show:
    * - result stream switched on by reset or cancel (lane 1)
      - the decision unit takes margins only while the subband's hypothesis runs, and a reset or
        cancel ends that hypothesis
-   * - quiet count reset value (buffer 3)
-     - the subband counts as quiet 4 cycles early after a reset, which moves the first clock
-       switch after it by up to 4 cycles. The switch time is given only as an upper bound
+   * - arm count's non-zero condition inverted (buffer 0)
+     - the count then runs 12, 0, 15, 0 after a live read, so subband 0 counts as quiet one cycle
+       after it and a switch can load its select before that word's arm has reached the top's
+       register (7 cycles). In RTL simulation all nine muxes change in the same instant, so the arm
+       arrives as before and no port shows the difference. The switch time is given only as an
+       upper bound
 
 The other three survivors of the top's draw are not caught by any run, and no reason has been shown
 why they would be invisible: bit 19 of a west margin stuck at 1 in the pair sum, one energy bit of
@@ -1105,7 +1108,7 @@ The rewind lap check of subband 0, a survivor before, is caught by the second_bu
 
 The correlator word condition of lane 5's even imaginary negate register, inverted, survived
 make_signoff_08. The imaginary_peak run, added after it, catches it in sign-off's mutant check
-(top_mutants_97), where the replay of subband 2 starts at offset 33. The register
+(top_mutants_97 and make_signoff_09), where the replay of subband 2 starts at offset 33. The register
 then loads only in cycles without a correlator word, so within a run of back-to-back words the
 imaginary signs of offsets 0, 16, 32 and 48 stay those of the run's first word. Of the earlier runs
 only lead_max and lead_wrap put a subband 2 peak on one of those offsets (offset 0), and there the
@@ -1127,34 +1130,36 @@ netlist simulation*. Each check has a target that runs it on a damaged input, wh
      - make target
      - state
    * - floorplan and scan rules
-     - ``check-floorplan-lane``, ``check-floorplan-top`` (CI)
-     - passes on the routed lane and the placed top. Seen to fail with ``own-checks-fail``
+     - ``check-floorplan-lane``, ``check-floorplan-top`` (CI), ``check-floorplan-routed``
+     - passes on the placed lane and top and on the routed top. Seen to fail with
+       ``own-checks-fail``
    * - four-state reset
-     - ``reset-check``, ``reset-check-stitched``
-     - passes on the RTL and the synthesized netlists with clk_sel 0 and 2. Fails on the stitched
-       placed netlists, where scan_out stays unknown. Seen to fail with ``reset-check-fail``
+     - ``reset-check``, ``reset-check-stitched`` (CI), ``reset-check-routed``
+     - passes on the RTL, the synthesized, the stitched placed and the routed netlists with
+       clk_sel 0 and 2. Seen to fail with ``reset-check-fail``
    * - scan shift through every chain
-     - ``scan-shift``
-     - passes on all eight chains of the placed netlists. Seen to fail with ``scan-shift-fail``
+     - ``scan-shift`` (CI), ``scan-shift-routed``
+     - passes on all eight chains of the placed and the routed netlists. Seen to fail with
+       ``scan-shift-fail``
    * - insertion delay and skew
      - ``check-clock-targets``
-     - the lane part passes. The flat part has not run, because the top has no clock tree yet
+     - passes on the routed lane and the flat routed design
    * - Gray pointer buses
-     - ``check-gray-skew`` (CI)
-     - passes on the placed top with estimated wires and ideal clocks
+     - ``check-gray-skew`` (CI on the placed top)
+     - passes on the placed top with estimated wires and on the routed top
    * - Vt mix
      - ``check-vt-mix`` (CI on the placed layouts)
-     - passes on the lane and the top
+     - passes on the placed and the routed lane and top
    * - flat timing
      - ``flat-timing``
-     - fails in func_a and func_b setup and in hold at FF, on the placed top with estimated wires
-       and ideal clocks
+     - passes in every mode at SS and FF on the routed layouts
    * - clock-switch netlist simulation
-     - ``clock-switch``
+     - ``clock-switch``, ``clock-switch-routed``
      - passes on the synthesized and routed netlists outside core resets, with no sample lost or
        duplicated. A core reset can cut a low phase short, which the Clock muxes section allows.
        Seen to fail with ``clock-switch-fail``
 
-The Gray bus and flat timing checks run on the top's placement until the top is routed, so their
-figures are estimates. The damaged-input runs of the clock targets, Gray buses, Vt mix and flat timing are
+``make signoff`` runs every check above on the routed layouts (make_signoff_09, where each
+passed), and CI runs those marked so on the placed layouts, whose figures are estimates. The
+damaged-input runs of the clock targets, Gray buses, Vt mix and flat timing are
 ``own-timing-checks-fail``.

@@ -1,7 +1,7 @@
 Release sign-off with make signoff
 ==================================
 
-Releases 1.0, 1.0.1, 1.1 and 1.2 are each signed off by one ``make signoff`` call on a clean checkout with
+Releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 are each signed off by one ``make signoff`` call on a clean checkout with
 an empty build folder. The call builds both levels from synthesis to GDS, writes the hand-off package, runs the
 sign-off command on each level and then the own checks on the routed layouts. We ran it four
 times on the way to the release. The runs below name their commit. Wall times are those of the
@@ -47,6 +47,13 @@ machine with other runs beside it.
      - 11 of 11 steps passed, SIGNOFF PASS on lane and top, every own check passed. The release
        run of 1.2, the first with the lead-in in the sources and the top laid out anew. 83 minutes,
        beside a CI run for its first 28 minutes
+   * - make_signoff_09
+     - c444f81
+     - 11 of 11 steps passed, SIGNOFF PASS on lane and top, every own check passed. The release
+       run of 1.3, with the bounded clock switch and the top laid out anew. 78 minutes, beside
+       flat analyses, the Murphi models and an equivalence check on the working build for its
+       first 48 minutes. A run of 64572c6 before it was
+       stopped by us after the lane's sign-off, to take in the ECO stage's SRAM derate
 
 Faults found on the way
 -----------------------
@@ -400,3 +407,59 @@ the five runs of release 1.2's faults ran as the two further benches in its cove
 checks, and every one passed in the coverage build. The crossing check passed with the rst_core_n
 waiver's new reason. The DRC deck ran on 267 of the top's 1,334 windows (its default draw).
 
+make_signoff_09: the release run of 1.3
+---------------------------------------
+
+make_signoff_09 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of c444f81 that stood
+beside the locked limits, with ``build/`` a link to an empty folder under /var/cache, as one call.
+It took 4,661 s. The flag renewed the lane's and the top's rows of ``runs/signoff.csv``. The top's
+final DEF and netlist are byte-identical to those of top_13_c on the working build (record
+*Release 1.3: a clock switch bounded for every stream*), and the lane's are those of release 1.2.
+
+.. code-block:: text
+
+   step final-lane: PASS (128 s)
+   step final-top: PASS (1057 s)
+   step handoff: PASS (201 s)
+   step signoff-lane: PASS (620 s)
+   step signoff-top: PASS (1568 s)
+   step own-checks-routed: PASS (985 s)
+   step scan-shift-routed: PASS (9 s)
+   step reset-check-routed: PASS (4 s)
+   step clock-switch-routed: PASS (27 s)
+   step clock-trunks: PASS (50 s)
+   step check-floorplan-routed: PASS (12 s)
+   11 passed, 0 failed
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures (top): synth_cells=36729 cell_area_um2=9749.1 wire_length_um=9.785e+05 power_mw=191.52
+     setup_slack_ns=0.020086 hold_slack_ns=0.008045 timed_endpoints=86238
+
+Own checks (lines of the step logs):
+
+.. code-block:: text
+
+   flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 25.2 ps, setup FF 266.7 ps, hold FF 9.3 ps
+   flat_timing: PASS func_b, setup SS 37.3 ps, hold SS 25.2 ps, setup FF 320.3 ps, hold FF 9.3 ps
+   flat_timing: PASS scan_shift, setup SS 151.0 ps, hold SS 25.2 ps, setup FF 426.1 ps, hold FF 9.3 ps
+   check_clock_targets: PASS flat func_a, insertion 540.7 ps (FF 348.9 ps), lane skew 8.4 ps, lane-to-top skew 39.0 ps, lane-to-top hold 61.5 ps
+   check_clock_targets: PASS flat func_b, insertion 539.1 ps (FF 349.2 ps), lane skew 8.4 ps, lane-to-top skew 39.9 ps, lane-to-top hold 61.7 ps
+   check_clock_targets: PASS flat scan_shift, insertion 534.4 ps (FF 347.6 ps), lane skew 8.4 ps, lane-to-top skew 83.7 ps, lane-to-top hold 31.1 ps
+   check_gray_skew: PASS func_a, delay 356.9 ps, skew 48.1 ps (func_b the same, scan_shift 356.8 ps)
+   check_vt_mix: PASS, worst SLVT share 2.71%, limit 32%
+   scan_chains: all 40177 scan flops on 8 chains (9817 in the top, 3795 in each of 8 lanes)
+   SCAN SHIFT PASS: 8 chains, 5536 shift cycles
+   reset check, 6_eco netlists, clk_sel 0: RESET CHECK PASS: control outputs known from clk_a cycle 0 after release (limit 48), 2049 mux output samples on clk_a
+   reset check, 6_eco netlists, clk_sel 2: RESET CHECK PASS: control outputs known from clk_a cycle 0 after release (limit 48), 2049 mux output samples on clk_a
+   RESULT mux top min_high_ps  452.112 min_low_ps  452.112 pulses_a  97682 pulses_b  37209 pulses_scan  339 pulses_other  0 in_reset_phases 36 min_in_reset_ps  508.626 short 0 unknown 0
+   RESULT subband 0 samples_checked 5814 lost 0 duplicated 0 corrupted 0
+   RESULT subband 1 samples_checked 5702 lost 0 duplicated 0 corrupted 0
+   report_trunks: rule clock_trunk (32 nm wide, 64 nm apart) covers 4829.8 um on M6 M7, under the rule 4829.4 um (100.0%), at its width 4829.8 um (100.0%), closer than its spacing on 0.0% of the length
+   pass  9817 of 9817 scan flops on the chains
+   FLOORPLAN PASS
+
+The sign-off's bench check ran the twelve runs of the design's bench, and its coverage and mutant
+checks ran all 32 runs (the lead-in runs and the last nine as two further benches), which passed
+in the coverage build. The top's mutant draw left the same eight survivors as top_mutants_97 but
+one: the arm count's condition of subband 0 took the place of the quiet count's reset value (26
+of 30, 16 of 20). The DRC deck ran on 267 of the top's 1,334 windows (its default draw).

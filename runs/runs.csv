@@ -57,3 +57,7 @@ top_lead_22,2026-12-24,0b93d64,top_lead,ECO layout 22 signed off (SIGNOFF FAIL o
 top_12_a,2026-12-25,1f3bfa8,top,final (flow extraction): the lead-in in the sources before the RTL mends,30.9,75.5,0,10.3,,,,,release_1_2.rst
 top_12_b,2026-12-25,85385d9,top,final (flow extraction): the three RTL mends; the layout of release 1.2,18.7,59.8,0,11.8,0,0,,77,release_1_2.rst
 make_signoff_08,2026-12-25,3b2edf9,both,release run of 1.2: SIGNOFF PASS lane and top; every own check passes,18.3,67.3,0,11.3,0,0,9907,77.4,release_signoff.rst
+top_13_a,2026-12-25,524a458,top,final (flow extraction): the switch mend; the repair on global routes stopped at -97.1 ps on the replay engine's select paths,-82.6,16.7,-2917.5,10.7,,0,,,release_1_3.rst
+top_13_b,2026-12-25,524a458,top,final (flow extraction): the route stage's repair at high effort (64572c6),16.3,37.6,0,9.3,,0,,,release_1_3.rst
+top_13_c,2026-12-25,524a458,top,final (flow extraction): the ECO stage repairs with the SRAMs at 1.4 (c444f81); the layout of release 1.3,16.3,37.6,0,9.3,0,0,9749,77.2,release_1_3.rst
+make_signoff_09,2026-12-25,c444f81,both,release run of 1.3: SIGNOFF PASS lane and top; every own check passes,20.1,41.9,0,8.0,0,0,9749,77.2,release_signoff.rst

@@ -14,19 +14,19 @@ lane,synth_cells,23682
 lane,timed_endpoints,26727
 lane,wire_length_um,122863
 top,bench_hypothesis_cycles,2223
-top,cell_area_um2,9906.85
+top,cell_area_um2,9749.12
 top,core_area_um2,130316
 top,die_area_um2,130316
 top,excepted_endpoints,1152
 top,exceptions,30
-top,hold_slack_ns,0.011298
+top,hold_slack_ns,0.008045
 top,max_delays_ns,0.8
 top,period_ns,0.904224
-top,power_mw,191.784
-top,setup_slack_ns,0.018343
-top,synth_cells,36569
-top,timed_endpoints,86098
-top,wire_length_um,1.02915e+06
+top,power_mw,191.524
+top,setup_slack_ns,0.020086
+top,synth_cells,36729
+top,timed_endpoints,86238
+top,wire_length_um,978498
 top_lead,bench_hypothesis_cycles,2223
 top_lead,cell_area_um2,9668.06
 top_lead,core_area_um2,130316

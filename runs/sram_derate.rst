@@ -391,3 +391,71 @@ joined flat parasitics (``flat.spef``), as the flat own checks do. Worst setup a
 Every group passes at 1.4. The worst is a bank read into a lane in func_a, +29.1 ps (+25.4 ps in
 sram_derate_02 on release 1.0's layout and flat link). The check was not run on a damaged input
 again.
+
+sram_derate_04 (release 1.3)
+----------------------------
+
+``make sram-derate`` ran on the working build of release 1.3's layout (top_13_c), whose final DEF
+and netlists are the same files as those of make_signoff_09, flat in OpenSTA on the joined
+parasitics as in sram_derate_03. On top_13_b the bank reads into the lanes had missed func_a by
+4.8 ps at 1.4 (u_buf1_bank_c rd_out[152] to lane 3's rd_data_q[24], seven BUFx2 from the design
+repair on the way), and the ECO stage now repairs setup with the SRAMs at 1.4 (record *Release
+1.3: a clock switch bounded for every stream*). Worst setup at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - group
+     - func_a, 1.1
+     - func_a, 1.4
+     - func_b, 1.1
+     - func_b, 1.4
+   * - bank reads into the lanes
+     - +71.4
+     - +6.0
+     - +180.5
+     - +115.1
+   * - bank reads into the top
+     - +205.6
+     - +140.2
+     - +315.3
+     - +249.9
+   * - replica reads
+     - +114.0
+     - +48.6
+     - +224.1
+     - +158.7
+   * - replay reads
+     - +703.2
+     - +637.8
+     - +703.2
+     - +637.8
+   * - bank address and enables
+     - +340.7
+     - +340.7
+     - +450.4
+     - +450.4
+   * - bank write data
+     - +171.1
+     - +171.1
+     - +280.7
+     - +280.7
+   * - replica address, enables and write data
+     - +216.1
+     - +216.1
+     - +325.7
+     - +325.7
+   * - replay read address and enable
+     - +95.1
+     - +95.1
+     - +95.1
+     - +95.1
+   * - replay writes
+     - +89.8
+     - +89.8
+     - +199.5
+     - +199.5
+
+Every group passes at 1.4. The worst is the bank read into lane 3 in func_a, +6.0 ps, far closer
+than release 1.2's +29.1 ps. The check was not run on a damaged input again.

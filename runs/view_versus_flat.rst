@@ -633,3 +633,21 @@ period is 14.3 ps short in the view at SS (clk_a 831.3 against 845.5 ps, clk_b 8
 848.9 ps), since the worst path lies inside a lane (u_power_step.square_a[92] to
 energy_accumulator[26]), as in views_03 (5.0 ps there). The integration notes give the table and
 the margins. The mode comparison and the check on a damaged view were not run again.
+
+views_05 (release 1.3)
+----------------------
+
+``make handoff`` and ``make compare-views`` ran on the working build of release 1.3's layout
+(top_13_c), whose final DEF and netlist are the same files as those of make_signoff_09.
+
+.. code-block:: text
+
+   compare_views: PASS, 198 figures, largest difference +393.6 ps (scan_shift FF clk_scan min_period)
+
+The worst port figure is in_config's setup at SS, 0.6 ps optimistic in the view. rp_tready's
+setup and hold read up to 6.4 ps larger in the view than flat, which is pessimistic. The core
+clock's minimum period is 7.2 ps short in the view at SS (clk_a 838.3 against 845.5 ps, clk_b
+841.7 against 848.9 ps), since the worst path lies inside a lane (lane 1's
+u_power_step.square_a[92] to energy_accumulator[26]), as in views_04 (14.3 ps there). The
+integration notes give the table and the margins. The mode comparison and the check on a damaged
+view were not run again.
