@@ -512,7 +512,7 @@ RTL freeze
 
 The RTL was frozen at commit ac9f757. Later RTL changes need a reason from a report, a review or a
 failing test. Release 1.2's RTL (commit 85385d9) adds the replay lead-in and the mends of the
-design review's F1 to F3. The outlines at freeze, which join the locked limits, are:
+design review's F1 to F3, and release 1.3's (commit 524a458) the mends of H1 and H2. The outlines at freeze, which join the locked limits, are:
 
 .. list-table::
    :header-rows: 1

@@ -221,8 +221,10 @@ is made, with the sizes of the release build. The package is rebuilt, not commit
 
 ## RTL and outlines
 
-The RTL was frozen at commit ac9f757. Release 1.2's RTL (commit 85385d9) adds the lead-in and the
-three mends above. The layout scripts are those of release 1.0. The outlines at freeze are the
+The RTL was frozen at commit ac9f757. Release 1.2's RTL (commit 85385d9) adds the lead-in and
+three mends, and release 1.3's (commit 524a458) the switch mend above. The layout scripts are those
+of release 1.0, with release 1.3's hook ahead of the top's repair on global routes and the SRAM
+derate of the top's ECO stage. The outlines at freeze are the
 die-area goals of the locked limits:
 
 | level | die width x height | utilization |
