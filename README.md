@@ -115,8 +115,9 @@ the own checks (flat timing, insertion and skew, Gray buses, Vt mix, floorplan a
 shift, four-state reset, clock switch, clock trunks), and the analyses of the SRAM paths at 1.4
 times typical and the timing views against flat timing. CI runs the function checks and both
 mutant draws, the flow through placement with its early sign-off and own checks, equivalence of
-the top's synthesis, and the runs that show the own checks failing on damaged inputs. A clean clone of 7acca63 (release
-1.2) passed `.ci/run` (24 of 24 steps, 1,780 s, `PATH` alone and an empty `HOME`).
+the top's synthesis, and the runs that show the own checks failing on damaged inputs. A clean clone of ce33243 (release
+1.3's records, after c444f81) passed `.ci/run` (24 of 24 steps, 1,488 s, `PATH` alone and an
+empty `HOME`).
 `signoff/pending` has no row.
 
 Open and noted:
