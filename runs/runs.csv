@@ -61,3 +61,7 @@ top_13_a,2026-12-25,524a458,top,final (flow extraction): the switch mend; the re
 top_13_b,2026-12-25,524a458,top,final (flow extraction): the route stage's repair at high effort (64572c6),16.3,37.6,0,9.3,,0,,,release_1_3.rst
 top_13_c,2026-12-25,524a458,top,final (flow extraction): the ECO stage repairs with the SRAMs at 1.4 (c444f81); the layout of release 1.3,16.3,37.6,0,9.3,0,0,9749,77.2,release_1_3.rst
 make_signoff_09,2026-12-25,c444f81,both,release run of 1.3: SIGNOFF PASS lane and top; every own check passes,20.1,41.9,0,8.0,0,0,9749,77.2,release_signoff.rst
+route_13_area,2026-12-25,524a458,top,route stage from top_13_a's tree (trial): higher price on area for the repair at global route,8.8,12.6,0,10.3,,,,,release_1_3.rst
+route_13_effort,2026-12-25,524a458,top,route stage from top_13_a's tree (trial): high effort for the repair at global route; taken as top_13_b,16.3,37.6,0,9.3,,,,,release_1_3.rst
+route_13_both,2026-12-25,524a458,top,route stage from top_13_a's tree (trial): both settings,11.6,11.6,0,10.3,,,,,release_1_3.rst
+eco_13_area,2026-12-25,524a458,top,ECO stage on top_13_a's routing (two trials at 20 and 30 times the price on area): two cells changed,-82.6,,-2917.5,10.7,,,,,release_1_3.rst
