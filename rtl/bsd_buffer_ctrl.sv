@@ -218,20 +218,25 @@ module bsd_buffer_ctrl (
   logic       at_last_word;
   logic       setup_pass;
   logic       first_word_owed;
+  logic       pair_open;
   logic       live_allowed_start;
+  logic       cancel_owed;
+  logic [3:0] arm_count;
   logic [9:0] access_word;
 
-  // A live word that starts an allowed symbol makes the lanes form that symbol's threshold
-  // product, and a hypothesis takes the product at its first correlator word. Such a live
-  // word waits while the first word of a hypothesis is owed, so a first word held back by a
-  // switch or by traffic still takes its own symbol's product.
+  // The lanes latch a threshold and noise pair at each allowed symbol start in the live words,
+  // and a hypothesis copies it at its first correlator word. That word is read right after the
+  // schedule, since word S/2 is written long before the arm, and the rest of pass 0 waits for
+  // S + 1,087. A live word that starts an allowed symbol waits from the live read that may arm
+  // until that first word, so the pair copied is the one of the symbol that armed.
   assign first_word_owed = (pass_pending & (next_index == 2'd0)) | (pass_active & (pass_index == 2'd0) & (pass_count == 10'd0));
+  assign pair_open = (arm_count != 4'd0) | schedule | first_word_owed;
   assign live_allowed_start = live_tags[live_head][1] & live_tags[live_head][0];
 
   assign replay_wanted = replay_active & ~replay_overrun & (replay_request | (replay_pending != 2'd0)) & (replay_pointer != write_pointer);
-  assign live_wanted = (live_count != 3'd0) & ~hold & ~(first_word_owed & live_allowed_start);
+  assign live_wanted = (live_count != 3'd0) & ~hold & ~cancel_owed & ~(pair_open & live_allowed_start);
   assign needs_replica = (pass_count[3:0] == 4'd0) & (pass_count < REPLICA_WORDS_END);
-  assign correlator_wanted = pass_active & ~switching & ~(needs_replica & replica_busy);
+  assign correlator_wanted = pass_active & ~switching & ~cancel_owed & ~(needs_replica & replica_busy) & ~(hypothesis_wait & (pass_count != 10'd0));
   assign at_last_word = pass_count == pass_last;
 
   assign grant_write = write_request;
@@ -327,7 +332,7 @@ module bsd_buffer_ctrl (
       pass_pending <= 1'b0;
       pass_active <= 1'b0;
     end else begin
-      if (hypothesis_wait && grant_write && write_pointer[9:0] == end_word) begin
+      if (schedule) begin
         pass_pending <= 1'b1;
       end else if (setup_pass) begin
         pass_pending <= next_index != LAST_PASS;
@@ -341,8 +346,8 @@ module bsd_buffer_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (hypothesis_wait && grant_write && write_pointer[9:0] == end_word) begin
-      next_origin <= hypothesis_start;
+    if (schedule) begin
+      next_origin <= symbol_address;
       next_index <= 2'd0;
     end else if (setup_pass) begin
       next_origin <= wrap_sample({1'b0, next_origin} + {1'b0, PASS_STEP});
@@ -465,12 +470,24 @@ module bsd_buffer_ctrl (
   logic       any_grant;
   logic       live_command;
   logic       correlator_command;
+  logic       cancel_word;
 
   // A fe reset turns the word into a cancel, so nothing that belongs to a live or
-  // correlator word goes with it.
+  // correlator word goes with it. Under a switch's hold the lanes' clocks may move, so no
+  // cancel is sent then. A fe reset seen under hold owes one cancel, which goes first once
+  // hold falls.
   assign any_grant = grant_write | grant_replay | grant_live | grant_correlator;
   assign live_command = grant_live & fe_rst_n;
   assign correlator_command = grant_correlator & fe_rst_n;
+  assign cancel_word = (~fe_rst_n | cancel_owed) & ~hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_owed <= 1'b0;
+    end else begin
+      cancel_owed <= (cancel_owed | ~fe_rst_n) & hold;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -484,7 +501,7 @@ module bsd_buffer_ctrl (
       command_write <= grant_write;
       command_replay <= grant_replay;
       replica_read <= correlator_command & needs_replica;
-      if (!fe_rst_n) begin
+      if (cancel_word) begin
         command_kind <= KIND_CANCEL;
       end else if (live_command) begin
         command_kind <= KIND_LIVE;
@@ -563,11 +580,11 @@ module bsd_buffer_ctrl (
   // QUIET TRACKING
   // Results are quiet when no pass can read and the results of the last correlator word have
   // left. The subband is quiet when, in addition, an arm from the last live word has reached
-  // the top. A pass paused by a switch counts as quiet once its words have drained, and it
-  // goes on after the switch with the lanes' state kept.
+  // the top and the last cancel word has reached the lanes. A pass paused by a switch counts
+  // as quiet once its words have drained, and it goes on after the switch with the lanes'
+  // state kept.
   logic [5:0] result_count;
   logic [5:0] result_count_next;
-  logic [3:0] arm_count;
   logic [3:0] arm_count_next;
   logic       pass_active_next;
   logic       pass_can_read;
@@ -576,14 +593,14 @@ module bsd_buffer_ctrl (
   assign pass_can_read = pass_active_next & fe_rst_n & ~switching;
 
   always_comb begin
-    if (grant_correlator || !fe_rst_n) begin
+    if (grant_correlator) begin
       result_count_next = RESULT_CYCLES;
     end else if (result_count != 6'd0) begin
       result_count_next = result_count - 6'd1;
     end else begin
       result_count_next = 6'd0;
     end
-    if (grant_live) begin
+    if (grant_live || cancel_word) begin
       arm_count_next = ARM_CYCLES;
     end else if (arm_count != 4'd0) begin
       arm_count_next = arm_count - 4'd1;
