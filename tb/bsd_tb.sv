@@ -322,7 +322,7 @@ module bsd_tb;
   // in_ready high throughout, for the cases that ask for it
   always @(posedge clk_fe)
     if (checks_armed && meta[6][FLAG_READY_HIGH] && in_ready !== 1'b1 && rst_fe_n && rst_core_n
-        && fe_edges_after_fe_rise > 4 && core_rise_edges > CORE_RESET_RISE_EDGES
+        && fe_edges_after_fe_rise >= FE_RESET_RISE_EDGES && core_rise_edges > CORE_RESET_RISE_EDGES
         && !core_gate_watch)
       mismatch("in_ready low outside a reset, and the case needs it high throughout");
 
@@ -378,8 +378,8 @@ module bsd_tb;
       if (dut.mux_sel == switch_target && dut.top_ack == switch_target
           && dut.lane_ack == {8{switch_target}} && !dut.hold) begin
         switch_open = 1'b0;
-        $display("%0t: switch to clock %0d complete %0.3f us after clk_sel changed", $realtime,
-                 switch_target, ($realtime - switch_start) / 1000.0);
+        $display("%0t: switch to clock %0d complete %0.3f us after clk_sel changed, rst_fe_n %b",
+                 $realtime, switch_target, ($realtime - switch_start) / 1000.0, rst_fe_n);
         if (switch_queued && switch_queued_target != switch_target) begin
           switch_open = 1'b1;
           switch_start = $realtime;
@@ -614,12 +614,23 @@ module bsd_tb;
   bit report_next_handshake = 1'b0;
 
   task automatic pulse_reset(input logic [7:0] code, input int width_ps, input int phase_ps);
+    string name;
     #(phase_ps / 1000.0);
     case (code)
-      EVENT_RESET_FE: rst_fe_n = 1'b0;
-      EVENT_RESET_CORE: rst_core_n = 1'b0;
-      default: rst_dm_n = 1'b0;
+      EVENT_RESET_FE: begin
+        rst_fe_n = 1'b0;
+        name = "rst_fe_n";
+      end
+      EVENT_RESET_CORE: begin
+        rst_core_n = 1'b0;
+        name = "rst_core_n";
+      end
+      default: begin
+        rst_dm_n = 1'b0;
+        name = "rst_dm_n";
+      end
     endcase
+    $display("%0t: %s asserted for %0.3f ns", $realtime, name, width_ps / 1000.0);
     #(width_ps / 1000.0);
     case (code)
       EVENT_RESET_FE: rst_fe_n = 1'b1;
