@@ -140,9 +140,12 @@ class SubbandPlan:
                         "%s word %d" % (note, word) if word == 0 else "", order=order)
 
     def burst(self, start, end, first_symbol, dmrs, snr_db, gains=None,
-              seed=0, turns=None):
+              seed=0, turns=None, amplitude=None):
+        """amplitude, the RMS of a complex sample, takes the place of snr_db when given."""
+        if amplitude is None:
+            amplitude = NOISE_SIGMA * np.sqrt(2.0) * 10 ** (snr_db / 20.0)
         self.bursts.append(dict(start=start, end=end, symbol=first_symbol,
-                                dmrs=dmrs, snr_db=snr_db,
+                                dmrs=dmrs, amplitude=amplitude,
                                 gains=gains or [1.0] * bm.ANTENNAS, seed=seed, turns=turns))
 
     def samples(self, rng):
@@ -174,11 +177,10 @@ class SubbandPlan:
                 parts.append(part)
                 length += len(part)
             signal = np.concatenate(parts)[:burst["end"] - burst["start"]]
-            amplitude = NOISE_SIGMA * np.sqrt(2.0) * 10 ** (burst["snr_db"] / 20.0)
             for antenna in range(bm.ANTENNAS):
                 turn = burst_rng.random() if burst["turns"] is None else burst["turns"][antenna]
                 phase = np.exp(2j * np.pi * turn)
-                gain = burst["gains"][antenna] * amplitude * phase
+                gain = burst["gains"][antenna] * burst["amplitude"] * phase
                 stop = min(burst["end"], self.count)
                 wave[burst["start"]:stop, antenna] += gain * signal[:stop - burst["start"]]
         iq = np.stack([wave.real, wave.imag], axis=-1)
