@@ -66,8 +66,8 @@ lib = { slow = "$lane_views/bsd_lane_SS.lib", typical = "$lane_views/bsd_lane_TT
 
 # FURTHER BENCHES
 # The design's bench holds twelve runs. The same testbench runs the lead-in cases, and the cases
-# of a configuration sent right after a core reset, clock switches while passes run or beats come
-# back to back, and fe resets inside the passes, as two more benches.
+# of a configuration sent right after a core reset, clock switches while passes run, beats come
+# back to back or rst_fe_n is asserted, and fe resets inside the passes, as two more benches.
 [[extra_bench]]
 top = "bsd_tb"
 files = ["tb/bsd_tb.sv"]
@@ -98,6 +98,7 @@ plusargs = [
   "+test=clock_switch_held_beats",
   "+test=clock_switch_first_word_four",
   "+test=clock_switch_first_word_two",
+  "+test=clock_switch_reset_fe",
 ]
 
 # SCAN

@@ -2006,6 +2006,77 @@ the switch.""")
     return case
 
 
+def idle_entry(cycles):
+    return bm.Entry(bm.KIND_IDLE, data=cycles, args={"cycles": cycles})
+
+
+def fe_cycles(nanoseconds):
+    """Whole clk_fe cycles in a time, rounded down."""
+    return int(nanoseconds // bm.FE_PERIOD_NS)
+
+
+def case_clock_switch_reset_fe():
+    case = Case("clock_switch_reset_fe", seed=2750, pace=2.0, text="""
+A clock switch inside a fe reset, in func_a with clk_b running.  ALLOWED is
+symbol 3 and THRESHOLD follows, every subband has a page for symbol 3 and is
+timed to symbol 0 (parity 0), and the subbands stream noise at exactly
+30.72 M sample-times/s each.  After %d samples of each, at about 8.2 us,
+rst_fe_n is asserted alone for %.3f us and the stream stops.  %d ns after
+the fall clk_sel moves from 0 to 1, and clk_a stops for good 3 us after
+that, while rst_fe_n is still asserted.  The switch must complete within
+3 us of the clk_sel change whatever rst_fe_n does, or the core is left on
+the stopped clock.  A TIMING beat (symbol 2, parity 0) for subband 0 is
+offered from just before the release, so it must be taken in the first
+cycle in which in_ready allows, and the other subbands follow with theirs.
+in_ready must stay 1 from the third clk_fe edge after the release on.
+Every subband then bursts at symbol 3, and the replay of all four must come
+complete and in order on clk_b.""")
+    case.steady = True
+    case.ready_throughout = True
+    reset_at = 215
+    phase_ps = 900
+    width_ns = 4464.0
+    select_ns = 241.0
+    offsets = [13, 50, 6, 37]
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_allowed(mask(3))))
+    case.head.append(bm.Entry(bm.KIND_CONFIG,
+                              data=bm.config_threshold(THRESHOLD_NORMAL, RATIO_NORMAL)))
+    replicas = [Dmrs(4800 + s, 3) for s in range(4)]
+    for s in range(4):
+        head_page(case, s, 3, 0, replicas[s])
+    tail = 220
+    count = reset_at + bm.symbol_length(2) + bm.HYPOTHESIS_SPAN + tail
+    for s in range(4):
+        plan = case.subband(s, count)
+        plan.timing(0, 0, 0)
+        plan.timing(reset_at, 2, 0, order=10)
+        start = plan.symbol_start(3)
+        plan.burst(start + offsets[s], count, 3, replicas[s], 12.0, seed=4810 + s)
+
+    # The stream idles through the reset and offers its next beat just before the
+    # release, so that the beat is taken in the first cycle that in_ready allows.
+    sb0 = case.plans[0]
+    select_cycles = fe_cycles(select_ns)
+    release_cycles = fe_cycles(phase_ps / 1000.0 + width_ns)
+    event(sb0, reset_at, bm.EVENT_RESET_FE, order=6, width_ps=int(width_ns * 1000),
+          phase_ps=phase_ps)
+    sb0.anchor(reset_at, idle_entry(select_cycles), order=7)
+    event(sb0, reset_at, bm.EVENT_CLK_SEL, order=8, select=1)
+    sb0.anchor(reset_at, clock_event(EVENT_CLOCK_STOP, 0, delay_ns=3000), order=8.5)
+    sb0.anchor(reset_at, idle_entry(release_cycles - select_cycles), order=9)
+    stop_after_wait(case.plans[3], count - 2, 0)
+    case.text = case.text % (reset_at, width_ns / 1000.0,
+                             select_cycles * bm.FE_PERIOD_NS - phase_ps / 1000.0)
+    case.expect = [dict(symbol=3, in_use=0xF, end=bm.END_STOP, error_first=0, error_end=0)]
+
+    # Sample indices of the model restart at the fe reset.
+    require_rewinds(case, 0, {s: bm.symbol_length(2) + offsets[s] for s in range(4)})
+    case.checks.append(lambda m: require(
+        select_cycles * bm.FE_PERIOD_NS + 3000.0 < phase_ps / 1000.0 + width_ns,
+        "clk_a should stop while rst_fe_n is asserted"))
+    return case
+
+
 FE_RESET_FIRST_CYCLE = 1800
 
 
@@ -2129,7 +2200,8 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_reset_fe_passes("reset_fe_passes_late", FE_RESET_FIRST_CYCLE + 8, 8),
          case_imaginary_peak, case_clock_switch_held_beats,
          lambda: case_clock_switch_first_word("clock_switch_first_word_four", [0, 1, 2, 3]),
-         lambda: case_clock_switch_first_word("clock_switch_first_word_two", [0])]
+         lambda: case_clock_switch_first_word("clock_switch_first_word_two", [0]),
+         case_clock_switch_reset_fe]
 
 
 def main():
