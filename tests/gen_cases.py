@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+import textwrap
 
 import numpy as np
 
@@ -2077,6 +2078,89 @@ complete and in order on clk_b.""")
     return case
 
 
+def case_timing_realigned_start():
+    symbol = 2
+    case = Case("timing_realigned_start", seed=2850, pace=2.0, text="""
+A TIMING beat that starts an allowed symbol inside a running hypothesis's
+schedule, in func_a with both core clocks running and no switch.  ALLOWED
+is symbols %d and %d with THRESHOLD at T = 2.0 and R = 4.0, and every
+subband has pages for both.  Every subband is timed to symbol %d (parity 0)
+and streams uniform noise of +-80 at exactly 30.72 M sample-times/s.
+Subbands 0 and 1 burst at symbol %d (S) with amplitude 3,000, and on both
+samples S + 822 to S + 951 of block 6 are uniform noise of +-32,000.  On
+subband 0 alone a TIMING beat (symbol %d, parity 0) comes right before
+sample S + 952, so an allowed start of symbol %d lies there, after the arm
+(S + 137) and before S + 1,087.  Its block before is the loud one, and with
+that pair subband 0 would have no margin above 0.  Both hypotheses keep
+their S and must be judged with the pair latched at S, so the replay must
+carry subbands in use 0011 and both subbands' samples from their peaks.  The
+STOP follows sample S + 1,750 of subband 1.""" % (symbol, symbol + 1, symbol - 1, symbol,
+                                                   symbol + 1, symbol + 1))
+    case.steady = True
+    realign = 952
+    loud_first = 822
+    stop_after = 1750
+    offsets = {0: 17, 1: 46}
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_allowed(mask(symbol, symbol + 1))))
+    case.head.append(bm.Entry(bm.KIND_CONFIG,
+                              data=bm.config_threshold(bm.THRESHOLD_RESET, bm.STEP_RATIO_RESET)))
+    replicas = {(s, k): Dmrs(4900 + 10 * s + k, k) for s in range(4) for k in (symbol, symbol + 1)}
+    for s in range(4):
+        for k in (symbol, symbol + 1):
+            head_page(case, s, k, 0, replicas[(s, k)])
+    start = bm.symbol_length(symbol - 1)
+    count = start + stop_after + 1
+    for s in range(4):
+        plan = case.subband(s, count)
+        plan.uniform.append((0, count, 80))
+        plan.timing(0, symbol - 1, 0)
+        require(plan.symbol_start(symbol) == start, "symbol %d of subband %d" % (symbol, s))
+        if s in offsets:
+            plan.burst(start + offsets[s], count, symbol, replicas[(s, symbol)], None,
+                       seed=4920 + s, amplitude=3000.0)
+            plan.uniform.append((start + loud_first, start + realign, 32000))
+    sb0 = case.plans[0]
+    sb0.timing(start + realign, symbol + 1, 0)
+    stop_after_wait(case.plans[1], count, 0)
+    case.expect = [dict(symbol=symbol, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0)]
+    require_rewinds(case, 0, {s: start + offset for s, offset in offsets.items()})
+    lanes = ((0, 1), (2, 3))
+
+    def realigned(model):
+        member = model.packets[0]["members"][0]
+        require(all(s in model.packets[0]["members"] for s in offsets),
+                "subbands 0 and 1 should join the round for symbol %d" % symbol)
+        arm = min(float(line.split(" ns")[0]) for line in model.notes
+                  if "subband 0 lanes" in line and "arm for symbol %d" % symbol in line)
+        timing = next(entry for entry in case.entries if entry.kind == bm.KIND_CONFIG
+                      and entry.subband == 0 and entry.opcode() == bm.OP_TIMING
+                      and entry.data & 0xF == symbol + 1)
+        last = model.entries[model.sample_entry[0][start + bm.HYPOTHESIS_SPAN - 1]]
+        require(arm < timing.time_ns < last.time_ns,
+                "the TIMING beat should come between subband 0's arm and S + 1,087")
+        loud = [block_noise(model, 0, start + loud_first, start + realign, antennas)
+                for antennas in lanes]
+        for lane in range(2):
+            require(model.detectors[lane].pending_noise == loud[lane],
+                    "lane %d should latch the pair of the new start" % lane)
+            require(loud[lane] > 100 * member["noises"][lane],
+                    "lane %d: the block before the new start (%d) should be far louder than"
+                    " the one before S (%d)" % (lane, loud[lane], member["noises"][lane]))
+        require(pair_peak(model, 0, 0, loud) <= 0,
+                "subband 0 should have no margin with the pair of the new start")
+        products = [(threshold * noise) >> 8 for threshold, noise in
+                    zip(member["thresholds"], loud)]
+        own = {s: [(threshold * noise) >> 8 for threshold, noise in
+                   zip(model.packets[0]["members"][s]["thresholds"],
+                       model.packets[0]["members"][s]["noises"])] for s in offsets}
+        case.text += "\n" + textwrap.fill(
+            "With the pair of the new start, subband 0's threshold products would be {:,} "
+            "and {:,}, against {:,} and {:,} with its own and {:,} and {:,} in subband 1."
+            .format(*(products + own[0] + own[1])), 76) + "\n"
+    case.checks.append(realigned)
+    return case
+
+
 FE_RESET_FIRST_CYCLE = 1800
 
 
@@ -2201,7 +2285,7 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          case_imaginary_peak, case_clock_switch_held_beats,
          lambda: case_clock_switch_first_word("clock_switch_first_word_four", [0, 1, 2, 3]),
          lambda: case_clock_switch_first_word("clock_switch_first_word_two", [0]),
-         case_clock_switch_reset_fe]
+         case_clock_switch_reset_fe, case_timing_realigned_start]
 
 
 def main():
