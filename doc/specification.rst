@@ -868,8 +868,8 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``. The design's bench is the first twelve
-runs below. Sign-off runs the lead-in runs and the last nine as two further benches of the same
-testbench, and ``make bench`` runs all 32. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
+runs below. Sign-off runs the lead-in runs and the last eleven as two further benches of the same
+testbench, and ``make bench`` runs all 34. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
 testbench reads the stream, the expected samples and the packet checks. The generator also checks
 each case against what-if runs of the model, for example that a replica with its first half
 replaced by its second would leave the subband out of use.
@@ -994,9 +994,25 @@ replaced by its second would leave the subband out of use.
        it. The first run holds back S + 1,080 to S + 1,119 of all four subbands. The second holds
        back only subband 0's S + 1,084 to S + 1,099 while subband 1, which also bursts, runs its
        passes. Subband 0, and subband 1 in the second run, must be replayed as without the switch
+   * - clock_switch_reset_fe
+     - all four subbands timed to symbol 0 stream noise at exactly 30.72 M sample-times/s each
+       until rst_fe_n is asserted alone at about 8.2 us for 4.46 us. 0.24 us after the fall
+       clk_sel moves from 0 to 1, and clk_a stops for good 3 us later, before the release. The
+       switch must complete within 3 us of the clk_sel change (``make bench`` times it), a TIMING
+       beat offered from just before the release must be taken in the first cycle that in_ready
+       allows, and in_ready must stay 1 from then on. Bursts at symbol 3 on all four subbands
+       must then be replayed complete on clk_b
+   * - timing_realigned_start
+     - subbands 0 and 1 burst at allowed symbol 2 over uniform noise of +-80, and their samples
+       S + 822 to S + 951 are uniform noise of +-32,000. A TIMING beat on subband 0 alone places
+       an allowed start of symbol 3 at S + 952, after the arm and before S + 1,087, and the
+       generator checks that the threshold and noise pair of that start would leave subband 0 out
+       of use. Both hypotheses must keep the pair latched at S, so both subbands must be in use
+       and replayed from their peaks
 
-All 32 runs pass on the RTL of commit 524a458 in ``make bench``. The last three fail on release
-1.2's RTL (commit 85385d9), where the first 29 pass. In make_signoff_09 the twelve
+The first 32 runs pass on the RTL of commit 524a458 in ``make bench``. Of those,
+clock_switch_held_beats and the two clock_switch_first_word runs fail on release 1.2's RTL (commit
+85385d9), where the other 29 pass. In make_signoff_09 the twelve
 runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
 coverage and mutant checks ran all 32 runs, which passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
