@@ -2161,6 +2161,134 @@ STOP follows sample S + 1,750 of subband 1.""" % (symbol, symbol + 1, symbol - 1
     return case
 
 
+def pair_peak_at(model, subband, start, signs, threshold, noises):
+    """Largest pair margin of a hypothesis at `start` with the given threshold and lane noise levels."""
+    samples = np.array(model.samples[subband], dtype=np.int64)
+    pair = None
+    for lane, antennas in enumerate(((0, 1), (2, 3))):
+        sums = bm.noncoherent_sums(samples, start, signs, antennas)
+        margins = np.array(bm.lane_margins(sums, threshold, noises[lane]))
+        pair = margins if pair is None else pair + margins
+    return int(pair.max())
+
+
+def case_live_reads_after_hold():
+    symbol = 2
+    later = 5
+    case = Case("live_reads_after_hold", seed=2950, pace=4.0, text="""
+An allowed symbol start whose live word is read right after the word that
+arms, in func_a with clk_b running.  ALLOWED is symbols %d, %d and %d, with
+THRESHOLD at T = 12.0 and R = 0.5, and subbands 0 and 1 have pages for all
+three.  Only these two subbands stream, each at exactly 30.72 M
+sample-times/s with uniform noise of +-80, timed to symbol %d (parity 0).
+Both burst at symbol %d (S) with amplitude 2,500 until S + 1,160, and block 7
+of symbol %d (S - 137 to S - 1) is uniform noise of +-3,000, so the pair
+latched at S leaves both without a margin above 0 and nothing is declared.
+On each subband a TIMING beat (symbol %d, parity 0) comes right after sample
+S + 137, where block 1 of symbol %d starts at half 1 of a word, so the next
+word starts an allowed symbol.  Its block before is sample S + 137 alone,
+and with that pair both subbands would be in use.  Just before sample
+S + 133 of subband 0 clk_sel moves from 0 to 1 while clk_b is held stopped
+for 1 us, so the ingress FIFO fills and in_ready falls.  When clk_b runs,
+the core pops the backlog at one beat a cycle, and the live word of the new
+start is queued a few cycles after the word that arms.  It must wait for the
+hypothesis's first correlator word, so the round for symbol %d closes with
+nothing.  Both subbands then burst at symbol %d with amplitude 3,000 and must
+be declared there and replayed from their peaks.  The STOP follows the
+replay's catch-up.""" % (symbol, symbol + 1, later, symbol - 1, symbol, symbol - 1,
+                         symbol + 1, symbol, symbol, later))
+    case.steady = True
+    case.expect_stalls = True
+    loud = 3000
+    realign = 138
+    burst_end = 1160
+    select_before = 133
+    offsets = {0: 17, 1: 46}
+    later_offsets = {0: 29, 1: 8}
+    case.head.append(bm.Entry(bm.KIND_CONFIG,
+                              data=bm.config_allowed(mask(symbol, symbol + 1, later))))
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_threshold(0x0C00, 0x08)))
+    symbols = (symbol, symbol + 1, later)
+    replicas = {(s, k): Dmrs(5000 + 10 * s + k, k) for s in offsets for k in symbols}
+    for s in offsets:
+        for k in symbols:
+            head_page(case, s, k, 0, replicas[(s, k)])
+    start = bm.symbol_length(symbol - 1)
+    block = bm.symbol_length(symbol - 1) // 8
+    later_start = start + realign + sum(bm.symbol_length(k) for k in range(symbol + 1, later))
+    count = later_start + bm.HYPOTHESIS_SPAN + 300
+    for s in offsets:
+        plan = case.subband(s, count)
+        plan.uniform.append((0, count, 80))
+        plan.uniform.append((start - block, start, loud))
+        plan.timing(0, symbol - 1, 0)
+        require(plan.symbol_start(symbol) == start, "symbol %d of subband %d" % (symbol, s))
+        plan.burst(start + offsets[s], start + burst_end, symbol, replicas[(s, symbol)], None,
+                   seed=5020 + s, amplitude=2500.0)
+        plan.timing(start + realign, symbol + 1, 0)
+        require(plan.symbol_start(later) == later_start, "symbol %d of subband %d" % (later, s))
+        plan.burst(later_start + later_offsets[s], count, later, replicas[(s, later)], None,
+                   seed=5030 + s, amplitude=3000.0)
+    sb0 = case.plans[0]
+    event(sb0, start + select_before, bm.EVENT_CLK_B_STOP, order=7, duration_ns=1000)
+    event(sb0, start + select_before, bm.EVENT_CLK_SEL, order=8, select=1)
+    stop_after_wait(case.plans[1], count - 2, 0)
+    case.expect = [dict(symbol=later, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0)]
+    require_rewinds(case, 0, {s: later_start + offset for s, offset in later_offsets.items()})
+    lanes = ((0, 1), (2, 3))
+
+    def backlog(model):
+        require(start % 2 == 0, "block 1 of symbol %d should start at half 1 of a word" % symbol)
+        entries = model.entries
+        for s in offsets:
+            timing = next(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_CONFIG
+                          and entry.subband == s and entry.opcode() == bm.OP_TIMING
+                          and entry.data & 0xF == symbol + 1)
+            require(model.sample_entry[s][start + block] < timing
+                    < model.sample_entry[s][start + realign],
+                    "subband %d: the TIMING beat should come between S + 137 and S + 138" % s)
+        select = next(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_EVENT
+                      and entry.code == bm.EVENT_CLK_SEL)
+        last = model.sample_entry[1][start + realign + 1]
+        beats = sum(1 for entry in entries[select:last + 1]
+                    if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG))
+        require(beats <= 16, "the %d beats from the switch to S + 139 should fit the ingress"
+                " FIFO" % beats)
+
+    def pairs(model):
+        for s in offsets:
+            arms = [line for line in model.notes if "subband %d lanes" % s in line]
+            require(any("arm for symbol %d" % symbol in line for line in arms),
+                    "subband %d should arm for symbol %d" % (s, symbol))
+        require(any("round for symbol %d closes with nothing" % symbol in line
+                    for line in model.notes), "the round for symbol %d should close with nothing"
+                % symbol)
+        own_products = []
+        new_products = []
+        for s in offsets:
+            signs = replicas[(s, symbol)].signs
+            own = [block_noise(model, s, start - block, start, antennas) for antennas in lanes]
+            new = [block_noise(model, s, start + block, start + realign, antennas)
+                   for antennas in lanes]
+            for lane in range(2):
+                require(own[lane] > 100 * new[lane], "subband %d lane %d: the block before S (%d)"
+                        " should be far louder than sample S + 137 (%d)"
+                        % (s, lane, own[lane], new[lane]))
+            require(pair_peak_at(model, s, start, signs, 0x0C00, own) <= 0,
+                    "subband %d should have no margin with its own pair" % s)
+            require(pair_peak_at(model, s, start, signs, 0x0C00, new) > 0,
+                    "subband %d should be in use with the pair of the new start" % s)
+            own_products += [(0x0C00 * noise) >> 8 for noise in own]
+            new_products += [(0x0C00 * noise) >> 8 for noise in new]
+        case.text += "\n" + textwrap.fill(
+            "The threshold products at S are {:,} and {:,} in subband 0 and {:,} and {:,} in "
+            "subband 1. With the pair of the new start they would be {:,}, {:,}, {:,} and {:,}."
+            .format(*(own_products + new_products)), 76) + "\n"
+    case.checks.append(backlog)
+    case.checks.append(pairs)
+    return case
+
+
 FE_RESET_FIRST_CYCLE = 1800
 
 
@@ -2285,7 +2413,8 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          case_imaginary_peak, case_clock_switch_held_beats,
          lambda: case_clock_switch_first_word("clock_switch_first_word_four", [0, 1, 2, 3]),
          lambda: case_clock_switch_first_word("clock_switch_first_word_two", [0]),
-         case_clock_switch_reset_fe, case_timing_realigned_start]
+         case_clock_switch_reset_fe, case_timing_realigned_start,
+         case_live_reads_after_hold]
 
 
 def main():
