@@ -9,7 +9,7 @@ BENCH_RUNS := workload func_b reset_core reset_fe reset_dm replica_window overru
 	reset_core_ingress clock_switch_staggered_two clock_switch_staggered_four \
 	reset_fe_passes_early reset_fe_passes_late imaginary_peak \
 	clock_switch_held_beats clock_switch_first_word_four clock_switch_first_word_two \
-	clock_switch_reset_fe timing_realigned_start
+	clock_switch_reset_fe timing_realigned_start live_reads_after_hold
 BENCH_PERIOD ?= 0.9042245
 BENCH_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow

@@ -67,8 +67,9 @@ lib = { slow = "$lane_views/bsd_lane_SS.lib", typical = "$lane_views/bsd_lane_TT
 # FURTHER BENCHES
 # The design's bench holds twelve runs. The same testbench runs the lead-in cases, and the cases
 # of a configuration sent right after a core reset, clock switches while passes run, beats come
-# back to back or rst_fe_n is asserted, fe resets inside the passes and a TIMING beat that starts
-# an allowed symbol during a hypothesis, as two more benches.
+# back to back or rst_fe_n is asserted, fe resets inside the passes, a TIMING beat that starts
+# an allowed symbol during a hypothesis and the live reads of a backlog after a switch, as two
+# more benches.
 [[extra_bench]]
 top = "bsd_tb"
 files = ["tb/bsd_tb.sv"]
@@ -101,6 +102,7 @@ plusargs = [
   "+test=clock_switch_first_word_two",
   "+test=clock_switch_reset_fe",
   "+test=timing_realigned_start",
+  "+test=live_reads_after_hold",
 ]
 
 # SCAN
