@@ -868,8 +868,8 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``. The design's bench is the first twelve
-runs below. Sign-off runs the lead-in runs and the last eleven as two further benches of the same
-testbench, and ``make bench`` runs all 34. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
+runs below. Sign-off runs the lead-in runs and the last twelve as two further benches of the same
+testbench, and ``make bench`` runs all 35. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
 testbench reads the stream, the expected samples and the packet checks. The generator also checks
 each case against what-if runs of the model, for example that a replica with its first half
 replaced by its second would leave the subband out of use.
@@ -1009,10 +1009,22 @@ replaced by its second would leave the subband out of use.
        generator checks that the threshold and noise pair of that start would leave subband 0 out
        of use. Both hypotheses must keep the pair latched at S, so both subbands must be in use
        and replayed from their peaks
+   * - live_reads_after_hold
+     - only subbands 0 and 1 stream, each at exactly 30.72 M sample-times/s. Both burst at allowed
+       symbol 2, and block 7 of symbol 1 is uniform noise of +-3,000, so the pair latched at S
+       leaves both out of use. A TIMING beat right after sample S + 137 of each places an allowed
+       start of symbol 3 at the next word, and the generator checks that the pair of that start
+       (sample S + 137 alone) would put both in use. clk_sel moves from 0 to 1 just before
+       S + 133 while clk_b is held stopped for 1 us, so the ingress FIFO fills and the backlog is
+       popped at one beat a cycle, and the live word of the new start is queued a few cycles
+       after the word that arms. The round for symbol 2 must close with nothing, and bursts at
+       symbol 5 must then be declared and replayed
 
 The first 32 runs pass on the RTL of commit 524a458 in ``make bench``. Of those,
 clock_switch_held_beats and the two clock_switch_first_word runs fail on release 1.2's RTL (commit
-85385d9), where the other 29 pass. In make_signoff_09 the twelve
+85385d9), where the other 29 pass. The live_reads_after_hold run passes on the RTL of commit
+95e7f0a in ``make bench`` and fails on release 1.3's RTL, whose first packet is declared for
+symbol 3. In make_signoff_09 the twelve
 runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
 coverage and mutant checks ran all 32 runs, which passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
@@ -1087,7 +1099,7 @@ Four lane survivors change nothing that the interface specification lets the por
      - hyp_last can then show for one cycle after the reset without hyp_valid, and the decision
        unit reads hyp_last only together with hyp_valid
 
-Five survivors of the top's draw (top_mutants_97) change nothing that this specification or the interface
+Four survivors of the top's draw (top_mutants_97) change nothing that this specification or the interface
 specification lets the ports show:
 
 .. list-table::
@@ -1110,12 +1122,15 @@ specification lets the ports show:
    * - result stream switched on by reset or cancel (lane 1)
      - the decision unit takes margins only while the subband's hypothesis runs, and a reset or
        cancel ends that hypothesis
-   * - arm count's non-zero condition inverted (buffer 0)
-     - the count then runs 12, 0, 15, 0 after a live read, so subband 0 counts as quiet one cycle
-       after it and a switch can load its select before that word's arm has reached the top's
-       register (7 cycles). In RTL simulation all nine muxes change in the same instant, so the arm
-       arrives as before and no port shows the difference. The switch time is given only as an
-       upper bound
+
+The arm count's non-zero condition inverted in buffer 0, a fifth survivor, makes the count run 12,
+0, 15, 0 after a live read. A switch can then load its select before that word's arm has reached
+the top's register (7 cycles), which RTL simulation cannot show because all nine muxes change in the
+same instant. The count also holds back the live word of an allowed symbol start until the schedule,
+and there the live_reads_after_hold run, added after make_signoff_09, sees it. A mutant build of
+the RTL of commit 95e7f0a fails that run with this mutant and with the count removed from that wait
+in buffer 1, since the live word of the new start is then read before the first correlator word and
+a round with its pair is declared.
 
 The other three survivors of the top's draw are not caught by any run, and no reason has been shown
 why they would be invisible: bit 19 of a west margin stuck at 1 in the pair sum, one energy bit of
