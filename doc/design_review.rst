@@ -370,8 +370,9 @@ acceptance with one switch (12.14 us against 12.0).
      - both sentences corrected
      - fixed in the interface specification
 
-Open, not shown to fail: a fe reset's cancel words reach the lanes during the hold as before, and
-the plan does not give how long a cancel lasts against a lane whose mux has not yet moved.
+A fe reset's cancel words reached the lanes during the hold in releases 1.2 and 1.3, and the plan
+does not give how long a cancel lasts against a lane whose mux has not yet moved. Since release 1.4
+no cancel word is sent under hold (J1).
 
 Findings in release 1.2's switch
 --------------------------------
@@ -439,10 +440,12 @@ Murphi models, the netlists and sign-off were not part of the review.
        muxes never reached clk_scan, and a functional switch with rst_fe_n held over it could leave
        the core on a stopped clock. The behaviour dates from release 1.2.
      - serious
-     - the integration notes release rst_fe_n before clk_sel changes in test entry and exit, and
-       count the 3 us of a switch from the release of rst_fe_n. A bounded wait in the RTL (cancel
-       words that start or end only outside hold) was not made
-     - stated in the integration notes and the interface specification, RTL not changed
+     - release 1.4: cancel words no longer reload the result count. None is sent under hold, a
+       fe reset seen under hold sends one cancel after it, and each cancel reloads the 12-cycle
+       count of the wait for arms. The integration notes count the 3 us from the clk_sel change
+       again
+     - fixed in release 1.4, run clock_switch_reset_fe (switch complete 0.028 us after clk_sel
+       with rst_fe_n asserted)
    * - J2
      - A TIMING beat that places an allowed symbol start between the arm and the sample S + 1,087
        makes the lanes latch that start's pair, which the hypothesis then copies at its first word
@@ -450,9 +453,10 @@ Murphi models, the netlists and sign-off were not part of the review.
        which takes the pair at the arm, declares subband 0). The owed wait starts at S + 1,087 and
        does not cover it. The lane RTL that does this is unchanged since release 1.0.
      - serious
-     - the interface specification states the case. A mend (the pair latched when the hypothesis
-       is scheduled, or the allowed tag cleared on such live words) and a bench run were not made
-     - open
+     - release 1.4: the first word of pass 0 is read at the schedule (word S / 2 is written long
+       before the arm), and the rest of pass 0 waits for S + 1,087. A live word that starts an
+       allowed symbol waits from a live read whose arm may still be on its way until that word
+     - fixed in release 1.4, run timing_realigned_start. The lane RTL is unchanged
    * - J3
      - A clk_sel change before the new select is loaded returns the controller to its steady
        state and starts a new switch, where the documents said it was taken after the switch.
@@ -485,6 +489,38 @@ Murphi models, the netlists and sign-off were not part of the review.
      - minor
      - each sentence corrected
      - fixed in the documents
+
+Findings while mending J1 and J2
+--------------------------------
+
+A bench run written for two mutant survivors of the mended buffer controller (the arm count in the
+live word's wait) needed the live word of a realigned allowed start to be read within a few cycles
+of the live word that arms. Scratch streams built for that showed a further fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+   * - K1
+     - The decision unit checks an arm against the subband's last symbol start, which the buffer
+       controller records when that start's sample is written, not when its live word is read.
+       When a backlog in the live queue lets the live word of a realigned allowed start k + 1
+       follow the arming live word of symbol k by a few cycles, the record already shows k + 1
+       when the arm arrives, so the arm is taken for k + 1 at the new start, or ignored. Seen in
+       scratch runs of the RTL of commit 95e7f0a: with clk_b held stopped during a switch, the
+       replay was declared for symbol 3 where 2 was expected; with held-back beats sent at one
+       beat a clk_fe cycle and a switch's hold, subband 0's arm was ignored and only subband 1
+       was in use. The record dates from release 1.0.
+     - serious
+     - none yet. The record that the decision reads would have to follow the live reads (a
+       symbol record carried with each queued live word)
+     - open. No bench run in the repository fails on it; live_reads_after_hold passes because
+       the wrongly started hypothesis is out of use as well
 
 Findings in release 1.0's views and own checks
 ----------------------------------------------

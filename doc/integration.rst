@@ -315,14 +315,12 @@ The modem picks clk_a or clk_b per RF channel and moves the core with clk_sel. T
 controller synchronizes clk_sel, pauses the correlator passes until their results have drained,
 stops the ingress pops and live reads until their arms have reached the top, drives the new
 select to the nine muxes at once and releases hold when all nine acknowledge it (the
-specification, Switch sequence). No wait depends on the stream, but the switch waits while
-rst_fe_n is asserted, since the core then sends cancel words to the lanes. The block has no status
-output for the switch, so the modem keeps to fixed times:
+specification, Switch sequence). No wait depends on the stream or on rst_fe_n. The block has no
+status output for the switch, so the modem keeps to fixed times:
 
 #. Make sure the target clock runs.
 #. Set clk_sel (0 clk_a, 1 clk_b).
-#. Keep clk_sel stable, both clocks running and rst_fe_n released for at least 3 us. If rst_fe_n
-   is asserted in that time, the 3 us count from its release.
+#. Keep clk_sel stable and both clocks running for at least 3 us.
 #. The clock that was left may then stop.
 
 .. list-table::
@@ -352,8 +350,7 @@ The ingress FIFO absorbs the stream while the pops stop. It holds 17 beats, 138 
 the target clock does not run, the core has no clock, the FIFO fills and in_ready falls until the
 clock starts. The ingress and replay ports keep running through a switch, and a hypothesis is
 delayed by the switch at most, up to about 125 core cycles. It keeps the threshold and noise pair
-of its own symbol however long it is delayed, unless a TIMING beat places an allowed symbol start
-ahead of its sample S + 1,087 (interface specification, Rounds and declaration).
+of its own symbol however long it is delayed.
 
 The switching results are given in *Clock switch netlist simulation* (sections Sequence and
 Results). On the routed netlists of make_signoff_09 (its clock-switch-routed step) no mux output
@@ -367,12 +364,10 @@ Entering and leaving test
 
 #. Stop the stream traffic and assert rst_fe_n and rst_dm_n, because test_mode hands the clk_fe
    and clk_dm domains to clk_scan through plain test muxes.
-#. Set test_mode to 1 and start clk_scan, then release rst_fe_n and rst_dm_n, since a switch waits
-   while rst_fe_n is asserted. Set clk_sel to 2 and wait 3 us.
+#. Set test_mode to 1, start clk_scan, then set clk_sel to 2 and wait 3 us.
 #. Shift with scan_en, scan_in[7:0] and scan_out[7:0] on clk_scan.
-#. To leave, set clk_sel to 0 or 1 while test_mode is still 1 and rst_fe_n is released, and wait
-   3 us. Then assert rst_fe_n and rst_dm_n, set test_mode to 0, release both, and assert
-   rst_core_n to clear the core.
+#. To leave, set clk_sel to 0 or 1 while test_mode is still 1 and wait 3 us. Then set test_mode
+   to 0, release rst_fe_n and rst_dm_n, and assert rst_core_n to clear the core.
 
 test_mode may change only while clk_sel does not name clk_scan. Lowering test_mode while clk_sel is
 still 2 moves every mux to clk_a without the controller's hold and can enable two inputs of a mux
@@ -395,8 +390,7 @@ them into every domain that it affects, so the chip needs no sequencing beyond t
 - Every reset pulse is at least 3 ns long.
 - At power-up, hold rst_core_n asserted with clk_a running. clk_sel may have any value, and clk_b
   and clk_scan may be stopped.
-- The three resets may be released in any order, and each may be asserted alone at any time. A
-  clock switch waits while rst_fe_n is asserted (see Clock switching).
+- The three resets may be released in any order, and each may be asserted alone at any time.
 - After rst_core_n the modem sends, for each subband, a TIMING packet, the ALLOWED mask, THRESHOLD
   if the defaults (T = 2.0, R = 4.0) do not suit, and a replica page for each allowed start
   symbol. Nothing arms before that. A page written before TIMING is taken with any parity and then

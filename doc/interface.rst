@@ -5,11 +5,11 @@ This is what is seen at the ports of ``bsd_top`` and ``bsd_lane``, and the exact
 detector and correlator. The testbench and the reference model are written from it. All cycle counts
 are core cycles unless a clock is named. Numbers are decimal unless written in hexadecimal (0x).
 
-This is release 1.3. Release 1.1 added a replay lead-in, set by the LEAD configuration packet
+This is release 1.4. Release 1.1 added a replay lead-in, set by the LEAD configuration packet
 (opcode 6, which release 1.0 ignored). Release 1.2 changed in_ready at a core reset and the clock
-switch, and release 1.3 bounds the switch and holds back the live word of an allowed symbol start
-while a hypothesis owes its first correlator word (sections Resets, Power-step detector and Clock
-switch). With lead 0, the value after a core reset, the ports
+switch, release 1.3 bounds the switch, and release 1.4 keeps a switch within its bound during a fe
+reset and reads a hypothesis's first correlator word at its schedule (sections Power-step detector,
+Rounds and declaration and Clock switch). With lead 0, the value after a core reset, the ports
 otherwise behave beat for beat as in release 1.0.
 
 Ports of bsd_top
@@ -311,10 +311,10 @@ E_k fits 32 bits unsigned and N 26 bits.
   no arm when the block before was not complete. The arm leaves the lane within 8 cycles of the live
   word in which block 1 starts.
 - The first correlator word of pass 0 copies the pending pair into the active pair, which the whole
-  hypothesis uses. The buffer controller reads the live word of an allowed symbol start that is
-  written after the word holding sample S + 1,087 only once that first word has been read, however
-  long a clock switch delays it, so the next symbol start cannot replace the pair. A TIMING beat
-  that places an allowed symbol start before S + 1,087 still does (see Rounds and declaration).
+  hypothesis uses. That word is read in the cycles after the schedule (see Rounds and declaration),
+  and the buffer controller reads no live word of an allowed symbol start from a live read whose
+  arm may still reach the top until that first word has been read, however long a clock switch
+  delays it. So the pair copied is always that of the symbol that armed.
 
 Both lanes of a subband see the same words and tags, so both always hold a pending pair, and either
 lane's arm starts the hypothesis in both.
@@ -362,8 +362,9 @@ Rounds and declaration
   join it until it closes. Arms for other symbols are ignored while a round is open. The round
   closes in the first cycle in which no subband of it still waits for its rewind load and no arm
   joins.
-- A subband's hypothesis starts once its write pointer has passed S + 1,087 (samples S to S + 1,087
-  are in the buffer).
+- A subband's hypothesis is scheduled in the cycle after its arm is accepted. The first word of
+  pass 0 (word S / 2) is read then, and the other words once the write pointer has passed
+  S + 1,087 (samples S to S + 1,087 are in the buffer).
 - Per subband, the pair sum ``A_o = M_west_o + M_east_o`` is 33 bits signed. The peak is the largest
   A_o, the lowest offset on ties. Within 8 cycles of the lanes' final sum the subband loads its
   rewind address S + o_peak - m (word address and half bit), where m is the subband's lead-in of
@@ -374,9 +375,8 @@ Rounds and declaration
 - From the declaration until the replay's end beat is written into the replay FIFO, every arm is
   ignored on every subband (see Where requests meet).
 - A TIMING beat during an open round changes the tags of later live words only. A running or armed
-  hypothesis keeps its S. If those tags put an allowed symbol start ahead of the sample S + 1,087
-  of an armed hypothesis, the lanes latch that start's pair and the hypothesis copies it at its
-  first correlator word (see Power-step detector).
+  hypothesis keeps its S and the pair latched at S, wherever the new tags put the next allowed
+  symbol start.
 
 Replica pages
 -------------
@@ -494,8 +494,8 @@ The lead-in brings the rewind word up to 64 words closer to being lapped, and th
 remains the protection. The rewind word is overwritten on the next lap, at the earliest, when sample
 S + o_peak - m + 1,536 is written (an odd rewind address shares its word with the sample before
 it). That sample arrives 449 + o_peak - m sample periods after S + 1,087. The declaration comes at
-most 2,260 core cycles after the handshake of S + 1,087 at clk_a and 2,263 at clk_b (the
-specification's Hypothesis timing without its replay items), which is 62.8 and 70.7 sample periods.
+most 2,258 core cycles after the handshake of S + 1,087 at clk_a and 2,261 at clk_b (the
+specification's Hypothesis timing without its replay items), which is 62.7 and 70.7 sample periods.
 The writer's margin at the declaration of a single-subband round is therefore 386 + o_peak - m
 samples at clk_a and 378 + o_peak - m at clk_b. The write itself comes 12 to 13 cycles after its
 handshake, which only adds to these.
@@ -665,17 +665,18 @@ access, with this priority:
      - live read
      - each written word exactly once, in order, from a 4-deep queue of written addresses and their
        tags. It may be delayed, and waits during a clock-switch hold. Only a fe reset drops the
-       queue. A
-       word that starts an allowed symbol also waits while the subband owes the first correlator
-       word of a hypothesis (see Power-step detector)
+       queue. A word that starts an allowed symbol also waits from a live read whose arm may
+       still reach the top until the subband's next owed first correlator word is read (see
+       Power-step detector)
    * - 4
      - correlator read
      - the next word of the running pass. A word that carries a replica word (pass word 16m) waits
        while a page write takes the replica port
 
-A read and a write of the same word never meet. Live reads follow their write. Correlator words lie
-at least 544 words behind the writer when a hypothesis starts, and the writer advances about 32
-words during one, 224 short of the lap. The replay is protected by the overrun rule.
+A read and a write of the same word never meet. Live reads follow their write. The first
+correlator word of a hypothesis was written before its arm, and the other words are read once the
+word of S + 1,087 is written, at least 544 words behind the writer. The writer advances about 32
+words during a hypothesis, 224 short of the lap. The replay is protected by the overrun rule.
 
 On the replica port a page write wins over a replica read, and the pass waits one cycle. A page write
 only ever goes to a FREE or FILLING page, and a page in use by a hypothesis is never FREE, so a write
@@ -736,7 +737,8 @@ sent.
      - kept
    * - detection
      - everything cleared, lanes held in rst_n
-     - hypotheses cancelled (cancel to all lanes), an open round closed, the word assembly cleared
+     - hypotheses cancelled (cancel to all lanes, sent after the hold when a clock switch holds
+       the lanes), an open round closed, the word assembly cleared
        (a half word is dropped). Detection resumes per subband at its next TIMING beat
      - unaffected
    * - replay
@@ -761,10 +763,8 @@ core reset nothing arms until TIMING, ALLOWED and the replica pages are written 
 Clock switch
 ------------
 
-A change of clk_sel runs the switch sequence of the specification and completes within 3 us, or
-within 3 us of the release of rst_fe_n if that reset is asserted during the switch: while rst_fe_n
-is asserted the buffer controllers send cancel words, and the switch waits for them to end. At the
-ports:
+A change of clk_sel runs the switch sequence of the specification and completes within 3 us,
+whatever the stream and the resets other than rst_core_n do. At the ports:
 
 - in_ready stays 1 unless the ingress FIFO fills, which it does not at the stated stream rate while
   both clocks of the switch run.
@@ -821,8 +821,7 @@ Where requests meet
    * - ALLOWED during a symbol
      - used from the next symbol boundary
    * - TIMING during an open round
-     - later live words only, hypotheses keep their S but can take the pair of an allowed symbol
-       start that the new tags place before S + 1,087
+     - later live words only, hypotheses keep their S and their pair
    * - STOP with no replay open
      - ignored
    * - a declaration while the core sees rst_dm_n asserted

@@ -225,12 +225,13 @@ as bench_hypothesis_cycles. The fixed items are counted from the registers of th
    * - ingress crossing, decoder register, sample bus with its row stage, word assembly and write
      - 13
      - 12
-   * - start of the first pass (later passes start on the last word of the one before)
-     - 2
-     - 2
-   * - correlator reads, 4 passes of 520 words
-     - 2,080
-     - 2,080
+   * - pass 0 goes on after the write (its first word is read at the schedule, and later passes
+       start on the last word of the one before)
+     - 1
+     - 1
+   * - correlator reads, 4 passes of 520 words less that first word
+     - 2,079
+     - 2,079
    * - buffer writes of the subband during the hypothesis (one per 72 or 64 cycles)
      - 32
      - 36
@@ -255,15 +256,15 @@ as bench_hypothesis_cycles. The fixed items are counted from the registers of th
      - 8
      - 7
    * - total
+     - 2,277
      - 2,279
-     - 2,281
 
-The target is 2,300 core cycles at either clock, so the margin is 19 to 21 cycles. No replay read
+The target is 2,300 core cycles at either clock, so the margin is 21 to 23 cycles. No replay read
 competes, because a round opens only while no replay is open. A clock switch that falls inside a
 hypothesis delays it by the switch time and is not counted here.
 
-The workload run measured 2,223 cycles at clk_a on its last passing run, and the two hypotheses of
-the overrun run 2,197 and 2,233.
+The workload run measured 2,221 cycles at clk_a on its last passing run, and the two hypotheses of
+the overrun run 2,197 and 2,232.
 
 Clocks and modes
 ----------------
@@ -365,10 +366,11 @@ top's mux output and drives one select (mux_sel) to all nine muxes.
    so a running pass pauses between two words. The controller waits until the results of every
    subband are quiet (results_idle): no pass can read, and 63 cycles have passed since the
    subband's last correlator word, so its last margin has reached the top. Writes, live reads,
-   arms and replay go on meanwhile, and they do not prolong this wait.
-#. The controller raises hold, which stops live reads, and waits until every subband is quiet
-   (passes_idle): 12 cycles have also passed since its last live read, the time from a live read to
-   an arm at the top's register. It then loads the new select into mux_sel.
+   arms, cancel words and replay go on meanwhile, and they do not prolong this wait.
+#. The controller raises hold, which stops live reads and cancel words, and waits until every
+   subband is quiet (passes_idle): 12 cycles have also passed since its last live read or cancel
+   word, the time from a live read to an arm at the top's register. It then loads the new select
+   into mux_sel.
 #. It waits until the nine clk_ack values, synchronized into the core clock, have equalled mux_sel
    in two consecutive samples. A change from 0 to 3 moves both ack bits and can be sampled half-way,
    so one matching sample is not enough.
@@ -380,7 +382,8 @@ top's mux output and drives one select (mux_sel) to all nine muxes.
 
    * - stopped
      - continues
-   * - ingress FIFO pops, live reads, the start of a pass, correlator reads (from the request on)
+   * - ingress FIFO pops, live reads, cancel words, the start of a pass, correlator reads (from
+       the request on)
      - buffer writes of samples already popped, replay reads and replay FIFO writes
 
 mux_sel changes only in that one step. A clk_sel change before it returns the controller to its
@@ -392,23 +395,25 @@ hold rises, so the select is loaded at most 77 cycles after the request. Between
 the muxes then change over and the acks agree within about 10 cycles (7 in RTL simulation), so a
 switch ends within about 90 core cycles of the request. We state 125 cycles, far inside the 3 us
 that the integration notes allow. Out of clk_scan the waits count clk_scan cycles of 10 ns, so that
-switch takes up to about 0.9 us. A fe reset reloads the 63 cycles while rst_fe_n is low, because
-every cycle then sends a cancel word to the lanes, so a switch waits until 64 cycles after a fe
-reset ends. The ingress FIFO absorbs the stream while pops stop. It
+switch takes up to about 0.9 us. A fe reset does not lengthen a switch. Its cancel words go to the
+lanes in every cycle outside hold, and none under hold, because the lanes' clocks may then be
+changing over. A fe reset seen under hold owes one cancel, which is sent in the first cycle after
+hold, ahead of any live or correlator word. The ingress FIFO absorbs the stream while pops stop. It
 holds 17 beats (16 entries and the output register), 138 ns of stream.
 
 A pass that runs or falls due during a switch pauses and goes on after it, with the lanes' state
 kept, since the lanes take correlator words as they come. A hypothesis copies the lanes' pending
 threshold and noise pair at its first correlator word (the first word of pass 0), and the live
-word of the next allowed symbol start replaces the pending pair. That live word therefore waits in the live queue while a
-first word is owed: from the write of the word that holds sample S + 1,087 until the first word is
-read. A first word delayed by a switch or by several switches in a row so takes the pair of its own
-symbol. The queue then holds the subband's later words
-and, with two of them waiting, the ingress pops stop until the first word is read, which is at
-most the length of the switches that delay it. A TIMING beat that places an allowed symbol start
-before S + 1,087 is not covered (the interface specification, Rounds and declaration). The
-2,300-cycle figure of Hypothesis timing holds for a hypothesis without a switch. A switch adds its
-length.
+word of any later allowed symbol start replaces the pending pair. The first word holds sample S,
+which is written long before the arm, so it is read as soon as the hypothesis is scheduled, and
+the rest of pass 0 waits until the word that holds sample S + 1,087 is written. A live word that
+starts an allowed symbol waits in the live queue from any live read whose arm may still be on its
+way (12 cycles, then the schedule) until that first word is read. The first word therefore takes
+the pair of the symbol that armed, whether switches delay it or a TIMING beat places another
+allowed start before S + 1,087. The queue holds the subband's later words meanwhile and, with two
+of them waiting, the ingress pops stop, for at most the length of the switches that delay the
+first word. The 2,300-cycle figure of Hypothesis timing holds for a hypothesis without a switch. A
+switch adds its length.
 
 Entering and leaving scan_shift go through the same sequence. test_mode may change only while
 clk_sel does not name clk_scan, and clk_b or clk_scan may stop only after a switch away from it has
