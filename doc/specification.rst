@@ -517,7 +517,9 @@ RTL freeze
 
 The RTL was frozen at commit ac9f757. Later RTL changes need a reason from a report, a review or a
 failing test. Release 1.2's RTL (commit 85385d9) adds the replay lead-in and the mends of the
-design review's F1 to F3, and release 1.3's (commit 524a458) the mends of H1 and H2. The outlines at freeze, which join the locked limits, are:
+design review's F1 to F3, release 1.3's (commit 524a458) the mends of H1 and H2, and release
+1.4's (commit 95e7f0a) the mends of J1 and J2. The outlines at freeze, which join the locked limits,
+are:
 
 .. list-table::
    :header-rows: 1
@@ -1025,13 +1027,12 @@ replaced by its second would leave the subband out of use.
        after the word that arms. The round for symbol 2 must close with nothing, and bursts at
        symbol 5 must then be declared and replayed
 
-The first 32 runs pass on the RTL of commit 524a458 in ``make bench``. Of those,
-clock_switch_held_beats and the two clock_switch_first_word runs fail on release 1.2's RTL (commit
-85385d9), where the other 29 pass. The live_reads_after_hold run passes on the RTL of commit
-95e7f0a in ``make bench`` and fails on release 1.3's RTL, whose first packet is declared for
-symbol 3. In make_signoff_09 the twelve
-runs of the design's bench passed sign-off's bench check (38 s together in its build), and its
-coverage and mutant checks ran all 32 runs, which passed there too. The workload's figure is given in
+All 35 runs pass on the RTL of commit 95e7f0a in ``make bench``. clock_switch_reset_fe,
+timing_realigned_start and live_reads_after_hold fail on release 1.3's RTL (commit 524a458), where
+the other 32 pass, and clock_switch_held_beats and the two clock_switch_first_word runs fail on
+release 1.2's RTL (commit 85385d9). In make_signoff_10 the twelve runs of the design's bench passed
+sign-off's bench check (28.9 s of simulation together), and its coverage and mutant checks ran all
+35 runs, which passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
 
 .. list-table::
@@ -1045,8 +1046,8 @@ Hypothesis timing. Sign-off measured the coverage of both levels over all its ru
      - 99.2% (352 of 355)
      - 97.0% (164 of 169)
    * - top
-     - 99.3% (1,267 of 1,276)
-     - 98.5% (540 of 548)
+     - 99.3% (1,272 of 1,281)
+     - 98.5% (542 of 550)
 
 Assertions in the RTL check the rewind loop on every hypothesis (``rewind_in_time``,
 ``rewind_from_last``), the lane pair's alignment (``lanes_aligned``), the live queue bound, the
@@ -1061,9 +1062,9 @@ Mutants
 Sign-off draws the mutants of each level from that level's RTL and runs them in the top testbench.
 The lane's are drawn in ``bsd_lane`` and its units, and because every lane instance shares the
 module, a lane mutant is present in all eight lanes of a run. The bars are 26 of 30 mutants (85%)
-and 14 of 20 in control logic (70%). The figures of both levels are make_signoff_09's. The top's
-draw changed with the RTL of the switch mend in one mutant only: the arm count's condition below
-took the place of the quiet count's reset value.
+and 14 of 20 in control logic (70%). The figures of both levels are make_signoff_10's. The top's
+draw changed with release 1.4's RTL in two mutants, the arm count's condition in buffer 0 and the
+count's term in buffer 1's live word wait, and live_reads_after_hold catches both.
 
 .. list-table::
    :header-rows: 1
@@ -1074,10 +1075,10 @@ took the place of the quiet count's reset value.
      - control
    * - lane
      - 29 of 30
-     - 17 of 20
+     - 16 of 20
    * - top
      - 26 of 30
-     - 16 of 20
+     - 17 of 20
 
 Four lane survivors change nothing that the interface specification lets the ports show:
 
@@ -1104,7 +1105,7 @@ Four lane survivors change nothing that the interface specification lets the por
      - hyp_last can then show for one cycle after the reset without hyp_valid, and the decision
        unit reads hyp_last only together with hyp_valid
 
-Four survivors of the top's draw (top_mutants_97) change nothing that this specification or the interface
+Four survivors of the top's draw (make_signoff_10) change nothing that this specification or the interface
 specification lets the ports show:
 
 .. list-table::
@@ -1128,16 +1129,15 @@ specification lets the ports show:
      - the decision unit takes margins only while the subband's hypothesis runs, and a reset or
        cancel ends that hypothesis
 
-The arm count's non-zero condition inverted in buffer 0, a fifth survivor, makes the count run 12,
-0, 15, 0 after a live read. A switch can then load its select before that word's arm has reached
-the top's register (7 cycles), which RTL simulation cannot show because all nine muxes change in the
-same instant. The count also holds back the live word of an allowed symbol start until the schedule,
-and there the live_reads_after_hold run, added after make_signoff_09, sees it. A mutant build of
-the RTL of commit 95e7f0a fails that run with this mutant and with the count removed from that wait
-in buffer 1, since the live word of the new start is then read before the first correlator word and
-a round with its pair is declared.
+The arm count's non-zero condition inverted in buffer 0 makes the count run 12, 0, 15, 0 after a
+live read. A switch can then load its select before that word's arm has reached the top's register
+(7 cycles), which RTL simulation cannot show because all nine muxes change in the same instant. The
+count also holds back the live word of an allowed symbol start until the schedule, and there the
+live_reads_after_hold run sees it: in make_signoff_10 that run fails with this mutant and with the
+count removed from the wait in buffer 1, since the live word of the new start is then read before
+the first correlator word and a round with its pair is declared.
 
-The other three survivors of the top's draw are not caught by any run, and no reason has been shown
+The other three survivors of the top's draw (make_signoff_10) are not caught by any run, and no reason has been shown
 why they would be invisible: bit 19 of a west margin stuck at 1 in the pair sum, one energy bit of
 lane 6's power-step detector, and the pass setup condition of subband 0 inverted for its pass index.
 The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
@@ -1195,7 +1195,7 @@ netlist simulation*. Each check has a target that runs it on a damaged input, wh
        duplicated. A core reset can cut a low phase short, which the Clock muxes section allows.
        Seen to fail with ``clock-switch-fail``
 
-``make signoff`` runs every check above on the routed layouts (make_signoff_09, where each
+``make signoff`` runs every check above on the routed layouts (make_signoff_10, where each
 passed), and CI runs those marked so on the placed layouts, whose figures are estimates. The
 damaged-input runs of the clock targets, Gray buses, Vt mix and flat timing are
 ``own-timing-checks-fail``.

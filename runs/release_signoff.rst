@@ -463,3 +463,66 @@ checks ran all 32 runs (the lead-in runs and the last nine as two further benche
 in the coverage build. The top's mutant draw left the same eight survivors as top_mutants_97 but
 one: the arm count's condition of subband 0 took the place of the quiet count's reset value (26
 of 30, 16 of 20). The DRC deck ran on 267 of the top's 1,334 windows (its default draw).
+
+make_signoff_10: the release run of 1.4
+---------------------------------------
+
+make_signoff_10 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 00d2107 that stood
+beside the locked limits, with ``build/`` a link to an empty folder under /var/cache, as one call.
+It took 3,799 s. The flag renewed the lane's and the top's rows of ``runs/signoff.csv``. The top's
+final DEF, netlist and extraction are byte-identical to those of top_14_a on the working build
+(record *Release 1.4: a switch bounded through a fe reset, and each hypothesis on its own pair*),
+and the lane's final DEF and netlist are those of release 1.3.
+
+.. code-block:: text
+
+   step final-lane: PASS (108 s)
+   step final-top: PASS (727 s)
+   step handoff: PASS (188 s)
+   step signoff-lane: PASS (505 s)
+   step signoff-top: PASS (1238 s)
+   step own-checks-routed: PASS (927 s)
+   step scan-shift-routed: PASS (16 s)
+   step reset-check-routed: PASS (2 s)
+   step clock-switch-routed: PASS (31 s)
+   step clock-trunks: PASS (46 s)
+   step check-floorplan-routed: PASS (11 s)
+   11 passed, 0 failed
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures (top): synth_cells=36921 cell_area_um2=10012 wire_length_um=1.0153e+06 power_mw=191.17
+     setup_slack_ns=0.080757 hold_slack_ns=0.011511 timed_endpoints=86266
+
+Own checks (lines of the step logs):
+
+.. code-block:: text
+
+   flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 31.2 ps, setup FF 277.0 ps, hold FF 11.1 ps
+   flat_timing: PASS func_b, setup SS 81.0 ps, hold SS 31.2 ps, setup FF 331.4 ps, hold FF 11.1 ps
+   flat_timing: PASS scan_shift, setup SS 151.6 ps, hold SS 31.2 ps, setup FF 445.2 ps, hold FF 11.1 ps
+   check_clock_targets: PASS flat func_a, insertion 548.8 ps (FF 348.0 ps), lane skew 8.4 ps, lane-to-top skew 27.6 ps, lane-to-top hold 67.8 ps
+   check_clock_targets: PASS flat func_b, insertion 545.4 ps (FF 347.1 ps), lane skew 8.4 ps, lane-to-top skew 30.5 ps, lane-to-top hold 67.5 ps
+   check_clock_targets: PASS flat scan_shift, insertion 533.7 ps (FF 347.0 ps), lane skew 8.4 ps, lane-to-top skew 82.9 ps, lane-to-top hold 36.5 ps
+   check_gray_skew: PASS func_a, delay 342.3 ps, skew 25.4 ps (func_b and scan_shift the same)
+   check_vt_mix: PASS, worst SLVT share 2.71%, limit 32%
+   scan_chains: all 40181 scan flops on 8 chains (9821 in the top, 3795 in each of 8 lanes)
+   SCAN SHIFT PASS: 8 chains, 5536 shift cycles
+   reset check, 6_eco netlists, clk_sel 0: RESET CHECK PASS: control outputs known from clk_a cycle 0 after release (limit 48), 2049 mux output samples on clk_a
+   reset check, 6_eco netlists, clk_sel 2: RESET CHECK PASS: control outputs known from clk_a cycle 0 after release (limit 48), 2049 mux output samples on clk_a
+   RESULT mux top min_high_ps  452.112 min_low_ps  452.112 pulses_a  97684 pulses_b  37204 pulses_scan  339 pulses_other  0 in_reset_phases 36 min_in_reset_ps  508.626 short 0 unknown 0
+   RESULT subband 0 samples_checked 5814 lost 0 duplicated 0 corrupted 0
+   RESULT subband 1 samples_checked 5702 lost 0 duplicated 0 corrupted 0
+   report_trunks: rule clock_trunk (32 nm wide, 64 nm apart) covers 4804.5 um on M6 M7, under the rule 4804.1 um (100.0%), at its width 4804.5 um (100.0%), closer than its spacing on 0.0% of the length
+   pass  9821 of 9821 scan flops on the chains
+   FLOORPLAN PASS
+
+The sign-off's bench check ran the twelve runs of the design's bench, and its coverage and mutant
+checks ran all 35 runs (the lead-in runs and the last twelve as two further benches), which passed
+in the coverage build. The top's draw left seven survivors: live_reads_after_hold now catches the
+arm count's condition of subband 0 (26 of 30, 17 of 20; 13 of 20 with the design's own bench
+alone, which a run with --release would bind). The lane's draw lost one catch: the lane input's
+allowed tag stuck at 1 survives (29 of 30, 16 of 20), since a first correlator word read at the
+schedule leaves no symbol start between a hypothesis's own start and its first word in any run of
+the lane's bench. The DRC deck ran on 267 of the top's 1,334 windows and 36 of the lane's 78 (the
+default draws). Flat setup in func_a is the path from the clock controller's select register
+to the first synchronizer stage of lane 1's clock mux, 15.2 ps as in make_signoff_09.

@@ -1,5 +1,5 @@
 name,figure,value
-lane,bench_hypothesis_cycles,2223
+lane,bench_hypothesis_cycles,2221
 lane,cell_area_um2,4086.32
 lane,core_area_um2,6718.46
 lane,die_area_um2,6718.46
@@ -8,25 +8,25 @@ lane,exceptions,20
 lane,hold_slack_ns,0.010882
 lane,max_delays_ns,0.8
 lane,period_ns,0.904224
-lane,power_mw,7.41989
+lane,power_mw,7.35709
 lane,setup_slack_ns,0.022655
 lane,synth_cells,23682
 lane,timed_endpoints,26727
 lane,wire_length_um,122863
-top,bench_hypothesis_cycles,2223
-top,cell_area_um2,9749.12
+top,bench_hypothesis_cycles,2221
+top,cell_area_um2,10011.9
 top,core_area_um2,130316
 top,die_area_um2,130316
 top,excepted_endpoints,1152
 top,exceptions,30
-top,hold_slack_ns,0.008045
+top,hold_slack_ns,0.011511
 top,max_delays_ns,0.8
 top,period_ns,0.904224
-top,power_mw,191.524
-top,setup_slack_ns,0.020086
-top,synth_cells,36729
-top,timed_endpoints,86238
-top,wire_length_um,978498
+top,power_mw,191.171
+top,setup_slack_ns,0.080757
+top,synth_cells,36921
+top,timed_endpoints,86266
+top,wire_length_um,1.0153e+06
 top_lead,bench_hypothesis_cycles,2223
 top_lead,cell_area_um2,9668.06
 top_lead,core_area_um2,130316

@@ -459,3 +459,68 @@ repair on the way), and the ECO stage now repairs setup with the SRAMs at 1.4 (r
 
 Every group passes at 1.4. The worst is the bank read into lane 3 in func_a, +6.0 ps, far closer
 than release 1.2's +29.1 ps. The check was not run on a damaged input again.
+
+sram_derate_05 (release 1.4)
+----------------------------
+
+``make sram-derate`` ran on the working build of release 1.4's layout (top_14_a), flat in OpenSTA
+on the joined parasitics as in sram_derate_04. The ECO stage repairs setup with the SRAMs at 1.4
+as in release 1.3, and found nothing to repair on this layout. Worst setup at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - group
+     - func_a, 1.1
+     - func_a, 1.4
+     - func_b, 1.1
+     - func_b, 1.4
+   * - bank reads into the lanes
+     - +112.6
+     - +47.2
+     - +227.2
+     - +161.8
+   * - bank reads into the top
+     - +177.3
+     - +111.9
+     - +286.9
+     - +221.5
+   * - replica reads
+     - +138.7
+     - +73.3
+     - +252.2
+     - +186.8
+   * - replay reads
+     - +725.3
+     - +659.9
+     - +725.3
+     - +659.9
+   * - bank address and enables
+     - +197.4
+     - +197.4
+     - +307.0
+     - +307.0
+   * - bank write data
+     - +225.4
+     - +225.4
+     - +335.1
+     - +335.1
+   * - replica address, enables and write data
+     - +182.9
+     - +182.9
+     - +292.6
+     - +292.6
+   * - replay read address and enable
+     - +111.2
+     - +111.2
+     - +111.2
+     - +111.2
+   * - replay writes
+     - +114.5
+     - +114.5
+     - +224.1
+     - +224.1
+
+Every group passes at 1.4. The worst is the bank read from u_buf1_bank_c into lane 2 in func_a
+(rd_out[7] to rd_data_q[7]), +47.2 ps. The check was not run on a damaged input again.

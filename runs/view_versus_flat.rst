@@ -651,3 +651,22 @@ clock's minimum period is 7.2 ps short in the view at SS (clk_a 838.3 against 84
 u_power_step.square_a[92] to energy_accumulator[26]), as in views_04 (14.3 ps there). The
 integration notes give the table and the margins. The mode comparison and the check on a damaged
 view were not run again.
+
+views_06 (release 1.4)
+----------------------
+
+``make handoff`` and ``make compare-views`` ran on the working build of release 1.4's layout
+(top_14_a).
+
+.. code-block:: text
+
+   compare_views: PASS, 198 figures, largest difference +367.2 ps (scan_shift FF clk_scan min_period)
+
+No port figure is optimistic: every port reads within 0.8 ps of flat timing, and the differences
+that pass the comparison's band lie on the pessimistic side. The core clock's minimum period is
+68.4 ps short in the view at SS (clk_a 777.1 against 845.5 ps, clk_b 780.5 against 848.9 ps),
+since the worst path lies inside a lane (u_power_step.square_a[92] to energy_accumulator[26]),
+while the top's own registers now keep 77 ps of slack. At FF it is 0.6 ps short (clk_a 488.3
+against 488.9 ps, clk_b 491.1 against 491.7 ps, a bank read into lane 5). The integration notes
+give the table and the margins. The mode comparison and the check on a damaged view were not run
+again.

@@ -9,106 +9,103 @@ layout. It is handed to chip integration as one hard macro, the top with its lan
 
 <img src="doc/images/top_layout.png" height="420" alt="routed top with its eight lanes">
 
-The routed top of release 1.3, 228.528 x 570.24 um, with the eight lanes in four rows around the
-SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of make_signoff_09 and reduced by
+The routed top of release 1.4, 228.528 x 570.24 um, with the eight lanes in four rows around the
+SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of make_signoff_10 and reduced by
 `make doc/images/top_layout.png`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 bounds the clock switch for every stream that the interface allows, and lays the top
-out anew with it (record *Release 1.3: a clock switch bounded for every stream*,
-`runs/release_1_3.rst`):
+Release 1.4 keeps the clock switch within its bound while rst_fe_n is asserted, and keeps every
+hypothesis on the threshold and noise pair of its own symbol whatever TIMING beats do, and lays the
+top out anew with both (record *Release 1.4: a switch bounded through a fe reset, and each
+hypothesis on its own pair*, `runs/release_1_4.rst`):
 
-- **A switch without bound.** The clock controller waited until every subband was quiet, and each
-  live read kept its subband busy for 12 cycles, so held-back samples sent at one beat per clk_fe
-  cycle kept the switch open for as long as they lasted, and the core hung when the old clock
-  stopped after 3 us. The controller now waits for the correlator results alone, then raises hold,
-  which stops live reads, and waits for the arms already under way. A switch between clk_a and
-  clk_b ends within about 125 core cycles of the request, whatever the stream does
-  (specification, section Switch sequence).
-- **A late first word on the next symbol's pair.** A hypothesis copies the lanes' threshold and
-  noise pair at its first correlator word, and the live word of the next allowed symbol start
-  replaces that pair. With the pass paused by a switch, that live word could come first, and the
-  hypothesis was judged with the next symbol's pair. Such a live word now waits while the
-  subband owes the first word.
+- **A switch held open by a fe reset.** Every cycle of a fe reset sent a cancel word to the lanes
+  and reloaded the count that the switch's wait for results reads, so a switch waited until the
+  reset ended, and the core hung when the old clock stopped 3 us after clk_sel. Cancel words no
+  longer reload that count. None is sent under the switch's hold, a fe reset seen under hold sends
+  one cancel as soon as hold falls, and a switch completes within 3 us of the clk_sel change
+  whatever rst_fe_n does.
+- **A realigned symbol start replacing a hypothesis's pair.** A hypothesis copies the lanes'
+  pending pair at its first correlator word, which came only after sample S + 1,087, so a TIMING
+  beat that placed an allowed symbol start before it replaced the pair and the burst was missed.
+  The first correlator word is now read at the schedule, and the live word of an allowed start
+  waits from a live read that may still arm until that word.
 
-Three new bench runs (clock_switch_held_beats, clock_switch_first_word_four and
-clock_switch_first_word_two) fail on release 1.2's RTL and pass on 1.3's. The lane's RTL and layout
-are unchanged. The top's flow gained two settings: its repair on global routes runs at high effort
-through a hook in `tools/` (at normal effort the routed top missed func_a by 82.6 ps, top_13_a),
-and its ECO stage repairs setup with the SRAMs at the plan's 1.4 times typical (on top_13_b a bank
-read into lane 3 missed that budget by 4.8 ps in flat timing). A review of the change by a reader
-with no part in it found two serious faults outside the mends, which stay open (design review, J1
-and J2, and the list below). The scripts and patches of release 1.1's ECO (`eco/`, `mk/eco.mk`,
-`flow/top/eco_lead.tcl`, `flow/top/eco_route.tcl`, `flow/top/eco_picture.tcl`,
-`scripts/eco_netlist.py`, `scripts/eco_route.py`, `signoff/top_lead.toml`,
-`designs/top_lead.json`) stay in the tree outside the build and CI, and run at commit 4cc4de9.
+Two new bench runs (clock_switch_reset_fe and timing_realigned_start) fail on release 1.3's RTL and
+pass on 1.4's, and a third (live_reads_after_hold) catches two survivors of the top's mutant draw
+on the mended RTL. The lane's RTL and layout, and the layout scripts, are unchanged. A further
+fault found while writing the third run stays open (design review, K1, and the list below). The
+scripts and patches of release 1.1's ECO (`eco/`, `mk/eco.mk`, `flow/top/eco_lead.tcl`,
+`flow/top/eco_route.tcl`, `flow/top/eco_picture.tcl`, `scripts/eco_netlist.py`,
+`scripts/eco_route.py`, `signoff/top_lead.toml`, `designs/top_lead.json`) stay in the tree outside
+the build and CI, and run at commit 4cc4de9.
 
-**Release 1.3 is signed off at commit c444f81.** Its release run, make_signoff_09 (`make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of c444f81 beside the locked limits, `build/` linked to an
-empty folder, one call, 78 minutes; record *Release sign-off with make signoff*,
-`runs/release_signoff.rst`, section make_signoff_09), passed all 11 steps:
+**Release 1.4 is signed off at commit 00d2107.** Its release run, make_signoff_10 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of 00d2107 beside the locked limits, `build/` linked to an
+empty folder, one call, 63 minutes; record *Release sign-off with make signoff*,
+`runs/release_signoff.rst`, section make_signoff_10), passed all 11 steps:
 
     SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 25.2 ps, setup FF 266.7 ps, hold FF 9.3 ps
-    flat_timing: PASS func_b, setup SS 37.3 ps, hold SS 25.2 ps, setup FF 320.3 ps, hold FF 9.3 ps
-    flat_timing: PASS scan_shift, setup SS 151.0 ps, hold SS 25.2 ps, setup FF 426.1 ps, hold FF 9.3 ps
-    check_clock_targets: PASS flat func_a, insertion 540.7 ps (FF 348.9 ps), lane skew 8.4 ps, lane-to-top skew 39.0 ps, lane-to-top hold 61.5 ps
+    flat_timing: PASS func_a, setup SS 15.2 ps, hold SS 31.2 ps, setup FF 277.0 ps, hold FF 11.1 ps
+    flat_timing: PASS func_b, setup SS 81.0 ps, hold SS 31.2 ps, setup FF 331.4 ps, hold FF 11.1 ps
+    flat_timing: PASS scan_shift, setup SS 151.6 ps, hold SS 31.2 ps, setup FF 445.2 ps, hold FF 11.1 ps
+    check_clock_targets: PASS flat func_a, insertion 548.8 ps (FF 348.0 ps), lane skew 8.4 ps, lane-to-top skew 27.6 ps, lane-to-top hold 67.8 ps
     SCAN SHIFT PASS: 8 chains, 5536 shift cycles
     11 passed, 0 failed
 
-The top's final DEF and netlist in that run are byte-identical to those of the working build's
-layout top_13_c. The commits after c444f81 change documents and records only; no RTL, bench,
-constraint or layout script changed after it.
+The top's final DEF, netlist and extraction in that run are byte-identical to those of the working
+build's layout top_14_a. The commits after 00d2107 change documents, records and tests only; no
+RTL, constraint or layout script changed after it.
 
 ## Targets and measured results
 
-Every figure comes from make_signoff_09 (release 1.3) unless the run column names another run. The
+Every figure comes from make_signoff_10 (release 1.4) unless the run column names another run. The
 records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hypothesis time, 64-offset window | at most 2,300 core cycles | 2,223 (ingress to first replay beat, an upper bound) | bench workload |
-| bench | every run passes | the design's 12 runs on RTL and netlists (gate simulation 24 of 24 at each level); the 11 lead-in runs and the 9 runs of the faults of releases 1.2 and 1.3 pass in sign-off's coverage build; `make bench` 32 of 32 | |
-| switch time, staggered subbands and held-back beats | within 3 us | 0.081 us (two subbands), 0.089 us (four), 0.024 us (864 back-to-back beats) | make bench (RTL and bench of a46fb85) |
-| coverage | 90% lines and branches | lane 99.15% / 97.04%, top 99.29% / 98.54% | |
-| mutants, lane draw | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | |
-| mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (14 of 20 with the design's own bench alone) | |
+| hypothesis time, 64-offset window | at most 2,300 core cycles | 2,221 (ingress to first replay beat, an upper bound) | bench workload |
+| bench | every run passes | the design's 12 runs on RTL and netlists (gate simulation 24 of 24 at each level); the 11 lead-in runs and the 12 runs of the faults of releases 1.2 to 1.4 pass in sign-off's coverage build; `make bench` 35 of 35 | |
+| switch time, staggered subbands, held-back beats, fe reset | within 3 us | 0.081 us (two subbands), 0.089 us (four), 0.024 us (864 back-to-back beats), 0.028 us (rst_fe_n asserted) | make bench (RTL of 95e7f0a) |
+| coverage | 90% lines and branches | lane 99.15% / 97.04%, top 99.30% / 98.55% | |
+| mutants, lane draw | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | |
+| mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 (13 of 20 with the design's own bench alone) | |
 | lane setup, SS, func_a / func_b / scan_shift | not negative | +22.7 / +132.3 / +537.5 ps | |
 | lane hold, FF, every mode (8 ps uncertainty) | not negative | +10.9 ps | |
-| top setup, SS, func_a / func_b / scan_shift | not negative | +20.1 / +41.9 / +134.7 ps (1.2: +18.3 / +67.3 / +85.8) | |
-| top hold, FF, every mode | not negative | +8.0 ps (1.2: +11.3) | |
-| clock slew | at most 60 ps | lane 36.3 ps, top 39.5 ps | |
-| insertion delay, port to flop through the mux (flat, SS) | at most 590 ps | 540.7 / 539.1 / 534.4 ps func_a / func_b / scan_shift, SRAM clock arrivals reported apart, latest 543.3 ps (lane part 231.1 ps of its 296 ps share) | check-clock-targets |
-| skew within a lane / on lane-to-top paths (flat, SS and FF) | 80 ps / 100 ps | 8.4 ps / 39.0, 39.9, 83.7 ps in func_a, func_b, scan_shift (hold across the lane pins at FF at least 31.1 ps) | check-clock-targets |
-| flat timing, top with eight lanes, every mode, SS and FF | not negative | setup +15.2 / +37.3 / +151.0 ps (SS), hold +9.3 ps (FF), no driver without parasitics | flat-timing |
-| Gray pointer buses | 800 ps, 120 ps bit to bit | 356.9 ps, 48.1 ps in every mode (top final netlist, extracted) | check-gray-skew |
-| SLVT share | at most 32% per level | lane 2.71%, top 0.06% (routed) | check-vt-mix |
+| top setup, SS, func_a / func_b / scan_shift | not negative | +80.8 / +85.9 / +153.5 ps (1.3: +20.1 / +41.9 / +134.7) | |
+| top hold, FF, every mode | not negative | +11.5 ps (1.3: +8.0) | |
+| clock slew | at most 60 ps | lane 36.3 ps, top 47.2 ps | |
+| insertion delay, port to flop through the mux (flat, SS) | at most 590 ps | 548.8 / 545.4 / 533.7 ps func_a / func_b / scan_shift, SRAM clock arrivals reported apart, latest 546.8 ps (lane part 231.1 ps of its 296 ps share) | check-clock-targets |
+| skew within a lane / on lane-to-top paths (flat, SS and FF) | 80 ps / 100 ps | 8.4 ps / 27.6, 30.5, 82.9 ps in func_a, func_b, scan_shift (hold across the lane pins at FF at least 36.5 ps) | check-clock-targets |
+| flat timing, top with eight lanes, every mode, SS and FF | not negative | setup +15.2 / +81.0 / +151.6 ps (SS), hold +11.1 ps (FF), no driver without parasitics | flat-timing |
+| Gray pointer buses | 800 ps, 120 ps bit to bit | 342.3 ps, 25.4 ps in every mode (top final netlist, extracted) | check-gray-skew |
+| SLVT share | at most 32% per level | lane 2.71%, top 0.10% (routed) | check-vt-mix |
 | lane utilization, outline | 62%, 2.5:1, M1 to M5 | 61.4% (sign-off's count), 51.84 x 129.6 um, M2 to M5 | |
-| top outline, channels | floorplan, at most 8 um | 228.528 x 570.24 um, 6.48 um between lanes, 77.2% utilization | check-floorplan-routed |
-| static drop, lane share, fed along its M5 pins | 0.7% | 0.169% at 7.42 mW | |
-| static drop, top share, fed at bumps every 50 um for each rail | 1.8% | 1.236% (VSS, 8.65 mV), 1.033% (VDD), lanes and macros included | |
-| power (workload, typical, macros as estimates) | reported | lane 7.42 mW, top 191.52 mW (173.63 mW of it in lanes and macros) | |
+| top outline, channels | floorplan, at most 8 um | 228.528 x 570.24 um, 6.48 um between lanes, 77.4% utilization | check-floorplan-routed |
+| static drop, lane share, fed along its M5 pins | 0.7% | 0.168% at 7.36 mW | |
+| static drop, top share, fed at bumps every 50 um for each rail | 1.8% | 1.235% (VSS, 8.65 mV), 0.966% (VDD), lanes and macros included | |
+| power (workload, typical, macros as estimates) | reported | lane 7.36 mW, top 191.17 mW (173.14 mW of it in lanes and macros) | |
 | DRC, LVS | clean | no marker in a judged rule, 0 shorts, 0 opens; the deck ran on 36 of the lane's 78 windows and 267 of the top's 1,334 | |
-| SRAM paths at SS with the macros at 1.4 times typical | not negative (review case R14) | worst +6.0 ps (bank read into lane 3, func_a), estimate | sram_derate_04 |
-| timing views against flat timing | | no port figure optimistic by more than 0.6 ps; core clock minimum period 7.2 ps short at SS (margin in the integration notes) | views_05 |
-| clock trunks, M6 and M7 | double spacing | 100% of 4,830 um under the rule, nothing closer than 72 nm | clock-trunks |
+| SRAM paths at SS with the macros at 1.4 times typical | not negative (review case R14) | worst +47.2 ps (bank read into lane 2, func_a), estimate | sram_derate_05 |
+| timing views against flat timing | | no port figure optimistic; core clock minimum period 68.4 ps short at SS and 0.6 ps at FF (margin in the integration notes) | views_06 |
+| clock trunks, M6 and M7 | double spacing | 100% of 4,804.5 um under the rule, nothing closer than 89 nm | clock-trunks |
 | clock mux pulses during switches | none under 452.112 ps | none at any of the nine muxes, core resets included (routed netlists) | clock-switch-routed |
 | samples across a functional switch | none lost or duplicated | 0 of 11,516 | clock-switch-routed |
 | control outputs after reset, from X, clk_scan stopped | none unknown | none unknown on the routed netlists, clk_sel 0 and 2 | reset-check-routed |
-| scan chains | every flop on a chain | 40,177 flops on 8 chains, each shifts its pattern (routed netlists) | scan-shift-routed |
-| top size | about 14,000 own cells | 36,717 cells (locked figure 28,000, size check passes at 1.5 times) | |
+| scan chains | every flop on a chain | 40,181 flops on 8 chains, each shifts its pattern (routed netlists) | scan-shift-routed |
+| top size | about 14,000 own cells | 36,909 cells (locked figure 28,000, size check passes at 1.5 times) | |
 
 SRAM timing and power rest on the kit's typical-only macro views and are estimates. Sign-off
-charges each macro its Liberty power plus the specification's figure. sram_derate_04 and views_05
-ran on the working build of the same layout (byte-identical final DEF and netlists).
+charges each macro its Liberty power plus the specification's figure. sram_derate_05 and views_06
+ran on the working build of the same layout (byte-identical final DEF, netlists and extraction).
 
 ## What is closed and what is open
 
 Closed: the specification, interface notes, integration notes and review table (`doc/`), the
 reference model and Murphi models, the RTL of both levels with the lead-in and the mends of
-releases 1.2 and 1.3, the self-checking bench with its mutant and coverage bars met at both levels, constraints
+releases 1.2 to 1.4, the self-checking bench with its mutant and coverage bars met at both levels, constraints
 for the three modes of both levels, synthesis and equivalence, the flow of both levels to GDS with
 the top's ECO stage, the hand-off package, whole sign-off of both levels in one `make signoff`,
 the own checks (flat timing, insertion and skew, Gray buses, Vt mix, floorplan and chains, scan
@@ -122,25 +119,23 @@ empty `HOME`).
 
 Open and noted:
 
-- A switch waits while rst_fe_n is asserted, since every cycle then sends a cancel word to the
-  lanes (design review, J1). The integration notes release rst_fe_n before clk_sel changes on the
-  way into and out of test, and count a switch's 3 us from its release; a functional switch with
-  rst_fe_n held over it and the old clock stopped after 3 us would leave the core without a clock.
-  The RTL was not changed to bound this wait.
-- A TIMING beat that places an allowed symbol start between a hypothesis's arm and its sample
-  S + 1,087 makes the lanes latch that start's pair, which the hypothesis then copies (design
-  review, J2; the interface specification states it). The reference model takes the pair at the
-  arm, so the two disagree there. No bench run covers it, and it is not mended. The lane RTL that
-  does this is unchanged since release 1.0.
+- The decision unit checks an arm against the subband's last symbol start as recorded at the
+  write of its sample, not at the live read of its word (design review, K1). When a backlog lets
+  the live word of a realigned allowed start follow the arming live word by a few cycles, the arm
+  is taken for the new start or ignored, and a burst can be missed. It was seen in scratch streams
+  only; no bench run in the repository fails on it, and it is not mended. The record dates from
+  release 1.0.
 - A hypothesis with a switch inside it is longer than 2,300 cycles by the switch (up to about 125
   cycles). The Murphi models were run again unchanged and pass, but they have no state for the
-  pass pause, the wait for results before hold, or the live word's wait; the live queue under
-  those waits is checked by an assertion in the bench runs.
-- Of the three new runs, only clock_switch_first_word_two still delays a first word past the next
-  symbol start on the mended RTL; with the live word's wait taken out in a scratch build it alone
-  failed. No run delays a first word by traffic alone, and the first_word runs do not require
-  in_ready to stay 1. Case clock_switch_first_word_four fails on release 1.2's RTL only through a
-  replay that never completes, since no port shows the threshold product.
+  pass pause, the wait for results before hold, the live word's wait or the cancel words; the
+  live queue under those waits is checked by an assertion in the bench runs.
+- clock_switch_reset_fe holds rst_fe_n over the whole switch, with no hypothesis or round open, so
+  no run sends the cancel that a fe reset seen under hold owes, or shows that a missing cancel
+  would matter. timing_realigned_start covers one position of the realigned start (S + 952) in
+  func_a only, and live_reads_after_hold reaches its window only with clk_b held stopped during a
+  switch. The first_word runs do not require in_ready to stay 1, and
+  clock_switch_first_word_four fails on release 1.2's RTL only through a replay that never
+  completes, since no port shows the threshold product.
 - in_ready now falls asynchronously when rst_core_n is asserted. A channelizer that is not reset
   with it can sample that fall inside its setup or hold window; the interface specification
   (section Resets) states the behaviour, and the integration must allow for it.
@@ -161,32 +156,30 @@ Open and noted:
   busy` (CI on b4f81a7, step mutants-top); run again, the step passed. It is the command's own
   runner, and nothing of the project was changed for it.
 - DRC: sign-off ran the deck on a draw of windows (36 of the lane's 78 and 267 of the top's 1,334
-  in make_signoff_09). Every lane window and 799 of the top's windows of release 1.0's layout were
-  checked before (record *DRC window draws*); the tops of releases 1.2 and 1.3 have had one draw
-  each. Markers in
-  rules that stock blocks break too are not judged, and the SRAMs have no layout.
+  in make_signoff_10). Every lane window and 799 of the top's windows of release 1.0's layout were
+  checked before (record *DRC window draws*); the tops of releases 1.2 to 1.4 have had one draw
+  each. Markers in rules that stock blocks break too are not judged, and the SRAMs have no
+  layout.
 - SRAM timing and power rest on typical-only views and are estimates. Sign-off charges each macro
   its Liberty power plus the specification's figure, about 5.9 mW for a 64x64 register file
   against the 0.8 mW specified, so the drop near the replay register files is overstated.
 - The top's drop assumes bumps of each rail on a 50 um grid (integration notes, section Power
   grid). A sparser bump map needs a new analysis. No analysis ran at 0.63 V.
-- The top's views take the core clock's minimum period from the top's registers, 7.2 ps under
-  the block's at SS, whose worst path lies inside a lane (views_05). The integration notes give
-  the margin. The view format has no place for it.
+- The top's views take the core clock's minimum period from the top's registers, 68.4 ps under
+  the block's at SS, whose worst path lies inside a lane, and 0.6 ps at FF (views_06). The
+  integration notes give the margin. The view format has no place for it.
 - The top's layout is closed with lane views that leave clk_scan ideal inside the lanes (the
   layout flow keeps release 1.0's views), and signed off with the corrected views.
 - The last stream pins (in_data[113:127], rp_tdata[99:127]) sit out of bit order on M4 tracks
   0.048 um apart below the lowest lanes, and clk_fe and clk_dm enter on the south edge, unlike the
   plan (specification, section Floorplan).
-- The top has 36,717 cells of its own against a planned 14,000. The locked figure is 28,000, and
+- The top has 36,909 cells of its own against a planned 14,000. The locked figure is 28,000, and
   sign-off's size check passes at 1.5 times that.
 - Mutant survivors within the bars: 1 of 30 and 3 of 20 in the lane draw, which the specification
   lists with the reason that no port shows them, and 4 of 30 and 4 of 20 in the top draw
   (make_signoff_09), of which the specification explains five and lists three as not caught. The
   arm count's condition (subband 0), new in this draw, is among the five: RTL simulation switches
   all nine muxes at once, so no run can see an arm that arrives during the switch.
-- The SRAM read into lane 3 keeps only 6.0 ps at the plan's 1.4 times typical (sram_derate_04),
-  an estimate on typical-only views.
 - The hand-off package is rebuilt, not committed, so sign-off's rebuilt check has nothing to
   compare.
 - OpenROAD's timer gives an annotated output port the larger of its wire and its set_load, not
@@ -195,6 +188,11 @@ Open and noted:
 
 ## Earlier releases
 
+- **Release 1.3** (commit c444f81) bounded the clock switch for every stream (the controller
+  waits for the correlator results, then under hold for the arms) and held back the live word of
+  an allowed start while a first correlator word was owed, with a new layout of the top.
+  make_signoff_09 gave SIGNOFF PASS on lane and top (records *Release 1.3: a clock switch bounded
+  for every stream*, `runs/release_1_3.rst`, and *Release sign-off with make signoff*).
 - **Release 1.2** (commit 3b2edf9) mended three faults of release 1.1's RTL (in_ready at a core
   reset, the switch time with staggered subbands, a replica word with a cancel), folded the
   lead-in into the sources and laid the top out anew. make_signoff_08 gave SIGNOFF PASS on lane
@@ -204,7 +202,7 @@ Open and noted:
   functional ECO on release 1.0's routed top: 1,104 cells added, none moved, 1,271 nets rerouted.
   make_signoff_07 gave SIGNOFF PASS on lane, top and top_lead (records *Release 1.1: the lead-in
   ECO on the routed top*, `runs/eco_lead.rst`, and *Release sign-off with make signoff*). Its ECO
-  scripts run at that commit, as listed under Release 1.3.
+  scripts run at that commit, as listed under Release 1.4.
 - **Release 1.0.1** (commit 9c043da) corrected the lane's timing views (clk_scan through the
   lane's tree) and the own checks that judge the flat design, on release 1.0's layout
   (make_signoff_05, record *Release 1.0.1: timing views and own checks*).
@@ -223,7 +221,8 @@ is made, with the sizes of the release build. The package is rebuilt, not commit
 ## RTL and outlines
 
 The RTL was frozen at commit ac9f757. Release 1.2's RTL (commit 85385d9) adds the lead-in and
-three mends, and release 1.3's (commit 524a458) the switch mend above. The layout scripts are those
+three mends, release 1.3's (commit 524a458) the switch mend, and release 1.4's (commit 95e7f0a)
+the mends above. The layout scripts are those
 of release 1.0, with release 1.3's hook ahead of the top's repair on global routes and the SRAM
 derate of the top's ECO stage. The outlines at freeze are the
 die-area goals of the locked limits:
