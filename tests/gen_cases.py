@@ -1366,7 +1366,21 @@ test_mode is 0.  It then moves to clk_b once more while clk_b is held stopped fo
 and hold in_ready low without losing a beat.  Last it returns to clk_a while
 the replay follows the live samples.  The replay must carry every sample
 exactly once, in order.  The stream before the last sample that the
-hypotheses need runs at one beat a clk_fe cycle.""")
+hypotheses need runs at one beat a clk_fe cycle.
+
+After the STOP both subbands are timed to symbol 1 again, stream uniform
+noise of +-80 at one beat every second clk_fe cycle and burst at symbol 2
+(S).  Block 7 of symbol 1 is 400 times louder on antennas 0 and 1 of
+subband 0, so with the pair latched at S subband 0 has no margin above 0.
+Right before sample S + 139 of subband 0 a TIMING beat (symbol 3, parity 0)
+places a start of symbol 3, which is not allowed, at half 1 of the word
+after the one that arms, and six beats with the unused opcode 7 follow it.
+clk_sel moves to clk_b just before S + 135 while clk_b is held stopped for
+1 us, so the ingress FIFO fills and the core then takes the backlog at one
+beat a cycle.  The live word of the new start is read just before the
+hypothesis's first correlator word.  The lanes must keep the pair of
+symbol 2, so only subband 1 is declared, at symbol 2.  A west lane that
+took the new pair would put subband 0 in use.""")
     scan_visit = [(bm.EVENT_TEST_MODE, {"value": 1}), (bm.EVENT_CLK_SEL, {"select": 2}),
                   (None, 250), (bm.EVENT_CLK_SEL, {"select": 0}), (None, 250),
                   (bm.EVENT_TEST_MODE, {"value": 0})]
@@ -1391,8 +1405,96 @@ hypotheses need runs at one beat a clk_fe cycle.""")
     event(sb0, 2950, bm.EVENT_CLK_SEL, select=0)
     stop_after_wait(sb0, 3100, 0)
     case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
-    case.expect = [dict(symbol=2, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0)]
+    case.build()
+
+    # Second phase, appended so that the first keeps its stream
+    base = case.plans[0].count
+    phase = unallowed_start_phase(case, base)
+    case.entries = case.entries[:-1] + phase.entries
+    case.prebuilt = True
+    case.expect = [dict(symbol=2, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0),
+                   dict(symbol=2, in_use=0x2, end=bm.END_STOP, error_first=0, error_end=0)]
     return case
+
+
+UNALLOWED_SPACERS = 6
+
+
+def unallowed_start_phase(case, base):
+    """Stream of the clock_switch case after its first replay, with sample indices from 0.
+
+    A TIMING beat places a symbol start that is not allowed right after the live word that
+    arms, and it must not change the threshold and noise pair of the hypothesis."""
+    symbol = 2
+    offsets = {0: 41, 1: 12}
+    amplitudes = {0: 2500.0, 1: 3000.0}
+    realign = 139
+    select_before = 135
+    phase = Case("clock_switch_phase", seed=1213, pace=2.0)
+    phase.steady = True
+    block = bm.symbol_length(symbol - 1) // 8
+    start = bm.symbol_length(symbol - 1)
+    count = start + bm.HYPOTHESIS_SPAN + 700
+    replicas = {0: Dmrs(2200, 2), 1: Dmrs(2201, 2)}
+    for s in (0, 1):
+        plan = phase.subband(s, count)
+        plan.uniform.append((0, count, 80))
+        plan.timing(0, symbol - 1, 0)
+        require(plan.symbol_start(symbol) == start, "symbol %d of subband %d" % (symbol, s))
+        plan.burst(start + offsets[s], count, symbol, replicas[s], None, seed=3210 + s,
+                   amplitude=amplitudes[s])
+    sb0 = phase.plans[0]
+    sb0.loud.append((start - block, start, 400.0, (0, 1)))
+
+    # Symbol 3 is not allowed. The unused opcodes hold S + 139 back in the backlog until
+    # the arm of symbol 2 has been checked and scheduled against the buffer's record of the
+    # last symbol start, which S + 139 moves, and yet let its word be written before the
+    # first correlator word. Five or six spacers do both in the RTL. With four the
+    # hypothesis starts at S + 139 (review finding K1), with seven the first word comes first.
+    sb0.timing(start + realign, symbol + 1, 0)
+    for _ in range(UNALLOWED_SPACERS):
+        sb0.config(start + realign, 0x7 << 124, "unused opcode", order=6)
+    event(sb0, start + select_before, bm.EVENT_CLK_B_STOP, order=7, duration_ns=1000)
+    event(sb0, start + select_before, bm.EVENT_CLK_SEL, order=8, select=1)
+    stop_after_wait(phase.plans[1], count - 2, 1)
+    phase.build()
+
+    global_start = base + start
+    require_rewinds(case, 1, {1: global_start + offsets[1]})
+    lanes = ((0, 1), (2, 3))
+
+    def backlog(model):
+        require(start % 2 == 0, "symbol 3 should start at half 1 of a word")
+        entries = model.entries
+        select = max(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_EVENT
+                     and entry.code == bm.EVENT_CLK_SEL)
+        last = model.sample_entry[0][global_start + realign]
+        beats = sum(1 for entry in entries[select:last + 1]
+                    if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG))
+        require(beats <= 16, "the %d beats from the switch to S + %d should fit the ingress"
+                " FIFO" % (beats, realign))
+
+    def pairs(model):
+        require(any("subband 0 joins (symbol start at sample %d" % global_start in line
+                    for line in model.notes), "subband 0 should join at its own S")
+        member = model.packets[1]["members"][0]
+        signs = replicas[0].signs
+        own = member["noises"]
+        new = [block_noise(model, 0, global_start + block, global_start + realign, antennas)
+               for antennas in lanes]
+        require(pair_peak_at(model, 0, global_start, signs, THRESHOLD_NORMAL, own) <= 0,
+                "subband 0 should be out of use with its own pair")
+        require(pair_peak_at(model, 0, global_start, signs, THRESHOLD_NORMAL,
+                             [new[0], own[1]]) > 0,
+                "subband 0 should be in use with the west lane on the pair of symbol %d"
+                % (symbol + 1))
+        products = [(THRESHOLD_NORMAL * noise) >> 8 for noise in own + new[:1]]
+        case.text += "\n" + textwrap.fill(
+            "Subband 0's threshold products are {:,} and {:,}. With the pair of the start of "
+            "symbol 3 the west lane's would be {:,}.".format(*products), 76) + "\n"
+    case.checks.append(backlog)
+    case.checks.append(pairs)
+    return phase
 
 # LEAD-IN CASES
 
