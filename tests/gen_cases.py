@@ -1484,10 +1484,10 @@ def unallowed_start_phase(case, base):
                for antennas in lanes]
         require(pair_peak_at(model, 0, global_start, signs, THRESHOLD_NORMAL, own) <= 0,
                 "subband 0 should be out of use with its own pair")
-        require(pair_peak_at(model, 0, global_start, signs, THRESHOLD_NORMAL,
-                             [new[0], own[1]]) > 0,
-                "subband 0 should be in use with the west lane on the pair of symbol %d"
-                % (symbol + 1))
+        for noises, lanes_taking in (([new[0], own[1]], "the west lane"), (new, "both lanes")):
+            require(pair_peak_at(model, 0, global_start, signs, THRESHOLD_NORMAL, noises) > 0,
+                    "subband 0 should be in use with %s on the pair of symbol %d"
+                    % (lanes_taking, symbol + 1))
         products = [(THRESHOLD_NORMAL * noise) >> 8 for noise in own + new[:1]]
         case.text += "\n" + textwrap.fill(
             "Subband 0's threshold products are {:,} and {:,}. With the pair of the start of "
