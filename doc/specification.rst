@@ -960,7 +960,13 @@ replaced by its second would leave the subband out of use.
        test_mode returns to 0. Subbands 0 and 1 burst at symbol 2. clk_b during the hypothesis, a
        return with clk_sel 2 and test_mode 0 (taken as clk_a) during the replay, a switch to clk_b
        held stopped for 1.5 us that fills the ingress FIFO, and back to clk_a. Every sample exactly
-       once, in order
+       once, in order. After the STOP both subbands burst at symbol 2 again, and block 7 of symbol 1
+       is loud on antennas 0 and 1 of subband 0, so the pair latched at S leaves subband 0 out of
+       use. A TIMING beat places a start of symbol 3, which is not allowed, at S + 139. Six beats
+       with an unused opcode in the backlog of a switch to clk_b held stopped for 1 us let that
+       word be read after the arm is scheduled and before the first correlator word. The generator
+       checks that subband 0 would be in use if the west lane or both lanes took the pair of that
+       start. Only subband 1 may be declared
    * - lead_one, lead_max, lead_wrap, lead_lapped, lead_change, lead_reset_core, lead_reset_fe,
        lead_ready_in, lead_ready_past, workload_lead, workload_lead_b
      - the replay lead-in: lead 1 and 127, across the buffer's wrap, a lead-in lapped before the
@@ -1029,10 +1035,11 @@ replaced by its second would leave the subband out of use.
 
 All 35 runs pass on the RTL of commit 95e7f0a in ``make bench``. clock_switch_reset_fe,
 timing_realigned_start and live_reads_after_hold fail on release 1.3's RTL (commit 524a458), where
-the other 32 pass, and clock_switch_held_beats and the two clock_switch_first_word runs fail on
-release 1.2's RTL (commit 85385d9). In make_signoff_10 the twelve runs of the design's bench passed
-sign-off's bench check (28.9 s of simulation together), and its coverage and mutant checks ran all
-35 runs, which passed there too. The workload's figure is given in
+the other 32 pass, clock_switch with its second phase included, and clock_switch_held_beats and
+the two clock_switch_first_word runs fail on release 1.2's RTL (commit 85385d9). In
+make_signoff_11 the twelve runs of the design's bench passed sign-off's bench check
+(BENCHSECONDS s of simulation together), and its coverage and mutant checks ran all 35 runs, which
+passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
 
 .. list-table::
@@ -1150,6 +1157,24 @@ imaginary signs of offsets 0, 16, 32 and 48 stay those of the run's first word. 
 only lead_max and lead_wrap put a subband 2 peak on one of those offsets (offset 0), and there the
 west lane's sum and the east lane's C_re terms keep it at offset 0 even without the east lane's
 C_im terms.
+
+The lane's draw of make_signoff_10, on the RTL of commit 95e7f0a, left ``rd_tag_allowed_q`` of the
+lane's input register stuck at 1. The lane then latches the pending pair at every symbol start
+in the live words, and it arms for each one, which the decision unit ignores for symbols that are
+not allowed. Since the first correlator word is read right after the schedule, only a start that
+is not allowed and is read between the schedule and that word can show it. The second phase of
+clock_switch gives that, and in a mutant build of that RTL the run fails with this mutant
+(subband 0 declared in use) and passes without it. It passes with the draw's other survivors:
+the clk_b gate's clock inverted, the before-noise taken at every counted block, the margin valid
+set by reset or cancel, and the final-last flag not cleared by the lane reset.
+
+The start of symbol 3 must reach the buffer no earlier than the schedule of the arm, and its
+word must be written no later than the cycle in which the first correlator word would be read.
+In the RTL that leaves two cycles, which five or six spacers meet. We ran the others too. With
+four the hypothesis starts at the new start (finding K1 of the design review) and the run still
+passes, because subband 0 is out of use there too. With seven the first correlator word is read
+first and the mutant passes. A change of these latencies can therefore leave the run passing
+without testing the lanes' pair.
 
 Own scripts
 ~~~~~~~~~~~
