@@ -30,9 +30,9 @@ define run_clock_switch
 	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl tests/clock_switch || echo ', with local changes')"; \
 		echo "top $(2) $$(sha256sum < $(1)/top.v | cut -c 1-16)"; \
 		echo "lane $(3) $$(sha256sum < $(1)/lane.v | cut -c 1-16)"; \
-		echo "case clock_switch $$(cat tests/cases/clock_switch.*.hex | sha256sum | cut -c 1-16)"; } > $(1)/run.log
+		echo "case clock_switch_netlist $$(cat tests/cases/clock_switch_netlist.*.hex | sha256sum | cut -c 1-16)"; } > $(1)/run.log
 	@start=$$(date +%s); \
-	$(CLOCK_SWITCH_SIM) +test=clock_switch +cases=tests/cases $(4) $(CLOCK_SWITCH_BENCH) \
+	$(CLOCK_SWITCH_SIM) +test=clock_switch_netlist +cases=tests/cases $(4) $(CLOCK_SWITCH_BENCH) \
 		$(1)/vt_cells.v $(1)/top.v $(1)/lane.v $(CLOCK_SWITCH_CELLS) >> $(1)/run.log 2>&1; \
 	echo "status $$? after $$(( $$(date +%s) - start )) s" >> $(1)/run.log
 endef

@@ -1354,8 +1354,7 @@ def half_replica(signs):
     return copy
 
 
-def case_clock_switch():
-    case = Case("clock_switch", seed=1212, pace=2.0, text="""
+CLOCK_SWITCH_TEXT = """
 Core clock switches, into and out of shift while the ports are idle, then
 under traffic.  With test_mode 1 the core moves to clk_scan and back to
 clk_a before any beat is sent, and test_mode then returns to 0.  Subbands 0
@@ -1366,8 +1365,9 @@ test_mode is 0.  It then moves to clk_b once more while clk_b is held stopped fo
 and hold in_ready low without losing a beat.  Last it returns to clk_a while
 the replay follows the live samples.  The replay must carry every sample
 exactly once, in order.  The stream before the last sample that the
-hypotheses need runs at one beat a clk_fe cycle.
+hypotheses need runs at one beat a clk_fe cycle."""
 
+CLOCK_SWITCH_SECOND_TEXT = """
 After the STOP both subbands are timed to symbol 1 again, stream uniform
 noise of +-80 at one beat every second clk_fe cycle and burst at symbol 2
 (S).  Block 7 of symbol 1 is 400 times louder on antennas 0 and 1 of
@@ -1380,7 +1380,12 @@ clk_sel moves to clk_b just before S + 135 while clk_b is held stopped for
 beat a cycle.  The live word of the new start is read just before the
 hypothesis's first correlator word.  The lanes must keep the pair of
 symbol 2, so only subband 1 is declared, at symbol 2.  A west lane that
-took the new pair would put subband 0 in use.""")
+took the new pair would put subband 0 in use."""
+
+
+def clock_switch_first_phase(name, text):
+    """The switches of the clock_switch case up to its first replay's STOP."""
+    case = Case(name, seed=1212, pace=2.0, text=text)
     scan_visit = [(bm.EVENT_TEST_MODE, {"value": 1}), (bm.EVENT_CLK_SEL, {"select": 2}),
                   (None, 250), (bm.EVENT_CLK_SEL, {"select": 0}), (None, 250),
                   (bm.EVENT_TEST_MODE, {"value": 0})]
@@ -1405,6 +1410,19 @@ took the new pair would put subband 0 in use.""")
     event(sb0, 2950, bm.EVENT_CLK_SEL, select=0)
     stop_after_wait(sb0, 3100, 0)
     case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
+    return case
+
+
+def case_clock_switch_netlist():
+    # The netlist simulation of the clock switch takes one packet, so it reads the first
+    # phase alone.
+    case = clock_switch_first_phase("clock_switch_netlist", CLOCK_SWITCH_TEXT)
+    case.expect = [dict(symbol=2, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0)]
+    return case
+
+
+def case_clock_switch():
+    case = clock_switch_first_phase("clock_switch", CLOCK_SWITCH_TEXT + "\n" + CLOCK_SWITCH_SECOND_TEXT)
     case.build()
 
     # Second phase, appended so that the first keeps its stream
@@ -2500,7 +2518,7 @@ one beat a clk_fe cycle.""" % IMAGINARY_PEAK_OFFSET)
 
 CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_dm,
          case_replica_window, case_overrun, case_two_subbands, case_threshold,
-         case_second_burst, case_one_lane, case_clock_switch,
+         case_second_burst, case_one_lane, case_clock_switch, case_clock_switch_netlist,
          case_lead_one, case_lead_max, case_lead_wrap, case_lead_lapped, case_lead_change,
          case_lead_reset_core, case_lead_reset_fe,
          lambda: case_lead_ready("lead_ready_in", 7800, overrun=False),

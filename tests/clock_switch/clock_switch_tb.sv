@@ -178,7 +178,7 @@ module clock_switch_tb;
   logic [127:0] expected [0:MAX_SAMPLES-1];
   logic [31:0] meta [0:META_WORDS-1];
 
-  string test_name = "clock_switch";
+  string test_name = "clock_switch_netlist";
   string case_dir = "tests/cases";
   int entry_count;
   int error_count = 0;
