@@ -515,7 +515,10 @@ of the live word that arms. Scratch streams built for that showed a further faul
        scratch runs of the RTL of commit 95e7f0a: with clk_b held stopped during a switch, the
        replay was declared for symbol 3 where 2 was expected; with held-back beats sent at one
        beat a clk_fe cycle and a switch's hold, subband 0's arm was ignored and only subband 1
-       was in use. The record dates from release 1.0.
+       was in use. A related form: the arm is checked against the record at its acceptance, and
+       the start address is taken from the record one cycle later, at the schedule, so a new
+       start recorded in between gives the hypothesis the new start's address. The record dates
+       from release 1.0.
      - serious
      - none yet. The record that the decision reads would have to follow the live reads (a
        symbol record carried with each queued live word)

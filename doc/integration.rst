@@ -7,8 +7,8 @@ so the chip places and connects a single block. The channelizer's stream enters 
 the replay stream to the demodulator leaves on the east edge, and every clock, reset, static and
 scan pin is on the south edge, with the PLL clocks at its centre.
 
-Release 1.4 is signed off by run make_signoff_10, one ``make signoff`` on a clean checkout of
-commit 00d2107. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
+Release 1.4 is signed off by run make_signoff_12, one ``make signoff`` on a clean checkout of
+commit f4c74b2. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
 same layouts. Every figure below names its run. Figures of make_signoff_04 (release 1.0) are of
 parts that releases 1.2 to 1.4 did not change: the pins, which the floorplan script places, the
 lane, and the layers over the lanes. The port behaviour is in the interface
@@ -172,12 +172,12 @@ simulation drove clocks with an exact 50% duty cycle. A clk_a or clk_b high phas
 half the clk_a period (452.112 ps) at the pin reaches the mux output as it is.
 
 Insertion delay and skew are measured on the flat design, the top with its eight lanes linked in
-and one joined extraction, by the own checks of make_signoff_10 (``make own-checks-routed``, method in
+and one joined extraction, by the own checks of make_signoff_12 (``make own-checks-routed``, method in
 *Hearthstone-BSD own timing and Vt checks*, section Insertion delay and skew). The sinks are the
 flops behind the muxes; the SRAMs' clock arrivals are given apart. In scan_shift clk_scan runs
 through the same muxes and tree, and is held to the same figures.
 
-.. list-table:: Clock targets, own checks of make_signoff_10 (ps)
+.. list-table:: Clock targets, own checks of make_signoff_12 (ps)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -223,11 +223,11 @@ through the same muxes and tree, and is held to the same figures.
      - at least 0
 
 The port budgets count from the mean clock arrival at the top's own registers. The top's sign-off
-in make_signoff_10 measured that mean for each clock, and how far the farthest port register lies
+in make_signoff_12 measured that mean for each clock, and how far the farthest port register lies
 from it. A chip register at the far end of a stream should be clocked when the clock has reached
 the macro's pin and this mean has passed.
 
-.. list-table:: Mean clock arrival, top sign-off of make_signoff_10
+.. list-table:: Mean clock arrival, top sign-off of make_signoff_12
    :header-rows: 1
    :widths: 22 34 44
 
@@ -353,7 +353,7 @@ delayed by the switch at most, up to about 125 core cycles. It keeps the thresho
 of its own symbol however long it is delayed.
 
 The switching results are given in *Clock switch netlist simulation* (sections Sequence and
-Results). On the routed netlists of make_signoff_10 (its clock-switch-routed step) no mux output
+Results). On the routed netlists of make_signoff_12 (its clock-switch-routed step) no mux output
 pulse was shorter than 452.112 ps at any of the nine muxes, core resets included, and none of
 11,516 replayed samples was lost or duplicated across the functional switches. A change of clk_sel
 during a switch, and a switch straight between clk_scan and the other functional clock, were not
@@ -374,7 +374,7 @@ still 2 moves every mux to clk_a without the controller's hold and can enable tw
 at once. rst_core_n must not fall while clk_scan is high, because a 5 ns clk_scan phase can outlast
 a short reset. That case was not simulated.
 
-The scan shift simulation on the routed netlists of make_signoff_10 (its scan-shift-routed step)
+The scan shift simulation on the routed netlists of make_signoff_12 (its scan-shift-routed step)
 found all nine muxes on clk_scan 41 clk_a cycles after the change of clk_sel. It shifted eight
 chains of 5,022 to 5,024 flops, and chains 2, 3 and 5 invert (method in *Hearthstone-BSD own
 checks*, section Scan shift simulation). A full load takes about 50 us at 100 MHz. That
@@ -424,7 +424,7 @@ them into every domain that it affects, so the chip needs no sequencing beyond t
 The exact cycles at the ports are given in the interface specification (section Resets). Every
 reset alone in mid-traffic with a 3 ns pulse, followed by a transfer in the first cycle that
 allows one, is covered by the bench runs reset_core, reset_fe and reset_dm. They pass on the RTL
-and on the final netlists in make_signoff_10's sign-off of both levels.
+and on the final netlists in make_signoff_12's sign-off of both levels.
 
 Port timing
 -----------
@@ -524,7 +524,7 @@ The top's sign-off feeds the grid at bump points, not along the whole strap. Eac
 bumps on a 50 um grid, in rows at y = 25 + 50k um that both rails share, with VDD bumps at
 x = 25 + 50k um and VSS bumps at x = 50k um. Each bump is taken as a 16 um pad that feeds the M9
 straps of its rail passing under it, at three points 7 um apart (scripts/bump_sources.py writes
-them into the sign-off configuration). In make_signoff_10 that gave 462 feed points on VDD and
+them into the sign-off configuration). In make_signoff_12 that gave 462 feed points on VDD and
 594 on VSS. The chip's bumps must be at least this dense over the macro. The worst VSS point lies
 in the south-east corner, at the replay register files, about 25 um from the nearest VSS bump, and
 the worst VDD point at a clock buffer near (94.7, 476.6) um, about 20 um from the nearest VDD
@@ -532,7 +532,7 @@ bump. The chip's bumps must be no farther from them. A sparser bump
 map needs a new drop analysis.
 
 The analyses ran at 0.7 V with the power of the workload at the typical corner, 191.17 mW for the
-whole macro with each lane at 7.36 mW (make_signoff_10). The SRAM share of that power is an
+whole macro with each lane at 7.36 mW (make_signoff_12). The SRAM share of that power is an
 estimate (see SRAM views).
 
 .. list-table::
@@ -548,17 +548,17 @@ estimate (see SRAM views).
      - 0.7%
      - 0.168% (1.18 mV)
      - 0.151% (1.06 mV)
-     - make_signoff_10
+     - make_signoff_12
    * - top, fed at the bumps, with its lanes and macros as loads
      - 1.8%
      - 0.966% (6.76 mV)
      - 1.235% (8.65 mV)
-     - make_signoff_10
+     - make_signoff_12
    * - worst of both added
      - 2.5%
      - 1.134% (7.94 mV)
      - 1.386% (9.71 mV)
-     - make_signoff_10
+     - make_signoff_12
 
 The specification's split hands the whole 2.5% to the two levels, so it leaves no drop for the
 chip between its bumps and the macro's M9 straps. The sum of the two worst drops overstates the
@@ -571,7 +571,7 @@ Keep-outs and routing
 
 The macro uses every metal layer of the kit. Its signals route on M2 to M7, and over the lanes on
 M6 and M7 only. Its grid covers M1, M2 and M5 to M9, and it carries no signal on M8 or M9. The
-top's sign-off in make_signoff_10 found no signal net above M7 (routing). We read the layers
+top's sign-off in make_signoff_12 found no signal net above M7 (routing). We read the layers
 over the lanes from the final DEF of make_signoff_04, and the top's routing scripts have not
 changed since. Its own cells, taps and rails reach the outline
 on every side. We therefore ask the following of the chip.
@@ -698,11 +698,11 @@ lane or top and DESIGN is ``bsd_lane`` or ``bsd_top``.
      - timing view of the top in scan_shift at each corner, which times the tester's ports
      - as for func_a
 
-The sizes below are those of the package that make_signoff_10's hand-off step wrote (release
+The sizes below are those of the package that make_signoff_12's hand-off step wrote (release
 1.4), without its logs. The lane's files have the sizes they had in release 1.0.1. The three SPEF
 files of a level are the same extraction, and they are equal byte for byte.
 
-.. list-table:: File sizes in bytes, hand-off step of make_signoff_10
+.. list-table:: File sizes in bytes, hand-off step of make_signoff_12
    :header-rows: 1
    :widths: 52 24 24
 
@@ -882,7 +882,7 @@ Open points
 
 - Sign-off runs the DRC deck on a draw of windows. All 78 of the lane's windows have been checked,
   in 16 runs of the check that held 14 different draws. Release 1.4's top has been checked in
-  267 of its 1,334 windows, the draw of make_signoff_10. The 799 windows of the record *DRC window
+  267 of its 1,334 windows, the draw of make_signoff_12. The 799 windows of the record *DRC window
   draws* were checked on release 1.0's layout. Markers in rules that stock blocks break too were
   not judged.
 - The SRAM views are typical only, so every figure through an SRAM is an estimate. The read path
@@ -895,7 +895,7 @@ Open points
   signed off with the corrected views.
 - Flat timing gives 15.2 ps of setup at SS in func_a, where the top's sign-off with the lane views
   gives 80.8 ps, and 11.1 ps of hold at FF in every mode, against 11.5 ps in the top's sign-off
-  (own checks and sign-off of make_signoff_10). The flat func_a path runs from the clock
+  (own checks and sign-off of make_signoff_12). The flat func_a path runs from the clock
   controller's select register to the first synchronizer stage of lane 1's clock mux, which the
   top's sign-off times against the lane's view.
 - in_data[113] to in_data[127] and rp_tdata[99] to rp_tdata[127] are out of bit order and one M4

@@ -1037,8 +1037,8 @@ All 35 runs pass on the RTL of commit 95e7f0a in ``make bench``. clock_switch_re
 timing_realigned_start and live_reads_after_hold fail on release 1.3's RTL (commit 524a458), where
 the other 32 pass, clock_switch with its second phase included, and clock_switch_held_beats and
 the two clock_switch_first_word runs fail on release 1.2's RTL (commit 85385d9). In
-make_signoff_11 the twelve runs of the design's bench passed sign-off's bench check
-(BENCHSECONDS s of simulation together), and its coverage and mutant checks ran all 35 runs, which
+make_signoff_12 the twelve runs of the design's bench passed sign-off's bench check
+(30.7 s of simulation together), and its coverage and mutant checks ran all 35 runs, which
 passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
 
@@ -1069,7 +1069,7 @@ Mutants
 Sign-off draws the mutants of each level from that level's RTL and runs them in the top testbench.
 The lane's are drawn in ``bsd_lane`` and its units, and because every lane instance shares the
 module, a lane mutant is present in all eight lanes of a run. The bars are 26 of 30 mutants (85%)
-and 14 of 20 in control logic (70%). The figures of both levels are make_signoff_10's. The top's
+and 14 of 20 in control logic (70%). The figures of both levels are make_signoff_12's. The top's
 draw changed with release 1.4's RTL in two mutants, the arm count's condition in buffer 0 and the
 count's term in buffer 1's live word wait, and live_reads_after_hold catches both.
 
@@ -1082,10 +1082,10 @@ count's term in buffer 1's live word wait, and live_reads_after_hold catches bot
      - control
    * - lane
      - 29 of 30
-     - 16 of 20
+     - 17 of 20
    * - top
      - 26 of 30
-     - 17 of 20
+     - 18 of 20
 
 Four lane survivors change nothing that the interface specification lets the ports show:
 
@@ -1112,7 +1112,7 @@ Four lane survivors change nothing that the interface specification lets the por
      - hyp_last can then show for one cycle after the reset without hyp_valid, and the decision
        unit reads hyp_last only together with hyp_valid
 
-Four survivors of the top's draw (make_signoff_10) change nothing that this specification or the interface
+Four survivors of the top's draw (make_signoff_12) change nothing that this specification or the interface
 specification lets the ports show:
 
 .. list-table::
@@ -1140,13 +1140,16 @@ The arm count's non-zero condition inverted in buffer 0 makes the count run 12, 
 live read. A switch can then load its select before that word's arm has reached the top's register
 (7 cycles), which RTL simulation cannot show because all nine muxes change in the same instant. The
 count also holds back the live word of an allowed symbol start until the schedule, and there the
-live_reads_after_hold run sees it: in make_signoff_10 that run fails with this mutant and with the
+live_reads_after_hold run sees it: in make_signoff_12 that run fails with this mutant and with the
 count removed from the wait in buffer 1, since the live word of the new start is then read before
 the first correlator word and a round with its pair is declared.
 
-The other three survivors of the top's draw (make_signoff_10) are not caught by any run, and no reason has been shown
-why they would be invisible: bit 19 of a west margin stuck at 1 in the pair sum, one energy bit of
-lane 6's power-step detector, and the pass setup condition of subband 0 inverted for its pass index.
+The other two survivors of the top's draw (make_signoff_12) are not caught by any run, and no
+reason has been shown why they would be invisible: bit 19 of a west margin stuck at 1 in the pair
+sum, and one energy bit of lane 6's power-step detector. The pass setup condition of subband 0
+inverted for its pass index, a survivor of make_signoff_10, is caught since clock_switch gained
+its second phase (make_signoff_11 and make_signoff_12). Which of that phase's checks fails was
+not traced.
 The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
 
 The correlator word condition of lane 5's even imaginary negate register, inverted, survived
@@ -1164,7 +1167,8 @@ in the live words, and it arms for each one, which the decision unit ignores for
 not allowed. Since the first correlator word is read right after the schedule, only a start that
 is not allowed and is read between the schedule and that word can show it. The second phase of
 clock_switch gives that, and in a mutant build of that RTL the run fails with this mutant
-(subband 0 declared in use) and passes without it. It passes with the draw's other survivors:
+(subband 0 declared in use) and passes without it. The lane's draw of make_signoff_12 counts it
+caught. The run passes with the draw's other survivors:
 the clk_b gate's clock inverted, the before-noise taken at every counted block, the margin valid
 set by reset or cancel, and the final-last flag not cleared by the lane reset.
 
@@ -1220,7 +1224,7 @@ netlist simulation*. Each check has a target that runs it on a damaged input, wh
        duplicated. A core reset can cut a low phase short, which the Clock muxes section allows.
        Seen to fail with ``clock-switch-fail``
 
-``make signoff`` runs every check above on the routed layouts (make_signoff_10, where each
+``make signoff`` runs every check above on the routed layouts (make_signoff_12, where each
 passed), and CI runs those marked so on the placed layouts, whose figures are estimates. The
 damaged-input runs of the clock targets, Gray buses, Vt mix and flat timing are
 ``own-timing-checks-fail``.

@@ -90,10 +90,19 @@ sram-derate`` on top_14_a (sram_derate_05) passed at 1.1 and at 1.4 (worst figur
 Sign-off
 --------
 
-make_signoff_10 (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 00d2107, 3,799 s)
-passed all 11 steps: SIGNOFF PASS on the lane (27 passed) and on the top (29 passed), and every
-own check on the routed layouts (record *Release sign-off with make signoff*). Its top is
-byte-identical to top_14_a. Against make_signoff_09 (release 1.3):
+Three whole sign-off runs, each ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone, ran on
+this layout (record *Release sign-off with make signoff*):
+
+- make_signoff_10 (00d2107, 3,799 s) passed all 11 steps. Its lane draw left the survivor below,
+  for which the design bench's clock_switch case gained a second phase.
+- make_signoff_11 (d5bb0db) passed sign-off at both levels and every own check but one: the
+  clock switch netlist simulation, which replays a one-packet case, stopped on the two-packet
+  clock_switch ("the case must have one packet and start on clk_a"). It now reads
+  clock_switch_netlist, the first phase alone (f4c74b2).
+- make_signoff_12 (f4c74b2, 3,879 s) passed all 11 steps: SIGNOFF PASS on the lane (27
+  passed) and on the top (29 passed), and every own check. It is the release run.
+
+The top of each is byte-identical to top_14_a. Against make_signoff_09 (release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +110,7 @@ byte-identical to top_14_a. Against make_signoff_09 (release 1.3):
 
    * - figure
      - make_signoff_09
-     - make_signoff_10
+     - make_signoff_12
    * - top setup, SS, func_a / func_b / scan_shift
      - +20.1 / +41.9 / +134.7 ps
      - +80.8 / +85.9 / +153.5 ps
@@ -138,16 +147,22 @@ RTL (top_mutants_31a, ``--only coverage,mutants`` on the working tree of 95e7f0a
 survivors came from the mend itself: the arm count's non-zero condition inverted in subband 0's
 buffer controller, and the count's term stuck at 0 in subband 1's live word wait. No run read the
 live word of an allowed start within 12 cycles of the arming live word. live_reads_after_hold was
-written for them, and in make_signoff_10 the top keeps 26 of 30 and 17 of 20 (13 of 20 with the
-design's own bench alone, against 14 in make_signoff_09, since the new runs sit in a further
-bench). Coverage of the top is 99.3% of lines (1,272 of 1,281) and 98.5% of branches (542 of 550).
+written for them, and in make_signoff_10 the top kept 26 of 30 and 17 of 20 (13 of 20 with the
+design's own bench alone). Coverage of the top is 99.3% of lines (1,272 of 1,281) and 98.5% of
+branches (542 of 550).
 
-The lane's draw lost one catch: the lane input's allowed tag stuck at 1 in lane 0 now survives
-(29 of 30, 16 of 20). With it the lane latches a pair at symbol starts that are not allowed as
-well. Release 1.3 read a hypothesis's first correlator word after S + 1,087, so the next symbol's
-start could come before it and show the fault; release 1.4 reads the first word at the schedule,
-and no run of the lane's bench places a symbol start between a hypothesis's start and its first
-word.
+In make_signoff_10 the lane's draw lost one catch: the lane input's allowed tag stuck at 1 in
+lane 0 survived (29 of 30, 16 of 20). With it the lane latches a pair at symbol starts that are
+not allowed as well. Release 1.3 read a hypothesis's first correlator word after S + 1,087, so
+the next symbol's start could come before it and show the fault; release 1.4 reads the first word
+at the schedule. The design bench's clock_switch case gained a second phase after its first
+replay, in which a TIMING beat places a start that is not allowed right after the arming live
+word, and a switch to a stopped clk_b with six spacer beats brings its live word between the
+schedule and the first correlator word. In make_signoff_12 the lane keeps 29 of 30 and 17 of 20,
+and the top 26 of 30 and 18 of 20 (14 of 20 with the design's own bench alone), since the same
+phase also catches the top's pass setup condition of subband 0. The phase reaches its window only
+with five or six spacers, so a change of the arm or pass setup latency could leave it passing
+without testing the lanes' pair.
 
 Models and analyses
 -------------------

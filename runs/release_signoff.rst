@@ -464,8 +464,8 @@ in the coverage build. The top's mutant draw left the same eight survivors as to
 one: the arm count's condition of subband 0 took the place of the quiet count's reset value (26
 of 30, 16 of 20). The DRC deck ran on 267 of the top's 1,334 windows (its default draw).
 
-make_signoff_10: the release run of 1.4
----------------------------------------
+make_signoff_10: the first run of 1.4
+-------------------------------------
 
 make_signoff_10 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 00d2107 that stood
 beside the locked limits, with ``build/`` a link to an empty folder under /var/cache, as one call.
@@ -526,3 +526,47 @@ schedule leaves no symbol start between a hypothesis's own start and its first w
 the lane's bench. The DRC deck ran on 267 of the top's 1,334 windows and 36 of the lane's 78 (the
 default draws). Flat setup in func_a is the path from the clock controller's select register
 to the first synchronizer stage of lane 1's clock mux, 15.2 ps as in make_signoff_09.
+
+make_signoff_11 and make_signoff_12: the release run of 1.4
+------------------------------------------------------------
+
+make_signoff_11 ran the same call on a clean clone of d5bb0db, where the design bench's
+clock_switch case had gained a second phase (record *Release 1.4: a switch bounded through a fe
+reset, and each hypothesis on its own pair*). Ten steps passed, with SIGNOFF PASS on both levels
+(lane 29 of 30 and 17 of 20 mutants, top 26 of 30 and 18 of 20). The clock-switch-routed step
+failed at its start, since the netlist simulation replays a one-packet case:
+
+.. code-block:: text
+
+   FATAL: tests/clock_switch/clock_switch_tb.sv:194: the case must have one packet and start on clk_a
+   failed steps: clock-switch-routed
+   10 passed, 1 failed
+
+The simulation now reads clock_switch_netlist, the first phase alone, whose files are
+byte-identical to clock_switch before the change (f4c74b2). make_signoff_12 ran the same call on
+a clean clone of f4c74b2, as one call, in 3,879 s, and passed all 11 steps:
+
+.. code-block:: text
+
+   step final-lane: PASS (124 s)
+   step final-top: PASS (716 s)
+   step handoff: PASS (185 s)
+   step signoff-lane: PASS (594 s)
+   step signoff-top: PASS (1239 s)
+   step own-checks-routed: PASS (918 s)
+   step scan-shift-routed: PASS (15 s)
+   step reset-check-routed: PASS (3 s)
+   step clock-switch-routed: PASS (29 s)
+   step clock-trunks: PASS (46 s)
+   step check-floorplan-routed: PASS (11 s)
+   11 passed, 0 failed
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its top's final DEF, netlist and extraction and the lane's final DEF are byte-identical to those
+of make_signoff_10, every line of its own checks equals make_signoff_10's (listed above), and its
+runs/signoff.csv rows are the same. Its mutant checks left one survivor of 30 and three of 20 in
+the lane's draw (make_signoff_10: one and four, the allowed tag among them), and four of 30 and
+two of 20 in the top's (14 of 20 caught with the design's own bench alone). The design's bench
+simulated 30.7 s at each level. The clock switch netlist simulation read clock_switch_netlist
+(8fa0d419cd2dbf32).

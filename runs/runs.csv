@@ -66,4 +66,6 @@ route_13_effort,2026-12-25,524a458,top,route stage from top_13_a's tree (trial):
 route_13_both,2026-12-25,524a458,top,route stage from top_13_a's tree (trial): both settings,11.6,11.6,0,10.3,,,,,release_1_3.rst
 eco_13_area,2026-12-25,524a458,top,ECO stage on top_13_a's routing (two trials at 20 and 30 times the price on area): two cells changed,-82.6,,-2917.5,10.7,,,,,release_1_3.rst
 top_14_a,2026-12-25,95e7f0a,top,final (flow extraction): the fe reset and first-word mends; the ECO stage found nothing to repair; the layout of release 1.4,77.0,81.5,0,12.2,0,0,10012,77.4,release_1_4.rst
-make_signoff_10,2026-12-25,00d2107,both,release run of 1.4: SIGNOFF PASS lane and top; every own check passes,80.8,85.9,0,11.5,0,0,10012,77.4,release_signoff.rst
+make_signoff_10,2026-12-25,00d2107,both,first run of 1.4: SIGNOFF PASS lane and top; every own check passes,80.8,85.9,0,11.5,0,0,10012,77.4,release_signoff.rst
+make_signoff_11,2026-12-25,d5bb0db,both,release run attempt of 1.4: SIGNOFF PASS lane and top; clock-switch-routed stopped on the two-packet clock_switch case,80.8,85.9,0,11.5,0,0,10012,77.4,release_signoff.rst
+make_signoff_12,2026-12-25,f4c74b2,both,release run of 1.4: SIGNOFF PASS lane and top; every own check passes,80.8,85.9,0,11.5,0,0,10012,77.4,release_signoff.rst

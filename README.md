@@ -10,7 +10,7 @@ layout. It is handed to chip integration as one hard macro, the top with its lan
 <img src="doc/images/top_layout.png" height="420" alt="routed top with its eight lanes">
 
 The routed top of release 1.4, 228.528 x 570.24 um, with the eight lanes in four rows around the
-SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of make_signoff_10 and reduced by
+SRAM spine. Drawn by `flow/common/picture.tcl` from the layout of make_signoff_12 and reduced by
 `make doc/images/top_layout.png`.
 
 ## Release 1.4
@@ -33,18 +33,19 @@ hypothesis on its own pair*, `runs/release_1_4.rst`):
   waits from a live read that may still arm until that word.
 
 Two new bench runs (clock_switch_reset_fe and timing_realigned_start) fail on release 1.3's RTL and
-pass on 1.4's, and a third (live_reads_after_hold) catches two survivors of the top's mutant draw
-on the mended RTL. The lane's RTL and layout, and the layout scripts, are unchanged. A further
+pass on 1.4's. A third (live_reads_after_hold) and a second phase of the design bench's
+clock_switch case catch three mutant survivors that the mend left in the top's and the lane's
+draws. The lane's RTL and layout, and the layout scripts, are unchanged. A further
 fault found while writing the third run stays open (design review, K1, and the list below). The
 scripts and patches of release 1.1's ECO (`eco/`, `mk/eco.mk`, `flow/top/eco_lead.tcl`,
 `flow/top/eco_route.tcl`, `flow/top/eco_picture.tcl`, `scripts/eco_netlist.py`,
 `scripts/eco_route.py`, `signoff/top_lead.toml`, `designs/top_lead.json`) stay in the tree outside
 the build and CI, and run at commit 4cc4de9.
 
-**Release 1.4 is signed off at commit 00d2107.** Its release run, make_signoff_10 (`make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of 00d2107 beside the locked limits, `build/` linked to an
-empty folder, one call, 63 minutes; record *Release sign-off with make signoff*,
-`runs/release_signoff.rst`, section make_signoff_10), passed all 11 steps:
+**Release 1.4 is signed off at commit f4c74b2.** Its release run, make_signoff_12 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of f4c74b2 beside the locked limits, `build/` linked to an
+empty folder, one call, 65 minutes; record *Release sign-off with make signoff*,
+`runs/release_signoff.rst`, section make_signoff_12), passed all 11 steps:
 
     SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -56,12 +57,14 @@ empty folder, one call, 63 minutes; record *Release sign-off with make signoff*,
     11 passed, 0 failed
 
 The top's final DEF, netlist and extraction in that run are byte-identical to those of the working
-build's layout top_14_a. The commits after 00d2107 change documents, records and tests only; no
-RTL, constraint or layout script changed after it.
+build's layout top_14_a. The commits after f4c74b2 change documents and records only. Two earlier
+runs on the same layout passed sign-off at both levels: make_signoff_10 (00d2107, before the
+clock_switch case gained its second phase) and make_signoff_11 (d5bb0db), whose clock switch
+netlist simulation stopped on the two-packet case until that simulation got a case of its own.
 
 ## Targets and measured results
 
-Every figure comes from make_signoff_10 (release 1.4) unless the run column names another run. The
+Every figure comes from make_signoff_12 (release 1.4) unless the run column names another run. The
 records are in `runs/`.
 
 | target | specification | measured | run |
@@ -70,8 +73,8 @@ records are in `runs/`.
 | bench | every run passes | the design's 12 runs on RTL and netlists (gate simulation 24 of 24 at each level); the 11 lead-in runs and the 12 runs of the faults of releases 1.2 to 1.4 pass in sign-off's coverage build; `make bench` 35 of 35 | |
 | switch time, staggered subbands, held-back beats, fe reset | within 3 us | 0.081 us (two subbands), 0.089 us (four), 0.024 us (864 back-to-back beats), 0.028 us (rst_fe_n asserted) | make bench (RTL of 95e7f0a) |
 | coverage | 90% lines and branches | lane 99.15% / 97.04%, top 99.30% / 98.55% | |
-| mutants, lane draw | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | |
-| mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 (13 of 20 with the design's own bench alone) | |
+| mutants, lane draw | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | |
+| mutants, top draw | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 (14 of 20 with the design's own bench alone) | |
 | lane setup, SS, func_a / func_b / scan_shift | not negative | +22.7 / +132.3 / +537.5 ps | |
 | lane hold, FF, every mode (8 ps uncertainty) | not negative | +10.9 ps | |
 | top setup, SS, func_a / func_b / scan_shift | not negative | +80.8 / +85.9 / +153.5 ps (1.3: +20.1 / +41.9 / +134.7) | |
@@ -112,9 +115,9 @@ the own checks (flat timing, insertion and skew, Gray buses, Vt mix, floorplan a
 shift, four-state reset, clock switch, clock trunks), and the analyses of the SRAM paths at 1.4
 times typical and the timing views against flat timing. CI runs the function checks and both
 mutant draws, the flow through placement with its early sign-off and own checks, equivalence of
-the top's synthesis, and the runs that show the own checks failing on damaged inputs. A clean clone of ce33243 (release
-1.3's records, after c444f81) passed `.ci/run` (24 of 24 steps, 1,488 s, `PATH` alone and an
-empty `HOME`).
+the top's synthesis, and the runs that show the own checks failing on damaged inputs. A clean clone of f4c74b2 (release
+1.4's signed-off commit) passed `.ci/run` (24 of 24 steps, 1,590 s, `PATH` alone and an empty
+`HOME`).
 `signoff/pending` has no row.
 
 Open and noted:
@@ -122,9 +125,10 @@ Open and noted:
 - The decision unit checks an arm against the subband's last symbol start as recorded at the
   write of its sample, not at the live read of its word (design review, K1). When a backlog lets
   the live word of a realigned allowed start follow the arming live word by a few cycles, the arm
-  is taken for the new start or ignored, and a burst can be missed. It was seen in scratch streams
-  only; no bench run in the repository fails on it, and it is not mended. The record dates from
-  release 1.0.
+  is taken for the new start or ignored, and a burst can be missed. The start address is also
+  taken from the record a cycle after the arm's check, so a start recorded in between moves the
+  hypothesis. It was seen in scratch streams only; no bench run in the repository fails on it,
+  and it is not mended. The record dates from release 1.0.
 - A hypothesis with a switch inside it is longer than 2,300 cycles by the switch (up to about 125
   cycles). The Murphi models were run again unchanged and pass, but they have no state for the
   pass pause, the wait for results before hold, the live word's wait or the cancel words; the
@@ -156,7 +160,7 @@ Open and noted:
   busy` (CI on b4f81a7, step mutants-top); run again, the step passed. It is the command's own
   runner, and nothing of the project was changed for it.
 - DRC: sign-off ran the deck on a draw of windows (36 of the lane's 78 and 267 of the top's 1,334
-  in make_signoff_10). Every lane window and 799 of the top's windows of release 1.0's layout were
+  in make_signoff_12). Every lane window and 799 of the top's windows of release 1.0's layout were
   checked before (record *DRC window draws*); the tops of releases 1.2 to 1.4 have had one draw
   each. Markers in rules that stock blocks break too are not judged, and the SRAMs have no
   layout.
@@ -176,10 +180,11 @@ Open and noted:
 - The top has 36,909 cells of its own against a planned 14,000. The locked figure is 28,000, and
   sign-off's size check passes at 1.5 times that.
 - Mutant survivors within the bars: 1 of 30 and 3 of 20 in the lane draw, which the specification
-  lists with the reason that no port shows them, and 4 of 30 and 4 of 20 in the top draw
-  (make_signoff_09), of which the specification explains five and lists three as not caught. The
-  arm count's condition (subband 0), new in this draw, is among the five: RTL simulation switches
-  all nine muxes at once, so no run can see an arm that arrives during the switch.
+  lists with the reason that no port shows them, and 4 of 30 and 2 of 20 in the top draw
+  (make_signoff_12), of which the specification explains four and lists two as not caught (a
+  west margin bit in the pair sum, an energy bit of lane 6). The runs that catch the mend's own
+  survivors reach their windows only with clk_b held stopped during a switch, and clock_switch's
+  second phase only with five or six spacer beats (specification, section Mutants).
 - The hand-off package is rebuilt, not committed, so sign-off's rebuilt check has nothing to
   compare.
 - OpenROAD's timer gives an annotated output port the larger of its wire and its set_load, not
