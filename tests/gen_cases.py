@@ -1410,15 +1410,14 @@ def clock_switch_first_phase(name, text):
     event(sb0, 2950, bm.EVENT_CLK_SEL, select=0)
     stop_after_wait(sb0, 3100, 0)
     case.fast_windows = [(0, 0, 1096 + bm.HYPOTHESIS_SPAN - 8)]
+    case.expect = [dict(symbol=2, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0)]
     return case
 
 
 def case_clock_switch_netlist():
     # The netlist simulation of the clock switch takes one packet, so it reads the first
     # phase alone.
-    case = clock_switch_first_phase("clock_switch_netlist", CLOCK_SWITCH_TEXT)
-    case.expect = [dict(symbol=2, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0)]
-    return case
+    return clock_switch_first_phase("clock_switch_netlist", CLOCK_SWITCH_TEXT)
 
 
 def case_clock_switch():
@@ -1430,12 +1429,21 @@ def case_clock_switch():
     phase = unallowed_start_phase(case, base)
     case.entries = case.entries[:-1] + phase.entries
     case.prebuilt = True
-    case.expect = [dict(symbol=2, in_use=0x3, end=bm.END_STOP, error_first=0, error_end=0),
-                   dict(symbol=2, in_use=0x2, end=bm.END_STOP, error_first=0, error_end=0)]
+    case.expect.append(dict(symbol=2, in_use=0x2, end=bm.END_STOP, error_first=0, error_end=0))
     return case
 
 
 UNALLOWED_SPACERS = 6
+INGRESS_ENTRIES = 16
+
+
+def require_backlog_fits(entries, select, last, sample):
+    """The beats from a switch's clk_sel change to the entry `last` must fit the ingress FIFO,
+    so that none of them is offered while it is full."""
+    beats = sum(1 for entry in entries[select:last + 1]
+                if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG))
+    require(beats <= INGRESS_ENTRIES, "the %d beats from the switch to %s should fit the ingress"
+            " FIFO" % (beats, sample))
 
 
 def unallowed_start_phase(case, base):
@@ -1486,11 +1494,8 @@ def unallowed_start_phase(case, base):
         entries = model.entries
         select = max(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_EVENT
                      and entry.code == bm.EVENT_CLK_SEL)
-        last = model.sample_entry[0][global_start + realign]
-        beats = sum(1 for entry in entries[select:last + 1]
-                    if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG))
-        require(beats <= 16, "the %d beats from the switch to S + %d should fit the ingress"
-                " FIFO" % (beats, realign))
+        require_backlog_fits(entries, select, model.sample_entry[0][global_start + realign],
+                             "S + %d" % realign)
 
     def pairs(model):
         require(any("subband 0 joins (symbol start at sample %d" % global_start in line
@@ -2369,11 +2374,8 @@ replay's catch-up.""" % (symbol, symbol + 1, later, symbol - 1, symbol, symbol -
                     "subband %d: the TIMING beat should come between S + 137 and S + 138" % s)
         select = next(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_EVENT
                       and entry.code == bm.EVENT_CLK_SEL)
-        last = model.sample_entry[1][start + realign + 1]
-        beats = sum(1 for entry in entries[select:last + 1]
-                    if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG))
-        require(beats <= 16, "the %d beats from the switch to S + 139 should fit the ingress"
-                " FIFO" % beats)
+        require_backlog_fits(entries, select, model.sample_entry[1][start + realign + 1],
+                             "S + 139")
 
     def pairs(model):
         for s in offsets:
