@@ -69,3 +69,7 @@ top_14_a,2026-12-25,95e7f0a,top,final (flow extraction): the fe reset and first-
 make_signoff_10,2026-12-25,00d2107,both,first run of 1.4: SIGNOFF PASS lane and top; every own check passes,80.8,85.9,0,11.5,0,0,10012,77.4,release_signoff.rst
 make_signoff_11,2026-12-25,d5bb0db,both,release run attempt of 1.4: SIGNOFF PASS lane and top; clock-switch-routed stopped on the two-packet clock_switch case,80.8,85.9,0,11.5,0,0,10012,77.4,release_signoff.rst
 make_signoff_12,2026-12-25,f4c74b2,both,release run of 1.4: SIGNOFF PASS lane and top; every own check passes,80.8,85.9,0,11.5,0,0,10012,77.4,release_signoff.rst
+top_mutants_31a,2026-12-25,95e7f0a,top,coverage and mutants only on the mended RTL (trial): two control survivors of the mend (arm count in buffers 0 and 1) answered by live_reads_after_hold,,,,,,,,,release_1_4.rst
+top_se_31a,2026-12-25,95e7f0a,top,sign-off of slack and electrical only on top_14_a (trial): both pass,80.8,85.9,0,11.5,,,,,release_1_4.rst
+sram_derate_05,2026-12-25,95e7f0a,top,flat SS with the macros at 1.1 and 1.4 on top_14_a: every group passes (worst +47.2 ps at 1.4),,,,,,,,,sram_derate.rst
+views_06,2026-12-25,95e7f0a,top,timing views against flat timing on top_14_a: no port optimistic; core clock minimum period 68.4 ps short at SS,,,,,,,,,view_versus_flat.rst

@@ -57,7 +57,8 @@ empty folder, one call, 65 minutes; record *Release sign-off with make signoff*,
     11 passed, 0 failed
 
 The top's final DEF, netlist and extraction in that run are byte-identical to those of the working
-build's layout top_14_a. The commits after f4c74b2 change documents and records only. Two earlier
+build's layout top_14_a. The commits after f4c74b2 change documents and records, and the case
+generator's own code once (a2089b1, every generated case unchanged). Two earlier
 runs on the same layout passed sign-off at both levels: make_signoff_10 (00d2107, before the
 clock_switch case gained its second phase) and make_signoff_11 (d5bb0db), whose clock switch
 netlist simulation stopped on the two-packet case until that simulation got a case of its own.
