@@ -101,6 +101,9 @@ module bsd_buffer_ctrl (
   logic [255:0] write_word;
   logic         write_request;
   logic [4:0]   write_tags;                    // {valid, blk, pos, sym, allowed}
+  logic         first_start;
+  logic [6:0]   first_record;
+  logic [8:0]   write_record;                  // {start seen, half, valid, allowed, symbol, parity}
 
   always_ff @(posedge clk) begin
     if (!rst_n || !fe_rst_n) begin
@@ -128,6 +131,8 @@ module bsd_buffer_ctrl (
       first_block <= sample_block_start;
       first_symbol <= sample_symbol_start;
       first_allowed <= sample_allowed;
+      first_start <= sample_symbol_start;
+      first_record <= {sample_timing_valid, sample_allowed, sample_symbol, slot_parity};
     end
     if (sample_valid && assembly_half) begin
       write_word[127:64] <= sample_data[63:0];
@@ -137,6 +142,8 @@ module bsd_buffer_ctrl (
       write_tags[2] <= sample_block_start;
       write_tags[1] <= sample_block_start ? sample_symbol_start : first_symbol;
       write_tags[0] <= sample_block_start ? sample_allowed : first_allowed;
+      write_record <= sample_symbol_start ? {2'b11, sample_timing_valid, sample_allowed, sample_symbol, slot_parity}
+                                          : {first_start, 1'b0, first_record};
     end
   end
 
@@ -152,29 +159,18 @@ module bsd_buffer_ctrl (
   assign bank_wdata = write_word;
 
   // SYMBOL START RECORD
-  // slot_parity reaches the row together with the sample that it has just counted. A
-  // symbol start sample never toggles it, so it is the parity of that symbol's slot.
+  // Each written word carries the last symbol start among its two samples, if any: its half,
+  // whether slot timing was valid, whether the symbol is allowed, its index and the parity of
+  // its slot. slot_parity reaches the row together with the sample that it has just counted. A
+  // symbol start sample never toggles it, so it is the parity of that symbol's slot. The record
+  // that the decision unit checks an arm against, and that the schedule copies into the
+  // hypothesis, takes a word's start at the word's live read, so it is the start of the live
+  // word from which the lanes arm. A live word that carries a start waits until no arm from an
+  // earlier live read can still reach the top, so the record does not move between an arm's
+  // live read and its schedule.
   logic [10:0] symbol_address;
   logic        symbol_lap;
   logic [10:0] write_pointer;                  // {lap, word} of the next word to write
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !fe_rst_n) begin
-      symbol_valid <= 1'b0;
-    end else if (sample_valid && sample_symbol_start) begin
-      symbol_valid <= sample_timing_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sample_valid && sample_symbol_start) begin
-      symbol_address <= {assembly_word, assembly_half};
-      symbol_index <= sample_symbol;
-      symbol_allowed <= sample_allowed;
-      symbol_parity <= slot_parity;
-      symbol_lap <= write_pointer[10];
-    end
-  end
 
   // POINTERS
   logic [10:0] replay_pointer;                 // {lap, word} of the next word to replay
@@ -189,6 +185,8 @@ module bsd_buffer_ctrl (
   // LIVE QUEUE
   logic [9:0]  live_word [4];
   logic [4:0]  live_tags [4];
+  logic [8:0]  live_record [4];
+  logic        live_lap [4];
   logic [1:0]  live_head;
   logic [1:0]  live_tail;
   logic [2:0]  live_count;
@@ -220,6 +218,7 @@ module bsd_buffer_ctrl (
   logic       first_word_owed;
   logic       pair_open;
   logic       live_allowed_start;
+  logic       live_start;
   logic       cancel_owed;
   logic [3:0] arm_count;
   logic [9:0] access_word;
@@ -232,9 +231,10 @@ module bsd_buffer_ctrl (
   assign first_word_owed = (pass_pending & (next_index == 2'd0)) | (pass_active & (pass_index == 2'd0) & (pass_count == 10'd0));
   assign pair_open = (arm_count != 4'd0) | schedule | first_word_owed;
   assign live_allowed_start = live_tags[live_head][1] & live_tags[live_head][0];
+  assign live_start = live_record[live_head][8];
 
   assign replay_wanted = replay_active & ~replay_overrun & (replay_request | (replay_pending != 2'd0)) & (replay_pointer != write_pointer);
-  assign live_wanted = (live_count != 3'd0) & ~hold & ~cancel_owed & ~(pair_open & live_allowed_start);
+  assign live_wanted = (live_count != 3'd0) & ~hold & ~cancel_owed & ~(pair_open & live_allowed_start) & ~((arm_count != 4'd0) & live_start);
   assign needs_replica = (pass_count[3:0] == 4'd0) & (pass_count < REPLICA_WORDS_END);
   assign correlator_wanted = pass_active & ~switching & ~cancel_owed & ~(needs_replica & replica_busy) & ~(hypothesis_wait & (pass_count != 10'd0));
   assign at_last_word = pass_count == pass_last;
@@ -275,6 +275,27 @@ module bsd_buffer_ctrl (
     if (live_push) begin
       live_word[live_tail] <= write_pointer[9:0];
       live_tags[live_tail] <= write_tags;
+      live_record[live_tail] <= write_record;
+      live_lap[live_tail] <= write_pointer[10];
+    end
+  end
+
+  // The record takes the start of each live word that carries one.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fe_rst_n) begin
+      symbol_valid <= 1'b0;
+    end else if (grant_live && live_start) begin
+      symbol_valid <= live_record[live_head][6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_live && live_start) begin
+      symbol_address <= {live_word[live_head], live_record[live_head][7]};
+      symbol_lap <= live_lap[live_head];
+      symbol_allowed <= live_record[live_head][5];
+      symbol_index <= live_record[live_head][4:1];
+      symbol_parity <= live_record[live_head][0];
     end
   end
 
