@@ -411,6 +411,13 @@ def hold_back(case, subbands, first, end, delay):
         require(start + position >= cycle, "a held beat would come before its time")
         timeline.append((start + position, 1, entry))
         taken.add(start + position)
+    case.entries = place_around(rest, timeline, taken) + [end_entry]
+    return start
+
+
+def place_around(rest, timeline, taken):
+    """Entries of a stream whose beats in `timeline` have fixed cycles. Every other beat keeps
+    its cycle, or waits for the next free one, in stream order."""
     floor = 0
     for entry, cycle in rest:
         when = max(cycle, floor)
@@ -440,8 +447,7 @@ def hold_back(case, subbands, first, end, delay):
         if entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG):
             entry.gap = 0
             now = when + 1
-    case.entries = entries + [end_entry]
-    return start
+    return entries
 
 
 # OUTPUT
