@@ -415,6 +415,54 @@ def hold_back(case, subbands, first, end, delay):
     return start
 
 
+def send_close(case, subband, first, end, spacing):
+    """Hold samples first to end - 1 of one subband back and send them `spacing` clk_fe cycles
+    apart. A configuration beat of the subband among them goes at the edge after the sample
+    before it, and the sample after it at the next edge.
+
+    The run starts at the earliest cycle at which no held sample comes before its evenly
+    spaced cycle. Returns that cycle of every held sample, by sample index."""
+    body = list(case.entries)
+    end_entry = body.pop()
+    require(end_entry.kind == bm.KIND_END, "the stream ends with its end entry")
+    cycles = entry_cycles(body)
+    count = -1
+    run = []
+    rest = []
+    even = {}
+    for entry, cycle in zip(body, cycles):
+        if entry.kind == bm.KIND_IDLE:
+            continue
+        ours = entry.kind in (bm.KIND_SAMPLE, bm.KIND_CONFIG) and entry.subband == subband
+        if ours and entry.kind == bm.KIND_SAMPLE:
+            count += 1
+            if first <= count < end:
+                run.append((entry, cycle))
+                even[count] = cycle
+                continue
+        elif ours and first <= count < end - 1:
+            run.append((entry, cycle))
+            continue
+        rest.append((entry, cycle))
+    require(sum(entry.kind == bm.KIND_SAMPLE for entry, _ in run) == end - first,
+            "every held sample is in the stream")
+
+    # Run positions
+    positions = []
+    position = 0
+    for index, (entry, _) in enumerate(run):
+        if index:
+            after_sample = run[index - 1][0].kind == bm.KIND_SAMPLE
+            position += spacing if entry.kind == bm.KIND_SAMPLE and after_sample else 1
+        positions.append(position)
+    start = max(cycle - position for (entry, cycle), position in zip(run, positions)
+                if entry.kind == bm.KIND_SAMPLE)
+    timeline = [(start + position, 1, entry) for (entry, _), position in zip(run, positions)]
+    taken = {start + position for position in positions}
+    case.entries = place_around(rest, timeline, taken) + [end_entry]
+    return even
+
+
 def place_around(rest, timeline, taken):
     """Entries of a stream whose beats in `timeline` have fixed cycles. Every other beat keeps
     its cycle, or waits for the next free one, in stream order."""
@@ -2417,6 +2465,109 @@ replay's catch-up.""" % (symbol, symbol + 1, later, symbol - 1, symbol, symbol -
     return case
 
 
+ARM_RECORD_HELD = (122, 147)
+ARM_RECORD_TEXT = """
+An arming live word followed closely by the start of the next allowed
+symbol, in {clock}.  THRESHOLD is T = 2.0 and R = 4.0, ALLOWED is symbols
+{k} and {next}, LEAD is 0, and every subband has pages for both symbols with
+parity 0.  After {untimed} untimed samples every subband is timed to symbol
+{before} (parity 0) and streams uniform noise of +-80, a sample of each
+subband every 8 clk_fe cycles.  {bursting} at symbol {k} from its sample 0
+(S, sample address {start:,}) with amplitude 3,000 for one symbol.  Subband
+0's samples S + {first} to S + {last} are held back and sent {spacing}, never
+before their evenly spaced cycle, and a TIMING beat (symbol {next}, parity
+0) for subband 0 comes right after S + {block}, the first sample of block 1
+and half 1 of its word.  S + {block}, the TIMING beat and S + {block1} come at
+consecutive clk_fe edges, so the start of symbol {next} reaches the buffer a
+few core cycles after the live read of the word from which subband 0 arms.
+That arm is for symbol {k} at S, and {outcome}.  The replay must declare
+symbol {k} with subbands in use {in_use:04b}, each subband replayed from its
+peak, and its first beat must come within the hypothesis limit.  The STOP
+follows sample S + 1,750 of subband 1."""
+
+
+def case_arm_record(name, symbol, clk_sel, spacing, bursts, seed):
+    block = bm.symbol_length(symbol) // 8
+    untimed = 200
+    start = untimed + bm.symbol_length(symbol - 1)
+    first, end = (start + held for held in ARM_RECORD_HELD)
+    in_use = sum(1 << s for s in bursts)
+    joined = 1 in bursts
+    fields = dict(
+        clock="func_b" if clk_sel else "func_a", k=symbol, next=symbol + 1, untimed=untimed,
+        before=symbol - 1, start=start, block=block, block1=block + 1,
+        first=ARM_RECORD_HELD[0], last=ARM_RECORD_HELD[1] - 1, in_use=in_use,
+        bursting="Subbands 0 and 1 burst" if joined else "Subband 0 bursts",
+        spacing="one clk_fe cycle apart" if spacing == 1 else "two clk_fe cycles apart",
+        outcome="it must join the round that subband 1 opened" if joined
+        else "it must open a round for that symbol")
+
+    # Each "S + n" stays on one line
+    text = ARM_RECORD_TEXT.replace("S + ", "S\0+\0").format(**fields)
+    text = "\n" + textwrap.fill(" ".join(text.split()), 76).replace("\0", " ")
+    case = Case(name, seed=seed, pace=2.0, clk_sel=clk_sel, text=text)
+    case.steady = True
+    case.first_beat_bound = True
+    case.head.append(bm.Entry(bm.KIND_CONFIG,
+                              data=bm.config_threshold(bm.THRESHOLD_RESET, bm.STEP_RATIO_RESET)))
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_allowed(mask(symbol, symbol + 1))))
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_lead(0)))
+    replicas = {(s, k): Dmrs(seed + 10 * s + k, k) for s in range(4) for k in (symbol, symbol + 1)}
+    for s in range(4):
+        for k in (symbol, symbol + 1):
+            head_page(case, s, k, 0, replicas[(s, k)])
+    count = start + 1751
+    for s in range(4):
+        plan = case.subband(s, count)
+        plan.uniform.append((0, count, 80))
+        plan.timing(untimed, symbol - 1, 0)
+        require(plan.symbol_start(symbol) == start, "symbol %d of subband %d" % (symbol, s))
+        if s in bursts:
+            plan.burst(start, start + bm.symbol_length(symbol), symbol, replicas[(s, symbol)],
+                       None, seed=seed + 50 + s, amplitude=3000.0)
+    case.plans[0].timing(start + block + 1, symbol + 1, 0)
+    stop_after_wait(case.plans[1], count, 0)
+    case.build()
+    even = send_close(case, 0, first, end, spacing)
+    case.prebuilt = True
+    case.expect = [dict(symbol=symbol, in_use=in_use, end=bm.END_STOP,
+                        error_first=0, error_end=0)]
+    require_rewinds(case, 0, {s: start for s in bursts})
+
+    def timing(model):
+        entries = model.entries
+        cycles = entry_cycles(entries)
+        sample = {index: model.sample_entry[0][index] for index in range(first, end)}
+        realign = next(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_CONFIG
+                       and entry.subband == 0 and entry.opcode() == bm.OP_TIMING
+                       and entry.data & 0xF == symbol + 1)
+        arming = start + block
+        require(arming % 2 == 1, "S + %d should be half 1 of its word" % block)
+        require(cycles[realign] == cycles[sample[arming]] + 1
+                and cycles[sample[arming + 1]] == cycles[realign] + 1,
+                "S + %d, the TIMING beat and S + %d should come at consecutive clk_fe edges"
+                % (block, block + 1))
+        for index in range(first, end - 1):
+            if index != arming:
+                require(cycles[sample[index + 1]] - cycles[sample[index]] == spacing,
+                        "held samples S + %d and S + %d should come at a spacing of %d clk_fe"
+                        " cycles" % (index - start, index + 1 - start, spacing))
+        for index in range(first, end):
+            require(cycles[sample[index]] >= even[index],
+                    "held sample S + %d comes before its evenly spaced cycle" % (index - start))
+        arm_time = "%.0f ns: subband 0 lanes" % entries[sample[arming]].time_ns
+        require(any(line.startswith(arm_time) and "arm for symbol %d" % symbol in line
+                    for line in model.notes), "subband 0 should arm for symbol %d at S + %d"
+                % (symbol, block))
+        joins = [line.split(": ")[1].split(" joins")[0] for line in model.notes
+                 if "joins (symbol start at sample %d," % start in line]
+        order = ["subband 1", "subband 0"] if joined else ["subband 0"]
+        require(joins == order, "subband 0 should join %s at its own S (joins: %s)"
+                % ("after subband 1" if joined else "alone", joins))
+    case.checks.append(timing)
+    return case
+
+
 FE_RESET_FIRST_CYCLE = 1800
 
 
@@ -2542,7 +2693,10 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_clock_switch_first_word("clock_switch_first_word_four", [0, 1, 2, 3]),
          lambda: case_clock_switch_first_word("clock_switch_first_word_two", [0]),
          case_clock_switch_reset_fe, case_timing_realigned_start,
-         case_live_reads_after_hold]
+         case_live_reads_after_hold,
+         lambda: case_arm_record("arm_record_func_b", 6, 1, 1, [0, 1], 5100),
+         lambda: case_arm_record("arm_record_func_a", 7, 0, 2, [0, 1], 5200),
+         lambda: case_arm_record("arm_record_no_round", 2, 1, 1, [0], 5300)]
 
 
 def main():
