@@ -69,7 +69,8 @@ lib = { slow = "$lane_views/bsd_lane_SS.lib", typical = "$lane_views/bsd_lane_TT
 # of a configuration sent right after a core reset, clock switches while passes run, beats come
 # back to back or rst_fe_n is asserted, fe resets inside the passes, a TIMING beat that starts
 # an allowed symbol during a hypothesis and the live reads of a backlog after a switch, as two
-# more benches.
+# more benches. A third holds the arms whose live word is followed closely by the start of the
+# next allowed symbol, so that no bench holds more than the twelve runs of the design's.
 [[extra_bench]]
 top = "bsd_tb"
 files = ["tb/bsd_tb.sv"]
@@ -103,6 +104,15 @@ plusargs = [
   "+test=clock_switch_reset_fe",
   "+test=timing_realigned_start",
   "+test=live_reads_after_hold",
+]
+
+[[extra_bench]]
+top = "bsd_tb"
+files = ["tb/bsd_tb.sv"]
+plusargs = [
+  "+test=arm_record_func_b",
+  "+test=arm_record_func_a",
+  "+test=arm_record_no_round",
 ]
 
 # SCAN
