@@ -875,8 +875,8 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``. The design's bench is the first twelve
-runs below. Sign-off runs the lead-in runs and the last twelve as two further benches of the same
-testbench, and ``make bench`` runs all 35. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
+runs below. Sign-off runs the lead-in runs and the last fifteen as three further benches of the
+same testbench, and ``make bench`` runs all 38. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
 testbench reads the stream, the expected samples and the packet checks. The generator also checks
 each case against what-if runs of the model, for example that a replica with its first half
 replaced by its second would leave the subband out of use.
@@ -1032,8 +1032,33 @@ replaced by its second would leave the subband out of use.
        popped at one beat a cycle, and the live word of the new start is queued a few cycles
        after the word that arms. The round for symbol 2 must close with nothing, and bursts at
        symbol 5 must then be declared and replayed
+   * - arm_record_func_b
+     - func_b, ALLOWED symbols 6 and 7 with the reset THRESHOLD and lead 0. After 200 untimed
+       samples every subband is timed to symbol 5 and streams uniform noise of +-80, a sample of
+       each subband every 8 clk_fe cycles. Subbands 0 and 1 burst with
+       amplitude 3,000 for the whole of allowed symbol 6 (S at address 1,296). Subband 0's samples
+       S + 122 to S + 146 are held back and sent one clk_fe cycle apart, and a TIMING beat right
+       after S + 137 (half 1 of its word, the first sample of block 1) places an allowed start of
+       symbol 7 at S + 138. S + 137, the TIMING beat and S + 138 come at consecutive clk_fe
+       edges, so the new start reaches the buffer a few core cycles after the live read from
+       which subband 0 arms. The generator checks this timing and that no held sample comes
+       before its evenly spaced cycle. Subband 0 must join subband 1's round for symbol 6 at its
+       own S, both must be replayed from their peaks, and every first beat must come within
+       2,300 core cycles. The run fails on the RTL of commit 95e7f0a with ``MISMATCH packet 0:
+       subbands in use 0010, expected 0011``
+   * - arm_record_func_a
+     - as arm_record_func_b in func_a with symbols 7 and 8, and the held samples two clk_fe
+       cycles apart (S + 137, the TIMING beat and S + 138 still at consecutive edges). The run
+       fails on the RTL of commit 95e7f0a with ``MISMATCH packet 0: first beat 7158 core cycles
+       after the last needed sample, the limit is 2300``
+   * - arm_record_no_round
+     - as arm_record_func_b with symbols 2 and 3 and subband 1 carrying noise alone, so subband
+       0's arm opens the round and only subband 0 is replayed. The run fails on the RTL of commit
+       95e7f0a with ``MISMATCH packet 0: first beat 6617 core cycles after the last needed
+       sample, the limit is 2300``
 
-All 35 runs pass on the RTL of commit 95e7f0a in ``make bench``. clock_switch_reset_fe,
+All 38 runs pass on the RTL of commit 69c8f27 in ``make bench``, and all but the three
+arm_record runs pass on that of commit 95e7f0a. clock_switch_reset_fe,
 timing_realigned_start and live_reads_after_hold fail on release 1.3's RTL (commit 524a458), where
 the other 32 pass, clock_switch with its second phase included, and clock_switch_held_beats and
 the two clock_switch_first_word runs fail on release 1.2's RTL (commit 85385d9). In
