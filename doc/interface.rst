@@ -351,6 +351,11 @@ registered. A pass accepts the next pass's words while its own results stream ou
 Rounds and declaration
 ~~~~~~~~~~~~~~~~~~~~~~
 
+- An arm is for the last symbol start in or before the live word from which the lanes armed, and
+  symbol k, its S and its slot are those of that start. The buffer controller records a start when
+  it reads the live word that carries it, and it reads no such word while an arm from an earlier
+  live read may still reach the top, so a start in a later word never changes an arm, however
+  closely the beats follow each other.
 - An arm for symbol k of a subband is accepted when the slot timing was valid at the start of symbol
   k, symbol k is allowed, the page mapped to symbol k carries the parity of the slot in which that
   symbol start lies, no replay is open, and the subband is not already in the round. Otherwise it is
@@ -665,9 +670,11 @@ access, with this priority:
      - live read
      - each written word exactly once, in order, from a 4-deep queue of written addresses and their
        tags. It may be delayed, and waits during a clock-switch hold. Only a fe reset drops the
-       queue. A word that starts an allowed symbol also waits from a live read whose arm may
-       still reach the top until the subband's next owed first correlator word is read (see
-       Power-step detector)
+       queue. A word that carries a symbol start is read no earlier than 13 cycles after the previous
+       live read or cancel word, when that read's arm has reached the top (see Rounds and
+       declaration). A word
+       that starts an allowed symbol also waits from a live read whose arm may still reach the
+       top until the subband's next owed first correlator word is read (see Power-step detector)
    * - 4
      - correlator read
      - the next word of the running pass. A word that carries a replica word (pass word 16m) waits

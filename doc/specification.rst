@@ -415,6 +415,14 @@ of them waiting, the ingress pops stop, for at most the length of the switches t
 first word. The 2,300-cycle figure of Hypothesis timing holds for a hypothesis without a switch. A
 switch adds its length.
 
+The decision unit checks an arm against the subband's symbol start record, and the schedule copies
+the start address from it a cycle later. Each written word carries the last symbol start among its
+two samples through the live queue, and the record takes it when that word is read live. A word
+that carries a start is read no earlier than 13 cycles after the previous live read, when that
+read's arm has reached the top's register (7 cycles) and its schedule has taken the address. An
+arm is therefore judged against, and its hypothesis started from, the start of the live word from
+which the lanes armed, whatever the spacing of the beats or the backlog in the live queue.
+
 Entering and leaving scan_shift go through the same sequence. test_mode may change only while
 clk_sel does not name clk_scan, and clk_b or clk_scan may stop only after a switch away from it has
 completed (see the integration notes).
