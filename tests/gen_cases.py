@@ -2467,9 +2467,9 @@ replay's catch-up.""" % (symbol, symbol + 1, later, symbol - 1, symbol, symbol -
 
 ARM_RECORD_HELD = (122, 147)
 ARM_RECORD_TEXT = """
-An arming live word followed closely by the start of the next allowed
-symbol, in {clock}.  THRESHOLD is T = 2.0 and R = 4.0, ALLOWED is symbols
-{k} and {next}, LEAD is 0, and every subband has pages for both symbols with
+An arming live word followed closely by the start of {following}, in
+{clock}.  THRESHOLD is T = 2.0 and R = 4.0, ALLOWED is {allowed},
+LEAD is 0, and every subband has pages for symbols {k} and {next} with
 parity 0.  After {untimed} untimed samples every subband is timed to symbol
 {before} (parity 0) and streams uniform noise of +-80, a sample of each
 subband every 8 clk_fe cycles.  {bursting} at symbol {k} from its sample 0
@@ -2480,13 +2480,14 @@ before their evenly spaced cycle, and a TIMING beat (symbol {next}, parity
 and half 1 of its word.  S + {block}, the TIMING beat and S + {block1} come at
 consecutive clk_fe edges, so the start of symbol {next} reaches the buffer a
 few core cycles after the live read of the word from which subband 0 arms.
-That arm is for symbol {k} at S, and {outcome}.  The replay must declare
+{switch}That arm is for symbol {k} at S, and {outcome}.{unallowed}  The replay must declare
 symbol {k} with subbands in use {in_use:04b}, each subband replayed from its
 peak, and its first beat must come within the hypothesis limit.  The STOP
 follows sample S + 1,750 of subband 1."""
 
 
-def case_arm_record(name, symbol, clk_sel, spacing, bursts, seed):
+def case_arm_record(name, symbol, clk_sel, spacing, bursts, seed, next_allowed=True,
+                    switch_after=None):
     block = bm.symbol_length(symbol) // 8
     untimed = 200
     start = untimed + bm.symbol_length(symbol - 1)
@@ -2500,7 +2501,17 @@ def case_arm_record(name, symbol, clk_sel, spacing, bursts, seed):
         bursting="Subbands 0 and 1 burst" if joined else "Subband 0 bursts",
         spacing="one clk_fe cycle apart" if spacing == 1 else "two clk_fe cycles apart",
         outcome="it must join the round that subband 1 opened" if joined
-        else "it must open a round for that symbol")
+        else "it must open a round for that symbol",
+        following="the next allowed symbol" if next_allowed else "the next symbol",
+        allowed="symbols %d and %d" % (symbol, symbol + 1) if next_allowed
+        else "symbol %d alone" % symbol,
+        unallowed="" if next_allowed else "  Symbol %d is not allowed, so an arm judged"
+        " against its start would be ignored." % (symbol + 1),
+        switch="" if switch_after is None else "Right after S + %d clk_sel moves from 0 to"
+        " 1 while clk_b is held stopped for 1 us, so the ingress FIFO fills and the core"
+        " then takes the backlog at one beat a cycle, and the live word of the start of"
+        " symbol %d is written a few core cycles after the arming word.  "
+        % (switch_after, symbol + 1))
 
     # Each "S + n" stays on one line
     text = ARM_RECORD_TEXT.replace("S + ", "S\0+\0").format(**fields)
@@ -2510,7 +2521,8 @@ def case_arm_record(name, symbol, clk_sel, spacing, bursts, seed):
     case.first_beat_bound = True
     case.head.append(bm.Entry(bm.KIND_CONFIG,
                               data=bm.config_threshold(bm.THRESHOLD_RESET, bm.STEP_RATIO_RESET)))
-    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_allowed(mask(symbol, symbol + 1))))
+    allowed = mask(symbol, symbol + 1) if next_allowed else mask(symbol)
+    case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_allowed(allowed)))
     case.head.append(bm.Entry(bm.KIND_CONFIG, data=bm.config_lead(0)))
     replicas = {(s, k): Dmrs(seed + 10 * s + k, k) for s in range(4) for k in (symbol, symbol + 1)}
     for s in range(4):
@@ -2529,6 +2541,11 @@ def case_arm_record(name, symbol, clk_sel, spacing, bursts, seed):
     stop_after_wait(case.plans[1], count, 0)
     case.build()
     even = send_close(case, 0, first, end, spacing)
+    if switch_after is not None:
+        insert_after_sample(case, 0, start + switch_after, [
+            bm.Entry(bm.KIND_EVENT, code=bm.EVENT_CLK_B_STOP, args={"duration_ns": 1000}),
+            bm.Entry(bm.KIND_EVENT, code=bm.EVENT_CLK_SEL, args={"select": 1})])
+        case.expect_stalls = True
     case.prebuilt = True
     case.expect = [dict(symbol=symbol, in_use=in_use, end=bm.END_STOP,
                         error_first=0, error_end=0)]
@@ -2564,6 +2581,13 @@ def case_arm_record(name, symbol, clk_sel, spacing, bursts, seed):
         order = ["subband 1", "subband 0"] if joined else ["subband 0"]
         require(joins == order, "subband 0 should join %s at its own S (joins: %s)"
                 % ("after subband 1" if joined else "alone", joins))
+        if switch_after is not None:
+            select = next(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_EVENT
+                          and entry.code == bm.EVENT_CLK_SEL)
+            require(sample[start + switch_after] < select < sample[arming],
+                    "the switch should come between S + %d and S + %d" % (switch_after, block))
+            require_backlog_fits(entries, select, model.sample_entry[0][start + block + 2],
+                                 "S + %d" % (block + 2))
     case.checks.append(timing)
     return case
 
@@ -2696,7 +2720,9 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          case_live_reads_after_hold,
          lambda: case_arm_record("arm_record_func_b", 6, 1, 1, [0, 1], 5100),
          lambda: case_arm_record("arm_record_func_a", 7, 0, 2, [0, 1], 5200),
-         lambda: case_arm_record("arm_record_no_round", 2, 1, 1, [0], 5300)]
+         lambda: case_arm_record("arm_record_no_round", 2, 1, 1, [0], 5300),
+         lambda: case_arm_record("arm_record_unallowed", 6, 0, 1, [0, 1], 5400,
+                                 next_allowed=False, switch_after=130)]
 
 
 def main():
