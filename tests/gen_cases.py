@@ -2592,6 +2592,126 @@ def case_arm_record(name, symbol, clk_sel, spacing, bursts, seed, next_allowed=T
     return case
 
 
+UNALLOWED_PAIR_TEXT = """
+A symbol start that is not allowed, read live while a clock switch holds
+back the first correlator word of a hypothesis, in func_a.  ALLOWED is
+symbol 2 alone, THRESHOLD is T = 5.0 and R = 4.0, and subbands 0 and 1 have
+pages for symbol 2.  Every subband streams uniform noise of +-80, and the
+stream carries one beat every second clk_fe cycle.  Subband 0 is timed to
+symbol 1 at its sample {untimed} and subband 1 at its sample {later}, and
+both burst at symbol 2 (S, each its own).  Block 7 of symbol 1 is 400 times louder on antennas 0 and 1 of
+subband 0, so with the pair latched at S subband 0 has no margin above 0.
+Subband 0's samples S + {first} to S + {last} are held back and sent two
+clk_fe cycles apart, and a TIMING beat (symbol 3, parity 0) right before
+S + {realign} places a start of symbol 3, which is not allowed, at half 1
+of the word after the one that arms.  clk_sel moves from 0 to 1 right after
+S + {select} of subband 0, between subband 1's first correlator word and
+subband 0's schedule, so the correlator reads pause until the switch has
+waited for subband 1's results while live reads go on.  The live word of
+the start of symbol 3 is therefore read before subband 0's first
+correlator word.  The lanes must keep the pair of symbol 2, so only
+subband 1 is declared, at symbol 2, and replayed from its peak.  A west lane
+that took the pair of the start of symbol 3 would put subband 0 in use."""
+UNALLOWED_PAIR_LAG = 5
+UNALLOWED_PAIR_SELECT = 138
+
+
+def case_clock_switch_unallowed_pair():
+    symbol = 2
+    untimed = 200
+    lag = UNALLOWED_PAIR_LAG
+    realign = 139
+    held = (122, 147)
+    offsets = {0: 41, 1: 12}
+    text = UNALLOWED_PAIR_TEXT.replace("S + ", "S\0+\0").format(
+        untimed=untimed, later=untimed + lag, first=held[0], last=held[1] - 1, realign=realign,
+        select=UNALLOWED_PAIR_SELECT)
+    text = "\n" + textwrap.fill(" ".join(text.split()), 76).replace("\0", " ")
+    case = Case("clock_switch_unallowed_pair", seed=7100, pace=2.0, text=text)
+    case.steady = True
+    common_head(case, mask(symbol))
+    replicas = {0: Dmrs(7200, symbol), 1: Dmrs(7201, symbol)}
+    for s in (0, 1):
+        head_page(case, s, symbol, 0, replicas[s])
+    timed = {0: untimed, 1: untimed + lag}
+    starts = {}
+    count = untimed + lag + bm.symbol_length(symbol - 1) + bm.HYPOTHESIS_SPAN + 700
+    for s in range(4):
+        plan = case.subband(s, count)
+        plan.uniform.append((0, count, 80))
+        if s in timed:
+            plan.timing(timed[s], symbol - 1, 0)
+            starts[s] = plan.symbol_start(symbol)
+    for s in (0, 1):
+        case.plans[s].burst(starts[s] + offsets[s], count, symbol, replicas[s], None,
+                            seed=7300 + s, amplitude=2500.0 if s == 0 else 3000.0)
+    start = starts[0]
+    block = bm.symbol_length(symbol - 1) // 8
+    case.plans[0].loud.append((start - block, start, 400.0, (0, 1)))
+    case.plans[0].timing(start + realign, symbol + 1, 0)
+    stop_after_wait(case.plans[1], count - 2, 0)
+    case.build()
+    send_close(case, 0, start + held[0], start + held[1], 2)
+    insert_after_sample(case, 0, start + UNALLOWED_PAIR_SELECT, [
+        bm.Entry(bm.KIND_EVENT, code=bm.EVENT_CLK_SEL, args={"select": 1})])
+    case.prebuilt = True
+    case.expect = [dict(symbol=symbol, in_use=0x2, end=bm.END_STOP, error_first=0, error_end=0)]
+    require_rewinds(case, 0, {1: starts[1] + offsets[1]})
+    lanes = ((0, 1), (2, 3))
+
+    # The switch must reach the buffer controllers between subband 1's first correlator word
+    # and subband 0's schedule, about 11 core cycles in the RTL. The model has no core cycles,
+    # so the beats are held to the clk_fe spacing that was seen to reach that window.
+    def beats(model):
+        entries = model.entries
+        cycles = entry_cycles(entries)
+        arming = {s: model.sample_entry[s][starts[s] + block] for s in (0, 1)}
+        select = next(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_EVENT
+                      and entry.code == bm.EVENT_CLK_SEL)
+        timing = next(i for i, entry in enumerate(entries) if entry.kind == bm.KIND_CONFIG
+                      and entry.subband == 0 and entry.opcode() == bm.OP_TIMING
+                      and entry.data & 0xF == symbol + 1)
+        require(start % 2 == 0, "S + %d should be half 1 of its word" % realign)
+        require(arming[1] < arming[0], "subband 1 should arm before subband 0")
+        require(cycles[arming[0]] - cycles[arming[1]] == 11,
+                "subband 1's arming sample should come 11 clk_fe cycles before subband 0's, not"
+                " %d" % (cycles[arming[0]] - cycles[arming[1]]))
+        require(model.sample_entry[0][start + realign - 1] < select < timing
+                < model.sample_entry[0][start + realign],
+                "clk_sel should change between S + %d and the TIMING beat before S + %d"
+                % (realign - 1, realign))
+        require(cycles[select] - cycles[arming[0]] == 3,
+                "clk_sel should change 3 clk_fe cycles after subband 0's arming sample, not %d"
+                % (cycles[select] - cycles[arming[0]]))
+        require(not bm.seven_lowest(model.latest_mask) >> (symbol + 1) & 1,
+                "symbol %d should not be allowed" % (symbol + 1))
+
+    def pairs(model):
+        joins = [line.split(": ")[1].split(" joins")[0] for line in model.notes if " joins " in line]
+        require(joins == ["subband 1", "subband 0"], "subband 1 should open the round and subband"
+                " 0 join it (joins: %s)" % joins)
+        require(any("subband 0 joins (symbol start at sample %d" % start in line
+                    for line in model.notes), "subband 0 should join at its own S")
+        member = model.packets[0]["members"][0]
+        signs = replicas[0].signs
+        own = member["noises"]
+        new = [block_noise(model, 0, start + block, start + realign, antennas)
+               for antennas in lanes]
+        require(pair_peak_at(model, 0, start, signs, THRESHOLD_NORMAL, own) <= 0,
+                "subband 0 should be out of use with its own pair")
+        for noises, taking in (([new[0], own[1]], "the west lane"), (new, "both lanes")):
+            require(pair_peak_at(model, 0, start, signs, THRESHOLD_NORMAL, noises) > 0,
+                    "subband 0 should be in use with %s on the pair of symbol %d"
+                    % (taking, symbol + 1))
+        products = [(THRESHOLD_NORMAL * noise) >> 8 for noise in own + new[:1]]
+        case.text += "\n" + textwrap.fill(
+            "Subband 0's threshold products are {:,} and {:,}. With the pair of the start of "
+            "symbol 3 the west lane's would be {:,}.".format(*products), 76) + "\n"
+    case.checks.append(beats)
+    case.checks.append(pairs)
+    return case
+
+
 FE_RESET_FIRST_CYCLE = 1800
 
 
@@ -2722,7 +2842,8 @@ CASES = [case_workload, case_func_b, case_reset_core, case_reset_fe, case_reset_
          lambda: case_arm_record("arm_record_func_a", 7, 0, 2, [0, 1], 5200),
          lambda: case_arm_record("arm_record_no_round", 2, 1, 1, [0], 5300),
          lambda: case_arm_record("arm_record_unallowed", 6, 0, 1, [0, 1], 5400,
-                                 next_allowed=False, switch_after=130)]
+                                 next_allowed=False, switch_after=130),
+         case_clock_switch_unallowed_pair]
 
 
 def main():
