@@ -10,7 +10,8 @@ BENCH_RUNS := workload func_b reset_core reset_fe reset_dm replica_window overru
 	reset_fe_passes_early reset_fe_passes_late imaginary_peak \
 	clock_switch_held_beats clock_switch_first_word_four clock_switch_first_word_two \
 	clock_switch_reset_fe timing_realigned_start live_reads_after_hold \
-	arm_record_func_b arm_record_func_a arm_record_no_round
+	arm_record_func_b arm_record_func_a arm_record_no_round arm_record_unallowed \
+	clock_switch_unallowed_pair
 BENCH_PERIOD ?= 0.9042245
 BENCH_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow

@@ -70,7 +70,8 @@ lib = { slow = "$lane_views/bsd_lane_SS.lib", typical = "$lane_views/bsd_lane_TT
 # back to back or rst_fe_n is asserted, fe resets inside the passes, a TIMING beat that starts
 # an allowed symbol during a hypothesis and the live reads of a backlog after a switch, as two
 # more benches. A third holds the arms whose live word is followed closely by the start of the
-# next allowed symbol, so that no bench holds more than the twelve runs of the design's.
+# next symbol and a start that is not allowed read during a switch, so that no bench holds more
+# than the twelve runs of the design's.
 [[extra_bench]]
 top = "bsd_tb"
 files = ["tb/bsd_tb.sv"]
@@ -113,6 +114,8 @@ plusargs = [
   "+test=arm_record_func_b",
   "+test=arm_record_func_a",
   "+test=arm_record_no_round",
+  "+test=arm_record_unallowed",
+  "+test=clock_switch_unallowed_pair",
 ]
 
 # SCAN
