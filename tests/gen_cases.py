@@ -1431,10 +1431,9 @@ places a start of symbol 3, which is not allowed, at half 1 of the word
 after the one that arms, and six beats with the unused opcode 7 follow it.
 clk_sel moves to clk_b just before S + 135 while clk_b is held stopped for
 1 us, so the ingress FIFO fills and the core then takes the backlog at one
-beat a cycle.  The live word of the new start is read just before the
-hypothesis's first correlator word.  The lanes must keep the pair of
-symbol 2, so only subband 1 is declared, at symbol 2.  A west lane that
-took the new pair would put subband 0 in use."""
+beat a cycle.  The lanes must keep the pair of symbol 2, so only subband 1
+is declared, at symbol 2.  A west lane that took the new pair would put
+subband 0 in use."""
 
 
 def clock_switch_first_phase(name, text):
@@ -1526,11 +1525,9 @@ def unallowed_start_phase(case, base):
     sb0 = phase.plans[0]
     sb0.loud.append((start - block, start, 400.0, (0, 1)))
 
-    # Symbol 3 is not allowed. The unused opcodes hold S + 139 back in the backlog until
-    # the arm of symbol 2 has been checked and scheduled against the buffer's record of the
-    # last symbol start, which S + 139 moves, and yet let its word be written before the
-    # first correlator word. Five or six spacers do both in the RTL. With four the
-    # hypothesis starts at S + 139 (review finding K1), with seven the first word comes first.
+    # Symbol 3 is not allowed. Its live word is read 13 to 14 cycles after the arming live
+    # read, after the first correlator word, with four to six spacers, so the phase checks the
+    # hypothesis's start and not the lanes' pair (see clock_switch_unallowed_pair).
     sb0.timing(start + realign, symbol + 1, 0)
     for _ in range(UNALLOWED_SPACERS):
         sb0.config(start + realign, 0x7 << 124, "unused opcode", order=6)
