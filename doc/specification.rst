@@ -883,8 +883,8 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench (``tb/bsd_tb.sv``) runs with ``+test=NAME``. The design's bench is the first twelve
-runs below. Sign-off runs the lead-in runs and the last fifteen as three further benches of the
-same testbench, and ``make bench`` runs all 38. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
+runs below. Sign-off runs the lead-in runs and the last seventeen as three further benches of the
+same testbench, and ``make bench`` runs all 40. Each case is written by ``tests/gen_cases.py`` from the reference model into tests/cases/, where the
 testbench reads the stream, the expected samples and the packet checks. The generator also checks
 each case against what-if runs of the model, for example that a replica with its first half
 replaced by its second would leave the subband out of use.
@@ -970,11 +970,10 @@ replaced by its second would leave the subband out of use.
        held stopped for 1.5 us that fills the ingress FIFO, and back to clk_a. Every sample exactly
        once, in order. After the STOP both subbands burst at symbol 2 again, and block 7 of symbol 1
        is loud on antennas 0 and 1 of subband 0, so the pair latched at S leaves subband 0 out of
-       use. A TIMING beat places a start of symbol 3, which is not allowed, at S + 139. Six beats
-       with an unused opcode in the backlog of a switch to clk_b held stopped for 1 us let that
-       word be read after the arm is scheduled and before the first correlator word. The generator
-       checks that subband 0 would be in use if the west lane or both lanes took the pair of that
-       start. Only subband 1 may be declared
+       use. A TIMING beat places a start of symbol 3, which is not allowed, at S + 139, followed by
+       six beats with an unused opcode in the backlog of a switch to clk_b held stopped for 1 us.
+       The generator checks that subband 0 would be in use if the west lane or both lanes took the
+       pair of that start. Only subband 1 may be declared
    * - lead_one, lead_max, lead_wrap, lead_lapped, lead_change, lead_reset_core, lead_reset_fe,
        lead_ready_in, lead_ready_past, workload_lead, workload_lead_b
      - the replay lead-in: lead 1 and 127, across the buffer's wrap, a lead-in lapped before the
@@ -1064,12 +1063,33 @@ replaced by its second would leave the subband out of use.
        0's arm opens the round and only subband 0 is replayed. The run fails on the RTL of commit
        95e7f0a with ``MISMATCH packet 0: first beat 6617 core cycles after the last needed
        sample, the limit is 2300``
+   * - arm_record_unallowed
+     - as arm_record_func_b in func_a with ALLOWED symbol 6 alone, so the start of symbol 7 at
+       S + 138 is not allowed. Right after S + 130 clk_sel moves from 0 to 1 while clk_b is held
+       stopped for 1 us, so the ingress FIFO fills and the backlog brings the live word of
+       S + 138 a few core cycles after the arming word. The generator checks that the switch
+       comes between S + 130 and S + 137 and that its backlog up to S + 139 fits the ingress
+       FIFO. Subband 0 must join the round for symbol 6 at its own S, and both subbands must be
+       replayed from their peaks within the hypothesis limit. The run fails on the RTL of commit
+       95e7f0a with ``MISMATCH packet 0: subbands in use 0010, expected 0011``
+   * - clock_switch_unallowed_pair
+     - func_a, ALLOWED symbol 2 alone. Subbands 0 and 1 burst at symbol 2, subband 1 timed five
+       samples after subband 0, over uniform noise of +-80, and block 7 of symbol 1 is loud on
+       antennas 0 and 1 of subband 0, so the pair latched at S leaves subband 0 out of use. A
+       TIMING beat places a start of symbol 3, which is not allowed, at S + 139, and clk_sel moves
+       from 0 to 1 right after S + 138. The switch request falls between subband 1's first
+       correlator word and subband 0's schedule, so subband 0's first correlator word waits for
+       the switch while the live word of the new start is read. The generator checks the order
+       and clk_fe spacing of both arming samples, the clk_sel change and the TIMING beat, and
+       that subband 0 would be in use if the west lane or both lanes took the pair of that start.
+       Only subband 1 may be declared. The run passes on the RTL of commit 95e7f0a
 
-All 38 runs pass on the RTL of commit 69c8f27 in ``make bench``, and all but the three
+All 40 runs pass on the RTL of commit 69c8f27 in ``make bench``, and all but the four
 arm_record runs pass on that of commit 95e7f0a. clock_switch_reset_fe,
 timing_realigned_start and live_reads_after_hold fail on release 1.3's RTL (commit 524a458), where
-the other 32 pass, clock_switch with its second phase included, and clock_switch_held_beats and
-the two clock_switch_first_word runs fail on release 1.2's RTL (commit 85385d9). In
+the other 32 runs up to live_reads_after_hold pass, clock_switch with its second phase included,
+and clock_switch_held_beats and the two clock_switch_first_word runs fail on release 1.2's RTL
+(commit 85385d9). In
 make_signoff_12 the twelve runs of the design's bench passed sign-off's bench check
 (30.7 s of simulation together), and its coverage and mutant checks ran all 35 runs, which
 passed there too. The workload's figure is given in
@@ -1179,11 +1199,24 @@ the first correlator word and a round with its pair is declared.
 
 The other two survivors of the top's draw (make_signoff_12) are not caught by any run, and no
 reason has been shown why they would be invisible: bit 19 of a west margin stuck at 1 in the pair
-sum, and one energy bit of lane 6's power-step detector. The pass setup condition of subband 0
-inverted for its pass index, a survivor of make_signoff_10, is caught since clock_switch gained
-its second phase (make_signoff_11 and make_signoff_12). Which of that phase's checks fails was
-not traced.
-The rewind lap check of subband 0, a survivor before, is caught by the second_burst run.
+sum, and one energy bit of lane 6's power-step detector. The rewind lap check of subband 0, a
+survivor before, is caught by the second_burst run.
+
+The pass setup condition of subband 0 inverted for its pass index, a survivor of make_signoff_10,
+is caught by clock_switch's second phase. The draw's record does not give the mutant's exact form,
+so we built it in a copy of the RTL of commit 69c8f27 as a pass index register that loads the next
+index in every cycle except a pass setup, in subband 0's buffer controller alone. clock_switch
+then fails with ``replay of packet 1 did not reach 0 1774 0 0 samples in 50 us``, since no
+beat of the second phase's replay arrives, while the first phase alone (clock_switch_netlist)
+passes. clock_switch_unallowed_pair also fails with it (``subbands in use 0011, expected 0010``).
+
+A live word that carries a symbol start waits 13 cycles after the previous live read, so that the
+symbol start record does not move before that read's arm has been judged and scheduled. For an
+allowed start the pair wait holds the word longer, so only a start that is not allowed shows this
+wait, and arm_record_unallowed gives that. In a copy of the RTL of commit 69c8f27 without the term
+``(arm_count != 4'd0) & live_start`` in the live word's condition, the run fails with
+``MISMATCH packet 0: subbands in use 0010, expected 0011``, and the other three arm_record runs
+pass.
 
 The correlator word condition of lane 5's even imaginary negate register, inverted, survived
 make_signoff_08. The imaginary_peak run, added after it, catches it in sign-off's mutant check
@@ -1194,24 +1227,38 @@ only lead_max and lead_wrap put a subband 2 peak on one of those offsets (offset
 west lane's sum and the east lane's C_re terms keep it at offset 0 even without the east lane's
 C_im terms.
 
-The lane's draw of make_signoff_10, on the RTL of commit 95e7f0a, left ``rd_tag_allowed_q`` of the
-lane's input register stuck at 1. The lane then latches the pending pair at every symbol start
-in the live words, and it arms for each one, which the decision unit ignores for symbols that are
-not allowed. Since the first correlator word is read right after the schedule, only a start that
-is not allowed and is read between the schedule and that word can show it. The second phase of
-clock_switch gives that, and in a mutant build of that RTL the run fails with this mutant
-(subband 0 declared in use) and passes without it. The lane's draw of make_signoff_12 counts it
-caught. The run passes with the draw's other survivors:
-the clk_b gate's clock inverted, the before-noise taken at every counted block, the margin valid
-set by reset or cancel, and the final-last flag not cleared by the lane reset.
+``rd_tag_allowed_q`` of the lane's input register stuck at 1 makes the lane latch the pending
+pair at every symbol start in the live words, allowed or not, and arm for each, which the decision
+unit ignores for symbols that are not allowed. Only a start that is not allowed and is read live
+between the schedule and the first correlator word can show it. Without a switch the first word is
+read right after the schedule, and the live word of any start waits 13 cycles after the arming
+live read, so a switch must hold the first word back:
 
-The start of symbol 3 must reach the buffer no earlier than the schedule of the arm, and its
-word must be written no later than the cycle in which the first correlator word would be read.
-In the RTL that leaves two cycles, which five or six spacers meet. We ran the others too. With
-four the hypothesis starts at the new start (finding K1 of the design review) and the run still
-passes, because subband 0 is out of use there too. With seven the first correlator word is read
-first and the mutant passes. A change of these latencies can therefore leave the run passing
-without testing the lanes' pair.
+- A switch request stops correlator reads at once, while live reads go on until hold.
+- Hold rises no earlier than 63 cycles after the last correlator word of any subband.
+- In clock_switch_unallowed_pair the request reaches the buffer controllers 4 cycles after
+  subband 0's arming live read, between subband 1's first correlator word (3 cycles before that
+  read) and subband 0's schedule (8 cycles after it).
+- The live word of the start of symbol 3 is then read 18 cycles after the arming read, hold rises
+  at 62 and subband 0's first correlator word is read at 80.
+
+With the mutant the run fails with ``MISMATCH packet 0: subbands in use 0011, expected 0010``, and
+without it the run passes. The lane figures above, from make_signoff_12 on the RTL of commit
+95e7f0a, count the mutant caught by clock_switch's second phase. On that RTL
+clock_switch_unallowed_pair passes, and with the mutant it fails with the same line.
+
+The window is narrow. Moving the clk_sel change by one beat of subband 0 either way (two clk_fe
+cycles), or timing subband 1 four, seven or eight samples after subband 0 instead of five or
+six, leaves the mutant passing. A change of the arm latency, the switch's waits or the pass setup
+can therefore leave the run passing without testing the lanes' pair.
+
+In clock_switch's second phase the start of symbol 3 lies in the word after the arming word. On
+the RTL of commit 69c8f27 that word is read live 13 to 14 cycles after the arming live read, after
+the first correlator word (10 to 11 cycles). With four, five or six spacers the phase passes, its
+hypothesis starts at S (sample address 1,144), and it passes with the lane mutant too, so the
+phase tests the symbol start record and not the lanes' pair. Seven spacers put 17 beats between
+the switch and S + 139, more than the ingress FIFO holds, and the generator refuses that case.
+Written without that check, it passes in the same way.
 
 Own scripts
 ~~~~~~~~~~~
