@@ -70,6 +70,34 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# FURTHER BENCH
+# The design's bench holds twelve runs. A not-allowed symbol start whose live word comes before a
+# hypothesis's first correlator word, which only a switch delays, shows a lane input that takes
+# every start as allowed.
+[[extra_bench]]
+top = "bsd_tb"
+files = [
+  "rtl/bsd_buffer_ctrl.sv",
+  "rtl/bsd_clock_ctrl.sv",
+  "rtl/bsd_config.sv",
+  "rtl/bsd_decision.sv",
+  "rtl/bsd_ingress_fifo.sv",
+  "rtl/bsd_regfile_64x64.sv",
+  "rtl/bsd_replay_engine.sv",
+  "rtl/bsd_replay_fifo.sv",
+  "rtl/bsd_replica_ctrl.sv",
+  "rtl/bsd_replay_lead.sv",
+  "rtl/bsd_reset_sync.sv",
+  "rtl/bsd_reset_sync_foreign.sv",
+  "rtl/bsd_sram_256x256.sv",
+  "rtl/bsd_sram_256x64.sv",
+  "rtl/bsd_sync_2ff.sv",
+  "rtl/bsd_test_clock_mux.sv",
+  "rtl/bsd_top.sv",
+  "tb/bsd_tb.sv"
+]
+plusargs = ["+test=clock_switch_unallowed_pair"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
