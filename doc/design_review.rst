@@ -507,23 +507,25 @@ of the live word that arms. Scratch streams built for that showed a further faul
      - fix
      - status
    * - K1
-     - The decision unit checks an arm against the subband's last symbol start, which the buffer
-       controller records when that start's sample is written, not when its live word is read.
+     - The decision unit checked an arm against the subband's last symbol start, which the buffer
+       controller recorded when that start's sample was written, not when its live word was read.
        When a backlog in the live queue lets the live word of a realigned allowed start k + 1
-       follow the arming live word of symbol k by a few cycles, the record already shows k + 1
-       when the arm arrives, so the arm is taken for k + 1 at the new start, or ignored. Seen in
+       follow the arming live word of symbol k by a few cycles, the record already showed k + 1
+       when the arm arrived, so the arm was taken for k + 1 at the new start, or ignored. Seen in
        scratch runs of the RTL of commit 95e7f0a: with clk_b held stopped during a switch, the
        replay was declared for symbol 3 where 2 was expected; with held-back beats sent at one
        beat a clk_fe cycle and a switch's hold, subband 0's arm was ignored and only subband 1
-       was in use. A related form: the arm is checked against the record at its acceptance, and
-       the start address is taken from the record one cycle later, at the schedule, so a new
-       start recorded in between gives the hypothesis the new start's address. The record dates
+       was in use. A related form: the arm was checked against the record at its acceptance, and
+       the start address was taken from the record one cycle later, at the schedule, so a new
+       start recorded in between gave the hypothesis the new start's address. The record dated
        from release 1.0.
      - serious
-     - none yet. The record that the decision reads would have to follow the live reads (a
-       symbol record carried with each queued live word)
-     - open. No bench run in the repository fails on it; live_reads_after_hold passes because
-       the wrongly started hypothesis is out of use as well
+     - each written word carries the last symbol start among its two samples through the live
+       queue, and the record takes it at the word's live read. A live word that carries a start
+       waits while the arm count runs, so the record holds from an arm's live read to its
+       schedule (commit 69c8f27)
+     - fixed. arm_record_func_b, arm_record_func_a, arm_record_no_round and
+       arm_record_unallowed fail on the RTL of commit 95e7f0a and pass on the mended RTL
 
 Findings in release 1.0's views and own checks
 ----------------------------------------------
