@@ -5,11 +5,12 @@ This is what is seen at the ports of ``bsd_top`` and ``bsd_lane``, and the exact
 detector and correlator. The testbench and the reference model are written from it. All cycle counts
 are core cycles unless a clock is named. Numbers are decimal unless written in hexadecimal (0x).
 
-This is release 1.4. Release 1.1 added a replay lead-in, set by the LEAD configuration packet
+This is release 1.5. Release 1.1 added a replay lead-in, set by the LEAD configuration packet
 (opcode 6, which release 1.0 ignored). Release 1.2 changed in_ready at a core reset and the clock
-switch, release 1.3 bounds the switch, and release 1.4 keeps a switch within its bound during a fe
+switch, release 1.3 bounds the switch, release 1.4 keeps a switch within its bound during a fe
 reset and reads a hypothesis's first correlator word at its schedule (sections Power-step detector,
-Rounds and declaration and Clock switch). With lead 0, the value after a core reset, the ports
+Rounds and declaration and Clock switch), and release 1.5 judges each arm against the symbol start
+of the live word from which the lanes armed (Rounds and declaration, Buffer port arbitration). With lead 0, the value after a core reset, the ports
 otherwise behave beat for beat as in release 1.0.
 
 Ports of bsd_top

@@ -525,8 +525,8 @@ RTL freeze
 
 The RTL was frozen at commit ac9f757. Later RTL changes need a reason from a report, a review or a
 failing test. Release 1.2's RTL (commit 85385d9) adds the replay lead-in and the mends of the
-design review's F1 to F3, release 1.3's (commit 524a458) the mends of H1 and H2, and release
-1.4's (commit 95e7f0a) the mends of J1 and J2. The outlines at freeze, which join the locked limits,
+design review's F1 to F3, release 1.3's (commit 524a458) the mends of H1 and H2, release 1.4's
+(commit 95e7f0a) the mends of J1 and J2, and release 1.5's (commit 69c8f27) the mend of K1. The outlines at freeze, which join the locked limits,
 are:
 
 .. list-table::
@@ -1122,9 +1122,9 @@ Mutants
 Sign-off draws the mutants of each level from that level's RTL and runs them in the top testbench.
 The lane's are drawn in ``bsd_lane`` and its units, and because every lane instance shares the
 module, a lane mutant is present in all eight lanes of a run. The bars are 26 of 30 mutants (85%)
-and 14 of 20 in control logic (70%). The figures of both levels are make_signoff_12's. The top's
-draw changed with release 1.4's RTL in two mutants, the arm count's condition in buffer 0 and the
-count's term in buffer 1's live word wait, and live_reads_after_hold catches both.
+and 14 of 20 in control logic (70%). The figures of both levels are make_signoff_13's, on the RTL
+of commit 69c8f27. The lane's draw runs clock_switch_unallowed_pair as a further bench besides the
+design's, and the top's the lead-in runs and the later runs as three further benches.
 
 .. list-table::
    :header-rows: 1
@@ -1138,7 +1138,7 @@ count's term in buffer 1's live word wait, and live_reads_after_hold catches bot
      - 17 of 20
    * - top
      - 26 of 30
-     - 18 of 20
+     - 17 of 20 (14 by the design's own bench alone)
 
 Four lane survivors change nothing that the interface specification lets the ports show:
 
@@ -1165,7 +1165,7 @@ Four lane survivors change nothing that the interface specification lets the por
      - hyp_last can then show for one cycle after the reset without hyp_valid, and the decision
        unit reads hyp_last only together with hyp_valid
 
-Four survivors of the top's draw (make_signoff_12) change nothing that this specification or the interface
+Five survivors of the top's draw (make_signoff_13) change nothing that this specification or the interface
 specification lets the ports show:
 
 .. list-table::
@@ -1188,27 +1188,29 @@ specification lets the ports show:
    * - result stream switched on by reset or cancel (lane 1)
      - the decision unit takes margins only while the subband's hypothesis runs, and a reset or
        cancel ends that hypothesis
+   * - arm count's term in the pair wait stuck at 0 (buffer 1)
+     - a word that starts an allowed symbol also carries a symbol start, and the wait of every
+       word that carries a start already holds it while the arm count runs. The term changes no
+       live read
 
 The arm count's non-zero condition inverted in buffer 0 makes the count run 12, 0, 15, 0 after a
 live read. A switch can then load its select before that word's arm has reached the top's register
 (7 cycles), which RTL simulation cannot show because all nine muxes change in the same instant. The
-count also holds back the live word of an allowed symbol start until the schedule, and there the
-live_reads_after_hold run sees it: in make_signoff_12 that run fails with this mutant and with the
-count removed from the wait in buffer 1, since the live word of the new start is then read before
-the first correlator word and a round with its pair is declared.
+count also holds back the live word of a symbol start until the schedule, and there the
+live_reads_after_hold run sees it: in make_signoff_13 that run fails with this mutant, since the
+live word of the new start is then read before the first correlator word and a round with its
+pair is declared.
 
-The other two survivors of the top's draw (make_signoff_12) are not caught by any run, and no
+The other two survivors of the top's draw (make_signoff_13) are not caught by any run, and no
 reason has been shown why they would be invisible: bit 19 of a west margin stuck at 1 in the pair
 sum, and one energy bit of lane 6's power-step detector. The rewind lap check of subband 0, a
 survivor before, is caught by the second_burst run.
 
-The pass setup condition of subband 0 inverted for its pass index, a survivor of make_signoff_10,
-is caught by clock_switch's second phase. The draw's record does not give the mutant's exact form,
-so we built it in a copy of the RTL of commit 69c8f27 as a pass index register that loads the next
-index in every cycle except a pass setup, in subband 0's buffer controller alone. clock_switch
-then fails with ``replay of packet 1 did not reach 0 1774 0 0 samples in 50 us``, since no
-beat of the second phase's replay arrives, while the first phase alone (clock_switch_netlist)
-passes. clock_switch_unallowed_pair also fails with it (``subbands in use 0011, expected 0010``).
+The pass setup condition of subband 0 inverted for its pass index (the pass index register loads
+the next index in every cycle except a pass setup) is caught by clock_switch's second phase in
+make_signoff_13. In a copy of the RTL of commit 69c8f27 with that mutant, clock_switch fails
+with ``replay of packet 1 did not reach 0 1774 0 0 samples in 50 us``, since no beat of the second
+phase's replay arrives, while the first phase alone (clock_switch_netlist) passes. clock_switch_unallowed_pair also fails with it (``subbands in use 0011, expected 0010``).
 
 A live word that carries a symbol start waits 13 cycles after the previous live read, so that the
 symbol start record does not move before that read's arm has been judged and scheduled. For an
@@ -1243,9 +1245,9 @@ live read, so a switch must hold the first word back:
   at 62 and subband 0's first correlator word is read at 80.
 
 With the mutant the run fails with ``MISMATCH packet 0: subbands in use 0011, expected 0010``, and
-without it the run passes. The lane figures above, from make_signoff_12 on the RTL of commit
-95e7f0a, count the mutant caught by clock_switch's second phase. On that RTL
-clock_switch_unallowed_pair passes, and with the mutant it fails with the same line.
+without it the run passes. In make_signoff_13 the lane's draw counts the mutant caught by this
+run. On the RTL of commit 95e7f0a clock_switch_unallowed_pair passes, and with the mutant it fails
+with the same line.
 
 The window is narrow. Moving the clk_sel change by one beat of subband 0 either way (two clk_fe
 cycles), or timing subband 1 four, seven or eight samples after subband 0 instead of five or
