@@ -670,3 +670,56 @@ while the top's own registers now keep 77 ps of slack. At FF it is 0.6 ps short 
 against 488.9 ps, clk_b 491.1 against 491.7 ps, a bank read into lane 5). The integration notes
 give the table and the margins. The mode comparison and the check on a damaged view were not run
 again.
+
+views_07 (release 1.5)
+----------------------
+
+``make handoff`` and ``make compare-views`` ran on the working build of release 1.5's layout
+(top_15_a), whose top was laid out anew from the RTL of 69c8f27.
+
+.. code-block:: text
+
+   compare_views: PASS, 198 figures, largest difference +315.1 ps (scan_shift FF clk_scan min_period)
+
+Four port figures now fall outside the comparison's 0.5 ps band on the optimistic side, all at SS
+and all on the replay port. In func_a and func_b the latest output of rp_tvalid, rp_tuser and
+rp_tdata reads up to 0.8 ps early in the view (rp_tvalid 545.8 against 546.6 ps), and rp_tready's
+hold reads 0.8 ps short (25.7 against 26.5 ps, 0.7 ps in scan_shift). Every other port figure
+reads within 1.1 ps of flat timing, and at FF no port figure is optimistic.
+
+The core clock's minimum period is 20.8 ps short in the view at SS (clk_a 824.7 against 845.5 ps,
+clk_b 828.1 against 848.9 ps). The worst path still lies inside a lane (lane 1's
+u_power_step.square_a[92] to energy_accumulator[26]). The gap has narrowed because the top's own
+registers, which set the view's figure, now need 47.6 ps more than in release 1.4 (824.7 against
+777.1 ps at clk_a). At FF the view is 0.7 ps short (clk_a
+493.8 against 494.5 ps, clk_b 495.2 against 495.8 ps), on a bank read from u_buf3_bank_c into lane
+7's input register.
+
+.. list-table:: views_06 against views_07, view less flat (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - views_06 (release 1.4)
+     - views_07 (release 1.5)
+   * - core clock minimum period, SS
+     - -68.4
+     - -20.8
+   * - core clock minimum period, FF
+     - -0.6
+     - -0.7
+   * - stream inputs, setup and hold, SS
+     - -0.3 to +0.7
+     - -0.8 to +0.9
+   * - stream outputs, latest, SS
+     - -0.3 to +0.6
+     - -0.8 to +1.1
+   * - port figures optimistic by 0.5 ps or more
+     - none
+     - rp_tvalid, rp_tuser and rp_tdata latest, rp_tready hold, at SS
+   * - clk_scan minimum period, SS / FF
+     - +267.5 / +367.2
+     - +36.3 / +315.1
+
+The integration notes give the whole table and the margins. The mode comparison and the check on
+a damaged view were not run again.
