@@ -74,3 +74,4 @@ top_se_31a,2026-12-25,95e7f0a,top,sign-off of slack and electrical only on top_1
 sram_derate_05,2026-12-25,95e7f0a,top,flat SS with the macros at 1.1 and 1.4 on top_14_a: every group passes (worst +47.2 ps at 1.4),,,,,,,,,sram_derate.rst
 views_06,2026-12-25,95e7f0a,top,timing views against flat timing on top_14_a: no port optimistic; core clock minimum period 68.4 ps short at SS,,,,,,,,,view_versus_flat.rst
 views_07,2026-12-26,69c8f27,top,timing views against flat timing on top_15_a: four replay port figures up to 0.8 ps optimistic at SS; core clock minimum period 20.8 ps short at SS,,,,,,,,,view_versus_flat.rst
+sram_derate_06,2026-12-26,69c8f27,top,flat SS with the macros at 1.1 and 1.4 on top_15_a: every group passes (worst +36.0 ps at 1.4),,,,,,,,,sram_derate.rst

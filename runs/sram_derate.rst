@@ -524,3 +524,128 @@ as in release 1.3, and found nothing to repair on this layout. Worst setup at SS
 
 Every group passes at 1.4. The worst is the bank read from u_buf1_bank_c into lane 2 in func_a
 (rd_out[7] to rd_data_q[7]), +47.2 ps. The check was not run on a damaged input again.
+
+sram_derate_06 (release 1.5)
+----------------------------
+
+``make sram-derate`` ran on the working build of release 1.5's layout (top_15_a), flat in OpenSTA
+on the joined parasitics as in sram_derate_05. The top was laid out anew from the RTL of 69c8f27,
+and the lane is that of release 1.4. The ECO stage repairs setup with the SRAMs at 1.4 and found
+no setup violation on this layout. Every driver with loads had parasitics in all four sessions.
+Worst setup at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - group
+     - func_a, 1.1
+     - func_a, 1.4
+     - func_b, 1.1
+     - func_b, 1.4
+   * - bank reads into the lanes
+     - +101.4
+     - +36.0
+     - +214.0
+     - +148.6
+   * - bank reads into the top
+     - +170.4
+     - +105.0
+     - +280.1
+     - +214.7
+   * - replica reads
+     - +127.9
+     - +62.5
+     - +240.1
+     - +174.7
+   * - replay reads
+     - +700.8
+     - +635.4
+     - +700.8
+     - +635.4
+   * - bank address and enables
+     - +435.0
+     - +435.0
+     - +544.6
+     - +544.6
+   * - bank write data
+     - +203.0
+     - +203.0
+     - +312.7
+     - +312.7
+   * - replica address, enables and write data
+     - +129.9
+     - +129.9
+     - +239.6
+     - +239.6
+   * - replay read address and enable
+     - +205.0
+     - +205.0
+     - +205.0
+     - +205.0
+   * - replay writes
+     - +64.9
+     - +64.9
+     - +174.6
+     - +174.6
+
+The worst paths from and into a macro in func_a at 1.4:
+
+.. code-block:: text
+
+   sram_derate: func_a SS setup, every path from a macro, worst 36.0 ps, u_buf1_bank_c.u_macro/rd_out[47] -> u_lane2/u_input.rd_data_q[47]$_DFF_P_/D
+   sram_derate: func_a SS setup, every path to a macro, worst 64.9 ps, u_replay_engine.wr_data[41]$_DFFE_PP_/QN -> u_replay_fifo.u_data_low.u_macro/wdata_in[41]
+
+Every group passes at 1.4. The worst is again a bank read from u_buf1_bank_c into lane 2 in func_a,
+now on bit 47, with 36.0 ps. The read groups lost 6.9 to 24.5 ps at 1.4 against release 1.4's
+layout. Of the paths into the macros, the replica address, enables and write data lost 53.0 ps and
+the replay write data 49.6 ps, which is now the closest path into a macro (+64.9 ps in func_a).
+The bank address and enables gained 237.6 ps. The derate does not touch a path that ends at a
+macro input, so those figures are the same at 1.1 and 1.4.
+
+.. list-table:: sram_derate_05 against sram_derate_06, func_a at 1.4 (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - group
+     - sram_derate_05 (release 1.4)
+     - sram_derate_06 (release 1.5)
+     - change
+   * - bank reads into the lanes
+     - +47.2
+     - +36.0
+     - -11.2
+   * - bank reads into the top
+     - +111.9
+     - +105.0
+     - -6.9
+   * - replica reads
+     - +73.3
+     - +62.5
+     - -10.8
+   * - replay reads
+     - +659.9
+     - +635.4
+     - -24.5
+   * - bank address and enables
+     - +197.4
+     - +435.0
+     - +237.6
+   * - bank write data
+     - +225.4
+     - +203.0
+     - -22.4
+   * - replica address, enables and write data
+     - +182.9
+     - +129.9
+     - -53.0
+   * - replay read address and enable
+     - +111.2
+     - +205.0
+     - +93.8
+   * - replay writes
+     - +114.5
+     - +64.9
+     - -49.6
+
+The check was not run on a damaged input again.
