@@ -140,14 +140,17 @@ to 99.0 ns; no phase outside a core reset was shorter than
 whole clk_a, 37,209 clk_b and 339 clk_scan pulses at each); and none of the 5,814 and 5,702
 samples of subbands 0 and 1 was lost, duplicated or corrupted.
 
-Release 1.4's controller is that of release 1.3. Its buffer controllers send no cancel word under
-hold and read a hypothesis's first correlator word at its schedule. The same bench ran on netlists
-synthesized from commit 95e7f0a (build/top/synth.v 03b93232992c2340, build/lane/synth.v
-eb99d827a7b4eea9) and on the routed netlists of make_signoff_12. Both gave the same figures: all 44
-switches completed in 17.0 to 114.0 ns, and the 18 through a core reset in 94.8 to 99.0 ns; no
-phase outside a core reset was shorter than 452.112 ps at any of the nine muxes (97,684 whole
-clk_a, 37,204 clk_b and 339 clk_scan pulses at each); and none of the 5,814 and 5,702 samples of
-subbands 0 and 1 was lost, duplicated or corrupted. The bench asserts no fe reset during a switch.
+Release 1.5's controller is that of release 1.3. Its buffer controllers send no cancel word under
+hold, read a hypothesis's first correlator word at its schedule, take the symbol start record at
+the live read of the word that carries it, and hold a live word that carries a start while the arm
+count runs. The same bench ran on netlists synthesized from commit 69c8f27 (build/top/synth.v
+9cdc589fabd68be9, build/lane/synth.v eb99d827a7b4eea9) and on the routed netlists of
+make_signoff_13. Both gave the figures of release 1.4's netlists: all 44 switches completed in
+17.0 to 114.0 ns, and the 18 through a core reset in 94.8 to 99.0 ns; no phase outside a core
+reset was shorter than 452.112 ps, and none overlapping one shorter than 508.626 ps, at any of the
+nine muxes (97,684 whole clk_a, 37,204 clk_b and 339 clk_scan pulses at each); and none of the
+5,814 and 5,702 samples of subbands 0 and 1 was lost, duplicated or corrupted. The bench asserts
+no fe reset during a switch.
 
 Core reset
 ----------
