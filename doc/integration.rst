@@ -7,10 +7,10 @@ so the chip places and connects a single block. The channelizer's stream enters 
 the replay stream to the demodulator leaves on the east edge, and every clock, reset, static and
 scan pin is on the south edge, with the PLL clocks at its centre.
 
-Release 1.4 is signed off by run make_signoff_12, one ``make signoff`` on a clean checkout of
-commit f4c74b2. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
+Release 1.5 is signed off by run make_signoff_13, one ``make signoff`` on a clean checkout of
+commit f0b78dd. It gave SIGNOFF PASS on the lane and on the top, and its own checks ran on the
 same layouts. Every figure below names its run. Figures of make_signoff_04 (release 1.0) are of
-parts that releases 1.2 to 1.4 did not change: the pins, which the floorplan script places, the
+parts that releases 1.2 to 1.5 did not change: the pins, which the floorplan script places, the
 lane, and the layers over the lanes. The port behaviour is in the interface
 specification, and the floorplan, clocking and budgets are in the specification.
 
@@ -172,12 +172,12 @@ simulation drove clocks with an exact 50% duty cycle. A clk_a or clk_b high phas
 half the clk_a period (452.112 ps) at the pin reaches the mux output as it is.
 
 Insertion delay and skew are measured on the flat design, the top with its eight lanes linked in
-and one joined extraction, by the own checks of make_signoff_12 (``make own-checks-routed``, method in
+and one joined extraction, by the own checks of make_signoff_13 (``make own-checks-routed``, method in
 *Hearthstone-BSD own timing and Vt checks*, section Insertion delay and skew). The sinks are the
 flops behind the muxes; the SRAMs' clock arrivals are given apart. In scan_shift clk_scan runs
 through the same muxes and tree, and is held to the same figures.
 
-.. list-table:: Clock targets, own checks of make_signoff_12 (ps)
+.. list-table:: Clock targets, own checks of make_signoff_13 (ps)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -187,19 +187,19 @@ through the same muxes and tree, and is held to the same figures.
      - scan_shift (clk_scan)
      - limit
    * - insertion, clock pin through the mux to the latest flop, SS late
-     - 548.8
-     - 545.4
-     - 533.7
+     - 555.0
+     - 554.5
+     - 540.6
      - 590
    * - latest flop arrival, FF
-     - 348.0
-     - 347.1
-     - 347.0
+     - 353.9
+     - 354.7
+     - 352.7
      - none
    * - SRAM clock arrivals, SS, earliest to latest
-     - 446.8 to 546.8 (16)
-     - 444.4 to 543.4 (16)
-     - 391.8 to 505.0 (18)
+     - 444.5 to 533.8 (16)
+     - 444.6 to 533.3 (16)
+     - 408.2 to 509.0 (18)
      - none
    * - the lane alone, from its clock pin
      - 231.1
@@ -212,22 +212,22 @@ through the same muxes and tree, and is held to the same figures.
      - 8.4
      - 80
    * - skew on lane-to-top paths, over 2,168 lane pins
-     - 27.6
-     - 30.5
-     - 82.9
+     - 23.7
+     - 25.2
+     - 65.0
      - 100
    * - hold on lane-to-top paths, FF
-     - 67.8
-     - 67.5
-     - 36.5
+     - 61.4
+     - 58.0
+     - 38.3
      - at least 0
 
 The port budgets count from the mean clock arrival at the top's own registers. The top's sign-off
-in make_signoff_12 measured that mean for each clock, and how far the farthest port register lies
+in make_signoff_13 measured that mean for each clock, and how far the farthest port register lies
 from it. A chip register at the far end of a stream should be clocked when the clock has reached
 the macro's pin and this mean has passed.
 
-.. list-table:: Mean clock arrival, top sign-off of make_signoff_12
+.. list-table:: Mean clock arrival, top sign-off of make_signoff_13
    :header-rows: 1
    :widths: 22 34 44
 
@@ -235,20 +235,20 @@ the macro's pin and this mean has passed.
      - mean arrival, SS / TT / FF
      - farthest port register from the mean, SS
    * - clk_a (func_a)
-     - 481.1 / 364.3 / 298.1 ps
+     - 485.8 / 369.4 / 303.1 ps
      - no port on clk_a
    * - clk_b (func_b)
-     - 480.3 / 364.5 / 299.0 ps
+     - 488.4 / 372.6 / 306.5 ps
      - no port on clk_b
    * - clk_fe (func_a, func_b)
-     - 320.7 / 236.3 / 188.6 ps
-     - 8.3 ps over 2,110 registers
+     - 344.5 / 250.7 / 198.2 ps
+     - 7.5 ps over 2,110 registers
    * - clk_dm (func_a, func_b)
-     - 207.8 / 152.5 / 121.5 ps
-     - 5.7 ps over 321 registers
+     - 214.5 / 156.8 / 124.2 ps
+     - 5.0 ps over 321 registers
    * - clk_scan (scan_shift)
-     - 425.2 / 324.3 / 267.5 ps
-     - 35.0 ps over 9,825 registers
+     - 451.7 / 344.6 / 284.1 ps
+     - 32.1 ps over 10,013 registers
 
 Modes and static pins
 ---------------------
@@ -344,7 +344,7 @@ status output for the switch, so the modem keeps to fixed times:
      - specification, Switch sequence
    * - switch through a core reset, to the eighth whole pulse of the new clock
      - 94.8 to 99.0 ns
-     - *Clock switch netlist simulation*, Results (release 1.4's netlists)
+     - *Clock switch netlist simulation*, Results (release 1.5's netlists)
 
 The ingress FIFO absorbs the stream while the pops stop. It holds 17 beats, 138 ns of stream. If
 the target clock does not run, the core has no clock, the FIFO fills and in_ready falls until the
@@ -353,7 +353,7 @@ delayed by the switch at most, up to about 125 core cycles. It keeps the thresho
 of its own symbol however long it is delayed.
 
 The switching results are given in *Clock switch netlist simulation* (sections Sequence and
-Results). On the routed netlists of make_signoff_12 (its clock-switch-routed step) no mux output
+Results). On the routed netlists of make_signoff_13 (its clock-switch-routed step) no mux output
 pulse was shorter than 452.112 ps at any of the nine muxes, core resets included, and none of
 11,516 replayed samples was lost or duplicated across the functional switches. A change of clk_sel
 during a switch, and a switch straight between clk_scan and the other functional clock, were not
@@ -374,9 +374,9 @@ still 2 moves every mux to clk_a without the controller's hold and can enable tw
 at once. rst_core_n must not fall while clk_scan is high, because a 5 ns clk_scan phase can outlast
 a short reset. That case was not simulated.
 
-The scan shift simulation on the routed netlists of make_signoff_12 (its scan-shift-routed step)
+The scan shift simulation on the routed netlists of make_signoff_13 (its scan-shift-routed step)
 found all nine muxes on clk_scan 41 clk_a cycles after the change of clk_sel. It shifted eight
-chains of 5,022 to 5,024 flops, and chains 2, 3 and 5 invert (method in *Hearthstone-BSD own
+chains of 5,045 to 5,048 flops, and chains 0, 3, 4, 5 and 6 invert (method in *Hearthstone-BSD own
 checks*, section Scan shift simulation). A full load takes about 50 us at 100 MHz. That
 simulation keeps rst_fe_n and rst_dm_n released while test_mode rises, so it does not run steps 1
 and 2 as written.
@@ -424,7 +424,7 @@ them into every domain that it affects, so the chip needs no sequencing beyond t
 The exact cycles at the ports are given in the interface specification (section Resets). Every
 reset alone in mid-traffic with a 3 ns pulse, followed by a transfer in the first cycle that
 allows one, is covered by the bench runs reset_core, reset_fe and reset_dm. They pass on the RTL
-and on the final netlists in make_signoff_12's sign-off of both levels.
+and on the final netlists in make_signoff_13's sign-off of both levels.
 
 Port timing
 -----------
@@ -524,15 +524,15 @@ The top's sign-off feeds the grid at bump points, not along the whole strap. Eac
 bumps on a 50 um grid, in rows at y = 25 + 50k um that both rails share, with VDD bumps at
 x = 25 + 50k um and VSS bumps at x = 50k um. Each bump is taken as a 16 um pad that feeds the M9
 straps of its rail passing under it, at three points 7 um apart (scripts/bump_sources.py writes
-them into the sign-off configuration). In make_signoff_12 that gave 462 feed points on VDD and
+them into the sign-off configuration). In make_signoff_13 that gave 462 feed points on VDD and
 594 on VSS. The chip's bumps must be at least this dense over the macro. The worst VSS point lies
 in the south-east corner, at the replay register files, about 25 um from the nearest VSS bump, and
-the worst VDD point at a clock buffer near (94.7, 476.6) um, about 20 um from the nearest VDD
-bump. The chip's bumps must be no farther from them. A sparser bump
+the worst VDD point nearby, at an SRAM clock buffer near (212.7, 26.7) um, about 12 um from the
+nearest VDD bump. The chip's bumps must be no farther from them. A sparser bump
 map needs a new drop analysis.
 
-The analyses ran at 0.7 V with the power of the workload at the typical corner, 191.17 mW for the
-whole macro with each lane at 7.36 mW (make_signoff_12). The SRAM share of that power is an
+The analyses ran at 0.7 V with the power of the workload at the typical corner, 191.47 mW for the
+whole macro with each lane at 7.36 mW (make_signoff_13). The SRAM share of that power is an
 estimate (see SRAM views).
 
 .. list-table::
@@ -548,17 +548,17 @@ estimate (see SRAM views).
      - 0.7%
      - 0.168% (1.18 mV)
      - 0.151% (1.06 mV)
-     - make_signoff_12
+     - make_signoff_13
    * - top, fed at the bumps, with its lanes and macros as loads
      - 1.8%
-     - 0.966% (6.76 mV)
-     - 1.235% (8.65 mV)
-     - make_signoff_12
+     - 1.074% (7.52 mV)
+     - 1.236% (8.65 mV)
+     - make_signoff_13
    * - worst of both added
      - 2.5%
-     - 1.134% (7.94 mV)
-     - 1.386% (9.71 mV)
-     - make_signoff_12
+     - 1.242% (8.70 mV)
+     - 1.387% (9.71 mV)
+     - make_signoff_13
 
 The specification's split hands the whole 2.5% to the two levels, so it leaves no drop for the
 chip between its bumps and the macro's M9 straps. The sum of the two worst drops overstates the
@@ -571,7 +571,7 @@ Keep-outs and routing
 
 The macro uses every metal layer of the kit. Its signals route on M2 to M7, and over the lanes on
 M6 and M7 only. Its grid covers M1, M2 and M5 to M9, and it carries no signal on M8 or M9. The
-top's sign-off in make_signoff_12 found no signal net above M7 (routing). We read the layers
+top's sign-off in make_signoff_13 found no signal net above M7 (routing). We read the layers
 over the lanes from the final DEF of make_signoff_04, and the top's routing scripts have not
 changed since. Its own cells, taps and rails reach the outline
 on every side. We therefore ask the following of the chip.
@@ -605,13 +605,14 @@ The kit gives the three SRAM macros a typical Liberty view only (218 ps clock to
 SRAM read path at 1.4 times typical
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification budgets the macros' access at SS as 1.4 times typical. Run sram_derate_05
-timed release 1.4's layout flat at SS with the macros' late delay at 1.1, as sign-off does, and
+The specification budgets the macros' access at SS as 1.4 times typical. Run sram_derate_06
+timed release 1.5's layout flat at SS with the macros' late delay at 1.1, as sign-off does, and
 at 1.4 (``make sram-derate``, record *SRAM read path under a 1.4 macro derate*). The top's ECO
-stage repairs setup with the macros at 1.4. No macro path is negative at 1.4, and the worst keeps
-47.2 ps. These are estimates on the typical-only views.
+stage repairs setup with the macros at 1.4. No macro path is negative at 1.4. The worst read keeps
+36.0 ps, and the worst path into a macro, the replay write data, 64.9 ps. These are estimates on
+the typical-only views.
 
-.. list-table:: Worst setup slack at SS, sram_derate_05 (ps)
+.. list-table:: Worst setup slack at SS, sram_derate_06 (ps)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -620,25 +621,25 @@ stage repairs setup with the macros at 1.4. No macro path is negative at 1.4, an
      - func_a at 1.4
      - func_b at 1.4
    * - bank reads into the lanes
-     - 112.6
-     - 47.2
-     - 161.8
+     - 101.4
+     - 36.0
+     - 148.6
    * - bank reads into the top
-     - 177.3
-     - 111.9
-     - 221.5
+     - 170.4
+     - 105.0
+     - 214.7
    * - replica reads into the lanes
-     - 138.7
-     - 73.3
-     - 186.8
+     - 127.9
+     - 62.5
+     - 174.7
    * - replay reads (clk_dm)
-     - 725.3
-     - 659.9
-     - 659.9
+     - 700.8
+     - 635.4
+     - 635.4
    * - addresses, enables and write data into every macro
-     - 111.2
-     - 111.2
-     - 111.2
+     - 64.9
+     - 64.9
+     - 174.6
 
 Hand-off package
 ----------------
@@ -698,11 +699,11 @@ lane or top and DESIGN is ``bsd_lane`` or ``bsd_top``.
      - timing view of the top in scan_shift at each corner, which times the tester's ports
      - as for func_a
 
-The sizes below are those of the package that make_signoff_12's hand-off step wrote (release
-1.4), without its logs. The lane's files have the sizes they had in release 1.0.1. The three SPEF
+The sizes below are those of the package that make_signoff_13's hand-off step wrote (release
+1.5), without its logs. The lane's files have the sizes they had in release 1.0.1. The three SPEF
 files of a level are the same extraction, and they are equal byte for byte.
 
-.. list-table:: File sizes in bytes, hand-off step of make_signoff_12
+.. list-table:: File sizes in bytes, hand-off step of make_signoff_13
    :header-rows: 1
    :widths: 52 24 24
 
@@ -711,40 +712,40 @@ files of a level are the same extraction, and they are equal byte for byte.
      - top
    * - DESIGN.gds
      - 37,145,424
-     - 194,362,394
+     - 190,725,896
    * - DESIGN.lef
      - 128,250
      - 105,694
    * - DESIGN.v
      - 3,210,084
-     - 8,307,328
+     - 8,111,008
    * - DESIGN_physical.v
      - 6,882,807
-     - 42,592,933
+     - 42,178,412
    * - DESIGN_SS.spef, DESIGN_TT.spef, DESIGN_FF.spef, each
      - 41,097,826
-     - 143,600,330
+     - 138,881,803
    * - DESIGN_func_a.sdc
      - 142,374
-     - 564,646
+     - 564,912
    * - DESIGN_func_b.sdc
      - 142,374
-     - 564,646
+     - 564,912
    * - DESIGN_scan_shift.sdc
      - 145,621
-     - 143,996
+     - 142,214
    * - bsd_lane_SS.lib, bsd_lane_TT.lib, bsd_lane_FF.lib
      - 1,954,421, 1,990,982, 1,994,844
      - none
    * - bsd_top_func_a_SS.lib, bsd_top_func_a_TT.lib, bsd_top_func_a_FF.lib
      - none
-     - 766,161, 778,194, 767,649
+     - 758,987, 761,500, 755,024
    * - bsd_top_func_b_SS.lib, bsd_top_func_b_TT.lib, bsd_top_func_b_FF.lib
      - none
-     - 766,092, 778,116, 767,551
+     - 758,978, 761,536, 755,052
    * - bsd_top_scan_shift_SS.lib, bsd_top_scan_shift_TT.lib, bsd_top_scan_shift_FF.lib
      - none
-     - 774,699, 780,056, 757,320
+     - 765,784, 768,033, 752,286
 
 The top has a shift view, because the functional views have no arcs for clk_scan, scan_en and
 scan_out, so a chip timing shift with them would leave the tester's ports untimed. In release 1.0
@@ -759,13 +760,13 @@ Timing view against flat timing
 
 We read the SS and FF views of every mode in the package against flat timing of the release
 layout, the top's netlist with its eight routed lanes, both with the package's extraction of the
-top (run views_06 on release 1.4's layout, *Timing views against flat timing*). The flat side reads one joined SPEF of the
+top (run views_07 on release 1.5's layout, *Timing views against flat timing*). The flat side reads one joined SPEF of the
 flat design and carries the 4 fF output load in its parasitics, as a chip reads the view at its
 load plus the pin's capacitance. The table gives the difference of each port group, the view's
 figure less the flat one, which is the error that the chip's timing carries when it reads the
 views. TT and derated timing were not compared.
 
-.. list-table:: Difference, view less flat, views_06 (ps)
+.. list-table:: Difference, view less flat, views_07 (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 24
 
@@ -776,81 +777,82 @@ views. TT and derated timing were not compared.
      - scan_shift at FF
      - the view is
    * - stream inputs, setup and hold
-     - -0.3 to +0.7
-     - -0.3 to +0.3
-     - -0.2 to +0.7
-     - -0.3 to +0.3
-     - within 0.7 ps, and no port optimistic
+     - -0.8 to +0.8
+     - -0.2 to +0.3
+     - -0.7 to +0.9
+     - -0.2 to +0.3
+     - within 0.9 ps. rp_tready's hold is 0.7 to 0.8 ps optimistic at SS
    * - stream outputs, latest
-     - -0.3 to 0.0
-     - 0.0 to +0.5
-     - +0.1 to +0.6
-     - +0.1 to +0.6
-     - within 0.6 ps
+     - -0.8 to +0.9
+     - -0.1 to +0.8
+     - -0.3 to +1.1
+     - 0.0 to +0.9
+     - within 1.1 ps. rp_tvalid, rp_tuser and rp_tdata are up to 0.8 ps optimistic at SS in func_a
+       and func_b
    * - stream outputs, earliest
-     - -0.6 to 0.0
-     - -0.3 to +0.1
      - -0.8 to 0.0
-     - -0.5 to -0.3
+     - -0.2 to +0.1
+     - -0.9 to -0.1
+     - -0.5 to 0.0
      - at most 0.1 ps later
    * - minimum period of the mode's core clock
-     - -68.4
-     - -0.6
+     - -20.8
+     - -0.7
      - no core clock
      - no core clock
      - optimistic
    * - minimum period of the idle core clock
-     - +5.1 to +6.3
+     - +4.7 to +6.5
      - +2.3 to +3.0
-     - +5.1 to +6.3
+     - +4.7 to +6.5
      - +2.3 to +3.0
      - pessimistic
    * - insertion of the mode's core clock
-     - 0.0
+     - 0.0 to +0.1
      - 0.0
      - no core clock
      - no core clock
      - the same
    * - latest insertion of the idle core clock
-     - +260.4 to +261.9
-     - +176.6 to +177.9
-     - +260.4 to +261.9
-     - +176.6 to +177.9
+     - +280.0 to +282.8
+     - +187.7 to +190.3
+     - +280.0 to +282.8
+     - +187.7 to +190.3
      - read by no check
    * - clk_fe and clk_dm, insertion and minimum period
-     - -0.3 to +0.5
-     - -0.1 to +0.2
+     - -0.8 to +0.8
+     - -0.2 to +0.5
      - not in shift
      - not in shift
-     - within 0.5 ps
+     - within 0.8 ps
    * - scan_in and scan_en, setup and hold
      - static
      - static
-     - -0.1 to +0.2
-     - -0.1 to +0.4
-     - within 0.4 ps
+     - -0.2 to +0.3
+     - -0.1 to +0.1
+     - within 0.3 ps
    * - scan_out, latest and earliest
      - static
      - static
-     - +1.9, -0.4
-     - +0.8, -0.2
+     - +0.8, -0.5
+     - +0.4, -0.2
      - pessimistic
    * - clk_scan insertion
      - static
      - static
-     - 0.0
+     - -0.1 to 0.0
      - 0.0
      - the same
    * - clk_scan minimum period
      - static
      - static
-     - +267.5
-     - +367.2
+     - +36.3
+     - +315.1
      - pessimistic
 
-The margins that integration adds, measured in views_06:
+The margins that integration adds, measured in views_07:
 
-.. list-table:: Margins to add to the views, views_06
+.. list-table:: Margins to add to the views, views_07
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -859,45 +861,51 @@ The margins that integration adds, measured in views_06:
      - setup, FF
      - hold, SS and FF
    * - func_a
-     - the block's minimum period on clk_a is 845.5 ps, 68.4 ps over the view's 777.1 ps
-     - the block's minimum period on clk_a is 488.9 ps, 0.6 ps over the view's 488.3 ps
-     - none: no port's earliest figure is later than flat timing by more than 0.1 ps
+     - the block's minimum period on clk_a is 845.5 ps, 20.8 ps over the view's 824.7 ps. Add
+       0.8 ps to the latest output times of rp_tvalid, rp_tuser and rp_tdata
+     - the block's minimum period on clk_a is 494.5 ps, 0.7 ps over the view's 493.8 ps
+     - add 0.8 ps to rp_tready's hold at SS. No output's earliest figure is later than flat timing
+       by more than 0.1 ps
    * - func_b
-     - the block's minimum period on clk_b is 848.9 ps, 68.4 ps over the view's 780.5 ps
-     - the block's minimum period on clk_b is 491.7 ps, 0.6 ps over the view's 491.1 ps
-     - none, as for func_a
+     - the block's minimum period on clk_b is 848.9 ps, 20.8 ps over the view's 828.1 ps. Add
+       0.8 ps to the replay outputs, as for func_a
+     - the block's minimum period on clk_b is 495.8 ps against the view's 495.2 ps, 0.7 ps before
+       rounding
+     - as for func_a
    * - scan_shift
      - none (clk_scan's period in the view is larger)
      - none
-     - none, as for func_a
+     - add 0.7 ps to rp_tready's hold at SS, otherwise as for func_a
 
 The minimum period figure cannot stand in the top's view: its writer takes the top's registers'
-paths, and the worst path of the core clock lies inside a lane (u_power_step.square_a[92] to
-energy_accumulator[26]). In release 1.0's comparison (views_02) the outputs read up to 14.7 ps late
-and scan_out 173.5 ps early. The first came from that comparison's flat side, which lacked the
-4 fF, and the second from the lane views' ideal clk_scan, which 1.0.1 corrects.
+paths, and the worst path of the core clock lies inside a lane at SS (u_power_step.square_a[92] to
+energy_accumulator[26]) and ends in one at FF (a bank read into lane 7's input register). In
+release 1.0's comparison (views_02) the outputs read up to 14.7 ps late and scan_out 173.5 ps
+early. The first came from that comparison's flat side, which lacked the 4 fF, and the second from
+the lane views' ideal clk_scan, which 1.0.1 corrects.
 
 Open points
 -----------
 
 - Sign-off runs the DRC deck on a draw of windows. All 78 of the lane's windows have been checked,
-  in 16 runs of the check that held 14 different draws. Release 1.4's top has been checked in
-  267 of its 1,334 windows, the draw of make_signoff_12. The 799 windows of the record *DRC window
+  in 16 runs of the check that held 14 different draws. Release 1.5's top has been checked in
+  267 of its 1,334 windows, the draw of make_signoff_13. The 799 windows of the record *DRC window
   draws* were checked on release 1.0's layout. Markers in rules that stock blocks break too were
   not judged.
 - The SRAM views are typical only, so every figure through an SRAM is an estimate. The read path
-  passes at 1.4 times typical, and its worst path keeps 47.2 ps (sram_derate_05, release 1.4's
+  passes at 1.4 times typical, and its worst path keeps 36.0 ps (sram_derate_06, release 1.5's
   layout on the joined flat parasitics).
-- The top's views take the core clock's minimum period from the top's registers, 68.4 ps under
-  the block's at SS and 0.6 ps at FF (views_06); see Timing view against flat timing for the
-  margin.
+- The top's views take the core clock's minimum period from the top's registers, 20.8 ps under
+  the block's at SS and 0.7 ps at FF, and read the replay port up to 0.8 ps optimistic at SS
+  (views_07). See Timing view against flat timing for the margins.
 - The top's layout is closed with lane views that leave clk_scan ideal inside the lanes, and
   signed off with the corrected views.
-- Flat timing gives 15.2 ps of setup at SS in func_a, where the top's sign-off with the lane views
-  gives 80.8 ps, and 11.1 ps of hold at FF in every mode, against 11.5 ps in the top's sign-off
-  (own checks and sign-off of make_signoff_12). The flat func_a path runs from the clock
-  controller's select register to the first synchronizer stage of lane 1's clock mux, which the
-  top's sign-off times against the lane's view.
+- Flat timing gives 14.0 ps of setup at SS in func_a, where the top's sign-off with the lane views
+  gives 23.0 ps, and 9.8 ps of hold at FF in every mode, against 9.0 ps in the top's sign-off
+  (own checks and sign-off of make_signoff_13). Both find the worst func_a path inside the
+  decision unit (u_decision.sum_value[1][1] to peak_value[1][30] flat, peak_value[1][29] in
+  sign-off). Flat timing reads the joined extraction of the top and its lanes, and we have not
+  traced the 9.0 ps between the two.
 - in_data[113] to in_data[127] and rp_tdata[99] to rp_tdata[127] are out of bit order and one M4
   track (0.048 um) from their neighbours (see Pins).
 - The configuration-error flag is cleared only by rst_core_n, since no packet clears it.
