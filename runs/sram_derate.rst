@@ -531,8 +531,8 @@ sram_derate_06 (release 1.5)
 ``make sram-derate`` ran on the working build of release 1.5's layout (top_15_a), flat in OpenSTA
 on the joined parasitics as in sram_derate_05. The top was laid out anew from the RTL of 69c8f27,
 and the lane is that of release 1.4. The ECO stage repairs setup with the SRAMs at 1.4 and found
-no setup violation on this layout. Every driver with loads had parasitics in all four sessions.
-Worst setup at SS, in ps:
+no setup violation on this layout. Every driver with loads had parasitics in all four timing
+runs. Worst setup at SS, in ps:
 
 .. list-table::
    :header-rows: 1
