@@ -1090,9 +1090,10 @@ timing_realigned_start and live_reads_after_hold fail on release 1.3's RTL (comm
 the other 32 runs up to live_reads_after_hold pass, clock_switch with its second phase included,
 and clock_switch_held_beats and the two clock_switch_first_word runs fail on release 1.2's RTL
 (commit 85385d9). In
-make_signoff_12 the twelve runs of the design's bench passed sign-off's bench check
-(30.7 s of simulation together), and its coverage and mutant checks ran all 35 runs, which
-passed there too. The workload's figure is given in
+make_signoff_13 the twelve runs of the design's bench passed sign-off's bench check at both
+levels (42 s of simulation together at the top and 47 s at the lane, over the 40 s that the
+command advises for its repeated runs). Its coverage and mutant checks ran all 40 runs at the
+top and the twelve with clock_switch_unallowed_pair at the lane, and they passed there too. The workload's figure is given in
 Hypothesis timing. Sign-off measured the coverage of both levels over all its runs:
 
 .. list-table::
@@ -1106,8 +1107,8 @@ Hypothesis timing. Sign-off measured the coverage of both levels over all its ru
      - 99.2% (352 of 355)
      - 97.0% (164 of 169)
    * - top
-     - 99.3% (1,272 of 1,281)
-     - 98.5% (542 of 550)
+     - 99.3% (1,278 of 1,287)
+     - 98.6% (544 of 552)
 
 Assertions in the RTL check the rewind loop on every hypothesis (``rewind_in_time``,
 ``rewind_from_last``), the lane pair's alignment (``lanes_aligned``), the live queue bound, the
@@ -1306,7 +1307,7 @@ netlist simulation*. Each check has a target that runs it on a damaged input, wh
        duplicated. A core reset can cut a low phase short, which the Clock muxes section allows.
        Seen to fail with ``clock-switch-fail``
 
-``make signoff`` runs every check above on the routed layouts (make_signoff_12, where each
+``make signoff`` runs every check above on the routed layouts (make_signoff_13, where each
 passed), and CI runs those marked so on the placed layouts, whose figures are estimates. The
 damaged-input runs of the clock targets, Gray buses, Vt mix and flat timing are
 ``own-timing-checks-fail``.

@@ -1,7 +1,7 @@
 Release sign-off with make signoff
 ==================================
 
-Releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 are each signed off by one ``make signoff`` call on a clean checkout with
+Releases 1.0, 1.0.1 and 1.1 to 1.5 are each signed off by one ``make signoff`` call on a clean checkout with
 an empty build folder. The call builds both levels from synthesis to GDS, writes the hand-off package, runs the
 sign-off command on each level and then the own checks on the routed layouts. We ran it four
 times on the way to the release. The runs below name their commit. Wall times are those of the
@@ -54,6 +54,24 @@ machine with other runs beside it.
        flat analyses, the Murphi models and an equivalence check on the working build for its
        first 48 minutes. A run of 64572c6 before it was
        stopped by us after the lane's sign-off, to take in the ECO stage's SRAM derate
+   * - make_signoff_10
+     - 00d2107
+     - 11 of 11 steps passed, SIGNOFF PASS on lane and top, every own check passed. The first
+       run of release 1.4's layout. 63 minutes
+   * - make_signoff_11
+     - d5bb0db
+     - 10 of 11 steps passed, SIGNOFF PASS on lane and top; the clock switch netlist simulation
+       stopped on a two-packet case
+   * - make_signoff_12
+     - f4c74b2
+     - 11 of 11 steps passed, SIGNOFF PASS on lane and top, every own check passed. The release
+       run of 1.4. 65 minutes
+   * - make_signoff_13
+     - f0b78dd
+     - 11 of 11 steps passed, SIGNOFF PASS on lane and top, every own check passed. The release
+       run of 1.5, with the symbol start record mend and the top laid out anew. 85 minutes,
+       beside mutant, SRAM derate, view and bench runs on the working build for its first
+       25 minutes
 
 Faults found on the way
 -----------------------
@@ -570,3 +588,79 @@ the lane's draw (make_signoff_10: one and four, the allowed tag among them), and
 two of 20 in the top's (14 of 20 caught with the design's own bench alone). The design's bench
 simulated 30.7 s at each level. The clock switch netlist simulation read clock_switch_netlist
 (8fa0d419cd2dbf32).
+
+make_signoff_13: the release run of 1.5
+---------------------------------------
+
+make_signoff_13 ran ``make signoff SIGNOFF_FLAGS=--record`` once on a clean clone of f0b78dd, the
+RTL of 69c8f27 with the arm_record runs and clock_switch_unallowed_pair in the benches (record
+*Release 1.5: each arm judged against the start of its own live word*), in 5,074 s, and passed all
+11 steps:
+
+.. code-block:: text
+
+   step final-lane: PASS (155 s)
+   step final-top: PASS (1152 s)
+   step handoff: PASS (245 s)
+   step signoff-lane: PASS (691 s)
+   step signoff-top: PASS (1590 s)
+   step own-checks-routed: PASS (1118 s)
+   step scan-shift-routed: PASS (14 s)
+   step reset-check-routed: PASS (2 s)
+   step clock-switch-routed: PASS (35 s)
+   step clock-trunks: PASS (59 s)
+   step check-floorplan-routed: PASS (13 s)
+   11 passed, 0 failed
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its top's final DEF, netlist and extraction are byte-identical to those of top_15_a on the working
+build, and the lane's final DEF to the working build's lane (the lane's flow ran again on this
+machine from release 1.4's sources). The lane's sign-off figures equal make_signoff_12's. The
+top's, against make_signoff_12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - make_signoff_12
+     - make_signoff_13
+   * - top setup, SS, func_a / func_b / scan_shift
+     - +80.8 / +85.9 / +153.5 ps
+     - +23.0 / +47.7 / +42.1 ps
+   * - top hold, FF
+     - +11.5 ps
+     - +9.0 ps
+   * - flat setup SS / hold FF
+     - +15.2 / +11.1 ps
+     - +14.0 / +9.8 ps
+   * - insertion, flat SS, func_a
+     - 548.8 ps
+     - 555.0 ps
+   * - lane-to-top skew, scan_shift
+     - 82.9 ps
+     - 65.0 ps
+   * - clock slew, top
+     - 47.2 ps
+     - 40.3 ps
+   * - power, drop (VSS / VDD)
+     - 191.17 mW, 1.235% / 0.966%
+     - 191.47 mW, 1.236% / 1.074%
+   * - cells (sign-off's count), utilization
+     - 36,909, 77.4%
+     - 37,130, 77.5%
+   * - scan flops
+     - 40,181
+     - 40,369
+
+The top's worst setup path in sign-off and in flat timing is the decision unit's peak compare of
+subband 1 (``u_decision.sum_value[1][1]`` to ``u_decision.peak_value[1][29]``). Release 1.4's
+flat worst path ran from the clock controller's select register to lane 1's clock mux. Hold at FF is the
+write data of buffer 1's bank a. The mutant checks kept one survivor of 30 and three of 20 in the
+lane's draw, the same as make_signoff_12, with clock_switch_unallowed_pair catching the lane input's
+allowed tag, and four of 30 and three of 20 in the top's (14 of 20 caught with the design's own
+bench alone). The new top survivor is the arm count's term in buffer 1's pair wait, which the mend
+made redundant (specification, section Mutants). The design's bench simulated 42 s at the top
+and 47 s at the lane, over the 40 s that the command advises. The DRC deck ran on its default
+draws, 36 of the lane's 78 windows and 267 of the top's 1,334.

@@ -75,3 +75,8 @@ sram_derate_05,2026-12-25,95e7f0a,top,flat SS with the macros at 1.1 and 1.4 on 
 views_06,2026-12-25,95e7f0a,top,timing views against flat timing on top_14_a: no port optimistic; core clock minimum period 68.4 ps short at SS,,,,,,,,,view_versus_flat.rst
 views_07,2026-12-26,69c8f27,top,timing views against flat timing on top_15_a: four replay port figures up to 0.8 ps optimistic at SS; core clock minimum period 20.8 ps short at SS,,,,,,,,,view_versus_flat.rst
 sram_derate_06,2026-12-26,69c8f27,top,flat SS with the macros at 1.1 and 1.4 on top_15_a: every group passes (worst +36.0 ps at 1.4),,,,,,,,,sram_derate.rst
+top_15_a,2026-12-26,69c8f27,top,final (flow extraction): the symbol start record mend; the ECO stage found nothing to repair; the layout of release 1.5,12.5,45.7,0,9.7,0,0,10143,77.5,release_1_5.rst
+top_se_35a,2026-12-26,69c8f27,top,sign-off of slack and electrical only on top_15_a (trial): both pass,23.0,47.7,0,9.0,,,,,release_1_5.rst
+lane_mutants_35a,2026-12-26,4fdf8b1,lane,"bench, coverage and mutants only with clock_switch_unallowed_pair as a further bench (trial): 29 of 30, 17 of 20",,,,,,,,,release_1_5.rst
+top_mutants_35a,2026-12-26,4fdf8b1,top,"bench, coverage and mutants only (trial): 26 of 30, 17 of 20; the arm count's term in buffer 1's pair wait survives, redundant since the mend",,,,,,,,,release_1_5.rst
+make_signoff_13,2026-12-26,f0b78dd,both,release run of 1.5: SIGNOFF PASS lane and top; every own check passes,23.0,47.7,0,9.0,0,0,10143,77.5,release_signoff.rst

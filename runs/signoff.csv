@@ -14,19 +14,19 @@ lane,synth_cells,23682
 lane,timed_endpoints,26727
 lane,wire_length_um,122863
 top,bench_hypothesis_cycles,2221
-top,cell_area_um2,10011.9
+top,cell_area_um2,10142.7
 top,core_area_um2,130316
 top,die_area_um2,130316
 top,excepted_endpoints,1152
 top,exceptions,30
-top,hold_slack_ns,0.011511
+top,hold_slack_ns,0.008967
 top,max_delays_ns,0.8
 top,period_ns,0.904224
-top,power_mw,191.171
-top,setup_slack_ns,0.080757
-top,synth_cells,36921
-top,timed_endpoints,86266
-top,wire_length_um,1.0153e+06
+top,power_mw,191.465
+top,setup_slack_ns,0.022999
+top,synth_cells,37142
+top,timed_endpoints,87582
+top,wire_length_um,1.00129e+06
 top_lead,bench_hypothesis_cycles,2223
 top_lead,cell_area_um2,9668.06
 top_lead,core_area_um2,130316
