@@ -1538,7 +1538,6 @@ def unallowed_start_phase(case, base):
 
     global_start = base + start
     require_rewinds(case, 1, {1: global_start + offsets[1]})
-    lanes = ((0, 1), (2, 3))
 
     def backlog(model):
         require(start % 2 == 0, "symbol 3 should start at half 1 of a word")
@@ -1551,21 +1550,8 @@ def unallowed_start_phase(case, base):
     def pairs(model):
         require(any("subband 0 joins (symbol start at sample %d" % global_start in line
                     for line in model.notes), "subband 0 should join at its own S")
-        member = model.packets[1]["members"][0]
-        signs = replicas[0].signs
-        own = member["noises"]
-        new = [block_noise(model, 0, global_start + block, global_start + realign, antennas)
-               for antennas in lanes]
-        require(pair_peak_at(model, 0, global_start, signs, THRESHOLD_NORMAL, own) <= 0,
-                "subband 0 should be out of use with its own pair")
-        for noises, lanes_taking in (([new[0], own[1]], "the west lane"), (new, "both lanes")):
-            require(pair_peak_at(model, 0, global_start, signs, THRESHOLD_NORMAL, noises) > 0,
-                    "subband 0 should be in use with %s on the pair of symbol %d"
-                    % (lanes_taking, symbol + 1))
-        products = [(THRESHOLD_NORMAL * noise) >> 8 for noise in own + new[:1]]
-        case.text += "\n" + textwrap.fill(
-            "Subband 0's threshold products are {:,} and {:,}. With the pair of the start of "
-            "symbol 3 the west lane's would be {:,}.".format(*products), 76) + "\n"
+        require_unallowed_pair_matters(case, model, 1, global_start, replicas[0].signs, realign,
+                                       symbol)
     case.checks.append(backlog)
     case.checks.append(pairs)
     return phase
@@ -2348,6 +2334,28 @@ def pair_peak_at(model, subband, start, signs, threshold, noises):
     return int(pair.max())
 
 
+def require_unallowed_pair_matters(case, model, packet, start, signs, realign, symbol):
+    """Subband 0, whose hypothesis at `start` is in `packet`, must be out of use with its own
+    pair and in use if the west lane or both lanes took the pair of the start at `realign`,
+    whose block before runs from the start of block 1. Adds the threshold products to the
+    case's text."""
+    block = bm.symbol_length(symbol - 1) // 8
+    member = model.packets[packet]["members"][0]
+    own = member["noises"]
+    new = [block_noise(model, 0, start + block, start + realign, antennas)
+           for antennas in ((0, 1), (2, 3))]
+    require(pair_peak_at(model, 0, start, signs, THRESHOLD_NORMAL, own) <= 0,
+            "subband 0 should be out of use with its own pair")
+    for noises, taking in (([new[0], own[1]], "the west lane"), (new, "both lanes")):
+        require(pair_peak_at(model, 0, start, signs, THRESHOLD_NORMAL, noises) > 0,
+                "subband 0 should be in use with %s on the pair of symbol %d"
+                % (taking, symbol + 1))
+    products = [(THRESHOLD_NORMAL * noise) >> 8 for noise in own + new[:1]]
+    case.text += "\n" + textwrap.fill(
+        "Subband 0's threshold products are {:,} and {:,}. With the pair of the start of "
+        "symbol 3 the west lane's would be {:,}.".format(*products), 76) + "\n"
+
+
 def case_live_reads_after_hold():
     symbol = 2
     later = 5
@@ -2654,7 +2662,6 @@ def case_clock_switch_unallowed_pair():
     case.prebuilt = True
     case.expect = [dict(symbol=symbol, in_use=0x2, end=bm.END_STOP, error_first=0, error_end=0)]
     require_rewinds(case, 0, {1: starts[1] + offsets[1]})
-    lanes = ((0, 1), (2, 3))
 
     # The switch must reach the buffer controllers between subband 1's first correlator word
     # and subband 0's schedule, about 11 core cycles in the RTL. The model has no core cycles,
@@ -2689,21 +2696,7 @@ def case_clock_switch_unallowed_pair():
                 " 0 join it (joins: %s)" % joins)
         require(any("subband 0 joins (symbol start at sample %d" % start in line
                     for line in model.notes), "subband 0 should join at its own S")
-        member = model.packets[0]["members"][0]
-        signs = replicas[0].signs
-        own = member["noises"]
-        new = [block_noise(model, 0, start + block, start + realign, antennas)
-               for antennas in lanes]
-        require(pair_peak_at(model, 0, start, signs, THRESHOLD_NORMAL, own) <= 0,
-                "subband 0 should be out of use with its own pair")
-        for noises, taking in (([new[0], own[1]], "the west lane"), (new, "both lanes")):
-            require(pair_peak_at(model, 0, start, signs, THRESHOLD_NORMAL, noises) > 0,
-                    "subband 0 should be in use with %s on the pair of symbol %d"
-                    % (taking, symbol + 1))
-        products = [(THRESHOLD_NORMAL * noise) >> 8 for noise in own + new[:1]]
-        case.text += "\n" + textwrap.fill(
-            "Subband 0's threshold products are {:,} and {:,}. With the pair of the start of "
-            "symbol 3 the west lane's would be {:,}.".format(*products), 76) + "\n"
+        require_unallowed_pair_matters(case, model, 0, start, replicas[0].signs, realign, symbol)
     case.checks.append(beats)
     case.checks.append(pairs)
     return case
