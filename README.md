@@ -53,7 +53,8 @@ The top's final DEF, netlist and extraction in that run are byte-identical to th
 build's layout top_15_a, and the lane's final DEF to the working build's lane. The top's setup
 margin fell from +80.8 ps to +23.0 ps: the worst path is now the decision unit's peak compare,
 which the mend does not touch, and why this placement slowed it was not traced. The commits after
-f0b78dd change documents and records only.
+f0b78dd change documents and records, and the case generator's own code once (60058bd, every
+generated case unchanged).
 
 ## Targets and measured results
 
